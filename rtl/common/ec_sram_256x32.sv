@@ -1,0 +1,37 @@
+// 256x32 SRAM wrapper
+
+module ec_sram_256x32 (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           enable,
+  input  logic           write,
+  input  logic [7:0]     addr,
+  input  logic [31:0]    wdata,
+  output logic [31:0]    rdata,
+  output logic           rvalid
+);
+
+  logic [31:0] read_word;
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (read_word),
+    .addr_in (addr),
+    .we_in   (write),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+  // mark cycles after a read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rvalid <= 1'b0;
+    end else begin
+      rvalid <= enable & ~write;
+    end
+  end
+
+  // Mask the macro output outside read data cycles, because the macro drives X or stale data there.
+  assign rdata = read_word & {32{rvalid}};
+
+endmodule
