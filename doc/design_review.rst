@@ -1,0 +1,162 @@
+Griffin-EC design review
+========================
+
+The architecture was reviewed against the requirements before design work began, by
+readers who had no part in writing it. Each row gives a failing case that the review
+showed, its severity, the fix now in the specification, and the test or run that covers
+it. Testbench runs are named by their plusargs.
+
+Findings of the review
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The latency budget counted 6 stages and left out the strip's distribution and
+       collection stages, and the summed taps were not ready when the receive word
+       arrived. A sample took 10 to 12 cycles against the limit of 12.
+     - high
+     - Taps of delay 2 or more are read and summed one sample early, delay 1 uses a held
+       register, and only delay-0 products are in the receive path. The 9 stages are
+       listed, and the latency is exactly 9 cycles.
+     - ``+test=latency``
+   * - 2
+     - The single-port Gram SRAM set the estimator's time. An RLS update took about 870
+       cycles (3,470 for four chains), and bordering over 16 iterations about 24,000
+       cycles with the chains in turn.
+     - high
+     - Each macro holds the Hermitian upper triangle (136 words), one read feeds two
+       multiply-accumulators, and the chains are interleaved over their four macros.
+       An update takes about 470 cycles, and bordering 9,248 cycles in all.
+     - ``+test=tracking`` (RLS interval), ``make acquisition``
+   * - 3
+     - z = A^H y had no storage. The support and Gram words were full, so 4,096 flops
+       were missing from the budget.
+     - medium
+     - z is held in words 136 to 151 of each chain's Gram macro.
+     - ``make acquisition`` (every tap against the model), ``+test=pursuit``
+   * - 4
+     - A reset in one domain alone broke the configuration crossing. With the core in
+       reset the packet port took a request, an acknowledge cut short by a core reset
+       replayed the request, and a pending read never got its response.
+     - high
+     - Each reset is synchronized into both domains and clears both halves of the
+       handshake, ``cfg_in_ready`` is low while either domain is in reset, and a request
+       in flight at a core reset gets status 10 and is never replayed.
+     - ``+test=resets``
+   * - 5
+     - Fixed-scale 8-bit rounding blinded the pursuit. Once two iterations cancelled a
+       -6 dBFS echo by 40 dB, the residual rounded to 0 or 1 and the later peaks tied.
+       A peak on a muted reference gave a zero Schur complement and a division by zero.
+     - high
+     - A per-pass block exponent scales the residual before rounding, a chain's pursuit
+       ends when its peak or its Schur complement falls below a floor, and the
+       reciprocal saturates.
+     - ``+test=pursuit`` (cases pursuit and muted)
+   * - 6
+     - RLS wound up while a transmitter was muted. With lambda = 1 - 2^-9, 2,400 updates
+       in 10 ms of silence grew the unexcited directions of P by 2^6.8, 100 ms
+       overflowed a 32-bit entry, and the taps jumped when the transmitter resumed.
+     - high
+     - An update below the energy floor leaves P undivided by lambda, every entry
+       saturates, and lambda and all formats are specified.
+     - ``+test=muted_tracking``
+   * - 7
+     - The ECO's 509 ps output delay against the frozen clock tree. Moving 129 residual
+       registers with drivers and repeaters nearly used the 330-cell allowance, and the
+       skew of the port registers from the mean clock arrival was not bounded.
+     - high
+     - Port registers are within 30 ps of the mean arrival, the residual output
+       registers stand between the two pin groups so that the ECO moves no register,
+       and the strip keeps clock leaves, spare buffers and free sites.
+     - the what-if timing run, the ECO run
+   * - 8
+     - Pin coordinates were off the track grid. On M5 none of the stated starts was a
+       whole track, and an 80 um shift was 1,666.67 tracks.
+     - medium
+     - Pins are on M7 at a six-track pitch and given as track numbers, and the ECO shift
+       is exactly 1,250 tracks.
+     - the floorplan check
+   * - 9
+     - Lane and estimator widths could not both meet their utilization. With lanes 61 um
+       wide and the estimator the 52 um left over, a lane at 50% put the estimator at 42%.
+     - medium
+     - Lanes 63 um and the estimator 47 um, derived from cell areas, and the outline is
+       fixed at RTL freeze from the measured areas.
+     - the utilization script
+   * - 10
+     - Sweeps and sub-passes assumed N = 4. At N = 2 a four-tap delay group needs two
+       sweeps, and at N = 6 a sub-pass spans two delays, needs a lead word and writes
+       half a correlation word.
+     - low
+     - Sweep counts use N, the sequencer streams one lead word, and a staging register
+       holds finished candidates until a whole word can be written.
+     - the N = 2 and N = 6 pass simulation
+   * - 11
+     - The snapshot size was misstated. Samples -255 to 511 are 767 words, not 768.
+     - low
+     - The snapshot is 767 words in 768 words of macro.
+     - none needed
+
+Cases found on a second reading
+-------------------------------
+
+These cases were found after the review, by working concrete scenarios through the
+architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - RLS wind-up with one of four references muted. The three active references keep
+       the regressor energy of the whole update above the floor, so P is divided by
+       lambda every time and the muted reference's rows still wind up.
+     - high
+     - The energy is judged per reference. Entry (i,j) is scaled by s_i s_j with
+       s = lambda^-1/2 on active references and 1 on muted ones, every entry saturates,
+       and gamma <= 0 skips the update.
+     - ``+test=muted_tracking``
+   * - 13
+     - Tap write-back against the live canceller. Taps of delay 2 or more are read a
+       sample ahead, so a write in mid-sample mixed old and new taps in one residual.
+     - high
+     - Taps go into a shadow bank, the commit takes effect at the first sample whose
+       products have not started (reported in ``COMMIT_SAMPLE``), and each sample
+       carries its bank select.
+     - ``+test=tracking``, ``+test=latency``
+   * - 14
+     - A partial residual after one delay group can exceed full scale (two large taps of
+       opposite sign in different groups), and saturating it corrupts the final
+       residual.
+     - medium
+     - The residual snapshot holds r/2 at half scale with two's-complement wrap, and
+       the block exponent is taken from the last sweep.
+     - ``make acquisition``, ``+test=pursuit``
+   * - 15
+     - Lanes that start their capture on their own ``CAPTURE_ARM`` can start one sample
+       apart from the top's snapshot, which moves every correlation of that lane by one
+       delay.
+     - high
+     - The top marks sample 0 with ``live_mark``, which travels with the live words, so
+       the snapshot and all lanes count from one flagged sample.
+     - ``+test=correlation``
+   * - 16
+     - A floor on the scaled peak metric stops a strong residual too early and a weak
+       one never, because the metric scales by 2^2s.
+     - medium
+     - The floor is in unscaled units, each pass's exponent is sent with ``CORR_WORD``,
+       and the estimator compares m >= PEAK_FLOOR << (2s).
+     - ``+test=pursuit``

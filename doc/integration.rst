@@ -1,0 +1,106 @@
+Griffin-EC integration notes
+============================
+
+Griffin-EC is a hardened ASAP7 block, 380.16 x 219.24 um, that the front-end ASIC
+carries twice, once per polarization. Its outline is fixed at RTL freeze and may still
+change until then. Ports and registers are described in doc/interface.rst.
+
+Revisions
+---------
+
+Two revisions ship, both from the same RTL, clock tree and partitions.
+
+=========================== =============================== ===============================
+item                        base revision                   ECO revision
+=========================== =============================== ===============================
+front-end floorplan         the front end's current one     the front end's final one
+residual pin group          starts at M7 track 3125         starts at M7 track 4375, chain
+                                                            order reversed (chain 3 west)
+front-end port budgets      407 ps (40% of the period)      509 ps (50% of the period)
+changes in the layout       none                            residual outputs rerouted and
+                                                            buffered, at most 3% of the
+                                                            top's cells added or moved
+=========================== =============================== ===============================
+
+Every other pin, the clock tree and both partitions are the same in both revisions.
+
+Pins
+----
+
+The front-end pins are on M7 at the south edge, in the front end's pin order. They sit on
+tracks at x = 0.016 + 0.064 t um from the die's south-west corner, one pin every sixth
+track (0.384 um), with bit 0 westmost and the valid after bit 127.
+
+======================================= ==================== ============================
+group                                   base: first track    ECO: first track
+======================================= ==================== ============================
+fe_ref_data[127:0], fe_ref_valid        312 (x = 19.984)     312
+fe_rx_data[127:0], fe_rx_valid          1562 (x = 99.984)    1562
+clk_core                                2812 (x = 179.984)   2812
+fe_res_data[127:0], fe_res_valid        3125 (x = 200.016)   4375 (x = 280.016)
+======================================= ==================== ============================
+
+In the ECO revision the residual group moves exactly 1,250 tracks (80 um) east, and its
+chains run 3, 2, 1, 0 from west to east with the bits of each chain still ascending. A
+residual bit therefore moves between 43 and 117 um.
+
+The configuration port (``cfg_clk``, ``cfg_rst_n``, ``cfg_in_*``, ``cfg_out_*``) is on M6
+at the west edge from y = 120 um, and ``core_rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out`` are on M4 at the west edge from y = 40 um, both at a pitch of 0.768 um. The
+supplies ``VDD`` and ``VSS`` are brought out on the block's M7 straps, 0.544 um wide at a
+pitch of 10.88 um. The block uses M1 to M7, and the partitions inside it M1 to M6.
+
+Clocks and timing
+-----------------
+
+=============== ============= ================================================
+clock           period        notes
+=============== ============= ================================================
+clk_core        1017.25 ps    983.04 MHz, 8 cycles per sample
+cfg_clk         4 ns          asynchronous to clk_core
+both, shift     10 ns         scan shift with ``scan_en`` = 1
+=============== ============= ================================================
+
+The block is timed at SS, 0.63 V, 100 C with OCV, and for hold also at FF. The setup
+uncertainty is 30 ps on ``clk_core`` and 120 ps on ``cfg_clk``, and the hold uncertainty
+8 ps. The front-end buses have an input and output delay of 407 ps in the base revision
+and 509 ps in the ECO revision, counted from the mean clock arrival at the block's port
+registers. Every port register is within 30 ps of that mean. The configuration stream
+has 1.8 ns, and every port in scan shift 40% of the shift period. The two clocks share no
+path except through the block's synchronizers.
+
+The residual of a sample leaves the block 9 cycles after its receive word arrives, within
+the uplink receiver's limit of 12.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, may be asserted asynchronously and are
+synchronized inside the block, so you need not release them on a clock edge. Each can be
+asserted alone. A core reset clears every core register and the taps, so the host must
+program the block again afterwards. A configuration reset clears only the packet port.
+The rules seen at the ports are in the interface description.
+
+Scan
+----
+
+The block has 24 scan chains, each on one clock and each of at most about 1,200 flops.
+``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` are the chains of lane c, bits [19:16] the
+estimator's, bits [22:20] the top's ``clk_core`` chains, and bit 23 the top's ``cfg_clk``
+chain. In scan shift both clocks run at 100 MHz with ``scan_en`` held at 1. Clock gates
+pass the clock while ``scan_en`` is 1.
+
+Power
+-----
+
+The block's own grid drops at most 3% of the supply per rail, counted from an ideal
+supply at its M7 straps: 2% in the top level and 1% in each partition, because the drops
+of the two levels add. The chip top's grid must hold the straps at the nominal supply
+within its own budget.
+
+Hand-off views
+--------------
+
+Each revision is handed over as GDS, a LEF abstract, Liberty timing models at the slow,
+typical and fast corners, a netlist, SPEF and the SDC of the functional mode. The ECO
+revision comes with the script that turns the base revision's database into it.

@@ -1,0 +1,299 @@
+Griffin-EC interface
+====================
+
+You control Griffin-EC through 32-bit configuration packets, and it exchanges one word a
+sample with the front end on three 128-bit buses. Everything below is seen at the ports
+and registers of ``griffin_ec``. The data flow, number formats and timing budgets behind
+it are in the specification (doc/spec.rst).
+
+Ports
+-----
+
+===================== ===== ===== ========= ================================================
+port                  dir   width clock     use
+===================== ===== ===== ========= ================================================
+clk_core              in    1               core clock, 983.04 MHz
+core_rst_n            in    1     async     core reset, active low
+fe_ref_data           in    128   clk_core  reference samples, reference r on [32r+31:32r]
+fe_ref_valid          in    1     clk_core  fe_ref_data holds a sample
+fe_rx_data            in    128   clk_core  receive samples, chain c on [32c+31:32c]
+fe_rx_valid           in    1     clk_core  fe_rx_data holds a sample
+fe_res_data           out   128   clk_core  residual samples, chain c on [32c+31:32c]
+fe_res_valid          out   1     clk_core  fe_res_data holds a residual
+cfg_clk               in    1               configuration clock, 250 MHz, asynchronous
+cfg_rst_n             in    1     async     configuration reset, active low
+cfg_in_data           in    32    cfg_clk   request words
+cfg_in_valid          in    1     cfg_clk   cfg_in_data holds a word
+cfg_in_ready          out   1     cfg_clk   the block takes the word
+cfg_out_data          out   32    cfg_clk   response words
+cfg_out_valid         out   1     cfg_clk   cfg_out_data holds a word
+cfg_out_ready         in    1     cfg_clk   the host takes the word
+scan_en               in    1               scan shift enable, 0 in functional mode
+scan_in               in    24              scan chain inputs
+scan_out              out   24              scan chain outputs
+===================== ===== ===== ========= ================================================
+
+Each 32-bit sample word holds I in bits [15:0] and Q in bits [31:16], both 16-bit two's
+complement. Hold ``scan_en`` at 0 in functional mode.
+
+Front-end timing
+----------------
+
+The front end sends one sample every eight cycles of ``clk_core``. A sample's reference
+and receive words arrive in the same cycle, and ``fe_ref_valid`` and ``fe_rx_valid`` are
+high together for that one cycle. The front end may leave out whole sample periods, but
+consecutive valids must always be a whole number of sample periods (8k cycles, k at least
+1) apart, and the two valids must always be equal.
+
+If the valids are high in cycle 0, ``fe_res_valid`` is high in cycle 9, for one cycle,
+with that sample's residual on ``fe_res_data``. ``fe_res_data`` is not defined in other
+cycles. A residual is the receive word less the echo of the active taps (see the
+specification for the arithmetic), or the receive word unchanged when the lane's cancel
+enable is 0 or its tap bank is empty.
+
+The reference history is undefined until 256 samples have arrived after a core reset.
+Send at least 256 samples (zeros, if you want exact residuals from the first case
+sample) before you compare residuals.
+
+Configuration packets
+---------------------
+
+A word moves on ``cfg_in`` at a rising edge of ``cfg_clk`` at which ``cfg_in_valid`` and
+``cfg_in_ready`` are both high, and likewise on ``cfg_out``. Keep ``cfg_in_valid`` and the
+data stable until the word is taken. The block keeps ``cfg_out_valid`` and its data
+stable until you take the word, except at a configuration reset.
+
+=========== ======== ============================================================
+word        bits     field
+=========== ======== ============================================================
+request     [31:30]  op: 01 write, 10 read, 00 and 11 are refused
+request     [29:12]  0
+request     [11:0]   address: [11:8] block, [7:0] register
+response    [31:30]  status: 00 ok, 01 bad address or bad op, 10 aborted by a core
+                     reset
+response    [29:12]  0
+response    [11:0]   address of the request
+=========== ======== ============================================================
+
+A write is a request header followed by one data word, and is answered by one response
+header. A read is a request header alone, and is answered by a response header followed
+by one data word when the status is 00, or by the header alone otherwise. A header with
+op 00 or 11 is a request of one word and is answered with status 01. A request to block
+6 to 15 is answered with status 01 and reaches no register.
+
+Only one request can be outstanding. ``cfg_in_ready`` can be low in any cycle, and it is
+always low from the cycle after the last word of a request is taken until the last word
+of its response has been taken, and while either domain is in reset. While the core is
+not in reset, every request is answered within 40 cycles of ``cfg_clk`` after its last
+word, if you take the response words as they come.
+
+=========== ========
+address     block
+=========== ========
+0x0nn       top
+0x1nn       lane 0
+0x2nn       lane 1
+0x3nn       lane 2
+0x4nn       lane 3
+0x5nn       estimator
+=========== ========
+
+Within a block, a read of an address that holds no register returns 0 and a write to it
+is ignored. A write to a read-only register is ignored. Both get status 00.
+
+Registers
+---------
+
+Top
+~~~
+
+======= ============= ====== ============ =========================================================
+address name          access reset        contents
+======= ============= ====== ============ =========================================================
+0x000   ID            RO     0x4745_4331  block identity
+0x001   SCRATCH       RW     0            any value
+0x002   STATUS        RO     0            bit 0 sequencer busy, bit 1 snapshot holds a capture
+0x003   CORE_RESETS   RO     0            [7:0] core resets since the last configuration reset, wraps
+0x004   CORRELATORS   RO     N            [3:0] ``NUM_CORRELATORS``, 4 in this design
+======= ============= ====== ============ =========================================================
+
+Every top register but ``CORE_RESETS`` is cleared by a core reset. ``CORE_RESETS`` is
+cleared only by a configuration reset.
+
+Lane
+~~~~
+
+The addresses below are those of lane 0. Lane c has the same registers at (c + 1) x 0x100
+plus the offset.
+
+======== ============== ====== ===== ===================================================================
+address  name           access reset contents
+======== ============== ====== ===== ===================================================================
+0x100    STATUS         RO     0     [3:0] last block exponent, [8:4] valid taps in the active bank,
+                                     bit 9 capture armed, bit 10 busy (capture, pass or sweep)
+0x101    CONTROL        RW     1     bit 0 cancel enable
+0x102    SAMPLES        RO     0     live samples since the core reset, wraps at 2^32
+0x103    COMMIT_SAMPLE  RO     0     first sample (``SAMPLES`` numbering) that used the bank of the
+                                     last commit
+0x104    CORR_INDEX     RW     0     [9:0] candidate 4d + r that ``CORR_DATA`` reads
+0x105    CORR_DATA      RO     0     [15:0] c_I and [31:16] c_Q of candidate ``CORR_INDEX``, after
+                                     which ``CORR_INDEX`` steps by 1 modulo 1,024
+0x120 to TAP            RO     0     active bank entry k = address - 0x120 (reference k/7, entry k%7):
+0x13B                                bit 31 valid, [30:23] delay, other bits 0
+0x140 to TAP_I          RO     0     h_I of entry k = address - 0x140, 18 bits sign-extended
+0x15B
+0x160 to TAP_Q          RO     0     h_Q of entry k = address - 0x160, 18 bits sign-extended
+0x17B
+======== ============== ====== ===== ===================================================================
+
+After a pass, ``CORR_DATA`` reads the pass's c16 values. After a sweep the correlation
+buffer holds an atom copy, and ``CORR_DATA`` then reads samples of that atom, which are
+of no use to you.
+
+Estimator
+~~~~~~~~~
+
+======== ================= ====== ============ ============================================================
+address  name              access reset        contents
+======== ================= ====== ============ ============================================================
+0x500    CONTROL           RW     0x0000_00F0  bit 0 START_ACQ, bit 2 START_PASS, bit 3 LOAD_TAPS (write 1 to
+                                               start, read 0), bit 1 TRACK_EN, [7:4] CHAIN_MASK
+0x501    STATUS            RO     0            bit 0 busy, bit 1 tracking, bit 2 ERROR, bit 3 SKIPPED,
+                                               [7:4] pursuit done per chain, [27:8] taps found, chain c at
+                                               [5c+12:5c+8]
+0x502    PEAK_FLOOR        RW     0            peak metric floor at block exponent 0
+0x503    SCHUR_FLOOR       RW     0            Schur complement floor, Gram units
+0x504    ENERGY_FLOOR      RW     0x0001_0000  per-reference regressor energy floor
+0x505    LAMBDA            RW     0xFF80       [15:0] lambda = LAMBDA / 65536
+0x506    MAX_TAPS          RW     16           [4:0] taps a chain, 1 to 16
+0x507    ACQ_CYCLES        RO     0            cycles of the last acquisition
+0x508    PASS_CYCLES       RO     0            cycles of the last correlation pass
+0x509    INIT_P            RW     0x4000_0000  diagonal of P set by LOAD_TAPS
+0x510 to RLS_UPDATES       RO     0            RLS updates of chain c = address - 0x510, wraps at 2^32
+0x513
+0x514    RLS_MAX_INTERVAL  RO     0            largest interval between two updates of one chain
+0x520 to TAP               RW     0            slot k of chain c, c = (address - 0x520)/16, k = (address -
+0x55F                                          0x520)%16: bit 31 valid, [30:29] reference, [28:21] delay
+0x560 to TAP_I             RW     0            h_I of that slot (address - 0x40), 18 bits sign-extended
+0x59F
+0x5A0 to TAP_Q             RW     0            h_Q of that slot (address - 0x80), 18 bits sign-extended
+0x5DF
+======== ================= ====== ============ ============================================================
+
+A write to TAP_I or TAP_Q keeps bits [17:0], and a read returns them sign-extended.
+``ACQ_CYCLES`` counts from the cycle in which the estimator takes ``START_ACQ`` to the
+cycle in which the last ``TAP_COMMIT`` of the acquisition is acknowledged. ``PASS_CYCLES``
+counts from the first to the last broadcast word of the pass, plus one.
+``RLS_MAX_INTERVAL`` counts the cycles between the starts of two consecutive updates of
+one chain, and is cleared when tracking starts.
+
+Commands
+~~~~~~~~
+
+A write to ``CONTROL`` stores ``TRACK_EN`` and ``CHAIN_MASK``, clears ``ERROR`` and
+``SKIPPED``, and starts at most one command.
+
+============= ==========================================================================
+command       effect
+============= ==========================================================================
+START_ACQ     captures a snapshot, runs pursuit on every chain in ``CHAIN_MASK`` and then
+              writes each chain's slots and taps
+START_PASS    captures a snapshot and runs one correlation pass, for test, after which the
+              lanes' correlation buffers and ``STATUS`` exponents hold the result and no
+              tap has changed
+LOAD_TAPS     sends the slots of every chain in ``CHAIN_MASK`` to its lane (each valid
+              slot goes to the entry given by its rank among the valid slots of its
+              reference, every other entry is written invalid), commits them, and sets
+              P = ``INIT_P`` on the valid slots
+TRACK_EN = 1  starts tracking of the chains in ``CHAIN_MASK`` once the estimator is not
+              busy
+TRACK_EN = 0  stops tracking after the update in progress, its commit included
+============= ==========================================================================
+
+``STATUS`` bit 0 (busy) is set by ``START_ACQ``, ``START_PASS`` and ``LOAD_TAPS`` until
+the last commit of the command is acknowledged (or the pass has ended). Tracking does not
+set it and shows in bit 1 instead. ``ERROR`` is set, and nothing is started, by a
+``CONTROL`` write with more than one of bits 0, 2 and 3 set, by any of them while busy,
+by ``LOAD_TAPS`` with a slot set that breaks a rule (more than seven valid slots on one
+reference, or two valid slots with the same reference and delay in one chain), and by a
+write of ``MAX_TAPS`` outside 1 to 16, which is ignored. ``SKIPPED`` is set when an RLS
+update was skipped because gamma was zero or below. Both stay set until the next
+``CONTROL`` write.
+
+Where requests meet
+-------------------
+
+The outcome of every meeting of two requests on one address or resource is given below.
+Where the order is free, either outcome can be seen and a testbench must accept both.
+
+Configuration against a running acquisition
+  ``PEAK_FLOOR``, ``SCHUR_FLOOR``, ``MAX_TAPS`` and ``CHAIN_MASK`` are sampled when the
+  command starts, so a write during an acquisition takes effect at the next one.
+  ``LAMBDA`` and ``ENERGY_FLOOR`` are sampled at the start of each RLS update, and
+  ``INIT_P`` when ``LOAD_TAPS`` starts. A write to ``TAP``, ``TAP_I`` or ``TAP_Q`` while busy
+  or tracking is ignored and sets ``ERROR``. A read of a chain's slots during its
+  acquisition returns the old or the new contents (order free), and after busy falls it
+  returns the result.
+
+Tap write-back against the live canceller
+  The lane takes new taps into its shadow bank and commits them at sample a+1 or a+2,
+  where a is its ``SAMPLES`` count when the commit arrives, and reports that sample in
+  ``COMMIT_SAMPLE``. Residuals of samples before
+  ``COMMIT_SAMPLE`` are computed wholly with the old taps and residuals from
+  ``COMMIT_SAMPLE`` on wholly with the new ones. A read of the lane's ``TAP`` registers
+  during a commit returns an entry of the old or the new bank (order free).
+
+Cancel enable against live traffic
+  A write of the lane's ``CONTROL`` applies from the first sample that enters the lane
+  after the write's acknowledge. Which sample that is depends on the crossing, so the
+  order is free within the samples in flight.
+
+Correlation buffer read during a pass
+  A ``CORR_DATA`` read during a pass returns the buffer word as it is at that moment:
+  this pass's value once the word of that delay has been written, otherwise the older
+  content (order free). A pass write that meets the read in the same cycle waits one
+  cycle. During a sweep ``CORR_DATA`` reads 0, and ``CORR_INDEX`` still steps. To read a
+  whole pass, wait until the estimator's busy bit is low.
+
+New acquisition against tracking
+  ``START_ACQ`` while tracking (busy low) is accepted. Tracking stops at the end of the
+  update in progress, its commit included, and the acquisition then runs. If
+  ``TRACK_EN`` is 1 after the acquisition, tracking resumes on the new taps.
+  ``START_PASS`` while tracking is handled the same way. ``LOAD_TAPS`` while tracking is
+  handled the same way too, and tracking resumes with P = ``INIT_P``. A command with
+  ``CHAIN_MASK`` 0 finishes without touching any lane.
+
+Commands while busy
+  ``START_ACQ``, ``START_PASS`` or ``LOAD_TAPS`` while busy (during an acquisition, a
+  pass or a load) is ignored and sets ``ERROR``. The command in progress is not
+  disturbed.
+
+Two configuration requests
+  Only one request can be outstanding, because ``cfg_in_ready`` stays low until its
+  response has been taken. Requests are therefore served in order, and a read after a
+  write to the same register returns the written value.
+
+Core reset in mid-transfer
+  The front-end words presented while the core is in reset are dropped. ``fe_res_valid``
+  falls in the cycle in which ``core_rst_n`` is asserted, so residuals in flight are
+  lost. A configuration request in flight is answered with status 10 and is never
+  replayed. A read pending at the reset is answered with a header alone. An acquisition,
+  pass, load or tracking in progress is abandoned. Every core
+  register returns to its reset value, so the taps, floors and ``LAMBDA`` must be
+  written again. Counting the first rising edge of ``clk_core`` at which ``core_rst_n`` is
+  sampled high as edge 1, the first sample accepted is the one whose valids are high at
+  edge 3, and its residual follows 9 cycles later. ``cfg_in_ready`` rises once the
+  configuration domain sees the core out of reset, and a request taken in that first
+  cycle is served normally.
+
+Configuration reset in mid-transfer
+  A request in flight gets no response, and a write in flight may or may not have taken
+  effect. A response word being offered is withdrawn, because ``cfg_out_valid`` is low
+  while ``cfg_rst_n`` is asserted, so you must discard a partial response. The core keeps
+  running. ``cfg_in_ready`` rises after the reset ends, and a request taken in its first
+  cycle is served normally.
+
+Capture against live traffic
+  The top takes the first reference valid after the capture command as sample 0. Which
+  sample that is depends on the configuration crossing (order free). The test cases are
+  periodic and sent in a loop, so their results do not depend on it.

@@ -1,0 +1,499 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import os
+import sys
+import time
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from estimator import ChainPursuit, ChainTracker, check_slots, load_taps  # noqa: E402
+from formats import pack_bus, pack_iq, round_shift, saturate  # noqa: E402
+from lane import Snapshot, TapBank, cancel, pass_cycles  # noqa: E402
+from registers import slots_to_image, taps_found_field  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/make_cases.py"
+
+PARAM_NAMES = ["SAMPLES", "PREROLL", "PEAK_FLOOR", "SCHUR_FLOOR", "ENERGY_FLOOR", "MAX_TAPS",
+               "LAMBDA", "INIT_P", "CHAIN_MASK", "EXPONENT0", "EXPONENT1", "EXPONENT2",
+               "EXPONENT3", "TAPS_FOUND", "LOOP", "TOLERANCE", "MUTED", "CYCLE_LIMIT", "UPDATES"]
+
+DEFAULTS = {"PEAK_FLOOR": 0, "SCHUR_FLOOR": 0, "ENERGY_FLOOR": 0x00010000, "MAX_TAPS": 16,
+            "LAMBDA": 0xFF80, "INIT_P": 0x40000000, "CHAIN_MASK": 0xF}
+
+REF_RMS = 0.2 * 32768
+CORRELATORS = 4
+
+
+# file output
+
+def write_hex(case, name, values, digits):
+    folder = os.path.join(CASES, case)
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, name)
+    mask = (1 << (4 * digits)) - 1
+    with open(path, "w") as handle:
+        handle.write("// made by %s\n" % COMMAND)
+        for value in values:
+            handle.write("%0*x\n" % (digits, int(value) & mask))
+
+
+def write_params(case, **values):
+    words = []
+    for name in PARAM_NAMES:
+        words.append(values.get(name, DEFAULTS.get(name, 0)))
+    folder = os.path.join(CASES, case)
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "params.hex"), "w") as handle:
+        handle.write("// made by %s\n" % COMMAND)
+        handle.write("// words: %s\n" % " ".join(PARAM_NAMES))
+        for word in words:
+            handle.write("%08x\n" % (int(word) & 0xFFFFFFFF))
+
+
+def write_streams(case, ref_i, ref_q, rx_i, rx_q):
+    samples = len(rx_i[0])
+    ref_words = [pack_bus([(ref_i[n, r], ref_q[n, r]) for r in range(4)]) for n in range(samples)]
+    rx_words = [pack_bus([(rx_i[c][n], rx_q[c][n]) for c in range(4)]) for n in range(samples)]
+    write_hex(case, "ref.hex", ref_words, 32)
+    write_hex(case, "rx.hex", rx_words, 32)
+
+
+# stimulus
+
+def references(rng, samples, muted=()):
+    ref_i = saturate(np.round(rng.standard_normal((samples, 4)) * REF_RMS).astype(np.int64), 16)
+    ref_q = saturate(np.round(rng.standard_normal((samples, 4)) * REF_RMS).astype(np.int64), 16)
+    for ref in muted:
+        ref_i[:, ref] = 0
+        ref_q[:, ref] = 0
+    return ref_i, ref_q
+
+
+def quantize_tap(value):
+    return (int(saturate(round(value.real * 32768), 18)), int(saturate(round(value.imag * 32768), 18)))
+
+
+def random_tap(rng, low, high):
+    magnitude = rng.uniform(low, high)
+    angle = rng.uniform(0, 2 * np.pi)
+    return quantize_tap(magnitude * np.exp(1j * angle))
+
+
+def echo(ref_i, ref_q, slots, rng, noise_rms, circular):
+    """Receive stream: sum of h x_ref[n - d] (exact, Q3.15 taps) plus noise, rounded and saturated."""
+    samples = len(ref_i)
+    acc_i = np.zeros(samples, dtype=np.int64)
+    acc_q = np.zeros(samples, dtype=np.int64)
+    for ref, delay, h_i, h_q in slots:
+        if circular:
+            x_i = np.roll(ref_i[:, ref], delay)
+            x_q = np.roll(ref_q[:, ref], delay)
+        else:
+            x_i = np.concatenate([np.zeros(delay, dtype=np.int64), ref_i[:samples - delay, ref]])
+            x_q = np.concatenate([np.zeros(delay, dtype=np.int64), ref_q[:samples - delay, ref]])
+        acc_i += h_i * x_i - h_q * x_q
+        acc_q += h_i * x_q + h_q * x_i
+    noise_i = np.round(rng.standard_normal(samples) * noise_rms).astype(np.int64)
+    noise_q = np.round(rng.standard_normal(samples) * noise_rms).astype(np.int64)
+    rx_i = saturate(round_shift(acc_i, 15) + noise_i, 16)
+    rx_q = saturate(round_shift(acc_q, 15) + noise_q, 16)
+    return rx_i, rx_q
+
+
+def looped(stream, copies):
+    return np.concatenate([stream] * copies)
+
+
+def capture_all(ref_i, ref_q, rx_i, rx_q, sample0):
+    """Snapshots of the four lanes from a looped stream."""
+    copies = 3
+    big_ref_i = looped(ref_i, copies)
+    big_ref_q = looped(ref_q, copies)
+    return [Snapshot(big_ref_i, big_ref_q, looped(rx_i[c], copies), looped(rx_q[c], copies), sample0)
+            for c in range(4)]
+
+
+# case (a): latency and canceller
+
+def case_latency():
+    rng = np.random.default_rng(1001)
+    samples = 300
+    ref_i, ref_q = references(rng, samples)
+    loaded = []
+    rx_i = []
+    rx_q = []
+    for chain in range(4):
+        slots = []
+        own = chain
+        for delay in (0, 1, 2, 3, 31, 130, 255 - 17 * chain):
+            slots.append((own, delay) + random_tap(rng, 0.02, 0.12))
+
+        # Give chain 3 a strong direct echo, so the negated taps loaded below drive its residual into saturation.
+        if chain == 3:
+            slots[0] = (own, 0) + quantize_tap(1.5 * np.exp(0.3j))
+        for ref in range(4):
+            if ref == own:
+                continue
+            for delay in (ref, 2 + 7 * ref + chain, 60 + 40 * ref + 3 * chain):
+                slots.append((ref, delay) + random_tap(rng, 0.02, 0.12))
+        assert len(slots) == 16 and check_slots(slots)
+        i_values, q_values = echo(ref_i, ref_q, slots, rng, 2.0, circular=False)
+        rx_i.append(i_values)
+        rx_q.append(q_values)
+
+        # Load chain 3 with negated taps, so its residual doubles the echo and reaches saturation.
+        if chain == 3:
+            slots = [(r, d, -h_i, -h_q) for r, d, h_i, h_q in slots]
+        loaded.append(slots)
+
+    residuals = []
+    for chain in range(4):
+        bank = TapBank.from_slots(loaded[chain])
+        res_i, res_q = cancel(ref_i, ref_q, rx_i[chain], rx_q[chain], [bank], np.zeros(samples, dtype=int))
+        residuals.append((res_i, res_q))
+    chain3 = np.concatenate(residuals[3])
+    saturated = int(np.sum((chain3 == 32767) | (chain3 == -32768)))
+    res_words = [pack_bus([(residuals[c][0][n], residuals[c][1][n]) for c in range(4)]) for n in range(samples)]
+
+    write_streams("latency", ref_i, ref_q, rx_i, rx_q)
+    write_hex("latency", "res.hex", res_words, 32)
+    write_hex("latency", "taps.hex", slots_to_image(loaded), 8)
+    write_params("latency", SAMPLES=samples, PREROLL=256)
+    worst = max(int(np.abs(residuals[c][0]).max()) for c in range(3))
+    print("latency: %d samples, largest residual of chains 0-2 %d, chain 3 saturates %d times"
+          % (samples, worst, saturated))
+
+
+# case (b): correlation pass
+
+def case_correlation():
+    rng = np.random.default_rng(2002)
+    period = 512
+    ref_i, ref_q = references(rng, period)
+    channels = [
+        [(0, 12, 0.5), (2, 40, 0.2), (3, 200, 0.05)],
+        [(1, 0, 0.4), (1, 255, 0.3), (0, 77, 0.1)],
+        [(2, 5, 0.6), (3, 6, 0.01)],
+        [(3, 128, 0.3), (0, 129, 0.3), (1, 130, 0.3), (2, 131, 0.3)],
+    ]
+    rx_i = []
+    rx_q = []
+    for chain in range(4):
+        slots = [(ref, delay) + quantize_tap(gain * np.exp(1j * rng.uniform(0, 2 * np.pi)))
+                 for ref, delay, gain in channels[chain]]
+        i_values, q_values = echo(ref_i, ref_q, slots, rng, 3.0, circular=True)
+        rx_i.append(i_values)
+        rx_q.append(q_values)
+
+    # The looped stimulus makes every sample 0 give the same result, which is checked here.
+    values = []
+    exponents = []
+    results = {}
+    for sample0 in (512, 700):
+        snapshots = capture_all(ref_i, ref_q, rx_i, rx_q, sample0)
+        results[sample0] = [(s.exponent,) + tuple(map(tuple, s.correlation_pass())) for s in snapshots]
+    assert results[512] == results[700], "correlation depends on the capture start"
+    for chain in range(4):
+        exponent, c_i, c_q = results[512][chain]
+        exponents.append(exponent)
+        for candidate in range(1024):
+            values.append(pack_iq(c_i[candidate], c_q[candidate]))
+        peak = int(np.argmax(np.array(c_i) ** 2 + np.array(c_q) ** 2))
+        print("correlation: chain %d exponent %d peak at candidate %d (delay %d, reference %d)"
+              % (chain, exponent, peak, peak // 4, peak % 4))
+
+    write_streams("correlation", ref_i, ref_q, rx_i, rx_q)
+    write_hex("correlation", "corr.hex", values, 8)
+    write_params("correlation", SAMPLES=period, PREROLL=512, LOOP=1,
+                 EXPONENT0=exponents[0], EXPONENT1=exponents[1], EXPONENT2=exponents[2],
+                 EXPONENT3=exponents[3], CYCLE_LIMIT=pass_cycles(CORRELATORS))
+
+
+# cases (c), (d) and the acquisition case: pursuit
+
+def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect):
+    rng = np.random.default_rng(seed)
+    period = 512
+    ref_i, ref_q = references(rng, period, muted)
+    rx_i = []
+    rx_q = []
+    planted = []
+    for chain in range(4):
+        slots = [(ref, delay) + quantize_tap(gain * np.exp(1j * rng.uniform(0, 2 * np.pi)))
+                 for ref, delay, gain in channels[chain]]
+        planted.append(slots)
+        i_values, q_values = echo(ref_i, ref_q, slots, rng, noise[chain], circular=True)
+        rx_i.append(i_values)
+        rx_q.append(q_values)
+
+    found = []
+    pursuits = []
+    for sample0 in (512, 901):
+        snapshots = capture_all(ref_i, ref_q, rx_i, rx_q, sample0)
+        pursuits.append([ChainPursuit(s, max_taps, peak_floor, schur_floor, CORRELATORS) for s in snapshots])
+    for chain in range(4):
+        slots = pursuits[0][chain].run()
+        again = pursuits[1][chain].run()
+        assert slots == again, "pursuit depends on the capture start"
+        found.append(slots)
+        pursuit = pursuits[0][chain]
+        print("%s: chain %d found %d taps (%s), stop: %s" % (
+            case, chain, len(slots), ", ".join("r%d d%d" % (r, d) for r, d, _, _ in slots), pursuit.stop))
+        expect(chain, planted[chain], slots, pursuit)
+
+    # Lane STATUS shows the exponent of the last residual written, after the pursuit has ended.
+    exponents = [pursuit.snapshot.exponent for pursuit in pursuits[0]]
+
+    write_streams(case, ref_i, ref_q, rx_i, rx_q)
+    write_hex(case, "expect_taps.hex", slots_to_image(found), 8)
+    muted_mask = sum(1 << ref for ref in muted)
+    write_params(case, SAMPLES=period, PREROLL=512, LOOP=1, PEAK_FLOOR=peak_floor,
+                 SCHUR_FLOOR=schur_floor, MAX_TAPS=max_taps, EXPONENT0=exponents[0],
+                 EXPONENT1=exponents[1], EXPONENT2=exponents[2], EXPONENT3=exponents[3],
+                 TAPS_FOUND=taps_found_field([len(s) for s in found]), MUTED=muted_mask,
+                 CYCLE_LIMIT=2300000)
+    return found, pursuits[0]
+
+
+def case_pursuit():
+    channels = [
+        [(0, 10, 0.5), (1, 150, 0.005)],
+        [(1, 0, 0.6), (3, 3, 0.006)],
+        [(2, 255, 0.4), (0, 30, 0.004)],
+        [(3, 64, 0.5), (3, 65, 0.005)],
+    ]
+
+    # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
+    floor = 16
+
+    def expect(chain, planted, slots, pursuit):
+        want = [(r, d) for r, d, _, _ in planted]
+        got = [(r, d) for r, d, _, _ in slots]
+        assert got == want, "pursuit missed a planted echo on chain %d" % chain
+        assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
+
+    found, pursuits = run_pursuit("pursuit", 3003, channels, (), [1.0] * 4, 3, floor, 0, expect)
+    report_margin("pursuit", pursuits, floor)
+
+
+def report_margin(case, pursuits, floor):
+    """Hold the floor at least 6 dB from the weakest accepted peak and from the next peak."""
+    for chain, pursuit in enumerate(pursuits):
+        weakest = min(entry["metric"] >> (2 * entry["exponent"]) for entry in pursuit.history)
+        snapshot = pursuit.snapshot
+        c_i, c_q = snapshot.correlation_pass()
+        metric = (c_i.astype(np.int64) ** 2 + c_q.astype(np.int64) ** 2) >> (2 * snapshot.exponent)
+        for ref, delay in pursuit.support:
+            metric[4 * delay + ref] = 0
+        following = int(metric.max())
+        print("%s: chain %d weakest accepted peak %d, floor %d, next peak %d (unscaled)"
+              % (case, chain, weakest, floor, following))
+        assert weakest >= 4 * floor and 4 * following <= floor, "peak floor too close to a peak"
+
+
+def case_muted():
+    channels = [
+        [(1, 20, 0.5), (0, 21, 0.5), (3, 90, 0.2)],
+        [(2, 7, 0.5), (0, 100, 0.3), (1, 8, 0.1)],
+        [(3, 250, 0.3), (0, 0, 0.4), (2, 1, 0.2)],
+        [(0, 0, 0.5), (0, 44, 0.2)],
+    ]
+
+    # Chain 3 hears only the muted reference and no noise, so its first peak is candidate 0 with
+    # zero energy, and bordering must stop on the Schur complement with no taps.
+    def expect(chain, planted, slots, pursuit):
+        visible = [(r, d) for r, d, _, _ in planted if r != 0]
+        got = [(r, d) for r, d, _, _ in slots]
+        assert all(ref != 0 for ref, _ in got), "pursuit took a muted atom on chain %d" % chain
+        if chain == 3:
+            assert got == [] and pursuit.stop == "schur floor"
+        else:
+            assert got[:len(visible)] == visible, "pursuit missed a visible echo on chain %d" % chain
+            assert len(got) == 3
+
+    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 1.0, 0.0], 3, 0, 0, expect)
+
+
+def case_acquisition():
+    rng = np.random.default_rng(5005)
+    delays = [
+        list(range(0, 16)),
+        list(range(240, 256)),
+        [3 + 16 * k for k in range(16)],
+        [255 - 15 * k for k in range(16)],
+    ]
+    channels = []
+    for chain in range(4):
+        refs = [(chain + k) % 4 for k in range(16)]
+        channels.append([(refs[k], delays[chain][k], rng.uniform(0.06, 0.2)) for k in range(16)])
+
+    def expect(chain, planted, slots, pursuit):
+        assert sorted((r, d) for r, d, _, _ in planted) == sorted((r, d) for r, d, _, _ in slots), \
+            "acquisition missed a planted tap on chain %d" % chain
+
+    run_pursuit("acquisition", 5006, channels, (), [1.0] * 4, 16, 0, 0, expect)
+
+
+# case (e): tracking, and muted tracking
+
+def track(ref_i, ref_q, rx_i, rx_q, trackers, updates, start, spacing, lag):
+    """Chains served in turn, one update every `spacing` samples, new taps active `lag` samples later."""
+    period = len(ref_i)
+    sample = start
+    pending = []
+    banks = [t.bank() for t in trackers]
+    for step in range(updates * 4):
+        chain = step % 4
+        tracker = trackers[chain]
+        while pending and pending[0][0] <= sample:
+            _, done_chain, bank = pending.pop(0)
+            banks[done_chain] = bank
+
+        # residual of the captured sample with the active bank
+        acc_i = int(rx_i[chain][sample % period]) << 15
+        acc_q = int(rx_q[chain][sample % period]) << 15
+        for ref, delay, h_i, h_q in banks[chain].valid_taps():
+            x_i = int(ref_i[(sample - delay) % period, ref])
+            x_q = int(ref_q[(sample - delay) % period, ref])
+            acc_i -= h_i * x_i - h_q * x_q
+            acc_q -= h_i * x_q + h_q * x_i
+        residual = (saturate(round_shift(acc_i, 15), 16), saturate(round_shift(acc_q, 15), 16))
+
+        # Rotate the period so that the captured sample sits at index 255 with its history before it.
+        circular_i = np.concatenate([ref_i[(sample - 255) % period:], ref_i[:(sample - 255) % period]])
+        circular_q = np.concatenate([ref_q[(sample - 255) % period:], ref_q[:(sample - 255) % period]])
+        tracker.update(circular_i, circular_q, residual, 255)
+        pending.append((sample + lag, chain, tracker.bank()))
+        sample += spacing
+    return sample
+
+
+def tap_error(trackers, truth):
+    worst = 0
+    for tracker, slots in zip(trackers, truth):
+        for slot, true in zip(tracker.slots, slots):
+            worst = max(worst, abs(slot[2] - true[2]), abs(slot[3] - true[3]))
+    return worst
+
+
+def largest_entry(trackers):
+    return max(max(abs(v[0]), abs(v[1])) for t in trackers for v in t.triangle.values())
+
+
+def case_tracking():
+    rng = np.random.default_rng(6006)
+    period = 1024
+    ref_i, ref_q = references(rng, period)
+    truth = []
+    start = []
+    rx_i = []
+    rx_q = []
+    for chain in range(4):
+        slots = []
+        for ref in range(4):
+            for k in range(4):
+                slots.append((ref, 5 + 61 * k + 13 * ref + 3 * chain) + random_tap(rng, 0.03, 0.15))
+        assert check_slots(slots)
+        truth.append(slots)
+        start.append([(r, d, h_i + int(rng.integers(-600, 601)), h_q + int(rng.integers(-600, 601)))
+                      for r, d, h_i, h_q in slots])
+        i_values, q_values = echo(ref_i, ref_q, slots, rng, 2.0, circular=True)
+        rx_i.append(i_values)
+        rx_q.append(q_values)
+
+    lambda_reg = DEFAULTS["LAMBDA"]
+    energy_floor = DEFAULTS["ENERGY_FLOOR"]
+    init_p = DEFAULTS["INIT_P"]
+    updates = 64
+    lag = 70
+
+    # Converge from the perturbed taps on several update schedules, because the hardware's capture samples differ.
+    worst = 0
+    for spacing, first in ((59, 512), (55, 700), (63, 901), (60, 1000)):
+        trackers = [ChainTracker(start[c], load_taps(start[c], init_p), lambda_reg, energy_floor)
+                    for c in range(4)]
+        begin = tap_error(trackers, truth)
+        sample = track(ref_i, ref_q, rx_i, rx_q, trackers, updates, first, spacing, lag)
+        converged = tap_error(trackers, truth)
+        worst = max(worst, converged)
+        print("tracking: every %d samples, error %d LSB at the start and %d after %d updates a chain"
+              % (spacing, begin, converged, updates))
+    tolerance = 2 * worst
+    assert tolerance < begin // 4, "tracking converges too little to test"
+
+    write_streams("tracking", ref_i, ref_q, rx_i, rx_q)
+    write_hex("tracking", "taps.hex", slots_to_image(start), 8)
+    write_hex("tracking", "expect_taps.hex", slots_to_image(truth), 8)
+    write_params("tracking", SAMPLES=period, PREROLL=512, LOOP=1, TOLERANCE=tolerance,
+                 CYCLE_LIMIT=4096, UPDATES=updates)
+
+    # Mute reference 1 with a faster lambda, so that 600 updates a chain wind P up as far as
+    # 2,400 updates do at the reset lambda. The stimulus is noisier than the tracking case's,
+    # because only noise turns a wound-up P into a visible tap jump when the reference resumes.
+    muted = 1
+    fast_lambda = 0xFE00
+    silent_updates = 600
+    noise = 32.0
+    muted_i = ref_i.copy()
+    muted_q = ref_q.copy()
+    muted_i[:, muted] = 0
+    muted_q[:, muted] = 0
+    noisy_rng = np.random.default_rng(6007)
+    loud = [echo(ref_i, ref_q, truth[c], noisy_rng, noise, circular=True) for c in range(4)]
+    quiet = [echo(muted_i, muted_q, truth[c], noisy_rng, noise, circular=True) for c in range(4)]
+    loud_i = [pair[0] for pair in loud]
+    loud_q = [pair[1] for pair in loud]
+    quiet_i = [pair[0] for pair in quiet]
+    quiet_q = [pair[1] for pair in quiet]
+
+    # Check taps 2 to 4 updates a chain after the reference resumes, where a wound-up P jumps furthest.
+    tolerance = 60
+    spacing = 59
+    results = {}
+    for floor in (energy_floor, 0):
+        trackers = [ChainTracker(truth[c], load_taps(truth[c], init_p), fast_lambda, floor) for c in range(4)]
+        sample = track(ref_i, ref_q, loud_i, loud_q, trackers, updates, 512, spacing, lag)
+        before = largest_entry(trackers)
+        sample = track(muted_i, muted_q, quiet_i, quiet_q, trackers, silent_updates, sample, spacing, lag)
+        during = largest_entry(trackers)
+        early = []
+        for _ in range(4):
+            sample = track(ref_i, ref_q, loud_i, loud_q, trackers, 1, sample, spacing, lag)
+            early.append(tap_error(trackers, truth))
+        track(ref_i, ref_q, loud_i, loud_q, trackers, updates, sample, spacing, lag)
+        final = tap_error(trackers, truth)
+        results[floor] = (before, during, early[1:], final)
+        print("muted tracking: energy floor %d, largest P entry %d before and %d after %d updates a chain"
+              " muted, tap error %s LSB 2 to 4 updates after the reference resumes and %d LSB at the end"
+              % (floor, before, during, silent_updates, early[1:], final))
+    before, during, early, final = results[energy_floor]
+    assert during <= 2 * before, "P wound up despite the per-reference floor"
+    assert max(early + [final]) <= 0.75 * tolerance, "protected taps too close to the tolerance"
+    assert min(results[0][2]) >= 1.3 * tolerance, "unprotected taps do not jump past the tolerance"
+
+    write_streams("muted_tracking", ref_i, ref_q, loud_i, loud_q)
+    write_hex("muted_tracking", "ref_muted.hex", [pack_bus([(muted_i[n, r], muted_q[n, r]) for r in range(4)])
+                                                   for n in range(period)], 32)
+    write_hex("muted_tracking", "rx_muted.hex", [pack_bus([(quiet_i[c][n], quiet_q[c][n]) for c in range(4)])
+                                                  for n in range(period)], 32)
+    write_hex("muted_tracking", "taps.hex", slots_to_image(truth), 8)
+    write_hex("muted_tracking", "expect_taps.hex", slots_to_image(truth), 8)
+    write_params("muted_tracking", SAMPLES=period, PREROLL=512, LOOP=1, LAMBDA=fast_lambda,
+                 TOLERANCE=tolerance, MUTED=1 << muted, CYCLE_LIMIT=4096, UPDATES=silent_updates)
+
+
+def main():
+    began = time.time()
+    for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_tracking):
+        print("running %s" % step.__name__)
+        step()
+    print("cases written to %s in %.1f s" % (os.path.relpath(CASES, ROOT), time.time() - began))
+
+
+if __name__ == "__main__":
+    main()
