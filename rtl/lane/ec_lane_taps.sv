@@ -1,0 +1,89 @@
+// Lane tap banks
+
+module ec_lane_taps (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              write,
+  input  logic [4:0]        write_index,
+  input  logic              write_valid,
+  input  logic [7:0]        write_delay,
+  input  logic [17:0]       write_re,
+  input  logic [17:0]       write_im,
+  input  logic              commit,
+  output logic [27:0]       active_valid,
+  output logic [27:0][7:0]  active_delay,
+  output logic [27:0][17:0] active_re,
+  output logic [27:0][17:0] active_im,
+  output logic [27:0]       shadow_valid,
+  output logic [27:0][7:0]  shadow_delay
+);
+
+  logic [27:0][17:0] shadow_re;
+  logic [27:0][17:0] shadow_im;
+  logic              active_clk;
+  logic              active_enable;
+
+  // Give each shadow entry its own gated clock to spare a load multiplexer on the shared write bus.
+  for (genvar entry = 0; entry < 28; entry++) begin : g_shadow
+    logic        entry_clk;
+    logic        entry_enable;
+    logic        entry_valid;
+    logic [7:0]  entry_delay;
+    logic [17:0] entry_re;
+    logic [17:0] entry_im;
+
+    assign entry_enable = ~rst_n | (write & (write_index == 5'(entry)));
+
+    ec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry_valid <= 1'b0;
+      end else begin
+        entry_valid <= write_valid;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      entry_delay <= write_delay;
+      entry_re <= write_re;
+      entry_im <= write_im;
+    end
+
+    assign shadow_valid[entry] = entry_valid;
+    assign shadow_delay[entry] = entry_delay;
+    assign shadow_re[entry] = entry_re;
+    assign shadow_im[entry] = entry_im;
+  end
+
+  // copy the shadow bank on commit
+  assign active_enable = ~rst_n | commit;
+
+  ec_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (active_enable),
+    .scan_en   (scan_en),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
+      active_valid <= '0;
+    end else begin
+      active_valid <= shadow_valid;
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
+    active_delay <= shadow_delay;
+    active_re <= shadow_re;
+    active_im <= shadow_im;
+  end
+
+endmodule
