@@ -1,26 +1,18 @@
 #!/usr/bin/env python3
-"""Estimator arithmetic, bit-exact.
+"""Estimator arithmetic, bit-exact."""
 
-Every value is a Python integer or a (real, imag) pair of integers.  The
-functions follow the estimator's datapath operation by operation, so the
-RTL and this model agree on every bit.
-
-Formats
-  G^-1 and P entry  32-bit I and Q, P_int = 2^48 inv(G_int) after pursuit,
-                    where G_int holds the lanes' Gram words (scale 2^30).
-                    In tracking the same word is 2^57 inv(R_int), R_int being
-                    the sum of lambda^k u u^H over 16-bit regressor integers.
-                    Both agree because R_int is about 512 G_int for
-                    lambda = 1 - 2^-9, so no rescaling is needed at hand-over.
-  z, b, E           the lanes' 32-bit words (scale 2^30 of mean power)
-  vector operand    18-bit mantissa per component, one shared exponent
-  reciprocal        17-bit quotient q and shift, 1/x ~ q / 2^shift
-  tap h             18-bit Q3.15
-  SCHUR_FLOOR       Gram units (same scale as E)
-  ENERGY_FLOOR      sum of |u|^2 over one reference's taps, 16-bit integers
-  INIT_P            P diagonal in the 2^57 tracking scale
-  LAMBDA            lambda = LAMBDA / 65536, gamma kept at scale 2^16
-"""
+# Number formats, all integers. Values are Python integers or (I, Q) pairs.
+# A G^-1 or P entry is 32-bit I and Q. After pursuit the word is 2^48 inv(G_int),
+# G_int being the lanes' Gram words (mean power at scale 2^30). In tracking the same
+# word is 2^57 inv(R_int), R_int being the sum of lambda^k u u^H over 16-bit regressor
+# integers. R_int is about 512 G_int for lambda = 1 - 2^-9, so no rescaling is needed
+# when tracking takes over the pursuit's matrix.
+# Vector operands are 18-bit mantissas with one shared exponent per vector.
+# A reciprocal is a 17-bit quotient q and a shift, 1/x ~ q / 2^shift.
+# Taps are 18-bit Q3.15. Gamma is kept at scale 2^16, lambda = LAMBDA / 65536.
+# SCHUR_FLOOR is in Gram units, like E. ENERGY_FLOOR compares with the sum of |u|^2
+# over one reference's taps in 16-bit integers. INIT_P is a P diagonal at scale 2^57.
+# Matrix-vector products drop their low MATVEC_DROP bits before they are summed.
 
 P_FRAC = 48
 RLS_FRAC = 57
