@@ -1,0 +1,34 @@
+# Libraries and design
+
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# read the timing libraries
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+
+# read the last stage, or the netlist with its technology, cells and macros
+if {[info exists ::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $level
+}
+read_sdc $::env(FLOW_SDC)
+
+# set wire models
+source $platform/setRC.tcl
+
+# Price clock wires as M5, where the tree is routed, because the platform's clock estimate is near three times its resistance.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,40 @@
+# Power grid
+
+source [file join [file dirname [info script]] open.tcl]
+
+# connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell rails and straps
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -pitch $strap_pitch_m5 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -pitch $strap_pitch_m6 -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The deck wants 45 nm between V6 cuts, and the default via array leaves 34, so give the M6-M7 vias a wider pitch.
+if {$grid_top_layer eq "M7"} {
+  add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7 -offset 2.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# SRAM supply pins are M4 bars, joined by the M5 straps above them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Partitions bring their supplies up on M6, which the top's M7 straps cross.
+if {$level eq "griffin_ec"} {
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells {ec_lane ec_estimator} -halo 0
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,44 @@
+# Estimator settings
+
+# floorplan
+set core_utilization 52
+set die_width 89.856
+set die_height 177.120
+set core_margin 1.080
+set macro_halo 2.0
+set gram_macro fakeram_256x64
+set support_macro fakeram_32x46
+set tap_distance 25
+
+# pins
+set pin_layer_vertical M5
+set pin_pitch_north 0.096
+set south_pins {}
+set north_pins {
+  scan_en scan_in scan_out
+  reg_valid reg_write reg_addr reg_wdata reg_ack reg_rdata
+  le_data le_valid el_data el_valid
+  clk_core rst_n
+  seq_valid seq_op seq_first seq_count seq_ready seq_done
+}
+
+# power grid
+set grid_top_layer M6
+set strap_width_m5 0.120
+set strap_pitch_m5 5.400
+set strap_width_m6 0.288
+set strap_pitch_m6 5.400
+
+# scan
+set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
+set scan_sync_first_stage {}
+
+# placement
+set place_density 0.64
+set min_routing_layer M2
+set max_routing_layer M6
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 30

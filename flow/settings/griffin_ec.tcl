@@ -1,0 +1,68 @@
+# Top settings
+
+# floorplan
+set die_width 629.856
+set die_height 219.240
+set core_margin 1.080
+set macro_halo 2.0
+set strip_height 25.0
+set snapshot_macro fakeram_256x128
+set snapshot_columns_x {6.048 26.784}
+set snapshot_y 30.240
+set partition_row_y 30.240
+set partition_row_start_x 50.112
+set partition_channel 6.0
+set tap_distance 25
+
+# pins
+set frontend_pin_layer M7
+set frontend_track_offset 0.016
+set frontend_track_pitch 0.064
+set frontend_pin_step 6
+set frontend_groups {
+  fe_ref 312
+  fe_rx 1562
+  clk_core 2812
+  fe_res 3125
+}
+set frontend_groups_eco {
+  fe_ref 312
+  fe_rx 1562
+  clk_core 2812
+  fe_res 4375
+}
+set eco_residual_chain_order {3 2 1 0}
+set west_pin_pitch 0.768
+set west_config_layer M6
+set west_config_y 120.000
+set west_config_pins {
+  cfg_clk cfg_rst_n cfg_in_data cfg_in_valid cfg_in_ready
+  cfg_out_data cfg_out_valid cfg_out_ready
+}
+set west_scan_layer M4
+set west_scan_y 40.032
+set west_scan_pins {core_rst_n scan_en scan_in scan_out}
+
+# power grid
+set grid_top_layer M7
+set strap_width_m5 0.120
+set strap_pitch_m5 5.400
+set strap_width_m6 0.288
+set strap_pitch_m6 5.400
+set strap_width_m7 0.544
+set strap_pitch_m7 10.880
+
+# scan
+set scan_chains {20 clk_core 21 clk_core 22 clk_core 23 cfg_clk}
+set scan_sync_first_stage {*.meta*}
+
+# placement
+set asynchronous_inputs {core_rst_n cfg_rst_n}
+set place_density 0.55
+set min_routing_layer M2
+set max_routing_layer M7
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 30
