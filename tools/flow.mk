@@ -1,0 +1,170 @@
+# Physical flow
+
+FLOW_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LAYPNR ?= laypnr
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+# slow corner libraries, macros last because the first one sets the units
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+SRAM_NAMES := fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeram_32x46
+SRAM_LIBS := $(SRAM_NAMES:%=$(FLOW_LIB_DIR)/%.lib)
+SRAM_LEFS := $(SRAM_NAMES:%=$(PLATFORM_DIR)/lef/%.lef)
+SYNTH_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*
+
+# sources and constraints of each level
+RTL_COMMON := rtl/pkg/ec_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_ec_lane ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+RTL_ec_estimator ?= $(RTL_COMMON) $(sort $(wildcard rtl/est/*.sv))
+RTL_griffin_ec ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/est/*.sv rtl/top/*.sv))
+BLACKBOXES_griffin_ec := ec_lane ec_estimator
+FLOW_SDC_ec_lane ?= constraints/ec_lane.flow.sdc
+FLOW_SDC_ec_estimator ?= constraints/ec_estimator.flow.sdc
+FLOW_SDC_griffin_ec ?= constraints/griffin_ec.flow.sdc
+
+# The top reads each partition as a block, by the abstract and slow view of its routed layout.
+BLOCK_LEFS_griffin_ec := build/ec_lane/ec_lane.lef build/ec_estimator/ec_estimator.lef
+BLOCK_LIBS_griffin_ec := build/ec_lane/ec_lane_slow.lib build/ec_estimator/ec_estimator_slow.lib
+
+FLOW_LEVELS := ec_lane ec_estimator griffin_ec
+LAYOUT_STAGES := floorplan scan_swap pins pdn scan_stitch place cts route
+LAYOUT_COMMON := flow/open.tcl
+LAYOUT_KEY = $(FLOW_THREADS) $(CELL_LIBS) $(SRAM_LIBS) $(SRAM_LEFS)
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# Rewrite a stamp only when the sha256 of its inputs changes, so that a stage reruns on content, not on time.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(2)" | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+define level_rules
+
+# synthesis
+build/$(1)/synth.sha: $$(RTL_$(1)) $$(FLOW_SDC_$(1)) tools/synth.tcl tools/synth_report.sh tools/flow.mk FORCE
+	$$(call stamp,$(1),$$(FLOW_THREADS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(CELL_LIBS) $$(SRAM_LIBS))
+
+build/$(1)/synth.v: build/$(1)/synth.sha
+	@echo "synthesis of $(1)"
+	@mkdir -p build/$(1)/logs
+	@rm -rf build/$(1)/sources
+	@for file in $$(RTL_$(1)); do mkdir -p build/$(1)/sources/$$$$(dirname $$$$file); cp $$$$file build/$(1)/sources/$$$$file; done
+	@SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) FLOW_THREADS=$$(FLOW_THREADS) \
+	SYNTH_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_SDC=$$(FLOW_SDC_$(1)) \
+	SYNTH_SOURCES="$$(addprefix build/$(1)/sources/,$$(RTL_$(1)))" \
+	$$(GATESYN) tools/synth.tcl > build/$(1)/logs/synth.log 2>&1 || (tail -20 build/$(1)/logs/synth.log; exit 1)
+	@tools/synth_report.sh build/$(1)/synth_cells.rpt | tee build/$(1)/synth_summary.txt
+
+synth-$(1): build/$(1)/synth.v
+
+# layout stages
+build/$(1)/floorplan.sha: build/$(1)/synth.v flow/floorplan.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/scan_swap.sha: build/$(1)/floorplan.odb flow/scan_swap.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/pins.sha: build/$(1)/scan_swap.odb flow/pins.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY) $$(PIN_REVISION))
+build/$(1)/pdn.sha: build/$(1)/pins.odb flow/pdn.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/scan_stitch.sha: build/$(1)/pdn.odb flow/scan_stitch.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/place.sha: build/$(1)/scan_stitch.odb flow/place.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/route.sha: build/$(1)/cts.odb flow/route.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+
+build/$(1)/floorplan.odb: STAGE_ENV = NETLIST=build/$(1)/synth.v
+build/$(1)/scan_swap.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/floorplan.odb
+build/$(1)/pins.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/scan_swap.odb PIN_REVISION=$$(PIN_REVISION)
+build/$(1)/pdn.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pins.odb
+build/$(1)/scan_stitch.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pdn.odb
+build/$(1)/place.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/scan_stitch.odb
+build/$(1)/cts.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/place.odb
+build/$(1)/route.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/cts.odb
+
+$$(LAYOUT_STAGES:%=build/$(1)/%.odb): build/$(1)/%.odb: build/$(1)/%.sha
+	@echo "$$* of $(1)"
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@$$(STAGE_ENV) LEVEL=$(1) BUILD_DIR=build/$(1) STAGE_OUTPUT=$$@ \
+	PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=$$(FLOW_SDC_$(1)) \
+	FLOW_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS) $$(BLOCK_LIBS_$(1))" MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" \
+	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/$$*.log flow/$$*.tcl > /dev/null \
+	  || (tail -30 build/$(1)/logs/$$*.log; rm -f $$@; exit 1)
+	@test -s $$@ || (echo "$$* of $(1) wrote no database"; exit 1)
+
+$$(LAYOUT_STAGES:%=%-$(1)): %-$(1): build/$(1)/%.odb
+
+build/$(1)/place.def build/$(1)/place.v: build/$(1)/place.odb
+
+build/$(1)/final.def: build/$(1)/route.odb
+
+# layout merged with the cells' drawings
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+	@echo "gds of $(1)"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=$$< GDS=$$@ MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" \
+	$$(KLAYOUT) -zz -r flow/gds.py > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
+
+gds-$(1): build/$(1)/final.gds
+
+# picture of the placed layout
+build/flow/$(1).png: build/$(1)/place.def flow/image.tcl
+	@mkdir -p build/flow
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/place.def IMAGE=$$(abspath $$@) \
+	MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" \
+	$$(OPENROAD) -exit -no_init -no_splash -threads $$(FLOW_THREADS) flow/image.tcl > build/$(1)/logs/image.log 2>&1 \
+	  || (tail -20 build/$(1)/logs/image.log; exit 1)
+
+image-$(1): build/flow/$(1).png
+
+.PHONY: synth-$(1) image-$(1) gds-$(1) $$(LAYOUT_STAGES:%=%-$(1))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition views for the top, one session a corner
+VIEW_SOURCE ?= route
+CORNER_LIBS_slow = $(CELL_LIBS)
+CORNER_LIBS_typical = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2[0-2]*.lib*)))
+CORNER_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-2]*.lib*)))
+VIEW_CORNERS := slow typical fast
+
+define view_rules
+build/$(1)/$(1).lef: build/$(1)/$$(VIEW_SOURCE).odb flow/abstract.tcl
+	@echo "abstract of $(1)"
+	@LEVEL=$(1) STAGE_INPUT=$$< ABSTRACT_LEF=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS)" \
+	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/abstract.log flow/abstract.tcl > /dev/null \
+	  || (tail -30 build/$(1)/logs/abstract.log; exit 1)
+
+$$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib): build/$(1)/$(1)_%.lib: build/$(1)/$$(VIEW_SOURCE).odb flow/abstract.tcl constraints/$(1).views.sdc
+	@echo "$$* timing view of $(1)"
+	@LEVEL=$(1) STAGE_INPUT=$$< VIEW_LIB=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CORNER_LIBS_$$*) $$(SRAM_LIBS)" \
+	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/view_$$*.log flow/abstract.tcl > /dev/null \
+	  || (tail -30 build/$(1)/logs/view_$$*.log; exit 1)
+
+views-$(1): build/$(1)/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib)
+
+.PHONY: views-$(1)
+endef
+
+$(foreach level,ec_lane ec_estimator,$(eval $(call view_rules,$(level))))
+
+include tools/eqcheck.mk
+
+# placement of the main partition and its proof, as CI runs them
+flow-ci: place-ec_lane eqcheck-ec_lane
+
+.PHONY: flow-ci
