@@ -19,6 +19,8 @@ module ec_top_regs (
   localparam logic [7:0] ADDR_SCRATCH = 8'h01;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_CORE_RESETS = 8'h03;
+  localparam logic [7:0] ADDR_CORRELATORS = 8'h04;
+  localparam logic [31:0] CORRELATORS_VALUE = 32'(ec_pkg::NUM_CORRELATORS);
 
   logic [31:0] scratch;
   logic [7:0]  core_resets;
@@ -63,6 +65,7 @@ module ec_top_regs (
         ADDR_SCRATCH: reg_rdata <= scratch;
         ADDR_STATUS: reg_rdata <= {30'd0, snapshot_full, sequencer_busy};
         ADDR_CORE_RESETS: reg_rdata <= {24'd0, core_resets};
+        ADDR_CORRELATORS: reg_rdata <= CORRELATORS_VALUE;
         default: reg_rdata <= '0;
       endcase
     end
