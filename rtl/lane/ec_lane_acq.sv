@@ -60,7 +60,8 @@ module ec_lane_acq
 );
 
   localparam int N = NUM_CORRELATORS;
-  localparam int GRAM_SLOTS = (N < 4) ? N : 4;
+  localparam int SWEEP_CORRS = (N < 4) ? N : 4;
+  localparam int GRAM_SLOTS = SWEEP_CORRS;
   localparam int NUM_SUBPASSES = (NUM_CANDIDATES + N - 1) / N;
   localparam logic [9:0] LAST_SUB = 10'(NUM_SUBPASSES - 1);
   localparam int PIPE = 4;
@@ -231,7 +232,7 @@ module ec_lane_acq
   logic        capture_active;
   logic [8:0]  capture_count;
   logic        capture_sample;
-  logic [31:0] capture_y_even;
+  logic [31:0] capture_y_even_n;
   logic [31:0] capture_r_even;
   logic [31:0] capture_r;
   logic [16:0] magnitude;
@@ -266,9 +267,10 @@ module ec_lane_acq
     end
   end
 
+  // Keep the even sample inverted, so that the flop's inverted output drives the macro directly.
   always_ff @(posedge clk) begin
     if (capture_sample && !capture_count[0]) begin
-      capture_y_even <= rx_data;
+      capture_y_even_n <= ~rx_data;
       capture_r_even <= capture_r;
     end
   end
@@ -389,7 +391,7 @@ module ec_lane_acq
   assign rxsnap_enable = (capture_sample & capture_count[0]) | received_grant;
   assign rxsnap_write = capture_sample & capture_count[0];
   assign rxsnap_addr = rxsnap_write ? capture_count[8:1] : received_read_addr;
-  assign rxsnap_wdata = {rx_data, capture_y_even};
+  assign rxsnap_wdata = {rx_data, ~capture_y_even_n};
 
   assign residual_grant = residual_read & ~(capture_sample & capture_count[0]) & ~residual_write & ((mode == PASS) | ((mode == RESIDUAL) & ~residual_first));
   assign ressnap_enable = (capture_sample & capture_count[0]) | residual_write | residual_grant;
@@ -506,8 +508,6 @@ module ec_lane_acq
   logic signed [17:0]  corr_a_re [N];
   logic signed [17:0]  corr_a_im [N];
   logic [31:0]         corr_b [N];
-  logic signed [34:0]  corr_product_re [N];
-  logic signed [34:0]  corr_product_im [N];
   logic signed [41:0]  corr_acc_re [N];
   logic signed [41:0]  corr_acc_im [N];
   logic signed [33:0]  corr_hold_re [N];
@@ -527,12 +527,14 @@ module ec_lane_acq
 
     always_comb begin
       select_ref = candidate[1:0];
-      if (in_atom) begin
-        select_ref = atom_ref;
-      end else if (in_gram) begin
-        select_ref = (j < GRAM_SLOTS) ? gram_ref[j % 4] : 2'd0;
-      end else if (in_residual) begin
-        select_ref = (j < 4) ? residual_ref[j % 4] : 2'd0;
+      if (j < SWEEP_CORRS) begin
+        if (in_atom) begin
+          select_ref = atom_ref;
+        end else if (in_gram) begin
+          select_ref = gram_ref[j % 4];
+        end else if (in_residual) begin
+          select_ref = residual_ref[j % 4];
+        end
       end
     end
 
@@ -549,6 +551,8 @@ module ec_lane_acq
         corr_enable[j] = pass_word & candidate_ok & (high ? (pass_index_now < 10'd512) : (pass_index_now != 10'd0));
         corr_first[j] = high ? (pass_index_now == 10'd0) : (pass_index_now == 10'd1);
         corr_last[j] = high ? (pass_index_now == 10'd511) : (pass_index_now == 10'd512);
+      end else if (j >= SWEEP_CORRS) begin
+        corr_enable[j] = 1'b0;
       end else if (in_atom) begin
         corr_enable[j] = (j < 2) & atom_enable;
         corr_first[j] = atom_n[8:0] == 9'd0;
@@ -569,18 +573,19 @@ module ec_lane_acq
       end
     end
 
-    ec_lane_correlator u_correlator (
+    ec_lane_correlator #(
+      .SWEEPS (j < SWEEP_CORRS)
+    ) u_correlator (
       .clk        (corr_clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .enable     (corr_enable[j]),
       .first      (corr_first[j]),
       .last       (corr_last[j]),
+      .load       (in_residual),
       .a_re       (corr_a_re[j]),
       .a_im       (corr_a_im[j]),
       .b          (corr_b[j]),
-      .product_re (corr_product_re[j]),
-      .product_im (corr_product_im[j]),
       .acc_re     (corr_acc_re[j]),
       .acc_im     (corr_acc_im[j]),
       .hold_re    (corr_hold_re[j]),
@@ -623,8 +628,12 @@ module ec_lane_acq
 
   // update the residual
   logic [2:0]        update_valid;
-  logic [2:0][8:0]   update_n;
-  logic [2:0][31:0]  update_base;
+  logic [8:0]        update_index_early;
+  logic [8:0]        update_index_middle_n;
+  logic [8:0]        update_index_late;
+  logic [31:0]       update_base_early;
+  logic [31:0]       update_base_middle_n;
+  logic [31:0]       update_base_late;
   logic              new_valid;
   logic [8:0]        new_n;
   logic [31:0]       new_r;
@@ -642,9 +651,15 @@ module ec_lane_acq
     end
   end
 
+  // Hold the middle stage inverted. The flops have only an inverted output, so no stage then needs
+  // an inverter of its own.
   always_ff @(posedge clk) begin
-    update_n <= {update_n[1:0], residual_n[8:0]};
-    update_base <= {update_base[1:0], residual_first ? received_head : residual_head};
+    update_index_early <= residual_n[8:0];
+    update_index_middle_n <= ~update_index_early;
+    update_index_late <= ~update_index_middle_n;
+    update_base_early <= residual_first ? received_head : residual_head;
+    update_base_middle_n <= ~update_base_early;
+    update_base_late <= ~update_base_middle_n;
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_update
@@ -652,12 +667,12 @@ module ec_lane_acq
     logic signed [40:0] total;
     logic signed [40:0] rounded;
 
-    assign base = residual_first ? (41'($signed(update_base[2][16 * part +: 16])) <<< 15) : (41'($signed(update_base[2][16 * part +: 16])) <<< 16);
+    assign base = residual_first ? (41'($signed(update_base_late[16 * part +: 16])) <<< 15) : (41'($signed(update_base_late[16 * part +: 16])) <<< 16);
 
     always_comb begin
       total = base;
-      for (int j = 0; j < N; j++) begin
-        total = total - 41'((part == 0) ? corr_product_re[j] : corr_product_im[j]);
+      for (int j = 0; j < SWEEP_CORRS; j++) begin
+        total = total - 41'((part == 0) ? corr_acc_re[j] : corr_acc_im[j]);
       end
     end
 
@@ -670,7 +685,7 @@ module ec_lane_acq
   end
 
   always_ff @(posedge clk) begin
-    new_n <= update_n[2];
+    new_n <= update_index_late;
     if (new_valid && !new_n[0]) begin
       new_r_even <= new_r;
     end
@@ -1099,7 +1114,7 @@ module ec_lane_acq
 
   always_comb begin
     result_acc = corr_acc_re[0];
-    for (int j = 0; j < N; j++) begin
+    for (int j = 0; j < SWEEP_CORRS; j++) begin
       if (tx_kind == MSG_ATOM) begin
         if (j == 0 && word_index == 5'd2) begin
           result_acc = corr_acc_re[j];

@@ -48,8 +48,8 @@ module ec_lane_canceller (
   logic        pause;
   logic        empty;
 
-  logic signed [34:0] product_re [4];
-  logic signed [34:0] product_im [4];
+  logic signed [41:0] product_re [4];
+  logic signed [41:0] product_im [4];
 
   // Hold phase 6 until the first live word after reset, which then finds its delay-0 operand waiting
   // and an empty sum. Live words come a whole number of periods apart, so the count then runs on
@@ -181,6 +181,12 @@ module ec_lane_canceller (
     logic signed [18:0] operand_sum;
     logic signed [18:0] operand_diff;
     logic [31:0]       operand_b;
+    logic signed [26:0] p0_high;
+    logic signed [27:0] p0_low;
+    logic signed [26:0] p1_high;
+    logic signed [27:0] p1_low;
+    logic signed [26:0] p2_high;
+    logic signed [27:0] p2_low;
 
     // classify the entries
     for (genvar e = 0; e < 7; e++) begin : g_entry
@@ -362,25 +368,35 @@ module ec_lane_canceller (
     assign operand_x[32 * r +: 32] = operand_b;
 
     ec_lane_cmul u_cmul (
-      .clk    (clk),
-      .a_re   (operand_re),
-      .a_sum  (operand_sum),
-      .a_diff (operand_diff),
-      .b_re   (operand_b[15:0]),
-      .b_im   (operand_b[31:16]),
-      .p_re   (product_re[r]),
-      .p_im   (product_im[r])
+      .clk     (clk),
+      .a_re    (operand_re),
+      .a_sum   (operand_sum),
+      .a_diff  (operand_diff),
+      .b_re    (operand_b[15:0]),
+      .b_im    (operand_b[31:16]),
+      .p0_high (p0_high),
+      .p0_low  (p0_low),
+      .p1_high (p1_high),
+      .p1_low  (p1_low),
+      .p2_high (p2_high),
+      .p2_low  (p2_low)
     );
+
+    // join the halves
+    assign product_re[r] = (42'(p1_high) <<< 8) + 42'(p1_low) - (42'(p0_high) <<< 8) - 42'(p0_low);
+    assign product_im[r] = (42'(p1_high) <<< 8) + 42'(p1_low) + (42'(p2_high) <<< 8) + 42'(p2_low);
   end
 
-  // sum the echo
+  // Sum the four products in the cycle that joins their halves, so that only the sum is registered.
   logic signed [41:0] product_sum_re;
   logic signed [41:0] product_sum_im;
   logic signed [41:0] echo_re;
   logic signed [41:0] echo_im;
 
-  assign product_sum_re = 42'(product_re[0]) + 42'(product_re[1]) + 42'(product_re[2]) + 42'(product_re[3]);
-  assign product_sum_im = 42'(product_im[0]) + 42'(product_im[1]) + 42'(product_im[2]) + 42'(product_im[3]);
+  always_ff @(posedge clk) begin
+    product_sum_re <= product_re[0] + product_re[1] + product_re[2] + product_re[3];
+    product_sum_im <= product_im[0] + product_im[1] + product_im[2] + product_im[3];
+  end
 
   // Products leave the multipliers two cycles after their operands. Phase 3 therefore opens a
   // sample's sum, and phase 2 brings its delay-0 products.
@@ -408,7 +424,7 @@ module ec_lane_canceller (
   end
 
   // delay the receive sample
-  logic [31:0]        rx_stage4;
+  logic [31:0]        rx_stage4_n;
   logic [31:0]        rx_stage5;
   logic               valid_stage4;
   logic               valid_stage5;
@@ -434,10 +450,11 @@ module ec_lane_canceller (
     end
   end
 
-  // Take cancel enable with the sample as it enters the lane.
+  // Take cancel enable with the sample as it enters the lane. Stage 4 holds the sample inverted, so
+  // that stage 5 takes the flop's inverted output without an inverter.
   always_ff @(posedge clk) begin
-    rx_stage4 <= rx_data;
-    rx_stage5 <= rx_stage4;
+    rx_stage4_n <= ~rx_data;
+    rx_stage5 <= ~rx_stage4_n;
     cancel_stage4 <= cancel_enable;
     cancel_stage5 <= cancel_stage4;
   end
@@ -464,6 +481,7 @@ module ec_lane_canceller (
   // round and saturate
   logic [15:0] round_re;
   logic [15:0] round_im;
+  logic [31:0] res_data_n;
 
   ec_lane_round #(
     .IN_WIDTH  (42),
@@ -491,8 +509,11 @@ module ec_lane_canceller (
     end
   end
 
+  // Hold the residual inverted, so that the flops' inverted outputs drive the pins.
   always_ff @(posedge clk) begin
-    res_data <= {round_im, round_re};
+    res_data_n <= ~{round_im, round_re};
   end
+
+  assign res_data = ~res_data_n;
 
 endmodule

@@ -7,12 +7,17 @@ module ec_lane_cmul (
   input  logic signed [18:0] a_diff,
   input  logic signed [15:0] b_re,
   input  logic signed [15:0] b_im,
-  output logic signed [34:0] p_re,
-  output logic signed [34:0] p_im
+  output logic signed [26:0] p0_high,
+  output logic signed [27:0] p0_low,
+  output logic signed [26:0] p1_high,
+  output logic signed [27:0] p1_low,
+  output logic signed [26:0] p2_high,
+  output logic signed [27:0] p2_low
 );
 
   // Split each of P0 = (Ar+Ai)Bi, P1 = (Br+Bi)Ar and P2 = (Ai-Ar)Br at bit 8 of the B operand. The
-  // first stage then holds six short products, which meet the slow corner, and the second adds them.
+  // register holds six short products, which meet the slow corner. The user joins the halves in
+  // the sum that follows, so that no full-width product is registered and one adder tree does it all.
 
   logic signed [8:0]  b_sum_high;
   logic        [8:0]  b_sum_low;
@@ -22,19 +27,6 @@ module ec_lane_cmul (
   logic signed [27:0] p1_low_next;
   logic signed [26:0] p2_high_next;
   logic signed [27:0] p2_low_next;
-
-  logic signed [26:0] p0_high;
-  logic signed [27:0] p0_low;
-  logic signed [26:0] p1_high;
-  logic signed [27:0] p1_low;
-  logic signed [26:0] p2_high;
-  logic signed [27:0] p2_low;
-
-  logic signed [35:0] p0_full;
-  logic signed [35:0] p1_full;
-  logic signed [35:0] p2_full;
-  logic signed [35:0] re_full;
-  logic signed [35:0] im_full;
 
   // add the B halves apart
   assign b_sum_high = 9'($signed(b_re[15:8])) + 9'($signed(b_im[15:8]));
@@ -55,18 +47,6 @@ module ec_lane_cmul (
     p1_low <= p1_low_next;
     p2_high <= p2_high_next;
     p2_low <= p2_low_next;
-  end
-
-  // join the halves
-  assign p0_full = (36'(p0_high) <<< 8) + 36'(p0_low);
-  assign p1_full = (36'(p1_high) <<< 8) + 36'(p1_low);
-  assign p2_full = (36'(p2_high) <<< 8) + 36'(p2_low);
-  assign re_full = p1_full - p0_full;
-  assign im_full = p1_full + p2_full;
-
-  always_ff @(posedge clk) begin
-    p_re <= re_full[34:0];
-    p_im <= im_full[34:0];
   end
 
 endmodule

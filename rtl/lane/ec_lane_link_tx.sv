@@ -13,8 +13,9 @@ module ec_lane_link_tx (
   output logic        le_valid
 );
 
-  logic [4:0] remaining;
-  logic       fetched;
+  logic [4:0]  remaining;
+  logic        fetched;
+  logic [31:0] le_data_n;
 
   // Take the word for an index one cycle after its fetch, which gives a source time to read an SRAM.
   assign fetch = remaining != 5'd0;
@@ -37,15 +38,17 @@ module ec_lane_link_tx (
     end
   end
 
-  // drive the link
+  // Drive the link. The data is held inverted, so that the flops' inverted outputs drive the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       le_valid <= 1'b0;
-      le_data <= 32'd0;
+      le_data_n <= '1;
     end else begin
       le_valid <= fetched;
-      le_data <= fetched ? word : 32'd0;
+      le_data_n <= fetched ? ~word : '1;
     end
   end
+
+  assign le_data = ~le_data_n;
 
 endmodule

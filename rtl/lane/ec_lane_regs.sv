@@ -37,6 +37,7 @@ module ec_lane_regs (
   logic [31:0][17:0] tap_re_padded;
   logic [31:0][17:0] tap_im_padded;
   logic              corr_request;
+  logic [31:0]       reg_rdata_n;
 
   // Count live samples one cycle late, to keep the wide live valid net off the counter's carry.
   always_ff @(posedge clk) begin
@@ -127,21 +128,24 @@ module ec_lane_regs (
     end
   end
 
-  // Answer in the next cycle, or once the correlation buffer has been read.
+  // Answer in the next cycle, or once the correlation buffer has been read. The read data is held
+  // inverted, so that the flops' inverted outputs drive the pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
+      reg_rdata_n <= '1;
     end else begin
       reg_ack <= (reg_valid & ~corr_request) | corr_done;
       if (corr_done) begin
-        reg_rdata <= corr_value;
+        reg_rdata_n <= ~corr_value;
       end else if (reg_valid && !reg_write) begin
-        reg_rdata <= read_word;
+        reg_rdata_n <= ~read_word;
       end else begin
-        reg_rdata <= 32'd0;
+        reg_rdata_n <= '1;
       end
     end
   end
+
+  assign reg_rdata = ~reg_rdata_n;
 
 endmodule

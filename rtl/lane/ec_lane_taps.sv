@@ -21,17 +21,21 @@ module ec_lane_taps (
 
   logic [27:0][17:0] shadow_re;
   logic [27:0][17:0] shadow_im;
+  logic [27:0]       active_valid_n;
+  logic [27:0][7:0]  active_delay_n;
   logic              active_clk;
   logic              active_enable;
 
   // Give each shadow entry its own gated clock to spare a load multiplexer on the shared write bus.
+  // Hold each field true in one bank and inverted in the other, because the flops have only an
+  // inverted output and the commit copy then needs no inverter on its 1,260 bits.
   for (genvar entry = 0; entry < 28; entry++) begin : g_shadow
     logic        entry_clk;
     logic        entry_enable;
     logic        entry_valid;
     logic [7:0]  entry_delay;
-    logic [17:0] entry_re;
-    logic [17:0] entry_im;
+    logic [17:0] entry_re_n;
+    logic [17:0] entry_im_n;
 
     assign entry_enable = ~rst_n | (write & (write_index == 5'(entry)));
 
@@ -52,14 +56,14 @@ module ec_lane_taps (
 
     always_ff @(posedge entry_clk) begin
       entry_delay <= write_delay;
-      entry_re <= write_re;
-      entry_im <= write_im;
+      entry_re_n <= ~write_re;
+      entry_im_n <= ~write_im;
     end
 
     assign shadow_valid[entry] = entry_valid;
     assign shadow_delay[entry] = entry_delay;
-    assign shadow_re[entry] = entry_re;
-    assign shadow_im[entry] = entry_im;
+    assign shadow_re[entry] = ~entry_re_n;
+    assign shadow_im[entry] = ~entry_im_n;
   end
 
   // copy the shadow bank on commit
@@ -74,16 +78,19 @@ module ec_lane_taps (
 
   always_ff @(posedge active_clk) begin
     if (!rst_n) begin
-      active_valid <= '0;
+      active_valid_n <= '1;
     end else begin
-      active_valid <= shadow_valid;
+      active_valid_n <= ~shadow_valid;
     end
   end
 
   always_ff @(posedge active_clk) begin
-    active_delay <= shadow_delay;
+    active_delay_n <= ~shadow_delay;
     active_re <= shadow_re;
     active_im <= shadow_im;
   end
+
+  assign active_valid = ~active_valid_n;
+  assign active_delay = ~active_delay_n;
 
 endmodule
