@@ -12,7 +12,8 @@
 # Taps are 18-bit Q3.15. Gamma is kept at scale 2^16, lambda = LAMBDA / 65536.
 # SCHUR_FLOOR is in Gram units, like E. ENERGY_FLOOR compares with the sum of |u|^2
 # over one reference's taps in 16-bit integers. INIT_P is a P diagonal at scale 2^57.
-# Matrix-vector products drop their low MATVEC_DROP bits before they are summed.
+# Matrix-vector products drop their low MATVEC_DROP bits before they are summed, so that
+# every partial sum of a 16-term row fits the 32-bit accumulator word kept in the macros.
 
 P_FRAC = 48
 RLS_FRAC = 57
@@ -23,7 +24,8 @@ ENTRY_W = 32
 SCALAR_W = 48
 MAX_TAPS = 16
 MAX_TAPS_PER_REF = 7
-MATVEC_DROP = 16
+MATVEC_DROP = 22
+ACC_W = 32
 TRIANGLE_WORDS = 136
 Z_BASE = 136
 B_BASE = 152
@@ -103,7 +105,7 @@ def drop(product):
 
 
 def matvec(triangle, vector, size):
-    """triangle: dict address -> complex entry; vector: complex mantissas; size: rows used; returns P v / 2^16"""
+    """triangle: dict address -> complex entry; vector: complex mantissas; size: rows used; returns P v / 2^MATVEC_DROP"""
     acc = [(0, 0)] * size
     for col in range(size):
         column_sum = (0, 0)
@@ -115,6 +117,8 @@ def matvec(triangle, vector, size):
             column_sum = (column_sum[0] + product[0], column_sum[1] + product[1])
         product = drop(cmul(vector[col], triangle[tri_addr(col, col)]))
         acc[col] = (column_sum[0] + product[0], column_sum[1] + product[1])
+    for value in acc:
+        assert csat(value, ACC_W) == value, "matrix-vector sum exceeds the accumulator word"
     return acc
 
 

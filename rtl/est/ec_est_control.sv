@@ -77,7 +77,6 @@ module ec_est_control
   output logic [1:0]   engine_op,
   output logic [4:0]   engine_size,
   output logic [1:0]   engine_chain,
-  output logic [31:0]  engine_energy,
   output logic [15:0]  engine_slot_valid,
   output logic [31:0]  engine_slot_ref,
   output logic [3:0]   engine_ref_active,
@@ -87,10 +86,12 @@ module ec_est_control
   output logic         vec_write,
   output logic [3:0]   vec_index,
   output logic [35:0]  vec_data,
-  output logic [3:0]   acc_index,
-  input  logic [63:0]  acc_value,
+  output logic         result_read,
+  output logic [3:0]   result_index,
+  input  logic [63:0]  result_value,
 
   // result words into the Gram macros
+  input  logic [511:0] held_words,
   output logic [3:0]   result_write,
   output logic [31:0]  result_addr,
   output logic [255:0] result_wdata,
@@ -153,7 +154,6 @@ module ec_est_control
     S_TRACK_RLS,
     S_TRACK_RLS_WAIT,
     S_TRACK_READ,
-    S_TRACK_DATA,
     S_TRACK_UPDATE,
     S_TRACK_DONE
   } state_t;
@@ -168,8 +168,6 @@ module ec_est_control
   logic [7:0]  key_delay_q [64];
   logic [2:0]  ref_count [4][4];
   logic [3:0]  active;
-  logic [31:0] atom_energy [4];
-  logic [31:0] stash [4];
   logic [1:0]  new_ref [4];
   logic [7:0]  new_delay [4];
   logic [4:0]  taps_now;
@@ -211,12 +209,9 @@ module ec_est_control
   logic [3:0]  send_mask;
   logic        send_last;
   logic [3:0]  chunk;
-  logic [35:0] tap_buffer [4];
-  logic [1:0]  read_ref;
-  logic        read_pending;
-  logic        read_done;
-  logic [1:0]  pending_ref;
+  logic [35:0] tap_buffer;
   logic [1:0]  send_ref;
+  logic [1:0]  next_ref;
   logic        pending_acquisition;
   logic        pending_pass;
   logic        pending_load;
@@ -230,7 +225,9 @@ module ec_est_control
   logic [1:0]  track_chain;
   logic [3:0]  order [16];
   logic [4:0]  track_size;
-  logic [35:0] regressor_energy [4];
+  logic [35:0] energy_sum;
+  logic [1:0]  energy_sum_ref;
+  logic [3:0]  energy_above;
   logic [1:0]  energy_ref [4];
   logic [3:0]  energy_valid;
   logic [31:0] residual;
@@ -366,6 +363,7 @@ module ec_est_control
   assign sample = rx_word[32*track_chain +: 32];
 
   assign tap_value = support_rdata[35:0];
+  assign next_ref = first_ref(send_mask & ~((4'd2 << send_ref) - 4'd1));
   assign peak_active = active;
   assign engine_chain = chain;
 
@@ -412,9 +410,9 @@ module ec_est_control
         if (word_count == 5'd0) begin
           tx_word = {OP_RESIDUAL, 10'd0, send_mask, send_last, residual_first[chain], 4'd0, residual_delay[chain]};
         end else if (word_count[0]) begin
-          tx_word = 32'(signed'(tap_buffer[send_ref][17:0]));
+          tx_word = 32'(signed'(result_value[17:0]));
         end else begin
-          tx_word = 32'(signed'(tap_buffer[send_ref][35:18]));
+          tx_word = 32'(signed'(tap_buffer[35:18]));
         end
         tx_mask = 4'(1 << chain);
       end
@@ -423,11 +421,11 @@ module ec_est_control
         tx_mask = 4'(1 << chain);
       end
       S_WRITEBACK_REAL: begin
-        tx_word = 32'(signed'(tap_buffer[0][17:0]));
+        tx_word = 32'(signed'(tap_buffer[17:0]));
         tx_mask = 4'(1 << chain);
       end
       S_WRITEBACK_IMAG: begin
-        tx_word = 32'(signed'(tap_buffer[0][35:18]));
+        tx_word = 32'(signed'(tap_buffer[35:18]));
         tx_mask = 4'(1 << chain);
       end
       S_WRITEBACK_FILL: begin
@@ -451,22 +449,28 @@ module ec_est_control
     endcase
   end
 
-  // write lane results into the Gram macros
+  // Write lane results into the Gram macros, pairing each word with the one before it, which the peak
+  // search holds while no pass runs. The atom energy goes to word 232, where bordering reads it.
   always_comb begin
     result_write = '0;
     result_addr = '0;
     result_wdata = '0;
     for (int lane = 0; lane < 4; lane++) begin
       if (rx_word_valid[lane] && active[lane]) begin
+        if (rx_header[32*lane+28 +: 4] == OP_ATOM_RESULT && rx_word_index[5*lane +: 5] == 5'd1) begin
+          result_write[lane] = 1'b1;
+          result_addr[8*lane +: 8] = 8'd232;
+          result_wdata[64*lane +: 64] = {32'd0, held_words[128*lane +: 32]};
+        end
         if (rx_header[32*lane+28 +: 4] == OP_ATOM_RESULT && rx_word_index[5*lane +: 5] == 5'd2) begin
           result_write[lane] = 1'b1;
           result_addr[8*lane +: 8] = 8'd136 + 8'(taps_now);
-          result_wdata[64*lane +: 64] = {rx_word[32*lane +: 32], stash[lane]};
+          result_wdata[64*lane +: 64] = {rx_word[32*lane +: 32], held_words[128*lane + 32 +: 32]};
         end
         if (rx_header[32*lane+28 +: 4] == OP_GRAM_RESULT && rx_word_index[5*lane]) begin
           result_write[lane] = 1'b1;
           result_addr[8*lane +: 8] = 8'd152 + 8'(4 * group) + 8'(rx_word_index[5*lane+1 +: 4]);
-          result_wdata[64*lane +: 64] = {rx_word[32*lane +: 32], stash[lane]};
+          result_wdata[64*lane +: 64] = {rx_word[32*lane +: 32], held_words[128*lane + 64*rx_word_index[5*lane+1] +: 32]};
         end
       end
     end
@@ -479,11 +483,9 @@ module ec_est_control
       seq_seen <= 1'b0;
       energy_valid <= '0;
       residual <= '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        atom_energy[lane] <= '0;
-        stash[lane] <= '0;
-        regressor_energy[lane] <= '0;
-      end
+      energy_sum <= '0;
+      energy_sum_ref <= '0;
+      energy_above <= '0;
       for (int stage = 0; stage < 4; stage++) begin
         energy_ref[stage] <= '0;
       end
@@ -494,12 +496,6 @@ module ec_est_control
       for (int lane = 0; lane < 4; lane++) begin
         if (rx_message_done[lane] && rx_header[32*lane+28 +: 4] == got_opcode) begin
           got[lane] <= 1'b1;
-        end
-        if (rx_word_valid[lane]) begin
-          stash[lane] <= rx_word[32*lane +: 32];
-          if (rx_header[32*lane+28 +: 4] == OP_ATOM_RESULT && rx_word_index[5*lane +: 5] == 5'd0) begin
-            atom_energy[lane] <= rx_word[32*lane +: 32];
-          end
         end
       end
 
@@ -516,12 +512,18 @@ module ec_est_control
       for (int stage = 1; stage < 4; stage++) begin
         energy_ref[stage] <= energy_ref[stage-1];
       end
-      if (energy_valid[3]) begin
-        regressor_energy[energy_ref[3]] <= regressor_energy[energy_ref[3]] + 36'(power);
-      end
+      // The lane sends the regressor reference by reference, so one sum serves every reference in turn.
       if (state == S_TRACK_ORDER) begin
-        for (int ref_index = 0; ref_index < 4; ref_index++) begin
-          regressor_energy[ref_index] <= '0;
+        energy_sum <= '0;
+        energy_sum_ref <= '0;
+        energy_above <= {4{energy_floor == 32'd0}};
+      end else if (energy_valid[3]) begin
+        if (energy_ref[3] == energy_sum_ref) begin
+          energy_sum <= energy_sum + 36'(power);
+        end else begin
+          energy_above[energy_sum_ref] <= (energy_sum >= 36'(energy_floor));
+          energy_sum <= 36'(power);
+          energy_sum_ref <= energy_ref[3];
         end
       end
       // Clear the collected replies when a new round of messages starts, because no reply can arrive before its command.
@@ -547,15 +549,15 @@ module ec_est_control
   end
 
   // add the RLS step to a stored tap
-  assign updated_real = sat18(33'(signed'(tap_buffer[0][17:0])) + 33'(signed'(acc_value[31:0])));
-  assign updated_imag = sat18(33'(signed'(tap_buffer[0][35:18])) + 33'(signed'(acc_value[63:32])));
+  assign updated_real = sat18(33'(signed'(tap_value[17:0])) + 33'(signed'(result_value[31:0])));
+  assign updated_imag = sat18(33'(signed'(tap_value[35:18])) + 33'(signed'(result_value[63:32])));
 
   // drive the controller's support port
   always_comb begin
     support_request = 1'b0;
     support_write = 1'b0;
     support_index = {chain, slot[3:0]};
-    support_wdata = {cur_delay, cur_ref, acc_value[49:32], acc_value[17:0]};
+    support_wdata = {cur_delay, cur_ref, result_value[49:32], result_value[17:0]};
     case (state)
       S_TAP_WRITE: begin
         support_request = 1'b1;
@@ -565,10 +567,6 @@ module ec_est_control
         support_request = (chain_set != '0);
         support_write = 1'b1;
         support_wdata = '0;
-      end
-      S_RESIDUAL_READ: begin
-        support_request = !read_done && send_mask[read_ref];
-        support_index = {chain, scan_slot[read_ref]};
       end
       S_WRITEBACK_SLOT: begin
         support_request = cur_valid;
@@ -587,7 +585,30 @@ module ec_est_control
     endcase
   end
 
-  assign acc_index = slot[3:0];
+  // Read each result word of the datapath one cycle ahead of its use, and again while the support port waits.
+  always_comb begin
+    result_read = 1'b0;
+    result_index = slot[3:0];
+    case (state)
+      S_BORDER_WAIT: begin
+        result_read = engine_done && engine_accepted;
+        result_index = '0;
+      end
+      S_TAP_WRITE: begin
+        result_read = 1'b1;
+        result_index = support_grant ? slot[3:0] + 4'd1 : slot[3:0];
+      end
+      S_TRACK_READ: begin
+        result_read = 1'b1;
+      end
+      S_RESIDUAL_SEND: begin
+        result_read = (word_count == 5'd0) || !word_count[0];
+        result_index = (word_count == 5'd0) ? scan_slot[send_ref] : scan_slot[next_ref];
+      end
+      default: begin
+      end
+    endcase
+  end
   assign seq_request = (state == S_SEQ_REQUEST) && seq_ready;
   assign seq_request_op = seq_op_held;
   assign seq_request_first = (seq_op_held == SEQ_SWEEP) ? 10'd255 - 10'(window_high) : 10'd0;
@@ -617,7 +638,6 @@ module ec_est_control
         residual_delay[lane] <= '0;
         residual_left[lane] <= '0;
         scan_slot[lane] <= '0;
-        tap_buffer[lane] <= '0;
         rank[lane] <= '0;
         stamp[lane] <= '0;
         rls_count[lane] <= '0;
@@ -661,10 +681,7 @@ module ec_est_control
       scan_more <= 1'b0;
       send_mask <= '0;
       send_last <= 1'b0;
-      read_ref <= '0;
-      read_pending <= 1'b0;
-      read_done <= 1'b0;
-      pending_ref <= '0;
+      tap_buffer <= '0;
       send_ref <= '0;
       pending_acquisition <= 1'b0;
       pending_pass <= 1'b0;
@@ -689,13 +706,11 @@ module ec_est_control
       engine_start <= 1'b0;
       engine_op <= CMD_BORDER;
       engine_size <= '0;
-      engine_energy <= '0;
       load_error <= 1'b0;
     end else begin
       error_set <= 1'b0;
       skip_set <= 1'b0;
       engine_start <= 1'b0;
-      engine_energy <= atom_energy[chain];
       now <= now + 32'd1;
       track_enable_q <= track_enable;
 
@@ -1095,9 +1110,6 @@ module ec_est_control
           end
           slot <= slot + 5'd1;
           if (slot == 5'd15) begin
-            read_ref <= '0;
-            read_pending <= 1'b0;
-            read_done <= 1'b0;
             send_mask <= chunk;
             state <= S_RESIDUAL_READ;
             if (!scan_found) begin
@@ -1108,32 +1120,20 @@ module ec_est_control
           end
         end
 
-        // read the taps of the group, one reference a cycle
         S_RESIDUAL_READ: begin
           send_last <= !scan_more && ((residual_left[chain] & ~send_mask) == '0);
-          if (read_pending) begin
-            tap_buffer[pending_ref] <= tap_value;
-          end
-          read_pending <= 1'b0;
-          if (read_done) begin
-            word_count <= '0;
-            send_ref <= first_ref(send_mask);
-            if (!read_pending) begin
-              state <= S_RESIDUAL_SEND;
-            end
-          end else if (!send_mask[read_ref] || support_grant) begin
-            read_pending <= send_mask[read_ref];
-            pending_ref <= read_ref;
-            read_ref <= read_ref + 2'd1;
-            if (read_ref == 2'd3) begin
-              read_done <= 1'b1;
-            end
-          end
+          word_count <= '0;
+          send_ref <= first_ref(send_mask);
+          state <= S_RESIDUAL_SEND;
         end
 
-        // send the header and two words per reference
+        // Send the header and two words per reference. Each tap is read from the datapath's result words
+        // one cycle ahead, and its h_Q is held for the second word.
         S_RESIDUAL_SEND: begin
           word_count <= word_count + 5'd1;
+          if (word_count[0]) begin
+            tap_buffer <= {result_value[49:32], result_value[17:0]};
+          end
           if (word_count == 5'd0) begin
             if (residual_delay[chain] < window_low) begin
               window_low <= residual_delay[chain];
@@ -1142,7 +1142,7 @@ module ec_est_control
               window_high <= residual_delay[chain];
             end
           end else if (!word_count[0]) begin
-            send_ref <= first_ref(send_mask & ~((4'd2 << send_ref) - 4'd1));
+            send_ref <= next_ref;
             if ((send_mask & ~((4'd2 << send_ref) - 4'd1)) == '0) begin
               residual_left[chain] <= residual_left[chain] & ~send_mask;
               residual_first[chain] <= 1'b0;
@@ -1193,11 +1193,13 @@ module ec_est_control
           end
         end
 
+        // Tracking leaves the unused entries alone, because the lane's shadow bank is a copy of the
+        // active one after every commit.
         S_WRITEBACK_SLOT: begin
           if (slot == 5'd16) begin
             fill_ref <= '0;
             word_count <= '0;
-            state <= S_WRITEBACK_FILL;
+            state <= (after_writeback == S_TRACK_DONE) ? S_WRITEBACK_COMMIT : S_WRITEBACK_FILL;
           end else if (!cur_valid) begin
             slot <= slot + 5'd1;
           end else if (support_grant) begin
@@ -1206,7 +1208,7 @@ module ec_est_control
         end
 
         S_WRITEBACK_HEADER: begin
-          tap_buffer[0] <= tap_value;
+          tap_buffer <= tap_value;
           state <= S_WRITEBACK_REAL;
         end
 
@@ -1389,7 +1391,7 @@ module ec_est_control
         S_TRACK_RLS: begin
           if (gap == 4'd0) begin
             for (int ref_index = 0; ref_index < 4; ref_index++) begin
-              ref_active[ref_index] <= (regressor_energy[ref_index] >= 36'(energy_floor));
+              ref_active[ref_index] <= (2'(ref_index) == energy_sum_ref) ? (energy_sum >= 36'(energy_floor)) : energy_above[ref_index];
             end
             engine_start <= 1'b1;
             engine_op <= CMD_RLS;
@@ -1420,20 +1422,17 @@ module ec_est_control
           end else if (!cur_valid) begin
             slot <= slot + 5'd1;
           end else if (support_grant) begin
-            state <= S_TRACK_DATA;
+            state <= S_TRACK_UPDATE;
           end
         end
 
-        S_TRACK_DATA: begin
-          tap_buffer[0] <= tap_value;
-          state <= S_TRACK_UPDATE;
-        end
-
+        // Write the updated tap from the word just read. A host access that takes the port instead
+        // sends the slot back to be read again.
         S_TRACK_UPDATE: begin
           if (support_grant) begin
             slot <= slot + 5'd1;
-            state <= S_TRACK_READ;
           end
+          state <= S_TRACK_READ;
         end
 
         S_TRACK_DONE: begin

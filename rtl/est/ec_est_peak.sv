@@ -17,6 +17,11 @@ module ec_est_peak
   input  logic [3:0]   corr_last,
   input  logic [127:0] word,
 
+  // atom and Gram result words, held for the controller while no pass runs
+  input  logic [3:0]   result_valid,
+  input  logic [7:0]   result_index,
+  output logic [511:0] held_words,
+
   // support of every chain
   input  logic [63:0]  key_valid,
   input  logic [127:0] key_ref,
@@ -81,6 +86,9 @@ module ec_est_peak
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
+        if (result_valid[lane] && active[lane]) begin
+          buffer_word[lane][0][result_index[2*lane +: 2]] <= word[32*lane +: 32];
+        end
         if (corr_valid[lane] && active[lane]) begin
           buffer_word[lane][DEPTH == 2 ? 32'(write_slot[lane]) : 0][corr_ref[2*lane +: 2]] <= word[32*lane +: 32];
           if (corr_last[lane]) begin
@@ -208,6 +216,14 @@ module ec_est_peak
     for (int lane = 0; lane < 4; lane++) begin
       best_ref[2*lane +: 2] = best_lane_ref[lane];
       best_delay[8*lane +: 8] = best_lane_delay[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < 4; index++) begin
+        held_words[128*lane + 32*index +: 32] = buffer_word[lane][0][index];
+      end
     end
   end
 

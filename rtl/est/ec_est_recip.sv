@@ -19,12 +19,17 @@ module ec_est_recip (
 
   state_t      state;
   logic [47:0] operand;
+  logic        zero;
   logic [5:0]  top;
   logic [5:0]  top_found;
   logic [15:0] divisor;
   logic [16:0] remainder;
   logic [4:0]  steps;
   logic [15:0] difference;
+
+  // The caller holds the value until done, so it is read in place and a zero counts as one.
+  assign zero = (value == '0);
+  assign operand = {value[47:1], value[0] | zero};
 
   // find the leading one
   always_comb begin
@@ -44,7 +49,6 @@ module ec_est_recip (
       done <= 1'b0;
       quotient <= '0;
       shift <= '0;
-      operand <= '0;
       top <= '0;
       divisor <= '0;
       remainder <= '0;
@@ -54,7 +58,6 @@ module ec_est_recip (
       case (state)
         IDLE: begin
           if (start) begin
-            operand <= (value == '0) ? 48'd1 : value;
             state <= FIND;
           end
         end

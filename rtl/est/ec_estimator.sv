@@ -133,7 +133,9 @@ module ec_estimator
   logic [1:0]   engine_op;
   logic [4:0]   engine_size;
   logic [1:0]   engine_chain;
-  logic [31:0]  engine_energy;
+  logic [511:0] held_words;
+  logic [3:0]   result_words;
+  logic [7:0]   result_word_index;
   logic [15:0]  engine_slot_valid;
   logic [31:0]  engine_slot_ref;
   logic [3:0]   engine_ref_active;
@@ -146,8 +148,9 @@ module ec_estimator
   logic         vec_write;
   logic [3:0]   vec_index;
   logic [35:0]  vec_data;
-  logic [3:0]   acc_index;
-  logic [63:0]  acc_value;
+  logic         result_read;
+  logic [3:0]   result_index;
+  logic [63:0]  result_value;
   logic         engine_mem_enable;
   logic         engine_mem_write;
   logic [7:0]   engine_mem_addr;
@@ -161,8 +164,13 @@ module ec_estimator
   logic         vb_write;
   logic [7:0]   vb_addr;
   logic [35:0]  vb_wdata;
+  logic         vd_enable;
+  logic         vd_write;
+  logic [7:0]   vd_addr;
+  logic [63:0]  vd_wdata;
   logic [1:0]   va_chain;
   logic [1:0]   vb_chain;
+  logic [1:0]   vd_chain;
   logic [3:0]   result_write;
   logic [31:0]  result_addr;
   logic [255:0] result_wdata;
@@ -341,7 +349,6 @@ module ec_estimator
     .engine_op          (engine_op),
     .engine_size        (engine_size),
     .engine_chain       (engine_chain),
-    .engine_energy      (engine_energy),
     .engine_slot_valid  (engine_slot_valid),
     .engine_slot_ref    (engine_slot_ref),
     .engine_ref_active  (engine_ref_active),
@@ -351,8 +358,10 @@ module ec_estimator
     .vec_write          (vec_write),
     .vec_index          (vec_index),
     .vec_data           (vec_data),
-    .acc_index          (acc_index),
-    .acc_value          (acc_value),
+    .result_read        (result_read),
+    .result_index       (result_index),
+    .result_value       (result_value),
+    .held_words         (held_words),
     .result_write       (result_write),
     .result_addr        (result_addr),
     .result_wdata       (result_wdata),
@@ -371,6 +380,8 @@ module ec_estimator
     assign corr_delay[8*lane +: 8] = rx_header[32*lane +: 8];
     assign corr_exponent[4*lane +: 4] = rx_header[32*lane+8 +: 4];
     assign corr_last[lane] = (rx_word_index[5*lane +: 5] == 5'd3);
+    assign result_words[lane] = rx_word_valid[lane] && (rx_header[32*lane+28 +: 4] == OP_ATOM_RESULT || rx_header[32*lane+28 +: 4] == OP_GRAM_RESULT);
+    assign result_word_index[2*lane +: 2] = rx_word_index[5*lane +: 2];
   end
 
   ec_est_peak u_peak (
@@ -385,6 +396,9 @@ module ec_estimator
     .corr_exponent (corr_exponent),
     .corr_last     (corr_last),
     .word          (rx_word),
+    .result_valid  (result_words),
+    .result_index  (result_word_index),
+    .held_words    (held_words),
     .sample        (sample),
     .power         (power),
     .key_valid    (key_valid),
@@ -412,7 +426,6 @@ module ec_estimator
     .cmd_valid   (engine_start),
     .cmd_op      (engine_op),
     .cmd_size    (engine_size),
-    .energy      (engine_energy),
     .schur_floor (command_schur_floor),
     .lambda      (lambda),
     .init_p      (command_init_p),
@@ -427,8 +440,6 @@ module ec_estimator
     .vec_write   (vec_write),
     .vec_index   (vec_index),
     .vec_data    (vec_data),
-    .acc_index   (acc_index),
-    .acc_value   (acc_value),
     .mem_enable  (engine_mem_enable),
     .mem_write   (engine_mem_write),
     .mem_addr    (engine_mem_addr),
@@ -443,13 +454,20 @@ module ec_estimator
     .vb_write    (vb_write),
     .vb_addr     (vb_addr),
     .vb_wdata    (vb_wdata),
-    .vb_rdata    (gram_rdata[vb_chain][35:0])
+    .vb_rdata    (gram_rdata[vb_chain][35:0]),
+    .vd_enable   (vd_enable),
+    .vd_write    (vd_write),
+    .vd_addr     (vd_addr),
+    .vd_wdata    (vd_wdata),
+    .vd_rdata    (gram_rdata[vd_chain])
   );
 
-  // Gram macros, one per chain, lent as vector scratch to the chain in work
+  // Gram macros, one per chain, lent as scratch to the chain in work
   assign va_chain = engine_chain ^ 2'd2;
   assign vb_chain = engine_chain ^ 2'd1;
+  assign vd_chain = engine_chain ^ 2'd3;
   assign engine_mem_rdata = gram_rdata[engine_chain];
+  assign result_value = gram_rdata[engine_chain];
   assign matrix_enable = engine_busy | engine_start | engine_done | !reset_n;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_gram
@@ -478,6 +496,15 @@ module ec_estimator
         write = vb_write;
         addr = vb_addr;
         wdata = {28'd0, vb_wdata};
+      end else if (vd_chain == 2'(lane) && vd_enable) begin
+        enable = 1'b1;
+        write = vd_write;
+        addr = vd_addr;
+        wdata = vd_wdata;
+      end else if (engine_chain == 2'(lane) && result_read) begin
+        enable = 1'b1;
+        write = 1'b0;
+        addr = 8'd216 + 8'(result_index);
       end
     end
 

@@ -94,6 +94,53 @@ def main():
     lines.append(f"localparam logic [31:0] INIT_P = 32'h{init_p:x};")
     lines.append(array("TRIANGLE_INIT", 64, [word(identity[a]) for a in range(6)]))
 
+    # sixteen atoms, which fill the triangle and every accumulator row
+    print("bordering sixteen atoms")
+    import numpy as np
+    rng = np.random.default_rng(11)
+    big_atoms = []
+    for _ in range(16):
+        samples = (rng.standard_normal(513) + 1j * rng.standard_normal(513)) * 0.08 * 32768
+        stream = np.round(samples[1:] + 0.5 * samples[:-1])
+        big_atoms.append([(int(v.real), int(v.imag)) for v in stream])
+    big_taps = (rng.standard_normal(16) + 1j * rng.standard_normal(16)) * 0.2
+    mixed = sum(tap * np.array([complex(*v) for v in atom]) for tap, atom in zip(big_taps, big_atoms))
+    mixed = mixed + (rng.standard_normal(512) + 1j * rng.standard_normal(512)) * 20
+    big_received = [(int(np.clip(round(v.real), -32768, 32767)), int(np.clip(round(v.imag), -32768, 32767))) for v in mixed]
+    energy, z_words, gram = em.lane_sums(big_atoms, big_received)
+    triangle = {}
+    schurs = []
+    for size in range(16):
+        accepted, schur = em.border(triangle, size, energy[size], gram[size], 1)
+        assert accepted
+        schurs.append(schur)
+    big_h = em.project(triangle, z_words, 16)
+    lines.append(array("BIG_ENERGY", 32, energy))
+    lines.append(array("BIG_Z", 64, [word(z) for z in z_words]))
+    lines.append(array("BIG_GRAM", 64, [word(gram[new][old]) if old < new else 0 for new in range(16) for old in range(16)]))
+    lines.append(array("BIG_SCHUR", 49, schurs))
+    lines.append(array("BIG_TAPS", 64, [word(t) for t in big_h]))
+    lines.append(array("BIG_TRIANGLE", 64, [word(triangle[a]) for a in range(136)]))
+
+    # one RLS update over all sixteen slots, with references 1 and 3 below the energy floor
+    print("one RLS update over sixteen slots")
+    big_refs = [index % 4 for index in range(16)]
+    big_regressor = [(v[0] >> (3 if big_refs[i] % 2 else 0), v[1] >> (3 if big_refs[i] % 2 else 0)) for i, v in enumerate(atom[300] for atom in big_atoms)]
+    big_floor = 1 << 24
+    energies = em.reference_energy(big_regressor, big_refs, 16)
+    big_active = [int(e >= big_floor) for e in energies]
+    big_residual = (-777, 1555)
+    big_state = list(big_h)
+    gamma, steps = em.rls_update(triangle, big_state, big_regressor, big_residual, big_refs, 16, lambda_reg, big_floor)
+    print(f"  gamma {gamma}, reference energies {energies}, active {big_active}")
+    lines.append(f"localparam logic [31:0] BIG_RESIDUAL = 32'h{((big_residual[1] & 0xFFFF) << 16) | (big_residual[0] & 0xFFFF):x};")
+    lines.append(f"localparam logic [31:0] BIG_SLOT_REF = 32'h{sum(r << (2 * i) for i, r in enumerate(big_refs)):x};")
+    lines.append(f"localparam logic [3:0] BIG_REF_ACTIVE = 4'h{sum(a << i for i, a in enumerate(big_active)):x};")
+    lines.append(array("BIG_PHI", 36, [vector((u[0], -u[1])) for u in big_regressor]))
+    lines.append(f"localparam logic [48:0] BIG_GAMMA = 49'h{gamma:x};")
+    lines.append(array("BIG_STEP", 64, [word(s) for s in steps]))
+    lines.append(array("BIG_TRIANGLE_RLS", 64, [word(triangle[a]) for a in range(136)]))
+
     path = os.path.join(HERE, "matrix_vectors.svh")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

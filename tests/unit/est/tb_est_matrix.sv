@@ -25,8 +25,6 @@ module tb_est_matrix;
   logic        vec_write;
   logic [3:0]  vec_index;
   logic [35:0] vec_data;
-  logic [3:0]  acc_index;
-  logic [63:0] acc_value;
 
   logic        engine_enable;
   logic        engine_write;
@@ -47,9 +45,17 @@ module tb_est_matrix;
   logic [7:0]  vb_addr;
   logic [35:0] vb_wdata;
   logic [63:0] vb_rdata;
+  logic        vd_enable;
+  logic        vd_write;
+  logic [7:0]  vd_addr;
+  logic [63:0] vd_wdata;
+  logic [63:0] vd_rdata;
+  logic [63:0] result;
 
+  logic [31:0] residual_word;
   int          errors;
   int          cycles;
+  int          total;
 
   ec_est_matrix dut (
     .clk         (clk),
@@ -57,14 +63,13 @@ module tb_est_matrix;
     .cmd_valid   (cmd_valid),
     .cmd_op      (cmd_op),
     .cmd_size    (cmd_size),
-    .energy      (energy),
     .schur_floor (schur_floor),
     .lambda      (LAMBDA),
     .init_p      (init_p),
     .slot_valid  (slot_valid),
     .slot_ref    (slot_ref),
     .ref_active  (ref_active),
-    .residual    (RESIDUAL),
+    .residual    (residual_word),
     .busy        (busy),
     .done        (done),
     .accepted    (accepted),
@@ -72,8 +77,6 @@ module tb_est_matrix;
     .vec_write   (vec_write),
     .vec_index   (vec_index),
     .vec_data    (vec_data),
-    .acc_index   (acc_index),
-    .acc_value   (acc_value),
     .mem_enable  (engine_enable),
     .mem_write   (engine_write),
     .mem_addr    (engine_addr),
@@ -88,7 +91,12 @@ module tb_est_matrix;
     .vb_write    (vb_write),
     .vb_addr     (vb_addr),
     .vb_wdata    (vb_wdata),
-    .vb_rdata    (vb_rdata[35:0])
+    .vb_rdata    (vb_rdata[35:0]),
+    .vd_enable   (vd_enable),
+    .vd_write    (vd_write),
+    .vd_addr     (vd_addr),
+    .vd_wdata    (vd_wdata),
+    .vd_rdata    (vd_rdata)
   );
 
   ec_sram_256x64 u_gram (
@@ -102,7 +110,7 @@ module tb_est_matrix;
     .rvalid ()
   );
 
-  // scratch macros for the two vectors
+  // scratch macros for the two vectors and the accumulators
   ec_sram_256x64 u_scratch_a (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -125,6 +133,17 @@ module tb_est_matrix;
     .rvalid ()
   );
 
+  ec_sram_256x64 u_scratch_d (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (vd_enable),
+    .write  (vd_write),
+    .addr   (vd_addr),
+    .wdata  (vd_wdata),
+    .rdata  (vd_rdata),
+    .rvalid ()
+  );
+
   initial begin
     clk = 1'b0;
     forever #0.5 clk = ~clk;
@@ -132,7 +151,7 @@ module tb_est_matrix;
 
   // stop a hung run
   initial begin
-    #200000;
+    #2000000;
     $error("watchdog expired");
     $finish;
   end
@@ -191,6 +210,7 @@ module tb_est_matrix;
     logic [63:0] gram_words [4];
 
     errors = 0;
+    residual_word = RESIDUAL;
     rst_n = 1'b0;
     cmd_valid = 1'b0;
     cmd_op = '0;
@@ -204,7 +224,6 @@ module tb_est_matrix;
     vec_write = 1'b0;
     vec_index = '0;
     vec_data = '0;
-    acc_index = '0;
     bench_enable = 1'b0;
     bench_write = 1'b0;
     bench_addr = '0;
@@ -231,6 +250,7 @@ module tb_est_matrix;
         write_word(8'(152 + old), gram_words[old]);
       end
       energy = (size < 3) ? ENERGY[size] : ENERGY_3;
+      write_word(8'd232, {32'd0, energy});
       schur_floor = SCHUR_FLOOR[size];
       run(2'd0, 5'(size));
       $display("bordering step %0d took %0d cycles, schur %0d, accepted %0b", size, cycles, scalar, accepted);
@@ -238,9 +258,8 @@ module tb_est_matrix;
       check($sformatf("accepted %0d", size), 64'(accepted), 64'(ACCEPTED[size]));
       if (ACCEPTED[size]) begin
         for (int tap = 0; tap <= size; tap++) begin
-          acc_index = 4'(tap);
-          @(negedge clk);
-          check($sformatf("tap %0d after step %0d", tap, size), acc_value, TAPS[4 * size + tap]);
+          read_word(8'(216 + tap), result);
+          check($sformatf("tap %0d after step %0d", tap, size), result, TAPS[4 * size + tap]);
         end
       end
     end
@@ -263,9 +282,8 @@ module tb_est_matrix;
     $display("RLS update took %0d cycles, gamma %0d", cycles, scalar);
     check("gamma", 64'(scalar), 64'(GAMMA));
     for (int slot = 0; slot < 3; slot++) begin
-      acc_index = 4'(slot);
-      @(negedge clk);
-      check($sformatf("tap step %0d", slot), acc_value, TAP_STEP[slot]);
+      read_word(8'(216 + slot), result);
+      check($sformatf("tap step %0d", slot), result, TAP_STEP[slot]);
     end
     check_triangle("updated", TRIANGLE_RLS);
 
@@ -275,6 +293,61 @@ module tb_est_matrix;
     slot_valid = 16'h0005;
     run(2'd2, 5'd0);
     check_triangle("identity", TRIANGLE_INIT);
+
+    // border sixteen atoms, which fill the triangle and every accumulator row
+    $display("bordering sixteen atoms");
+    slot_valid = '0;
+    run(2'd2, 5'd0);
+    for (int tap = 0; tap < 16; tap++) begin
+      write_word(8'(136 + tap), BIG_Z[tap]);
+    end
+    schur_floor = 32'd1;
+    total = 0;
+    for (int size = 0; size < 16; size++) begin
+      for (int old = 0; old < size; old++) begin
+        write_word(8'(152 + old), BIG_GRAM[16 * size + old]);
+      end
+      write_word(8'd232, {32'd0, BIG_ENERGY[size]});
+      run(2'd0, 5'(size));
+      total = total + cycles;
+      check($sformatf("sixteen-atom schur %0d", size), 64'(scalar), 64'(BIG_SCHUR[size]));
+      check($sformatf("sixteen-atom accepted %0d", size), 64'(accepted), 64'd1);
+    end
+    $display("bordering sixteen atoms took %0d cycles, the last one %0d", total, cycles);
+    for (int tap = 0; tap < 16; tap++) begin
+      read_word(8'(216 + tap), result);
+      check($sformatf("sixteen-atom tap %0d", tap), result, BIG_TAPS[tap]);
+    end
+    for (int addr = 0; addr < 136; addr++) begin
+      read_word(8'(addr), result);
+      check($sformatf("sixteen-atom word %0d", addr), result, BIG_TRIANGLE[addr]);
+    end
+
+    // one RLS update over all sixteen slots
+    $display("running an RLS update over sixteen slots");
+    for (int slot = 0; slot < 16; slot++) begin
+      @(negedge clk);
+      vec_write = 1'b1;
+      vec_index = 4'(slot);
+      vec_data = BIG_PHI[slot];
+    end
+    @(negedge clk);
+    vec_write = 1'b0;
+    slot_valid = 16'hffff;
+    slot_ref = BIG_SLOT_REF;
+    ref_active = BIG_REF_ACTIVE;
+    residual_word = BIG_RESIDUAL;
+    run(2'd1, 5'd16);
+    $display("sixteen-slot RLS update took %0d cycles, gamma %0d", cycles, scalar);
+    check("sixteen-slot gamma", 64'(scalar), 64'(BIG_GAMMA));
+    for (int slot = 0; slot < 16; slot++) begin
+      read_word(8'(216 + slot), result);
+      check($sformatf("sixteen-slot tap step %0d", slot), result, BIG_STEP[slot]);
+    end
+    for (int addr = 0; addr < 136; addr++) begin
+      read_word(8'(addr), result);
+      check($sformatf("sixteen-slot word %0d", addr), result, BIG_TRIANGLE_RLS[addr]);
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

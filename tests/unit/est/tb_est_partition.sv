@@ -34,6 +34,9 @@ module tb_est_partition;
   // lane model state
   localparam logic [32:0] IDLE = {1'b1, 32'd0};
 
+  // TAPS entries that the four residual sweeps carry: one tap, two taps, then three taps in two groups
+  localparam int RESIDUAL_TAPS [6] = '{0, 4, 5, 8, 9, 10};
+
   logic [32:0]  outbox [4][$];
   int           expect_words [4];
   logic [31:0]  message [4][$];
@@ -44,6 +47,7 @@ module tb_est_partition;
   int           commits [4];
   int           captures [4];
   logic [31:0]  residual_headers [4][$];
+  logic [31:0]  residual_words [4][$];
   logic [31:0]  last_tap_write [4][3];
 
   ec_estimator dut (
@@ -152,6 +156,9 @@ module tb_est_partition;
       4'd5: begin
         pending_op[lane] = 5;
         residual_headers[lane].push_back(header);
+        for (int index = 1; index < message[lane].size(); index++) begin
+          residual_words[lane].push_back(message[lane][index]);
+        end
       end
       4'd3: begin
         pending_op[lane] = 3;
@@ -375,6 +382,17 @@ module tb_est_partition;
       check("residual 2", residual_headers[0][1], {4'd5, 10'd0, 4'b0101, 1'b1, 1'b1, 4'd0, 8'd5});
       check("residual 3", residual_headers[0][2], {4'd5, 10'd0, 4'b0101, 1'b0, 1'b1, 4'd0, 8'd5});
       check("residual 4", residual_headers[0][3], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b0, 4'd0, 8'd6});
+    end
+
+    // check the taps that the residual sweeps carried, h_I then h_Q of each reference
+    for (int lane = 0; lane < 4; lane++) begin
+      check($sformatf("lane %0d residual words", lane), 32'(residual_words[lane].size()), 32'd12);
+      if (residual_words[lane].size() == 12) begin
+        for (int tap = 0; tap < 6; tap++) begin
+          check($sformatf("lane %0d residual tap %0d h_I", lane, tap), residual_words[lane][2 * tap], TAPS[RESIDUAL_TAPS[tap]][31:0]);
+          check($sformatf("lane %0d residual tap %0d h_Q", lane, tap), residual_words[lane][2 * tap + 1], TAPS[RESIDUAL_TAPS[tap]][63:32]);
+        end
+      end
     end
 
     // track chain 0 for one update
