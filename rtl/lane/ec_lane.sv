@@ -19,7 +19,6 @@ module ec_lane (
   input  logic         bc_first,
   input  logic         bc_last,
   input  logic [1:0]   bc_op,
-  input  logic [7:0]   bc_sub,
   input  logic [31:0]  el_data,
   input  logic         el_valid,
   output logic [31:0]  le_data,
@@ -54,7 +53,6 @@ module ec_lane (
   logic         bc_first_q;
   logic         bc_last_q;
   logic [1:0]   bc_op_q;
-  logic [7:0]   bc_sub_q;
   logic [31:0]  el_data_q;
   logic         el_valid_q;
   logic         reg_valid_q;
@@ -88,7 +86,6 @@ module ec_lane (
     bc_first_q <= bc_first;
     bc_last_q <= bc_last;
     bc_op_q <= bc_op;
-    bc_sub_q <= bc_sub;
     el_data_q <= el_data;
     reg_write_q <= reg_write;
     reg_addr_q <= reg_addr;
@@ -237,7 +234,6 @@ module ec_lane (
     .bc_first       (bc_first_q),
     .bc_last        (bc_last_q),
     .bc_op          (bc_op_q),
-    .bc_sub         (bc_sub_q),
     .rx_data        (rx_data_q),
     .rx_valid       (rx_valid_q),
     .mark           (mark_q),

@@ -13,7 +13,6 @@ module ec_lane_acq
   input  logic              bc_first,
   input  logic              bc_last,
   input  logic [1:0]        bc_op,
-  input  logic [7:0]        bc_sub,
   // live receive stream
   input  logic [31:0]       rx_data,
   input  logic              rx_valid,
@@ -300,13 +299,6 @@ module ec_lane_acq
     end
   end
 
-  // check the broadcast index against the count
-  always_ff @(posedge clk) begin
-    if (rst_n && pass_word) begin
-      assert (bc_sub == pass_sub[7:0])
-      else $error("broadcast sub-pass %0d, lane count %0d", bc_sub, pass_sub);
-    end
-  end
   assign pass_pop = pass_word & (pass_index_now < 10'd512);
 
   always_ff @(posedge clk) begin

@@ -34,7 +34,6 @@ module ec_top_sequencer
   output logic         bc_first,
   output logic         bc_last,
   output logic [1:0]   bc_op,
-  output logic [7:0]   bc_sub,
 
   // status
   output logic         busy,
@@ -64,7 +63,6 @@ module ec_top_sequencer
     logic             last;
     logic             final_word;
     logic [1:0]       op;
-    logic [SUB_W-1:0] sub;
   } word_t;
 
   mode_t            mode;
@@ -200,7 +198,6 @@ module ec_top_sequencer
     word.last = segment_end;
     word.final_word = (mode == SWEEP) ? segment_end : pass_end;
     word.op = (mode == SWEEP) ? BC_SWEEP : BC_PASS;
-    word.sub = (mode == SWEEP) ? '0 : sub;
   end
 
   // follow the snapshot read latency
@@ -239,7 +236,6 @@ module ec_top_sequencer
     bc_last <= word_data.last;
     bc_final <= word_data.final_word;
     bc_op <= word_data.op;
-    bc_sub <= word_data.sub[7:0];
   end
 
   // report completion and readiness

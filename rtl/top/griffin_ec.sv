@@ -53,7 +53,6 @@ module griffin_ec (
   logic         bc_first;
   logic         bc_last;
   logic [1:0]   bc_op;
-  logic [7:0]   bc_sub;
   logic         sequencer_busy;
   logic         snapshot_full;
 
@@ -146,7 +145,6 @@ module griffin_ec (
     .bc_first       (bc_first),
     .bc_last        (bc_last),
     .bc_op          (bc_op),
-    .bc_sub         (bc_sub),
     .busy           (sequencer_busy),
     .snapshot_full  (snapshot_full)
   );
@@ -207,7 +205,6 @@ module griffin_ec (
     .bc_first       (bc_first),
     .bc_last        (bc_last),
     .bc_op          (bc_op),
-    .bc_sub         (bc_sub),
     .el_data        (el_data[31:0]),
     .el_valid       (el_valid[0]),
     .le_data        (le_data[31:0]),
@@ -239,7 +236,6 @@ module griffin_ec (
     .bc_first       (bc_first),
     .bc_last        (bc_last),
     .bc_op          (bc_op),
-    .bc_sub         (bc_sub),
     .el_data        (el_data[63:32]),
     .el_valid       (el_valid[1]),
     .le_data        (le_data[63:32]),
@@ -271,7 +267,6 @@ module griffin_ec (
     .bc_first       (bc_first),
     .bc_last        (bc_last),
     .bc_op          (bc_op),
-    .bc_sub         (bc_sub),
     .el_data        (el_data[95:64]),
     .el_valid       (el_valid[2]),
     .le_data        (le_data[95:64]),
@@ -303,7 +298,6 @@ module griffin_ec (
     .bc_first       (bc_first),
     .bc_last        (bc_last),
     .bc_op          (bc_op),
-    .bc_sub         (bc_sub),
     .el_data        (el_data[127:96]),
     .el_valid       (el_valid[3]),
     .le_data        (le_data[127:96]),

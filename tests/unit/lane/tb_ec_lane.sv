@@ -25,7 +25,6 @@ module tb_ec_lane;
   logic         bc_first = 1'b0;
   logic         bc_last = 1'b0;
   logic [1:0]   bc_op = '0;
-  logic [7:0]   bc_sub = '0;
   logic [31:0]  el_data = '0;
   logic         el_valid = 1'b0;
   logic [31:0]  le_data;
@@ -56,7 +55,6 @@ module tb_ec_lane;
     .bc_first       (bc_first),
     .bc_last        (bc_last),
     .bc_op          (bc_op),
-    .bc_sub         (bc_sub),
     .el_data        (el_data),
     .el_valid       (el_valid),
     .le_data        (le_data),
@@ -230,7 +228,6 @@ module tb_ec_lane;
       @(negedge clk_core);
       bc_valid = 1'b1;
       bc_op = 2'(op);
-      bc_sub = 8'(sub);
       bc_pos = 10'(first + k);
       bc_data = snap[first + k];
       bc_first = k == 0;
@@ -244,7 +241,6 @@ module tb_ec_lane;
     bc_first = 1'b0;
     bc_last = 1'b0;
     bc_op = 2'd0;
-    bc_sub = 8'd0;
   endtask
 
   // Run sub-passes back to back; a sub-pass over two delays starts with one lead word. The last

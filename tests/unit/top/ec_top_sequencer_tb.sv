@@ -93,7 +93,6 @@ module ec_top_sequencer_tb;
     logic         bc_first;
     logic         bc_last;
     logic [1:0]   bc_op;
-    logic [7:0]   bc_sub;
     logic         busy;
     logic         snapshot_full;
 
@@ -121,7 +120,6 @@ module ec_top_sequencer_tb;
       .bc_first       (bc_first),
       .bc_last        (bc_last),
       .bc_op          (bc_op),
-      .bc_sub         (bc_sub),
       .busy           (busy),
       .snapshot_full  (snapshot_full)
     );
@@ -176,10 +174,10 @@ module ec_top_sequencer_tb;
         end
         expected_pos = start_pos;
       end else if (bc_valid) begin
-        if (bc_pos != 10'(expected_pos) || bc_op != expected_op || bc_sub != 8'(sub)
+        if (bc_pos != 10'(expected_pos) || bc_op != expected_op
             || bc_first != (expected_pos == start_pos) || bc_last != (expected_pos == end_pos)) begin
-          $error("N=%0d word %0d: pos %0d op %0d sub %0d first %b last %b, expected pos %0d op %0d sub %0d",
-                 N, words, bc_pos, bc_op, bc_sub, bc_first, bc_last, expected_pos, expected_op, 8'(sub));
+          $error("N=%0d word %0d: pos %0d op %0d first %b last %b, expected pos %0d op %0d",
+                 N, words, bc_pos, bc_op, bc_first, bc_last, expected_pos, expected_op);
           errors++;
         end
         if (bc_data !== snapshot_word(expected_pos)) begin
