@@ -44,9 +44,9 @@ build/ec_lane/eqcheck/job.yaml: tools/eqcheck.mk
 	@echo "report_json: 'report.json'" >> $@
 	@echo "log_file: 'eqcheck.log'" >> $@
 
-eqcheck-ec_lane: build/ec_lane/eqcheck/in/net.v build/ec_lane/eqcheck/in/ref.v build/ec_lane/eqcheck/job.yaml
+equiv-ec_lane: build/ec_lane/eqcheck/in/net.v build/ec_lane/eqcheck/in/ref.v build/ec_lane/eqcheck/job.yaml
 	@echo "equivalence of the placed ec_lane netlist"
 	@cd $(EQ_LANE_DIR) && $(EQCHECK) --config job.yaml > run.txt 2>&1; status=$$?; tail -5 run.txt; \
 	  if [ $$status -ne 0 ]; then echo "FAIL: equivalence check ended with $$status"; exit 1; fi
 
-.PHONY: eqcheck-ec_lane
+.PHONY: equiv-ec_lane

@@ -26,14 +26,21 @@ FLOW_SDC_ec_lane ?= constraints/ec_lane.flow.sdc
 FLOW_SDC_ec_estimator ?= constraints/ec_estimator.flow.sdc
 FLOW_SDC_griffin_ec ?= constraints/griffin_ec.flow.sdc
 
-# The top reads each partition as a block, by the abstract and slow view of its routed layout.
+# The top reads each partition as a block, by the abstract and the slow and fast views of its routed layout.
 BLOCK_LEFS_griffin_ec := build/ec_lane/ec_lane.lef build/ec_estimator/ec_estimator.lef
 BLOCK_LIBS_griffin_ec := build/ec_lane/ec_lane_slow.lib build/ec_estimator/ec_estimator_slow.lib
+BLOCK_FAST_LIBS_griffin_ec := build/ec_lane/ec_lane_fast.lib build/ec_estimator/ec_estimator_fast.lib
+BLOCK_GDS_griffin_ec := build/ec_lane/final.gds build/ec_estimator/final.gds
+
+# other corners, for hold repair and the partitions' views
+CORNER_LIBS_slow = $(CELL_LIBS)
+CORNER_LIBS_typical = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2[0-2]*.lib*)))
+CORNER_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-2]*.lib*)))
 
 FLOW_LEVELS := ec_lane ec_estimator griffin_ec
 LAYOUT_STAGES := floorplan scan_swap pins pdn scan_stitch place cts route
-LAYOUT_COMMON := flow/open.tcl
-LAYOUT_KEY = $(FLOW_THREADS) $(CELL_LIBS) $(SRAM_LIBS) $(SRAM_LEFS)
+LAYOUT_COMMON := flow/open.tcl flow/record.tcl flow/settings/outline.tcl
+LAYOUT_KEY = $(FLOW_THREADS) $(CELL_LIBS) $(CORNER_LIBS_fast) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -80,9 +87,9 @@ build/$(1)/scan_stitch.sha: build/$(1)/pdn.odb flow/scan_stitch.tcl flow/setting
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
 build/$(1)/place.sha: build/$(1)/scan_stitch.odb flow/place.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/route.sha: build/$(1)/cts.odb flow/route.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/route.sha: build/$(1)/cts.odb flow/route.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
 
 build/$(1)/floorplan.odb: STAGE_ENV = NETLIST=build/$(1)/synth.v
@@ -91,8 +98,8 @@ build/$(1)/pins.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/scan_swap.odb PIN_REVISI
 build/$(1)/pdn.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pins.odb
 build/$(1)/scan_stitch.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pdn.odb
 build/$(1)/place.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/scan_stitch.odb
-build/$(1)/cts.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/place.odb
-build/$(1)/route.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/cts.odb
+build/$(1)/cts.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/place.odb FAST_LIBS="$$(CORNER_LIBS_fast) $$(SRAM_LIBS) $$(BLOCK_FAST_LIBS_$(1))"
+build/$(1)/route.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/cts.odb CLOCK_TREE_BUILT=1 FAST_LIBS="$$(CORNER_LIBS_fast) $$(SRAM_LIBS) $$(BLOCK_FAST_LIBS_$(1))"
 
 $$(LAYOUT_STAGES:%=build/$(1)/%.odb): build/$(1)/%.odb: build/$(1)/%.sha
 	@echo "$$* of $(1)"
@@ -108,20 +115,20 @@ $$(LAYOUT_STAGES:%=%-$(1)): %-$(1): build/$(1)/%.odb
 
 build/$(1)/place.def build/$(1)/place.v: build/$(1)/place.odb
 
-build/$(1)/final.def: build/$(1)/route.odb
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc build/$(1)/final.spef: build/$(1)/route.odb
 
 # layout merged with the cells' drawings
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(BLOCK_GDS_$(1))
 	@echo "gds of $(1)"
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=$$< GDS=$$@ MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" \
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=$$< GDS=$$@ MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" BLOCK_GDS="$$(BLOCK_GDS_$(1))" \
 	$$(KLAYOUT) -zz -r flow/gds.py > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
 
 gds-$(1): build/$(1)/final.gds
 
-# picture of the placed layout
-build/flow/$(1).png: build/$(1)/place.def flow/image.tcl
+# picture of the routed layout
+build/flow/$(1).png: build/$(1)/final.def flow/image.tcl
 	@mkdir -p build/flow
-	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/place.def IMAGE=$$(abspath $$@) \
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/final.def IMAGE=$$(abspath $$@) \
 	MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" \
 	$$(OPENROAD) -exit -no_init -no_splash -threads $$(FLOW_THREADS) flow/image.tcl > build/$(1)/logs/image.log 2>&1 \
 	  || (tail -20 build/$(1)/logs/image.log; exit 1)
@@ -133,22 +140,18 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views for the top, one session a corner
-VIEW_SOURCE ?= route
-CORNER_LIBS_slow = $(CELL_LIBS)
-CORNER_LIBS_typical = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2[0-2]*.lib*)))
-CORNER_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-2]*.lib*)))
+# partition views for the top, one session a corner, from the routed layout and its parasitics
 VIEW_CORNERS := slow typical fast
 
 define view_rules
-build/$(1)/$(1).lef: build/$(1)/$$(VIEW_SOURCE).odb flow/abstract.tcl
+build/$(1)/$(1).lef: build/$(1)/route.odb flow/abstract.tcl
 	@echo "abstract of $(1)"
 	@LEVEL=$(1) STAGE_INPUT=$$< ABSTRACT_LEF=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS)" \
 	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/abstract.log flow/abstract.tcl > /dev/null \
 	  || (tail -30 build/$(1)/logs/abstract.log; exit 1)
 
-$$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib): build/$(1)/$(1)_%.lib: build/$(1)/$$(VIEW_SOURCE).odb flow/abstract.tcl constraints/$(1).views.sdc
+$$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib): build/$(1)/$(1)_%.lib: build/$(1)/route.odb flow/abstract.tcl constraints/$(1).views.sdc
 	@echo "$$* timing view of $(1)"
 	@LEVEL=$(1) STAGE_INPUT=$$< VIEW_LIB=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CORNER_LIBS_$$*) $$(SRAM_LIBS)" \
@@ -162,9 +165,15 @@ endef
 
 $(foreach level,ec_lane ec_estimator,$(eval $(call view_rules,$(level))))
 
+# Outlines from the partitions' synthesized areas, fixed at RTL freeze, so they are written on request only.
+outline: build/ec_lane/synth.v build/ec_estimator/synth.v
+	python3 flow/outline.py
+
+.PHONY: outline
+
 include tools/eqcheck.mk
 
 # placement of the main partition and its proof, as CI runs them
-flow-ci: place-ec_lane eqcheck-ec_lane
+flow-ci: place-ec_lane equiv-ec_lane
 
 .PHONY: flow-ci

@@ -16,10 +16,11 @@ awk -v limit="$limit" '
     if ($3 ~ /^(DFF|SDF|ASYNC)/) flops += $1
     area += $2
   }
-  $3 ~ /^fakeram/ { macros += $1 }
+  $3 ~ /^fakeram/ { macros += $1; count[$3] += $1 }
   END {
     if (cells == 0) { print "FAIL: no standard cells in the report"; exit 1 }
     share = 100.0 * slvt / cells
     printf "cells %d\nflops %d\nmacros %d\nstd_cell_area_um2 %.1f\nslvt_cells %d\nslvt_percent %.1f\n", cells, flops, macros, area, slvt, share
+    for (name in count) printf "macro %s %d\n", name, count[name]
     if (share > limit) { printf "FAIL: SLVT share %.1f%% is over %d%%\n", share, limit; exit 1 }
   }' "$report"
