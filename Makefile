@@ -1,0 +1,150 @@
+# Griffin-EC
+
+LEVELS := griffin_ec ec_lane ec_estimator
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CI_DIR := build/ci
+
+# Set CI_MUTANTS to 1 once every bench run passes on the RTL.
+CI_MUTANTS ?= 0
+CI_BENCH_CHECKS := lock,design,bench
+ifeq ($(CI_MUTANTS),1)
+CI_BENCH_CHECKS := lock,design,bench,mutants
+endif
+
+# Steps of make ci, in order
+CI_STEPS := ci-designs ci-bench ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt \
+  ci-synth-ec_estimator ci-synth-griffin_ec ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec ci-scripts
+
+include tools/flow.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help ci designs lock validate check-scripts acquisition muted-tracking signoff whatif $(CI_STEPS)
+
+help:
+	@echo "make ci            the landing checks, as CI runs them"
+	@echo "make designs       regenerate designs/*.json from rtl/ and tb/"
+	@echo "make validate      read the sign-off configurations"
+	@echo "make early-LEVEL   signoff --early on the placed DEF or the netlist"
+	@echo "make check-floorplan-LEVEL hold the placed DEF to the floorplan and scan targets"
+	@echo "make check-vt-LEVEL hold the placed DEF to the SLVT share (of all cells)"
+	@echo "make acquisition   run the acquisition test and hold its cycle count to the limit"
+	@echo "make muted-tracking run the long tracking test with a muted transmitter"
+	@echo "make check-scripts show that the project's own checks fail on bad inputs"
+	@echo "make signoff       whole sign-off of every level, then the project's own checks"
+	@echo "make whatif        time the top against the ECO revision's 509 ps front-end budgets"
+
+# Design descriptions and configurations
+designs:
+	$(PYTHON) scripts/design_files.py
+
+validate:
+	@for level in $(LEVELS); do echo "validate $$level"; $(SIGNOFF) validate signoff/$$level.toml || exit 1; done
+
+lock:
+	$(SIGNOFF) lock
+
+# Early sign-off on the placed DEF where there is one, else on the netlist
+early-%:
+	@mkdir -p $(CI_DIR); input=build/$*/place.def; [ -f $$input ] || input=build/$*/synth.v; \
+	echo "signoff --early $* on $$input"; \
+	$(SIGNOFF) run signoff/$*.toml --early $$input --out $(CI_DIR)/early-$* > $(CI_DIR)/early-$*.txt 2>&1; status=$$?; \
+	tail -25 $(CI_DIR)/early-$*.txt; exit $$status
+
+# Floorplan and scan targets of a placed level, or of the final layout with LAYOUT_STAGE=final
+LAYOUT_STAGE ?= place
+check-floorplan-%:
+	$(PYTHON) scripts/check_floorplan.py $* --def build/$*/$(LAYOUT_STAGE).def $(foreach lef,$(BLOCK_LEFS_$*),--lef $(lef))
+
+# Threshold voltage share of a placed level
+check-vt-%:
+	$(PYTHON) scripts/check_vt.py build/$*/$(LAYOUT_STAGE).def
+
+# Acquisition time of the testbench's acquisition run
+ACQUISITION_LOG ?= build/bench/acquisition.log
+acquisition:
+	tests/bench/run.sh acquisition $(ACQUISITION_LOG)
+	$(PYTHON) scripts/check_acquisition.py $(ACQUISITION_LOG)
+
+# The muted tracking run is too long for the sign-off bench list.
+muted-tracking:
+	tests/bench/run_muted_tracking.sh
+
+# Whole sign-off, partitions first and one run at a time
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml
+
+signoff:
+	@status=0; \
+	for level in ec_lane ec_estimator griffin_ec; do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking LAYOUT_STAGE=final || status=1; \
+	exit $$status
+
+# Timing of the base revision against the ECO revision's front-end budgets
+whatif:
+	$(SIGNOFF) run signoff/griffin_ec.toml -D func_sdc=constraints/griffin_ec.whatif.sdc --only timing --out build/signoff-whatif
+
+# Each bad input must make its check fail with exit code 1 and name the planted fault.
+define expect_failure
+	@echo "expect failure: $(1)"
+	@$(2) > $(CI_DIR)/expected_failure.txt 2>&1; status=$$?; cat $(CI_DIR)/expected_failure.txt; \
+	if [ $$status -ne 1 ]; then echo "check-scripts: wanted exit 1, got $$status"; exit 1; fi; \
+	for word in $(3); do grep -q -- "$$word" $(CI_DIR)/expected_failure.txt || { echo "check-scripts: '$$word' not reported"; exit 1; }; done
+endef
+
+CASES := tests/cases/checks
+check-scripts:
+	@mkdir -p $(CI_DIR)
+	$(call expect_failure,lane floorplan,$(PYTHON) scripts/check_floorplan.py ec_lane --def $(CASES)/lane_bad.def \
+	  --settings $(CASES)/lane_bad_settings.tcl --chains $(CASES)/lane_bad_chains.txt,utilization halo overlap "west column pins" \
+	  "south pins" "routing layers" "chain clocks" "chain ends")
+	$(call expect_failure,top floorplan,$(PYTHON) scripts/check_floorplan.py griffin_ec --def $(CASES)/top_bad.def \
+	  --settings $(CASES)/top_bad_settings.tcl --chains $(CASES)/top_bad_chains.txt,"front-end tracks" "west pins" outline channels)
+	$(call expect_failure,placement reports,$(PYTHON) scripts/check_flow_reports.py --setup $(CASES)/place_check_setup_bad.rpt \
+	  --place $(CASES)/place_bad.log --pdn $(CASES)/pdn_bad.log,"unconstrained endpoints" "not found" DPL-0033 "Unconnected")
+	$(call expect_failure,SLVT share,$(PYTHON) scripts/check_vt.py $(CASES)/vt_bad.def,"SLVT 50.0%")
+	$(call expect_failure,acquisition over its limit,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_over.log,"over the limit")
+	$(call expect_failure,acquisition figure unreadable,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_unparsed.log,"could read 0")
+	@echo "check-scripts: every bad input failed as expected"
+
+# CI steps
+ci-designs:
+	$(PYTHON) scripts/design_files.py --check
+
+ci-bench:
+	$(SIGNOFF) run signoff/griffin_ec.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff-bench
+
+ci-place: place-ec_lane
+
+# The placement stage stops on these itself. Read its reports again so that a stage that ends early can't pass.
+ci-flow-reports:
+	$(PYTHON) scripts/check_flow_reports.py --setup build/ec_lane/reports/place_check_setup.rpt \
+	  --place build/ec_lane/logs/place.log --pdn build/ec_lane/logs/pdn.log
+
+ci-equiv: equiv-ec_lane
+
+ci-floorplan: check-floorplan-ec_lane
+
+ci-vt: check-vt-ec_lane
+
+ci-synth-ec_estimator: synth-ec_estimator
+
+ci-synth-griffin_ec: synth-griffin_ec
+
+ci-early-ec_lane: early-ec_lane
+ci-early-ec_estimator: early-ec_estimator
+ci-early-griffin_ec: early-griffin_ec
+
+ci-scripts: check-scripts
+
+# Run every step, time it and go on after a failure, so that one landing shows all that fails.
+ci:
+	@mkdir -p $(CI_DIR); : > $(CI_DIR)/steps.txt; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	  echo "$$step $$verdict in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	echo "=== steps"; cat $(CI_DIR)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
