@@ -2,9 +2,11 @@ Griffin-EC design review
 ========================
 
 The architecture was reviewed against the requirements before design work began, by
-readers who had no part in writing it. Each row gives a failing case that the review
-showed, its severity, the fix now in the specification, and the test or run that covers
-it. Testbench runs are named by their plusargs.
+readers who had no part in writing it, and the later changes to the architecture were
+reviewed in the same way. Each row gives a failing case that a review showed, its
+severity, the fix now in the specification or the reason for none, and the test or run
+that covers it. Testbench runs are named by their plusargs (tb/README.rst), and the
+longer runs and checks by their make targets.
 
 Findings of the review
 ----------------------
@@ -32,9 +34,10 @@ Findings of the review
        cycles (3,470 for four chains), and bordering over 16 iterations about 24,000
        cycles with the chains in turn.
      - high
-     - Each macro holds the Hermitian upper triangle (136 words), one read feeds two
-       multiply-accumulators, and the chains are interleaved over their four macros.
-       An update takes about 470 cycles, and bordering 9,248 cycles in all.
+     - Each macro holds only the Hermitian upper triangle (136 words). The datapath
+       later went to one multiplier with the chains in turn (second table, row R3), so
+       an update now takes 719 cycles in the datapath and each chain is updated every
+       3,670 to 3,835 cycles, against 4,096.
      - ``+test=tracking`` (RLS interval), ``make acquisition``
    * - 3
      - z = A^H y had no storage. The support and Gram words were full, so 4,096 flops
@@ -67,7 +70,7 @@ Findings of the review
      - high
      - An update below the energy floor leaves P undivided by lambda, every entry
        saturates, and lambda and all formats are specified.
-     - ``+test=muted_tracking``
+     - ``make muted-tracking`` (run ``muted_tracking``)
    * - 7
      - The ECO's 509 ps output delay against the frozen clock tree. Moving 129 residual
        registers with drivers and repeaters nearly used the 330-cell allowance, and the
@@ -75,22 +78,24 @@ Findings of the review
      - high
      - Port registers are within 30 ps of the mean arrival, the residual output
        registers stand between the two pin groups so that the ECO moves no register,
-       and the strip keeps clock leaves, spare buffers and free sites.
-     - the what-if timing run, the ECO run
+       and the strip keeps clock leaves, spare buffers and free sites. With the top's own
+       4,892 cells the allowance is 146 cells, which leaves room for one buffer on
+       each of the 129 residual nets and no more.
+     - ``make whatif``, and the ECO revision's own sign-off, which is not built yet
    * - 8
      - Pin coordinates were off the track grid. On M5 none of the stated starts was a
        whole track, and an 80 um shift was 1,666.67 tracks.
      - medium
      - Pins are on M7 at a six-track pitch and given as track numbers, and the ECO shift
        is exactly 1,250 tracks.
-     - the floorplan check
+     - ``make check-floorplan-griffin_ec``
    * - 9
      - Lane and estimator widths could not both meet their utilization. With lanes 61 um
        wide and the estimator the 52 um left over, a lane at 50% put the estimator at 42%.
      - medium
-     - Lanes 63 um and the estimator 47 um, derived from cell areas, and the outline is
-       fixed at RTL freeze from the measured areas.
-     - the utilization script
+     - Each partition's width is derived from its own synthesized area and target
+       utilization (flow/outline.py), and the outline is fixed at RTL freeze.
+     - ``make check-floorplan-ec_lane`` and ``make check-floorplan-ec_estimator``
    * - 10
      - Sweeps and sub-passes assumed N = 4. At N = 2 a four-tap delay group needs two
        sweeps, and at N = 6 a sub-pass spans two delays, needs a lead word and writes
@@ -98,7 +103,9 @@ Findings of the review
      - low
      - Sweep counts use N, the sequencer streams one lead word, and a staging register
        holds finished candidates until a whole word can be written.
-     - the N = 2 and N = 6 pass simulation
+     - tests/bench/run_pass_sizes.sh (``+test=correlation`` at N = 2 and 6),
+       tests/unit/lane/run.sh (a whole pass at N = 2 to 6). Open for Gram sweeps at
+       N = 2 and 3, which no run covers and the estimator does not yet split.
    * - 11
      - The snapshot size was misstated. Samples -255 to 511 are 767 words, not 768.
      - low
@@ -128,7 +135,7 @@ architecture.
      - The energy is judged per reference. Entry (i,j) is scaled by s_i s_j with
        s = lambda^-1/2 on active references and 1 on muted ones, every entry saturates,
        and gamma <= 0 skips the update.
-     - ``+test=muted_tracking``
+     - ``make muted-tracking`` (run ``muted_tracking``)
    * - 13
      - Tap write-back against the live canceller. Taps of delay 2 or more are read a
        sample ahead, so a write in mid-sample mixed old and new taps in one residual.
@@ -160,3 +167,78 @@ architecture.
      - The floor is in unscaled units, each pass's exponent is sent with ``CORR_WORD``,
        and the estimator compares m >= PEAK_FLOOR << (2s).
      - ``+test=pursuit``
+
+Review of the later changes
+---------------------------
+
+The changes made after the plan were reviewed in the same way: the lane and estimator
+sizes, the choice of N, the estimator's single multiplier, the outline, the scan chain
+lengths and the capture. Findings that still need a design change are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With N = 2 the shipped netlist was never tested against the acquisition bound,
+       which the requirement states for four correlators, and a 16-tap acquisition
+       took about 4.4 million cycles against 2.3 million.
+     - high
+     - N is back at the planned 4. No N in 2 to 6 brings the lane near its planned
+       24,000 cells, so the smaller N bought nothing that the requirement asks for.
+     - ``make acquisition``, ``python3 model/budget.py``
+   * - R2
+     - A narrowband reference (a tone at fs/8 on a reference with taps at two adjacent
+       delays) leaves one direction inside its taps unexcited while its energy stays
+       above the floor. P grows by 1/lambda along it every update, its entries
+       saturate after about 3,900 updates, P becomes indefinite, and the updates are
+       then skipped or the taps diverge.
+     - high
+     - A slot's forgetting factor is 1 while P_ii is negative or at least 2^30 (half
+       of full scale), with the energy rule kept, so P_ii stays below 2^30/lambda.
+       Saturation and the skip remain as guards, and ``SATURATED`` shows the first.
+     - Open: the case tests/cases/narrowband_tracking (a tone at fs/8 on reference 0
+       for 700 updates a chain, then wideband) has no testbench run yet
+   * - R3
+     - The single multiplier raised bordering from about 10,000 to 31,756 cycles, and
+       the acquisition at N = 4 measured 2,290,740 cycles, above the plan's 2,270,000
+       trigger and 0.4% under the limit. Chaining two delay groups in one residual
+       sweep, with its eight-apart rule, saves only 21,476 cycles in the worst order.
+     - medium
+     - Open. The worst case derived in the specification is 2,292,850 cycles, under
+       the limit by 0.31%, which is below the plan's 2%. Chaining the delay groups, or
+       overlapping one chain's bordering with the sweeps, needs a change of the
+       estimator and lane RTL.
+     - ``make acquisition``, ``python3 model/budget.py``
+   * - R4
+     - If a lane took its block exponent from the last sweep of the acquisition, a lane
+       with fewer residual sweeps (two taps at one delay) would read an empty sweep and
+       the largest shift, and the first pass after a capture would use the exponent of
+       the previous acquisition.
+     - medium
+     - None needed in the design. The estimator flags each lane's own last sweep, and
+       the capture copy sets the exponent. The specification now says that each lane
+       takes the exponent from its own last write.
+     - ``+test=pursuit``: chain 3 of the pursuit case has two taps at one delay. The
+       first pass after a capture is covered only once the run takes the pursuit case
+       after the muted case, which ends at exponent 13 and would leave the pursuit
+       case with no taps.
+   * - R5
+     - A figure of 1,700 to 2,300 flops a chain cannot hold for the top's four chains,
+       whose level holds only about 1,400 flops.
+     - low
+     - None needed in the design. The specification gives the chain lengths of each
+       level as placed (lane 2,182, estimator 1,441, top 603 and 151).
+     - ``make check-floorplan-LEVEL`` (chain clocks and ends)
+   * - R6
+     - At N = 2 a sub-pass yields half a correlation word, which overwrites the other
+       half unless it is staged, and the staging rule named only N = 3, 5 and 6.
+     - low
+     - None needed in the design. The lane stages every incomplete word at every N,
+       and the specification says so.
+     - tests/unit/lane/run.sh (every candidate of a pass at N = 2 to 6)

@@ -1,9 +1,10 @@
 Griffin-EC integration notes
 ============================
 
-Griffin-EC is a hardened ASAP7 block, 380.16 x 219.24 um, that the front-end ASIC
-carries twice, once per polarization. Its outline is fixed at RTL freeze and may still
-change until then. Ports and registers are described in doc/interface.rst.
+Griffin-EC is a hardened ASAP7 block, 487.296 x 287.28 um, that the front-end ASIC
+carries twice, once per polarization. Its outline is derived from the measured
+partition areas and is fixed at RTL freeze, so it may still change until then. Ports
+and registers are described in doc/interface.rst.
 
 Revisions
 ---------
@@ -61,13 +62,23 @@ cfg_clk         4 ns          asynchronous to clk_core
 both, shift     10 ns         scan shift with ``scan_en`` = 1
 =============== ============= ================================================
 
-The block is timed at SS, 0.63 V, 100 C with OCV, and for hold also at FF. The setup
+The block is timed at SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF. The setup
 uncertainty is 30 ps on ``clk_core`` and 120 ps on ``cfg_clk``, and the hold uncertainty
-8 ps. The front-end buses have an input and output delay of 407 ps in the base revision
-and 509 ps in the ECO revision, counted from the mean clock arrival at the block's port
-registers. Every port register is within 30 ps of that mean. The configuration stream
-has 1.8 ns, and every port in scan shift 40% of the shift period. The two clocks share no
-path except through the block's synchronizers.
+8 ps. The block assumes the budgets below at its ports, each driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+====================================== ==================================================
+ports                                  input and output delay
+====================================== ==================================================
+front-end buses and valids             407 ps (base revision), 509 ps (ECO revision)
+configuration stream                   1.8 ns on ``cfg_clk``
+scan ports                             40% of the chain's clock period (4 ns in shift)
+``core_rst_n``, ``cfg_rst_n``          asynchronous, bounded to 1,000 ps inside the block
+====================================== ==================================================
+
+Front-end delays count from the mean clock arrival at the block's port registers, and
+every port register is within 30 ps of that mean. The two clocks share no path except
+through the block's synchronizers.
 
 The residual of a sample leaves the block 9 cycles after its receive word arrives, within
 the uplink receiver's limit of 12.
@@ -84,7 +95,9 @@ The rules seen at the ports are in the interface description.
 Scan
 ----
 
-The block has 24 scan chains, each on one clock and each of at most about 1,200 flops.
+The block has 24 scan chains, each on one clock. As placed, a lane chain holds 2,182
+flops, an estimator chain 1,441, the top's ``clk_core`` chains 603 and its ``cfg_clk``
+chain 151, so the longest chain loads in about 22 us at 100 MHz.
 ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` are the chains of lane c, bits [19:16] the
 estimator's, bits [22:20] the top's ``clk_core`` chains, and bit 23 the top's ``cfg_clk``
 chain. In scan shift both clocks run at 100 MHz with ``scan_en`` held at 1. Clock gates

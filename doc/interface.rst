@@ -51,9 +51,8 @@ cycles. A residual is the receive word less the echo of the active taps (see the
 specification for the arithmetic), or the receive word unchanged when the lane's cancel
 enable is 0 or its tap bank is empty.
 
-The reference history is undefined until 256 samples have arrived after a core reset.
-Send at least 256 samples (zeros, if you want exact residuals from the first case
-sample) before you compare residuals.
+After a core reset the lane reads every reference sample from before the first accepted
+sample as zero, so the residuals are exact from the first sample on.
 
 Configuration packets
 ---------------------
@@ -146,9 +145,11 @@ address  name           access reset contents
 0x17B
 ======== ============== ====== ===== ===================================================================
 
-After a pass, ``CORR_DATA`` reads the pass's c16 values. After a sweep the correlation
-buffer holds an atom copy, and ``CORR_DATA`` then reads samples of that atom, which are
-of no use to you.
+After a pass, ``CORR_DATA`` reads the pass's c16 values. An atom sweep overwrites words
+0 to 127 of the correlation buffer (delays 0 to 127) with a copy of the atom, and a
+regressor capture in tracking overwrites words 0 to 7, so those candidates show the
+last pass only until the next sweep or capture. To read a whole pass, use
+``START_PASS`` and read before you start another command or tracking.
 
 Estimator
 ~~~~~~~~~
@@ -159,8 +160,9 @@ address  name              access reset        contents
 0x500    CONTROL           RW     0x0000_00F0  bit 0 START_ACQ, bit 2 START_PASS, bit 3 LOAD_TAPS (write 1 to
                                                start, read 0), bit 1 TRACK_EN, [7:4] CHAIN_MASK
 0x501    STATUS            RO     0            bit 0 busy, bit 1 tracking, bit 2 ERROR, bit 3 SKIPPED,
-                                               [7:4] pursuit done per chain, [27:8] taps found, chain c at
-                                               [5c+12:5c+8]
+                                               [7:4] pursuit done per chain (cleared by the chain's next
+                                               START_ACQ), [27:8] taps found, chain c at [5c+12:5c+8],
+                                               bit 28 SATURATED
 0x502    PEAK_FLOOR        RW     0            peak metric floor at block exponent 0
 0x503    SCHUR_FLOOR       RW     0            Schur complement floor, Gram units
 0x504    ENERGY_FLOOR      RW     0x0001_0000  per-reference regressor energy floor
@@ -190,8 +192,8 @@ one chain, and is cleared when tracking starts.
 Commands
 ~~~~~~~~
 
-A write to ``CONTROL`` stores ``TRACK_EN`` and ``CHAIN_MASK``, clears ``ERROR`` and
-``SKIPPED``, and starts at most one command.
+A write to ``CONTROL`` stores ``TRACK_EN`` and ``CHAIN_MASK``, clears ``ERROR``,
+``SKIPPED`` and ``SATURATED``, and starts at most one command.
 
 ============= ==========================================================================
 command       effect
@@ -206,7 +208,7 @@ LOAD_TAPS     sends the slots of every chain in ``CHAIN_MASK`` to its lane (each
               reference, every other entry is written invalid), commits them, and sets
               P = ``INIT_P`` on the valid slots
 TRACK_EN = 1  starts tracking of the chains in ``CHAIN_MASK`` once the estimator is not
-              busy
+              busy, and each update writes the chain's new taps into TAP_I and TAP_Q
 TRACK_EN = 0  stops tracking after the update in progress, its commit included
 ============= ==========================================================================
 
@@ -217,8 +219,8 @@ set it and shows in bit 1 instead. ``ERROR`` is set, and nothing is started, by 
 by ``LOAD_TAPS`` with a slot set that breaks a rule (more than seven valid slots on one
 reference, or two valid slots with the same reference and delay in one chain), and by a
 write of ``MAX_TAPS`` outside 1 to 16, which is ignored. ``SKIPPED`` is set when an RLS
-update was skipped because gamma was zero or below. Both stay set until the next
-``CONTROL`` write.
+update was skipped because gamma was zero or below, and ``SATURATED`` when an RLS update
+saturated a term or an entry of P. All three stay set until the next ``CONTROL`` write.
 
 Where requests meet
 -------------------
@@ -251,9 +253,10 @@ Cancel enable against live traffic
 Correlation buffer read during a pass
   A ``CORR_DATA`` read during a pass returns the buffer word as it is at that moment:
   this pass's value once the word of that delay has been written, otherwise the older
-  content (order free). A pass write that meets the read in the same cycle waits one
-  cycle. During a sweep ``CORR_DATA`` reads 0, and ``CORR_INDEX`` still steps. To read a
-  whole pass, wait until the estimator's busy bit is low.
+  content (order free). The read goes before a pass write that meets it in the same
+  cycle, and the write waits. During an atom, Gram or residual sweep and during the 8
+  cycles of a regressor capture ``CORR_DATA`` reads 0, and ``CORR_INDEX`` still steps.
+  To read a whole pass, wait until the estimator's busy bit is low.
 
 New acquisition against tracking
   ``START_ACQ`` while tracking (busy low) is accepted. Tracking stops at the end of the
@@ -294,6 +297,8 @@ Configuration reset in mid-transfer
   cycle is served normally.
 
 Capture against live traffic
-  The top takes the first reference valid after the capture command as sample 0. Which
-  sample that is depends on the configuration crossing (order free). The test cases are
-  periodic and sent in a loop, so their results do not depend on it.
+  Once the top has accepted the capture command, it takes the 256th reference word that
+  arrives as sample 0, so the snapshot also holds the 255 samples before it. Which
+  sample becomes sample 0 depends on the configuration crossing (order free). The test
+  cases are periodic and sent in a loop, so their results do not depend on it. If the
+  front end pauses, the capture waits for the samples, and the command takes longer.

@@ -27,6 +27,42 @@ The block has three kinds of units.
 * The estimator partition (``ec_estimator``, ``u_est``) runs matching pursuit and RLS
   for all four chains, commands the sequencer and writes taps back to the lanes.
 
+Each lane has ``NUM_CORRELATORS`` correlators (N in the formulas below), set in the
+package ``ec_pkg``. The architecture allows 2 to 6, and this design uses the planned 4.
+A smaller N saves lane cells but no N brings the lane near its planned 24,000 cells,
+and at N = 2 a 16-tap acquisition would take about 4.4 million cycles against the
+requirement's 2.3 million:
+
+=== ============================= =================================
+N   lane cells, synthesized       16-tap acquisition, worst case
+=== ============================= =================================
+2   36,644                        4,412,934
+3   41,741                        3,007,453
+4   45,916                        2,292,850
+5   48,888                        1,878,322
+6   50,710                        1,599,250
+=== ============================= =================================
+
+The cell counts are from the lane's own synthesis at 1017.25 ps with the same command
+for every N. The acquisition times are the formula of "Acquisition time" below.
+
+The lane and the estimator are far larger than the requirement's estimates and take
+most of their limits, while the top's own logic is less than half its estimate. The
+figures below are from ``make synth-LEVEL`` on the RTL
+of this revision (build/LEVEL/synth_summary.txt).
+
+================ ========== ========= ============ =========
+level            estimate   limit     synthesized  registers
+================ ========== ========= ============ =========
+``ec_lane``      24,000     48,000    44,539       8,725
+``ec_estimator`` 19,000     38,000    33,301       5,858
+``griffin_ec``   11,000     22,000    4,892        1,972
+================ ========== ========= ============ =========
+
+The lane holds eight complex multipliers (four in the canceller, because all four
+references may have a delay-0 tap, and four correlators) and two tap banks (2,520 bits
+in all), which alone exceed its estimate. The top's count is its own logic only.
+
 Data flow of a sample
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -37,20 +73,21 @@ next sample follows eight cycles later. The front end may leave out whole sample
 periods, so consecutive valids are always 8k cycles apart (k at least 1).
 
 The lane writes each reference sample into that reference's history SRAM. The taps of
-delay 2 or more for a sample are read and summed ahead of it, in the seven free read slots
-of each history SRAM in the sample period before it arrives. The delay-1 products for sample n use the
-previous reference word, which the lane holds in a register. Only the delay-0 products
-use the reference word that arrives with the receive word, so they are the only
-arithmetic in the receive path. Every complex product uses the three-multiplier form
-given in "Signal Processing Logic Implementation for Compressive Sensing Digital
-Receiver" (section 5, equation 14).
+delay 2 or more for a sample are read and summed ahead of it, in the seven free read
+slots of each history SRAM in the sample period before it arrives. The delay-1 products
+for sample n use the previous reference word, which the lane holds in a register. Only
+the delay-0 products use the reference word that arrives with the receive word, so they
+are the only arithmetic in the receive path. Every complex product uses the
+three-multiplier form given in "Signal Processing Logic Implementation for Compressive
+Sensing Digital Receiver" (section 5, equation 14).
 
 Receive path and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The residual of a sample leaves the block exactly 9 cycles after its receive word
 arrives. If ``fe_rx_valid`` is high in cycle 0, ``fe_res_valid`` is high in cycle 9 with
-that sample's residual. The limit is 12 cycles.
+that sample's residual. The limit is 12 cycles. Inside the lane the path is 5 cycles from
+``live_rx_valid`` at its pins to ``res_valid`` at its pins.
 
 ===== ============================================ ========
 stage register                                     owner
@@ -80,9 +117,15 @@ from 0 for the first sample after a core reset). Every product of that sample an
 ones (delay 2 or more, delay 1, delay 0) uses the new bank, and every product of earlier
 samples uses the old one. Each sample carries its bank select down the pipeline, so no
 residual ever mixes the two banks. The lane stores the number of the first sample with
-the new bank in its ``COMMIT_SAMPLE`` register and sends ``DONE``. It then copies the new
-active bank into the shadow bank, so later ``TAP_WRITE`` messages edit the taps now in
-use.
+the new bank in its ``COMMIT_SAMPLE`` register and sends ``DONE``. A commit followed by
+a pause in the samples lands on the next sample that arrives.
+
+After the commit the lane copies the new active bank into the shadow bank, so later
+``TAP_WRITE`` messages edit the taps now in use. The copy is made at the bank boundary,
+up to 10 cycles after the commit word, so the estimator sends the next ``TAP_WRITE`` only
+after the ``DONE`` of the commit. The end of a pursuit and ``LOAD_TAPS`` write all 28
+shadow entries (unused ones invalid) before the commit. An RLS update writes only the
+valid entries, because the unused ones are already invalid in the copy.
 
 After a core reset both banks are empty, and the residual equals the receive sample.
 
@@ -108,33 +151,35 @@ banks, ``SAMPLES``, the snapshots' state), the estimator (every register returns
 reset value, so you must program the floors and taps again), and the top's sequencer,
 snapshot state and ``SCRATCH``. The configuration side then holds ``cfg_in_ready`` low,
 and a request that is in flight is answered with status 10 (aborted) and never
-replayed. The SRAM contents are not cleared. The reference history therefore holds
-undefined data until 256 samples have arrived after the reset, and so does the top's
-snapshot ring. A residual of sample n is exact only when every valid tap has delay d at
-most n, or when the history was filled with known samples first. The top gates
-``fe_res_valid`` with the asynchronously asserted reset, so it is low from the cycle in
-which ``core_rst_n`` is asserted. Front-end words presented while the core is in reset
-are dropped and get no residual. Counting the first rising edge at which ``core_rst_n``
-is sampled high as edge 1, the first sample accepted is the one whose valid is high at
-edge 3.
+replayed. The SRAM contents are not cleared. The lane therefore counts the history
+words written since the reset and reads every older history sample as zero, so
+residuals are exact from the first sample. The top's snapshot is written afresh by
+every capture. The estimator's TAP, TAP_I and TAP_Q registers are held in its
+support-list SRAMs, and they must read 0 after a core reset like every other register. The top gates ``fe_res_valid`` with the asynchronously asserted reset, so
+it is low from the moment ``core_rst_n`` is asserted. Front-end words presented while
+the core is in reset are dropped and get no residual. Counting the first rising edge at
+which ``core_rst_n`` is sampled high as edge 1, the first sample accepted is the one
+whose valid is high at edge 3 (edge 4 if ``core_rst_n`` rises inside the synchronizer's
+setup window).
 
 A configuration reset alone clears the packet port and both halves of the crossing
-handshake. A request in flight gets no response, and whether a write in flight took
-effect is not defined. ``cfg_in_ready`` and ``cfg_out_valid`` are low while
-``cfg_rst_n`` is asserted. The core domain keeps running: the canceller, an
-acquisition or tracking in progress and every register of the core domain are not
-disturbed. The top's ``CORE_RESETS`` count returns to 0.
+handshake. A request in flight gets no response. If its register bus strobe had
+already gone out, the access completes in the partition, otherwise it never happens.
+``cfg_in_ready`` and ``cfg_out_valid`` are low while ``cfg_rst_n`` is asserted. The core
+domain keeps running: the canceller, an acquisition or tracking in progress and every
+register of the core domain are not disturbed. The top's ``CORE_RESETS`` count returns
+to 0.
 
 No port accepts a transfer while the logic behind it is in reset. ``cfg_in_ready`` is
-low while either domain is in reset as seen in the configuration domain, and the
-front-end valids are ignored while the core is in reset.
+low while either reset port is low, and the front-end valids are ignored while the core
+is in reset.
 
 Number formats
 --------------
 
 Every value is an integer in two's complement unless marked unsigned. Every rounding adds
-half an LSB and shifts right arithmetically. ``sat`` limits to the stated width and
-``wrap`` keeps the low bits.
+half an LSB and shifts right arithmetically. ``sat`` limits to the stated width,
+``wrap`` keeps the low bits, and ``>>>`` alone is a shift without rounding.
 
 ========================= ======================================================================
 quantity                  format
@@ -149,11 +194,13 @@ block exponent s          0 to 15, 4 bits
 correlator input r8       sat8(((r_stored << s) + 128) >>> 8), 8 bits
 correlation c16           sat16((acc + 2^14) >>> 15), acc = sum of conj(x_r[n-d]) r8[n]
 peak metric m             c_I^2 + c_Q^2, 32 bits unsigned
-atom energy E             sat32((sum of abs(a[n])^2 + 2^8) >>> 9), unsigned
-z entry, Gram entry       sat32((sum of conj(a[n]) y[n] + 2^8) >>> 9), and conj(a_old) a_new
+atom energy E             sat32((sum of abs(a[n])^2) >>> 9), unsigned, no rounding
+z entry, Gram entry       sat32((sum of conj(a[n]) y[n]) >>> 9), and conj(a_old) a_new, no rounding
 G^-1 entry (pursuit)      32-bit I and Q, P_int = 2^48 inv(G_int), G_int in Gram units
 P entry (tracking)        32-bit I and Q, 2^57 inv(R_int), R_int = sum of lambda^k u u^H
 vector operand            18-bit mantissa per component with one shared exponent
+matrix-vector product     each product floored by 2^22 (``MATVEC_DROP``) before it is summed,
+                          32-bit I and Q accumulator per row
 reciprocal                17-bit quotient q and a shift, 1/x about q / 2^shift
 gamma                     scale 2^16, 48 bits
 lambda                    LAMBDA / 65536, reset 0xFF80 (1 - 2^-9)
@@ -165,8 +212,10 @@ INIT_P                    P diagonal at the tracking scale 2^57
 ========================= ======================================================================
 
 Because R_int is about 512 G_int for lambda = 1 - 2^-9, one matrix word holds both
-G^-1 after pursuit and P in tracking, and no rescaling is needed at hand-over. The
-estimator's arithmetic, operation by operation, is model/estimator_math.py.
+G^-1 after pursuit and P in tracking, and no rescaling is needed at hand-over. A dropped
+product is below 2^27 in magnitude and a row has at most 16 terms, so a matrix-vector
+sum always fits its 32-bit accumulator. The estimator's arithmetic, operation by
+operation, is model/estimator_math.py.
 
 Acquisition
 -----------
@@ -174,33 +223,43 @@ Acquisition
 An acquisition (``START_ACQ``) captures a snapshot and runs matching pursuit on every
 chain in ``CHAIN_MASK``. All chains run in step, because they share the broadcast
 stream. Each iteration k (k = 1 to 16) runs one correlation pass, one atom sweep,
-ceil((k-1)/min(N,4)) Gram sweeps, the bordering and projection, and then the residual
-sweeps for the next pass. N is ``NUM_CORRELATORS`` in ``ec_pkg`` (2 to 6, planned 4).
+ceil((k-1)/min(N,4)) Gram sweeps, the bordering and projection of each chain in turn,
+and then the residual sweeps for the next pass.
 
 Capture and the capture marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimator sends ``CAPTURE_ARM`` to every lane, waits 8 cycles and gives the
-sequencer the capture command. The top takes the next reference valid as sample 0 and
-raises ``live_mark`` with that sample's live words at every lane. The top's snapshot
-ring is written continuously and stops 511 samples after sample 0, so it holds time
-indices -255 to 511 (767 words in 768 words of macro). Snapshot position p equals index
-+ 255 and lives in macro p/256 at address p%256. An armed lane starts its capture at the
-sample that carries ``live_mark``, so the top and all lanes count from one flagged
-sample.
+sequencer the capture command. The top registers the command at its pin and accepts it
+in the next cycle. It then restarts its snapshot write at position 0 with the first
+reference word that reaches its port register after that cycle, and takes the 256th
+word as sample 0 (position 255). It raises ``live_mark`` with that sample's live words
+at every lane, stops after position 766 and reports the end to the estimator in the
+next cycle. The snapshot therefore holds time indices -255 to 511 (767 words in 768
+words of macro), and a capture takes 767 sample periods (6,136 cycles) from the
+command. Snapshot position p equals index + 255 and lives in macro p/256 at address
+p%256.
 
-The lane writes samples 0 to 511 into its received snapshot and, in the same cycles,
-r = wrap16((y + 1) >>> 1) into its residual snapshot (two samples a word, sample 2a in
-bits [31:0]). It then reports the block exponent of that copy with ``DONE``.
+The restart is needed because the snapshot of the previous acquisition is still read
+by its sweeps until the new command, so the samples before sample 0 can only be written
+after it. An armed lane starts its capture at the sample that carries ``live_mark``, so
+the top and all lanes count from one flagged sample. The lane writes samples 0 to 511
+into its received snapshot and, in the same cycles, r = wrap16((y + 1) >>> 1) into its
+residual snapshot (two samples a word, sample 2a in bits [31:0]). It then reports the
+block exponent of that copy with ``DONE``.
 
 Block exponent
 ~~~~~~~~~~~~~~
 
 The block exponent s is the largest s with (m << s) <= 32767, where m is the largest of
-abs(r_I) and abs(r_Q) over the 512 samples as last written (the capture copy, or the
-sweep flagged last). A window of zeros has s = 15. A window whose largest magnitude is
-32768 has s = 0. The exponent lets a residual 40 dB below full scale still fill the
-correlator's 8-bit input.
+abs(r_I) and abs(r_Q) over the lane's 512 residual samples as it last wrote them. This
+equals 15 less the bit length of m. Each lane takes its exponent from its own last
+write, which is either the capture copy or the last residual sweep of its own
+recompute. The estimator flags that sweep for each lane separately, so a lane whose
+recompute needs fewer sweeps than another's keeps its exponent through the sweeps in
+which it writes nothing. A window of zeros has
+s = 15, and a window whose largest magnitude is 32768 has s = 0. The exponent lets a
+residual 40 dB below full scale still fill the correlator's 8-bit input.
 
 Correlation pass
 ~~~~~~~~~~~~~~~~
@@ -210,11 +269,12 @@ residual with all 1,024 candidates:
 
   c(d, r) = sum over n = 0..511 of conj(x_r[n-d]) r8[n]
 
-Sub-pass p (p = 0 to ceil(1024/N) - 1) covers candidates pN to pN+N-1. With
-d_lo = floor(pN/4) and d_hi = min(floor((pN+N-1)/4), 255) the sequencer streams
-snapshot positions 255-d_hi to 766-d_lo, which is 512 words, or 513 when the sub-pass
-spans two delays (one lead word). Candidates above 1023 in the last sub-pass are idle.
-Sub-passes follow back to back, so the pass takes
+Sub-pass p (p = 0 to ceil(1024/N) - 1) covers candidates pN to pN+N-1. The lane counts
+the sub-passes itself from its ``PASS`` message on. With d_lo = floor(pN/4) and
+d_hi = floor(min(pN+N-1, 1023)/4) the sequencer streams snapshot positions 255-d_hi to
+766-d_lo, which is 512 words, or 513 when the sub-pass spans two delays (one lead
+word). Candidates above 1023 in the last sub-pass are idle. Sub-passes follow back to
+back, so the pass takes
 
   T_pass(N) = 512 ceil(1024/N) + (number of sub-passes that span two delays) cycles.
 
@@ -223,17 +283,18 @@ N                 sub-passes T_pass       N T_pass against 524,288
 ================= ========== ============ ===========================
 2                 512        262,144      exact
 3                 342        175,274      +0.29%
-4                 256        131,072      exact
+4 (this design)   256        131,072      exact
 5                 205        105,164      +0.29%
 6                 171        87,722       +0.39%
 ================= ========== ============ ===========================
 
-Every N stays within the 1% limit. At the end of a sub-pass the lane writes its finished
-candidates into the correlation buffer (word address d, candidate r in bits
-[32r+31:32r], {c_Q, c_I}). Candidates of a delay whose word is not yet complete wait in a
-staging register, because the macro has no write mask. Each complete word goes to the
-estimator as ``CORR_WORD``, whose header carries the delay and the pass's block
-exponent.
+Every N stays within the 1% limit. ``PASS_CYCLES`` reads T_pass(N). At the end of a
+sub-pass the lane writes its finished candidates into the correlation buffer (word
+address d, candidate r in bits [32r+31:32r], {c_Q, c_I}). Candidates of a delay whose
+word is not yet complete wait in a staging register, because the macro has no write
+mask. This happens at every N except 4 (at N = 2 every sub-pass yields half a word).
+Each complete word goes to the estimator as ``CORR_WORD``, whose header carries the
+delay and the pass's block exponent.
 
 Peak selection and the stop rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,17 +312,18 @@ A chain's pursuit ends when one of these holds:
   the atom is dropped,
 * the chain holds ``MAX_TAPS`` taps (1 to 16, sampled at the command).
 
-The reciprocal saturates, so a muted reference can never divide by zero. When a chain
-ends, its taps are written to the lane (``TAP_WRITE`` for all 28 entries, unused ones
-invalid, then ``TAP_COMMIT``), and the estimator's 16 slot registers of that chain are
-written: found taps in pursuit order, the rest all zero.
+The reciprocal saturates, so a muted reference can never divide by zero. When every
+chain has ended, the estimator writes each chain's taps to its lane (``TAP_WRITE`` for
+all 28 entries, unused ones invalid, then ``TAP_COMMIT``), one chain after the other.
+The estimator's 16 slot registers of a chain hold the found taps in pursuit order and
+the rest all zero.
 
 Sweeps
 ~~~~~~
 
 Between passes the top streams the snapshot window that the lanes need, and each lane
-uses its correlators as general complex multiply-accumulators. With a[n] = x_ref[n-d]
-for n = 0 to 511:
+uses its first min(N,4) correlators as general complex multiply-accumulators.
+Correlators beyond the fourth serve passes only. With a[n] = x_ref[n-d] for n = 0 to 511:
 
 ============ ============================================================================
 sweep        result
@@ -269,154 +331,269 @@ sweep        result
 atom         copies the new atom into the correlation buffer (four samples a word), then
              sends E and the new entry of z = conj(a) y (``ATOM_RESULT``)
 Gram         g = conj(a_old) a_new for up to min(N,4) old atoms (``GRAM_RESULT``)
-residual     one delay group: acc = base - sum of h a over the group's taps, then
-             r_new = wrap16((acc + 2^15) >>> 16), base = y << 15 for the first sweep of a
-             recompute and r_stored << 16 otherwise, block exponent on the sweep flagged last
+residual     up to min(N,4) taps of one delay group: acc = base - sum of h a over the taps,
+             then r_new = wrap16((acc + 2^15) >>> 16), base = y << 15 for the first sweep
+             of a recompute and r_stored << 16 otherwise, block exponent on the lane's
+             sweep flagged last
 ============ ============================================================================
 
+A sweep streams positions 255-d_max to 766-d_min, where d_min and d_max are the smallest
+and largest delay that any lane uses in it, so it is 512 + d_max - d_min words long and
+767 words at most.
+
 After iteration k the residual is recomputed from y with all k taps, because the
-projection changes every h. The estimator sends the delay groups in ascending delay,
-with the references of a group ascending. With N < 4 a group of more than N taps is split
-into sweeps of N references in that order. No residual sweep follows the last
-iteration.
+projection changes every h. The estimator takes each tap from the chain's H words (see
+below) and sends the delay groups in ascending delay, with the references of a group
+ascending. A ``RESIDUAL`` message names at most min(N,4) references, and the j-th named
+reference uses correlator j, so with N = 2 or 3 a group of more than N taps is split
+into several sweeps. Each lane's first sweep of a recompute is flagged first and its
+own last sweep last. No residual sweep follows the last iteration.
+
+A regressor capture writes correlation buffer words 0 to 7 and an atom sweep words 0 to
+127, so the buffer shows the last pass only until the next sweep or capture.
 
 Bordering and projection
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each chain's Gram macro holds the Hermitian upper triangle of G^-1 (136 words, column
-by column) and z (words 136 to 151). For the new atom with energy E and Gram column b,
-the estimator forms w = G^-1 b, the Schur complement E - b^H w and its reciprocal,
-writes the new column and diagonal, and adds w w^H / (E - b^H w) to the old block. It then
-computes h = G^-1 z in the same pass over the matrix. One read feeds two complex
-multiply-accumulators, one for the entry and one for its conjugate.
+The estimator has one matrix datapath with one complex multiplier and one reciprocal,
+shared by the four chains. It borders the chains one after the other in each iteration,
+and it serves them one after the other in tracking. For the new atom with energy E and
+Gram column b, it forms w = G^-1 b, the Schur complement E - b^H w and its reciprocal,
+writes the new column and diagonal, and adds w w^H / (E - b^H w) to the old block. It
+then computes h = G^-1 z.
+
+Only the upper triangle of G^-1 is stored. For a matrix-vector product the datapath
+reads each entry above the diagonal twice and passes it through the multiplier once for
+its row and once, conjugated, for its column. The diagonal of a column is taken first
+and its vector element is held in a register. The rank-one scaling uses the idle cycle
+between two rank-one items. The unit bench tests/unit/est (``tb_est_matrix``, sixteen
+random atoms on one chain) measures 7,939 cycles for all sixteen borderings of one
+chain, the last one 1,033.
+
+Each chain has its own Gram macro. While chain c is bordered or updated, the datapath
+also uses spare words of the other three chains' macros, which is why the chains are
+served one at a time:
+
+============ ========== ======================================================
+macro        words      contents while chain c is worked on
+============ ========== ======================================================
+chain c      0 to 135   upper triangle of G^-1 or P, entry (i,j), i <= j, at
+                        j(j+1)/2 + i
+chain c      136 to 151 z, entry k at 136 + k
+chain c      152 to 167 Gram column b of the new atom
+chain c      216 to 231 H after bordering, or the tap steps after an RLS update
+chain c      232        atom energy E of the new atom
+chain c^2    168 to 183 vector operand a
+chain c^1    184 to 199 vector operand b
+chain c^3    200 to 215 the sixteen accumulator rows, {Q[31:0], I[31:0]}
+============ ========== ======================================================
+
+A Gram word is 32-bit I (low) and Q (high) unless the table says otherwise. The
+residual sweeps take their taps from words 216 to 231 of the chain's own macro.
+
+The support lists are two ``fakeram_32x46`` macros. Chain c uses macro c/2 at address
+16 (c%2) + slot, and a word holds [45:38] delay, [37:36] reference, [35:18] h_Q and
+[17:0] h_I. The estimator's TAP, TAP_I and TAP_Q registers read these words.
 
 Tracking
 --------
 
 With ``TRACK_EN`` set, the estimator serves the chains in turn. For each update it sends
 ``TRACK_CAPTURE`` to the lane, which returns, for the next sample, the residual e and the
-regressor u_j = x_ref_j[n - d_j] of every valid tap of the active bank (``REGRESSOR``).
-The estimator then runs one RLS update on the chain's matrix with phi = conj(u):
+regressor u_j = x_ref_j[n - d_j] of every valid tap of the active bank in tap order
+(``REGRESSOR``, whose count is the number of valid entries). The capture starts at the
+next sample period that begins with a live word, and a capture window that ends in a
+pause is taken again at the next one. The estimator then runs one RLS update on the
+chain's matrix with phi = conj(u):
 
-* gain numerator q = P phi (136 reads),
+* gain numerator q = P phi,
 * gamma = lambda + phi^H q and its reciprocal, where gamma <= 0 skips the update and sets
   the sticky ``SKIPPED`` status bit,
-* the tap update h = h + q e / gamma, written back to the lane with ``TAP_WRITE`` and
-  ``TAP_COMMIT`` and to the slot registers,
-* the matrix update P = S (P - q q^H / gamma) S (136 reads and 136 writes), where S is
-  diagonal with s_i = lambda^-1/2 when the regressor energy of tap i's reference (the
-  sum of abs(u_j)^2 over that reference's taps) is at least ``ENERGY_FLOOR``, and s_i = 1
-  otherwise. Every entry saturates to 32 bits.
+* the tap update h = h + q e / gamma, written back to the lane with ``TAP_WRITE`` for the
+  valid entries and ``TAP_COMMIT``, and to the slot registers,
+* the matrix update P = S (P - q q^H / gamma) S, where S is diagonal with
+  s_i = lambda^-1/2 when both of these hold, and s_i = 1 otherwise:
+
+  * the regressor energy of tap i's reference (the sum of abs(u_j)^2 over that
+    reference's taps) is at least ``ENERGY_FLOOR``,
+  * P_ii, read at the start of the update, is at least 0 and below 2^30 (half of full
+    scale, ``P_CEILING``).
+
+  Every entry saturates to 32 bits, and an update in which any term, sum or scaled
+  entry saturated sets the sticky ``SATURATED`` status bit.
+
+The lane sends the regressor reference by reference, and the estimator keeps one running
+energy sum. It compares a reference's energy with ``ENERGY_FLOOR`` as that reference's
+last regressor word arrives, within the capture and before the matrix update starts.
+``LAMBDA`` and ``ENERGY_FLOOR`` are sampled at the start of each update.
+
+The energy rule keeps P from winding up while a reference is muted. The ceiling covers
+what the energy rule cannot see: a narrowband reference (a tone, or two references that
+carry one signal) leaves a direction inside its taps unexcited while its energy stays
+above the floor. Without the ceiling P grows along that direction by 1/lambda every
+update, until its entries saturate and P is no longer positive definite, after which
+updates are skipped or the taps diverge. With it a diagonal entry never exceeds
+2^30/lambda, so saturation and the gamma <= 0 skip remain guards that should never act,
+and ``SATURATED`` and ``SKIPPED`` show when they do.
 
 Update time and interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reciprocal feeds the matrix update, so one update takes 136 cycles for q, about 30
-for gamma and its reciprocal, 272 for the matrix update on the single-port macro and
-about 30 of pipeline, about 470 cycles in all. The regressor capture and the tap
-write-back of one chain overlap the update of the previous one. Each chain is therefore
-updated about every 4 x 470 = 1,880 cycles. The limit is 4,096 cycles, which leaves room
-for an update time of up to 1,024 cycles.
+The reciprocal feeds the matrix update, so the update cannot overlap itself. The unit
+bench tests/unit/est (``tb_est_matrix``) measures 719 cycles in the datapath for a
+sixteen-slot update. With the regressor capture, the tap update and the write-back an
+update takes about 970 cycles, so each chain is updated about every 3,880 cycles when
+all four chains track. The limit is 4,096 cycles.
+
+The top-level testbench's tracking run (``+test=tracking``, 16 taps on every chain, on
+the RTL before the P_ii ceiling was added) measured an interval of 3,670 to 3,835
+cycles from polled ``RLS_UPDATES``, with ``RLS_MAX_INTERVAL`` reading 3,686. The
+interval does not depend on N. The margin to the limit is about 6%, and it must stay
+above 5% (3,890 cycles).
 
 Acquisition time
 ----------------
 
 The worst case is a 16-tap acquisition of all four chains with every delay distinct and
-full sweep windows (767 words). With K = 16 taps and N correlators:
+full sweep windows (W = 767 words). With K = 16 taps and N correlators, the count from
+the estimator's ``START_ACQ`` to the acknowledge of the last commit is
 
-  T_acq = C + K T_pass(N) + 767 (K + G(N) + R) + 4 B + 26 (2K + G(N) + R)
+  T_acq = T_cmd + T_cap + K (T_pass(N) + 30) - 4 + K (W + 62) + G(N) (W + 52)
+  + R (W + 176) + 4 (B + K) + sum over k of (4 (k + 1) + 11) + T_wb
 
-where C = 6,144 is the capture (768 sample periods, which covers the wait for sample 0
-and the 512-sample window), G(N) = sum over k of ceil((k-1)/min(N,4)) is the number of
-Gram sweeps, R = sum over k = 1..15 of k = 120 is the number of residual sweeps (one
-tap per delay group is the worst case for every N), B = sum over k of
-((k-1)k/2 + k(k+1)) = 2,312 triangle words per chain for bordering and projection, one a
-cycle and the chains in turn, and 26 cycles cover each turnaround (messages, the 8-cycle
-wait, the sequencer's command, the snapshot read latency and the result).
+where G(N) = sum over k of ceil((k-1)/min(N,4)) is the number of Gram sweeps (36 at
+N = 4), R = sum over k = 1..15 of k = 120 is the number of residual sweeps (one tap per
+delay group is the worst case for every N), and the terms are:
+
+========= ========== ====================================================================
+term      cycles     content
+========= ========== ====================================================================
+T_cmd     76         slot clearing, ``CAPTURE_ARM`` and the 8-cycle wait
+T_cap     6,137      767 sample periods of capture and the end cycle
+30        a pass     ``PASS`` message, wait, sequencer start and end, 4 fewer after the
+                     capture
+62        a sweep    atom sweep: peak search, headers, wait, sequencer start and end
+52        a sweep    Gram sweep: headers with up to four old atoms, wait, start and end
+176       a sweep    residual sweep: the scan of each chain's 16 slots for its next delay
+                     group, the taps, wait, start and end
+B         7,939      sixteen borderings and projections of one chain
+K         a chain    one cycle to start each bordering
+4 (k+1)   an         the chains' taps stored in the support lists after bordering
++ 11      iteration
+T_wb      497        write-back of all 28 entries and the commit, four chains
+========= ========== ====================================================================
+
+B is measured by the unit bench tests/unit/est (``tb_est_matrix``, sixteen random atoms
+on one chain). The other terms were read from a cycle trace of the estimator's
+sequencer commands in the top-level testbench's acquisition run at N = 4.
 
 ======================== =========
 part (N = 4)             cycles
 ======================== =========
-capture                  6,144
-passes, 16 x 131,072     2,097,152
-atom sweeps, 16          12,272
-Gram sweeps, 36          27,612
-residual sweeps, 120     92,040
-bordering and projection 9,248
-turnarounds, 188         4,888
-total                    2,249,356
+command and capture      6,213
+passes, 16 x 131,072     2,097,628
+atom sweeps, 16          13,264
+Gram sweeps, 36          29,484
+residual sweeps, 120     113,160
+bordering                32,604
+tap write-back           497
+total                    2,292,850
 ======================== =========
 
-The limit is 2,300,000 cycles, so the margin is 2.2%. If a measured worst case comes
-out above 2,270,000 cycles, two delay groups at least eight apart are chained in one
-residual sweep through the correlation buffer, the larger delay first. ``python3
-model/budget.py`` prints this table, and the testbench's acquisition run measures
-``ACQ_CYCLES`` on the case tests/cases/acquisition.
+The limit is 2,300,000 cycles, so the worst case has a margin of 0.31%. It lies above the
+plan's trigger of 2,270,000 cycles, at which two delay groups at least eight apart are
+to be chained in one residual sweep, the larger delay first. That chaining is not
+built. The one-multiplier datapath raised the bordering from the plan's 10,000 cycles
+to 32,604.
+
+The testbench's acquisition run (``make acquisition``, case tests/cases/acquisition,
+N = 4) measured ``ACQ_CYCLES`` = 2,290,645, and 2,290,740 cycles from the host's command,
+which adds the configuration crossing. The case's 172 sweeps are 742 to 767 words long, 754 on
+average, and the same formula with the case's own windows gives 2,290,639 cycles, 6 fewer
+than measured. The worst case is 0.10% above the run, and the whole difference is the
+shorter windows.
+
+At N = 2 the passes alone take 4,194,304 cycles, and the formula gives 4,412,934 in all,
+which is why the design keeps N = 4. ``python3 model/budget.py`` prints this table and
+the count for every N, compares the formula with the run, and exits with 1 if the worst
+case at N = 4 exceeds 2,300,000 cycles or the formula drifts more than 1% from the run.
 
 Floorplan
 ---------
 
-The die is a rectangle with the long edge south. The outline below is the current
-one. It is fixed at RTL freeze from the measured cell areas, so that the lanes meet 50%
-and the estimator 52% utilization.
+The die is a rectangle with the long edge south. The south strip holds the port
+registers, and the partitions stand in one row above it, with the estimator in the
+middle so that the four lanes are at equal distance from it in pairs. Partitions are
+taller than the plan's 177 um, so that the die comes near 1.7:1 with the measured
+partition widths. The outline is fixed at RTL freeze.
 
 ============================ ====================== =============================================
 region                       place (um)             contents
 ============================ ====================== =============================================
-die                          380.16 x 219.24        aspect 1.73
+die                          487.296 x 287.28       aspect 1.70
 south strip                  y 0 to 25, full width  port registers, live distribution, residual
                                                     collection, broadcast distribution
 west column                  x 0 to 44.06, above    configuration interface and decoder, register
                              the strip              bus root, snapshot (three macros), sequencer
-``u_lane0``                  x 50.11, y 30.24       63.07 x 177.12
-``u_lane1``                  x 119.23, y 30.24      63.07 x 177.12
-``u_est``                    x 188.35, y 30.24      47.09 x 177.12
-``u_lane2``                  x 241.92, y 30.24      63.07 x 177.12
-``u_lane3``                  x 311.04, y 30.24      63.07 x 177.12
-north channel                y 207.36 to 219.24     estimator links, register bus, sequencer
+``u_lane0``                  x 50.11, y 30.24       86.83 x 246.24
+``u_lane1``                  x 143.42, y 30.24      86.83 x 246.24
+``u_est``                    x 236.74, y 30.24      57.46 x 246.24
+``u_lane2``                  x 300.67, y 30.24      86.83 x 246.24
+``u_lane3``                  x 393.98, y 30.24      86.83 x 246.24
+north channel                y 276.48 to 287.28     estimator links, register bus, sequencer
                                                     commands, scan
 ============================ ====================== =============================================
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The partition height follows from the macro columns. A lane's west column holds the
-received and residual snapshots (two ``fakeram_256x64``, 42 um each) and the correlation
-buffer (``fakeram_256x128``, 84 um), and its east column holds the four reference
-history SRAMs (``fakeram7_256x32``, 42 um each). Both columns are 168 um tall. With four
-macros and halos of 2 um (three gaps of at least 2 um), the core must be at least 174 um
-tall, and with a core margin of 1.08 um at each end the partition 176.16 um. Rounded up
-to whole rows this gives 656 rows of 0.27 um (177.12 um), which leaves gaps of 2.32 um in
-the east column.
+The outline is derived from the synthesized standard-cell area A of each partition by
+python3 flow/outline.py, which writes flow/settings/outline.tcl. The cells grow by a
+factor g = 1.21 from synthesis to the routed design (scan, taps, clock tree, hold and
+repair buffers), as measured on the routed lane. For a partition of height H the core
+width is
 
-The widths follow from the cell areas. With an average placed cell of 0.134 um^2 (the
-estimate until synthesis measures it), a core height of 174.96 um and macro areas of
-4,213 um^2 in a lane and 2,945 um^2 in the estimator:
+  W_core = (g A / U + M) / (H - 2 x 1.08) + 2 x c
 
-  W = 2 x 1.08 + (cells x 0.134 / U + macro area) / 174.96
+where U is the target utilization (50% in lanes, 52% in the estimator), M the macro
+area (4,213 um^2 in a lane, 2,945 um^2 in the estimator), c the number of macro columns
+times the 2 um halo, and 1.08 um the core margin on each side. The partition width adds
+the two margins and is rounded up to 0.432 um (site and M5 pitch). The height is taken
+in steps of 2.16 um (rows and M4 pitch). The row origins follow west to east with 6 um
+channels, rounded up to 1.728 um (a common multiple of the M1 to M7 pitches). The die
+height is the strip (25 um), a 5.24 um gap, the row and the north channel (10.8 um,
+limit 12 um). Of all heights, the script takes the one whose die is nearest 1.7:1, and
+it must be within 2% and at least 340 um wide.
 
-gives 63.0 um for a lane (24,000 cells, U = 50%) and 47.0 um for the estimator (19,000
-cells, U = 52%). The partitions are placed at 63.072 um (1,168 sites) and 47.088 um (872
-sites). Utilization counts standard-cell area (taps, clock tree and buffers in, fill and
-decap out) over core area less macro area.
+============== ========= ========= ========== ========== ===========
+partition      width     height    core       macros     free core
+============== ========= ========= ========== ========== ===========
+ec_lane        86.832    246.240   20,667     4,213      16,453
+ec_estimator   57.456    246.240   13,497     2,945      10,551
+============== ========= ========= ========== ========== ===========
+
+Lengths are in um and areas in um^2. The outline above is the one in
+flow/settings/outline.tcl when this was written. The script derives it again from each
+synthesis, so it moves with the RTL until the freeze. Utilization counts standard-cell area (taps, clock tree and
+buffers in, fill and decap out) over core area less macro area.
 
 The die width is the west column (44.06 um, two sub-columns of snapshot macros at x =
-6.05 and 26.78 um), five channels of about 6 um (one beside the west column and one
-between each pair of partitions), the partition row and a 6 um channel at the east edge,
-380.16 um in all. The die height is the 25 um strip, a 5.24 um channel, the 177.12 um
-row and an 11.88 um north channel (the limit is 12 um), 219.24 um in all.
-
-The south strip carries about 400 to 650 wires against about 1,500 tracks, and the north
-channel about 300 to 450 wires against about 700 tracks.
+6.05 and 26.78 um), a channel beside it, the row with its four channels and a channel
+at the east edge. The south strip carries about 400 to 650 wires against more than
+1,500 tracks. The north channel carries about 300 to 450 wires, and at 10.8 um it gives
+about 640 tracks (the plan's 700 for 11.88 um, scaled by height).
 
 Macros
 ~~~~~~
 
-Macro pins are on their west edge on M4. A lane's west column is mirrored (``MY``) so
-that its pins face east, and its east column is unmirrored with pins facing west, so
-both face the logic between them. The estimator's Gram macros stand mirrored in a
-column on its west side, and its two support-list macros stand at the south and north
-ends of its logic column. The snapshot macros are mirrored.
+Macro pins are on their west edge on M4. In a lane the received and residual snapshots
+and the correlation buffer stand in a column on the west side, mirrored (``MY``) so
+that their pins face east, and the four reference history SRAMs stand in a column on
+the east side, unmirrored with pins facing west. Both columns start at the core's south
+edge, next to the live and broadcast pins, and leave the north of the lane to the link
+and register logic. The estimator's four Gram macros and its two support-list macros
+hang in one mirrored column from the north edge of its core, next to its pins. The
+snapshot macros are mirrored. Macro halos are 2 um.
 
 ========== ============================= ============= ====================================
 level      count and macro               size (um)     use and word
@@ -428,7 +605,8 @@ lane       2 x ``fakeram_256x64``        16.72 x 42    received and residual sna
                                                        samples
 lane       1 x ``fakeram_256x128``       16.72 x 84    correlation buffer (4 candidates) or
                                                        atom copy (4 samples)
-estimator  4 x ``fakeram_256x64``        16.72 x 42    G^-1 upper triangle and z of one chain
+estimator  4 x ``fakeram_256x64``        16.72 x 42    G^-1 or P triangle, z and working
+                                                       words of one chain
 estimator  2 x ``fakeram_32x46``         6.08 x 11.2   support lists, two chains each: delay
                                                        8, reference 2, tap 2 x 18 bits
 ========== ============================= ============= ====================================
@@ -445,9 +623,36 @@ every sixth track. In the ECO revision the residual group starts exactly 1,250 t
 (80 um) further east, with its chain order reversed. The track of every group is listed
 in the integration notes (doc/integration.rst). The die must be at least 340 um wide to
 hold the ECO revision's residual group. The configuration pins are on M6 and the scan and
-core reset pins on M4, at the west edge. Partition pins are on M5, with the live stream,
-broadcast and residual at a lane's south edge, and the estimator links, register bus and
-scan at the north edges.
+core reset pins on M4, at the west edge. Partition pins are on M5 at a pitch of 0.144 um,
+with the live stream, broadcast and residual at a lane's south edge, and the estimator
+links, register bus and scan at the north edges.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the top's port registers.
+
+====================================== ================================================
+interface                              budget
+====================================== ================================================
+front-end buses, in and out            407 ps (40%), 509 ps in the ECO revision
+configuration stream, in and out       1.8 ns on ``cfg_clk``
+scan ports                             40% of the chain's clock period in every mode
+                                       (4 ns in shift)
+every port at the top                  driven by ``BUFx2_ASAP7_75t_R``, loaded with 5 fF
+partition ports (except clock, reset,  610 ps in and out (60% of the core period), 40%
+scan)                                  in shift
+crossings between the two clocks       1,000 ps, data path only, hold not checked
+both reset ports                       1,000 ps from the port, hold not checked
+====================================== ================================================
+
+A partition port is registered next to its pin, so the 610 ps go to the top's wiring
+across the row and leave about 400 ps for the flop and its wire inside the partition.
+The reset bound also covers the paths from the reset ports through the synchronizers'
+clear to ``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. Cells and nets are
+derated by 5% early and late, and the fakeram macros by 10%, because their one view
+serves every corner. You can time the base revision against the ECO revision's 509 ps
+with ``make whatif``.
 
 Power and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,30 +666,32 @@ per 32x46.
 The ECO revision
 ~~~~~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the top's port registers, so every
-port register must be within 30 ps of that mean. The residual output registers stand
-between the two residual pin groups (x = 200 to 330 um), so that the ECO revision
-reroutes their outputs and adds buffers where a net needs them, and moves no register.
-The strip keeps clock leaves, spare buffers and free sites along its whole width. The
-RTL, the clock tree and both partitions are unchanged in the ECO revision.
+Every port register must be within 30 ps of the mean clock arrival. The residual output
+registers stand between the two residual pin groups (x = 200 to 330 um), so that the
+ECO revision reroutes their outputs and adds buffers where a net needs them, and moves
+no register. The strip keeps clock leaves, spare buffers and free sites along its whole
+width. The RTL, the clock tree and both partitions are unchanged in the ECO revision.
 
 Scan
 ----
 
 Scan is full, with 24 chains, and no chain mixes clocks. Clock gates are the kit's
 integrated cells behind ``ec_clock_gate``, with their test enable driven by ``scan_en``.
+In the RTL the partitions and the top tie their ``scan_out`` bits to 0, and the chains
+are stitched after synthesis, each level's flops split evenly over its chains.
 
-============== ========= ==============================
-scan_in bits   chains    domain
-============== ========= ==============================
-[4c+3:4c]      4         lane c (c = 0 to 3), clk_core
-[19:16]        4         estimator, clk_core
-[22:20]        3         top, clk_core
-[23]           1         top, cfg_clk
-============== ========= ==============================
+============== ========= ============================== ===========================
+scan_in bits   chains    domain                         flops a chain
+============== ========= ============================== ===========================
+[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  2,181 to 2,182
+[19:16]        4         estimator, clk_core            1,441
+[22:20]        3         top, clk_core                  603
+[23]           1         top, cfg_clk                   151
+============== ========= ============================== ===========================
 
-Each chain holds at most about 1,200 flops. In the RTL the partitions and the top tie
-their ``scan_out`` bits to 0, and the chains are stitched after synthesis.
+The lengths are from the chain lists of the placed levels (``make place-LEVEL``,
+build/LEVEL/scan_chains.txt). The plan's estimate of about 1,200 flops a chain holds
+only at the top. The longest chain takes about 22 us to load at 100 MHz.
 
 Cases found on a second reading
 -------------------------------
@@ -511,7 +718,8 @@ Partial residuals out of range
   A delay group's partial residual can exceed full scale even when the final residual
   does not (two large taps of opposite sign in different groups). The residual snapshot
   holds r/2 at half scale with two's-complement wrap, so an overflow between sweeps is
-  undone by the later sweeps, and the block exponent is taken from the last sweep only.
+  undone by the later sweeps, and each lane takes the block exponent from its own last
+  sweep only.
 
 Capture start in each lane
   If every lane started its capture at the first sample after its own ``CAPTURE_ARM``,
@@ -536,32 +744,41 @@ RLS updates with the arithmetic of model/estimator_math.py. model/registers.py h
 the register map and its rules. ``python3 -m pytest model -q`` checks the model against
 floating point.
 
-``python3 model/make_cases.py`` writes each case as a folder in tests/cases. The
-correlation values hold for every N, and only ``PASS_CYCLES`` changes with N (``pass_cycles``
-in model/lane.py). The pursuit and acquisition results assume N = 4, because the rounding
-of the residual sweeps depends on how a delay group is split. The stimulus of every case except the latency case is periodic (512
-samples, or 1,024 for tracking) and must be sent in a loop. Every result is then the
-same whichever sample becomes sample 0, so a testbench needs no control over the
-capture start.
+``python3 model/make_cases.py`` writes each case as a folder in tests/cases, for N = 4.
+The stimulus of every case except the latency case is periodic (512 samples, or 1,024
+for tracking) and must be sent in a loop. Every result is then the same whichever
+sample becomes sample 0, so a testbench needs no control over the capture start.
 
-============== ================================================================================
-case           contents
-============== ================================================================================
-latency        300 samples, 16 taps a chain at delays 0, 1, 2 and up to 255 with seven taps on one
-               reference, expected residuals (chain 3 is loaded with negated taps and saturates),
-               after 256 zero samples
-correlation    one capture and one pass (``START_PASS``), expected 1,024 values a chain and the
-               block exponents
-pursuit        two echoes a chain, the second 40 dB below the first, ``MAX_TAPS`` 3 and a peak
-               floor of 16, expected two taps a chain
-muted          reference 0 muted, ``MAX_TAPS`` 3 and no floor, where chain 3 hears only the muted
-               reference and ends with no taps on the Schur complement
-acquisition    16 taps a chain, every delay distinct, expected taps and the cycle limit
-tracking       16 taps a chain, loaded with errors of up to 600 LSB, expected taps and tolerance
-               after ``UPDATES`` updates a chain
-muted_tracking the true taps, ``LAMBDA`` 0xFE00 and louder noise, with a second stimulus
-               (``ref_muted.hex``, ``rx_muted.hex``) in which reference 1 is muted
-============== ================================================================================
+The cases hold for every N except the correlation case's ``CYCLE_LIMIT`` word, which is
+T_pass(N) (``pass_cycles`` in model/lane.py). The rounding of a residual sweep depends
+on how a delay group is split, but no delay group of the cases holds more than two
+taps, so every N from 2 up takes each group in one sweep. The generator runs
+each pursuit twice, at N = 4 from one sample 0 and at N = 2 from another, and stops if
+the two results differ. The acquisition case's ``CYCLE_LIMIT`` is the requirement's
+2,300,000 cycles, which applies at N = 4 only.
+
+=================== ================================================================================
+case                contents
+=================== ================================================================================
+latency             300 samples, 16 taps a chain at delays 0, 1, 2 and up to 255 with seven taps on one
+                    reference, expected residuals (chain 3 is loaded with negated taps and saturates),
+                    after 256 zero samples
+correlation         one capture and one pass (``START_PASS``), expected 1,024 values a chain and the
+                    block exponents
+pursuit             two echoes a chain, the second 40 dB below the first, ``MAX_TAPS`` 3 and a peak
+                    floor of 16, expected two taps a chain. Chain 3 has both at delay 64, so its
+                    lane writes nothing in the second residual sweep and must keep its exponent
+muted               reference 0 muted, ``MAX_TAPS`` 3 and no floor, where chain 3 hears only the muted
+                    reference and ends with no taps on the Schur complement
+acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit
+tracking            16 taps a chain, loaded with errors of up to 600 LSB, expected taps and tolerance
+                    after ``UPDATES`` updates a chain
+muted_tracking      the true taps, ``LAMBDA`` 0xFE00 and louder noise, with a second stimulus
+                    (``ref_muted.hex``, ``rx_muted.hex``) in which reference 1 is muted
+narrowband_tracking the true taps, two of them on reference 0 at adjacent delays, ``LAMBDA`` 0xFE00,
+                    with a second stimulus (``ref_narrow.hex``, ``rx_narrow.hex``) in which
+                    reference 0 is a tone at fs/8
+=================== ================================================================================
 
 For the muted_tracking case you load the taps and track on ``ref.hex`` and ``rx.hex`` for 64
 updates a chain, then on the muted stimulus for ``UPDATES`` updates a chain, and then on
@@ -569,8 +786,14 @@ updates a chain, then on the muted stimulus for ``UPDATES`` updates a chain, and
 chain has had 2 updates after the switch back, clear ``TRACK_EN`` and read the taps, which
 must be within ``TOLERANCE`` of the expected taps. At ``LAMBDA`` 0xFE00, 600 muted updates
 wind an unprotected P up as far as 2,400 updates do at the reset value. The model shows
-errors of at most 38 LSB with the per-reference floor and at least 93 LSB without it, so
+errors of at most 35 LSB with the per-reference floor and at least 90 LSB without it, so
 the case tells the two apart.
+
+You run the narrowband_tracking case in the same way, with the tone stimulus in place of
+the muted one for its ``UPDATES`` (700) updates a chain. The tone keeps reference 0's
+energy above the floor, so only the ceiling on P_ii stops the wind-up. The model shows
+errors of at most 25 LSB with the ceiling. Without it P saturates, updates are skipped
+and the taps end more than 100,000 LSB away.
 
 Each folder holds ``ref.hex`` and ``rx.hex`` (one 128-bit word a line, one line a
 sample), and as the case needs ``res.hex`` (expected ``fe_res_data``), ``corr.hex``

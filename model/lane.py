@@ -162,8 +162,9 @@ class Snapshot:
         energy = int(np.dot(a_i, a_i) + np.dot(a_q, a_q))
         z_i = int(np.dot(a_i, self.y_i) + np.dot(a_q, self.y_q))
         z_q = int(np.dot(a_i, self.y_q) - np.dot(a_q, self.y_i))
-        energy = saturate_unsigned(round_shift(energy, 9), 32)
-        return energy, saturate(round_shift(z_i, 9), 32), saturate(round_shift(z_q, 9), 32)
+        # Shift without rounding, as the lane's correlators do.
+        energy = saturate_unsigned(energy >> 9, 32)
+        return energy, saturate(z_i >> 9, 32), saturate(z_q >> 9, 32)
 
     # Gram sweep
 
@@ -175,7 +176,7 @@ class Snapshot:
             o_i, o_q = self.atom(*old)
             g_i = int(np.dot(o_i, n_i) + np.dot(o_q, n_q))
             g_q = int(np.dot(o_i, n_q) - np.dot(o_q, n_i))
-            results.append((saturate(round_shift(g_i, 9), 32), saturate(round_shift(g_q, 9), 32)))
+            results.append((saturate(g_i >> 9, 32), saturate(g_q >> 9, 32)))
         return results
 
     # residual sweep

@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import estimator_math  # noqa: E402
 from estimator import ChainPursuit, ChainTracker, check_slots, load_taps  # noqa: E402
 from formats import pack_bus, pack_iq, round_shift, saturate  # noqa: E402
 from lane import Snapshot, TapBank, cancel, pass_cycles  # noqa: E402
@@ -27,6 +28,7 @@ DEFAULTS = {"PEAK_FLOOR": 0, "SCHUR_FLOOR": 0, "ENERGY_FLOOR": 0x00010000, "MAX_
 
 REF_RMS = 0.2 * 32768
 CORRELATORS = 4
+OTHER_CORRELATORS = 2
 
 
 # file output
@@ -231,15 +233,17 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
         rx_i.append(i_values)
         rx_q.append(q_values)
 
+    # Run the second pursuit from another sample 0 and with another correlator count, so that
+    # one comparison shows the result depends on neither.
     found = []
     pursuits = []
-    for sample0 in (512, 901):
+    for sample0, correlators in ((512, CORRELATORS), (901, OTHER_CORRELATORS)):
         snapshots = capture_all(ref_i, ref_q, rx_i, rx_q, sample0)
-        pursuits.append([ChainPursuit(s, max_taps, peak_floor, schur_floor, CORRELATORS) for s in snapshots])
+        pursuits.append([ChainPursuit(s, max_taps, peak_floor, schur_floor, correlators) for s in snapshots])
     for chain in range(4):
         slots = pursuits[0][chain].run()
         again = pursuits[1][chain].run()
-        assert slots == again, "pursuit depends on the capture start"
+        assert slots == again, "pursuit depends on the capture start or on the correlator count"
         found.append(slots)
         pursuit = pursuits[0][chain]
         print("%s: chain %d found %d taps (%s), stop: %s" % (
@@ -248,6 +252,8 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
     # Lane STATUS shows the exponent of the last residual written, after the pursuit has ended.
     exponents = [pursuit.snapshot.exponent for pursuit in pursuits[0]]
+    assert exponents == [pursuit.snapshot.exponent for pursuit in pursuits[1]], \
+        "final block exponent depends on the capture start or on the correlator count"
 
     write_streams(case, ref_i, ref_q, rx_i, rx_q)
     write_hex(case, "expect_taps.hex", slots_to_image(found), 8)
@@ -265,8 +271,11 @@ def case_pursuit():
         [(0, 10, 0.5), (1, 150, 0.005)],
         [(1, 0, 0.6), (3, 3, 0.006)],
         [(2, 255, 0.4), (0, 30, 0.004)],
-        [(3, 64, 0.5), (3, 65, 0.005)],
+        [(3, 64, 0.5), (2, 64, 0.005)],
     ]
+
+    # Chain 3 has both its taps at one delay, so it has one residual sweep where the other
+    # chains have two, and its block exponent must come from its own last sweep.
 
     # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16
@@ -487,9 +496,89 @@ def case_tracking():
                  TOLERANCE=tolerance, MUTED=1 << muted, CYCLE_LIMIT=4096, UPDATES=silent_updates)
 
 
+# case (f): tracking through a narrowband reference
+
+def case_narrowband_tracking():
+    rng = np.random.default_rng(7007)
+    period = 1024
+    ref_i, ref_q = references(rng, period)
+
+    # Replace reference 0 by a tone at fs/8, which excites only one direction of two taps at adjacent delays.
+    tone = 1.2 * REF_RMS
+    index = np.arange(period)
+    tone_i = ref_i.copy()
+    tone_q = ref_q.copy()
+    tone_i[:, 0] = np.round(tone * np.cos(np.pi * index / 4)).astype(np.int64)
+    tone_q[:, 0] = np.round(tone * np.sin(np.pi * index / 4)).astype(np.int64)
+    truth = []
+    for chain in range(4):
+        slots = [(0, 20 + chain) + random_tap(rng, 0.05, 0.15), (0, 21 + chain) + random_tap(rng, 0.05, 0.15)]
+        for ref in range(1, 4):
+            for k in range(4):
+                slots.append((ref, 5 + 61 * k + 13 * ref + 3 * chain) + random_tap(rng, 0.03, 0.15))
+        slots = slots[:16]
+        assert check_slots(slots)
+        truth.append(slots)
+    noisy_rng = np.random.default_rng(7008)
+    wide = [echo(ref_i, ref_q, truth[c], noisy_rng, 8.0, circular=True) for c in range(4)]
+    narrow = [echo(tone_i, tone_q, truth[c], noisy_rng, 8.0, circular=True) for c in range(4)]
+    wide_i = [pair[0] for pair in wide]
+    wide_q = [pair[1] for pair in wide]
+    narrow_i = [pair[0] for pair in narrow]
+    narrow_q = [pair[1] for pair in narrow]
+
+    # Track as the muted tracking case does, with a ceiling so high that it never acts as the
+    # unprotected comparison, and check taps 2 to 4 updates a chain after the wideband signal returns.
+    fast_lambda = 0xFE00
+    updates = 64
+    tone_updates = 700
+    tolerance = 60
+    spacing = 59
+    lag = 70
+    init_p = DEFAULTS["INIT_P"]
+    ceiling = estimator_math.P_CEILING
+    results = {}
+    try:
+        for limit in (ceiling, 1 << 40):
+            estimator_math.P_CEILING = limit
+            trackers = [ChainTracker(truth[c], load_taps(truth[c], init_p), fast_lambda, DEFAULTS["ENERGY_FLOOR"])
+                        for c in range(4)]
+            sample = track(ref_i, ref_q, wide_i, wide_q, trackers, updates, 512, spacing, lag)
+            sample = track(tone_i, tone_q, narrow_i, narrow_q, trackers, tone_updates, sample, spacing, lag)
+            during = largest_entry(trackers)
+            skipped = sum(tracker.skipped for tracker in trackers)
+            early = []
+            for _ in range(4):
+                sample = track(ref_i, ref_q, wide_i, wide_q, trackers, 1, sample, spacing, lag)
+                early.append(tap_error(trackers, truth))
+            track(ref_i, ref_q, wide_i, wide_q, trackers, updates, sample, spacing, lag)
+            final = tap_error(trackers, truth)
+            results[limit] = (during, skipped, early[1:], final)
+            print("narrowband tracking: ceiling %d, largest P entry %d after %d tone updates a chain, %d skipped,"
+                  " tap error %s LSB 2 to 4 updates after the wideband signal returns and %d LSB at the end"
+                  % (limit, during, tone_updates, skipped, early[1:], final))
+    finally:
+        estimator_math.P_CEILING = ceiling
+    during, skipped, early, final = results[ceiling]
+    assert during < (1 << 31) - 1 and skipped == 0, "P saturated despite the ceiling"
+    assert max(early + [final]) <= 0.75 * tolerance, "protected taps too close to the tolerance"
+    assert min(results[1 << 40][2]) >= 1.3 * tolerance, "unprotected taps do not leave the tolerance"
+
+    write_streams("narrowband_tracking", ref_i, ref_q, wide_i, wide_q)
+    write_hex("narrowband_tracking", "ref_narrow.hex",
+              [pack_bus([(tone_i[n, r], tone_q[n, r]) for r in range(4)]) for n in range(period)], 32)
+    write_hex("narrowband_tracking", "rx_narrow.hex",
+              [pack_bus([(narrow_i[c][n], narrow_q[c][n]) for c in range(4)]) for n in range(period)], 32)
+    write_hex("narrowband_tracking", "taps.hex", slots_to_image(truth), 8)
+    write_hex("narrowband_tracking", "expect_taps.hex", slots_to_image(truth), 8)
+    write_params("narrowband_tracking", SAMPLES=period, PREROLL=512, LOOP=1, LAMBDA=fast_lambda,
+                 TOLERANCE=tolerance, CYCLE_LIMIT=4096, UPDATES=tone_updates)
+
+
 def main():
     began = time.time()
-    for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_tracking):
+    for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_tracking,
+                 case_narrowband_tracking):
         print("running %s" % step.__name__)
         step()
     print("cases written to %s in %.1f s" % (os.path.relpath(CASES, ROOT), time.time() - began))

@@ -51,7 +51,7 @@ LANE_REGISTERS = {
 
 ESTIMATOR_REGISTERS = {
     "CONTROL": (0x00, "RW", 0xF0, 0xF2),
-    "STATUS": (0x01, "RO", 0, 0x0FFFFFF7),
+    "STATUS": (0x01, "RO", 0, 0x1FFFFFFF),
     "PEAK_FLOOR": (0x02, "RW", 0, 0xFFFFFFFF),
     "SCHUR_FLOOR": (0x03, "RW", 0, 0xFFFFFFFF),
     "ENERGY_FLOOR": (0x04, "RW", 0x00010000, 0xFFFFFFFF),
@@ -133,6 +133,7 @@ class Estimator:
         self.tracking = False
         self.error = False
         self.skipped = False
+        self.saturated = False
         self.pending = None
         self.acquisition_settings = None
 
@@ -154,6 +155,7 @@ class Estimator:
         if address == 0x00:
             self.error = False
             self.skipped = False
+            self.saturated = False
             commands = [bit for bit in (0, 2, 3) if (value >> bit) & 1]
             self.values["CONTROL"] = value & 0xF2
             if not commands:
@@ -194,7 +196,7 @@ class Estimator:
             return self.values["CONTROL"] & 0xF2
         if address == 0x01:
             return (int(self.busy) | (int(self.tracking) << 1) | (int(self.error) << 2)
-                    | (int(self.skipped) << 3))
+                    | (int(self.skipped) << 3) | (int(self.saturated) << 28))
         if 0x20 <= address <= 0xDF:
             return self.image[address - 0x20]
         for name, (reg_address, _, _, mask) in ESTIMATOR_REGISTERS.items():

@@ -245,13 +245,18 @@ def test_lane_registers():
     assert lane.read(0x20 + 14) == (1 << 31) | (9 << 23) and lane.read(0x40 + 14) == (-5 & 0xFFFFFFFF)
 
 
-def test_budgets():
+def test_budgets(monkeypatch):
     assert pass_cycles(4) == 131072
     for correlators in range(2, 7):
         assert abs(pass_cycles(correlators) * correlators - 524288) <= 5242
-    total = sum(budget.acquisition_cycles(4).values())
+    total = budget.acquisition_cycles(4)
     print("worst-case acquisition %d cycles" % total)
-    assert total < budget.TRIGGER
+    assert total <= budget.LIMIT and budget.main() == 0
+
+    # A bordering 2,000 cycles a chain slower must push the worst case over the limit.
+    monkeypatch.setattr(budget, "BORDER_CYCLES", budget.BORDER_CYCLES + 2000)
+    print("with slower bordering: %d cycles" % budget.acquisition_cycles(4))
+    assert budget.main() == 1
 
 
 def test_committed_cases_are_current(tmp_path):
