@@ -1,0 +1,1051 @@
+// Griffin-EC top-level testbench
+
+`timescale 1ns / 1ps
+
+module griffin_ec_tb;
+
+  import ec_tb_pkg::*;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  realtime core_period = 1.01725;
+  realtime cfg_period = 4.0;
+
+  // ports
+  logic [127:0] fe_ref_data;
+  logic         fe_ref_valid;
+  logic [127:0] fe_rx_data;
+  logic         fe_rx_valid;
+  logic [127:0] fe_res_data;
+  logic         fe_res_valid;
+  logic [31:0]  cfg_in_data;
+  logic         cfg_in_valid;
+  logic         cfg_in_ready;
+  logic [31:0]  cfg_out_data;
+  logic         cfg_out_valid;
+  logic         cfg_out_ready;
+  logic         scan_en = 1'b0;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+
+  griffin_ec dut (
+    .clk_core      (clk_core),
+    .core_rst_n    (core_rst_n),
+    .fe_ref_data   (fe_ref_data),
+    .fe_ref_valid  (fe_ref_valid),
+    .fe_rx_data    (fe_rx_data),
+    .fe_rx_valid   (fe_rx_valid),
+    .fe_res_data   (fe_res_data),
+    .fe_res_valid  (fe_res_valid),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  ec_frontend frontend (
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .fe_ref_data  (fe_ref_data),
+    .fe_ref_valid (fe_ref_valid),
+    .fe_rx_data   (fe_rx_data),
+    .fe_rx_valid  (fe_rx_valid),
+    .fe_res_data  (fe_res_data),
+    .fe_res_valid (fe_res_valid)
+  );
+
+  ec_cfg_host host (
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .core_rst_n    (core_rst_n),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready)
+  );
+
+  // Read the core period before the clock starts, because the sign-off run appends it.
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+    end
+  end
+
+  // toggle the clocks
+  initial begin
+    #0.1;
+    forever begin
+      #(core_period / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // Count core cycles for every measurement.
+  longint cycle = 0;
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // reset monitors
+  bit core_reset_acted = 0;
+  bit cfg_reset_acted = 0;
+  int core_reset_cycles = 0;
+  int cfg_reset_cycles_core = 0;
+  int core_reset_cycles_cfg = 0;
+  int cfg_reset_cycles = 0;
+
+  always @(posedge clk_core) begin
+    core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
+    cfg_reset_cycles_core <= cfg_rst_n ? 0 : cfg_reset_cycles_core + 1;
+    if (core_reset_cycles >= 4) begin
+      core_reset_acted = 1;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_cycles <= cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+    core_reset_cycles_cfg <= core_rst_n ? 0 : core_reset_cycles_cfg + 1;
+    if (cfg_reset_cycles >= 4) begin
+      cfg_reset_acted = 1;
+    end
+  end
+
+  // Check that control outputs are known once reset has acted; only a four-state simulator can fail this.
+  always @(posedge clk_core) begin
+    if (core_reset_acted && $isunknown(fe_res_valid)) begin
+      fail("fe_res_valid is unknown");
+    end
+    if (core_reset_acted && fe_res_valid === 1'b1 && $isunknown(fe_res_data)) begin
+      fail("fe_res_data is unknown while fe_res_valid is high");
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (core_reset_acted && cfg_reset_acted && $isunknown({cfg_in_ready, cfg_out_valid})) begin
+      fail("cfg_in_ready or cfg_out_valid is unknown");
+    end
+    if (cfg_reset_acted && cfg_out_valid === 1'b1 && $isunknown(cfg_out_data)) begin
+      fail("cfg_out_data is unknown while cfg_out_valid is high");
+    end
+  end
+
+  // Check the ports that must refuse transfers in reset, allowing the synchronizers three cycles to act.
+  always @(posedge cfg_clk) begin
+    if (((!cfg_rst_n && cfg_reset_cycles >= 3) || (!core_rst_n && core_reset_cycles_cfg >= 3)) &&
+        cfg_in_ready !== 1'b0) begin
+      fail("cfg_in_ready is not low while a domain is in reset");
+    end
+    if (!cfg_rst_n && cfg_reset_cycles >= 3 && cfg_out_valid !== 1'b0) begin
+      fail("cfg_out_valid is not low during configuration reset");
+    end
+  end
+
+  // watchdog
+  longint watchdog_cycles = 200000;
+  always @(posedge clk_core) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog expired after %0d core cycles", cycle));
+      finish_run();
+    end
+  end
+
+  // run control
+
+  string test_name = "latency";
+  string case_root = "tests/cases";
+  int seed = 1;
+
+  task automatic finish_run();
+    frontend.report();
+    $display("bench: %0d checks, %0d failures, %0d core cycles", checks, failures, cycle);
+    // Raise an error on failure as well, so that a simulator's exit code shows it.
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL: %0d failures in test %s", failures, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic void figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic cfg_cycles(int count);
+    repeat (count) @(posedge cfg_clk);
+  endtask
+
+  // Assert the core reset between edges and tell the scoreboard.
+  task automatic assert_core_reset();
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    frontend.core_reset_asserted();
+  endtask
+
+  task automatic release_core_reset();
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    frontend.core_reset_released();
+  endtask
+
+  task automatic assert_cfg_reset();
+    #(cfg_period / 4.0);
+    cfg_rst_n = 1'b0;
+  endtask
+
+  task automatic release_cfg_reset();
+    #(cfg_period / 4.0);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // Apply both resets from power-up and check the port state during them.
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    frontend.core_reset_asserted();
+    cfg_cycles(8);
+    check(fe_res_valid === 1'b0, "fe_res_valid is not low during reset");
+    check(cfg_in_ready === 1'b0, "cfg_in_ready is not low during reset");
+    check(cfg_out_valid === 1'b0, "cfg_out_valid is not low during reset");
+    release_cfg_reset();
+    core_cycles(5);
+    release_core_reset();
+    cfg_cycles(8);
+    host.read_expect(TOP_ID, ID_VALUE);
+    $display("bench: out of reset at core cycle %0d", cycle);
+  endtask
+
+  // register helpers
+
+  task automatic wait_idle(output longint done_cycle, input longint limit_cycles = 400000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = 32'h1;
+    while (status[STAT_BUSY] === 1'b1 || $isunknown(status[STAT_BUSY])) begin
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("estimator still busy after %0d cycles", limit_cycles));
+        break;
+      end
+      host.read_ok(EST_STATUS, status);
+    end
+    done_cycle = cycle;
+    check(status[STAT_ERROR] === 1'b0, $sformatf("estimator STATUS shows an error (%08h)", status));
+  endtask
+
+  // Write every slot of the chains in the mask, then LOAD_TAPS, and wait for the commits.
+  task automatic load_taps(input tap_set_t taps [CHAINS], input logic [3:0] mask);
+    longint done_cycle;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!mask[chain]) begin
+        continue;
+      end
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        host.write_ok(EST_TAP + 12'(16 * chain + slot), tap_word(taps[chain][slot]));
+        host.write_ok(EST_TAP_I + 12'(16 * chain + slot), tap_i_word(taps[chain][slot]));
+        host.write_ok(EST_TAP_Q + 12'(16 * chain + slot), tap_q_word(taps[chain][slot]));
+      end
+      frontend.load_pending(chain, taps[chain]);
+    end
+    host.write_ok(EST_CONTROL, (32'(mask) << 4) | (32'd1 << CTRL_LOAD_TAPS));
+    wait_idle(done_cycle);
+    frontend.wait_samples(3);
+    frontend.wait_cycles(2 * LATENCY_LIMIT);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (mask[chain]) begin
+        check_commit(chain);
+      end
+    end
+    $display("bench: taps loaded on chains %b at core cycle %0d", mask, cycle);
+  endtask
+
+  // Check that the residuals switched to the new taps at the lane's COMMIT_SAMPLE, and the lane's tap count.
+  task automatic check_commit(input int chain);
+    logic [31:0] commit_sample;
+    logic [31:0] status;
+    int valid_taps;
+    int unsigned switches;
+    switches = frontend.switches_seen[chain];
+    frontend.check_committed(chain);
+    host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commit_sample);
+    if (switches > 0) begin
+      check(commit_sample == frontend.switch_sample[chain],
+            $sformatf("lane %0d COMMIT_SAMPLE is %0d, its residuals switched taps at sample %0d", chain, commit_sample,
+                      frontend.switch_sample[chain]));
+    end
+    valid_taps = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      valid_taps += frontend.taps_current[chain][slot].valid;
+    end
+    host.read_ok(lane_address(chain, LANE_STATUS), status);
+    check(int'(status[8:4]) == valid_taps, $sformatf("lane %0d STATUS shows %0d active taps, not %0d", chain,
+                                                     status[8:4], valid_taps));
+  endtask
+
+  // Read one lane's active bank and compare it with the slots, each valid slot at its rank within its reference.
+  task automatic check_lane_bank(input int chain, input tap_set_t slots);
+    int rank [REFS];
+    tap_t expected [REFS][7];
+    for (int reference = 0; reference < REFS; reference++) begin
+      rank[reference] = 0;
+      for (int entry = 0; entry < 7; entry++) begin
+        expected[reference][entry] = '0;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slots[slot].valid) begin
+        expected[slots[slot].ref_index][rank[slots[slot].ref_index]] = slots[slot];
+        rank[slots[slot].ref_index]++;
+      end
+    end
+    for (int entry = 0; entry < 28; entry++) begin
+      tap_t tap;
+      logic [31:0] word;
+      logic [31:0] word_i;
+      logic [31:0] word_q;
+      host.read_ok(lane_address(chain, LANE_TAP + 8'(entry)), word);
+      host.read_ok(lane_address(chain, LANE_TAP_I + 8'(entry)), word_i);
+      host.read_ok(lane_address(chain, LANE_TAP_Q + 8'(entry)), word_q);
+      tap = expected[entry / 7][entry % 7];
+      check(word === {tap.valid, tap.delay, 23'd0} && word_i === tap_i_word(tap) && word_q === tap_q_word(tap),
+            $sformatf("lane %0d entry %0d reads %08h %08h %08h, expected %08h %08h %08h", chain, entry, word, word_i,
+                      word_q, {tap.valid, tap.delay, 23'd0}, tap_i_word(tap), tap_q_word(tap)));
+    end
+  endtask
+
+  task automatic read_taps(input int chain, output tap_set_t taps);
+    logic [31:0] word;
+    logic [31:0] word_i;
+    logic [31:0] word_q;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      host.read_ok(EST_TAP + 12'(16 * chain + slot), word);
+      host.read_ok(EST_TAP_I + 12'(16 * chain + slot), word_i);
+      host.read_ok(EST_TAP_Q + 12'(16 * chain + slot), word_q);
+      taps[slot] = tap_from_words(word, word_i, word_q);
+    end
+  endtask
+
+  // tap sets
+
+  function automatic logic [17:0] random_tap(int magnitude);
+    return 18'($urandom_range(2 * magnitude) - magnitude);
+  endfunction
+
+  // Seven taps on one reference and delays 0, 1 and 2 on every chain; chain 3 has gains large enough to saturate.
+  function automatic void latency_taps(output tap_set_t taps [CHAINS]);
+    int delays [SLOTS];
+    int references [SLOTS];
+    delays = '{0, 1, 2, 3, 17, 128, 255, 0, 1, 2, 40, 0, 1, 9, 2, 200};
+    references = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3};
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        taps[chain][slot].valid = 1'b1;
+        taps[chain][slot].ref_index = 2'((references[slot] + chain) % REFS);
+        taps[chain][slot].delay = 8'(delays[slot]);
+        taps[chain][slot].h_i = random_tap(chain == 3 ? 131071 : 6000);
+        taps[chain][slot].h_q = random_tap(chain == 3 ? 131071 : 6000);
+      end
+    end
+  endfunction
+
+  // Sixteen taps a chain at distinct delays, at most seven on a reference.
+  function automatic void sparse_taps(output tap_set_t taps [CHAINS], input int magnitude);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        taps[chain][slot].valid = 1'b1;
+        taps[chain][slot].ref_index = 2'((slot + chain) % REFS);
+        taps[chain][slot].delay = 8'(3 + 15 * slot + chain);
+        taps[chain][slot].h_i = random_tap(magnitude);
+        taps[chain][slot].h_q = random_tap(magnitude);
+      end
+    end
+  endfunction
+
+  function automatic void empty_taps(output tap_set_t taps [CHAINS]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        taps[chain][slot] = '0;
+      end
+    end
+  endfunction
+
+  // Read a register image of the TAP, TAP_I and TAP_Q registers (192 words).
+  function automatic bit read_tap_image(string path, output tap_set_t taps [CHAINS]);
+    logic [31:0] image [192];
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("model case file %s is missing", path));
+      empty_taps(taps);
+      return 0;
+    end
+    $fclose(handle);
+    $readmemh(path, image);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        taps[chain][slot] = tap_from_words(image[16 * chain + slot], image[64 + 16 * chain + slot],
+                                           image[128 + 16 * chain + slot]);
+      end
+    end
+    return 1;
+  endfunction
+
+  // Start echo traffic through the given channel and wait until the history is full.
+  task automatic start_echo(input tap_set_t channel [CHAINS]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      frontend.set_echo(chain, channel[chain]);
+    end
+    frontend.source = SOURCE_ECHO;
+    frontend.running = 1;
+    frontend.wait_samples(HISTORY + 8);
+  endtask
+
+  // model cases
+
+  logic [31:0] params [PARAM_WORDS];
+  tap_set_t case_taps [CHAINS];
+  tap_set_t expected_taps [CHAINS];
+  logic [31:0] expected_correlation [CHAINS * 1024];
+  string case_folder;
+
+  // Open a model case: its parameters, its stimulus and its tap images.
+  function automatic bit open_case(string name);
+    case_folder = {case_root, "/", name};
+    $display("bench: model case %s", case_folder);
+    if (!frontend.file_exists({case_folder, "/params.hex"})) begin
+      fail($sformatf("model case %s has no params.hex", case_folder));
+      return 0;
+    end
+    $readmemh({case_folder, "/params.hex"}, params);
+    if (!frontend.load_case(case_folder, int'(params[P_SAMPLES]))) begin
+      return 0;
+    end
+    frontend.case_loop = params[P_LOOP][0];
+    frontend.case_next_select = 0;
+    if (frontend.file_exists({case_folder, "/taps.hex"})) begin
+      void'(read_tap_image({case_folder, "/taps.hex"}, case_taps));
+    end
+    if (frontend.file_exists({case_folder, "/expect_taps.hex"})) begin
+      void'(read_tap_image({case_folder, "/expect_taps.hex"}, expected_taps));
+    end
+    if (frontend.file_exists({case_folder, "/corr.hex"})) begin
+      $readmemh({case_folder, "/corr.hex"}, expected_correlation);
+    end
+    return 1;
+  endfunction
+
+  // Write the case's estimator settings.
+  task automatic program_case();
+    host.write_ok(EST_PEAK_FLOOR, params[P_PEAK_FLOOR]);
+    host.write_ok(EST_SCHUR_FLOOR, params[P_SCHUR_FLOOR]);
+    host.write_ok(EST_ENERGY_FLOOR, params[P_ENERGY_FLOOR]);
+    host.write_ok(EST_MAX_TAPS, params[P_MAX_TAPS]);
+    host.write_ok(EST_LAMBDA, params[P_LAMBDA]);
+    host.write_ok(EST_INIT_P, params[P_INIT_P]);
+  endtask
+
+  // Send the case's stimulus and its preroll.
+  task automatic start_case();
+    frontend.source = SOURCE_CASE;
+    frontend.running = 1;
+    frontend.wait_samples(int'(params[P_PREROLL]));
+  endtask
+
+  function automatic logic [31:0] command(int bit_index);
+    return (32'(params[P_CHAIN_MASK][3:0]) << 4) | (32'd1 << bit_index);
+  endfunction
+
+  task automatic check_exponents();
+    logic [31:0] status;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(lane_address(chain, LANE_STATUS), status);
+      check(status[3:0] == params[P_EXPONENT + chain][3:0],
+            $sformatf("lane %0d block exponent %0d, model case has %0d", chain, status[3:0],
+                      params[P_EXPONENT + chain]));
+    end
+  endtask
+
+  task automatic check_taps_found();
+    logic [31:0] status;
+    host.read_ok(EST_STATUS, status);
+    check(status[27:8] == params[P_TAPS_FOUND][19:0],
+          $sformatf("STATUS taps found %05h, model case has %05h", status[27:8], params[P_TAPS_FOUND][19:0]));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check(!params[P_CHAIN_MASK][chain] || status[4 + chain],
+            $sformatf("STATUS does not show chain %0d pursuit done", chain));
+    end
+  endtask
+
+  // Compare the slots of every chain, exactly or within a tolerance in LSB.
+  task automatic check_slots(input tap_set_t expected [CHAINS], input int tolerance);
+    tap_set_t taps;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int worst;
+      read_taps(chain, taps);
+      worst = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int error_i;
+        int error_q;
+        check(taps[slot].valid == expected[chain][slot].valid && taps[slot].delay == expected[chain][slot].delay &&
+              taps[slot].ref_index == expected[chain][slot].ref_index,
+              $sformatf("chain %0d slot %0d holds %0d/%0d/%0d, model case has %0d/%0d/%0d (valid/reference/delay)",
+                        chain, slot, taps[slot].valid, taps[slot].ref_index, taps[slot].delay,
+                        expected[chain][slot].valid, expected[chain][slot].ref_index, expected[chain][slot].delay));
+        error_i = int'(signed'(taps[slot].h_i)) - int'(signed'(expected[chain][slot].h_i));
+        error_q = int'(signed'(taps[slot].h_q)) - int'(signed'(expected[chain][slot].h_q));
+        error_i = error_i < 0 ? -error_i : error_i;
+        error_q = error_q < 0 ? -error_q : error_q;
+        worst = error_i > worst ? error_i : worst;
+        worst = error_q > worst ? error_q : worst;
+      end
+      $display("bench: chain %0d largest tap error %0d LSB (tolerance %0d)", chain, worst, tolerance);
+      check(worst <= tolerance, $sformatf("chain %0d tap error %0d LSB exceeds %0d", chain, worst, tolerance));
+    end
+  endtask
+
+  function automatic int pass_cycles_expected(int correlators);
+    int sub_passes;
+    int total;
+    sub_passes = (1024 + correlators - 1) / correlators;
+    total = 512 * sub_passes;
+    for (int sub_pass = 0; sub_pass < sub_passes; sub_pass++) begin
+      int low;
+      int high;
+      low = (sub_pass * correlators) / 4;
+      high = (sub_pass * correlators + correlators - 1) / 4;
+      high = high > 255 ? 255 : high;
+      total += (high != low) ? 1 : 0;
+    end
+    return total;
+  endfunction
+
+  // Measure one correlation pass from the end of its capture, seen in the top's STATUS, to busy low.
+  task automatic measure_pass(input longint capture_cycle, input longint done_cycle);
+    logic [31:0] pass_register;
+    logic [31:0] correlator_register;
+    longint measured;
+    int expected;
+    host.read_ok(TOP_CORRELATORS, correlator_register);
+    check(correlator_register[3:0] == ec_pkg::NUM_CORRELATORS,
+          $sformatf("CORRELATORS reads %0d, the package has %0d", correlator_register[3:0], ec_pkg::NUM_CORRELATORS));
+    expected = pass_cycles_expected(ec_pkg::NUM_CORRELATORS);
+    measured = done_cycle - capture_cycle;
+    host.read_ok(EST_PASS_CYCLES, pass_register);
+    $display("bench: pass measured as %0d cycles, PASS_CYCLES %0d, expected %0d", measured, pass_register, expected);
+    check(pass_register == expected, $sformatf("PASS_CYCLES is %0d, expected %0d", pass_register, expected));
+    check(pass_register <= measured, "PASS_CYCLES exceeds the measured pass");
+    check(measured - longint'(pass_register) <= 500, "the measured pass exceeds PASS_CYCLES by over 500 cycles");
+    figure("corr_pass_cycles", measured);
+    figure("correlators", ec_pkg::NUM_CORRELATORS);
+  endtask
+
+  // Start a pass and return the start of the last STATUS read before the capture showed complete, and the
+  // cycle at which the estimator showed idle. Both bounds lie outside the pass, so the measurement never
+  // comes out short.
+  task automatic run_pass(input logic [31:0] control, output longint capture_cycle, output longint done_cycle);
+    logic [31:0] status;
+    longint read_start;
+    longint start;
+    host.write_ok(EST_CONTROL, control);
+    start = cycle;
+    capture_cycle = cycle;
+    status = '0;
+    while (status[1] !== 1'b1 && cycle - start < 20000) begin
+      capture_cycle = cycle;
+      host.read_ok(TOP_STATUS, status);
+    end
+    check(status[1] === 1'b1, "the top's STATUS never showed a capture");
+    wait_idle(done_cycle, 400000);
+  endtask
+
+  // Read the correlation buffers at the start and around the model's four largest peaks of every chain.
+  task automatic check_correlation();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int peaks [4];
+      longint metrics [4];
+      for (int rank = 0; rank < 4; rank++) begin
+        peaks[rank] = 0;
+        metrics[rank] = -1;
+      end
+      for (int candidate = 0; candidate < 1024; candidate++) begin
+        logic [31:0] word;
+        longint metric;
+        word = expected_correlation[1024 * chain + candidate];
+        metric = longint'(signed'(word[15:0])) * longint'(signed'(word[15:0])) +
+                 longint'(signed'(word[31:16])) * longint'(signed'(word[31:16]));
+        for (int rank = 0; rank < 4; rank++) begin
+          if (metric > metrics[rank]) begin
+            for (int lower = 3; lower > rank; lower--) begin
+              metrics[lower] = metrics[lower - 1];
+              peaks[lower] = peaks[lower - 1];
+            end
+            metrics[rank] = metric;
+            peaks[rank] = candidate;
+            break;
+          end
+        end
+      end
+      read_correlation(chain, 0, 24);
+      for (int rank = 0; rank < 4; rank++) begin
+        read_correlation(chain, (peaks[rank] + 1022) % 1024, 5);
+      end
+    end
+  endtask
+
+  task automatic read_correlation(input int chain, input int first, input int count);
+    logic [31:0] word;
+    host.write_ok(lane_address(chain, LANE_CORR_INDEX), 32'(first));
+    for (int step = 0; step < count; step++) begin
+      int candidate;
+      candidate = (first + step) % 1024;
+      host.read_ok(lane_address(chain, LANE_CORR_DATA), word);
+      check(word === expected_correlation[1024 * chain + candidate],
+            $sformatf("lane %0d candidate %0d reads %08h, model case has %08h", chain, candidate, word,
+                      expected_correlation[1024 * chain + candidate]));
+    end
+  endtask
+
+  // Run a command that ends with busy low; returns the cycle it was sent and the cycle busy was seen low.
+  task automatic run_command(input logic [31:0] control, input longint limit, output longint sent_cycle,
+                             output longint done_cycle);
+    sent_cycle = cycle;
+    host.write_ok(EST_CONTROL, control);
+    wait_idle(done_cycle, limit);
+  endtask
+
+  // Run one acquisition of a model case and compare everything the registers show.
+  task automatic acquire_case(input string name, output longint measured);
+    logic [31:0] acq_register;
+    longint sent_cycle;
+    longint done_cycle;
+    measured = 0;
+    if (!open_case(name)) begin
+      return;
+    end
+    program_case();
+    start_case();
+
+    // The residuals must switch to the acquired taps when each chain commits.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (params[P_CHAIN_MASK][chain]) begin
+        frontend.load_pending(chain, expected_taps[chain]);
+      end
+    end
+    run_command(command(CTRL_START_ACQ), 2800000, sent_cycle, done_cycle);
+    measured = done_cycle - sent_cycle;
+    host.read_ok(EST_ACQ_CYCLES, acq_register);
+    $display("bench: acquisition of %s measured as %0d cycles, ACQ_CYCLES %0d", name, measured, acq_register);
+    check(acq_register <= measured, "ACQ_CYCLES exceeds the measured acquisition");
+    check(acq_register <= params[P_CYCLE_LIMIT], $sformatf("ACQ_CYCLES %0d exceeds the case limit %0d",
+                                                          acq_register, params[P_CYCLE_LIMIT]));
+    check_taps_found();
+    check_slots(expected_taps, 0);
+    check_exponents();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (params[P_CHAIN_MASK][chain]) begin
+        check_commit(chain);
+      end
+    end
+  endtask
+
+  // Poll one chain's update count until it has made the given number of updates, and widen the bounds on the
+  // largest gap between two of its updates. Each update lies between the start of the read before the one that
+  // saw it and the end of that read, so polling a single chain keeps the bounds within two reads.
+  task automatic follow_chain(input int chain, input int updates, inout longint upper, inout longint lower);
+    logic [31:0] count;
+    logic [31:0] previous_count;
+    longint previous_start;
+    longint event_start;
+    longint event_end;
+    longint read_start;
+    longint start;
+    bit seen;
+    int advanced;
+    previous_start = cycle;
+    host.read_ok(EST_RLS_UPDATES + 12'(chain), previous_count);
+    start = cycle;
+    seen = 0;
+    advanced = 0;
+    while (advanced < updates && cycle - start < 2 * updates * RLS_INTERVAL_LIMIT) begin
+      read_start = cycle;
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), count);
+      if (count != previous_count) begin
+        if (seen) begin
+          upper = (cycle - event_start > upper) ? cycle - event_start : upper;
+          lower = (read_start - event_end > lower) ? read_start - event_end : lower;
+        end
+        if (count - previous_count >= 2) begin
+          upper = (cycle - previous_start > upper) ? cycle - previous_start : upper;
+        end
+        event_start = previous_start;
+        event_end = cycle;
+        seen = 1;
+        advanced += int'(count - previous_count);
+      end else if (seen && read_start - event_end > lower) begin
+        lower = read_start - event_end;
+      end
+      previous_start = read_start;
+      previous_count = count;
+    end
+    check(advanced >= updates, $sformatf("chain %0d made %0d RLS updates in %0d cycles", chain, advanced,
+                                         cycle - start));
+  endtask
+
+  // Follow the chains in turn, three updates each, until every chain has made the given number of updates.
+  task automatic track_updates(input int target, input longint limit, output longint upper, output longint lower);
+    logic [31:0] first_count [CHAINS];
+    logic [31:0] count;
+    longint start;
+    bit done;
+    int chain;
+    upper = 0;
+    lower = 0;
+    for (int index = 0; index < CHAINS; index++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(index), first_count[index]);
+    end
+    start = cycle;
+    chain = 0;
+    done = 0;
+    while (!done && cycle - start < limit) begin
+      follow_chain(chain, 3, upper, lower);
+      chain = (chain + 1) % CHAINS;
+      done = 1;
+      for (int index = 0; index < CHAINS; index++) begin
+        host.read_ok(EST_RLS_UPDATES + 12'(index), count);
+        done &= count - first_count[index] >= target;
+      end
+    end
+    $display("bench: %0d or more RLS updates a chain in %0d cycles", target, cycle - start);
+    check(done, $sformatf("not every chain made %0d RLS updates within %0d cycles", target, limit));
+  endtask
+
+  // Clear TRACK_EN and wait until the update in progress has ended.
+  task automatic stop_tracking();
+    logic [31:0] status;
+    longint start;
+    host.write_ok(EST_CONTROL, 32'(params[P_CHAIN_MASK][3:0]) << 4);
+    start = cycle;
+    status = 32'h2;
+    while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b0, "tracking did not stop");
+    check(status[STAT_SKIPPED] === 1'b0, "an RLS update was skipped");
+  endtask
+
+  // tests
+
+  task automatic test_latency();
+    tap_set_t taps [CHAINS];
+
+    // own taps, with gains on chain 3 that saturate the residual, and a host that stalls responses
+    host.stall_percent = 30;
+    latency_taps(taps);
+    start_echo(taps);
+    load_taps(taps, 4'hF);
+    check_lane_bank(0, taps[0]);
+    frontend.wait_samples(600);
+
+    // Load the case's taps on echo traffic, so that the switch shows, then zeros and the case.
+    if (open_case("latency")) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        frontend.set_echo(chain, case_taps[chain]);
+      end
+      load_taps(case_taps, 4'hF);
+      frontend.source = SOURCE_ZERO;
+      frontend.wait_samples(int'(params[P_PREROLL]));
+      frontend.source = SOURCE_CASE;
+      frontend.wait_samples(int'(params[P_SAMPLES]));
+      frontend.source = SOURCE_ZERO;
+      frontend.pause();
+      check(frontend.case_compared == params[P_SAMPLES],
+            $sformatf("%0d of %0d case residuals were compared", frontend.case_compared, params[P_SAMPLES]));
+    end
+    frontend.pause();
+    check(frontend.latency == LATENCY, $sformatf("latency is %0d cycles, the specification states %0d",
+                                                 frontend.latency, LATENCY));
+    figure("latency_cycles", frontend.latency);
+  endtask
+
+  task automatic test_correlation();
+    longint capture_cycle;
+    longint done_cycle;
+    if (!open_case("correlation")) begin
+      return;
+    end
+    start_case();
+    run_pass(command(CTRL_START_PASS), capture_cycle, done_cycle);
+    check_exponents();
+    measure_pass(capture_cycle, done_cycle);
+    check_correlation();
+    frontend.pause();
+  endtask
+
+  task automatic test_tracking();
+    logic [31:0] register_interval;
+    logic [31:0] status;
+    longint upper;
+    longint lower;
+    if (!open_case("tracking")) begin
+      return;
+    end
+    program_case();
+    start_case();
+    load_taps(case_taps, params[P_CHAIN_MASK][3:0]);
+
+    // track until every chain has made the case's number of updates
+    frontend.compare = 0;
+    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
+    host.read_ok(EST_STATUS, status);
+    check(status[STAT_TRACKING] === 1'b1, "STATUS does not show tracking");
+    track_updates(int'(params[P_UPDATES]), 400000, upper, lower);
+    stop_tracking();
+    host.read_ok(EST_RLS_MAX_INTERVAL, register_interval);
+    $display("bench: RLS interval measured between %0d and %0d cycles, RLS_MAX_INTERVAL %0d", lower, upper,
+             register_interval);
+    check(register_interval >= lower, "RLS_MAX_INTERVAL is below the measured interval");
+    check(register_interval <= upper, "RLS_MAX_INTERVAL is above the measured bound");
+    check(upper <= params[P_CYCLE_LIMIT], $sformatf("RLS interval bound %0d exceeds %0d", upper,
+                                                    params[P_CYCLE_LIMIT]));
+    check_slots(expected_taps, int'(params[P_TOLERANCE]));
+    figure("rls_interval_cycles", upper > longint'(register_interval) ? upper : longint'(register_interval));
+    frontend.pause();
+  endtask
+
+  task automatic test_resets();
+    tap_set_t channel [CHAINS];
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] resets_seen;
+    logic [1:0] status;
+    bit taken;
+    sparse_taps(channel, 3000);
+    start_echo(channel);
+    load_taps(channel, 4'hF);
+    host.write_ok(TOP_SCRATCH, 32'h5A5A_0001);
+    host.write_ok(EST_PEAK_FLOOR, 32'h0000_0077);
+    host.read_ok(TOP_CORE_RESETS, resets_seen);
+
+    // core reset with a write in flight
+    $display("bench: core reset with a write in flight");
+    host.send_request(PKT_WRITE, lane_address(0, LANE_CONTROL), 32'h0, taken);
+    core_cycles(1);
+    assert_core_reset();
+    host.receive_response(PKT_WRITE, lane_address(0, LANE_CONTROL), status, value);
+    check(status === RESP_ABORTED, $sformatf("write in flight at core reset gave status %b, not 10", status));
+    core_cycles(40);
+    release_at_phase(1);
+    host.read_expect(lane_address(0, LANE_CONTROL), 32'h1);
+    host.read_expect(TOP_SCRATCH, 32'd0);
+    host.read_expect(EST_PEAK_FLOOR, 32'd0);
+    host.read_expect(EST_TAP, 32'd0);
+    host.read_expect(TOP_CORE_RESETS, resets_seen + 1, 32'hFF);
+    frontend.wait_samples(HISTORY + 8);
+
+    // core reset with a read pending
+    $display("bench: core reset with a read pending");
+    host.send_request(PKT_READ, lane_address(1, LANE_SAMPLES), '0, taken);
+    core_cycles(1);
+    assert_core_reset();
+    host.receive_response(PKT_READ, lane_address(1, LANE_SAMPLES), status, value);
+    check(status === RESP_ABORTED, $sformatf("read pending at core reset gave status %b, not 10", status));
+    cfg_cycles(16);
+    check(host.flush() == 0, "a data word followed the aborted read");
+    release_at_phase(3);
+    host.read_ok(lane_address(1, LANE_SAMPLES), value);
+    check(value <= 8, $sformatf("SAMPLES reads %0d right after core reset", value));
+    host.read_expect(TOP_CORE_RESETS, resets_seen + 2, 32'hFF);
+    frontend.wait_samples(HISTORY + 8);
+    load_taps(channel, 4'hF);
+
+    // configuration reset with a write in flight
+    $display("bench: configuration reset with a write in flight");
+    host.read_ok(EST_PEAK_FLOOR, previous);
+    host.send_request(PKT_WRITE, EST_PEAK_FLOOR, previous ^ 32'h0000_1234, taken);
+    core_cycles(1);
+    assert_cfg_reset();
+    void'(host.flush());
+    cfg_cycles(12);
+    void'(host.flush());
+    release_cfg_reset();
+    host.read_ok(EST_PEAK_FLOOR, value);
+    check(value === previous || value === (previous ^ 32'h0000_1234),
+          $sformatf("PEAK_FLOOR reads %08h after the interrupted write", value));
+    cfg_cycles(200);
+    check(host.flush() == 0, "a stale response came out after configuration reset");
+    host.read_expect(EST_PEAK_FLOOR, value);
+    host.read_expect(TOP_CORE_RESETS, 32'd0, 32'hFF);
+
+    // configuration reset with a read pending
+    $display("bench: configuration reset with a read pending");
+    host.send_request(PKT_READ, lane_address(2, LANE_CONTROL), '0, taken);
+    core_cycles(1);
+    assert_cfg_reset();
+    void'(host.flush());
+    cfg_cycles(12);
+    void'(host.flush());
+    release_cfg_reset();
+    host.write_ok(TOP_SCRATCH, 32'hA5A5_0001);
+    host.read_expect(TOP_SCRATCH, 32'hA5A5_0001);
+    cfg_cycles(200);
+    check(host.flush() == 0, "a stale response came out after configuration reset");
+
+    // Check that the lanes kept their taps through both configuration resets.
+    frontend.wait_samples(16);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check(frontend.generation_active[chain] == frontend.generation_current[chain],
+            $sformatf("chain %0d lost its taps in a configuration reset", chain));
+    end
+
+    // refused requests
+    host.write(12'h600, 32'h1, status);
+    check(status === RESP_BAD, $sformatf("write to block 6 gave status %b, not 01", status));
+    host.read(12'hF00, value, status);
+    check(status === RESP_BAD, $sformatf("read of block 15 gave status %b, not 01", status));
+    frontend.pause();
+  endtask
+
+  // Release the core reset so that a sample is at the port at the given edge after the release.
+  task automatic release_at_phase(input int edge_number);
+    do begin
+      @(posedge clk_core);
+    end while (frontend.phase != (SAMPLE_CYCLES - edge_number) % SAMPLE_CYCLES);
+    release_core_reset();
+  endtask
+
+  task automatic test_pursuit();
+    longint measured;
+    acquire_case("pursuit", measured);
+    acquire_case("muted", measured);
+    frontend.pause();
+  endtask
+
+  task automatic test_workload();
+    tap_set_t channel [CHAINS];
+    longint start;
+    longint capture_cycle;
+    longint done_cycle;
+    if (!open_case("correlation")) begin
+      return;
+    end
+
+    // Cancel live on every chain with own taps while the pass runs.
+    sparse_taps(channel, 3000);
+    start_case();
+    start = cycle;
+    load_taps(channel, 4'hF);
+    run_pass(command(CTRL_START_PASS), capture_cycle, done_cycle);
+    check_exponents();
+    measure_pass(capture_cycle, done_cycle);
+    frontend.wait_samples(16);
+    figure("cycles", cycle - start);
+    frontend.pause();
+  endtask
+
+  task automatic test_acquisition();
+    longint measured;
+    acquire_case("acquisition", measured);
+    check(measured <= ACQUISITION_LIMIT, $sformatf("acquisition took %0d cycles, more than %0d", measured,
+                                                   ACQUISITION_LIMIT));
+    figure("acquisition_cycles", measured);
+    frontend.pause();
+  endtask
+
+  task automatic test_muted_tracking();
+    tap_set_t taps;
+    longint upper;
+    longint lower;
+    if (!open_case("muted_tracking")) begin
+      return;
+    end
+    void'(frontend.load_case(case_folder, int'(params[P_SAMPLES]), 1, "_muted"));
+    program_case();
+    start_case();
+    load_taps(case_taps, params[P_CHAIN_MASK][3:0]);
+    frontend.compare = 0;
+    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
+    track_updates(64, 400000, upper, lower);
+
+    // track on the muted stimulus, from its first line
+    frontend.case_next_select = 1;
+    while (frontend.case_select != 1) begin
+      @(posedge clk_core);
+    end
+    $display("bench: reference mask %b muted at core cycle %0d", params[P_MUTED][3:0], cycle);
+    track_updates(int'(params[P_UPDATES]), 8000000, upper, lower);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      read_taps(chain, taps);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        check(taps[slot].h_i != 18'h1ffff && taps[slot].h_i != 18'h20000 && taps[slot].h_q != 18'h1ffff &&
+              taps[slot].h_q != 18'h20000, $sformatf("chain %0d slot %0d saturated while muted", chain, slot));
+      end
+    end
+
+    // resume and reconverge
+    frontend.case_next_select = 0;
+    while (frontend.case_select != 0) begin
+      @(posedge clk_core);
+    end
+    track_updates(2, 40000, upper, lower);
+    stop_tracking();
+    check_slots(expected_taps, int'(params[P_TOLERANCE]));
+    frontend.pause();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($urandom(seed));
+    $display("bench: test %s, core period %0.5f ns, configuration period %0.3f ns", test_name, core_period,
+             cfg_period);
+    case (test_name)
+      "latency": watchdog_cycles = 100000;
+      "correlation": watchdog_cycles = 400000;
+      "tracking": watchdog_cycles = 400000;
+      "resets": watchdog_cycles = 150000;
+      "pursuit": watchdog_cycles = 1500000;
+      "workload": watchdog_cycles = 400000;
+      "acquisition": watchdog_cycles = 3000000;
+      "muted_tracking": watchdog_cycles = 9000000;
+      default: watchdog_cycles = 1000;
+    endcase
+    bring_up();
+    case (test_name)
+      "latency": test_latency();
+      "correlation": test_correlation();
+      "tracking": test_tracking();
+      "resets": test_resets();
+      "pursuit": test_pursuit();
+      "workload": test_workload();
+      "acquisition": test_acquisition();
+      "muted_tracking": test_muted_tracking();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,10 @@
+#!/usr/bin/env bash
+# Tracking with one reference muted
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+# This run takes about 1.3 million core cycles, too long for the sign-off bench list.
+exec tests/bench/run.sh muted_tracking "${1:-build/bench/muted_tracking.log}"
