@@ -12,6 +12,9 @@
 # Taps are 18-bit Q3.15. Gamma is kept at scale 2^16, lambda = LAMBDA / 65536.
 # SCHUR_FLOOR is in Gram units, like E. ENERGY_FLOOR compares with the sum of |u|^2
 # over one reference's taps in 16-bit integers. INIT_P is a P diagonal at scale 2^57.
+# P_CEILING is half of full scale of a P entry. A slot whose diagonal is at or above it,
+# or negative, is not divided by lambda, so that a direction the regressor never excites
+# cannot wind up until an entry saturates.
 # Matrix-vector products drop their low MATVEC_DROP bits before they are summed, so that
 # every partial sum of a 16-term row fits the 32-bit accumulator word kept in the macros.
 
@@ -29,6 +32,7 @@ ACC_W = 32
 TRIANGLE_WORDS = 136
 Z_BASE = 136
 B_BASE = 152
+P_CEILING = 1 << 30
 
 
 # integer helpers
@@ -144,22 +148,26 @@ def scale_vector(vector, factor, size):
 
 
 def rank_one(triangle, left, right, size, shift, subtract, factors):
-    """triangle: dict updated in place; left, right: mantissas; size: rows; shift: for left_i conj(right_j); subtract: bool; factors: f(row, col) at scale 2^16"""
+    """triangle: dict updated in place; left, right: mantissas; size: rows; shift: for left_i conj(right_j); subtract: bool; factors: f(row, col) at scale 2^16; returns True if any term, sum or scaled entry saturated"""
+    saturated = False
     for col in range(size):
         for row in range(col + 1):
             address = tri_addr(row, col)
-            term = csat(cround_shift(cmul(left[row], conj_entry(right[col])), shift), ENTRY_W)
+            exact = cround_shift(cmul(left[row], conj_entry(right[col])), shift)
+            term = csat(exact, ENTRY_W)
             entry = triangle[address]
             if subtract:
-                difference = (entry[0] - term[0], entry[1] - term[1])
+                exact_difference = (entry[0] - term[0], entry[1] - term[1])
             else:
-                difference = (entry[0] + term[0], entry[1] + term[1])
-            difference = csat(difference, ENTRY_W)
-            scaled = cmul(difference, (factors(row, col), 0))
-            updated = csat(cround_shift(scaled, 16), ENTRY_W)
+                exact_difference = (entry[0] + term[0], entry[1] + term[1])
+            difference = csat(exact_difference, ENTRY_W)
+            scaled = cround_shift(cmul(difference, (factors(row, col), 0)), 16)
+            updated = csat(scaled, ENTRY_W)
+            saturated |= term != exact or difference != exact_difference or updated != scaled
             if row == col:
                 updated = (updated[0], 0)
             triangle[address] = updated
+    return saturated
 
 
 def project(triangle, z_words, size):
@@ -252,8 +260,18 @@ def reference_energy(regressor, refs, size):
     return energy
 
 
-def rls_update(triangle, taps, regressor, residual, refs, size, lambda_reg, energy_floor):
-    """triangle: P, updated in place; taps: complex 18-bit h, updated in place; regressor: 16-bit u per slot (zero if invalid); residual: 16-bit e; refs: reference per slot or None; size: slots; lambda_reg, energy_floor: registers; returns (gamma at scale 2^16, tap steps), gamma None when skipped"""
+def below_ceiling(triangle, size):
+    """triangle: P; size: slots; returns per slot whether 0 <= P_ii < P_CEILING"""
+    return [0 <= triangle[tri_addr(index, index)][0] < P_CEILING for index in range(size)]
+
+
+def rls_update(triangle, taps, regressor, residual, refs, size, lambda_reg, energy_floor, guards=None):
+    """triangle: P, updated in place; taps: complex 18-bit h, updated in place; regressor: 16-bit u per slot (zero if invalid); residual: 16-bit e; refs: reference per slot or None; size: slots; lambda_reg, energy_floor: registers; guards: optional dict whose "skipped" and "saturated" counts grow when a guard acts; returns (gamma at scale 2^16, tap steps), gamma None when skipped"""
+    if guards is None:
+        guards = {}
+    guards.setdefault("skipped", 0)
+    guards.setdefault("saturated", 0)
+    forgetting = below_ceiling(triangle, size)
     phi = [(value[0], -value[1]) for value in regressor[:size]]
     acc = matvec(triangle, phi, size)
     p_mantissas, p_exponent = normalize(acc)
@@ -261,6 +279,7 @@ def rls_update(triangle, taps, regressor, residual, refs, size, lambda_reg, ener
     quad = dot_real(p_mantissas, regressor, size)
     gamma = lambda_reg + sat(round_shift(quad, RLS_FRAC - GAMMA_FRAC - p_exponent), SCALAR_W)
     if gamma <= 0:
+        guards["skipped"] += 1
         return None, []
     quotient, shift = reciprocal(gamma)
 
@@ -275,7 +294,7 @@ def rls_update(triangle, taps, regressor, residual, refs, size, lambda_reg, ener
         steps.append(step)
         taps[index] = csat((taps[index][0] + step[0], taps[index][1] + step[1]), 18)
 
-    # matrix, scaled per reference
+    # matrix, scaled per slot of an active reference below the ceiling
     energy = reference_energy(regressor, refs, size)
     active = [value >= energy_floor for value in energy]
     half, full = lambda_factors(lambda_reg)
@@ -283,12 +302,13 @@ def rls_update(triangle, taps, regressor, residual, refs, size, lambda_reg, ener
     def factors(row, col):
         count = 0
         for index in (row, col):
-            if refs[index] is not None and active[refs[index]]:
+            if refs[index] is not None and active[refs[index]] and forgetting[index]:
                 count += 1
         return (1 << 16, half, full)[count]
 
     rank_shift = RLS_FRAC - GAMMA_FRAC + shift - 2 * p_exponent - k_exponent
-    rank_one(triangle, k_mantissas, p_mantissas, size, rank_shift, True, factors)
+    if rank_one(triangle, k_mantissas, p_mantissas, size, rank_shift, True, factors):
+        guards["saturated"] += 1
     return gamma, steps
 
 

@@ -27,6 +27,7 @@ module ec_est_control
   output logic         tracking,
   output logic         error_set,
   output logic         skip_set,
+  output logic         saturate_set,
   output logic [3:0]   chain_done,
   output logic [19:0]  taps_found,
   output logic [31:0]  acquisition_cycles,
@@ -83,6 +84,7 @@ module ec_est_control
   output logic [31:0]  engine_residual,
   input  logic         engine_done,
   input  logic         engine_accepted,
+  input  logic         engine_saturated,
   output logic         vec_write,
   output logic [3:0]   vec_index,
   output logic [35:0]  vec_data,
@@ -400,7 +402,7 @@ module ec_est_control
       end
       S_GRAM_SEND: begin
         if (word_count == 5'd0) begin
-          tx_word = {OP_GRAM, 24'd0, 4'((taps_now - 5'(4 * group) > 5'd4) ? 5'd4 : taps_now - 5'(4 * group))};
+          tx_word = {OP_GRAM, 24'd0, 4'((taps_now - 5'(GROUP * group) > 5'(GROUP)) ? 5'(GROUP) : taps_now - 5'(GROUP * group))};
         end else begin
           tx_word = {22'd0, cur_ref, cur_delay};
         end
@@ -469,7 +471,7 @@ module ec_est_control
         end
         if (rx_header[32*lane+28 +: 4] == OP_GRAM_RESULT && rx_word_index[5*lane]) begin
           result_write[lane] = 1'b1;
-          result_addr[8*lane +: 8] = 8'd152 + 8'(4 * group) + 8'(rx_word_index[5*lane+1 +: 4]);
+          result_addr[8*lane +: 8] = 8'd152 + 8'(GROUP * group) + 8'(rx_word_index[5*lane+1 +: 4]);
           result_wdata[64*lane +: 64] = {rx_word[32*lane +: 32], held_words[128*lane + 64*rx_word_index[5*lane+1] +: 32]};
         end
       end
@@ -703,6 +705,7 @@ module ec_est_control
       rls_max_interval <= '0;
       error_set <= 1'b0;
       skip_set <= 1'b0;
+      saturate_set <= 1'b0;
       engine_start <= 1'b0;
       engine_op <= CMD_BORDER;
       engine_size <= '0;
@@ -710,6 +713,7 @@ module ec_est_control
     end else begin
       error_set <= 1'b0;
       skip_set <= 1'b0;
+      saturate_set <= 1'b0;
       engine_start <= 1'b0;
       now <= now + 32'd1;
       track_enable_q <= track_enable;
@@ -942,10 +946,10 @@ module ec_est_control
           end
         end
 
-        // send a Gram header and up to four old atoms to each chain
+        // send a Gram header and up to min(N, 4) old atoms to each chain
         S_GRAM_SEND: begin
           if (word_count == 5'd0) begin
-            slot <= 5'(4 * group);
+            slot <= 5'(GROUP * group);
             if (new_delay[chain] < window_low) begin
               window_low <= new_delay[chain];
             end
@@ -961,7 +965,7 @@ module ec_est_control
               window_high <= cur_delay;
             end
           end
-          if ((word_count == 5'd4) || (5'(4 * group) + word_count == taps_now)) begin
+          if ((word_count == 5'(GROUP)) || (5'(GROUP * group) + word_count == taps_now)) begin
             word_count <= '0;
             if ((active >> chain) == 4'd1) begin
               wait_mask <= active;
@@ -982,7 +986,7 @@ module ec_est_control
         S_GRAM_NEXT: begin
           chain <= first_chain(active);
           view_chain <= first_chain(active);
-          if (5'(group + 5'd1) * 5'd4 < taps_now) begin
+          if (5'(group + 5'd1) * 5'(GROUP) < taps_now) begin
             group <= group + 5'd1;
             state <= S_GRAM_SEND;
           end else begin
@@ -1405,6 +1409,7 @@ module ec_est_control
         S_TRACK_RLS_WAIT: begin
           if (engine_done) begin
             slot <= '0;
+            saturate_set <= engine_saturated;
             if (engine_accepted) begin
               state <= S_TRACK_READ;
             end else begin

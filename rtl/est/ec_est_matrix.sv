@@ -19,6 +19,7 @@ module ec_est_matrix (
   output logic        done,
   output logic        accepted,
   output logic [48:0] scalar,
+  output logic        saturated,
 
   // operand load
   input  logic        vec_write,
@@ -205,6 +206,8 @@ module ec_est_matrix (
   logic signed [47:0] shift48_re;
   logic signed [31:0] shift32_re;
   logic signed [31:0] shift32_im;
+  logic               shift_over_re;
+  logic               shift_over_im;
   logic signed [17:0] shift18_re;
   logic signed [17:0] shift18_im;
 
@@ -220,6 +223,11 @@ module ec_est_matrix (
   logic [17:0] row_factor;
   logic        row_active;
   logic        col_active;
+  logic [15:0] below_ceiling;
+  logic        term_over;
+  logic        difference_over;
+  logic        scaled_over;
+  logic        final_over;
   logic signed [51:0] scaled_re;
   logic signed [51:0] scaled_im;
   logic signed [31:0] final_re;
@@ -833,6 +841,7 @@ module ec_est_matrix (
     .amount (shift_amount),
     .out48  (shift48_re),
     .out32  (shift32_re),
+    .over32 (shift_over_re),
     .out18  (shift18_re)
   );
 
@@ -842,6 +851,7 @@ module ec_est_matrix (
     .amount (shift_amount),
     .out48  (),
     .out32  (shift32_im),
+    .over32 (shift_over_im),
     .out18  (shift18_im)
   );
 
@@ -954,6 +964,16 @@ module ec_est_matrix (
   always_ff @(posedge clk) begin
     term_re <= shift32_re;
     term_im <= shift32_im;
+    term_over <= shift_over_re | shift_over_im;
+  end
+
+  // Take each diagonal of P as the gain pass reads it. A slot at or above half of full scale, or
+  // negative, is not divided by lambda, so that a direction that no regressor excites stops growing
+  // before any entry saturates.
+  always_ff @(posedge clk) begin
+    if (stage_valid[1] && stage_kind[1] == ITEM_MATVEC && stage_diag[1]) begin
+      below_ceiling[stage_col[1]] <= (rdata_re[31:30] == 2'b00);
+    end
   end
 
   // subtract or add the rank-one term
@@ -969,8 +989,9 @@ module ec_est_matrix (
     end
     difference_re = (update_re > 33'sh07fffffff) ? 32'sh7fffffff : (update_re < -33'sh080000000) ? -32'sh80000000 : update_re[31:0];
     difference_im = (update_im > 33'sh07fffffff) ? 32'sh7fffffff : (update_im < -33'sh080000000) ? -32'sh80000000 : update_im[31:0];
-    row_active = slot_valid[stage_row[TAIL]] & ref_active[slot_ref[2*stage_row[TAIL] +: 2]];
-    col_active = slot_valid[stage_col[TAIL]] & ref_active[slot_ref[2*stage_col[TAIL] +: 2]];
+    difference_over = (update_re > 33'sh07fffffff) || (update_re < -33'sh080000000) || (update_im > 33'sh07fffffff) || (update_im < -33'sh080000000);
+    row_active = slot_valid[stage_row[TAIL]] & ref_active[slot_ref[2*stage_row[TAIL] +: 2]] & below_ceiling[stage_row[TAIL]];
+    col_active = slot_valid[stage_col[TAIL]] & ref_active[slot_ref[2*stage_col[TAIL] +: 2]] & below_ceiling[stage_col[TAIL]];
     if (mode != CMD_RLS || (!row_active && !col_active)) begin
       row_factor = 18'h10000;
     end else if (row_active && col_active) begin
@@ -984,6 +1005,23 @@ module ec_est_matrix (
   always_comb begin
     scaled_re = (mac1_p_re + 52'sd32768) >>> 16;
     scaled_im = (mac1_p_im + 52'sd32768) >>> 16;
+    scaled_over = (scaled_re > 52'sh7fffffff) || (scaled_re < -52'sh80000000) || (scaled_im > 52'sh7fffffff) || (scaled_im < -52'sh80000000);
+  end
+
+  // flag an RLS update that saturated a term, a sum or a scaled entry of P
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (step == STEP_IDLE && cmd_valid) begin
+      saturated <= 1'b0;
+    end else if (mode == CMD_RLS) begin
+      if (stage_valid[TAIL] && stage_kind[TAIL] == ITEM_RANK1 && (term_over || difference_over)) begin
+        saturated <= 1'b1;
+      end
+      if (final_valid && final_over) begin
+        saturated <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1013,6 +1051,7 @@ module ec_est_matrix (
   end
 
   always_ff @(posedge clk) begin
+    final_over <= scaled_over;
     final_re <= (scaled_re > 52'sh7fffffff) ? 32'sh7fffffff : (scaled_re < -52'sh80000000) ? -32'sh80000000 : scaled_re[31:0];
     if (stage_diag[STAGES]) begin
       final_im <= '0;

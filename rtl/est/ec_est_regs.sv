@@ -31,6 +31,7 @@ module ec_est_regs (
   input  logic         tracking,
   input  logic         error_set,
   input  logic         skip_set,
+  input  logic         saturate_set,
   input  logic [3:0]   chain_done,
   input  logic [19:0]  taps_found,
   input  logic [31:0]  acquisition_cycles,
@@ -74,6 +75,7 @@ module ec_est_regs (
   reg_state_t  state;
   logic        error;
   logic        skipped;
+  logic        saturated;
   logic [7:0]  held_addr;
   logic [31:21] held_key;
   logic [17:0] held_value;
@@ -96,7 +98,7 @@ module ec_est_regs (
     plain_rdata = '0;
     case (reg_addr)
       ADDR_CONTROL: plain_rdata = {24'd0, chain_mask, 2'd0, track_enable, 1'b0};
-      ADDR_STATUS: plain_rdata = {4'd0, taps_found, chain_done, skipped, error, tracking, busy};
+      ADDR_STATUS: plain_rdata = {3'd0, saturated, taps_found, chain_done, skipped, error, tracking, busy};
       ADDR_PEAK_FLOOR: plain_rdata = peak_floor;
       ADDR_SCHUR_FLOOR: plain_rdata = schur_floor;
       ADDR_ENERGY_FLOOR: plain_rdata = energy_floor;
@@ -148,6 +150,7 @@ module ec_est_regs (
       load_taps <= 1'b0;
       error <= 1'b0;
       skipped <= 1'b0;
+      saturated <= 1'b0;
       held_addr <= '0;
       held_key <= '0;
       held_value <= '0;
@@ -168,6 +171,9 @@ module ec_est_regs (
       end
       if (skip_set) begin
         skipped <= 1'b1;
+      end
+      if (saturate_set) begin
+        saturated <= 1'b1;
       end
 
       case (state)
@@ -193,6 +199,7 @@ module ec_est_regs (
                     track_enable <= reg_wdata[1];
                     chain_mask <= reg_wdata[7:4];
                     skipped <= 1'b0;
+                    saturated <= 1'b0;
                     error <= 1'b0;
                     // Refuse a write that starts two commands, or one while another runs.
                     if (busy ? (starts != 2'd0) : (starts > 2'd1)) begin

@@ -6,6 +6,7 @@ module ec_est_shift (
   input  logic signed [7:0]  amount,
   output logic signed [47:0] out48,
   output logic signed [31:0] out32,
+  output logic               over32,
   output logic signed [17:0] out18
 );
 
@@ -63,6 +64,7 @@ module ec_est_shift (
   always_ff @(posedge clk) begin
     out48 <= (rounded > 57'sd140737488355327) ? 48'sh7fffffffffff : (rounded < -57'sd140737488355328) ? -48'sh800000000000 : rounded[47:0];
     out32 <= (rounded > 57'sd2147483647) ? 32'sh7fffffff : (rounded < -57'sd2147483648) ? -32'sh80000000 : rounded[31:0];
+    over32 <= (rounded > 57'sd2147483647) || (rounded < -57'sd2147483648);
     out18 <= (rounded > 57'sd131071) ? 18'sh1ffff : (rounded < -57'sd131072) ? -18'sh20000 : rounded[17:0];
   end
 

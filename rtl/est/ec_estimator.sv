@@ -73,6 +73,7 @@ module ec_estimator
   logic         tracking;
   logic         error_set;
   logic         skip_set;
+  logic         saturate_set;
   logic [3:0]   chain_done;
   logic [19:0]  taps_found;
   logic [31:0]  acquisition_cycles;
@@ -106,6 +107,10 @@ module ec_estimator
   logic [45:0]  support_wdata;
   logic [45:0]  support_rdata [2];
   logic [45:0]  support_word;
+  logic [63:0]  slot_written;
+  logic         written_strobe;
+  logic [5:0]   written_index;
+  logic [45:0]  register_word;
 
   // peak search
   logic [3:0]   corr_valid;
@@ -143,6 +148,7 @@ module ec_estimator
   logic         engine_busy;
   logic         engine_done;
   logic         engine_accepted;
+  logic         engine_saturated;
   logic         matrix_enable;
   logic         matrix_clk;
   logic         vec_write;
@@ -269,6 +275,7 @@ module ec_estimator
     .tracking           (tracking),
     .error_set          (error_set),
     .skip_set           (skip_set),
+    .saturate_set       (saturate_set),
     .chain_done         (chain_done),
     .taps_found         (taps_found),
     .acquisition_cycles (acquisition_cycles),
@@ -285,7 +292,7 @@ module ec_estimator
     .support_write      (reg_support_write),
     .support_index      (reg_support_index),
     .support_wdata      (reg_support_wdata),
-    .support_rdata      (support_word)
+    .support_rdata      (register_word)
   );
 
   ec_est_control u_control (
@@ -309,6 +316,7 @@ module ec_estimator
     .tracking           (tracking),
     .error_set          (error_set),
     .skip_set           (skip_set),
+    .saturate_set       (saturate_set),
     .chain_done         (chain_done),
     .taps_found         (taps_found),
     .acquisition_cycles (acquisition_cycles),
@@ -355,6 +363,7 @@ module ec_estimator
     .engine_residual    (engine_residual),
     .engine_done        (engine_done),
     .engine_accepted    (engine_accepted),
+    .engine_saturated   (engine_saturated),
     .vec_write          (vec_write),
     .vec_index          (vec_index),
     .vec_data           (vec_data),
@@ -437,6 +446,7 @@ module ec_estimator
     .done        (engine_done),
     .accepted    (engine_accepted),
     .scalar      (),
+    .saturated   (engine_saturated),
     .vec_write   (vec_write),
     .vec_index   (vec_index),
     .vec_data    (vec_data),
@@ -549,5 +559,26 @@ module ec_estimator
   end
 
   assign support_word = support_rdata[0] | support_rdata[1];
+
+  // The support lists keep their contents through a core reset, so a slot reads as zero to the
+  // register block until it has been written since the reset. A partial write merges into that zero.
+  // The mark lands one cycle after the write, in time for the first read that can follow it.
+  always_ff @(posedge clk_core) begin
+    if (!reset_n) begin
+      written_strobe <= 1'b0;
+      slot_written <= '0;
+    end else begin
+      written_strobe <= support_enable && support_write;
+      if (written_strobe) begin
+        slot_written[written_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    written_index <= support_index;
+  end
+
+  assign register_word = slot_written[reg_support_index] ? support_word : '0;
 
 endmodule

@@ -141,6 +141,37 @@ def main():
     lines.append(array("BIG_STEP", 64, [word(s) for s in steps]))
     lines.append(array("BIG_TRIANGLE_RLS", 64, [word(triangle[a]) for a in range(136)]))
 
+    # two updates on a written matrix: one where the ceiling keeps slots 0 and 2 from being divided
+    # by lambda, and one on an indefinite matrix whose entries saturate
+    for name, diagonal, off_diagonal in (("CEIL", [0x5000_0000, 0x3FFF_FFFF, 0x4000_0000, 0x0800_0000], 0x0100_0000),
+                                        ("SAT", [0x0100_0000, 0x0100_0000, 0x0080_0000, 0x0040_0000], 0xFFE0_0000)):
+        print(f"one RLS update on a written matrix ({name})")
+        ceiling_triangle = {}
+        for col in range(4):
+            for row in range(col + 1):
+                if row == col:
+                    ceiling_triangle[em.tri_addr(row, col)] = (diagonal[col], 0)
+                else:
+                    ceiling_triangle[em.tri_addr(row, col)] = (off_diagonal >> (col - row), -(off_diagonal >> (col + 1)))
+        ceiling_refs = [0, 0, 1, 2]
+        ceiling_regressor = [(3100, -2200), (-1500, 2900), (2600, 1200), (-800, -3300)]
+        ceiling_residual = (-911, 433)
+        ceiling_taps = [(1000, -2000), (-300, 700), (0, 0), (5000, 100)]
+        lines.append(array(f"{name}_TRIANGLE", 64, [word(ceiling_triangle[a]) for a in range(10)]))
+        below = em.below_ceiling(ceiling_triangle, 4)
+        guards = {}
+        gamma, steps = em.rls_update(ceiling_triangle, ceiling_taps, ceiling_regressor, ceiling_residual,
+                                     ceiling_refs, 4, lambda_reg, 1, guards)
+        print(f"  gamma {gamma}, below the ceiling {below}, guards {guards}")
+        assert gamma is not None
+        lines.append(f"localparam logic [31:0] {name}_RESIDUAL = 32'h{((ceiling_residual[1] & 0xFFFF) << 16) | (ceiling_residual[0] & 0xFFFF):x};")
+        lines.append(f"localparam logic [31:0] {name}_SLOT_REF = 32'h{sum(r << (2 * i) for i, r in enumerate(ceiling_refs)):x};")
+        lines.append(array(f"{name}_PHI", 36, [vector((u[0], -u[1])) for u in ceiling_regressor]))
+        lines.append(f"localparam logic [48:0] {name}_GAMMA = 49'h{gamma:x};")
+        lines.append(f"localparam logic {name}_SATURATED = 1'b{int(guards['saturated'] > 0)};")
+        lines.append(array(f"{name}_STEP", 64, [word(s) for s in steps]))
+        lines.append(array(f"{name}_TRIANGLE_RLS", 64, [word(ceiling_triangle[a]) for a in range(10)]))
+
     path = os.path.join(HERE, "matrix_vectors.svh")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -9,6 +9,10 @@ common="sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/ICGx1_ASAP7_75t_R.sv rtl/
 datapath="rtl/est/ec_est_cmul.sv rtl/est/ec_est_shift.sv rtl/est/ec_est_recip.sv rtl/est/ec_est_matrix.sv"
 partition="rtl/est/ec_est_square.sv rtl/est/ec_est_link_rx.sv rtl/est/ec_est_peak.sv rtl/est/ec_est_regs.sv rtl/est/ec_est_control.sv rtl/est/ec_estimator.sv"
 
+# check the forgetting rule in the model
+echo "running test_forgetting"
+python3 tests/unit/est/test_forgetting.py || { echo "test_forgetting failed"; exit 1; }
+
 # build and run each bench
 for bench in tb_est_matrix tb_est_partition; do
   echo "building $bench"

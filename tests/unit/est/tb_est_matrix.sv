@@ -22,6 +22,7 @@ module tb_est_matrix;
   logic        done;
   logic        accepted;
   logic [48:0] scalar;
+  logic        saturated;
   logic        vec_write;
   logic [3:0]  vec_index;
   logic [35:0] vec_data;
@@ -74,6 +75,7 @@ module tb_est_matrix;
     .done        (done),
     .accepted    (accepted),
     .scalar      (scalar),
+    .saturated   (saturated),
     .vec_write   (vec_write),
     .vec_index   (vec_index),
     .vec_data    (vec_data),
@@ -198,6 +200,41 @@ module tb_est_matrix;
     end
   endtask
 
+  // run one RLS update of four slots on a matrix written word by word
+  task automatic written_update(input string what, input logic [63:0] triangle [10], input logic [35:0] phi [4],
+                                input logic [31:0] refs, input logic [31:0] residual, input logic [48:0] gamma,
+                                input logic expect_saturated, input logic [63:0] steps [4], input logic [63:0] updated [10]);
+    logic [63:0] data;
+    $display("running an RLS update on the %s matrix", what);
+    for (int addr = 0; addr < 10; addr++) begin
+      write_word(8'(addr), triangle[addr]);
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      @(negedge clk);
+      vec_write = 1'b1;
+      vec_index = 4'(slot);
+      vec_data = phi[slot];
+    end
+    @(negedge clk);
+    vec_write = 1'b0;
+    slot_valid = 16'h000f;
+    slot_ref = refs;
+    ref_active = 4'hf;
+    residual_word = residual;
+    run(2'd1, 5'd4);
+    $display("%s update took %0d cycles, gamma %0d, saturated %0b", what, cycles, scalar, saturated);
+    check($sformatf("%s gamma", what), 64'(scalar), 64'(gamma));
+    check($sformatf("%s saturated", what), 64'(saturated), 64'(expect_saturated));
+    for (int slot = 0; slot < 4; slot++) begin
+      read_word(8'(216 + slot), data);
+      check($sformatf("%s tap step %0d", what, slot), data, steps[slot]);
+    end
+    for (int addr = 0; addr < 10; addr++) begin
+      read_word(8'(addr), data);
+      check($sformatf("%s word %0d", what, addr), data, updated[addr]);
+    end
+  endtask
+
   task automatic check_triangle(input string what, input logic [63:0] expected [6]);
     logic [63:0] data;
     for (int addr = 0; addr < 6; addr++) begin
@@ -281,6 +318,7 @@ module tb_est_matrix;
     run(2'd1, 5'd3);
     $display("RLS update took %0d cycles, gamma %0d", cycles, scalar);
     check("gamma", 64'(scalar), 64'(GAMMA));
+    check("saturated", 64'(saturated), 64'd0);
     for (int slot = 0; slot < 3; slot++) begin
       read_word(8'(216 + slot), result);
       check($sformatf("tap step %0d", slot), result, TAP_STEP[slot]);
@@ -340,6 +378,7 @@ module tb_est_matrix;
     run(2'd1, 5'd16);
     $display("sixteen-slot RLS update took %0d cycles, gamma %0d", cycles, scalar);
     check("sixteen-slot gamma", 64'(scalar), 64'(BIG_GAMMA));
+    check("sixteen-slot saturated", 64'(saturated), 64'd0);
     for (int slot = 0; slot < 16; slot++) begin
       read_word(8'(216 + slot), result);
       check($sformatf("sixteen-slot tap step %0d", slot), result, BIG_STEP[slot]);
@@ -348,6 +387,10 @@ module tb_est_matrix;
       read_word(8'(addr), result);
       check($sformatf("sixteen-slot word %0d", addr), result, BIG_TRIANGLE_RLS[addr]);
     end
+
+    // slots 0 and 2 at or above the ceiling keep their scale, and an indefinite matrix saturates
+    written_update("ceiling", CEIL_TRIANGLE, CEIL_PHI, CEIL_SLOT_REF, CEIL_RESIDUAL, CEIL_GAMMA, CEIL_SATURATED, CEIL_STEP, CEIL_TRIANGLE_RLS);
+    written_update("indefinite", SAT_TRIANGLE, SAT_PHI, SAT_SLOT_REF, SAT_RESIDUAL, SAT_GAMMA, SAT_SATURATED, SAT_STEP, SAT_TRIANGLE_RLS);
 
     if (errors == 0) begin
       $display("BENCH PASS");

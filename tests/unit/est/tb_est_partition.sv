@@ -34,8 +34,10 @@ module tb_est_partition;
   // lane model state
   localparam logic [32:0] IDLE = {1'b1, 32'd0};
 
-  // TAPS entries that the four residual sweeps carry: one tap, two taps, then three taps in two groups
+  // TAPS entries that the residual sweeps carry, h_I and h_Q of each reference in sweep order. Lane 1
+  // has its second atom at delay 7, so it needs one more sweep than the others after atoms two and three.
   localparam int RESIDUAL_TAPS [6] = '{0, 4, 5, 8, 9, 10};
+  localparam int RESIDUAL_TAPS_LANE1 [6] = '{0, 4, 5, 8, 10, 9};
 
   logic [32:0]  outbox [4][$];
   int           expect_words [4];
@@ -47,6 +49,7 @@ module tb_est_partition;
   int           commits [4];
   int           captures [4];
   logic [31:0]  residual_headers [4][$];
+  int           residual_sweep [4][$];
   logic [31:0]  residual_words [4][$];
   logic [31:0]  last_tap_write [4][3];
 
@@ -86,9 +89,9 @@ module tb_est_partition;
     $finish;
   end
 
-  function automatic int atom_index(input logic [1:0] ref_index, input logic [7:0] delay);
+  function automatic int atom_index(input int lane, input logic [1:0] ref_index, input logic [7:0] delay);
     if (ref_index == 2'd0 && delay == 8'd5) return 0;
-    if (ref_index == 2'd2 && delay == 8'd5) return 1;
+    if (ref_index == 2'd2 && delay == ((lane == 1) ? 8'd7 : 8'd5)) return 1;
     if (ref_index == 2'd0 && delay == 8'd6) return 2;
     return -1;
   endfunction
@@ -110,7 +113,7 @@ module tb_est_partition;
           outbox[lane].push_back({4'd10, 20'd0, 8'(delay)});
           for (int ref_index = 0; ref_index < 4; ref_index++) begin
             // Plant the three atoms with falling power and give every other candidate a small one.
-            case (atom_index(2'(ref_index), 8'(delay)))
+            case (atom_index(lane, 2'(ref_index), 8'(delay)))
               0: outbox[lane].push_back({16'd300, -16'sd12000});
               1: outbox[lane].push_back({16'd0, 16'sd11000});
               2: outbox[lane].push_back({-16'sd7000, -16'sd7000});
@@ -134,9 +137,9 @@ module tb_est_partition;
       end
       4: begin
         outbox[lane].push_back({4'd12, 24'd0, 4'(gram_list[lane].size())});
-        foreach (gram_list[lane][index]) begin
+        for (int index = 0; index < gram_list[lane].size(); index++) begin
           logic [63:0] value;
-          value = gram_word(atom_index(gram_list[lane][index][9:8], gram_list[lane][index][7:0]), new_atom[lane]);
+          value = gram_word(atom_index(lane, gram_list[lane][index][9:8], gram_list[lane][index][7:0]), new_atom[lane]);
           outbox[lane].push_back(value[31:0]);
           outbox[lane].push_back(value[63:32]);
         end
@@ -156,16 +159,21 @@ module tb_est_partition;
       4'd5: begin
         pending_op[lane] = 5;
         residual_headers[lane].push_back(header);
+        residual_sweep[lane].push_back(sweeps);
         for (int index = 1; index < message[lane].size(); index++) begin
           residual_words[lane].push_back(message[lane][index]);
         end
       end
       4'd3: begin
         pending_op[lane] = 3;
-        new_atom[lane] = atom_index(header[9:8], header[7:0]);
+        new_atom[lane] = atom_index(lane, header[9:8], header[7:0]);
       end
       4'd4: begin
         pending_op[lane] = 4;
+        if (int'(header[3:0]) > ((ec_pkg::NUM_CORRELATORS < 4) ? ec_pkg::NUM_CORRELATORS : 4)) begin
+          $display("FAIL lane %0d got a Gram message with %0d old atoms", lane, header[3:0]);
+          errors++;
+        end
         gram_list[lane].delete();
         for (int index = 1; index < message[lane].size(); index++) begin
           gram_list[lane].push_back(message[lane][index]);
@@ -358,7 +366,7 @@ module tb_est_partition;
     for (int lane = 0; lane < 4; lane++) begin
       for (int slot = 0; slot < 3; slot++) begin
         read_reg(8'(8'h20 + 16 * lane + slot), value);
-        check($sformatf("chain %0d slot %0d key", lane, slot), value, {1'b1, slot == 1 ? 2'd2 : 2'd0, slot == 2 ? 8'd6 : 8'd5, 21'd0});
+        check($sformatf("chain %0d slot %0d key", lane, slot), value, {1'b1, slot == 1 ? 2'd2 : 2'd0, slot == 2 ? 8'd6 : (slot == 1 && lane == 1) ? 8'd7 : 8'd5, 21'd0});
         read_reg(8'(8'h60 + 16 * lane + slot), value);
         check($sformatf("chain %0d slot %0d h_I", lane, slot), value, TAPS[8 + slot][31:0]);
         read_reg(8'(8'ha0 + 16 * lane + slot), value);
@@ -384,13 +392,41 @@ module tb_est_partition;
       check("residual 4", residual_headers[0][3], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b0, 4'd0, 8'd6});
     end
 
+    // Lane 1 has its own groups, takes last on its own last sweep, and lane 0 gets nothing in the sweeps that only lane 1 needs.
+    $display("checking the residual sweeps of lane 1 against lane 0");
+    check("lane 1 residual sweeps", 32'(residual_headers[1].size()), 32'd6);
+    if (residual_headers[1].size() == 6 && residual_headers[0].size() == 4) begin
+      check("lane 1 residual 1", residual_headers[1][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 4'd0, 8'd5});
+      check("lane 1 residual 2", residual_headers[1][1], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b1, 4'd0, 8'd5});
+      check("lane 1 residual 3", residual_headers[1][2], {4'd5, 10'd0, 4'b0100, 1'b1, 1'b0, 4'd0, 8'd7});
+      check("lane 1 residual 4", residual_headers[1][3], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b1, 4'd0, 8'd5});
+      check("lane 1 residual 5", residual_headers[1][4], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b0, 4'd0, 8'd6});
+      check("lane 1 residual 6", residual_headers[1][5], {4'd5, 10'd0, 4'b0100, 1'b1, 1'b0, 4'd0, 8'd7});
+      check("lane 0 residual 1 sweep", 32'(residual_sweep[0][0]), 32'(residual_sweep[1][0]));
+      check("lane 0 residual 2 sweep", 32'(residual_sweep[0][1]), 32'(residual_sweep[1][1]));
+      check("lane 0 residual 3 sweep", 32'(residual_sweep[0][2]), 32'(residual_sweep[1][3]));
+      check("lane 0 residual 4 sweep", 32'(residual_sweep[0][3]), 32'(residual_sweep[1][4]));
+      check("lane 1 sweep of its own", 32'(residual_sweep[1][2]), 32'(residual_sweep[1][1] + 1));
+      check("lane 1 last sweep of its own", 32'(residual_sweep[1][5]), 32'(residual_sweep[1][4] + 1));
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int index = 0; index < residual_sweep[lane].size(); index++) begin
+          if (lane != 1 && (residual_sweep[lane][index] == residual_sweep[1][2] || residual_sweep[lane][index] == residual_sweep[1][5])) begin
+            $display("FAIL lane %0d was sent a residual header in a sweep that only lane 1 needs", lane);
+            errors++;
+          end
+        end
+      end
+    end
+
     // check the taps that the residual sweeps carried, h_I then h_Q of each reference
     for (int lane = 0; lane < 4; lane++) begin
       check($sformatf("lane %0d residual words", lane), 32'(residual_words[lane].size()), 32'd12);
       if (residual_words[lane].size() == 12) begin
         for (int tap = 0; tap < 6; tap++) begin
-          check($sformatf("lane %0d residual tap %0d h_I", lane, tap), residual_words[lane][2 * tap], TAPS[RESIDUAL_TAPS[tap]][31:0]);
-          check($sformatf("lane %0d residual tap %0d h_Q", lane, tap), residual_words[lane][2 * tap + 1], TAPS[RESIDUAL_TAPS[tap]][63:32]);
+          int entry;
+          entry = (lane == 1) ? RESIDUAL_TAPS_LANE1[tap] : RESIDUAL_TAPS[tap];
+          check($sformatf("lane %0d residual tap %0d h_I", lane, tap), residual_words[lane][2 * tap], TAPS[entry][31:0]);
+          check($sformatf("lane %0d residual tap %0d h_Q", lane, tap), residual_words[lane][2 * tap + 1], TAPS[entry][63:32]);
         end
       end
     end
@@ -437,6 +473,28 @@ module tb_est_partition;
     check("lane 1 commits", 32'(commits[1]), 32'd1);
     read_reg(8'ha3, value);
     check("chain 1 slot 3 h_Q", value, 32'hffff_f000);
+
+    // A core reset leaves the support lists as they were, so every slot must read zero until written.
+    $display("resetting the partition and reading the slots");
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk_core);
+    rst_n = 1'b1;
+    read_reg(8'h20, value);
+    check("chain 0 slot 0 key after reset", value, 32'd0);
+    read_reg(8'h60, value);
+    check("chain 0 slot 0 h_I after reset", value, 32'd0);
+    read_reg(8'ha3 + 8'h10, value);
+    check("chain 1 slot 3 h_Q after reset", value, 32'd0);
+    write_reg(8'h61, 32'h0000_1234);
+    read_reg(8'h21, value);
+    check("chain 0 slot 1 key after an h_I write", value, 32'd0);
+    read_reg(8'h61, value);
+    check("chain 0 slot 1 h_I after an h_I write", value, 32'h0000_1234);
+    read_reg(8'ha1, value);
+    check("chain 0 slot 1 h_Q after an h_I write", value, 32'd0);
+    read_reg(8'h01, status);
+    check("status after reset", status, 32'd0);
 
     if (errors == 0) begin
       $display("BENCH PASS");
