@@ -16,35 +16,86 @@ foreach inst [$block getInsts] {
 }
 
 # build the tree
+estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Hang each SRAM on the flop leaf net whose driver stands nearest, so that it shares the flops' insertion delay.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    set leaf [[$inst findITerm CLK] getNet]
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set leaves $leaf [[$iterm getInst] getLocation]
+# Collect the nets that a clock net reaches through the tree's buffers, never through a clock gate or an inverter,
+# so that an SRAM keeps the clock that its wrapper gave it.
+proc buffered_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
       }
     }
   }
+  return $found
 }
+
+# Give each SRAM a leaf buffer of its own, a copy of the nearest leaf driver of its clock, fed from that driver's
+# input. An SRAM clock pin loads as much as fifty flops, so hung on a leaf it would be clocked 200 ps late.
+set units [$block getDbUnitsPerMicron]
 dict for {name net} $sram_clocks {
   set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  set best $net
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
   set best_distance 1e12
-  dict for {leaf location} $leaves {
-    lassign $location leaf_x leaf_y
+  foreach leaf [buffered_nets $net] {
+    set driver ""
+    set flops 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver eq "" || !$flops || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
-  [$inst findITerm clk] connect $best
+  if {$best eq ""} {
+    [$inst findITerm clk] connect $net
+    puts "cts: $name stays on [$net getName], which has no tree"
+    continue
+  }
+
+  # Place the copy beside the pin, on the logic side; legalization moves it to a free site.
+  set feed [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] "${name}_clock_buffer"]
+  set leaf [odb::dbNet_create $block "${name}_clock"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {int($x + $side * 2 * $units)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  puts "cts: $name on [$net getName] gets [$buffer getName] fed like [$best getName], [expr {$best_distance / double($units)}] um away"
 }
+detailed_placement
 
 # buffer clock nets that the SRAMs lengthened
 estimate_parasitics -placement
@@ -52,18 +103,21 @@ repair_clock_nets
 
 # Read the constraints again with the tree built, so that port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_constraints
 estimate_parasitics -placement
 
-# repair and legalize
-repair_timing -setup -hold
+# Repair setup at the slow corner and hold at both. The margin covers flat timing, which reads hold inside a
+# partition a few ps worse than the partition alone.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
 # report
+estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_clock_skew -hold >> $reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/cts_hold.rpt
+record_stage cts - -
 write_db $::env(STAGE_OUTPUT)

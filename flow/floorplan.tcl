@@ -30,67 +30,55 @@ proc macro_width {master} {
   expr {[[[ord::get_db] findMaster $master] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Stack a column of macros from the core's south edge to its north edge with even gaps.
-proc place_column {insts x orientation bottom top} {
-  set total 0.0
-  foreach inst $insts {
-    set total [expr {$total + [macro_height [[$inst getMaster] getName]]}]
-  }
-  # Keep macro origins on the M4 track pitch, so that their pins sit on tracks.
+# Stack macros in a column from a start height, upward or downward, two halos apart.
+# Keep macro origins on the M4 track pitch, so that their pins sit on tracks.
+proc stack_column {insts x orientation start direction} {
   set pitch 0.048
-  set y [expr {ceil($bottom / $pitch - 1e-6) * $pitch}]
-  set gap 0.0
-  if {[llength $insts] > 1} {
-    set gap [expr {floor(($top - $y - $total) / ([llength $insts] - 1) / $pitch + 1e-6) * $pitch}]
-  }
+  set gap [expr {2 * $::macro_halo}]
+  set y $start
   foreach inst $insts {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + [macro_height [[$inst getMaster] getName]] + $gap}]
+    set height [macro_height [[$inst getMaster] getName]]
+    if {$direction eq "down"} {
+      set y [expr {$y - $height}]
+    }
+    set snapped [expr {$direction eq "down" ? floor($y / $pitch + 1e-6) * $pitch : ceil($y / $pitch - 1e-6) * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $snapped] -orientation $orientation -exact
+    set y [expr {$direction eq "down" ? $snapped - $gap : $snapped + $height + $gap}]
   }
 }
 
 # place the macros
 switch $level {
   ec_lane {
+    # The broadcast and the live stream arrive at the south edge, so both columns stand on the core's south edge
+    # and the north of the lane is left to the link and register logic.
     # Received, residual and correlation buffers stand on the west side, mirrored so that their pins face the logic.
     set west {}
     foreach master $west_macros {
       lappend west {*}[instances_of $master]
     }
-    place_column $west $core_margin MY $core_margin $core_ury
-    set history [instances_of $east_macro]
+    stack_column $west $core_margin MY $core_margin up
     set east_x [expr {$core_urx - [macro_width $east_macro]}]
-    place_column $history $east_x R0 $core_margin $core_ury
+    stack_column [instances_of $east_macro] $east_x R0 $core_margin up
   }
   ec_estimator {
-    place_column [instances_of $gram_macro] $core_margin MY $core_margin $core_ury
-    set support [instances_of $support_macro]
-    set logic_west [expr {$core_margin + [macro_width $gram_macro] + $macro_halo}]
-    set support_x [expr {floor(($logic_west + $core_urx) / 2.0 / 0.054) * 0.054}]
-    set support_height [macro_height $support_macro]
-    set south_y [expr {ceil($core_margin / 0.048 - 1e-6) * 0.048}]
-    place_macro -macro_name [[lindex $support 0] getName] -location [list $support_x $south_y] -orientation R0 -exact
-    set north_y [expr {floor(($core_ury - $support_height) / 0.048) * 0.048}]
-    place_macro -macro_name [[lindex $support 1] getName] -location [list $support_x $north_y] -orientation R0 -exact
+    # Every estimator pin is on its north edge, so the Gram column hangs from the north edge with the two
+    # support lists below it, all mirrored so that their pins face the logic.
+    set column [concat [instances_of $gram_macro] [instances_of $support_macro]]
+    stack_column $column $core_margin MY $core_ury down
   }
   griffin_ec {
     # Two snapshot macros stack in the outer column and one stands beside them, all with pins facing east.
     set snapshot [instances_of $snapshot_macro]
-    set height [macro_height $snapshot_macro]
-    place_macro -macro_name [[lindex $snapshot 0] getName] -location [list [lindex $snapshot_columns_x 0] $snapshot_y] -orientation MY -exact
-    set upper_y [expr {$snapshot_y + $height + 2 * $macro_halo}]
-    place_macro -macro_name [[lindex $snapshot 1] getName] -location [list [lindex $snapshot_columns_x 0] $upper_y] -orientation MY -exact
-    place_macro -macro_name [[lindex $snapshot 2] getName] -location [list [lindex $snapshot_columns_x 1] $snapshot_y] -orientation MY -exact
+    stack_column [lrange $snapshot 0 1] [lindex $snapshot_columns_x 0] MY $snapshot_y up
+    stack_column [lrange $snapshot 2 2] [lindex $snapshot_columns_x 1] MY $snapshot_y up
 
-    # Lanes and estimator stand in one row, west to east: lane0, lane1, est, lane2, lane3.
-    # Each origin is rounded up to 1.728 um, a common multiple of the site and the M1 to M7 pitches.
+    # The origins come from the outline, on multiples of 1.728 um, a common multiple of the site and the M1 to M7 pitches.
     set lanes [instances_of ec_lane]
     set row [list [lindex $lanes 0] [lindex $lanes 1] [lindex [instances_of ec_estimator] 0] [lindex $lanes 2] [lindex $lanes 3]]
-    set x $partition_row_start_x
-    foreach inst $row {
+    foreach inst $row x $partition_row_x {
       place_macro -macro_name [$inst getName] -location [list $x $partition_row_y] -orientation R0 -exact
       set east [expr {$x + [macro_width [[$inst getMaster] getName]]}]
-      set x [expr {ceil(($east + $partition_channel) / 1.728 - 1e-6) * 1.728}]
     }
     if {$east + $partition_channel > $die_width + 1e-6} {
       error "floorplan: the partition row ends at $east um, too close to the die's east edge at $die_width um"

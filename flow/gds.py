@@ -7,6 +7,7 @@ platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF"]
 gds_out = os.environ["GDS"]
 macro_lefs = os.environ.get("MACRO_LEFS", "").split()
+block_gds = os.environ.get("BLOCK_GDS", "").split()
 
 # Take the layer map from the kit's technology, with the LEF files named in full, because the
 # technology's own paths count from the DEF's folder and would lose the vias.
@@ -23,14 +24,30 @@ config.read_lef_with_def = True
 print("gds: reading %s" % def_file)
 layout = pya.Layout()
 layout.read(def_file, options)
-top = layout.top_cell()
-top_name = top.name
+top_name = layout.top_cell().name
 
-# Replace each cell's outline with its drawn layout, cell by cell.
+# Empty every cell but the top and the vias, so that LEF pins and obstructions never reach the GDS.
+for cell in layout.each_cell():
+    if cell.name != top_name and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+# Fill the standard cells from the kit's drawings.
 for flavor in ("R", "L", "SL"):
     cells = os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavor)
     print("gds: merging %s" % os.path.basename(cells))
     layout.read(cells)
+
+# Copy each partition's own GDS into its cell. A copy keeps the partition's vias and cells apart
+# from the top's, whose generated names can be equal but whose shapes need not be.
+for path in block_gds:
+    block = pya.Layout()
+    block.read(path)
+    name = block.top_cell().name
+    target = layout.cell(name)
+    if target is None:
+        raise SystemExit("gds: %s is not used in %s" % (name, def_file))
+    target.copy_tree(block.top_cell())
+    print("gds: merged partition %s from %s" % (name, path))
 
 # drop library cells that the design does not use
 top = layout.cell(top_name)
@@ -38,9 +55,12 @@ for cell in list(layout.top_cells()):
     if cell.name != top_name:
         layout.delete_cell_rec(cell.cell_index())
 
-# report cells that stay empty
-empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
-print("gds: %d cells without layout: %s" % (len(empty), " ".join(sorted(set(empty))[:12])))
+# Report cells that stay empty. The SRAMs have no drawing in the kit.
+empty = sorted({cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()})
+print("gds: %d cells without layout: %s" % (len(empty), " ".join(empty[:12])))
+unexpected = [name for name in empty if not name.startswith("fakeram")]
+if unexpected:
+    raise SystemExit("gds: cells without layout besides the SRAMs: %s" % " ".join(unexpected[:12]))
 
 layout.write(gds_out)
 print("gds: wrote %s" % gds_out)

@@ -10,5 +10,19 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# draw the layout
-save_image -width 1200 $::env(IMAGE)
+# Show cells, macros, the clock tree and the supply straps, and leave out signal wires and fill, which would hide them.
+set options {}
+foreach {control value} {
+  "Nets/Signal" false
+  "Nets/Clock" true
+  "Nets/Power" true
+  "Nets/Ground" true
+  "Instances/Physical/Fill cell" false
+} {
+  lappend options -display_option [list $control $value]
+}
+
+# Draw the layout with its longer side 800 pixels.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {int(800.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+save_image -width $width {*}$options $::env(IMAGE)

@@ -6,7 +6,7 @@ set reports $::env(BUILD_DIR)/reports
 # Read the constraints again and keep what they print, because a name that matches nothing is only a warning.
 set sdc_messages ""
 with_output_to_variable sdc_messages {
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
 }
 set unmatched [regexp -all -line {not found|matches nothing|no (port|pin|cell|net|clock)s? match} $sdc_messages]
 
@@ -15,6 +15,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # place
 global_placement -timing_driven -density $place_density
+
+# Buffer every port, because sign-off wants a buffer between each switching port and the logic,
+# and the partitions drive some outputs straight from a register.
+estimate_parasitics -placement
+buffer_ports
 
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -140,6 +145,7 @@ if {[string trim $setup_messages] ne ""} {
 }
 
 # save
+record_stage place - -
 write_db $::env(STAGE_OUTPUT)
 write_def $::env(BUILD_DIR)/place.def
 write_verilog $::env(BUILD_DIR)/place.v

@@ -2,13 +2,15 @@
 
 # floorplan
 set core_utilization 52
-set die_width 89.856
-set die_height 177.120
 set core_margin 1.080
 set macro_halo 2.0
 set gram_macro fakeram_256x64
 set support_macro fakeram_32x46
 set tap_distance 25
+
+# Cell area grows from synthesis to routing by scan flops, repair and hold buffers, the clock tree and taps.
+# Measured on the routed estimator, cells and taps over the synthesized standard-cell area.
+set placement_growth 1.16
 
 # pins
 set pin_layer_vertical M5
@@ -42,3 +44,4 @@ set max_routing_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
+set hold_margin 10

@@ -2,13 +2,15 @@
 
 # floorplan
 set core_utilization 50
-set die_width 114.048
-set die_height 177.120
 set core_margin 1.080
 set macro_halo 2.0
 set west_macros {fakeram_256x64 fakeram_256x128}
 set east_macro fakeram7_256x32
 set tap_distance 25
+
+# Cell area grows from synthesis to routing by scan flops, repair and hold buffers, the clock tree and taps.
+# Measured on the routed lane, cells and taps over the synthesized standard-cell area.
+set placement_growth 1.18
 
 # pins
 set pin_layer_vertical M5
@@ -18,7 +20,7 @@ set south_pins {
   live_ref_data live_ref_valid live_rx_data live_rx_valid live_mark
   clk_core rst_n
   res_data res_valid
-  bc_data bc_valid bc_pos bc_first bc_last bc_op bc_sub
+  bc_data bc_valid bc_pos bc_first bc_last bc_op
 }
 set north_pins {
   scan_en scan_in scan_out
@@ -46,3 +48,4 @@ set max_routing_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
+set hold_margin 10

@@ -1,8 +1,6 @@
 # Top settings
 
 # floorplan
-set die_width 629.856
-set die_height 219.240
 set core_margin 1.080
 set macro_halo 2.0
 set strip_height 25.0
@@ -12,6 +10,10 @@ set snapshot_y 30.240
 set partition_row_y 30.240
 set partition_row_start_x 50.112
 set partition_channel 6.0
+set north_channel 10.800
+set outline_aspect 1.70
+set outline_aspect_tolerance 0.02
+set die_min_width 340.0
 set tap_distance 25
 
 # pins
@@ -66,3 +68,4 @@ set max_routing_layer M7
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
+set hold_margin 10

@@ -1,0 +1,56 @@
+# Flat timing across the hierarchy
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+# read one corner's libraries, the cells and every level's routed netlist
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+foreach level {ec_lane ec_estimator griffin_ec} {
+  read_verilog build/$level/final.v
+}
+
+# Keep the hierarchy, because each partition's parasitics are read under its instance.
+link_design -hier griffin_ec
+set ::clock_tree_built 1
+read_sdc constraints/griffin_ec.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# read the parasitics of the top and of each partition copy
+read_spef build/griffin_ec/final.spef
+foreach inst {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $inst build/ec_lane/final.spef
+}
+read_spef -path u_est build/ec_estimator/final.spef
+
+# report
+set file [open $report w]
+puts $file "flat timing of griffin_ec, mode $mode, corner $corner"
+puts $file [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $file [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $file [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $file [format "hold_tns_ps %.1f" [total_negative_slack -min]]
+foreach delay {max min} {
+  puts $file "worst $delay paths: slack_ps start end"
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 40 -sort_by_slack -endpoint_path_count 1] {
+    puts $file [format "%.1f %s %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+close $file
+puts "flat: mode $mode corner $corner setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# fail on any violation
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  error "flat: griffin_ec misses timing in mode $mode at the $corner corner"
+}
