@@ -57,7 +57,7 @@ endef
 define level_rules
 
 # synthesis
-build/$(1)/synth.sha: $$(RTL_$(1)) $$(FLOW_SDC_$(1)) tools/synth.tcl tools/synth_report.sh tools/flow.mk FORCE
+build/$(1)/synth.sha: $$(RTL_$(1)) $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc tools/synth.tcl tools/synth_report.sh tools/flow.mk FORCE
 	$$(call stamp,$(1),$$(FLOW_THREADS) $$(SYNTH_DONT_USE) $$(BLACKBOXES_$(1)) $$(CELL_LIBS) $$(SRAM_LIBS))
 
 build/$(1)/synth.v: build/$(1)/synth.sha
@@ -75,21 +75,21 @@ build/$(1)/synth.v: build/$(1)/synth.sha
 synth-$(1): build/$(1)/synth.v
 
 # layout stages
-build/$(1)/floorplan.sha: build/$(1)/synth.v flow/floorplan.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/floorplan.sha: build/$(1)/synth.v flow/floorplan.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/scan_swap.sha: build/$(1)/floorplan.odb flow/scan_swap.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/scan_swap.sha: build/$(1)/floorplan.odb flow/scan_swap.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/pins.sha: build/$(1)/scan_swap.odb flow/pins.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/pins.sha: build/$(1)/scan_swap.odb flow/pins.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY) $$(PIN_REVISION))
-build/$(1)/pdn.sha: build/$(1)/pins.odb flow/pdn.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/pdn.sha: build/$(1)/pins.odb flow/pdn.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/scan_stitch.sha: build/$(1)/pdn.odb flow/scan_stitch.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/scan_stitch.sha: build/$(1)/pdn.odb flow/scan_stitch.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/place.sha: build/$(1)/scan_stitch.odb flow/place.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/place.sha: build/$(1)/scan_stitch.odb flow/place.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
+build/$(1)/cts.sha: build/$(1)/place.odb flow/cts.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/route.sha: build/$(1)/cts.odb flow/route.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
+build/$(1)/route.sha: build/$(1)/cts.odb flow/route.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
 
 build/$(1)/floorplan.odb: STAGE_ENV = NETLIST=build/$(1)/synth.v
@@ -144,14 +144,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 VIEW_CORNERS := slow typical fast
 
 define view_rules
-build/$(1)/$(1).lef: build/$(1)/route.odb flow/abstract.tcl
+build/$(1)/$(1).lef: build/$(1)/route.odb flow/abstract.tcl constraints/$(1).views.sdc constraints/$(1).func.sdc
 	@echo "abstract of $(1)"
 	@LEVEL=$(1) STAGE_INPUT=$$< ABSTRACT_LEF=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS)" \
 	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/abstract.log flow/abstract.tcl > /dev/null \
 	  || (tail -30 build/$(1)/logs/abstract.log; exit 1)
 
-$$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib): build/$(1)/$(1)_%.lib: build/$(1)/route.odb flow/abstract.tcl constraints/$(1).views.sdc
+$$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib): build/$(1)/$(1)_%.lib: build/$(1)/route.odb flow/abstract.tcl constraints/$(1).views.sdc constraints/$(1).func.sdc
 	@echo "$$* timing view of $(1)"
 	@LEVEL=$(1) STAGE_INPUT=$$< VIEW_LIB=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CORNER_LIBS_$$*) $$(SRAM_LIBS)" \
@@ -164,6 +164,22 @@ views-$(1): build/$(1)/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib)
 endef
 
 $(foreach level,ec_lane ec_estimator,$(eval $(call view_rules,$(level))))
+
+# Flat timing of the routed hierarchy, each mode and corner in a session of its own
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+
+$(FLAT_RUNS:%=build/flow/flat_%.txt): build/flow/flat_%.txt: $(FLOW_LEVELS:%=build/%/route.odb) flow/flat.tcl
+	@mkdir -p build/flow
+	@echo "flat timing $*"
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow) $(SRAM_LIBS)"; else libs="$(CORNER_LIBS_fast) $(SRAM_LIBS)"; fi; \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$@.new PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$$libs" MACRO_LEFS="$(SRAM_LEFS)" \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log build/flow/flat_$*.log flow/flat.tcl > /dev/null; status=$$?; \
+	tail -1 build/flow/flat_$*.log; mv $@.new $@; exit $$status
+
+flat-timing: $(FLAT_RUNS:%=build/flow/flat_%.txt)
+
+.PHONY: flat-timing
 
 # Outlines from the partitions' synthesized areas, fixed at RTL freeze, so they are written on request only.
 outline: build/ec_lane/synth.v build/ec_estimator/synth.v
