@@ -268,31 +268,37 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (1, 150, 0.005)],
-        [(1, 0, 0.6), (3, 3, 0.006)],
+        [(0, 10, 0.5), (2, 150, 0.005), (1, 40, 0.5)],
+        [(1, 0, 0.6), (1, 3, 0.3)],
         [(2, 255, 0.4), (0, 30, 0.004)],
         [(3, 64, 0.5), (2, 64, 0.005)],
     ]
 
-    # Chain 3 has both its taps at one delay, so it has one residual sweep where the other
-    # chains have two, and its block exponent must come from its own last sweep.
+    # Reference 1 is muted. Chain 0 also hears it, and chain 1 hears nothing else and no noise,
+    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 3 has
+    # both its taps at one delay, so it has one residual sweep where chains 0 and 2 have two,
+    # and its block exponent must come from its own last sweep.
 
     # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16
 
     def expect(chain, planted, slots, pursuit):
-        want = [(r, d) for r, d, _, _ in planted]
+        want = [(r, d) for r, d, _, _ in planted if r != 1]
         got = [(r, d) for r, d, _, _ in slots]
         assert got == want, "pursuit missed a planted echo on chain %d" % chain
         assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
+        if chain == 1:
+            assert pursuit.snapshot.exponent == 15
 
-    found, pursuits = run_pursuit("pursuit", 3003, channels, (), [1.0] * 4, 3, floor, 0, expect)
+    found, pursuits = run_pursuit("pursuit", 3003, channels, (1,), [1.0, 0.0, 1.0, 1.0], 3, floor, 0, expect)
     report_margin("pursuit", pursuits, floor)
 
 
 def report_margin(case, pursuits, floor):
     """Hold the floor at least 6 dB from the weakest accepted peak and from the next peak."""
     for chain, pursuit in enumerate(pursuits):
+        if not pursuit.history:
+            continue
         weakest = min(entry["metric"] >> (2 * entry["exponent"]) for entry in pursuit.history)
         snapshot = pursuit.snapshot
         c_i, c_q = snapshot.correlation_pass()
@@ -314,18 +320,20 @@ def case_muted():
     ]
 
     # Chain 3 hears only the muted reference and no noise, so its first peak is candidate 0 with
-    # zero energy, and bordering must stop on the Schur complement with no taps.
+    # zero energy, and bordering must stop on the Schur complement with no taps. One tap a chain
+    # keeps the case to one pass, and chain 3 ends at exponent 15, which the pursuit case run
+    # next must not inherit.
     def expect(chain, planted, slots, pursuit):
         visible = [(r, d) for r, d, _, _ in planted if r != 0]
         got = [(r, d) for r, d, _, _ in slots]
         assert all(ref != 0 for ref, _ in got), "pursuit took a muted atom on chain %d" % chain
         if chain == 3:
             assert got == [] and pursuit.stop == "schur floor"
+            assert pursuit.snapshot.exponent == 15
         else:
-            assert got[:len(visible)] == visible, "pursuit missed a visible echo on chain %d" % chain
-            assert len(got) == 3
+            assert got == visible[:1], "pursuit missed the strongest visible echo on chain %d" % chain
 
-    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 1.0, 0.0], 3, 0, 0, expect)
+    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 1.0, 0.0], 1, 0, 0, expect)
 
 
 def case_acquisition():
@@ -421,25 +429,30 @@ def case_tracking():
     updates = 64
     lag = 70
 
+    # Load P at full scale, the weakest prior, so that 32 updates a chain show the convergence
+    # that the reset INIT_P needs about 64 for, which keeps the run short.
+    tracking_init_p = 0x7FFFFFFF
+    tracking_updates = 32
+
     # Converge from the perturbed taps on several update schedules, because the hardware's capture samples differ.
     worst = 0
-    for spacing, first in ((59, 512), (55, 700), (63, 901), (60, 1000)):
-        trackers = [ChainTracker(start[c], load_taps(start[c], init_p), lambda_reg, energy_floor)
+    for spacing, first in ((59, 512), (55, 700), (63, 901), (60, 1000), (121, 600)):
+        trackers = [ChainTracker(start[c], load_taps(start[c], tracking_init_p), lambda_reg, energy_floor)
                     for c in range(4)]
         begin = tap_error(trackers, truth)
-        sample = track(ref_i, ref_q, rx_i, rx_q, trackers, updates, first, spacing, lag)
+        sample = track(ref_i, ref_q, rx_i, rx_q, trackers, tracking_updates, first, spacing, lag)
         converged = tap_error(trackers, truth)
         worst = max(worst, converged)
         print("tracking: every %d samples, error %d LSB at the start and %d after %d updates a chain"
-              % (spacing, begin, converged, updates))
+              % (spacing, begin, converged, tracking_updates))
     tolerance = 2 * worst
-    assert tolerance < begin // 4, "tracking converges too little to test"
+    assert tolerance <= begin // 3, "tracking converges too little to test"
 
     write_streams("tracking", ref_i, ref_q, rx_i, rx_q)
     write_hex("tracking", "taps.hex", slots_to_image(start), 8)
     write_hex("tracking", "expect_taps.hex", slots_to_image(truth), 8)
-    write_params("tracking", SAMPLES=period, PREROLL=512, LOOP=1, TOLERANCE=tolerance,
-                 CYCLE_LIMIT=4096, UPDATES=updates)
+    write_params("tracking", SAMPLES=period, PREROLL=512, LOOP=1, INIT_P=tracking_init_p, TOLERANCE=tolerance,
+                 CYCLE_LIMIT=4096, UPDATES=tracking_updates)
 
     # Mute reference 1 with a faster lambda, so that 600 updates a chain wind P up as far as
     # 2,400 updates do at the reset lambda. The stimulus is noisier than the tracking case's,

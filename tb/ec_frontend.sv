@@ -89,9 +89,11 @@ module ec_frontend
     fe_rx_data = '0;
     fe_rx_valid = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      clear_set(taps_current[chain]);
-      clear_set(taps_pending[chain]);
-      clear_set(echo_taps[chain]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        taps_current[chain][slot] = '0;
+        taps_pending[chain][slot] = '0;
+        echo_taps[chain][slot] = '0;
+      end
       pending[chain] = 0;
       generation_current[chain] = 0;
       generation_pending[chain] = 0;
@@ -105,12 +107,6 @@ module ec_frontend
       end
     end
   end
-
-  function automatic void clear_set(ref tap_set_t taps);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      taps[slot] = '0;
-    end
-  endfunction
 
   function automatic bit file_exists(string path);
     int handle;
@@ -169,7 +165,9 @@ module ec_frontend
     samples_since_reset = 0;
     outstanding.delete();
     for (int chain = 0; chain < CHAINS; chain++) begin
-      clear_set(taps_current[chain]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        taps_current[chain][slot] = '0;
+      end
       pending[chain] = 0;
       generation_current[chain] = generation_next;
       generation_active[chain] = generation_next;

@@ -49,6 +49,7 @@ package ec_tb_pkg;
   localparam int STAT_TRACKING = 1;
   localparam int STAT_ERROR = 2;
   localparam int STAT_SKIPPED = 3;
+  localparam int STAT_SATURATED = 28;
 
   // words of a model case's params.hex
   localparam int P_SAMPLES = 0;

@@ -648,9 +648,10 @@ module griffin_ec_tb;
     program_case();
     start_case();
 
-    // The residuals must switch to the acquired taps when each chain commits.
+    // The residuals must switch to the acquired taps when each chain commits. A chain whose taps do not
+    // change shows no switch, so it is left out.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (params[P_CHAIN_MASK][chain]) begin
+      if (params[P_CHAIN_MASK][chain] && expected_taps[chain] != frontend.taps_current[chain]) begin
         frontend.load_pending(chain, expected_taps[chain]);
       end
     end
@@ -671,81 +672,82 @@ module griffin_ec_tb;
     end
   endtask
 
-  // Poll one chain's update count until it has made the given number of updates, and widen the bounds on the
-  // largest gap between two of its updates. Each update lies between the start of the read before the one that
-  // saw it and the end of that read, so polling a single chain keeps the bounds within two reads.
-  task automatic follow_chain(input int chain, input int updates, inout longint upper, inout longint lower);
-    logic [31:0] count;
-    logic [31:0] previous_count;
-    longint previous_start;
-    longint event_start;
-    longint event_end;
-    longint read_start;
-    longint start;
-    bit seen;
-    int advanced;
-    previous_start = cycle;
-    host.read_ok(EST_RLS_UPDATES + 12'(chain), previous_count);
-    start = cycle;
-    seen = 0;
-    advanced = 0;
-    while (advanced < updates && cycle - start < 2 * updates * RLS_INTERVAL_LIMIT) begin
-      read_start = cycle;
-      host.read_ok(EST_RLS_UPDATES + 12'(chain), count);
-      if (count != previous_count) begin
-        if (seen) begin
-          upper = (cycle - event_start > upper) ? cycle - event_start : upper;
-          lower = (read_start - event_end > lower) ? read_start - event_end : lower;
-        end
-        if (count - previous_count >= 2) begin
-          upper = (cycle - previous_start > upper) ? cycle - previous_start : upper;
-        end
-        event_start = previous_start;
-        event_end = cycle;
-        seen = 1;
-        advanced += int'(count - previous_count);
-      end else if (seen && read_start - event_end > lower) begin
-        lower = read_start - event_end;
-      end
-      previous_start = read_start;
-      previous_count = count;
+  // tracking observation
+  logic [31:0] last_commit [CHAINS];
+  logic [31:0] first_updates [CHAINS];
+  int unsigned commits_seen [CHAINS];
+  bit rls_commit_seen [CHAINS];
+  longint longest_commit_gap;
+
+  // Start tracking and note each lane's last commit, which came from LOAD_TAPS.
+  task automatic start_tracking();
+    logic [31:0] status;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), last_commit[chain]);
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), first_updates[chain]);
+      commits_seen[chain] = 0;
+      rls_commit_seen[chain] = 0;
     end
-    check(advanced >= updates, $sformatf("chain %0d made %0d RLS updates in %0d cycles", chain, advanced,
-                                         cycle - start));
+    longest_commit_gap = 0;
+    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
+    host.read_ok(EST_STATUS, status);
+    check(status[STAT_TRACKING] === 1'b1, "STATUS does not show tracking");
   endtask
 
-  // Follow the chains in turn, three updates each, until every chain has made the given number of updates.
-  task automatic track_updates(input int target, input longint limit, output longint upper, output longint lower);
-    logic [31:0] first_count [CHAINS];
-    logic [31:0] count;
-    longint start;
-    bit done;
-    int chain;
-    upper = 0;
-    lower = 0;
-    for (int index = 0; index < CHAINS; index++) begin
-      host.read_ok(EST_RLS_UPDATES + 12'(index), first_count[index]);
-    end
-    start = cycle;
-    chain = 0;
-    done = 0;
-    while (!done && cycle - start < limit) begin
-      follow_chain(chain, 3, upper, lower);
-      chain = (chain + 1) % CHAINS;
-      done = 1;
-      for (int index = 0; index < CHAINS; index++) begin
-        host.read_ok(EST_RLS_UPDATES + 12'(index), count);
-        done &= count - first_count[index] >= target;
+  // Read every tracked lane's COMMIT_SAMPLE once. Each RLS update commits its taps and the live
+  // traffic has no pause, so eight times the spacing of two commits of one chain in samples is the
+  // update interval that the canceller sees, exact to one sample period. A round of reads takes far
+  // less than one update, so no commit is missed.
+  task automatic poll_commits();
+    logic [31:0] commit_sample;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!params[P_CHAIN_MASK][chain]) begin
+        continue;
+      end
+      host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commit_sample);
+      if (commit_sample != last_commit[chain]) begin
+        if (rls_commit_seen[chain]) begin
+          longint gap;
+          gap = SAMPLE_CYCLES * longint'(commit_sample - last_commit[chain]);
+          longest_commit_gap = gap > longest_commit_gap ? gap : longest_commit_gap;
+        end
+        rls_commit_seen[chain] = 1;
+        commits_seen[chain]++;
+        last_commit[chain] = commit_sample;
       end
     end
-    $display("bench: %0d or more RLS updates a chain in %0d cycles", target, cycle - start);
+  endtask
+
+  // Poll the commits until every tracked chain has made the given number of further updates.
+  task automatic track_updates(input int target, input longint limit);
+    int unsigned start_commits [CHAINS];
+    longint start;
+    bit done;
+    start_commits = commits_seen;
+    start = cycle;
+    done = 0;
+    while (!done && cycle - start < limit) begin
+      poll_commits();
+      done = 1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        done &= !params[P_CHAIN_MASK][chain] || commits_seen[chain] - start_commits[chain] >= target;
+      end
+    end
+    $display("bench: %0d or more RLS updates a chain in %0d cycles, longest commit spacing so far %0d cycles",
+             target, cycle - start, longest_commit_gap);
     check(done, $sformatf("not every chain made %0d RLS updates within %0d cycles", target, limit));
   endtask
 
-  // Clear TRACK_EN and wait until the update in progress has ended.
-  task automatic stop_tracking();
+  // Clear TRACK_EN, wait until the update in progress has ended, and hold the commits seen against the
+  // update counters and RLS_MAX_INTERVAL. The sticky bits are read before the CONTROL write clears them.
+  task automatic stop_tracking(output longint interval);
     logic [31:0] status;
+    logic [31:0] updates;
+    logic [31:0] register_interval;
     longint start;
+    host.read_ok(EST_STATUS, status);
+    check(status[STAT_SKIPPED] === 1'b0, "an RLS update was skipped");
+    check(status[STAT_SATURATED] === 1'b0, "an RLS update saturated");
     host.write_ok(EST_CONTROL, 32'(params[P_CHAIN_MASK][3:0]) << 4);
     start = cycle;
     status = 32'h2;
@@ -753,7 +755,34 @@ module griffin_ec_tb;
       host.read_ok(EST_STATUS, status);
     end
     check(status[STAT_TRACKING] === 1'b0, "tracking did not stop");
-    check(status[STAT_SKIPPED] === 1'b0, "an RLS update was skipped");
+    check(status[STAT_SKIPPED] === 1'b0, "the last RLS update was skipped");
+    check(status[STAT_SATURATED] === 1'b0, "the last RLS update saturated");
+
+    // count the commits against the updates
+    poll_commits();
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!params[P_CHAIN_MASK][chain]) begin
+        continue;
+      end
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+      check(updates - first_updates[chain] == commits_seen[chain],
+            $sformatf("chain %0d made %0d RLS updates, its lane saw %0d commits", chain,
+                      updates - first_updates[chain], commits_seen[chain]));
+    end
+
+    // The register counts from update starts and the commits from samples, so the two may differ by
+    // the capture's wait for a sample boundary and by the commit landing on sample a+1 or a+2.
+    host.read_ok(EST_RLS_MAX_INTERVAL, register_interval);
+    $display("bench: RLS interval %0d cycles from commit spacing, RLS_MAX_INTERVAL %0d", longest_commit_gap,
+             register_interval);
+    check(longest_commit_gap > 0, "no two RLS commits of one chain were seen");
+    check(register_interval + 2 * SAMPLE_CYCLES >= longest_commit_gap &&
+          longest_commit_gap + 2 * SAMPLE_CYCLES >= register_interval,
+          $sformatf("RLS_MAX_INTERVAL %0d and the commit spacing %0d differ by more than two sample periods",
+                    register_interval, longest_commit_gap));
+    interval = longest_commit_gap > longint'(register_interval) ? longest_commit_gap : longint'(register_interval);
+    check(interval <= params[P_CYCLE_LIMIT], $sformatf("RLS interval %0d exceeds %0d", interval,
+                                                      params[P_CYCLE_LIMIT]));
   endtask
 
   // tests
@@ -766,7 +795,9 @@ module griffin_ec_tb;
     latency_taps(taps);
     start_echo(taps);
     load_taps(taps, 4'hF);
-    check_lane_bank(0, taps[0]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      check_lane_bank(chain, taps[chain]);
+    end
     frontend.wait_samples(600);
 
     // Load the case's taps on echo traffic, so that the switch shows, then zeros and the case.
@@ -805,10 +836,7 @@ module griffin_ec_tb;
   endtask
 
   task automatic test_tracking();
-    logic [31:0] register_interval;
-    logic [31:0] status;
-    longint upper;
-    longint lower;
+    longint interval;
     if (!open_case("tracking")) begin
       return;
     end
@@ -818,21 +846,117 @@ module griffin_ec_tb;
 
     // track until every chain has made the case's number of updates
     frontend.compare = 0;
-    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
-    host.read_ok(EST_STATUS, status);
-    check(status[STAT_TRACKING] === 1'b1, "STATUS does not show tracking");
-    track_updates(int'(params[P_UPDATES]), 400000, upper, lower);
-    stop_tracking();
-    host.read_ok(EST_RLS_MAX_INTERVAL, register_interval);
-    $display("bench: RLS interval measured between %0d and %0d cycles, RLS_MAX_INTERVAL %0d", lower, upper,
-             register_interval);
-    check(register_interval >= lower, "RLS_MAX_INTERVAL is below the measured interval");
-    check(register_interval <= upper, "RLS_MAX_INTERVAL is above the measured bound");
-    check(upper <= params[P_CYCLE_LIMIT], $sformatf("RLS interval bound %0d exceeds %0d", upper,
-                                                    params[P_CYCLE_LIMIT]));
+    start_tracking();
+    track_updates(int'(params[P_UPDATES]), 400000);
+    stop_tracking(interval);
     check_slots(expected_taps, int'(params[P_TOLERANCE]));
-    figure("rls_interval_cycles", upper > longint'(register_interval) ? upper : longint'(register_interval));
+    figure("rls_interval_cycles", interval);
     frontend.pause();
+  endtask
+
+  // Read the estimator's STATUS and check its ERROR bit, then clear it with a CONTROL write that starts nothing.
+  task automatic expect_error(input bit expected, input string what);
+    logic [31:0] status;
+    host.read_ok(EST_STATUS, status);
+    check(status[STAT_ERROR] === expected, $sformatf("ERROR is %b after %s", status[STAT_ERROR], what));
+    host.write_ok(EST_CONTROL, 32'hF0);
+  endtask
+
+  // Wait for busy low without the error check of wait_idle.
+  task automatic wait_not_busy(input longint limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = 32'h1;
+    while (status[STAT_BUSY] !== 1'b0 && cycle - start < limit_cycles) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_BUSY] === 1'b0, $sformatf("estimator still busy after %0d cycles", limit_cycles));
+  endtask
+
+  // The refusals of the estimator's registers and commands, and the lane's cancel enable, on live traffic with
+  // the given taps loaded on every chain.
+  task automatic check_register_rules(input tap_set_t loaded [CHAINS]);
+    tap_set_t crowded;
+    tap_set_t repeated;
+    tap_set_t empty [CHAINS];
+    logic [31:0] value;
+    logic [31:0] commits [CHAINS];
+    $display("bench: register rules");
+
+    // MAX_TAPS outside 1 to 16 is ignored
+    host.write_ok(EST_MAX_TAPS, 32'd0);
+    expect_error(1, "MAX_TAPS 0");
+    host.write_ok(EST_MAX_TAPS, 32'd17);
+    expect_error(1, "MAX_TAPS 17");
+    host.read_expect(EST_MAX_TAPS, 32'd16, 32'h1F);
+    host.write_ok(EST_MAX_TAPS, 32'd5);
+    expect_error(0, "MAX_TAPS 5");
+    host.read_expect(EST_MAX_TAPS, 32'd5, 32'h1F);
+    host.write_ok(EST_MAX_TAPS, 32'd16);
+
+    // two commands in one write start neither
+    host.write_ok(EST_CONTROL, 32'hF0 | (32'd1 << CTRL_START_PASS) | (32'd1 << CTRL_LOAD_TAPS));
+    host.read_ok(EST_STATUS, value);
+    check(value[STAT_BUSY] === 1'b0, "a CONTROL write with two commands started one");
+    expect_error(1, "a CONTROL write with two commands");
+
+    // LOAD_TAPS refuses eight slots on one reference and a repeated slot, and sends nothing
+    crowded = loaded[0];
+    repeated = loaded[0];
+    for (int slot = 0; slot < 8; slot++) begin
+      crowded[slot].ref_index = 2'd0;
+      crowded[slot].delay = 8'(10 + slot);
+    end
+    repeated[1].ref_index = repeated[0].ref_index;
+    repeated[1].delay = repeated[0].delay;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        host.write_ok(EST_TAP + 12'(slot), tap_word(attempt == 0 ? crowded[slot] : repeated[slot]));
+      end
+      host.read_ok(lane_address(0, LANE_COMMIT_SAMPLE), commits[0]);
+      host.write_ok(EST_CONTROL, 32'h10 | (32'd1 << CTRL_LOAD_TAPS));
+      wait_not_busy(20000);
+      expect_error(1, attempt == 0 ? "LOAD_TAPS with eight slots on one reference" : "LOAD_TAPS with a repeated slot");
+      host.read_expect(lane_address(0, LANE_COMMIT_SAMPLE), commits[0]);
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      host.write_ok(EST_TAP + 12'(slot), tap_word(loaded[0][slot]));
+    end
+    check_lane_bank(0, loaded[0]);
+
+    // A tap write while LOAD_TAPS runs is ignored. The taps are the same, so the residuals do not change.
+    host.write_ok(EST_CONTROL, 32'hF0 | (32'd1 << CTRL_LOAD_TAPS));
+    host.write_ok(EST_TAP_I + 12'd17, tap_i_word(loaded[1][1]) ^ 32'h0000_0100);
+    wait_not_busy(20000);
+    expect_error(1, "a tap write while busy");
+    host.read_expect(EST_TAP_I + 12'd17, tap_i_word(loaded[1][1]));
+
+    // A command with no chain finishes without touching a lane.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commits[chain]);
+    end
+    host.write_ok(EST_CONTROL, 32'd1 << CTRL_LOAD_TAPS);
+    wait_not_busy(2000);
+    expect_error(0, "LOAD_TAPS with CHAIN_MASK 0");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_expect(lane_address(chain, LANE_COMMIT_SAMPLE), commits[chain]);
+    end
+
+    // With cancel enable low the residual is the receive word, which the empty tap set predicts. The
+    // scoreboard is told first, because the write applies at a sample that the crossing decides.
+    empty_taps(empty);
+    frontend.load_pending(1, empty[1]);
+    host.write_ok(lane_address(1, LANE_CONTROL), 32'h0);
+    frontend.wait_samples(4);
+    frontend.wait_cycles(2 * LATENCY_LIMIT);
+    frontend.check_committed(1);
+    host.read_expect(lane_address(1, LANE_CONTROL), 32'h0);
+    frontend.load_pending(1, loaded[1]);
+    host.write_ok(lane_address(1, LANE_CONTROL), 32'h1);
+    frontend.wait_samples(4);
+    frontend.wait_cycles(2 * LATENCY_LIMIT);
+    frontend.check_committed(1);
   endtask
 
   task automatic test_resets();
@@ -925,6 +1049,7 @@ module griffin_ec_tb;
     check(status === RESP_BAD, $sformatf("write to block 6 gave status %b, not 01", status));
     host.read(12'hF00, value, status);
     check(status === RESP_BAD, $sformatf("read of block 15 gave status %b, not 01", status));
+    check_register_rules(channel);
     frontend.pause();
   endtask
 
@@ -939,7 +1064,15 @@ module griffin_ec_tb;
   task automatic test_pursuit();
     longint measured;
     acquire_case("pursuit", measured);
+    frontend.pause();
+  endtask
+
+  // Take the muted case first, because it leaves lane 3 at exponent 15, and the pursuit case's first
+  // pass must then use the exponent of its own capture.
+  task automatic test_reacquire();
+    longint measured;
     acquire_case("muted", measured);
+    acquire_case("pursuit", measured);
     frontend.pause();
   endtask
 
@@ -974,44 +1107,51 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
-  task automatic test_muted_tracking();
-    tap_set_t taps;
-    longint upper;
-    longint lower;
-    if (!open_case("muted_tracking")) begin
+  // Track on the case's stimulus, then on its second stimulus, then on the first again, as the muted
+  // and narrowband tracking cases prescribe.
+  task automatic track_through(input string name, input string suffix);
+    longint interval;
+    if (!open_case(name)) begin
       return;
     end
-    void'(frontend.load_case(case_folder, int'(params[P_SAMPLES]), 1, "_muted"));
+    void'(frontend.load_case(case_folder, int'(params[P_SAMPLES]), 1, suffix));
     program_case();
     start_case();
     load_taps(case_taps, params[P_CHAIN_MASK][3:0]);
     frontend.compare = 0;
-    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
-    track_updates(64, 400000, upper, lower);
+    start_tracking();
+    track_updates(64, 400000);
 
-    // track on the muted stimulus, from its first line
+    // Switch at the first line of the second stimulus, and keep polling so that no commit is missed.
     frontend.case_next_select = 1;
     while (frontend.case_select != 1) begin
-      @(posedge clk_core);
+      poll_commits();
     end
-    $display("bench: reference mask %b muted at core cycle %0d", params[P_MUTED][3:0], cycle);
-    track_updates(int'(params[P_UPDATES]), 8000000, upper, lower);
+    $display("bench: stimulus %s from core cycle %0d, muted reference mask %b", suffix, cycle,
+             params[P_MUTED][3:0]);
+    track_updates(int'(params[P_UPDATES]), 5000 * longint'(params[P_UPDATES]));
     for (int chain = 0; chain < CHAINS; chain++) begin
-      read_taps(chain, taps);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        check(taps[slot].h_i != 18'h1ffff && taps[slot].h_i != 18'h20000 && taps[slot].h_q != 18'h1ffff &&
-              taps[slot].h_q != 18'h20000, $sformatf("chain %0d slot %0d saturated while muted", chain, slot));
+        logic [31:0] word_i;
+        logic [31:0] word_q;
+        host.read_ok(EST_TAP_I + 12'(16 * chain + slot), word_i);
+        host.read_ok(EST_TAP_Q + 12'(16 * chain + slot), word_q);
+        check(word_i[17:0] != 18'h1ffff && word_i[17:0] != 18'h20000 && word_q[17:0] != 18'h1ffff &&
+              word_q[17:0] != 18'h20000, $sformatf("chain %0d slot %0d saturated on stimulus %s", chain, slot,
+                                                   suffix));
+        poll_commits();
       end
     end
 
     // resume and reconverge
     frontend.case_next_select = 0;
     while (frontend.case_select != 0) begin
-      @(posedge clk_core);
+      poll_commits();
     end
-    track_updates(2, 40000, upper, lower);
-    stop_tracking();
+    track_updates(2, 40000);
+    stop_tracking(interval);
     check_slots(expected_taps, int'(params[P_TOLERANCE]));
+    figure("rls_interval_cycles", interval);
     frontend.pause();
   endtask
 
@@ -1027,10 +1167,12 @@ module griffin_ec_tb;
       "correlation": watchdog_cycles = 400000;
       "tracking": watchdog_cycles = 400000;
       "resets": watchdog_cycles = 150000;
-      "pursuit": watchdog_cycles = 1500000;
+      "pursuit": watchdog_cycles = 700000;
+      "reacquire": watchdog_cycles = 1000000;
       "workload": watchdog_cycles = 400000;
       "acquisition": watchdog_cycles = 3000000;
-      "muted_tracking": watchdog_cycles = 9000000;
+      "muted_tracking": watchdog_cycles = 4000000;
+      "narrowband_tracking": watchdog_cycles = 4000000;
       default: watchdog_cycles = 1000;
     endcase
     bring_up();
@@ -1040,9 +1182,11 @@ module griffin_ec_tb;
       "tracking": test_tracking();
       "resets": test_resets();
       "pursuit": test_pursuit();
+      "reacquire": test_reacquire();
       "workload": test_workload();
       "acquisition": test_acquisition();
-      "muted_tracking": test_muted_tracking();
+      "muted_tracking": track_through("muted_tracking", "_muted");
+      "narrowband_tracking": track_through("narrowband_tracking", "_narrow");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

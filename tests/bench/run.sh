@@ -37,7 +37,9 @@ fi
 if (( stale )); then
   echo "bench: building $binary from $files"
   touch "$out/build.stamp"
+  # Split the output and compile at -O1, as the sign-off build does, because a whole-file -Os build takes minutes.
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --output-split-cfuncs 1000 --output-groups "${BENCH_THREADS:-2}" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     -j "${BENCH_THREADS:-2}" -f "$files" --top-module griffin_ec_tb -Mdir "$out/obj" -o griffin_ec_tb \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "bench: build failed"; exit 1; }
 
