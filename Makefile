@@ -5,8 +5,9 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_DIR := build/ci
 
-# Set CI_MUTANTS to 1 once every bench run passes on the RTL.
-CI_MUTANTS ?= 0
+# Mutants run in CI since every bench run passes on the RTL.
+CI_MUTANTS ?= 1
+CI_SIGNOFF_JOBS ?= 6
 CI_BENCH_CHECKS := lock,design,bench
 ifeq ($(CI_MUTANTS),1)
 CI_BENCH_CHECKS := lock,design,bench,mutants
@@ -14,12 +15,13 @@ endif
 
 # Steps of make ci, in order
 CI_STEPS := ci-designs ci-bench ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt \
-  ci-synth-ec_estimator ci-synth-griffin_ec ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec ci-scripts
+  ci-synth-ec_estimator ci-synth-griffin_ec ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec ci-xcheck ci-scripts
 
 include tools/flow.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci designs lock validate check-scripts acquisition muted-tracking signoff whatif $(CI_STEPS)
+.PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
+  scan-shift xcheck check-clocks signoff whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -30,6 +32,11 @@ help:
 	@echo "make check-vt-LEVEL hold the placed DEF to the SLVT share (of all cells)"
 	@echo "make acquisition   run the acquisition test and hold its cycle count to the limit"
 	@echo "make muted-tracking run the long tracking test with a muted transmitter"
+	@echo "make narrowband-tracking run the long tracking test with a tone on one reference"
+	@echo "make reacquire  run the pursuit case after the muted case"
+	@echo "make scan-shift shift through every chain of the final layouts"
+	@echo "make xcheck     check that no control output is unknown after reset"
+	@echo "make check-clocks hold clock arrivals and top channels to the plan"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
 	@echo "make whatif        time the top against the ECO revision's 509 ps front-end budgets"
@@ -66,19 +73,49 @@ acquisition:
 	tests/bench/run.sh acquisition $(ACQUISITION_LOG)
 	$(PYTHON) scripts/check_acquisition.py $(ACQUISITION_LOG)
 
-# The muted tracking run is too long for the sign-off bench list.
+# These runs are too long for the sign-off bench list.
 muted-tracking:
 	tests/bench/run_muted_tracking.sh
 
-# Whole sign-off, partitions first and one run at a time
-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml
+narrowband-tracking:
+	tests/bench/run_narrowband_tracking.sh
 
-signoff:
-	@status=0; \
-	for level in ec_lane ec_estimator griffin_ec; do $(SIGNOFF) run signoff/$$level.toml || status=1; done; \
-	$(MAKE) -k $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking LAYOUT_STAGE=final || status=1; \
-	exit $$status
+reacquire:
+	tests/bench/run_reacquire.sh
+
+# Scan shift through every chain of the final layouts
+scan-shift:
+	$(PYTHON) tests/scan/run.py
+
+# No control output unknown after reset
+xcheck:
+	tests/xcheck/run.sh
+
+# Clock arrivals at the port registers and the top's channels
+check-clocks:
+	$(PYTHON) scripts/check_clocks.py
+
+# Whole sign-off
+# Each run takes up to 20 GB, so the levels run one at a time with two jobs each.
+SIGNOFF_JOBS ?= 2
+FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec gds-griffin_ec
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# Rebuild every layout and view from the committed files, then judge the partitions before the top, whose
+# levels check reads their runs. A failure is noted and the rest still runs.
+SIGNOFF_FAILED := build/signoff/failed
+signoff: $(FINAL_LAYOUTS)
+	@mkdir -p $(dir $(SIGNOFF_FAILED)); rm -f $(SIGNOFF_FAILED)
+	@for level in ec_lane ec_estimator griffin_ec; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || echo "signoff run $$level" >> $(SIGNOFF_FAILED); \
+	done
+	@$(MAKE) -k $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking narrowband-tracking \
+	  reacquire scan-shift xcheck check-clocks LAYOUT_STAGE=final \
+	  || echo "project checks" >> $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every level and check passed"
 
 # Timing of the base revision against the ECO revision's front-end budgets
 whatif:
@@ -105,6 +142,13 @@ check-scripts:
 	$(call expect_failure,SLVT share,$(PYTHON) scripts/check_vt.py $(CASES)/vt_bad.def,"SLVT 50.0%")
 	$(call expect_failure,acquisition over its limit,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_over.log,"over the limit")
 	$(call expect_failure,acquisition figure unreadable,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_unparsed.log,"could read 0")
+	$(call expect_failure,scan shift,$(PYTHON) tests/scan/run.py ec_lane --layouts $(CASES)/scan_bad \
+	  --build build/checks/scan_bad,"chain 1 FAILED" "fits 2 flops")
+	$(call expect_failure,four-state reset,env XCHECK_DIR=build/checks/xcheck_bad tests/xcheck/run.sh \
+	  $(CASES)/xcheck_unreset_top.sv,"fe_res_valid FAILED")
+	$(call expect_failure,clock arrivals,$(PYTHON) scripts/check_clocks.py griffin_ec \
+	  --arrivals griffin_ec=$(CASES)/clocks_bad_arrivals.txt --def $(CASES)/clocks_bad_top.def \
+	  --lef $(CASES)/clocks_bad_blocks.lef,"port registers FAILED" "u_est to u_lane2 FAILED" "north edge FAILED")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
@@ -112,7 +156,7 @@ ci-designs:
 	$(PYTHON) scripts/design_files.py --check
 
 ci-bench:
-	$(SIGNOFF) run signoff/griffin_ec.toml --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff-bench
+	$(SIGNOFF) run signoff/griffin_ec.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff-bench
 
 ci-place: place-ec_lane
 
@@ -134,6 +178,8 @@ ci-synth-griffin_ec: synth-griffin_ec
 ci-early-ec_lane: early-ec_lane
 ci-early-ec_estimator: early-ec_estimator
 ci-early-griffin_ec: early-griffin_ec
+
+ci-xcheck: xcheck
 
 ci-scripts: check-scripts
 

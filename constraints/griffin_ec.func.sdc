@@ -56,15 +56,20 @@ set_output_delay {*}$cfg_outside -max 1800 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Scan ports
-# Chain 23 runs on the configuration clock and the other chains on the core clock.
+# Scan data moves only in shift, which the shift mode times at 10 ns. Here scan_in still meets the setup check on
+# SI of a chain's first flop and the last flop of a chain drives scan_out, so both keep a short outside budget of
+# 50 ps on the core chains. A partition keeps 407 ps of the period inside and leaves 610 ps outside its scan pins,
+# which gives the top's wire 560 ps across the row. Chain 23 runs on the configuration clock and stays in the
+# west column, so it keeps 40% of that clock.
 set core_scan_inputs scan_en
 for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max 407 [get_ports $core_scan_inputs]
+set scan_budget 50
+set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_outside -max 407 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
 set_input_delay {*}$cfg_outside -max 1600 [get_ports {scan_in[23]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[23]}]

@@ -30,10 +30,10 @@ def main():
         print(f"check_acquisition: FAIL, wanted one line 'FIGURE acquisition_cycles N', found {len(figures)} and could read {len(values)}")
         return 1
 
-    # check the run passed
-    passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
+    # Look for the verdict line anywhere, because the simulator prints its own report after it.
+    passed = any(line.strip() == "BENCH PASS" for line in lines) and not any("BENCH FAIL" in line for line in lines)
     if not passed:
-        print("check_acquisition: FAIL, the run did not end with BENCH PASS")
+        print("check_acquisition: FAIL, the run printed no BENCH PASS, or a BENCH FAIL")
         return 1
 
     # hold it to the limit

@@ -22,12 +22,13 @@ name = "shift"
 sdc = ["constraints/griffin_ec.shift.sdc"]
 
 # Scan ports in functional mode, where the locked limits give them no budget
-# They keep the shift mode's 40% of their clock's period (407 ps, or 1.6 ns on the configuration chain).
+# Only the first and last flop of a chain meet these ports here, so the outside keeps 50 ps and the top's wire the
+# rest of what the partitions leave. Chain 23 keeps 40% of the configuration clock (1.6 ns).
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.407]
-output_ns = [0.0, 0.407]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # SRAM models that write plainly and give X after a cycle without a read
 
