@@ -151,7 +151,9 @@ architecture.
      - medium
      - The residual snapshot holds r/2 at half scale with two's-complement wrap, and
        the block exponent is taken from the last sweep.
-     - ``make acquisition``, ``+test=pursuit``
+     - ``test_partial_residuals_cancel_across_groups`` in ``model/test_model.py``
+       (partials wrap and end on the true residual), ``make acquisition``,
+       ``+test=pursuit``
    * - 15
      - Lanes that start their capture on their own ``CAPTURE_ARM`` can start one sample
        apart from the top's snapshot, which moves every correlation of that lane by one

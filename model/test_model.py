@@ -281,3 +281,35 @@ def test_committed_cases_are_current(tmp_path):
                 stale.append("%s/%s" % (case, name))
     print("regenerated %d cases, stale files: %s" % (len(os.listdir(tmp_path)), stale or "none"))
     assert not stale, "run python3 model/make_cases.py"
+
+
+
+def test_partial_residuals_cancel_across_groups():
+    # Echoes of +30,000, +30,000, +30,000 and -90,000 at distinct delays meet at one
+    # sample, so the received sample stays near 0 while the third partial residual
+    # passes the half-scale range. Wrap-around must end on the true residual.
+    stream = 255 + 512
+    ref_i = np.zeros((stream, 4), dtype=np.int64)
+    ref_q = np.zeros((stream, 4), dtype=np.int64)
+    rx_i = np.zeros(stream, dtype=np.int64)
+    rx_q = np.zeros(stream, dtype=np.int64)
+    sample0 = 255
+    hit = 100
+    delays = [3, 17, 40, 90]
+    samples = [20000, 20000, 20000, -30000]
+    gains = [3 << 14, 3 << 14, 3 << 14, 3 << 15]
+    for ref in range(4):
+        ref_i[sample0 + hit - delays[ref], ref] = samples[ref]
+    rx_i[sample0 + hit] = 300
+    rx_i[sample0 + hit + 1] = -300
+    snapshot = Snapshot(ref_i, ref_q, rx_i, rx_q, sample0)
+    partials = []
+    for ref in range(4):
+        snapshot.residual_sweep(delays[ref], [(ref, gains[ref], 0)], ref == 0, ref == 3)
+        partials.append(int(snapshot.r_i[hit]))
+    print("stored partials at the sample:", partials)
+    assert partials[2] > 0, "the third partial must have wrapped"
+    assert partials[3] == 150
+    assert int(snapshot.r_i[hit + 1]) == -150
+    # The exponent follows the true residual (peak 150 at half scale), not a partial one.
+    assert snapshot.exponent == block_exponent(np.array([150]), np.array([0]))
