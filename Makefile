@@ -14,7 +14,7 @@ CI_BENCH_CHECKS := lock,design,bench,mutants
 endif
 
 # Steps of make ci, in order
-CI_STEPS := ci-designs ci-bench ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt \
+CI_STEPS := ci-designs ci-model ci-bench ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt \
   ci-synth-ec_estimator ci-synth-griffin_ec ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec ci-xcheck ci-scripts
 
 include tools/flow.mk
@@ -154,6 +154,9 @@ check-scripts:
 # CI steps
 ci-designs:
 	$(PYTHON) scripts/design_files.py --check
+
+ci-model:
+	$(PYTHON) -m pytest model -q -p no:cacheprovider
 
 ci-bench:
 	$(SIGNOFF) run signoff/griffin_ec.toml -j $(CI_SIGNOFF_JOBS) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/signoff-bench
