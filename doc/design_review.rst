@@ -204,8 +204,9 @@ lengths and the capture. Findings that still need a design change are marked ope
      - A slot's forgetting factor is 1 while P_ii is negative or at least 2^30 (half
        of full scale), with the energy rule kept, so P_ii stays below 2^30/lambda.
        Saturation and the skip remain as guards, and ``SATURATED`` shows the first.
-     - Open: the case tests/cases/narrowband_tracking (a tone at fs/8 on reference 0
-       for 700 updates a chain, then wideband) has no testbench run yet
+     - ``make narrowband-tracking`` (tests/cases/narrowband_tracking: a tone at fs/8
+       on reference 0, then wideband; largest tap error 21 LSB against 60, no guard
+       taken) and ``test_forgetting.py`` in tests/unit/est
    * - R3
      - The single multiplier raised bordering from about 10,000 to 31,756 cycles, and
        the acquisition at N = 4 measured 2,290,740 cycles, above the plan's 2,270,000
