@@ -40,7 +40,11 @@ griffin_ec      +84.5/+369.1  0               +20.8/+9.8     0         0     2,5
 ==============  ============  ==============  =============  ========  ====  ========  =====
 
 The hierarchy timed flat (``make flat-timing``) gives +21.2 ps setup at the slow corner
-and +7.4 ps hold at the fast corner in the functional mode. Not run in this pass:
-whole sign-off, DRC and LVS on the GDS, and static IR drop. The SRAMs have no drawn
+and +7.4 ps hold at the fast corner in the functional mode. Sign-off's timing group on
+these layouts (``signoff run signoff/LEVEL.toml --only timing``) passes slack,
+corners, parasitics and electrical on the lane (func setup +31.9 ps at SS, hold +5.2 ps
+at FF) and every timing check on the top (setup +118.0 ps, hold +9.5 ps, timed by the
+partitions' views). Not run in this pass: whole sign-off, DRC and LVS on the GDS,
+static IR drop, and the estimator's timing group. The SRAMs have no drawn
 layout in the kit and are empty in the GDS. One estimator pin is over its slew limit
 at the slow corner (327 ps against 320).

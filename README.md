@@ -60,8 +60,8 @@ is an estimate.
 | correlation pass x correlators | 524,288 within 1% | 131,072 x 4 = 524,288 (bench's own count 131,203) | bench `+test=correlation` |
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,290,740 (plan's trigger 2,270,000 passed) | `make acquisition` |
 | RLS update interval per chain | 4,096 cycles | 3,686 | bench `+test=tracking` |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | lane +22.3 ps, estimator +21.2 ps, top +84.5 ps (flow); flat +21.2 ps; top +118.0 ps in sign-off's timing group | routed pass, `make flat-timing`, `signoff run signoff/griffin_ec.toml --only timing` |
-| hold, fast corner | 8 ps uncertainty | lane +7.4 ps, estimator +10.3 ps, top +9.8 ps (flow); flat +7.4 ps; top +9.5 ps in sign-off's timing group | routed pass, `make flat-timing`, `signoff run signoff/griffin_ec.toml --only timing` |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | lane +22.3 ps, estimator +21.2 ps, top +84.5 ps (flow); flat +21.2 ps; in sign-off's slack check (func) top +118.0 ps, lane +31.9 ps | routed pass, `make flat-timing`, `signoff run signoff/LEVEL.toml --only timing` |
+| hold, fast corner | 8 ps uncertainty | lane +7.4 ps, estimator +10.3 ps, top +9.8 ps (flow); flat +7.4 ps; in sign-off's slack check (func) top +9.5 ps, lane +5.2 ps | routed pass, `make flat-timing`, `signoff run signoff/LEVEL.toml --only timing` |
 | front-end ports | 407 ps in and out | met in the flow's top timing; at the ECO's 509 ps, sign-off timing of the base revision gives +47.4 ps setup and +9.5 ps hold | routed pass, `make whatif` |
 | port registers against mean clock arrival | within 30 ps | 27.9 ps worst of 388 | `scripts/check_clocks.py` |
 | cells | lane 24,000, estimator 19,000, top 11,000 (estimates) | synthesized 45,916 / 33,307 / 4,892; placed 52,113 / 37,620 / 19,824 | synthesis, routed pass |
