@@ -32,10 +32,13 @@ if {$congested} {
 }
 
 # repair on the global routes
+# Slew and capacitance are repaired with 10% margin, since sign-off's extraction read a hold buffer's output
+# 7 ps over the 320 ps limit where the flow's estimate had it under; hold buffers added last get a second pass.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
