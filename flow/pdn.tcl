@@ -26,6 +26,10 @@ if {$grid_top_layer eq "M7"} {
 
 # SRAM supply pins are M4 bars, joined by the M5 straps above them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+if {[info exists sram_strap_pitch_m5]} {
+  add_pdn_stripe -grid sram -layer M5 -width $strap_width_m5 -pitch $sram_strap_pitch_m5 -offset [expr {$sram_strap_pitch_m5 / 2}]
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Partitions bring their supplies up on M6, which the top's M7 straps cross.

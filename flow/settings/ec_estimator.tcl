@@ -31,6 +31,10 @@ set strap_pitch_m5 5.400
 set strap_width_m6 0.288
 set strap_pitch_m6 5.400
 
+# The support-list macros are 6.08 um wide, so one core strap crosses each and its drop read 1.3%. Straps
+# at a fifth of the pitch over every memory share their current.
+set sram_strap_pitch_m5 1.080
+
 # scan
 set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
 set scan_sync_first_stage {}
