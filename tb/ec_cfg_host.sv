@@ -43,9 +43,10 @@ module ec_cfg_host
     cfg_out_ready = 1'b1;
   end
 
-  // collect response words
+  // Collect response words only outside a configuration reset, because before the reset has acted the port's
+  // state is whatever power-up gave it.
   always @(posedge cfg_clk) begin
-    if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+    if (cfg_rst_n === 1'b1 && cfg_out_valid === 1'b1 && cfg_out_ready) begin
       responses.push_back(cfg_out_data);
       if (trace) begin
         $display("cfg: response word %08h", cfg_out_data);

@@ -103,9 +103,19 @@ module ec_lane_stream (
 
   assign head_word = fifo[read_pointer];
 
+  // Check only after a reset has been seen, because the state before it is random. Synthesis drops this flag
+  // with the assertion that reads it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // catch a pop from an empty queue
   always_ff @(posedge clk) begin
-    if (rst_n && !restart && pop) begin
+    if (reset_seen && rst_n && !restart && pop) begin
       assert (count != 2'd0)
       else $error("snapshot stream popped while empty");
     end
