@@ -47,6 +47,22 @@ foreach delay {max min} {
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
 }
+
+# list the worst paths through each partition's edge
+foreach delay {max min} {
+  puts $file "worst $delay paths across a partition edge: slack_ps start end"
+  set crossing {}
+  foreach instance {u_lane0 u_lane1 u_lane2 u_lane3 u_est} {
+    foreach path_end [find_timing_paths -path_delay $delay -through [get_pins $instance/*] -group_path_count 10 \
+                        -sort_by_slack -endpoint_path_count 1] {
+      lappend crossing [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+                          [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  foreach path [lrange [lsort -real -index 0 $crossing] 0 19] {
+    puts $file [format "%.1f %s %s" {*}$path]
+  }
+}
 close $file
 puts "flat: mode $mode corner $corner setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
