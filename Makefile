@@ -98,6 +98,8 @@ check-clocks:
 # Whole sign-off
 # Each run takes up to 20 GB, so the levels run one at a time with two jobs each.
 SIGNOFF_JOBS ?= 2
+# Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
+SIGNOFF_RECORD ?= --record
 FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec gds-griffin_ec
 
 signoff-%:
@@ -109,9 +111,9 @@ SIGNOFF_FAILED := build/signoff/failed
 signoff: $(FINAL_LAYOUTS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)); rm -f $(SIGNOFF_FAILED)
 	@for level in ec_lane ec_estimator griffin_ec; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || echo "signoff run $$level" >> $(SIGNOFF_FAILED); \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo "signoff run $$level" >> $(SIGNOFF_FAILED); \
 	done
-	@$(MAKE) -k $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking narrowband-tracking \
+	@$(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking narrowband-tracking \
 	  reacquire scan-shift xcheck check-clocks LAYOUT_STAGE=final \
 	  || echo "project checks" >> $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
