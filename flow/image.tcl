@@ -10,13 +10,13 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-# Show cells, macros, the clock tree and the supply straps, and leave out signal wires and fill, which would hide them.
+# Show cells, macros and the clock tree, and leave out signal wires, supply straps and fill, which would hide them.
 set options {}
 foreach {control value} {
   "Nets/Signal" false
   "Nets/Clock" true
-  "Nets/Power" true
-  "Nets/Ground" true
+  "Nets/Power" false
+  "Nets/Ground" false
   "Instances/Physical/Fill cell" false
 } {
   lappend options -display_option [list $control $value]
