@@ -5,12 +5,12 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_DIR := build/ci
 
-# Mutants run in CI since every bench run passes on the RTL.
+# Coverage and mutants run in CI, since every bench run passes on the RTL.
 CI_MUTANTS ?= 1
 CI_SIGNOFF_JOBS ?= 6
-CI_BENCH_CHECKS := lock,design,bench
+CI_BENCH_CHECKS := lock,design,bench,coverage
 ifeq ($(CI_MUTANTS),1)
-CI_BENCH_CHECKS := lock,design,bench,mutants
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 endif
 
 # Steps of make ci, in order

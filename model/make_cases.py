@@ -268,16 +268,17 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (2, 150, 0.005), (1, 40, 0.5)],
+        [(0, 10, 0.5), (2, 150, 0.005), (1, 40, 0.5), (3, 200, 0.004)],
         [(1, 0, 0.6), (1, 3, 0.3)],
-        [(2, 255, 0.4), (0, 30, 0.004)],
+        [(2, 255, 0.4), (0, 30, 0.005), (3, 100, 0.004)],
         [(3, 64, 0.5), (2, 64, 0.005)],
     ]
 
     # Reference 1 is muted. Chain 0 also hears it, and chain 1 hears nothing else and no noise,
-    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 3 has
-    # both its taps at one delay, so it has one residual sweep where chains 0 and 2 have two,
-    # and its block exponent must come from its own last sweep.
+    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chains 0 and 2
+    # take a third tap in the third pass, so their last Gram sweep reads two old atoms, and they
+    # stop on MAX_TAPS. Chain 3 has both its taps at one delay, so it has one residual sweep where
+    # chains 0 and 2 have two, and its block exponent must come from its own last sweep.
 
     # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16
@@ -286,7 +287,10 @@ def case_pursuit():
         want = [(r, d) for r, d, _, _ in planted if r != 1]
         got = [(r, d) for r, d, _, _ in slots]
         assert got == want, "pursuit missed a planted echo on chain %d" % chain
-        assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
+        if chain in (0, 2):
+            assert pursuit.stop == "max taps", "pursuit did not stop on MAX_TAPS"
+        else:
+            assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
         if chain == 1:
             assert pursuit.snapshot.exponent == 15
 

@@ -211,6 +211,24 @@ module griffin_ec_tb;
     frontend.core_reset_released();
   endtask
 
+  // Pulse the core reset for less than a core cycle, just after a configuration edge. The release is
+  // kept 0.2 ns from a core edge, because the scoreboard counts the dropped samples from it.
+  realtime core_edge_time = 0.0;
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+  end
+
+  task automatic pulse_core_reset();
+    realtime to_edge;
+    #0.05;
+    core_rst_n = 1'b0;
+    frontend.core_reset_asserted();
+    to_edge = core_edge_time + core_period - $realtime;
+    #(to_edge > 0.3 ? to_edge - 0.2 : to_edge + 0.2);
+    core_rst_n = 1'b1;
+    frontend.core_reset_released();
+  endtask
+
   task automatic assert_cfg_reset();
     #(cfg_period / 4.0);
     cfg_rst_n = 1'b0;
@@ -367,6 +385,35 @@ module griffin_ec_tb;
         taps[chain][slot].delay = 8'(delays[slot]);
         taps[chain][slot].h_i = random_tap(chain == 3 ? 131071 : 6000);
         taps[chain][slot].h_q = random_tap(chain == 3 ? 131071 : 6000);
+      end
+    end
+  endfunction
+
+  // Seven taps on each of two references and one on each of the others. The second set swaps the
+  // crowded references, so the two loads fill all 28 entries of every lane.
+  function automatic void crowded_taps(output tap_set_t taps [CHAINS], input bit second);
+    int delays [7];
+    int crowded [2];
+    int others [2];
+    delays = '{0, 1, 2, 53, 90, 169, 230};
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      crowded = second ? '{chain, chain + 2} : '{chain + 1, chain + 3};
+      others = second ? '{chain + 1, chain + 3} : '{chain, chain + 2};
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        int group;
+        int rank;
+        group = slot / 7;
+        rank = slot % 7;
+        taps[chain][slot].valid = 1'b1;
+        if (group < 2) begin
+          taps[chain][slot].ref_index = 2'(crowded[group] % REFS);
+          taps[chain][slot].delay = 8'(second ? 255 - delays[rank] : delays[rank]);
+        end else begin
+          taps[chain][slot].ref_index = 2'(others[rank] % REFS);
+          taps[chain][slot].delay = 8'(7 + 100 * rank);
+        end
+        taps[chain][slot].h_i = random_tap(6000);
+        taps[chain][slot].h_q = random_tap(6000);
       end
     end
   endfunction
@@ -660,6 +707,7 @@ module griffin_ec_tb;
     host.read_ok(EST_ACQ_CYCLES, acq_register);
     $display("bench: acquisition of %s measured as %0d cycles, ACQ_CYCLES %0d", name, measured, acq_register);
     check(acq_register <= measured, "ACQ_CYCLES exceeds the measured acquisition");
+    check(measured - longint'(acq_register) <= 500, "the measured acquisition exceeds ACQ_CYCLES by over 500 cycles");
     check(acq_register <= params[P_CYCLE_LIMIT], $sformatf("ACQ_CYCLES %0d exceeds the case limit %0d",
                                                           acq_register, params[P_CYCLE_LIMIT]));
     check_taps_found();
@@ -799,6 +847,14 @@ module griffin_ec_tb;
       check_lane_bank(chain, taps[chain]);
     end
     frontend.wait_samples(600);
+
+    // Fill every entry of every lane's bank in two loads, checked by the residuals.
+    for (int load = 0; load < 2; load++) begin
+      tap_set_t crowded [CHAINS];
+      crowded_taps(crowded, load == 1);
+      load_taps(crowded, 4'hF);
+      frontend.wait_samples(64);
+    end
 
     // Load the case's taps on echo traffic, so that the switch shows, then zeros and the case.
     if (open_case("latency")) begin
@@ -1003,6 +1059,19 @@ module griffin_ec_tb;
     check(value <= 8, $sformatf("SAMPLES reads %0d right after core reset", value));
     host.read_expect(TOP_CORE_RESETS, resets_seen + 2, 32'hFF);
     frontend.wait_samples(HISTORY + 8);
+
+    // The port raises its request two edges after the data word, and drops it at the next edge once it
+    // sees the reset. A core reset that ends within that edge must not let the bus start the write.
+    $display("bench: short core reset while a write request is up");
+    host.write_ok(TOP_SCRATCH, 32'h5A5A_0002);
+    host.send_request(PKT_WRITE, TOP_SCRATCH, 32'h5A5A_0003, taken);
+    cfg_cycles(2);
+    pulse_core_reset();
+    host.receive_response(PKT_WRITE, TOP_SCRATCH, status, value);
+    check(status === RESP_ABORTED, $sformatf("write during a short core reset gave status %b, not 10", status));
+    host.read_expect(TOP_SCRATCH, 32'd0);
+    host.read_expect(TOP_CORE_RESETS, resets_seen + 3, 32'hFF);
+    frontend.wait_samples(HISTORY + 8);
     load_taps(channel, 4'hF);
 
     // configuration reset with a write in flight
@@ -1049,6 +1118,21 @@ module griffin_ec_tb;
     check(status === RESP_BAD, $sformatf("write to block 6 gave status %b, not 01", status));
     host.read(12'hF00, value, status);
     check(status === RESP_BAD, $sformatf("read of block 15 gave status %b, not 01", status));
+
+    // Ops 00 and 11 are one-word requests answered with status 01, and touch no register.
+    for (int operation = 0; operation < 4; operation += 3) begin
+      host.send_request(2'(operation), TOP_SCRATCH, '0, taken);
+      host.receive_response(2'(operation), TOP_SCRATCH, status, value);
+      check(status === RESP_BAD, $sformatf("request with op %02b gave status %b, not 01", 2'(operation), status));
+    end
+    host.read_expect(TOP_SCRATCH, 32'hA5A5_0001);
+
+    // Unused addresses read 0, and a write to a read-only register is ignored.
+    host.write_ok(TOP_ID, 32'h0);
+    host.read_expect(TOP_ID, ID_VALUE);
+    host.read_expect(12'h0FF, 32'd0);
+    host.read_expect(lane_address(2, 8'hFF), 32'd0);
+    host.read_expect(12'h5FF, 32'd0);
     check_register_rules(channel);
     frontend.pause();
   endtask
