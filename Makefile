@@ -96,8 +96,10 @@ check-clocks:
 	$(PYTHON) scripts/check_clocks.py
 
 # Whole sign-off
-# Each run takes up to 20 GB, so the levels run one at a time with two jobs each.
-SIGNOFF_JOBS ?= 2
+# A partition's run peaks near 16 GB, so the two partitions run side by side. The top, whose DRC is most of its run,
+# follows with the project's own checks beside it.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_TOP_JOBS ?= 10
 # Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
 SIGNOFF_RECORD ?= --record
 FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec gds-griffin_ec
@@ -110,12 +112,17 @@ signoff-%:
 SIGNOFF_FAILED := build/signoff/failed
 signoff: $(FINAL_LAYOUTS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)); rm -f $(SIGNOFF_FAILED)
-	@for level in ec_lane ec_estimator griffin_ec; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo "signoff run $$level" >> $(SIGNOFF_FAILED); \
-	done
-	@$(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking narrowband-tracking \
-	  reacquire scan-shift xcheck check-clocks LAYOUT_STAGE=final \
-	  || echo "project checks" >> $(SIGNOFF_FAILED)
+	@for level in ec_lane ec_estimator; do \
+	  ( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$$level.log 2>&1 \
+	    || echo "signoff run $$level" >> $(SIGNOFF_FAILED) ) & \
+	done; wait
+	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
+	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
+	    narrowband-tracking reacquire scan-shift xcheck check-clocks LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
+	$(SIGNOFF) run signoff/griffin_ec.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) || echo "signoff run griffin_ec" >> $(SIGNOFF_FAILED); \
+	wait
+	@cat build/signoff/checks.log
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and check passed"
 
