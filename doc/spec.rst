@@ -208,7 +208,7 @@ lambda^-1/2 and lambda^-1 2^16 + ((65536 - LAMBDA + 1) >> 1) and min(2^17 - 1, 2
 PEAK_FLOOR                metric units at block exponent 0
 SCHUR_FLOOR               Gram units, the scale of E
 ENERGY_FLOOR              sum of abs(u)^2 over one reference's taps, 16-bit integers
-INIT_P                    P diagonal at the tracking scale 2^57
+INIT_P                    P diagonal at the tracking scale 2^57, a signed word (use 1 to 2^31 - 1)
 ========================= ======================================================================
 
 Because R_int is about 512 G_int for lambda = 1 - 2^-9, one matrix word holds both

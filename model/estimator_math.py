@@ -318,7 +318,9 @@ def load_identity(init_p, valid):
     for col in range(MAX_TAPS):
         for row in range(col + 1):
             value = init_p if (row == col and valid[col]) else 0
-            triangle[tri_addr(row, col)] = (sat(value, ENTRY_W), 0)
+            # The register word is stored as it is, so a value with bit 31 set is a negative diagonal.
+            value = (value & 0xFFFFFFFF) - ((value & 0x80000000) << 1)
+            triangle[tri_addr(row, col)] = (value, 0)
     return triangle
 
 
