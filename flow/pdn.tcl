@@ -24,13 +24,30 @@ if {$grid_top_layer eq "M7"} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
-# SRAM supply pins are M4 bars, joined by the M5 straps above them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
-if {[info exists sram_strap_pitch_m5]} {
-  add_pdn_stripe -grid sram -layer M5 -width $strap_width_m5 -pitch $sram_strap_pitch_m5 -offset [expr {$sram_strap_pitch_m5 / 2}]
-  add_pdn_connect -grid sram -layers {M5 M6}
+# find the memories, and those that get straps of their own
+set dense_masters [expr {[info exists sram_dense_masters] ? $sram_dense_masters : {}}]
+set plain_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master] && $master ni $dense_masters && $master ni $plain_masters} {
+    lappend plain_masters $master
+  }
 }
-add_pdn_connect -grid sram -layers {M4 M5}
+
+# SRAM supply pins are M4 bars, joined by the M5 straps above them.
+if {[llength $plain_masters]} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $plain_masters -halo $macro_halo
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Narrow memories get M5 straps of their own, joined to M6, so that their current does not ride on one core strap.
+if {[llength $dense_masters]} {
+  define_pdn_grid -name sram_dense -voltage_domains CORE -macro -cells $dense_masters -halo $macro_halo
+  add_pdn_stripe -grid sram_dense -layer M5 -width $strap_width_m5 -pitch $sram_strap_pitch_m5 \
+    -offset [expr {$sram_strap_pitch_m5 / 2}]
+  add_pdn_connect -grid sram_dense -layers {M4 M5}
+  add_pdn_connect -grid sram_dense -layers {M5 M6}
+}
 
 # Partitions bring their supplies up on M6, which the top's M7 straps cross.
 if {$level eq "griffin_ec"} {

@@ -31,8 +31,10 @@ set strap_pitch_m5 5.400
 set strap_width_m6 0.288
 set strap_pitch_m6 5.400
 
-# The support-list macros are 6.08 um wide, so one core strap crosses each and its drop read 1.3%. Straps
-# at a fifth of the pitch over every memory share their current.
+# The support-list macros are 6.08 um wide, so one core strap crosses each and its drop read 1.3%. Straps at a
+# fifth of the pitch over them share their current. Over the Gram macros they took the tracks of the paths from
+# the Gram reads to the support-list writes, which then missed setup by 4 ps at sign-off.
+set sram_dense_masters {fakeram_32x46}
 set sram_strap_pitch_m5 1.080
 
 # scan
