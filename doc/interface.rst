@@ -222,6 +222,45 @@ write of ``MAX_TAPS`` outside 1 to 16, which is ignored. ``SKIPPED`` is set when
 update was skipped because gamma was zero or below, and ``SATURATED`` when an RLS update
 saturated a term or an entry of P. All three stay set until the next ``CONTROL`` write.
 
+Estimator link
+--------------
+
+The estimator and each lane exchange 32-bit messages on their own link (``el_`` into
+the lane, ``le_`` out of it), one word a cycle. A message is a header, with the opcode in
+bits [31:28], followed by its payload words. Header bits not listed are 0.
+
+============= ====== ============================================== ===========================
+message       opcode header fields                                  payload
+============= ====== ============================================== ===========================
+CAPTURE_ARM   1      none                                           none
+PASS          2      none                                           none
+ATOM          3      [9:8] reference, [7:0] delay                   none
+GRAM          4      [3:0] old atoms m (at most min(N,4))           m words, [9:8] reference
+                                                                    and [7:0] delay
+RESIDUAL      5      [27:26] reference and [25:18] delay of the     two words a tap, h_I then
+                     chained tap, [17:14] reference mask of the     h_Q in [17:0]: the chained
+                     lower group, [13] last, [12] first,            tap first, then the lower
+                     [11] chained, [7:0] delay of the lower group   group's in reference order
+TAP_WRITE     6      [21:14] delay, [13] valid, [12:10] entry,      h_I, then h_Q, in [17:0]
+                     [9:8] reference
+TAP_COMMIT    7      none                                           none
+TRACK_CAPTURE 8      none                                           none
+DONE          9      [3:0] block exponent                           none
+CORR_WORD     10     [11:8] block exponent of the pass, [7:0] delay four {c_Q, c_I}, reference
+                                                                    0 first
+ATOM_RESULT   11     none                                           E, z_I, z_Q, 0
+GRAM_RESULT   12     [2:0] old atoms m                              g_I and g_Q of each old
+                                                                    atom in command order
+REGRESSOR     13     [4:0] taps t                                   the residual e, then t
+                                                                    samples u in tap order
+============= ====== ============================================== ===========================
+
+Messages 1 to 8 go from the estimator to a lane and 9 to 13 back. A ``RESIDUAL`` message
+with bit 11 clear carries one group (the mask names 1 to min(N,4) references). With bit
+11 set it also carries the one-tap group at the chained delay, which must be above the
+lower group's delay, and the mask then names at most min(N,4) - 1 references. The lane
+answers every ``RESIDUAL`` with ``DONE`` when its sweep ends.
+
 Where requests meet
 -------------------
 

@@ -36,15 +36,16 @@ requirement's 2.3 million:
 === ============================= =================================
 N   lane cells, synthesized       16-tap acquisition, worst case
 === ============================= =================================
-2   36,644                        4,412,934
-3   41,741                        3,007,453
-4   45,916                        2,292,850
-5   48,888                        1,878,322
-6   50,710                        1,599,250
+2   36,644                        4,375,326
+3   41,741                        2,955,093
+4   45,916                        2,240,490
+5   48,888                        1,825,962
+6   50,710                        1,546,890
 === ============================= =================================
 
 The cell counts are from the lane's own synthesis at 1017.25 ps with the same command
-for every N. The acquisition times are the formula of "Acquisition time" below.
+for every N, before residual sweeps were chained (which adds about 730 cells at N = 4).
+The acquisition times are the formula of "Acquisition time" below.
 
 The lane and the estimator are far larger than the requirement's estimates and take
 most of their limits, while the top's own logic is less than half its estimate. The
@@ -54,8 +55,8 @@ of this revision (build/LEVEL/synth_summary.txt).
 ================ ========== ========= ============ =========
 level            estimate   limit     synthesized  registers
 ================ ========== ========= ============ =========
-``ec_lane``      24,000     48,000    44,539       8,725
-``ec_estimator`` 19,000     38,000    33,301       5,858
+``ec_lane``      24,000     48,000    45,071       8,964
+``ec_estimator`` 19,000     38,000    33,456       5,877
 ``griffin_ec``   11,000     22,000    4,892        1,972
 ================ ========== ========= ============ =========
 
@@ -331,10 +332,10 @@ sweep        result
 atom         copies the new atom into the correlation buffer (four samples a word), then
              sends E and the new entry of z = conj(a) y (``ATOM_RESULT``)
 Gram         g = conj(a_old) a_new for up to min(N,4) old atoms (``GRAM_RESULT``)
-residual     up to min(N,4) taps of one delay group: acc = base - sum of h a over the taps,
-             then r_new = wrap16((acc + 2^15) >>> 16), base = y << 15 for the first sweep
-             of a recompute and r_stored << 16 otherwise, block exponent on the lane's
-             sweep flagged last
+residual     up to min(N,4) taps of one delay group, or of two chained groups (below):
+             acc = base - sum of h a over the taps, then r_new = wrap16((acc + 2^15) >>>
+             16), base = y << 15 for the first sweep of a recompute and r_stored << 16
+             otherwise, block exponent on the lane's sweep flagged last
 ============ ============================================================================
 
 A sweep streams positions 255-d_max to 766-d_min, where d_min and d_max are the smallest
@@ -343,14 +344,55 @@ and largest delay that any lane uses in it, so it is 512 + d_max - d_min words l
 
 After iteration k the residual is recomputed from y with all k taps, because the
 projection changes every h. The estimator takes each tap from the chain's H words (see
-below) and sends the delay groups in ascending delay, with the references of a group
-ascending. A ``RESIDUAL`` message names at most min(N,4) references, and the j-th named
-reference uses correlator j, so with N = 2 or 3 a group of more than N taps is split
-into several sweeps. Each lane's first sweep of a recompute is flagged first and its
-own last sweep last. No residual sweep follows the last iteration.
+below) and walks the delay groups in ascending delay, with the references of a group
+ascending. A sweep carries at most min(N,4) taps, so with N = 2 or 3 a group of more
+than N taps is split into several sweeps of its lowest references. Each lane's first
+sweep of a recompute is flagged first and its own last sweep last. No residual sweep
+follows the last iteration.
 
-A regressor capture writes correlation buffer words 0 to 7 and an atom sweep words 0 to
-127, so the buffer shows the last pass only until the next sweep or capture.
+A regressor capture writes correlation buffer words 0 to 7, and an atom sweep or a
+chained residual sweep words 0 to 127, so the buffer shows the last pass only until the
+next sweep or capture.
+
+Chained residual sweeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A residual sweep carries two delay groups of a chain where it can, so that a recompute
+of k one-tap groups takes ceil(k/2) sweeps instead of k. The sweep that finishes a group
+(the lower group, delay d_lo) also carries the next group of the walk (delay d_hi) when
+both of these hold:
+
+* the next group holds exactly one tap,
+* the lower group's taps in this sweep leave one of the min(N,4) correlators free.
+
+The walk then goes on after d_hi. Every other group gets a sweep of its own, as does the
+last group of an odd count. Because the groups are taken in order, d_hi - d_lo is
+anywhere from 1 to 255. Both groups enter one accumulation and are rounded once:
+
+  acc = base - sum over the lower group of h a[n] - h_hi x_r[n - d_hi]
+
+A chained recompute therefore differs from the same taps in separate sweeps by the
+roundings that it leaves out, at most one LSB of r/2 for each. The pairing depends on
+the taps only (and on N), and the model follows it, so the residual stays exact. The
+wrap rule below still applies to every partial.
+
+The lane updates sample n = p - 255 + d_lo when snapshot position p arrives, as for the
+lower group alone. The higher group's sample of reference r for that n arrived
+g = d_hi - d_lo positions earlier, so the lane keeps it:
+
+* While the higher group's positions 255 - d_hi to 766 - d_hi stream, the lane copies
+  reference r into correlation buffer words 0 to 127, four samples a word, as in an atom
+  sweep. Ring 0 of the Gram sweep reads the copy back in order, in any cycle without a
+  copy write, once a word is complete. A word is complete three positions after its
+  first sample and is in the ring two cycles after its read, so the buffer serves every
+  gap of eight or more.
+* For gaps of 1 to 7 the lane takes the sample from a seven-word delay line of
+  reference r, shifted with every word of the sweep.
+
+The higher group's tap uses correlator 0 and the lower group's taps correlators 1 up.
+The sweep streams positions 255 - d_hi to 766 - d_lo for this lane, so the window rule
+above, with d_max and d_min taken over every delay that a lane uses, is unchanged. The
+``RESIDUAL`` message that chains two groups is given in doc/interface.rst.
 
 Bordering and projection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,11 +501,16 @@ full sweep windows (W = 767 words). With K = 16 taps and N correlators, the coun
 the estimator's ``START_ACQ`` to the acknowledge of the last commit is
 
   T_acq = T_cmd + T_cap + K (T_pass(N) + 30) - 4 + K (W + 62) + G(N) (W + 52)
-  + R (W + 176) + 4 (B + K) + sum over k of (4 (k + 1) + 11) + T_wb
+  + R (W + 176) + 8 C + 4 (B + K) + sum over k of (4 (k + 1) + 11) + T_wb
 
 where G(N) = sum over k of ceil((k-1)/min(N,4)) is the number of Gram sweeps (36 at
-N = 4), R = sum over k = 1..15 of k = 120 is the number of residual sweeps (one tap per
-delay group is the worst case for every N), and the terms are:
+N = 4), and R and C are the numbers of residual sweeps and of chained ones. With every
+delay distinct, the recompute after iteration k has k one-tap groups and takes
+ceil(k/2) sweeps, floor(k/2) of them chained, so R = 64 and C = 56 over k = 1 to 15.
+Groups that share a delay never need more sweeps at N = 3 or more. At N = 2 they can,
+because a group of two taps fills both correlators and is never chained, and
+``python3 model/budget.py`` takes the worst way that k taps can share delays. The terms
+are:
 
 ========= ========== ====================================================================
 term      cycles     content
@@ -475,7 +522,9 @@ T_cap     6,137      767 sample periods of capture and the end cycle
 62        a sweep    atom sweep: peak search, headers, wait, sequencer start and end
 52        a sweep    Gram sweep: headers with up to four old atoms, wait, start and end
 176       a sweep    residual sweep: the scan of each chain's 16 slots for its next delay
-                     group, the taps, wait, start and end
+                     group and the one after it, the taps, wait, start and end
+8         a chained  the chained tap's two link words, four chains
+          sweep
 B         7,939      sixteen borderings and projections of one chain
 K         a chain    one cycle to start each bordering
 4 (k+1)   an         the chains' taps stored in the support lists after bordering
@@ -485,35 +534,40 @@ T_wb      497        write-back of all 28 entries and the commit, four chains
 
 B is measured by the unit bench tests/unit/est (``tb_est_matrix``, sixteen random atoms
 on one chain). The other terms were read from a cycle trace of the estimator's
-sequencer commands in the top-level testbench's acquisition run at N = 4.
+sequencer commands in the top-level testbench's acquisition run at N = 4, and the
+chained term from the message length.
 
-======================== =========
-part (N = 4)             cycles
-======================== =========
-command and capture      6,213
-passes, 16 x 131,072     2,097,628
-atom sweeps, 16          13,264
-Gram sweeps, 36          29,484
-residual sweeps, 120     113,160
-bordering                32,604
-tap write-back           497
-total                    2,292,850
-======================== =========
+=================================== =========
+part (N = 4)                        cycles
+=================================== =========
+command and capture                 6,213
+passes, 16 x 131,072                2,097,628
+atom sweeps, 16                     13,264
+Gram sweeps, 36                     29,484
+residual sweeps, 64 (56 chained)    60,800
+bordering                           32,604
+tap write-back                      497
+total                               2,240,490
+=================================== =========
 
-The limit is 2,300,000 cycles, so the worst case has a margin of 0.31%. It lies above the
-plan's trigger of 2,270,000 cycles, at which two delay groups at least eight apart are
-to be chained in one residual sweep, the larger delay first. That chaining is not
-built. The one-multiplier datapath raised the bordering from the plan's 10,000 cycles
-to 32,604.
+The limit is 2,300,000 cycles, so the worst case has a margin of 2.59%, and it lies
+below the plan's 2,270,000 cycles (a margin of 2%). Without chaining the residual sweeps
+took 120 x (W + 176) = 113,160 cycles and the total 2,292,850. The plan asked for two
+groups at least eight apart, which leaves groups within seven samples of each other
+unpaired. A chain that finds its first eight taps at delays 0 to 7 and the rest at 8 to
+15 (the acquisition case's chain 0 holds delays 0 to 15) then gets no pair in its first
+eight recomputes, and even a best matching of the other seven leaves R = 92 and about
+2,266,000 cycles. The delay line for gaps below eight lets any two groups pair. The one-multiplier datapath raised the bordering from
+the plan's 10,000 cycles to 32,604.
 
 The testbench's acquisition run (``make acquisition``, case tests/cases/acquisition,
-N = 4) measured ``ACQ_CYCLES`` = 2,290,645, and 2,290,740 cycles from the host's command,
-which adds the configuration crossing. The case's 172 sweeps are 742 to 767 words long, 754 on
-average, and the same formula with the case's own windows gives 2,290,639 cycles, 6 fewer
-than measured. The worst case is 0.10% above the run, and the whole difference is the
-shorter windows.
+N = 4) measured ``ACQ_CYCLES`` = 2,239,245, and 2,239,349 cycles from the host's command,
+which adds the configuration crossing. Before chaining the same run measured 2,290,645
+and 2,290,740. The case's 116 sweeps are 742 to 767 words long, 756 on average, and the same
+formula with the case's own windows and pairs gives 2,239,236 cycles, 9 fewer than
+measured. The worst case is 0.06% above the run.
 
-At N = 2 the passes alone take 4,194,304 cycles, and the formula gives 4,412,934 in all,
+At N = 2 the passes alone take 4,194,304 cycles, and the formula gives 4,375,326 in all,
 which is why the design keeps N = 4. ``python3 model/budget.py`` prints this table and
 the count for every N, compares the formula with the run, and exits with 1 if the worst
 case at N = 4 exceeds 2,300,000 cycles or the formula drifts more than 1% from the run.
@@ -751,8 +805,9 @@ sample becomes sample 0, so a testbench needs no control over the capture start.
 
 The cases hold for every N except the correlation case's ``CYCLE_LIMIT`` word, which is
 T_pass(N) (``pass_cycles`` in model/lane.py). The rounding of a residual sweep depends
-on how a delay group is split, but no delay group of the cases holds more than two
-taps, so every N from 2 up takes each group in one sweep. The generator runs
+on how delay groups are split and chained, which differs with N only for a group of
+more than one tap. No delay group of the cases holds more than two taps, and none of two
+is followed by another group, so every N from 2 up plans the same sweeps. The generator runs
 each pursuit twice, at N = 4 from one sample 0 and at N = 2 from another, and stops if
 the two results differ. The acquisition case's ``CYCLE_LIMIT`` is the requirement's
 2,300,000 cycles, which applies at N = 4 only.
@@ -766,8 +821,8 @@ latency             300 samples, 16 taps a chain at delays 0, 1, 2 and up to 255
 correlation         one capture and one pass (``START_PASS``), expected 1,024 values a chain and the
                     block exponents
 pursuit             two echoes a chain, the second 40 dB below the first, ``MAX_TAPS`` 3 and a peak
-                    floor of 16, expected two taps a chain. Chain 3 has both at delay 64, so its
-                    lane writes nothing in the second residual sweep and must keep its exponent
+                    floor of 16, expected two taps a chain. Chain 3 has both at delay 64 in one
+                    group, and chains 0 and 2 chain their two delays in one residual sweep
 muted               reference 0 muted, ``MAX_TAPS`` 3 and no floor, where chain 3 hears only the muted
                     reference and ends with no taps on the Schur complement
 acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit

@@ -7,7 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lane import SNAPSHOT_WORDS, WINDOW, pass_cycles  # noqa: E402
+from estimator import plan_residual_sweeps  # noqa: E402
+from lane import NUM_REFS, SNAPSHOT_WORDS, WINDOW, pass_cycles  # noqa: E402
 from registers import image_to_slots  # noqa: E402
 
 CASE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "acquisition")
@@ -37,12 +38,15 @@ BORDER_START_CYCLES = 1
 BORDER_TURN_CYCLES = 11
 WRITEBACK_CYCLES = 497
 
+# A chained tap adds two link words to its chain's residual message.
+CHAINED_TURN_CYCLES = 2
+
 # Capture, tap update and write-back around one RLS update, planned from the estimator's
 # own count of about 970 cycles an update.
 RLS_OVERHEAD_CYCLES = 251
 
 # Testbench figures that the formulas are compared with.
-MEASURED_ACQUISITION = 2290645
+MEASURED_ACQUISITION = 2239245
 MEASURED_RLS_INTERVAL = 3835
 
 
@@ -55,22 +59,46 @@ def gram_sweeps(taps, correlators):
     return [math.ceil((k - 1) / sweep_correlators(correlators)) for k in range(1, taps + 1)]
 
 
+def compositions(taps):
+    """Every split of taps into delay groups in delay order, at most four taps a group."""
+    if taps == 0:
+        yield []
+        return
+    for size in range(1, min(taps, NUM_REFS) + 1):
+        for rest in compositions(taps - size):
+            yield [size] + rest
+
+
+def sweep_plan(sizes, correlators):
+    """Residual sweeps of one chain whose delay groups hold the given tap counts."""
+    groups = [(delay, [(ref, 0, 0) for ref in range(size)]) for delay, size in enumerate(sizes)]
+    return plan_residual_sweeps(groups, correlators)
+
+
 def residual_sweeps(taps, correlators):
-    """Every delay distinct: iteration k recomputes k groups of one tap, and none follows the last."""
-    return [k * math.ceil(1 / sweep_correlators(correlators)) for k in range(1, taps)]
+    """Worst case of each iteration k < taps over the ways k taps can share delays, as
+    (sweeps, chained sweeps). At N = 3 and above that is every delay distinct."""
+    counts = []
+    for k in range(1, taps):
+        worst = max((sweep_plan(sizes, correlators) for sizes in compositions(k)),
+                    key=lambda plan: (len(plan), sum(chained is not None for _, _, chained in plan)))
+        counts.append((len(worst), sum(chained is not None for _, _, chained in worst)))
+    return counts
 
 
 def acquisition_parts(correlators, taps=TAPS, window=SNAPSHOT_WORDS):
     """Worst-case acquisition of all chains, every delay distinct, full sweep windows."""
     gram = sum(gram_sweeps(taps, correlators))
-    residual = sum(residual_sweeps(taps, correlators))
+    counts = residual_sweeps(taps, correlators)
+    residual = sum(sweeps for sweeps, _ in counts)
+    chained = sum(pairs for _, pairs in counts)
     stores = sum(CHAINS * (k + 1) + BORDER_TURN_CYCLES for k in range(1, taps + 1))
     return {
         "command and capture": COMMAND_CYCLES + CAPTURE_CYCLES,
         "passes": taps * (pass_cycles(correlators) + PASS_TURN_CYCLES) - PASS_TURN_CYCLES + FIRST_PASS_TURN_CYCLES,
         "atom sweeps": taps * (window + ATOM_TURN_CYCLES),
         "Gram sweeps": gram * (window + GRAM_TURN_CYCLES),
-        "residual sweeps": residual * (window + RESIDUAL_TURN_CYCLES),
+        "residual sweeps": residual * (window + RESIDUAL_TURN_CYCLES) + chained * CHAINS * CHAINED_TURN_CYCLES,
         "bordering": CHAINS * (BORDER_CYCLES + taps * BORDER_START_CYCLES) + stores,
         "tap write-back": WRITEBACK_CYCLES,
     }
@@ -97,8 +125,17 @@ def case_cycles(path=CASE, correlators=LIMIT_CORRELATORS):
             old = [d for delays in chains for d in delays[first:min(first + group, k - 1)]]
             gram += span(new + old) + GRAM_TURN_CYCLES
         if k < taps:
-            for index in range(k):
-                residual += span([sorted(delays[:k])[index] for delays in chains]) + RESIDUAL_TURN_CYCLES
+            plans = [sweep_plan([1] * k, correlators) for _ in chains]
+            for index in range(max(len(plan) for plan in plans)):
+                used = []
+                for delays, plan in zip(chains, plans):
+                    if index < len(plan):
+                        ordered = sorted(delays[:k])
+                        used.append(ordered[plan[index][0]])
+                        if plan[index][2] is not None:
+                            used.append(ordered[plan[index][2][0]])
+                            residual += CHAINED_TURN_CYCLES
+                residual += span(used) + RESIDUAL_TURN_CYCLES
     parts = acquisition_parts(correlators, taps)
     parts["atom sweeps"] = atom
     parts["Gram sweeps"] = gram

@@ -24,15 +24,37 @@ def delay_groups(support, taps):
     return [(delay, sorted(groups[delay])) for delay in sorted(groups)]
 
 
-def residual_sweeps(snapshot, support, taps, correlators=4):
-    """Recompute the residual snapshot from y, one sweep per min(N, 4) taps of a delay group."""
+def plan_residual_sweeps(groups, correlators=4):
+    """Residual sweeps of one recompute as (delay, taps, chained), groups taken in ascending delay.
+
+    A group of more than min(N, 4) taps is split into sweeps of the lowest references. The
+    sweep that finishes a group also carries the next group when that group holds exactly
+    one tap and a correlator is left over, and the pair then counts as done.
+    """
     per_sweep = min(correlators, NUM_REFS)
     sweeps = []
-    for delay, group in delay_groups(support, taps):
-        for start in range(0, len(group), per_sweep):
-            sweeps.append((delay, group[start:start + per_sweep]))
-    for index, (delay, group) in enumerate(sweeps):
-        snapshot.residual_sweep(delay, group, first=index == 0, last=index == len(sweeps) - 1)
+    index = 0
+    while index < len(groups):
+        delay, group = groups[index]
+        chunks = [group[start:start + per_sweep] for start in range(0, len(group), per_sweep)]
+        for chunk in chunks[:-1]:
+            sweeps.append((delay, chunk, None))
+        chained = None
+        if index + 1 < len(groups) and len(groups[index + 1][1]) == 1 and len(chunks[-1]) < per_sweep:
+            next_delay, next_group = groups[index + 1]
+            chained = (next_delay,) + tuple(next_group[0])
+            index += 1
+        sweeps.append((delay, chunks[-1], chained))
+        index += 1
+    return sweeps
+
+
+def residual_sweeps(snapshot, support, taps, correlators=4):
+    """Recompute the residual snapshot from y, two delay groups a sweep where they pair."""
+    sweeps = plan_residual_sweeps(delay_groups(support, taps), correlators)
+    for index, (delay, group, chained) in enumerate(sweeps):
+        snapshot.residual_sweep(delay, group, first=index == 0, last=index == len(sweeps) - 1,
+                                chained=chained)
     return len(sweeps)
 
 

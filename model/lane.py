@@ -181,16 +181,26 @@ class Snapshot:
 
     # residual sweep
 
-    def residual_sweep(self, delay, taps, first, last):
-        """taps: list of (ref, h_i, h_q) at this delay, references ascending."""
+    def residual_sweep(self, delay, taps, first, last, chained=None):
+        """taps: list of (ref, h_i, h_q) at this delay, references ascending.
+
+        chained: (delay, ref, h_i, h_q) of a one-tap group at a larger delay that shares the
+        sweep, or None. Both groups enter one accumulation before the single rounding.
+        """
         if first:
             acc_i = self.y_i << 15
             acc_q = self.y_q << 15
         else:
             acc_i = self.r_i << 16
             acc_q = self.r_q << 16
-        for ref, h_i, h_q in taps:
-            a_i, a_q = self.atom(ref, delay)
+        terms = [(ref, delay, h_i, h_q) for ref, h_i, h_q in taps]
+        if chained is not None:
+            chained_delay, chained_ref, chained_i, chained_q = chained
+            if chained_delay <= delay:
+                raise ValueError("a chained group must lie above the sweep's own delay")
+            terms.append((chained_ref, chained_delay, chained_i, chained_q))
+        for ref, tap_delay, h_i, h_q in terms:
+            a_i, a_q = self.atom(ref, tap_delay)
             acc_i = acc_i - (h_i * a_i - h_q * a_q)
             acc_q = acc_q - (h_i * a_q + h_q * a_i)
         self.r_i = wrap(round_shift(acc_i, 16), 16)

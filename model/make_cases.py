@@ -276,8 +276,8 @@ def case_pursuit():
 
     # Reference 1 is muted. Chain 0 also hears it, and chain 1 hears nothing else and no noise,
     # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 3 has
-    # both its taps at one delay, so it has one residual sweep where chains 0 and 2 have two,
-    # and its block exponent must come from its own last sweep.
+    # both its taps in one group at one delay, while chains 0 and 2 chain their two delays in
+    # one residual sweep.
 
     # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16

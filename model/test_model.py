@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import budget  # noqa: E402
 import estimator_math as em  # noqa: E402
-from estimator import ChainPursuit, ChainTracker, load_taps  # noqa: E402
-from formats import round_shift, saturate  # noqa: E402
+from estimator import ChainPursuit, ChainTracker, load_taps, plan_residual_sweeps  # noqa: E402
+from formats import round_shift, saturate, wrap  # noqa: E402
 from lane import Snapshot, TapBank, block_exponent, cancel, commit_sample, pass_cycles  # noqa: E402
 from registers import Estimator, Lane, image_to_slots, slots_to_image  # noqa: E402
 
@@ -253,8 +253,8 @@ def test_budgets(monkeypatch):
     print("worst-case acquisition %d cycles" % total)
     assert total <= budget.LIMIT and budget.main() == 0
 
-    # A bordering 2,000 cycles a chain slower must push the worst case over the limit.
-    monkeypatch.setattr(budget, "BORDER_CYCLES", budget.BORDER_CYCLES + 2000)
+    # A bordering 16,000 cycles a chain slower must push the worst case over the limit.
+    monkeypatch.setattr(budget, "BORDER_CYCLES", budget.BORDER_CYCLES + 16000)
     print("with slower bordering: %d cycles" % budget.acquisition_cycles(4))
     assert budget.main() == 1
 
@@ -313,3 +313,49 @@ def test_partial_residuals_cancel_across_groups():
     assert int(snapshot.r_i[hit + 1]) == -150
     # The exponent follows the true residual (peak 150 at half scale), not a partial one.
     assert snapshot.exponent == block_exponent(np.array([150]), np.array([0]))
+
+
+def test_chained_sweep_rounds_once():
+    # Two one-tap groups 3 apart: the chained sweep must equal one accumulation with one
+    # rounding, and separate sweeps must differ from it on some samples by one LSB at most.
+    rng = np.random.default_rng(11)
+    stream = 255 + 512
+    ref_i = rng.integers(-20000, 20000, (stream, 4))
+    ref_q = rng.integers(-20000, 20000, (stream, 4))
+    rx_i = rng.integers(-20000, 20000, stream)
+    rx_q = rng.integers(-20000, 20000, stream)
+    low = (1, 2345, -678)
+    high = (2, -4321, 987)
+    chained = Snapshot(ref_i, ref_q, rx_i, rx_q, 255)
+    chained.residual_sweep(40, [low], True, True, chained=(43,) + high)
+    a_i, a_q = chained.atom(low[0], 40)
+    b_i, b_q = chained.atom(high[0], 43)
+    acc_i = (chained.y_i << 15) - (low[1] * a_i - low[2] * a_q) - (high[1] * b_i - high[2] * b_q)
+    assert np.array_equal(chained.r_i, wrap(round_shift(acc_i, 16), 16))
+    separate = Snapshot(ref_i, ref_q, rx_i, rx_q, 255)
+    separate.residual_sweep(40, [low], True, False)
+    separate.residual_sweep(43, [high[0:3]], False, True)
+    difference = np.abs(separate.r_i - chained.r_i)
+    print("samples that the left-out rounding changes: %d of 512" % np.count_nonzero(difference))
+    assert difference.max() == 1 and np.count_nonzero(difference) > 0
+
+
+def test_residual_sweep_plan():
+    def groups(*sizes_at):
+        return [(delay, [(ref, 0, 0) for ref in range(size)]) for delay, size in sizes_at]
+
+    def shape(plan):
+        return [(delay, len(taps), None if chained is None else chained[0]) for delay, taps, chained in plan]
+
+    # one-tap groups pair in delay order, and an odd one is left alone
+    assert shape(plan_residual_sweeps(groups((3, 1), (4, 1), (100, 1), (255, 1), (256, 1)))) == \
+        [(3, 1, 4), (100, 1, 255), (256, 1, None)]
+    # a group of two takes a one-tap group along, a next group of two is never chained
+    assert shape(plan_residual_sweeps(groups((5, 2), (6, 1), (7, 1), (9, 2)))) == \
+        [(5, 2, 6), (7, 1, None), (9, 2, None)]
+    # no correlator is left after four taps, and at N = 2 a split group chains its last part
+    assert shape(plan_residual_sweeps(groups((5, 4), (6, 1)))) == [(5, 4, None), (6, 1, None)]
+    assert shape(plan_residual_sweeps(groups((5, 3), (6, 1)), correlators=2)) == [(5, 2, None), (5, 1, 6)]
+    # the worst case of k one-tap groups takes ceil(k / 2) sweeps at N = 4
+    assert [sweeps for sweeps, _ in budget.residual_sweeps(16, 4)] == [(k + 1) // 2 for k in range(1, 16)]
+
