@@ -206,7 +206,15 @@ module ec_est_control
   logic [3:0]  scan_mask;
   logic [7:0]  scan_delay;
   logic        scan_found;
-  logic        scan_more;
+  logic [1:0]  later_count;
+  logic        partner_found;
+  logic        partner_multi;
+  logic [7:0]  partner_delay;
+  logic [3:0]  partner_slot;
+  logic [1:0]  partner_ref;
+  logic        partner_ok;
+  logic        send_partner;
+  logic        partner_entry;
   logic [3:0]  scan_slot [4];
   logic [3:0]  send_mask;
   logic        send_last;
@@ -341,6 +349,16 @@ module ec_est_control
     end
   end
 
+  // Chain the next group when it is one tap and the lower group ends here with a correlator spare.
+  always_comb begin
+    int taken;
+    taken = 0;
+    for (int ref_index = 0; ref_index < 4; ref_index++) begin
+      taken = taken + int'(send_mask[ref_index]);
+    end
+    partner_ok = partner_found & ~partner_multi & ((residual_left[chain] & ~send_mask) == '0) & (taken < GROUP);
+  end
+
   // find the lane position of a slot from the taps of lower references and earlier slots
   always_comb begin
     position = 5'(check_count[held_ref]);
@@ -410,7 +428,7 @@ module ec_est_control
       end
       S_RESIDUAL_SEND: begin
         if (word_count == 5'd0) begin
-          tx_word = {OP_RESIDUAL, 10'd0, send_mask, send_last, residual_first[chain], 4'd0, residual_delay[chain]};
+          tx_word = {OP_RESIDUAL, send_partner ? {partner_ref, partner_delay} : 10'd0, send_mask, send_last, residual_first[chain], send_partner, 3'd0, residual_delay[chain]};
         end else if (word_count[0]) begin
           tx_word = 32'(signed'(result_value[17:0]));
         end else begin
@@ -605,7 +623,11 @@ module ec_est_control
       end
       S_RESIDUAL_SEND: begin
         result_read = (word_count == 5'd0) || !word_count[0];
-        result_index = (word_count == 5'd0) ? scan_slot[send_ref] : scan_slot[next_ref];
+        if (word_count == 5'd0) begin
+          result_index = partner_entry ? partner_slot : scan_slot[send_ref];
+        end else begin
+          result_index = partner_entry ? scan_slot[send_ref] : scan_slot[next_ref];
+        end
       end
       default: begin
       end
@@ -680,7 +702,14 @@ module ec_est_control
       scan_mask <= '0;
       scan_delay <= '0;
       scan_found <= 1'b0;
-      scan_more <= 1'b0;
+      later_count <= '0;
+      partner_found <= 1'b0;
+      partner_multi <= 1'b0;
+      partner_delay <= '0;
+      partner_slot <= '0;
+      partner_ref <= '0;
+      send_partner <= 1'b0;
+      partner_entry <= 1'b0;
       send_mask <= '0;
       send_last <= 1'b0;
       tap_buffer <= '0;
@@ -1069,7 +1098,9 @@ module ec_est_control
             got_opcode <= OP_DONE;
             slot <= '0;
             scan_found <= 1'b0;
-            scan_more <= 1'b0;
+            later_count <= '0;
+            partner_found <= 1'b0;
+            partner_multi <= 1'b0;
             scan_mask <= '0;
             state <= S_RESIDUAL_SCAN;
           end
@@ -1107,10 +1138,21 @@ module ec_est_control
           end
         end
 
-        // check whether a later group remains
+        // count the later taps and find the lowest later group
         S_RESIDUAL_MORE: begin
           if (cur_valid && cur_delay > residual_delay[chain]) begin
-            scan_more <= 1'b1;
+            if (!later_count[1]) begin
+              later_count <= later_count + 2'd1;
+            end
+            if (!partner_found || cur_delay < partner_delay) begin
+              partner_found <= 1'b1;
+              partner_multi <= 1'b0;
+              partner_delay <= cur_delay;
+              partner_slot <= slot[3:0];
+              partner_ref <= cur_ref;
+            end else if (cur_delay == partner_delay) begin
+              partner_multi <= 1'b1;
+            end
           end
           slot <= slot + 5'd1;
           if (slot == 5'd15) begin
@@ -1125,7 +1167,9 @@ module ec_est_control
         end
 
         S_RESIDUAL_READ: begin
-          send_last <= !scan_more && ((residual_left[chain] & ~send_mask) == '0);
+          send_partner <= partner_ok;
+          partner_entry <= partner_ok;
+          send_last <= ((residual_left[chain] & ~send_mask) == '0) && (later_count == (partner_ok ? 2'd1 : 2'd0));
           word_count <= '0;
           send_ref <= first_ref(send_mask);
           state <= S_RESIDUAL_SEND;
@@ -1142,12 +1186,19 @@ module ec_est_control
             if (residual_delay[chain] < window_low) begin
               window_low <= residual_delay[chain];
             end
-            if (residual_delay[chain] > window_high) begin
+            if (send_partner && partner_delay > window_high) begin
+              window_high <= partner_delay;
+            end else if (!send_partner && residual_delay[chain] > window_high) begin
               window_high <= residual_delay[chain];
             end
+          end else if (!word_count[0] && partner_entry) begin
+            partner_entry <= 1'b0;
           end else if (!word_count[0]) begin
             send_ref <= next_ref;
             if ((send_mask & ~((4'd2 << send_ref) - 4'd1)) == '0) begin
+              if (send_partner) begin
+                residual_delay[chain] <= partner_delay;
+              end
               residual_left[chain] <= residual_left[chain] & ~send_mask;
               residual_first[chain] <= 1'b0;
               wait_mask[chain] <= 1'b1;
@@ -1175,7 +1226,9 @@ module ec_est_control
             view_chain <= first_chain(chain_set);
             slot <= '0;
             scan_found <= 1'b0;
-            scan_more <= 1'b0;
+            later_count <= '0;
+            partner_found <= 1'b0;
+            partner_multi <= 1'b0;
             scan_mask <= '0;
             state <= S_RESIDUAL_SCAN;
           end

@@ -108,6 +108,7 @@ module ec_lane (
   logic [7:0]       residual_delay;
   logic             residual_first;
   logic             residual_last;
+  logic             residual_chained;
   logic [2:0]       residual_count;
   logic [3:0][1:0]  residual_ref;
   logic [3:0][17:0] residual_re;
@@ -139,6 +140,7 @@ module ec_lane (
     .residual_delay (residual_delay),
     .residual_first (residual_first),
     .residual_last  (residual_last),
+    .residual_chained (residual_chained),
     .residual_count (residual_count),
     .residual_ref   (residual_ref),
     .residual_re    (residual_re),
@@ -251,6 +253,7 @@ module ec_lane (
     .residual_delay (residual_delay),
     .residual_first (residual_first),
     .residual_last  (residual_last),
+    .residual_chained (residual_chained),
     .residual_count (residual_count),
     .residual_ref   (residual_ref),
     .residual_re    (residual_re),

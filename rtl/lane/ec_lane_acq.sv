@@ -32,6 +32,7 @@ module ec_lane_acq
   input  logic [7:0]        residual_delay,
   input  logic              residual_first,
   input  logic              residual_last,
+  input  logic              residual_chained,
   input  logic [2:0]        residual_count,
   input  logic [3:0][1:0]   residual_ref,
   input  logic [3:0][17:0]  residual_re,
@@ -317,10 +318,18 @@ module ec_lane_acq
   logic        residual_in;
   logic        residual_enable;
   logic [2:0][31:0] atom_hold;
+  logic        copy_enable;
+  logic        copy_write;
+  logic [7:0]  chain_gap;
+  logic        chain_near;
+  logic [31:0] near_sample;
 
+  // A chained residual sweep copies its higher group's reference like an atom sweep.
   assign atom_n = 11'(bc_pos) + 11'(atom_delay) - 11'd255;
   assign atom_in = ~atom_n[10] & ~atom_n[9];
   assign atom_enable = sweep_word & in_atom & atom_in;
+  assign copy_enable = sweep_word & (in_atom | (in_residual & residual_chained)) & atom_in;
+  assign copy_write = copy_enable & (atom_n[1:0] == 2'd3);
   assign residual_n = 11'(bc_pos) + 11'(residual_delay) - 11'd255;
   assign residual_in = ~residual_n[10] & ~residual_n[9];
   assign residual_enable = sweep_word & in_residual & residual_in;
@@ -404,7 +413,23 @@ module ec_lane_acq
   logic [GRAM_SLOTS-1:0] gram_last;
   logic [31:0]           gram_sample [GRAM_SLOTS];
   logic [GRAM_SLOTS-1:0] ring_want;
+  logic [GRAM_SLOTS-1:0] ring_step;
+  logic [7:0]            fetch_word_first;
   logic [6:0]            ring_word [GRAM_SLOTS];
+  logic [7:0]            copy_words;
+  logic                  chain_fetch;
+
+  // count the copied words of a chained sweep
+  always_ff @(posedge clk) begin
+    if (residual_cmd) begin
+      copy_words <= 8'd0;
+    end else if (copy_write) begin
+      copy_words <= copy_words + 8'd1;
+    end
+  end
+
+  // Ring 0 reads a chained sweep's copy in any cycle without a copy write, once the word is whole.
+  assign chain_fetch = (mode == RESIDUAL) & residual_chained & (fetch_word_first < copy_words) & ~copy_write;
 
   // Each ring holds two words of the atom copy and reads its next word in its own turn of four.
   // Its first two words arrive within the eight cycles that the link leaves between message and stream.
@@ -425,18 +450,23 @@ module ec_lane_acq
     assign gram_enable[k] = sweep_word & in_gram & gram_active[k] & in_range;
     assign gram_first[k] = n[8:0] == 9'd0;
     assign gram_last[k] = n[8:0] == 9'd511;
-    assign used_next = used + 10'(gram_enable[k]);
+    assign ring_step[k] = gram_enable[k] | ((k == 0) & residual_enable & residual_chained);
+    assign used_next = used + 10'(ring_step[k]);
 
     // A word may be fetched once the word two places before it has been used up. Both outcomes of
     // this cycle's sample are compared ahead, to keep the broadcast position off the address path.
     assign room_idle = fetch_word <= 8'(used[9:2]) + 8'd1;
     assign room_used = fetch_word <= 8'(used_plus[9:2]) + 8'd1;
     assign used_plus = used + 10'd1;
-    assign ring_want[k] = (gram_turn == 2'(k)) & ~fetch_word[7] & (gram_enable[k] ? room_used : room_idle) & (mode == GRAM) & gram_active[k];
+    assign ring_want[k] = ~fetch_word[7] & (ring_step[k] ? room_used : room_idle) & (((gram_turn == 2'(k)) & (mode == GRAM) & gram_active[k]) | ((k == 0) & chain_fetch));
     assign ring_word[k] = fetch_word[6:0];
 
+    if (k == 0) begin : g_first
+      assign fetch_word_first = fetch_word;
+    end
+
     always_ff @(posedge corr_clk) begin
-      if (gram_cmd) begin
+      if (gram_cmd || residual_cmd) begin
         used <= 10'd0;
         fetch_word <= 8'd0;
       end else begin
@@ -562,6 +592,9 @@ module ec_lane_acq
         corr_a_re[j] = $signed(residual_re[j % 4]);
         corr_a_im[j] = $signed(residual_im[j % 4]);
         corr_b[j] = x;
+        if (j == 0 && residual_chained) begin
+          corr_b[j] = chain_near ? near_sample : gram_sample[0];
+        end
       end
     end
 
@@ -586,7 +619,7 @@ module ec_lane_acq
   end
 
   // gate the correlator bank
-  assign corr_clock_on = ~rst_n | (mode == PASS) | (mode == ATOM) | (mode == GRAM) | (mode == RESIDUAL) | gram_cmd;
+  assign corr_clock_on = ~rst_n | (mode == PASS) | (mode == ATOM) | (mode == GRAM) | (mode == RESIDUAL) | gram_cmd | residual_cmd;
 
   ec_clock_gate u_corr_gate (
     .clk       (clk),
@@ -596,17 +629,13 @@ module ec_lane_acq
   );
 
   // copy the atom
-  logic        atom_write;
-
-  assign atom_write = atom_enable & (atom_n[1:0] == 2'd3);
-
   for (genvar part = 0; part < 3; part++) begin : g_atom_hold
     logic        part_clk;
     logic [31:0] part_word;
 
     ec_clock_gate u_gate (
       .clk       (clk),
-      .enable    (atom_enable & (atom_n[1:0] == 2'(part))),
+      .enable    (copy_enable & (atom_n[1:0] == 2'(part))),
       .scan_en   (scan_en),
       .gated_clk (part_clk)
     );
@@ -617,6 +646,30 @@ module ec_lane_acq
 
     assign atom_hold[part] = part_word;
   end
+
+  // delay the chained reference
+  logic        line_clk;
+  logic [31:0] line [7];
+
+  assign chain_gap = atom_delay - residual_delay;
+  assign chain_near = chain_gap[7:3] == 5'd0;
+
+  ec_clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (sweep_word & in_residual & residual_chained & chain_near),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line[0] <= ref_word[atom_ref];
+    for (int k = 1; k < 7; k++) begin
+      line[k] <= line[k - 1];
+    end
+  end
+
+  // A gap below eight is too short for the buffer, so the sample comes from the line.
+  assign near_sample = line[3'(chain_gap[2:0] - 3'd1)];
 
   // update the residual
   logic [2:0]        update_valid;
@@ -1183,7 +1236,7 @@ module ec_lane_acq
       corrbuf_enable = 1'b1;
       corrbuf_write = 1'b1;
       corrbuf_addr = rounder_candidate[9:2];
-    end else if (atom_write) begin
+    end else if (copy_write) begin
       corrbuf_enable = 1'b1;
       corrbuf_write = 1'b1;
       corrbuf_addr = {1'b0, atom_n[8:2]};

@@ -22,6 +22,7 @@ module ec_lane_link_rx
   output logic [7:0]       residual_delay,
   output logic             residual_first,
   output logic             residual_last,
+  output logic             residual_chained,
   output logic [2:0]       residual_count,
   output logic [3:0][1:0]  residual_ref,
   output logic [3:0][17:0] residual_re,
@@ -42,6 +43,7 @@ module ec_lane_link_rx
   logic             header;
   logic             payload_last;
   logic [3:0]       mask;
+  logic             chained;
   logic [2:0]       mask_count;
   logic [3:0][1:0]  mask_ref;
   logic [3:0]       header_length;
@@ -53,12 +55,14 @@ module ec_lane_link_rx
   assign opcode = data[31:28];
   assign payload_last = valid & (remaining == 4'd1);
 
-  // list the references of a residual group in ascending order
+  // list the references of a residual sweep, the chained tap first
   assign mask = data[17:14];
+  assign chained = data[11];
 
   always_comb begin
-    mask_count = 3'd0;
+    mask_count = 3'(chained);
     mask_ref = '0;
+    mask_ref[0] = data[27:26];
     for (int r = 0; r < 4; r++) begin
       if (mask[r]) begin
         mask_ref[mask_count[1:0]] = 2'(r);
@@ -107,8 +111,13 @@ module ec_lane_link_rx
           residual_delay <= data[7:0];
           residual_first <= data[12];
           residual_last <= data[13];
+          residual_chained <= chained;
           residual_count <= mask_count;
           residual_ref <= mask_ref;
+          if (chained) begin
+            atom_ref <= data[27:26];
+            atom_delay <= data[25:18];
+          end
         end
         OP_TAP_WRITE: begin
           write_ref <= data[9:8];
