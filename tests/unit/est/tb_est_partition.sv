@@ -34,10 +34,13 @@ module tb_est_partition;
   // lane model state
   localparam logic [32:0] IDLE = {1'b1, 32'd0};
 
-  // TAPS entries that the residual sweeps carry, h_I and h_Q of each reference in sweep order. Lane 1
-  // has its second atom at delay 7, so it needs one more sweep than the others after atoms two and three.
-  localparam int RESIDUAL_TAPS [6] = '{0, 4, 5, 8, 9, 10};
-  localparam int RESIDUAL_TAPS_LANE1 [6] = '{0, 4, 5, 8, 10, 9};
+  // TAPS entries that the residual sweeps carry, h_I and h_Q of each tap in sweep order, a chained
+  // tap first. Lane 1 has its second atom at delay 7 and lane 2 at delay 6, so after the third atom
+  // each needs one sweep more than lanes 0 and 3. Lane 2's delay-6 group then holds two taps and is
+  // not chained.
+  localparam int RESIDUAL_TAPS [6] = '{0, 4, 5, 10, 8, 9};
+  localparam int RESIDUAL_TAPS_LATE [6] = '{0, 5, 4, 10, 8, 9};
+  localparam int RESIDUAL_TAPS_LANE2 [6] = '{0, 5, 4, 8, 10, 9};
 
   logic [32:0]  outbox [4][$];
   int           expect_words [4];
@@ -91,7 +94,7 @@ module tb_est_partition;
 
   function automatic int atom_index(input int lane, input logic [1:0] ref_index, input logic [7:0] delay);
     if (ref_index == 2'd0 && delay == 8'd5) return 0;
-    if (ref_index == 2'd2 && delay == ((lane == 1) ? 8'd7 : 8'd5)) return 1;
+    if (ref_index == 2'd2 && delay == ((lane == 1) ? 8'd7 : (lane == 2) ? 8'd6 : 8'd5)) return 1;
     if (ref_index == 2'd0 && delay == 8'd6) return 2;
     return -1;
   endfunction
@@ -213,7 +216,7 @@ module tb_est_partition;
   function automatic int payload_length(input logic [31:0] header);
     case (header[31:28])
       4'd4: return int'(header[3:0]);
-      4'd5: return 2 * $countones(header[17:14]);
+      4'd5: return 2 * ($countones(header[17:14]) + int'(header[11]));
       4'd6: return 2;
       default: return 0;
     endcase
@@ -366,7 +369,7 @@ module tb_est_partition;
     for (int lane = 0; lane < 4; lane++) begin
       for (int slot = 0; slot < 3; slot++) begin
         read_reg(8'(8'h20 + 16 * lane + slot), value);
-        check($sformatf("chain %0d slot %0d key", lane, slot), value, {1'b1, slot == 1 ? 2'd2 : 2'd0, slot == 2 ? 8'd6 : (slot == 1 && lane == 1) ? 8'd7 : 8'd5, 21'd0});
+        check($sformatf("chain %0d slot %0d key", lane, slot), value, {1'b1, slot == 1 ? 2'd2 : 2'd0, slot == 2 ? 8'd6 : (slot == 1 && lane == 1) ? 8'd7 : (slot == 1 && lane == 2) ? 8'd6 : 8'd5, 21'd0});
         read_reg(8'(8'h60 + 16 * lane + slot), value);
         check($sformatf("chain %0d slot %0d h_I", lane, slot), value, TAPS[8 + slot][31:0]);
         read_reg(8'(8'ha0 + 16 * lane + slot), value);
@@ -383,35 +386,36 @@ module tb_est_partition;
     read_reg(8'h07, value);
     $display("acquisition took %0d cycles", value);
 
-    // check the residual headers: one group after atoms one and two, groups at delays 5 and 6 after the third
-    check("residual sweeps", 32'(residual_headers[0].size()), 32'd4);
-    if (residual_headers[0].size() == 4) begin
-      check("residual 1", residual_headers[0][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 4'd0, 8'd5});
-      check("residual 2", residual_headers[0][1], {4'd5, 10'd0, 4'b0101, 1'b1, 1'b1, 4'd0, 8'd5});
-      check("residual 3", residual_headers[0][2], {4'd5, 10'd0, 4'b0101, 1'b0, 1'b1, 4'd0, 8'd5});
-      check("residual 4", residual_headers[0][3], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b0, 4'd0, 8'd6});
+    // check the residual headers: one group after atoms one and two, and the delay-5 group chained with delay 6 after the third
+    check("residual sweeps", 32'(residual_headers[0].size()), 32'd3);
+    if (residual_headers[0].size() == 3) begin
+      check("residual 1", residual_headers[0][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 1'b0, 3'd0, 8'd5});
+      check("residual 2", residual_headers[0][1], {4'd5, 10'd0, 4'b0101, 1'b1, 1'b1, 1'b0, 3'd0, 8'd5});
+      check("residual 3", residual_headers[0][2], {4'd5, 2'd0, 8'd6, 4'b0101, 1'b1, 1'b1, 1'b1, 3'd0, 8'd5});
     end
 
-    // Lane 1 has its own groups, takes last on its own last sweep, and lane 0 gets nothing in the sweeps that only lane 1 needs.
-    $display("checking the residual sweeps of lane 1 against lane 0");
-    check("lane 1 residual sweeps", 32'(residual_headers[1].size()), 32'd6);
-    if (residual_headers[1].size() == 6 && residual_headers[0].size() == 4) begin
-      check("lane 1 residual 1", residual_headers[1][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 4'd0, 8'd5});
-      check("lane 1 residual 2", residual_headers[1][1], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b1, 4'd0, 8'd5});
-      check("lane 1 residual 3", residual_headers[1][2], {4'd5, 10'd0, 4'b0100, 1'b1, 1'b0, 4'd0, 8'd7});
-      check("lane 1 residual 4", residual_headers[1][3], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b1, 4'd0, 8'd5});
-      check("lane 1 residual 5", residual_headers[1][4], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b0, 4'd0, 8'd6});
-      check("lane 1 residual 6", residual_headers[1][5], {4'd5, 10'd0, 4'b0100, 1'b1, 1'b0, 4'd0, 8'd7});
+    // Lanes 1 and 2 take last on their own last sweep, and lanes 0 and 3 get nothing in the sweep that only they need.
+    $display("checking the residual sweeps of lanes 1 and 2 against lane 0");
+    check("lane 1 residual sweeps", 32'(residual_headers[1].size()), 32'd4);
+    check("lane 2 residual sweeps", 32'(residual_headers[2].size()), 32'd4);
+    if (residual_headers[1].size() == 4 && residual_headers[2].size() == 4 && residual_headers[0].size() == 3) begin
+      check("lane 1 residual 1", residual_headers[1][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 1'b0, 3'd0, 8'd5});
+      check("lane 1 residual 2", residual_headers[1][1], {4'd5, 2'd2, 8'd7, 4'b0001, 1'b1, 1'b1, 1'b1, 3'd0, 8'd5});
+      check("lane 1 residual 3", residual_headers[1][2], {4'd5, 2'd0, 8'd6, 4'b0001, 1'b0, 1'b1, 1'b1, 3'd0, 8'd5});
+      check("lane 1 residual 4", residual_headers[1][3], {4'd5, 10'd0, 4'b0100, 1'b1, 1'b0, 1'b0, 3'd0, 8'd7});
+      check("lane 2 residual 2", residual_headers[2][1], {4'd5, 2'd2, 8'd6, 4'b0001, 1'b1, 1'b1, 1'b1, 3'd0, 8'd5});
+      check("lane 2 residual 3", residual_headers[2][2], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b1, 1'b0, 3'd0, 8'd5});
+      check("lane 2 residual 4", residual_headers[2][3], {4'd5, 10'd0, 4'b0101, 1'b1, 1'b0, 1'b0, 3'd0, 8'd6});
       check("lane 0 residual 1 sweep", 32'(residual_sweep[0][0]), 32'(residual_sweep[1][0]));
       check("lane 0 residual 2 sweep", 32'(residual_sweep[0][1]), 32'(residual_sweep[1][1]));
-      check("lane 0 residual 3 sweep", 32'(residual_sweep[0][2]), 32'(residual_sweep[1][3]));
-      check("lane 0 residual 4 sweep", 32'(residual_sweep[0][3]), 32'(residual_sweep[1][4]));
-      check("lane 1 sweep of its own", 32'(residual_sweep[1][2]), 32'(residual_sweep[1][1] + 1));
-      check("lane 1 last sweep of its own", 32'(residual_sweep[1][5]), 32'(residual_sweep[1][4] + 1));
+      check("lane 0 residual 3 sweep", 32'(residual_sweep[0][2]), 32'(residual_sweep[1][2]));
+      check("lane 2 residual 3 sweep", 32'(residual_sweep[2][2]), 32'(residual_sweep[1][2]));
+      check("lane 1 last sweep of its own", 32'(residual_sweep[1][3]), 32'(residual_sweep[1][2] + 1));
+      check("lane 2 last sweep of its own", 32'(residual_sweep[2][3]), 32'(residual_sweep[1][3]));
       for (int lane = 0; lane < 4; lane++) begin
         for (int index = 0; index < residual_sweep[lane].size(); index++) begin
-          if (lane != 1 && (residual_sweep[lane][index] == residual_sweep[1][2] || residual_sweep[lane][index] == residual_sweep[1][5])) begin
-            $display("FAIL lane %0d was sent a residual header in a sweep that only lane 1 needs", lane);
+          if (lane != 1 && lane != 2 && residual_sweep[lane][index] == residual_sweep[1][3]) begin
+            $display("FAIL lane %0d was sent a residual header in a sweep that only lanes 1 and 2 need", lane);
             errors++;
           end
         end
@@ -424,7 +428,7 @@ module tb_est_partition;
       if (residual_words[lane].size() == 12) begin
         for (int tap = 0; tap < 6; tap++) begin
           int entry;
-          entry = (lane == 1) ? RESIDUAL_TAPS_LANE1[tap] : RESIDUAL_TAPS[tap];
+          entry = (lane == 1) ? RESIDUAL_TAPS_LATE[tap] : (lane == 2) ? RESIDUAL_TAPS_LANE2[tap] : RESIDUAL_TAPS[tap];
           check($sformatf("lane %0d residual tap %0d h_I", lane, tap), residual_words[lane][2 * tap], TAPS[entry][31:0]);
           check($sformatf("lane %0d residual tap %0d h_Q", lane, tap), residual_words[lane][2 * tap + 1], TAPS[entry][63:32]);
         end

@@ -15,6 +15,14 @@ GROUP_DELAY = 5
 GROUP_TAPS = {1: (12288, 4096), 2: (-300, 150)}
 SECOND_DELAY = 17
 SECOND_TAPS = {0: (700, -1100), 3: (-400, 90)}
+# Chained sweeps as (lower ref, lower delay, lower tap, higher ref, higher delay, higher tap),
+# with gaps at both ends of the correlation buffer's range and of the delay line's.
+CHAINED = [
+    (3, 40, (900, -250), 1, 48, (-650, 1200)),
+    (0, 60, (-1500, 400), 2, 67, (300, 800)),
+    (1, 100, (2000, 1000), 3, 101, (-900, -700)),
+    (2, 30, (-700, 1300), 0, 255, (1100, -600)),
+]
 
 
 def wrap(value, bits):
@@ -215,11 +223,37 @@ def main():
             out_q.append(wrap(round_shift(acc_q, 16), 16))
         return out_i, out_q
 
+    # A chained sweep adds both groups' products before its one rounding.
+    def chained_sweep(base_i, base_q, low_ref, low_delay, low_tap, high_ref, high_delay, high_tap):
+        out_i = []
+        out_q = []
+        for n in range(512):
+            acc_i = base_i[n] << 16
+            acc_q = base_q[n] << 16
+            for ref, delay, (h_i, h_q) in ((low_ref, low_delay, low_tap), (high_ref, high_delay, high_tap)):
+                x_i, x_q = snapshot(ref, n - delay)
+                acc_i -= h_i * x_i - h_q * x_q
+                acc_q -= h_i * x_q + h_q * x_i
+            out_i.append(wrap(round_shift(acc_i, 16), 16))
+            out_q.append(wrap(round_shift(acc_q, 16), 16))
+        return out_i, out_q
+
     mid_i, mid_q = residual_sweep(y_i, y_q, 15, GROUP_DELAY, GROUP_TAPS)
     messages.append((9 << 28) | exponent)
     new_i, new_q = residual_sweep(mid_i, mid_q, 16, SECOND_DELAY, SECOND_TAPS)
+    messages.append((9 << 28) | exponent)
+    chained_words = []
+    for index, (low_ref, low_delay, low_tap, high_ref, high_delay, high_tap) in enumerate(CHAINED):
+        last = index == len(CHAINED) - 1
+        new_i, new_q = chained_sweep(new_i, new_q, low_ref, low_delay, low_tap, high_ref, high_delay, high_tap)
+        header = (5 << 28) | (high_ref << 26) | (high_delay << 18) | (1 << (14 + low_ref)) | (last << 13) | (1 << 11) | low_delay
+        chained_words += [header, high_tap[0], high_tap[1], low_tap[0], low_tap[1]]
+        messages.append((9 << 28) | (block_exponent(new_i + new_q) if last else exponent))
     new_exponent = block_exponent(new_i + new_q)
-    messages.append((9 << 28) | new_exponent)
+    write_lines(args.out / "chained.hex", 32, chained_words, script)
+    write_lines(args.out / "res_snap.hex", 64,
+                [(pack(new_i[2 * a + 1], new_q[2 * a + 1]) << 32) | pack(new_i[2 * a], new_q[2 * a]) for a in range(256)],
+                script)
     messages += correlation_words(new_i, new_q, new_exponent, 2 * args.correlators // 4)
 
     commands = [CAPTURE_START, atom_ref, atom_delay, len(old_atoms)]

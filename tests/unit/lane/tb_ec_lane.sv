@@ -78,6 +78,8 @@ module tb_ec_lane;
   logic [127:0] snap [767];
   logic [31:0]  messages [1400];
   logic [31:0]  params [32];
+  logic [31:0]  chained [20];
+  logic [63:0]  res_snap [256];
   string        folder;
   int           samples;
   int           capture_start;
@@ -235,6 +237,24 @@ module tb_ec_lane;
     end
   endtask
 
+  // compare the stored residual with the model, word by word
+  task automatic check_residual_snapshot();
+    int wrong;
+    wrong = 0;
+    for (int a = 0; a < 256; a++) begin
+      if (dut.u_acq.u_residual.u_macro.memory[a] !== res_snap[a]) begin
+        if (wrong < 4) begin
+          $display("ERROR: residual snapshot word %0d is %h, expected %h", a, dut.u_acq.u_residual.u_macro.memory[a], res_snap[a]);
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      errors++;
+    end
+    $display("residual snapshot after the chained sweeps: %0d of 256 words wrong", wrong);
+  endtask
+
   task automatic stream_idle();
     @(negedge clk_core);
     bc_valid = 1'b0;
@@ -298,6 +318,8 @@ module tb_ec_lane;
     $readmemh({folder, "/res_b.hex"}, res_b);
     $readmemh({folder, "/snap.hex"}, snap);
     $readmemh({folder, "/messages.hex"}, messages);
+    $readmemh({folder, "/chained.hex"}, chained);
+    $readmemh({folder, "/res_snap.hex"}, res_snap);
     samples = params[0];
     capture_start = params[2];
     if (params[1] != ec_pkg::NUM_CORRELATORS) begin
@@ -364,14 +386,26 @@ module tb_ec_lane;
         stream_segment(0, 767, 2, 0);
         stream_idle();
         expect_words(1, "first residual DONE");
-        send_link({4'd5, 10'd0, 4'(params[19]), 2'b10, 4'd0, 8'(params[18])});
+        send_link({4'd5, 10'd0, 4'(params[19]), 2'b00, 4'd0, 8'(params[18])});
         for (int k = 0; k < 4; k++) begin
           send_link(params[20 + k]);
         end
         repeat (12) @(negedge clk_core);
         stream_segment(0, 767, 2, 0);
         stream_idle();
-        expect_words(1, "last residual DONE");
+        expect_words(1, "second residual DONE");
+
+        // chained residual sweeps, the last one flagged last
+        for (int sweep = 0; sweep < 4; sweep++) begin
+          for (int k = 0; k < 5; k++) begin
+            send_link(chained[5 * sweep + k]);
+          end
+          repeat (12) @(negedge clk_core);
+          stream_segment(0, 767, 2, 0);
+          stream_idle();
+          expect_words(1, "chained residual DONE");
+        end
+        check_residual_snapshot();
 
         // correlate the new residual
         send_link({4'd2, 28'd0});
