@@ -145,10 +145,10 @@ address  name           access reset contents
 0x17B
 ======== ============== ====== ===== ===================================================================
 
-After a pass, ``CORR_DATA`` reads the pass's c16 values. An atom sweep overwrites words
-0 to 127 of the correlation buffer (delays 0 to 127) with a copy of the atom, and a
-regressor capture in tracking overwrites words 0 to 7, so those candidates show the
-last pass only until the next sweep or capture. To read a whole pass, use
+After a pass, ``CORR_DATA`` reads the pass's c16 values. An atom sweep or a chained
+residual sweep overwrites words 0 to 127 of the correlation buffer (delays 0 to 127)
+with a copy of one reference, and a regressor capture in tracking overwrites words 0 to
+7, so those candidates show the last pass only until the next sweep or capture. To read a whole pass, use
 ``START_PASS`` and read before you start another command or tracking.
 
 Estimator
