@@ -806,8 +806,8 @@ sample becomes sample 0, so a testbench needs no control over the capture start.
 The cases hold for every N except the correlation case's ``CYCLE_LIMIT`` word, which is
 T_pass(N) (``pass_cycles`` in model/lane.py). The rounding of a residual sweep depends
 on how delay groups are split and chained, which differs with N only for a group of
-more than one tap. No delay group of the cases holds more than two taps, and none of two
-is followed by another group, so every N from 2 up plans the same sweeps. The generator runs
+more than one tap (chain 3 of the pursuit case chains its two-tap group at N = 4 but not
+at N = 2). The generator runs
 each pursuit twice, at N = 4 from one sample 0 and at N = 2 from another, and stops if
 the two results differ. The acquisition case's ``CYCLE_LIMIT`` is the requirement's
 2,300,000 cycles, which applies at N = 4 only.
@@ -820,9 +820,10 @@ latency             300 samples, 16 taps a chain at delays 0, 1, 2 and up to 255
                     after 256 zero samples
 correlation         one capture and one pass (``START_PASS``), expected 1,024 values a chain and the
                     block exponents
-pursuit             two echoes a chain, the second 40 dB below the first, ``MAX_TAPS`` 3 and a peak
-                    floor of 16, expected two taps a chain. Chain 3 has both at delay 64 in one
-                    group, and chains 0 and 2 chain their two delays in one residual sweep
+pursuit             echoes 20 and 40 dB below the first one, ``MAX_TAPS`` 4 and a peak floor of 16,
+                    expected two or three taps a chain. After the third tap chain 3 chains its two
+                    taps at delay 64 with delay 100 in one residual sweep where chain 0 needs two,
+                    so lane 3 writes nothing in the second sweep and must keep its exponent
 muted               reference 0 muted, ``MAX_TAPS`` 3 and no floor, where chain 3 hears only the muted
                     reference and ends with no taps on the Schur complement
 acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import estimator_math  # noqa: E402
-from estimator import ChainPursuit, ChainTracker, check_slots, load_taps  # noqa: E402
+from estimator import ChainPursuit, ChainTracker, check_slots, delay_groups, load_taps, plan_residual_sweeps  # noqa: E402
 from formats import pack_bus, pack_iq, round_shift, saturate  # noqa: E402
 from lane import Snapshot, TapBank, cancel, pass_cycles  # noqa: E402
 from registers import slots_to_image, taps_found_field  # noqa: E402
@@ -268,16 +268,17 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (2, 150, 0.005), (1, 40, 0.5)],
+        [(0, 10, 0.5), (3, 200, 0.05), (2, 150, 0.005), (1, 40, 0.5)],
         [(1, 0, 0.6), (1, 3, 0.3)],
         [(2, 255, 0.4), (0, 30, 0.004)],
-        [(3, 64, 0.5), (2, 64, 0.005)],
+        [(3, 64, 0.5), (0, 100, 0.05), (2, 64, 0.005)],
     ]
 
     # Reference 1 is muted. Chain 0 also hears it, and chain 1 hears nothing else and no noise,
-    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 3 has
-    # both its taps in one group at one delay, while chains 0 and 2 chain their two delays in
-    # one residual sweep.
+    # so its residual is zero, its exponent 15 and no candidate reaches the floor. After the
+    # third tap chain 0 needs two residual sweeps, while chain 3 chains its two-tap group at
+    # delay 64 with delay 100 in one, so its lane writes nothing in the second sweep and must
+    # keep its exponent.
 
     # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16
@@ -289,8 +290,11 @@ def case_pursuit():
         assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
         if chain == 1:
             assert pursuit.snapshot.exponent == 15
+        if chain in (0, 3):
+            plan = plan_residual_sweeps(delay_groups(pursuit.support, pursuit.taps), CORRELATORS)
+            assert len(plan) == (2 if chain == 0 else 1), "chain %d takes %d sweeps" % (chain, len(plan))
 
-    found, pursuits = run_pursuit("pursuit", 3003, channels, (1,), [1.0, 0.0, 1.0, 1.0], 3, floor, 0, expect)
+    found, pursuits = run_pursuit("pursuit", 3003, channels, (1,), [1.0, 0.0, 1.0, 1.0], 4, floor, 0, expect)
     report_margin("pursuit", pursuits, floor)
 
 
