@@ -36,16 +36,15 @@ requirement's 2.3 million:
 === ============================= =================================
 N   lane cells, synthesized       16-tap acquisition, worst case
 === ============================= =================================
-2   36,644                        4,375,326
-3   41,741                        2,955,093
-4   45,916                        2,240,490
-5   48,888                        1,825,962
-6   50,710                        1,546,890
+2   35,672                        4,375,326
+3   40,744                        2,955,093
+4   45,071                        2,240,490
+5   48,794                        1,825,962
+6   51,020                        1,546,890
 === ============================= =================================
 
 The cell counts are from the lane's own synthesis at 1017.25 ps with the same command
-for every N, before residual sweeps were chained (which adds about 730 cells at N = 4).
-The acquisition times are the formula of "Acquisition time" below.
+for every N. The acquisition times are the formula of "Acquisition time" below.
 
 The lane and the estimator are far larger than the requirement's estimates and take
 most of their limits, while the top's own logic is less than half its estimate. The
