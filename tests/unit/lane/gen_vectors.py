@@ -15,13 +15,32 @@ GROUP_DELAY = 5
 GROUP_TAPS = {1: (12288, 4096), 2: (-300, 150)}
 SECOND_DELAY = 17
 SECOND_TAPS = {0: (700, -1100), 3: (-400, 90)}
-# Chained sweeps as (lower ref, lower delay, lower tap, higher ref, higher delay, higher tap),
-# with gaps at both ends of the correlation buffer's range and of the delay line's.
+FULL_SCALE = 131071
+# Chained sweeps as (lower taps {ref: tap}, lower delay, higher ref, higher delay, higher tap). The
+# gaps cover both ends of the correlation buffer's range and of the delay line's, and full-scale
+# taps make the accumulator wrap.
 CHAINED = [
-    (3, 40, (900, -250), 1, 48, (-650, 1200)),
-    (0, 60, (-1500, 400), 2, 67, (300, 800)),
-    (1, 100, (2000, 1000), 3, 101, (-900, -700)),
-    (2, 30, (-700, 1300), 0, 255, (1100, -600)),
+    ({3: (900, -250)}, 40, 1, 48, (-650, 1200)),
+    ({0: (-1500, 400)}, 60, 2, 67, (300, 800)),
+    ({1: (2000, 1000)}, 100, 3, 101, (-900, -700)),
+    ({2: (-700, 1300)}, 30, 0, 255, (1100, -600)),
+    ({0: (FULL_SCALE, -FULL_SCALE)}, 0, 3, 255, (-FULL_SCALE, FULL_SCALE)),
+    ({1: (900, -250)}, 254, 2, 255, (-650, 1200)),
+    ({2: (-1500, 400)}, 0, 3, 1, (300, 800)),
+    ({3: (2000, 1000)}, 10, 0, 18, (-900, -700)),
+    ({0: (-700, 1300)}, 10, 1, 19, (1100, -600)),
+    ({1: (FULL_SCALE, FULL_SCALE)}, 20, 1, 27, (FULL_SCALE, -FULL_SCALE)),
+    ({2: (5000, -3000)}, 20, 2, 28, (-4000, 2000)),
+    ({3: (123, 456)}, 50, 0, 177, (789, -1011)),
+    ({0: (-123, 456)}, 50, 1, 178, (-789, 1011)),
+    ({1: (3000, 3000)}, 100, 2, 102, (-3000, 3000)),
+    ({2: (3000, 3000)}, 100, 3, 103, (-3000, 3000)),
+    ({3: (3000, -3000)}, 100, 0, 104, (-3000, 3000)),
+    ({0: (3000, 3000)}, 100, 1, 105, (-3000, -3000)),
+    ({1: (3000, 3000)}, 100, 2, 106, (-3000, 3000)),
+    ({1: (700, 3000), 3: (-FULL_SCALE, 7)}, 5, 1, 13, (FULL_SCALE, -FULL_SCALE)),
+    ({0: (700, 3000), 1: (-FULL_SCALE, 7), 2: (99, -99)}, 128, 3, 129, (FULL_SCALE, FULL_SCALE)),
+    ({0: (700, 3000), 2: (-FULL_SCALE, 7), 3: (1, 1)}, 7, 0, 135, (-FULL_SCALE, -FULL_SCALE)),
 ]
 
 
@@ -224,13 +243,14 @@ def main():
         return out_i, out_q
 
     # A chained sweep adds both groups' products before its one rounding.
-    def chained_sweep(base_i, base_q, low_ref, low_delay, low_tap, high_ref, high_delay, high_tap):
+    def chained_sweep(base_i, base_q, low_taps, low_delay, high_ref, high_delay, high_tap):
+        terms = [(high_ref, high_delay, high_tap)] + [(ref, low_delay, low_taps[ref]) for ref in sorted(low_taps)]
         out_i = []
         out_q = []
         for n in range(512):
             acc_i = base_i[n] << 16
             acc_q = base_q[n] << 16
-            for ref, delay, (h_i, h_q) in ((low_ref, low_delay, low_tap), (high_ref, high_delay, high_tap)):
+            for ref, delay, (h_i, h_q) in terms:
                 x_i, x_q = snapshot(ref, n - delay)
                 acc_i -= h_i * x_i - h_q * x_q
                 acc_q -= h_i * x_q + h_q * x_i
@@ -242,12 +262,17 @@ def main():
     messages.append((9 << 28) | exponent)
     new_i, new_q = residual_sweep(mid_i, mid_q, 16, SECOND_DELAY, SECOND_TAPS)
     messages.append((9 << 28) | exponent)
-    chained_words = []
-    for index, (low_ref, low_delay, low_tap, high_ref, high_delay, high_tap) in enumerate(CHAINED):
-        last = index == len(CHAINED) - 1
-        new_i, new_q = chained_sweep(new_i, new_q, low_ref, low_delay, low_tap, high_ref, high_delay, high_tap)
-        header = (5 << 28) | (high_ref << 26) | (high_delay << 18) | (1 << (14 + low_ref)) | (last << 13) | (1 << 11) | low_delay
-        chained_words += [header, high_tap[0], high_tap[1], low_tap[0], low_tap[1]]
+    # Keep one correlator for the chained tap, so N = 2 and 3 run only the sweeps that fit.
+    fitting = [sweep for sweep in CHAINED if len(sweep[0]) < min(args.correlators, 4)]
+    chained_words = [len(fitting)]
+    for index, (low_taps, low_delay, high_ref, high_delay, high_tap) in enumerate(fitting):
+        last = index == len(fitting) - 1
+        new_i, new_q = chained_sweep(new_i, new_q, low_taps, low_delay, high_ref, high_delay, high_tap)
+        mask = sum(1 << ref for ref in low_taps)
+        header = (5 << 28) | (high_ref << 26) | (high_delay << 18) | (mask << 14) | (last << 13) | (1 << 11) | low_delay
+        chained_words += [header, high_tap[0], high_tap[1]]
+        for ref in sorted(low_taps):
+            chained_words += list(low_taps[ref])
         messages.append((9 << 28) | (block_exponent(new_i + new_q) if last else exponent))
     new_exponent = block_exponent(new_i + new_q)
     write_lines(args.out / "chained.hex", 32, chained_words, script)
@@ -273,7 +298,8 @@ def main():
         commands += [SECOND_TAPS[ref][0] & 0xFFFFFFFF, SECOND_TAPS[ref][1] & 0xFFFFFFFF]
     write_lines(args.out / "messages.hex", 32, [len(messages)] + messages, script)
     write_lines(args.out / "params.hex", 32, [SAMPLES, args.correlators] + commands, script)
-    print(f"vectors in {args.out}: {args.correlators} correlators, exponents {exponent} and {new_exponent}")
+    print(f"vectors in {args.out}: {args.correlators} correlators, {len(fitting)} chained sweeps, "
+          f"exponents {exponent} and {new_exponent}")
 
 
 if __name__ == "__main__":

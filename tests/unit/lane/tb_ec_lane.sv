@@ -78,7 +78,7 @@ module tb_ec_lane;
   logic [127:0] snap [767];
   logic [31:0]  messages [1400];
   logic [31:0]  params [32];
-  logic [31:0]  chained [20];
+  logic [31:0]  chained [160];
   logic [63:0]  res_snap [256];
   string        folder;
   int           samples;
@@ -395,15 +395,27 @@ module tb_ec_lane;
         stream_idle();
         expect_words(1, "second residual DONE");
 
-        // chained residual sweeps, the last one flagged last
-        for (int sweep = 0; sweep < 4; sweep++) begin
-          for (int k = 0; k < 5; k++) begin
-            send_link(chained[5 * sweep + k]);
+        // Stream each chained sweep over its own window only, so the delay line starts with exactly
+        // the gap's history.
+        begin
+          int at;
+          at = 1;
+          for (int sweep = 0; sweep < int'(chained[0]); sweep++) begin
+            int words;
+            int low_delay;
+            int high_delay;
+            words = 3 + 2 * $countones(chained[at][17:14]);
+            low_delay = int'(chained[at][7:0]);
+            high_delay = int'(chained[at][25:18]);
+            for (int k = 0; k < words; k++) begin
+              send_link(chained[at + k]);
+            end
+            at += words;
+            repeat (12) @(negedge clk_core);
+            stream_segment(255 - high_delay, 512 + high_delay - low_delay, 2, 0);
+            stream_idle();
+            expect_words(1, $sformatf("chained residual DONE, delays %0d and %0d", low_delay, high_delay));
           end
-          repeat (12) @(negedge clk_core);
-          stream_segment(0, 767, 2, 0);
-          stream_idle();
-          expect_words(1, "chained residual DONE");
         end
         check_residual_snapshot();
 
