@@ -3,6 +3,7 @@
 set -e
 cd "$(dirname "$0")/../../.."
 correlators=${1:-$(sed -n 's/.*NUM_CORRELATORS = \([0-9]*\);.*/\1/p' rtl/pkg/ec_pkg.sv)}
+[ $# -gt 0 ] && shift
 out=build/lane/unit/n$correlators
 mkdir -p "$out"
 
@@ -23,4 +24,4 @@ verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style --top-
   || { tail -30 "$out/build.log"; exit 1; }
 
 echo "running"
-"$out/obj/Vtb_ec_lane" +vectors="$out/vectors"
+"$out/obj/Vtb_ec_lane" +vectors="$out/vectors" "$@"

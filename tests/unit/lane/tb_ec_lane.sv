@@ -107,6 +107,48 @@ module tb_ec_lane;
     end
   end
 
+  // Check every RESIDUAL header at the link pins. A chained header needs its higher delay above the
+  // lower one and a spare correlator, because the lane does not guard against either.
+  localparam int SWEEP_TAPS = (ec_pkg::NUM_CORRELATORS < 4) ? ec_pkg::NUM_CORRELATORS : 4;
+  int header_faults = 0;
+  int payload_left = 0;
+
+  function automatic int payload_words(input logic [31:0] header);
+    case (header[31:28])
+      4'd4: return int'(header[3:0]);
+      4'd5: return 2 * ($countones(header[17:14]) + int'(header[11]));
+      4'd6: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic string residual_fault(input logic [31:0] header);
+    int lower_taps;
+    lower_taps = $countones(header[17:14]);
+    if (header[11] && header[25:18] <= header[7:0]) begin
+      return $sformatf("chained delay %0d is not above delay %0d", header[25:18], header[7:0]);
+    end
+    if (lower_taps == 0 || lower_taps + int'(header[11]) > SWEEP_TAPS) begin
+      return $sformatf("%0d taps for %0d correlators", lower_taps + int'(header[11]), SWEEP_TAPS);
+    end
+    return "";
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (el_valid) begin
+      if (payload_left > 0) begin
+        payload_left <= payload_left - 1;
+      end else begin
+        payload_left <= payload_words(el_data);
+        if (el_data[31:28] == 4'd5 && residual_fault(el_data) != "") begin
+          $display("ERROR: RESIDUAL header %h: %s", el_data, residual_fault(el_data));
+          header_faults++;
+          errors++;
+        end
+      end
+    end
+  end
+
   task automatic send_link(input logic [31:0] word);
     @(negedge clk_core);
     el_data = word;
@@ -552,6 +594,21 @@ module tb_ec_lane;
     end
     $display("regressor of sample %0d checked, %0d taps", tracked, tap_count);
 
+    // Send one chained header with equal delays when asked, to see the header check fail. It goes
+    // last, so that nothing else depends on what the lane makes of it.
+    if ($test$plusargs("bad_header")) begin
+      $display("sending a chained RESIDUAL header with equal delays");
+      send_link({4'd5, 2'd2, 8'd40, 4'b0010, 1'b0, 1'b0, 1'b1, 3'd0, 8'd40});
+      for (int k = 0; k < 4; k++) begin
+        send_link(32'd100);
+      end
+      repeat (12) @(negedge clk_core);
+      stream_segment(215, 512, 2, 0);
+      stream_idle();
+      wait_link(word);
+    end
+
+    $display("%0d bad RESIDUAL headers", header_faults);
     $display("lane latency %0d cycles, live_rx_valid to res_valid", res_cycle[0] - rx_cycle[0]);
     $display("%0d residuals checked", res_count);
 
