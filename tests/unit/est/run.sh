@@ -2,10 +2,14 @@
 # Estimator unit tests
 set -e
 cd "$(dirname "$0")/../../.."
-build=build/est/unit
+correlators=${1:-$(sed -n 's/.*NUM_CORRELATORS = \([0-9]*\);.*/\1/p' rtl/pkg/ec_pkg.sv)}
+build=build/est/unit/n$correlators
 mkdir -p "$build"
 
-common="sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/ICGx1_ASAP7_75t_R.sv rtl/pkg/ec_pkg.sv rtl/common/ec_sram_256x64.sv rtl/common/ec_sram_32x46.sv rtl/common/ec_clock_gate.sv"
+# Build other correlator counts against a copy of the package.
+sed "s/NUM_CORRELATORS = [0-9]*;/NUM_CORRELATORS = $correlators;/" rtl/pkg/ec_pkg.sv > "$build/ec_pkg.sv"
+
+common="sim/fakeram_256x64.sv sim/fakeram_32x46.sv sim/ICGx1_ASAP7_75t_R.sv $build/ec_pkg.sv rtl/common/ec_sram_256x64.sv rtl/common/ec_sram_32x46.sv rtl/common/ec_clock_gate.sv"
 datapath="rtl/est/ec_est_cmul.sv rtl/est/ec_est_shift.sv rtl/est/ec_est_recip.sv rtl/est/ec_est_matrix.sv"
 partition="rtl/est/ec_est_square.sv rtl/est/ec_est_link_rx.sv rtl/est/ec_est_peak.sv rtl/est/ec_est_regs.sv rtl/est/ec_est_control.sv rtl/est/ec_estimator.sv"
 
@@ -15,7 +19,7 @@ python3 tests/unit/est/test_forgetting.py || { echo "test_forgetting failed"; ex
 
 # build and run each bench
 for bench in tb_est_matrix tb_est_partition; do
-  echo "building $bench"
+  echo "building $bench for $correlators correlators"
   files="$common $datapath"
   if [ "$bench" = tb_est_partition ]; then
     files="$files $partition"

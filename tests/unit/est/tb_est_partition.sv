@@ -6,6 +6,9 @@ module tb_est_partition;
   timeprecision 1ps;
 
   `include "matrix_vectors.svh"
+  `include "partition_vectors.svh"
+
+  localparam int PLAN = ec_pkg::NUM_CORRELATORS - 2;
 
   logic         clk_core;
   logic         rst_n;
@@ -33,14 +36,6 @@ module tb_est_partition;
 
   // lane model state
   localparam logic [32:0] IDLE = {1'b1, 32'd0};
-
-  // TAPS entries that the residual sweeps carry, h_I and h_Q of each tap in sweep order, a chained
-  // tap first. Lane 1 has its second atom at delay 7 and lane 2 at delay 6, so after the third atom
-  // each needs one sweep more than lanes 0 and 3. Lane 2's delay-6 group then holds two taps and is
-  // not chained.
-  localparam int RESIDUAL_TAPS [6] = '{0, 4, 5, 10, 8, 9};
-  localparam int RESIDUAL_TAPS_LATE [6] = '{0, 5, 4, 10, 8, 9};
-  localparam int RESIDUAL_TAPS_LANE2 [6] = '{0, 5, 4, 8, 10, 9};
 
   logic [32:0]  outbox [4][$];
   int           expect_words [4];
@@ -93,16 +88,15 @@ module tb_est_partition;
   end
 
   function automatic int atom_index(input int lane, input logic [1:0] ref_index, input logic [7:0] delay);
-    if (ref_index == 2'd0 && delay == 8'd5) return 0;
-    if (ref_index == 2'd2 && delay == ((lane == 1) ? 8'd7 : (lane == 2) ? 8'd6 : 8'd5)) return 1;
-    if (ref_index == 2'd0 && delay == 8'd6) return 2;
+    for (int atom = 0; atom < LANE_ATOM_COUNT[lane]; atom++) begin
+      if (LANE_ATOM[lane][atom] == {ref_index, delay}) return atom;
+    end
     return -1;
   endfunction
 
-  function automatic logic [63:0] gram_word(input int old_atom, input int atom);
-    if (atom == 1) return GRAM_1[old_atom];
-    if (atom == 2) return GRAM_2[old_atom];
-    return 64'd0;
+  function automatic logic [63:0] gram_word(input int lane, input int old_atom, input int atom);
+    if (old_atom < 0 || atom < 0) return 64'd0;
+    return LANE_GRAM[lane][5 * atom + old_atom];
   endfunction
 
   // answer a command once its stream has run
@@ -120,6 +114,8 @@ module tb_est_partition;
               0: outbox[lane].push_back({16'd300, -16'sd12000});
               1: outbox[lane].push_back({16'd0, 16'sd11000});
               2: outbox[lane].push_back({-16'sd7000, -16'sd7000});
+              3: outbox[lane].push_back({16'sd6000, -16'sd4000});
+              4: outbox[lane].push_back({-16'sd3000, 16'sd3000});
               default: outbox[lane].push_back({-16'sd5, 16'sd3});
             endcase
           end
@@ -127,12 +123,12 @@ module tb_est_partition;
         outbox[lane].push_back({4'd9, 28'd0});
       end
       3: begin
-        // Give an atom outside the planted three no energy, so the Schur floor ends the pursuit there.
+        // Give an atom outside the planted ones no energy, so the Schur floor ends the pursuit there.
         outbox[lane].push_back({4'd11, 28'd0});
         if (new_atom[lane] >= 0) begin
-          outbox[lane].push_back(ENERGY[new_atom[lane]]);
-          outbox[lane].push_back(Z_WORD[new_atom[lane]][31:0]);
-          outbox[lane].push_back(Z_WORD[new_atom[lane]][63:32]);
+          outbox[lane].push_back(LANE_ENERGY[lane][new_atom[lane]]);
+          outbox[lane].push_back(LANE_Z[lane][new_atom[lane]][31:0]);
+          outbox[lane].push_back(LANE_Z[lane][new_atom[lane]][63:32]);
         end else begin
           repeat (3) outbox[lane].push_back(32'd0);
         end
@@ -142,7 +138,7 @@ module tb_est_partition;
         outbox[lane].push_back({4'd12, 24'd0, 4'(gram_list[lane].size())});
         for (int index = 0; index < gram_list[lane].size(); index++) begin
           logic [63:0] value;
-          value = gram_word(atom_index(lane, gram_list[lane][index][9:8], gram_list[lane][index][7:0]), new_atom[lane]);
+          value = gram_word(lane, atom_index(lane, gram_list[lane][index][9:8], gram_list[lane][index][7:0]), new_atom[lane]);
           outbox[lane].push_back(value[31:0]);
           outbox[lane].push_back(value[63:32]);
         end
@@ -349,14 +345,14 @@ module tb_est_partition;
     repeat (3) @(negedge clk_core);
 
     // acquire three taps on every chain
-    $display("acquiring three taps on four chains, a fourth refused by the Schur floor");
+    $display("acquiring three taps on chains 0 to 2 and five on chain 3, one more refused by the Schur floor");
     write_reg(8'h02, 32'd1);
     write_reg(8'h03, 32'd1);
     write_reg(8'h04, 32'h0400_0000);
-    write_reg(8'h06, 32'd5);
+    write_reg(8'h06, 32'd6);
     write_reg(8'h06, 32'd17);
     read_reg(8'h06, value);
-    check("MAX_TAPS after a bad write", value, 32'd5);
+    check("MAX_TAPS after a bad write", value, 32'd6);
     write_reg(8'h00, 32'h0000_00f1);
     write_reg(8'h00, 32'h0000_00f1);
     read_reg(8'h01, status);
@@ -364,73 +360,71 @@ module tb_est_partition;
     wait_idle();
     read_reg(8'h01, status);
     $display("status %h after %0d sweeps", status, sweeps);
-    check("taps found", status[27:8], {5'd3, 5'd3, 5'd3, 5'd3});
+    check("taps found", status[27:8], {5'(LANE_ATOM_COUNT[3]), 5'(LANE_ATOM_COUNT[2]), 5'(LANE_ATOM_COUNT[1]), 5'(LANE_ATOM_COUNT[0])});
     check("chains done", 32'(status[7:4]), 32'hf);
     for (int lane = 0; lane < 4; lane++) begin
-      for (int slot = 0; slot < 3; slot++) begin
+      int count;
+      count = LANE_ATOM_COUNT[lane];
+      for (int slot = 0; slot < count; slot++) begin
         read_reg(8'(8'h20 + 16 * lane + slot), value);
-        check($sformatf("chain %0d slot %0d key", lane, slot), value, {1'b1, slot == 1 ? 2'd2 : 2'd0, slot == 2 ? 8'd6 : (slot == 1 && lane == 1) ? 8'd7 : (slot == 1 && lane == 2) ? 8'd6 : 8'd5, 21'd0});
+        check($sformatf("chain %0d slot %0d key", lane, slot), value, {1'b1, LANE_ATOM[lane][slot], 21'd0});
         read_reg(8'(8'h60 + 16 * lane + slot), value);
-        check($sformatf("chain %0d slot %0d h_I", lane, slot), value, TAPS[8 + slot][31:0]);
+        check($sformatf("chain %0d slot %0d h_I", lane, slot), value, LANE_TAPS[lane][slot][31:0]);
         read_reg(8'(8'ha0 + 16 * lane + slot), value);
-        check($sformatf("chain %0d slot %0d h_Q", lane, slot), value, TAPS[8 + slot][63:32]);
+        check($sformatf("chain %0d slot %0d h_Q", lane, slot), value, LANE_TAPS[lane][slot][63:32]);
       end
-      read_reg(8'(8'h23 + 16 * lane), value);
-      check($sformatf("chain %0d slot 3 key", lane), value, 32'd0);
-      read_reg(8'(8'h63 + 16 * lane), value);
-      check($sformatf("chain %0d slot 3 h_I", lane), value, 32'd0);
+      read_reg(8'(8'h20 + 16 * lane + count), value);
+      check($sformatf("chain %0d slot %0d key", lane, count), value, 32'd0);
+      read_reg(8'(8'h60 + 16 * lane + count), value);
+      check($sformatf("chain %0d slot %0d h_I", lane, count), value, 32'd0);
       check($sformatf("lane %0d tap writes", lane), 32'(tap_writes[lane]), 32'd28);
       check($sformatf("lane %0d commits", lane), 32'(commits[lane]), 32'd1);
-      check($sformatf("lane %0d first tap h_I", lane), last_tap_write[lane][1], TAPS[8][31:0]);
+      check($sformatf("lane %0d first tap h_I", lane), last_tap_write[lane][1], LANE_TAPS[lane][0][31:0]);
     end
     read_reg(8'h07, value);
     $display("acquisition took %0d cycles", value);
 
-    // check the residual headers: one group after atoms one and two, and the delay-5 group chained with delay 6 after the third
-    check("residual sweeps", 32'(residual_headers[0].size()), 32'd3);
-    if (residual_headers[0].size() == 3) begin
-      check("residual 1", residual_headers[0][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 1'b0, 3'd0, 8'd5});
-      check("residual 2", residual_headers[0][1], {4'd5, 10'd0, 4'b0101, 1'b1, 1'b1, 1'b0, 3'd0, 8'd5});
-      check("residual 3", residual_headers[0][2], {4'd5, 2'd0, 8'd6, 4'b0101, 1'b1, 1'b1, 1'b1, 3'd0, 8'd5});
-    end
-
-    // Lanes 1 and 2 take last on their own last sweep, and lanes 0 and 3 get nothing in the sweep that only they need.
-    $display("checking the residual sweeps of lanes 1 and 2 against lane 0");
-    check("lane 1 residual sweeps", 32'(residual_headers[1].size()), 32'd4);
-    check("lane 2 residual sweeps", 32'(residual_headers[2].size()), 32'd4);
-    if (residual_headers[1].size() == 4 && residual_headers[2].size() == 4 && residual_headers[0].size() == 3) begin
-      check("lane 1 residual 1", residual_headers[1][0], {4'd5, 10'd0, 4'b0001, 1'b1, 1'b1, 1'b0, 3'd0, 8'd5});
-      check("lane 1 residual 2", residual_headers[1][1], {4'd5, 2'd2, 8'd7, 4'b0001, 1'b1, 1'b1, 1'b1, 3'd0, 8'd5});
-      check("lane 1 residual 3", residual_headers[1][2], {4'd5, 2'd0, 8'd6, 4'b0001, 1'b0, 1'b1, 1'b1, 3'd0, 8'd5});
-      check("lane 1 residual 4", residual_headers[1][3], {4'd5, 10'd0, 4'b0100, 1'b1, 1'b0, 1'b0, 3'd0, 8'd7});
-      check("lane 2 residual 2", residual_headers[2][1], {4'd5, 2'd2, 8'd6, 4'b0001, 1'b1, 1'b1, 1'b1, 3'd0, 8'd5});
-      check("lane 2 residual 3", residual_headers[2][2], {4'd5, 10'd0, 4'b0001, 1'b0, 1'b1, 1'b0, 3'd0, 8'd5});
-      check("lane 2 residual 4", residual_headers[2][3], {4'd5, 10'd0, 4'b0101, 1'b1, 1'b0, 1'b0, 3'd0, 8'd6});
-      check("lane 0 residual 1 sweep", 32'(residual_sweep[0][0]), 32'(residual_sweep[1][0]));
-      check("lane 0 residual 2 sweep", 32'(residual_sweep[0][1]), 32'(residual_sweep[1][1]));
-      check("lane 0 residual 3 sweep", 32'(residual_sweep[0][2]), 32'(residual_sweep[1][2]));
-      check("lane 2 residual 3 sweep", 32'(residual_sweep[2][2]), 32'(residual_sweep[1][2]));
-      check("lane 1 last sweep of its own", 32'(residual_sweep[1][3]), 32'(residual_sweep[1][2] + 1));
-      check("lane 2 last sweep of its own", 32'(residual_sweep[2][3]), 32'(residual_sweep[1][3]));
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int index = 0; index < residual_sweep[lane].size(); index++) begin
-          if (lane != 1 && lane != 2 && residual_sweep[lane][index] == residual_sweep[1][3]) begin
-            $display("FAIL lane %0d was sent a residual header in a sweep that only lanes 1 and 2 need", lane);
-            errors++;
-          end
-        end
+    // Compare the residual headers and taps with the model's plan for this correlator count.
+    $display("checking the residual sweeps against the plan for %0d correlators", ec_pkg::NUM_CORRELATORS);
+    for (int lane = 0; lane < 4; lane++) begin
+      check($sformatf("lane %0d residual sweeps", lane), 32'(residual_headers[lane].size()), 32'(PLAN_HEADERS[PLAN][lane]));
+      for (int index = 0; index < residual_headers[lane].size() && index < int'(PLAN_HEADERS[PLAN][lane]); index++) begin
+        check($sformatf("lane %0d residual %0d", lane, index + 1), residual_headers[lane][index], PLAN_HEADER[PLAN][lane][index]);
+      end
+      check($sformatf("lane %0d residual words", lane), 32'(residual_words[lane].size()), 32'(PLAN_WORDS[PLAN][lane]));
+      for (int index = 0; index < residual_words[lane].size() && index < int'(PLAN_WORDS[PLAN][lane]); index++) begin
+        check($sformatf("lane %0d residual word %0d", lane, index), residual_words[lane][index], PLAN_WORD[PLAN][lane][index]);
       end
     end
 
-    // check the taps that the residual sweeps carried, h_I then h_Q of each reference
-    for (int lane = 0; lane < 4; lane++) begin
-      check($sformatf("lane %0d residual words", lane), 32'(residual_words[lane].size()), 32'd12);
-      if (residual_words[lane].size() == 12) begin
-        for (int tap = 0; tap < 6; tap++) begin
-          int entry;
-          entry = (lane == 1) ? RESIDUAL_TAPS_LATE[tap] : (lane == 2) ? RESIDUAL_TAPS_LANE2[tap] : RESIDUAL_TAPS[tap];
-          check($sformatf("lane %0d residual tap %0d h_I", lane, tap), residual_words[lane][2 * tap], TAPS[entry][31:0]);
-          check($sformatf("lane %0d residual tap %0d h_Q", lane, tap), residual_words[lane][2 * tap + 1], TAPS[entry][63:32]);
+    // Every lane starts a recompute in the same sweep and takes its own sweeps back to back, so a
+    // lane whose plan is shorter gets no header in the sweeps that only others need.
+    begin
+      int start [8];
+      for (int recompute = 0; recompute < 8; recompute++) begin
+        start[recompute] = -1;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        int recompute;
+        int offset;
+        recompute = -1;
+        offset = 0;
+        for (int index = 0; index < residual_headers[lane].size(); index++) begin
+          if (residual_headers[lane][index][12]) begin
+            recompute++;
+            offset = 0;
+          end
+          if (recompute < 0 || recompute > 7) begin
+            $display("FAIL lane %0d residual %0d is outside a recompute", lane, index + 1);
+            errors++;
+          end else begin
+            if (start[recompute] < 0) begin
+              start[recompute] = residual_sweep[lane][index];
+            end
+            check($sformatf("lane %0d residual %0d sweep", lane, index + 1), 32'(residual_sweep[lane][index]),
+                  32'(start[recompute] + offset));
+            offset++;
+          end
         end
       end
     end
