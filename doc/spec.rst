@@ -384,7 +384,10 @@ g = d_hi - d_lo positions earlier, so the lane keeps it:
   sweep. Ring 0 of the Gram sweep reads the copy back in order, in any cycle without a
   copy write, once a word is complete. A word is complete three positions after its
   first sample and is in the ring two cycles after its read, so the buffer serves every
-  gap of eight or more.
+  gap of eight or more. At a gap of eight the word is in the ring two positions before it
+  is used, since the buffer alone serves gaps of six or more (the lane unit testbench at
+  N = 4 passes with the delay line limited to gaps below six and fails with it limited to
+  gaps below five).
 * For gaps of 1 to 7 the lane takes the sample from a seven-word delay line of
   reference r, shifted with every word of the sweep.
 
