@@ -70,7 +70,9 @@ Findings of the review
      - high
      - An update below the energy floor leaves P undivided by lambda, every entry
        saturates, and lambda and all formats are specified.
-     - ``make muted-tracking`` (run ``muted_tracking``)
+     - ``make muted-tracking`` (run ``muted_tracking``: 2,400 muted updates a chain at
+       the reset lambda, largest tap error 30 LSB against 64 and largest tap move 8 LSB
+       against 24 after the reference resumes)
    * - 7
      - The ECO's 509 ps output delay against the frozen clock tree. Moving 129 residual
        registers with drivers and repeaters nearly used the 330-cell allowance, and the
@@ -205,8 +207,9 @@ lengths and the capture. Findings that still need a design change are marked ope
        of full scale), with the energy rule kept, so P_ii stays below 2^30/lambda.
        Saturation and the skip remain as guards, and ``SATURATED`` shows the first.
      - ``make narrowband-tracking`` (tests/cases/narrowband_tracking: a tone at fs/8
-       on reference 0, then wideband; largest tap error 21 LSB against 60, no guard
-       taken) and ``test_forgetting.py`` in tests/unit/est
+       on reference 0, then wideband; largest tap error 18 LSB against 40 and largest
+       tap move 16 LSB against 44, no guard taken) and ``test_forgetting.py`` in
+       tests/unit/est
    * - R3
      - The single multiplier raised bordering from about 10,000 to 31,756 cycles, and
        the acquisition at N = 4 measured 2,290,740 cycles, above the plan's 2,270,000

@@ -773,33 +773,82 @@ muted               reference 0 muted, ``MAX_TAPS`` 3 and no floor, where chain 
 acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit
 tracking            16 taps a chain, loaded with errors of up to 600 LSB, expected taps and tolerance
                     after ``UPDATES`` updates a chain
-muted_tracking      the true taps, ``LAMBDA`` 0xFE00 and louder noise, with a second stimulus
-                    (``ref_muted.hex``, ``rx_muted.hex``) in which reference 1 is muted
+muted_tracking      the true taps and louder noise, with a second stimulus (``ref_muted.hex``,
+                    ``rx_muted.hex``) in which reference 1 is muted. Reference 1 is also silent in
+                    the last 255 samples of ``ref.hex``
 narrowband_tracking the true taps, two of them on reference 0 at adjacent delays, ``LAMBDA`` 0xFE00,
                     with a second stimulus (``ref_narrow.hex``, ``rx_narrow.hex``) in which
-                    reference 0 is a tone at fs/8
+                    reference 0 is a tone at fs/8. ``ref.hex`` carries the same tone on reference 0
+                    in its last 255 samples
 =================== ================================================================================
 
 For the muted_tracking case you load the taps and track on ``ref.hex`` and ``rx.hex`` for 64
-updates a chain, then on the muted stimulus for ``UPDATES`` updates a chain, and then on
-``ref.hex`` and ``rx.hex`` again. Switch the stimulus only at its first line. When every
-chain has had 2 updates after the switch back, clear ``TRACK_EN`` and read the taps, which
-must be within ``TOLERANCE`` of the expected taps. At ``LAMBDA`` 0xFE00, 600 muted updates
-wind an unprotected P up as far as 2,400 updates do at the reset value. The model shows
-errors of at most 35 LSB with the per-reference floor and at least 90 LSB without it, so
-the case tells the two apart.
+updates a chain, then on the muted stimulus for ``UPDATES`` (2,400) updates a chain, and
+then on ``ref.hex`` and ``rx.hex`` again. Switch the stimulus only at its first line. Read
+the taps when the muted updates are done, switch back, and wait until every chain has
+committed 3 more updates. At most one update is in flight at the switch, so at least 2 of
+them were captured on the resumed stimulus. Then clear ``TRACK_EN`` and read the taps
+again. Every tap must be within ``TOLERANCE`` of the expected taps and within ``JUMP`` of
+the value read before the switch back. The case runs at the reset ``LAMBDA``, so in its
+2,400 muted updates an unprotected P winds up by 2^6.8, as in 10 ms of silence at the
+longest update interval.
 
 You run the narrowband_tracking case in the same way, with the tone stimulus in place of
-the muted one for its ``UPDATES`` (700) updates a chain. The tone keeps reference 0's
-energy above the floor, so only the ceiling on P_ii stops the wind-up. The model shows
-errors of at most 25 LSB with the ceiling. Without it P saturates, updates are skipped
-and the taps end more than 100,000 LSB away.
+the muted one for its ``UPDATES`` (700) updates a chain at ``LAMBDA`` 0xFE00. The tone
+keeps reference 0's energy above the floor, so only the ceiling on P_ii stops the wind-up.
+Without the ceiling P saturates and updates are skipped, which also sets ``SATURATED`` and
+``SKIPPED``.
+
+The received streams are made circularly, so the echo in the first 255 samples of a
+stimulus comes from that stimulus's own last 255 samples. Both stimuli of a case therefore
+end with the same 255 samples. After a switch at the first line, the received signal then
+holds the echo of exactly the reference samples that were sent, which is what the lanes'
+reference history holds. A stimulus pair that ends differently puts echoes of samples that
+were never sent into the 255 samples after each switch, and the taps are then pulled away
+from the expected ones whichever rule the estimator follows.
+
+The taps after the switch back depend on which samples the updates captured, so the
+generator tracks each of these cases on nine update schedules and derives its limits from
+all of them. The RTL updates a chain of 16 taps every 460 samples and a chain of 14 taps
+every 388, a capture every 115 or 97 samples. In the muted case its first capture is at
+sample 257, chain 1 first. Six schedules use the RTL's spacing: its own start with the
+switch back 0 or 3 periods after the second stimulus's updates end (the testbench reads the
+taps first, which takes about 3 periods), and four other starts. Three use spacings of 59,
+121 and 150 samples. A spacing
+whose four updates share a large factor with the 1,024-sample period makes one chain visit
+only a few lines (16 at 80 samples), which the limits do not cover. ``TOLERANCE`` is the
+protected rule's largest tap error divided by 0.75, and ``JUMP`` its largest tap move
+divided by 0.6, each rounded up to a multiple of 4 LSB. The generator stops if any other
+rule moves a tap less than 1.5 ``JUMP`` at any schedule, or if the rule with no protection
+ends within 1.3 ``TOLERANCE`` at the measured schedules (the muted case's two, or all six
+at 97 samples for the narrowband case). The model gives these figures in LSB, with the
+largest P entry at the switch back:
+
+=================== ====================== ============ =========== ========================
+case                rule                   tap error    tap move    largest P entry
+=================== ====================== ============ =========== ========================
+muted_tracking      energy rule, ceiling   27 to 47     7 to 14     at most 51,155,978
+muted_tracking      ceiling only           54 to 74     41 to 79    about 2^30
+muted_tracking      none                   64 to 99     50 to 100   2^31 - 1 (saturated)
+narrowband_tracking energy rule, ceiling   14 to 29     14 to 25    at most 1,081,554,151
+narrowband_tracking none                   14,146 up    89 up       saturated, 278 to 494
+                                                                    updates skipped
+=================== ====================== ============ =========== ========================
+
+The ranges run over the schedules. For the protected rule a figure is the largest over
+the chains and over the stops after 2 to 4 resumed updates. For the other rules it is the
+worst chain's figure that holds at every one of those stops. The muted case
+therefore holds ``TOLERANCE`` 64 and ``JUMP`` 24, and the narrowband case ``TOLERANCE`` 40
+and ``JUMP`` 44. The protected error varies with the schedule almost as much as it differs
+from the unprotected one, so the tolerance alone cannot tell the rules apart at every
+schedule. The move across the switch back can. With no protection the muted case also
+ends 85 and 99 LSB away at the RTL's schedule, and P saturates, which sets ``SATURATED``.
 
 Each folder holds ``ref.hex`` and ``rx.hex`` (one 128-bit word a line, one line a
 sample), and as the case needs ``res.hex`` (expected ``fe_res_data``), ``corr.hex``
 (chain-major, candidate ascending, {c_Q, c_I}), ``taps.hex`` (taps to load) and
 ``expect_taps.hex`` (expected taps), the last two as the estimator's register image
-0x20 to 0xDF in address order. ``params.hex`` holds 19 words in this order:
+0x20 to 0xDF in address order. ``params.hex`` holds 20 words in this order:
 
 == ============= =================================================================
 #  word          meaning
@@ -825,4 +874,6 @@ sample), and as the case needs ``res.hex`` (expected ``fe_res_data``), ``corr.he
 17 CYCLE_LIMIT   PASS_CYCLES expected (correlation), ACQ_CYCLES limit, or
                  RLS_MAX_INTERVAL limit
 18 UPDATES       RLS updates a chain to wait for (tracking cases)
+19 JUMP          largest tap move in LSB across the switch back (tracking cases with
+                 a second stimulus)
 == ============= =================================================================

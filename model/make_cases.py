@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import math
+import multiprocessing
 import os
 import sys
 import time
@@ -21,12 +23,13 @@ COMMAND = "python3 model/make_cases.py"
 
 PARAM_NAMES = ["SAMPLES", "PREROLL", "PEAK_FLOOR", "SCHUR_FLOOR", "ENERGY_FLOOR", "MAX_TAPS",
                "LAMBDA", "INIT_P", "CHAIN_MASK", "EXPONENT0", "EXPONENT1", "EXPONENT2",
-               "EXPONENT3", "TAPS_FOUND", "LOOP", "TOLERANCE", "MUTED", "CYCLE_LIMIT", "UPDATES"]
+               "EXPONENT3", "TAPS_FOUND", "LOOP", "TOLERANCE", "MUTED", "CYCLE_LIMIT", "UPDATES", "JUMP"]
 
 DEFAULTS = {"PEAK_FLOOR": 0, "SCHUR_FLOOR": 0, "ENERGY_FLOOR": 0x00010000, "MAX_TAPS": 16,
             "LAMBDA": 0xFF80, "INIT_P": 0x40000000, "CHAIN_MASK": 0xF}
 
 REF_RMS = 0.2 * 32768
+HISTORY = 255
 CORRELATORS = 4
 OTHER_CORRELATORS = 2
 
@@ -358,36 +361,97 @@ def case_acquisition():
 
 # case (e): tracking, and muted tracking
 
+def capture_update(stimulus, tracker, chain, bank, sample):
+    """One RLS update from the residual of `sample` with the active bank and its regressor."""
+    ref_i, ref_q, rx_i, rx_q = stimulus
+    period = len(ref_i)
+
+    # residual of the captured sample with the active bank
+    acc_i = int(rx_i[chain][sample % period]) << 15
+    acc_q = int(rx_q[chain][sample % period]) << 15
+    for ref, delay, h_i, h_q in bank.valid_taps():
+        x_i = int(ref_i[(sample - delay) % period, ref])
+        x_q = int(ref_q[(sample - delay) % period, ref])
+        acc_i -= h_i * x_i - h_q * x_q
+        acc_q -= h_i * x_q + h_q * x_i
+    residual = (saturate(round_shift(acc_i, 15), 16), saturate(round_shift(acc_q, 15), 16))
+
+    # Rotate the period so that the captured sample sits at index 255 with its history before it.
+    circular_i = np.concatenate([ref_i[(sample - 255) % period:], ref_i[:(sample - 255) % period]])
+    circular_q = np.concatenate([ref_q[(sample - 255) % period:], ref_q[:(sample - 255) % period]])
+    tracker.update(circular_i, circular_q, residual, 255)
+
+
 def track(ref_i, ref_q, rx_i, rx_q, trackers, updates, start, spacing, lag):
     """Chains served in turn, one update every `spacing` samples, new taps active `lag` samples later."""
-    period = len(ref_i)
     sample = start
     pending = []
     banks = [t.bank() for t in trackers]
     for step in range(updates * 4):
         chain = step % 4
-        tracker = trackers[chain]
         while pending and pending[0][0] <= sample:
             _, done_chain, bank = pending.pop(0)
             banks[done_chain] = bank
-
-        # residual of the captured sample with the active bank
-        acc_i = int(rx_i[chain][sample % period]) << 15
-        acc_q = int(rx_q[chain][sample % period]) << 15
-        for ref, delay, h_i, h_q in banks[chain].valid_taps():
-            x_i = int(ref_i[(sample - delay) % period, ref])
-            x_q = int(ref_q[(sample - delay) % period, ref])
-            acc_i -= h_i * x_i - h_q * x_q
-            acc_q -= h_i * x_q + h_q * x_i
-        residual = (saturate(round_shift(acc_i, 15), 16), saturate(round_shift(acc_q, 15), 16))
-
-        # Rotate the period so that the captured sample sits at index 255 with its history before it.
-        circular_i = np.concatenate([ref_i[(sample - 255) % period:], ref_i[:(sample - 255) % period]])
-        circular_q = np.concatenate([ref_q[(sample - 255) % period:], ref_q[:(sample - 255) % period]])
-        tracker.update(circular_i, circular_q, residual, 255)
-        pending.append((sample + lag, chain, tracker.bank()))
+        capture_update((ref_i, ref_q, rx_i, rx_q), trackers[chain], chain, banks[chain], sample)
+        pending.append((sample + lag, chain, trackers[chain].bank()))
         sample += spacing
     return sample
+
+
+def track_through(stimuli, trackers, truth, updates, schedule, lag):
+    """Track on the first stimulus, the second and the first again, as the testbench does.
+
+    schedule is (first capture sample, spacing, first chain, late). The first switch comes at
+    the first line after every chain has made its updates on the first stimulus, the second
+    `late` whole periods after the first line that follows the second stimulus's updates.
+    Returns the largest P entry before the second switch and, per chain and for 1 to 4 updates
+    captured on the resumed stimulus, the tap error and the tap moves against the range each
+    tap held from the end of the second stimulus's updates to the switch (largest and least
+    distance over the slots, in LSB)."""
+    start, spacing, first_chain, late = schedule
+    period = len(stimuli[0][0])
+    chains = len(trackers)
+    banks = [t.bank() for t in trackers]
+    pending = []
+    sample = start
+    step = 0
+    errors = [[] for _ in range(chains)]
+    moves = [[] for _ in range(chains)]
+    held = None
+    largest = 0
+    for phase, (stimulus, target) in enumerate(((stimuli[0], updates[0]), (stimuli[1], updates[1]),
+                                                (stimuli[0], 4))):
+        if phase == 2:
+            largest = largest_entry(trackers)
+        counts = [0] * chains
+        end = None
+        while (end is None or sample < end) and not (phase == 2 and min(counts) >= target):
+            chain = (first_chain + step) % chains
+            while pending and pending[0][0] <= sample:
+                _, done_chain, bank = pending.pop(0)
+                banks[done_chain] = bank
+            capture_update(stimulus, trackers[chain], chain, banks[chain], sample)
+            pending.append((sample + lag, chain, trackers[chain].bank()))
+            counts[chain] += 1
+            values = [value for slot in trackers[chain].valid_slots() for value in slot[2:]]
+            if phase == 1 and held is not None:
+                held[chain] = [(min(low, value), max(high, value))
+                               for (low, high), value in zip(held[chain], values)]
+            if phase == 2:
+                errors[chain].append(tap_error([trackers[chain]], [truth[chain]]))
+                largest_move = max(max(abs(value - low), abs(value - high))
+                                   for (low, high), value in zip(held[chain], values))
+                least_move = max(max(low - value, value - high, 0)
+                                 for (low, high), value in zip(held[chain], values))
+                moves[chain].append((largest_move, least_move))
+            if end is None and phase < 2 and min(counts) >= target:
+                end = (sample // period + 1 + (late if phase == 1 else 0)) * period
+                if phase == 1:
+                    held = [[(value, value) for slot in tracker.valid_slots() for value in slot[2:]]
+                            for tracker in trackers]
+            sample += spacing
+            step += 1
+    return largest, [chain_errors[:4] for chain_errors in errors], [chain_moves[:4] for chain_moves in moves]
 
 
 def tap_error(trackers, truth):
@@ -400,6 +464,82 @@ def tap_error(trackers, truth):
 
 def largest_entry(trackers):
     return max(max(abs(v[0]), abs(v[1])) for t in trackers for v in t.triangle.values())
+
+
+# Update schedules for the cases that switch stimulus: first capture sample, spacing in samples,
+# first chain served, and whole periods between the end of the second stimulus's updates and
+# the switch back. The RTL updates a chain of 16 taps every 460 samples and one of 14 taps every
+# 388, so its spacing is 115 or 97 samples, and its first capture in the muted case is at sample
+# 257 with chain 1. The switch back comes 3 periods late on the testbench because it first reads
+# the taps. The other schedules stand for another start or update time. A spacing whose four
+# updates share a large factor with the 1,024-sample period (80 samples visits only 16 lines)
+# makes the taps fit the noise of a few lines and is not used.
+OTHER_SCHEDULES = [(512, 59, 0, 3), (600, 121, 0, 1), (300, 150, 0, 2)]
+RTL_SCHEDULES = {
+    115: [(257, 115, 1, 0), (257, 115, 1, 3), (100, 115, 1, 1), (500, 115, 0, 2), (700, 115, 2, 3),
+          (900, 115, 3, 0)],
+    97: [(257, 97, 1, 0), (257, 97, 1, 3), (100, 97, 1, 1), (500, 97, 0, 2), (700, 97, 2, 3), (900, 97, 3, 0)],
+}
+LAG = 70
+
+
+def switch_run(job):
+    """One track_through run with its own energy floor and P ceiling, summarized over 2 to 4 resumed updates."""
+    stimuli, truth, init_p, lambda_reg, updates, schedule, energy_floor, ceiling = job
+    estimator_math.P_CEILING = ceiling
+    trackers = [ChainTracker(truth[c], load_taps(truth[c], init_p), lambda_reg, energy_floor) for c in range(4)]
+    largest, errors, moves = track_through(stimuli, trackers, truth, updates, schedule, LAG)
+    return {
+        "largest": largest,
+        "skipped": sum(tracker.skipped for tracker in trackers),
+        "error": max(max(chain[1:]) for chain in errors),
+        "sure_error": max(min(chain[1:]) for chain in errors),
+        "move": max(move[0] for chain in moves for move in chain[1:]),
+        "sure_move": max(min(move[1] for move in chain[1:]) for chain in moves),
+    }
+
+
+def switch_sweep(name, stimuli, truth, init_p, lambda_reg, updates, rules, schedules):
+    """Run every rule at every schedule on two processes; rules maps a label to (energy floor, P ceiling)."""
+    jobs = [(stimuli, truth, init_p, lambda_reg, updates, schedule) + rule
+            for rule in rules.values() for schedule in schedules]
+    with multiprocessing.Pool(2) as pool:
+        summaries = pool.map(switch_run, jobs)
+    results = {}
+    for (label, job), summary in zip([(label, job) for label in rules for job in schedules], summaries):
+        results[(label, job)] = summary
+        print("%s: %s rule, schedule %s: largest P entry %d, %d skipped, tap error at most %d LSB (%d on every"
+              " stop), tap move at most %d LSB (%d on every stop)"
+              % (name, label, job, summary["largest"], summary["skipped"], summary["error"], summary["sure_error"],
+                 summary["move"], summary["sure_move"]))
+    return results
+
+
+def limit_above(value, margin):
+    """Smallest multiple of 4 LSB that holds `value` within `margin` of it."""
+    return 4 * math.ceil(value / margin / 4)
+
+
+def check_switch_case(name, results, rules, schedules, measured):
+    """Derive TOLERANCE and JUMP from the protected rule at every schedule. Every other rule must
+    move a tap past JUMP at every schedule, and with no rule at all the taps must also end outside
+    TOLERANCE at the measured schedules."""
+    protected = [results[("protected", schedule)] for schedule in schedules]
+    tolerance = limit_above(max(s["error"] for s in protected), 0.75)
+    jump = limit_above(max(s["move"] for s in protected), 0.6)
+    assert all(s["skipped"] == 0 and s["largest"] < (1 << 31) - 1 for s in protected), \
+        "%s: protected P saturated or skipped an update" % name
+    for label in rules:
+        if label == "protected":
+            continue
+        least_move = min(results[(label, schedule)]["sure_move"] for schedule in schedules)
+        least_error = min(results[(label, schedule)]["sure_error"] for schedule in measured)
+        print("%s: %s rule moves a tap at least %d LSB at every schedule (JUMP %d) and ends at least %d LSB"
+              " away at the measured ones (TOLERANCE %d)" % (name, label, least_move, jump, least_error, tolerance))
+        assert least_move >= 1.5 * jump, "%s: %s taps do not jump past JUMP" % (name, label)
+        if label == "unprotected":
+            assert least_error >= 1.3 * tolerance, "%s: unprotected taps stay within TOLERANCE" % name
+    return tolerance, jump
 
 
 def case_tracking():
@@ -454,59 +594,55 @@ def case_tracking():
     write_params("tracking", SAMPLES=period, PREROLL=512, LOOP=1, INIT_P=tracking_init_p, TOLERANCE=tolerance,
                  CYCLE_LIMIT=4096, UPDATES=tracking_updates)
 
-    # Mute reference 1 with a faster lambda, so that 600 updates a chain wind P up as far as
-    # 2,400 updates do at the reset lambda. The stimulus is noisier than the tracking case's,
-    # because only noise turns a wound-up P into a visible tap jump when the reference resumes.
+    # Mute reference 1 for 2,400 updates a chain at the reset lambda, 10 ms of silence at the
+    # longest update interval.
+    # The stimulus is noisier than the tracking case's, because only noise turns a wound-up P
+    # into a visible tap jump when the reference resumes.
     muted = 1
-    fast_lambda = 0xFE00
-    silent_updates = 600
+    silent_updates = 2400
     noise = 32.0
     muted_i = ref_i.copy()
     muted_q = ref_q.copy()
     muted_i[:, muted] = 0
     muted_q[:, muted] = 0
+
+    # Silence reference 1 in the last 255 samples of the loud stimulus as well. Both stimuli then
+    # end alike, so after a switch at the first line the echo made circularly from the new
+    # stimulus is the echo of the samples that were sent before the switch.
+    loud_ref_i = ref_i.copy()
+    loud_ref_q = ref_q.copy()
+    loud_ref_i[period - HISTORY:, muted] = 0
+    loud_ref_q[period - HISTORY:, muted] = 0
+    assert np.array_equal(loud_ref_i[period - HISTORY:], muted_i[period - HISTORY:])
     noisy_rng = np.random.default_rng(6007)
-    loud = [echo(ref_i, ref_q, truth[c], noisy_rng, noise, circular=True) for c in range(4)]
+    loud = [echo(loud_ref_i, loud_ref_q, truth[c], noisy_rng, noise, circular=True) for c in range(4)]
     quiet = [echo(muted_i, muted_q, truth[c], noisy_rng, noise, circular=True) for c in range(4)]
     loud_i = [pair[0] for pair in loud]
     loud_q = [pair[1] for pair in loud]
     quiet_i = [pair[0] for pair in quiet]
     quiet_q = [pair[1] for pair in quiet]
 
-    # Check taps 2 to 4 updates a chain after the reference resumes, where a wound-up P jumps furthest.
-    tolerance = 60
-    spacing = 59
-    results = {}
-    for floor in (energy_floor, 0):
-        trackers = [ChainTracker(truth[c], load_taps(truth[c], init_p), fast_lambda, floor) for c in range(4)]
-        sample = track(ref_i, ref_q, loud_i, loud_q, trackers, updates, 512, spacing, lag)
-        before = largest_entry(trackers)
-        sample = track(muted_i, muted_q, quiet_i, quiet_q, trackers, silent_updates, sample, spacing, lag)
-        during = largest_entry(trackers)
-        early = []
-        for _ in range(4):
-            sample = track(ref_i, ref_q, loud_i, loud_q, trackers, 1, sample, spacing, lag)
-            early.append(tap_error(trackers, truth))
-        track(ref_i, ref_q, loud_i, loud_q, trackers, updates, sample, spacing, lag)
-        final = tap_error(trackers, truth)
-        results[floor] = (before, during, early[1:], final)
-        print("muted tracking: energy floor %d, largest P entry %d before and %d after %d updates a chain"
-              " muted, tap error %s LSB 2 to 4 updates after the reference resumes and %d LSB at the end"
-              % (floor, before, during, silent_updates, early[1:], final))
-    before, during, early, final = results[energy_floor]
-    assert during <= 2 * before, "P wound up despite the per-reference floor"
-    assert max(early + [final]) <= 0.75 * tolerance, "protected taps too close to the tolerance"
-    assert min(results[0][2]) >= 1.3 * tolerance, "unprotected taps do not jump past the tolerance"
+    # Compare the per-reference energy rule with no energy rule and with no rule at all (P divided
+    # by lambda in every update) on every schedule.
+    stimuli = ((loud_ref_i, loud_ref_q, loud_i, loud_q), (muted_i, muted_q, quiet_i, quiet_q))
+    rules = {"protected": (energy_floor, estimator_math.P_CEILING),
+             "no energy": (0, estimator_math.P_CEILING),
+             "unprotected": (0, 1 << 62)}
+    schedules = RTL_SCHEDULES[115] + OTHER_SCHEDULES
+    results = switch_sweep("muted tracking", stimuli, truth, init_p, lambda_reg, (updates, silent_updates), rules,
+                           schedules)
+    tolerance, jump = check_switch_case("muted tracking", results, rules, schedules, RTL_SCHEDULES[115][:2])
+    print("muted tracking: TOLERANCE %d, JUMP %d" % (tolerance, jump))
 
-    write_streams("muted_tracking", ref_i, ref_q, loud_i, loud_q)
+    write_streams("muted_tracking", loud_ref_i, loud_ref_q, loud_i, loud_q)
     write_hex("muted_tracking", "ref_muted.hex", [pack_bus([(muted_i[n, r], muted_q[n, r]) for r in range(4)])
                                                    for n in range(period)], 32)
     write_hex("muted_tracking", "rx_muted.hex", [pack_bus([(quiet_i[c][n], quiet_q[c][n]) for c in range(4)])
                                                   for n in range(period)], 32)
     write_hex("muted_tracking", "taps.hex", slots_to_image(truth), 8)
     write_hex("muted_tracking", "expect_taps.hex", slots_to_image(truth), 8)
-    write_params("muted_tracking", SAMPLES=period, PREROLL=512, LOOP=1, LAMBDA=fast_lambda,
-                 TOLERANCE=tolerance, MUTED=1 << muted, CYCLE_LIMIT=4096, UPDATES=silent_updates)
+    write_params("muted_tracking", SAMPLES=period, PREROLL=512, LOOP=1, TOLERANCE=tolerance, JUMP=jump,
+                 MUTED=1 << muted, CYCLE_LIMIT=4096, UPDATES=silent_updates)
 
 
 # case (f): tracking through a narrowband reference
@@ -532,52 +668,36 @@ def case_narrowband_tracking():
         slots = slots[:16]
         assert check_slots(slots)
         truth.append(slots)
+
+    # Put the tone in the last 255 samples of the wideband stimulus as well, so that both stimuli
+    # end alike and a switch at the first line sends the echo of what was sent before it.
+    wide_ref_i = ref_i.copy()
+    wide_ref_q = ref_q.copy()
+    wide_ref_i[period - HISTORY:, 0] = tone_i[period - HISTORY:, 0]
+    wide_ref_q[period - HISTORY:, 0] = tone_q[period - HISTORY:, 0]
+    assert np.array_equal(wide_ref_i[period - HISTORY:], tone_i[period - HISTORY:])
     noisy_rng = np.random.default_rng(7008)
-    wide = [echo(ref_i, ref_q, truth[c], noisy_rng, 8.0, circular=True) for c in range(4)]
+    wide = [echo(wide_ref_i, wide_ref_q, truth[c], noisy_rng, 8.0, circular=True) for c in range(4)]
     narrow = [echo(tone_i, tone_q, truth[c], noisy_rng, 8.0, circular=True) for c in range(4)]
     wide_i = [pair[0] for pair in wide]
     wide_q = [pair[1] for pair in wide]
     narrow_i = [pair[0] for pair in narrow]
     narrow_q = [pair[1] for pair in narrow]
 
-    # Track as the muted tracking case does, with a ceiling so high that it never acts as the
-    # unprotected comparison, and check taps 2 to 4 updates a chain after the wideband signal returns.
+    # Track as the muted tracking case does, and compare the ceiling with no rule at all. The tone
+    # keeps reference 0's energy above the floor, so only the ceiling can act.
     fast_lambda = 0xFE00
     updates = 64
     tone_updates = 700
-    tolerance = 60
-    spacing = 59
-    lag = 70
-    init_p = DEFAULTS["INIT_P"]
-    ceiling = estimator_math.P_CEILING
-    results = {}
-    try:
-        for limit in (ceiling, 1 << 40):
-            estimator_math.P_CEILING = limit
-            trackers = [ChainTracker(truth[c], load_taps(truth[c], init_p), fast_lambda, DEFAULTS["ENERGY_FLOOR"])
-                        for c in range(4)]
-            sample = track(ref_i, ref_q, wide_i, wide_q, trackers, updates, 512, spacing, lag)
-            sample = track(tone_i, tone_q, narrow_i, narrow_q, trackers, tone_updates, sample, spacing, lag)
-            during = largest_entry(trackers)
-            skipped = sum(tracker.skipped for tracker in trackers)
-            early = []
-            for _ in range(4):
-                sample = track(ref_i, ref_q, wide_i, wide_q, trackers, 1, sample, spacing, lag)
-                early.append(tap_error(trackers, truth))
-            track(ref_i, ref_q, wide_i, wide_q, trackers, updates, sample, spacing, lag)
-            final = tap_error(trackers, truth)
-            results[limit] = (during, skipped, early[1:], final)
-            print("narrowband tracking: ceiling %d, largest P entry %d after %d tone updates a chain, %d skipped,"
-                  " tap error %s LSB 2 to 4 updates after the wideband signal returns and %d LSB at the end"
-                  % (limit, during, tone_updates, skipped, early[1:], final))
-    finally:
-        estimator_math.P_CEILING = ceiling
-    during, skipped, early, final = results[ceiling]
-    assert during < (1 << 31) - 1 and skipped == 0, "P saturated despite the ceiling"
-    assert max(early + [final]) <= 0.75 * tolerance, "protected taps too close to the tolerance"
-    assert min(results[1 << 40][2]) >= 1.3 * tolerance, "unprotected taps do not leave the tolerance"
+    stimuli = ((wide_ref_i, wide_ref_q, wide_i, wide_q), (tone_i, tone_q, narrow_i, narrow_q))
+    rules = {"protected": (DEFAULTS["ENERGY_FLOOR"], estimator_math.P_CEILING), "unprotected": (0, 1 << 62)}
+    schedules = RTL_SCHEDULES[97] + OTHER_SCHEDULES
+    results = switch_sweep("narrowband tracking", stimuli, truth, DEFAULTS["INIT_P"], fast_lambda,
+                           (updates, tone_updates), rules, schedules)
+    tolerance, jump = check_switch_case("narrowband tracking", results, rules, schedules, RTL_SCHEDULES[97])
+    print("narrowband tracking: TOLERANCE %d, JUMP %d" % (tolerance, jump))
 
-    write_streams("narrowband_tracking", ref_i, ref_q, wide_i, wide_q)
+    write_streams("narrowband_tracking", wide_ref_i, wide_ref_q, wide_i, wide_q)
     write_hex("narrowband_tracking", "ref_narrow.hex",
               [pack_bus([(tone_i[n, r], tone_q[n, r]) for r in range(4)]) for n in range(period)], 32)
     write_hex("narrowband_tracking", "rx_narrow.hex",
@@ -585,7 +705,7 @@ def case_narrowband_tracking():
     write_hex("narrowband_tracking", "taps.hex", slots_to_image(truth), 8)
     write_hex("narrowband_tracking", "expect_taps.hex", slots_to_image(truth), 8)
     write_params("narrowband_tracking", SAMPLES=period, PREROLL=512, LOOP=1, LAMBDA=fast_lambda,
-                 TOLERANCE=tolerance, CYCLE_LIMIT=4096, UPDATES=tone_updates)
+                 TOLERANCE=tolerance, JUMP=jump, CYCLE_LIMIT=4096, UPDATES=tone_updates)
 
 
 def main():

@@ -68,7 +68,8 @@ package ec_tb_pkg;
   localparam int P_MUTED = 16;
   localparam int P_CYCLE_LIMIT = 17;
   localparam int P_UPDATES = 18;
-  localparam int PARAM_WORDS = 19;
+  localparam int P_JUMP = 19;
+  localparam int PARAM_WORDS = 20;
 
   // response status codes
   localparam logic [1:0] RESP_OK = 2'b00;

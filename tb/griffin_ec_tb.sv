@@ -1111,6 +1111,8 @@ module griffin_ec_tb;
   // and narrowband tracking cases prescribe.
   task automatic track_through(input string name, input string suffix);
     longint interval;
+    logic [17:0] held [CHAINS][SLOTS][2];
+    int largest_move;
     if (!open_case(name)) begin
       return;
     end
@@ -1139,6 +1141,8 @@ module griffin_ec_tb;
         check(word_i[17:0] != 18'h1ffff && word_i[17:0] != 18'h20000 && word_q[17:0] != 18'h1ffff &&
               word_q[17:0] != 18'h20000, $sformatf("chain %0d slot %0d saturated on stimulus %s", chain, slot,
                                                    suffix));
+        held[chain][slot][0] = word_i[17:0];
+        held[chain][slot][1] = word_q[17:0];
         poll_commits();
       end
     end
@@ -1148,9 +1152,30 @@ module griffin_ec_tb;
     while (frontend.case_select != 0) begin
       poll_commits();
     end
-    track_updates(2, 40000);
+
+    // Wait for 3 commits a chain. At most one update is in flight at the switch, so at least 2 of them
+    // were captured on the resumed stimulus.
+    track_updates(3, 40000);
     stop_tracking(interval);
     check_slots(expected_taps, int'(params[P_TOLERANCE]));
+
+    // Hold every tap's move since the second stimulus ended to JUMP.
+    largest_move = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int part = 0; part < 2; part++) begin
+          logic [31:0] word;
+          int move;
+          host.read_ok((part == 0 ? EST_TAP_I : EST_TAP_Q) + 12'(16 * chain + slot), word);
+          move = int'(signed'(word[17:0])) - int'(signed'(held[chain][slot][part]));
+          move = move < 0 ? -move : move;
+          largest_move = move > largest_move ? move : largest_move;
+        end
+      end
+    end
+    $display("bench: largest tap move across the switch back %0d LSB (limit %0d)", largest_move, params[P_JUMP]);
+    check(largest_move <= int'(params[P_JUMP]), $sformatf("a tap moved %0d LSB across the switch back, more than %0d",
+                                                          largest_move, params[P_JUMP]));
     figure("rls_interval_cycles", interval);
     frontend.pause();
   endtask
@@ -1171,7 +1196,7 @@ module griffin_ec_tb;
       "reacquire": watchdog_cycles = 1000000;
       "workload": watchdog_cycles = 400000;
       "acquisition": watchdog_cycles = 3000000;
-      "muted_tracking": watchdog_cycles = 4000000;
+      "muted_tracking": watchdog_cycles = 12000000;
       "narrowband_tracking": watchdog_cycles = 4000000;
       default: watchdog_cycles = 1000;
     endcase
