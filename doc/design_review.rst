@@ -177,7 +177,7 @@ Review of the later changes
 
 The changes made after the plan were reviewed in the same way: the lane and estimator
 sizes, the choice of N, the estimator's single multiplier, the outline, the scan chain
-lengths and the capture. Findings that still need a design change are marked open.
+lengths, the capture and the chained residual sweeps. Findings that still need a design change are marked open.
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +216,9 @@ lengths and the capture. Findings that still need a design change are marked ope
        trigger and 0.4% under the limit. Chaining two delay groups in one residual
        sweep, with its eight-apart rule, saves only 21,476 cycles in the worst order.
      - medium
-     - Open. The worst case derived in the specification is 2,292,850 cycles, under
-       the limit by 0.31%, which is below the plan's 2%. Chaining the delay groups, or
-       overlapping one chain's bordering with the sweeps, needs a change of the
-       estimator and lane RTL.
+     - A one-tap delay group now rides in the residual sweep of the group below it
+       (rows R7 to R11). The worst case derived in the specification is 2,240,490
+       cycles, 2.59% under the limit, and the acquisition run measures 2,239,349.
      - ``make acquisition``, ``python3 model/budget.py``
    * - R4
      - If a lane took its block exponent from the last sweep of the acquisition, a lane
@@ -248,3 +247,52 @@ lengths and the capture. Findings that still need a design change are marked ope
      - None needed in the design. The lane stages every incomplete word at every N,
        and the specification says so.
      - tests/unit/lane/run.sh (every candidate of a pass at N = 2 to 6)
+   * - R7
+     - The plan's chaining rule (larger delay first, at least eight apart) cannot bring
+       the worst case under the trigger. A chain that finds its taps at delays 0 to 15
+       in order can pair none of its first eight, which leaves 92 residual sweeps and
+       about 2,266,670 cycles, and pairing in the order found left about 104 sweeps
+       (2,278,000 cycles) in a search of all orders.
+     - high
+     - The estimator walks each chain's groups in ascending delay, and the sweep that
+       finishes a group also carries the next group when that holds one tap and a
+       correlator is free. Gaps of eight or more read the copy in correlation buffer
+       words 0 to 127, and gaps of 1 to 7 a seven-word delay line in the lane. An
+       independent recount of every split of k taps into groups at N = 2 to 6 agrees
+       with ``model/budget.py`` (64 residual sweeps at N = 4).
+     - ``python3 model/budget.py``, ``make acquisition``, tests/unit/lane/run.sh at
+       N = 2 to 6
+   * - R8
+     - The lane testbench streamed all 767 positions for every chained sweep, so the
+       delay line always held more history than a real sweep gives it (exactly g
+       samples from position 255 - d_hi). Gap 1 at delay 255, d_lo = 0 with d_hi = 255,
+       several lower taps with a chained tap and taps that force the wrap were never run.
+     - medium
+     - None needed in the design, which passed every such case. The testbench streams
+       each sweep over its own window and runs 21 chained sweeps (gaps 1 to 9, 127, 128,
+       225 and 255).
+     - tests/unit/lane/run.sh at N = 2 to 6
+   * - R9
+     - The estimator's pairing was tested in RTL only at N = 4 with groups of at most two
+       taps. A split group whose last part is chained (N = 2 and 3), a three-tap group
+       with a chained tap, and a four-tap group followed by a tap that must not be
+       chained existed only in the model.
+     - medium
+     - None needed in the design. The partition testbench takes its expected headers
+       and tap words from the model's sweep plan, and chain 3 finds five taps that form
+       these groups.
+     - tests/unit/est/run.sh at N = 2, 3 and 4
+   * - R10
+     - A chained header with d_hi = d_lo reads outside the seven-word delay line, one
+       with d_hi below d_lo wraps the gap, and one with four lower taps overflows the
+       payload count. The estimator never sends any of them.
+     - low
+     - None needed in the design. The lane testbench checks every ``RESIDUAL`` header on
+       the link, and its ``+bad_header`` run shows the check firing.
+     - tests/unit/lane/run.sh
+   * - R11
+     - The specification gave no margin for the copy path at a gap of eight.
+     - low
+     - The specification states that the buffer alone serves gaps of six or more, so a
+       gap-8 word is in the ring two positions before it is used.
+     - tests/unit/lane/run.sh (gap 8)
