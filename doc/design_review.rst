@@ -177,7 +177,8 @@ Review of the later changes
 
 The changes made after the plan were reviewed in the same way: the lane and estimator
 sizes, the choice of N, the estimator's single multiplier, the outline, the scan chain
-lengths, the capture and the chained residual sweeps. Findings that still need a design change are marked open.
+lengths, the capture and the chained residual sweeps. Findings that still need a design
+change are marked open.
 
 .. list-table::
    :header-rows: 1
