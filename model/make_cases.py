@@ -67,12 +67,23 @@ def write_streams(case, ref_i, ref_q, rx_i, rx_q):
 
 # stimulus
 
-def references(rng, samples, muted=()):
+def references(rng, samples, muted=(), rotated=()):
     ref_i = saturate(np.round(rng.standard_normal((samples, 4)) * REF_RMS).astype(np.int64), 16)
     ref_q = saturate(np.round(rng.standard_normal((samples, 4)) * REF_RMS).astype(np.int64), 16)
     for ref in muted:
         ref_i[:, ref] = 0
         ref_q[:, ref] = 0
+
+    # Repeat a rotated reference every quarter period times j, so its atoms at delays d and d + 128 are equal
+    # up to j and every pair of their candidates ties in the peak metric.
+    quarter = samples // 4
+    for ref in rotated:
+        base_i = np.clip(ref_i[:quarter, ref], -32767, 32767)
+        base_q = np.clip(ref_q[:quarter, ref], -32767, 32767)
+        for k in range(4):
+            ref_i[k * quarter:(k + 1) * quarter, ref] = base_i
+            ref_q[k * quarter:(k + 1) * quarter, ref] = base_q
+            base_i, base_q = -base_q, base_i
     return ref_i, ref_q
 
 
@@ -218,10 +229,10 @@ def case_correlation():
 
 # cases (c), (d) and the acquisition case: pursuit
 
-def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect):
+def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect, rotated=()):
     rng = np.random.default_rng(seed)
     period = 512
-    ref_i, ref_q = references(rng, period, muted)
+    ref_i, ref_q = references(rng, period, muted, rotated)
     rx_i = []
     rx_q = []
     planted = []
@@ -268,16 +279,20 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (2, 150, 0.005), (1, 40, 0.5)],
+        [(0, 10, 0.5), (2, 10, 0.005), (1, 40, 0.5)],
+        [(3, 100, 0.5), (2, 103, 0.005)],
         [(1, 0, 0.6), (1, 3, 0.3)],
-        [(2, 255, 0.4), (0, 30, 0.004)],
-        [(3, 64, 0.5), (2, 64, 0.005)],
+        [(2, 255, 0.4), (0, 250, 0.006), (0, 200, 0.004)],
     ]
 
-    # Reference 1 is muted. Chain 0 also hears it, and chain 1 hears nothing else and no noise,
-    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 3 has
-    # both its taps at one delay, so it has one residual sweep where chains 0 and 2 have two,
-    # and its block exponent must come from its own last sweep.
+    # Reference 1 is muted. Chain 0 also hears it, and chain 2 hears nothing else and no noise,
+    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 0 has
+    # both its taps at one delay, so it has one residual sweep where chains 1 and 3 have two,
+    # and its block exponent must come from its own last sweep. The first two delays of chains 1 and 3
+    # are closer than eight, so they stay in separate sweeps. Chain 3 finds a third echo in the third
+    # pass and stops on MAX_TAPS, which projects onto three taps.
+    # Reference 3 repeats every 128 samples times j, so chain 1's first peak ties with the
+    # candidate 128 delays later and the lower candidate must win.
 
     # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16
@@ -286,11 +301,16 @@ def case_pursuit():
         want = [(r, d) for r, d, _, _ in planted if r != 1]
         got = [(r, d) for r, d, _, _ in slots]
         assert got == want, "pursuit missed a planted echo on chain %d" % chain
-        assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
+        assert pursuit.stop == ("max taps" if chain == 3 else "no candidate"), "pursuit stopped early"
         if chain == 1:
+            near_i, near_q = pursuit.snapshot.atom(3, 100)
+            far_i, far_q = pursuit.snapshot.atom(3, 228)
+            assert (far_i == near_q).all() and (far_q == -near_i).all(), "chain 1's first peak has no tie"
+        if chain == 2:
             assert pursuit.snapshot.exponent == 15
 
-    found, pursuits = run_pursuit("pursuit", 3003, channels, (1,), [1.0, 0.0, 1.0, 1.0], 3, floor, 0, expect)
+    found, pursuits = run_pursuit("pursuit", 3007, channels, (1,), [1.0, 1.0, 0.0, 1.0], 3, floor, 0, expect,
+                                  rotated=(3,))
     report_margin("pursuit", pursuits, floor)
 
 
