@@ -608,10 +608,48 @@ def case_narrowband_tracking():
                  TOLERANCE=tolerance, CYCLE_LIMIT=4096, UPDATES=tone_updates)
 
 
+# case (g): an RLS update that saturates
+
+def case_saturation():
+    period = 512
+    level = 36
+    lambda_reg = 0
+    init_p = 0x7FFFFFFF
+
+    # With LAMBDA 0 gamma is the quadratic form alone, and one slot at full INIT_P with this small, constant
+    # regressor makes the rank-one term of every chain's first update exceed full scale. That update leaves
+    # P at zero, so every later one is skipped.
+    ref_i = np.full((period, 4), level, dtype=np.int64)
+    ref_q = np.zeros((period, 4), dtype=np.int64)
+    rx = [np.zeros(period, dtype=np.int64) for _ in range(4)]
+    loaded = []
+    for chain in range(4):
+        slots = [(chain, 7 + 5 * chain, 3000 - 2000 * chain, 1000 * chain - 1500)]
+        loaded.append(slots)
+        ref, delay, h_i, h_q = slots[0]
+        guards = {}
+        triangle = load_taps(slots, init_p)
+        taps = [(h_i, h_q)] + [(0, 0)] * 15
+        values = [(level, 0)] + [(0, 0)] * 15
+        refs = [ref] + [None] * 15
+        residual = (int(saturate(round_shift(-h_i * level, 15), 16)), int(saturate(round_shift(-h_q * level, 15), 16)))
+        estimator_math.rls_update(triangle, taps, values, residual, refs, 16, lambda_reg, 0, guards)
+        assert guards["saturated"] == 1 and guards["skipped"] == 0, "chain %d's first update does not saturate" % chain
+        again = {}
+        estimator_math.rls_update(triangle, taps, values, residual, refs, 16, lambda_reg, 0, again)
+        assert again["skipped"] == 1, "chain %d's second update is not skipped" % chain
+    print("saturation: the first update of every chain saturates P at reference level %d" % level)
+
+    write_streams("saturation", ref_i, ref_q, rx, rx)
+    write_hex("saturation", "taps.hex", slots_to_image(loaded), 8)
+    write_params("saturation", SAMPLES=period, PREROLL=period, LOOP=1, LAMBDA=lambda_reg, INIT_P=init_p,
+                 ENERGY_FLOOR=0, CYCLE_LIMIT=4096, UPDATES=1)
+
+
 def main():
     began = time.time()
     for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_tracking,
-                 case_narrowband_tracking):
+                 case_narrowband_tracking, case_saturation):
         print("running %s" % step.__name__)
         step()
     print("cases written to %s in %.1f s" % (os.path.relpath(CASES, ROOT), time.time() - began))

@@ -279,7 +279,27 @@ module griffin_ec_tb;
         check_commit(chain);
       end
     end
+    check_loaded_count(taps, mask);
     $display("bench: taps loaded on chains %b at core cycle %0d", mask, cycle);
+  endtask
+
+  // Check the estimator's count of taps found against the valid slots of every loaded chain.
+  task automatic check_loaded_count(input tap_set_t taps [CHAINS], input logic [3:0] mask);
+    logic [31:0] status;
+    host.read_ok(EST_STATUS, status);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int valid_taps;
+      if (!mask[chain]) begin
+        continue;
+      end
+      valid_taps = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        valid_taps += taps[chain][slot].valid;
+      end
+      check(int'(status[8 + 5 * chain +: 5]) == valid_taps,
+            $sformatf("STATUS shows %0d taps found on chain %0d after LOAD_TAPS of %0d", status[8 + 5 * chain +: 5],
+                      chain, valid_taps));
+    end
   endtask
 
   // Check that the residuals switched to the new taps at the lane's COMMIT_SAMPLE, and the lane's tap count.
@@ -381,6 +401,18 @@ module griffin_ec_tb;
         taps[chain][slot].h_i = random_tap(magnitude);
         taps[chain][slot].h_q = random_tap(magnitude);
       end
+    end
+  endfunction
+
+  // One tap a chain in slot 0, so that every partial count of a chain's valid slots is odd.
+  function automatic void single_taps(output tap_set_t taps [CHAINS], input int magnitude);
+    empty_taps(taps);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      taps[chain][0].valid = 1'b1;
+      taps[chain][0].ref_index = 2'((chain + 1) % REFS);
+      taps[chain][0].delay = 8'(5 + 7 * chain);
+      taps[chain][0].h_i = random_tap(magnitude);
+      taps[chain][0].h_q = random_tap(magnitude);
     end
   endfunction
 
@@ -959,6 +991,30 @@ module griffin_ec_tb;
     frontend.check_committed(1);
   endtask
 
+  // The register bus carries the address, data and write bit of an access to one block to every block,
+  // so a write elsewhere at a setting's offset must leave the estimator's setting alone.
+  task automatic check_foreign_writes();
+    logic [7:0] offsets [6];
+    logic [31:0] settings [6];
+    logic [31:0] foreign [6];
+    logic [31:0] defaults [6];
+    offsets = '{8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h09};
+    settings = '{32'h0000_0123, 32'h0000_4567, 32'h0002_0000, 32'h0000_FE00, 32'd9, 32'h2000_0000};
+    foreign = '{32'h0000_0ABC, 32'h0000_0DEF, 32'h0000_0100, 32'h0000_FF00, 32'd3, 32'h1000_0000};
+    defaults = '{32'h0, 32'h0, 32'h0001_0000, 32'h0000_FF80, 32'd16, 32'h4000_0000};
+    $display("bench: writes to the top at the estimator's setting offsets");
+    for (int index = 0; index < 6; index++) begin
+      host.write_ok({4'h5, offsets[index]}, settings[index]);
+    end
+    for (int index = 0; index < 6; index++) begin
+      host.write_ok({4'h0, offsets[index]}, foreign[index]);
+    end
+    for (int index = 0; index < 6; index++) begin
+      host.read_expect({4'h5, offsets[index]}, settings[index]);
+      host.write_ok({4'h5, offsets[index]}, defaults[index]);
+    end
+  endtask
+
   task automatic test_resets();
     tap_set_t channel [CHAINS];
     logic [31:0] value;
@@ -1050,7 +1106,54 @@ module griffin_ec_tb;
     host.read(12'hF00, value, status);
     check(status === RESP_BAD, $sformatf("read of block 15 gave status %b, not 01", status));
     check_register_rules(channel);
+    check_foreign_writes();
+    single_taps(channel, 3000);
+    load_taps(channel, 4'hF);
+    check_saturation();
     frontend.pause();
+  endtask
+
+  // Track the saturation case until every chain has made an update, each of which saturates P, and check that
+  // SATURATED shows it until the CONTROL write that stops tracking.
+  task automatic check_saturation();
+    logic [31:0] status;
+    logic [31:0] first [CHAINS];
+    logic [31:0] updates;
+    longint start;
+    bit done;
+    if (!open_case("saturation")) begin
+      return;
+    end
+    program_case();
+    start_case();
+    load_taps(case_taps, params[P_CHAIN_MASK][3:0]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), first[chain]);
+    end
+    frontend.compare = 0;
+    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
+    start = cycle;
+    done = 0;
+    while (!done && cycle - start < 40000) begin
+      done = 1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+        done &= !params[P_CHAIN_MASK][chain] || updates != first[chain];
+      end
+    end
+    check(done, "not every chain made an RLS update on the saturation case");
+    host.read_ok(EST_STATUS, status);
+    check(status[STAT_SATURATED] === 1'b1, "SATURATED is not set after updates that saturate P");
+
+    // Later updates find P at zero and are skipped, so nothing sets SATURATED again.
+    host.write_ok(EST_CONTROL, 32'(params[P_CHAIN_MASK][3:0]) << 4);
+    start = cycle;
+    status = 32'h2;
+    while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b0 && status[STAT_SATURATED] === 1'b0,
+          $sformatf("STATUS %08h after tracking stopped, SATURATED must be clear", status));
   endtask
 
   // Release the core reset so that a sample is at the port at the given edge after the release.
