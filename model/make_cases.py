@@ -279,18 +279,19 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (2, 10, 0.005), (1, 40, 0.5)],
+        [(0, 10, 0.5), (2, 10, 0.005), (1, 40, 0.5), (2, 60, 0.004)],
         [(3, 100, 0.5), (2, 103, 0.005)],
-        [(1, 0, 0.6), (1, 3, 0.3)],
         [(2, 255, 0.4), (0, 250, 0.006), (0, 200, 0.004)],
+        [(1, 0, 0.6), (1, 3, 0.3)],
     ]
 
-    # Reference 1 is muted. Chain 0 also hears it, and chain 2 hears nothing else and no noise,
-    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chain 0 has
-    # both its taps at one delay, so it has one residual sweep where chains 1 and 3 have two,
-    # and its block exponent must come from its own last sweep. The first two delays of chains 1 and 3
-    # are closer than eight, so they stay in separate sweeps. Chain 3 finds a third echo in the third
-    # pass and stops on MAX_TAPS, which projects onto three taps.
+    # Reference 1 is muted. Chain 0 also hears it, and chain 3 hears nothing else and no noise,
+    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chains 0 and 2
+    # take a third tap in the third pass, so their last Gram sweep reads two old atoms, bordering
+    # projects onto three atoms, and they stop on MAX_TAPS. Chain 0 has its first two taps at one
+    # delay, so it has one residual sweep where chains 1 and 2 have two, and its block exponent
+    # must come from its own last sweep. The two delays of chains 1 and 2 are closer than eight,
+    # so they stay in separate sweeps.
     # Reference 3 repeats every 128 samples times j, so chain 1's first peak ties with the
     # candidate 128 delays later and the lower candidate must win.
 
@@ -301,15 +302,18 @@ def case_pursuit():
         want = [(r, d) for r, d, _, _ in planted if r != 1]
         got = [(r, d) for r, d, _, _ in slots]
         assert got == want, "pursuit missed a planted echo on chain %d" % chain
-        assert pursuit.stop == ("max taps" if chain == 3 else "no candidate"), "pursuit stopped early"
+        if chain in (0, 2):
+            assert pursuit.stop == "max taps", "pursuit did not stop on MAX_TAPS"
+        else:
+            assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
         if chain == 1:
             near_i, near_q = pursuit.snapshot.atom(3, 100)
             far_i, far_q = pursuit.snapshot.atom(3, 228)
             assert (far_i == near_q).all() and (far_q == -near_i).all(), "chain 1's first peak has no tie"
-        if chain == 2:
+        if chain == 3:
             assert pursuit.snapshot.exponent == 15
 
-    found, pursuits = run_pursuit("pursuit", 3007, channels, (1,), [1.0, 1.0, 0.0, 1.0], 3, floor, 0, expect,
+    found, pursuits = run_pursuit("pursuit", 3007, channels, (1,), [1.0, 1.0, 1.0, 0.0], 3, floor, 0, expect,
                                   rotated=(3,))
     report_margin("pursuit", pursuits, floor)
 
@@ -335,25 +339,25 @@ def case_muted():
     channels = [
         [(1, 20, 0.5), (0, 21, 0.5), (3, 90, 0.2)],
         [(2, 7, 0.5), (0, 100, 0.3), (1, 8, 0.1)],
-        [(3, 250, 0.3), (0, 0, 0.4), (2, 1, 0.2)],
         [(0, 0, 0.5), (0, 44, 0.2)],
+        [(3, 250, 0.3), (0, 0, 0.4), (2, 1, 0.2)],
     ]
 
-    # Chain 3 hears only the muted reference and no noise, so its first peak is candidate 0 with
+    # Chain 2 hears only the muted reference and no noise, so its first peak is candidate 0 with
     # zero energy, and bordering must stop on the Schur complement with no taps. One tap a chain
-    # keeps the case to one pass, and chain 3 ends at exponent 15, which the pursuit case run
+    # keeps the case to one pass, and chain 2 ends at exponent 15, which the pursuit case run
     # next must not inherit.
     def expect(chain, planted, slots, pursuit):
         visible = [(r, d) for r, d, _, _ in planted if r != 0]
         got = [(r, d) for r, d, _, _ in slots]
         assert all(ref != 0 for ref, _ in got), "pursuit took a muted atom on chain %d" % chain
-        if chain == 3:
+        if chain == 2:
             assert got == [] and pursuit.stop == "schur floor"
             assert pursuit.snapshot.exponent == 15
         else:
             assert got == visible[:1], "pursuit missed the strongest visible echo on chain %d" % chain
 
-    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 1.0, 0.0], 1, 0, 0, expect)
+    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 0.0, 1.0], 1, 0, 0, expect)
 
 
 def case_acquisition():
