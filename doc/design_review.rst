@@ -230,7 +230,7 @@ change are marked open.
      - None needed in the design. The estimator flags each lane's own last sweep, and
        the capture copy sets the exponent. The specification now says that each lane
        takes the exponent from its own last write.
-     - ``+test=pursuit``: chain 3 of the pursuit case has two taps at one delay. The
+     - ``+test=pursuit``: chain 0 of the pursuit case has two taps at one delay. The
        first pass after a capture is covered only once the run takes the pursuit case
        after the muted case, which ends at exponent 13 and would leave the pursuit
        case with no taps.

@@ -808,7 +808,7 @@ sample becomes sample 0, so a testbench needs no control over the capture start.
 The cases hold for every N except the correlation case's ``CYCLE_LIMIT`` word, which is
 T_pass(N) (``pass_cycles`` in model/lane.py). The rounding of a residual sweep depends
 on how delay groups are split and chained, which differs with N only for a group of
-more than one tap (chain 3 of the pursuit case chains its two-tap group at N = 4 but not
+more than one tap (chain 0 of the pursuit case chains its two-tap group at N = 4 but not
 at N = 2). The generator runs
 each pursuit twice, at N = 4 from one sample 0 and at N = 2 from another, and stops if
 the two results differ. The acquisition case's ``CYCLE_LIMIT`` is the requirement's
@@ -822,11 +822,13 @@ latency             300 samples, 16 taps a chain at delays 0, 1, 2 and up to 255
                     after 256 zero samples
 correlation         one capture and one pass (``START_PASS``), expected 1,024 values a chain and the
                     block exponents
-pursuit             echoes 20 and 40 dB below the first one, ``MAX_TAPS`` 4 and a peak floor of 16,
-                    expected two or three taps a chain. After the third tap chain 3 chains its two
-                    taps at delay 64 with delay 100 in one residual sweep where chain 0 needs two,
-                    so lane 3 writes nothing in the second sweep and must keep its exponent
-muted               reference 0 muted, ``MAX_TAPS`` 3 and no floor, where chain 3 hears only the muted
+pursuit             echoes 40 dB below the first one, ``MAX_TAPS`` 4 and a peak floor of 16, expected
+                    three or four taps on chains 0 to 2 and none on chain 3, which hears only the
+                    muted reference 1. After the third tap chain 0 chains its two taps at delay 10
+                    with delay 60 in one residual sweep where chains 1 and 2 need two, so lane 0
+                    writes nothing in the second sweep and must keep its exponent. Reference 3
+                    repeats every 128 samples times j, so two candidates tie in the peak metric
+muted               reference 0 muted, ``MAX_TAPS`` 1 and no floor, where chain 2 hears only the muted
                     reference and ends with no taps on the Schur complement
 acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit
 tracking            16 taps a chain, loaded with errors of up to 600 LSB, expected taps and tolerance
@@ -838,6 +840,8 @@ narrowband_tracking the true taps, two of them on reference 0 at adjacent delays
                     with a second stimulus (``ref_narrow.hex``, ``rx_narrow.hex``) in which
                     reference 0 is a tone at fs/8. ``ref.hex`` carries the same tone on reference 0
                     in its last 255 samples
+saturation          one tap a chain, ``LAMBDA`` 0, ``INIT_P`` 0x7FFF_FFFF and a constant reference, so
+                    the first update of every chain saturates P and every later one is skipped
 =================== ================================================================================
 
 For the muted_tracking case you load the taps and track on ``ref.hex`` and ``rx.hex`` for 64

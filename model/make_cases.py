@@ -70,12 +70,23 @@ def write_streams(case, ref_i, ref_q, rx_i, rx_q):
 
 # stimulus
 
-def references(rng, samples, muted=()):
+def references(rng, samples, muted=(), rotated=()):
     ref_i = saturate(np.round(rng.standard_normal((samples, 4)) * REF_RMS).astype(np.int64), 16)
     ref_q = saturate(np.round(rng.standard_normal((samples, 4)) * REF_RMS).astype(np.int64), 16)
     for ref in muted:
         ref_i[:, ref] = 0
         ref_q[:, ref] = 0
+
+    # Repeat a rotated reference every quarter period times j, so its atoms at delays d and d + 128 are equal
+    # up to j and every pair of their candidates ties in the peak metric.
+    quarter = samples // 4
+    for ref in rotated:
+        base_i = np.clip(ref_i[:quarter, ref], -32767, 32767)
+        base_q = np.clip(ref_q[:quarter, ref], -32767, 32767)
+        for k in range(4):
+            ref_i[k * quarter:(k + 1) * quarter, ref] = base_i
+            ref_q[k * quarter:(k + 1) * quarter, ref] = base_q
+            base_i, base_q = -base_q, base_i
     return ref_i, ref_q
 
 
@@ -221,10 +232,10 @@ def case_correlation():
 
 # cases (c), (d) and the acquisition case: pursuit
 
-def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect):
+def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect, rotated=()):
     rng = np.random.default_rng(seed)
     period = 512
-    ref_i, ref_q = references(rng, period, muted)
+    ref_i, ref_q = references(rng, period, muted, rotated)
     rx_i = []
     rx_q = []
     planted = []
@@ -271,34 +282,67 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (3, 200, 0.05), (2, 150, 0.005), (1, 40, 0.5)],
+        [(0, 10, 0.5), (1, 40, 0.5), (2, 10, 0.006), (2, 60, 0.005), (0, 150, 0.004)],
+        [(3, 100, 0.5), (2, 103, 0.006), (0, 103, 0.005)],
+        [(2, 255, 0.4), (0, 250, 0.006), (0, 200, 0.005), (2, 36, 0.004)],
         [(1, 0, 0.6), (1, 3, 0.3)],
-        [(2, 255, 0.4), (0, 30, 0.004)],
-        [(3, 64, 0.5), (0, 100, 0.05), (2, 64, 0.005)],
     ]
 
-    # Reference 1 is muted. Chain 0 also hears it, and chain 1 hears nothing else and no noise,
-    # so its residual is zero, its exponent 15 and no candidate reaches the floor. After the
-    # third tap chain 0 needs two residual sweeps, while chain 3 chains its two-tap group at
-    # delay 64 with delay 100 in one, so its lane writes nothing in the second sweep and must
-    # keep its exponent.
+    # Reference 1 is muted. Chain 0 also hears it, and chain 3 hears nothing else and no noise,
+    # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chains 0 and 2
+    # take a fourth tap and stop on MAX_TAPS, and chain 1 stops on the floor after three.
+    # After the third pass chain 0 chains its two taps at delay 10 with delay 60 in one residual
+    # sweep, chain 1 sweeps delay 100 alone and then its two taps at delay 103, and chain 2 chains
+    # delays 200 and 250 and then sweeps 255. Lane 0 writes nothing in the second sweep and must
+    # keep its exponent through it.
+    # Reference 3 repeats every 128 samples times j, so chain 1's first peak ties with the
+    # candidate 128 delays later and the lower candidate must win.
 
-    # Set the floor between the second echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
+    # Set the floor between the weakest echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
     floor = 16
+    max_taps = 4
 
     def expect(chain, planted, slots, pursuit):
         want = [(r, d) for r, d, _, _ in planted if r != 1]
         got = [(r, d) for r, d, _, _ in slots]
         assert got == want, "pursuit missed a planted echo on chain %d" % chain
-        assert pursuit.stop == "no candidate", "pursuit did not stop on the floor"
+        if chain in (0, 2):
+            assert pursuit.stop == "max taps", "chain %d did not stop on MAX_TAPS" % chain
+        else:
+            assert pursuit.stop == "no candidate", "chain %d did not stop on the floor" % chain
         if chain == 1:
-            assert pursuit.snapshot.exponent == 15
-        if chain in (0, 3):
-            plan = plan_residual_sweeps(delay_groups(pursuit.support, pursuit.taps), CORRELATORS)
-            assert len(plan) == (2 if chain == 0 else 1), "chain %d takes %d sweeps" % (chain, len(plan))
+            near_i, near_q = pursuit.snapshot.atom(3, 100)
+            far_i, far_q = pursuit.snapshot.atom(3, 228)
+            assert (far_i == near_q).all() and (far_q == -near_i).all(), "chain 1's first peak has no tie"
+        if chain == 2:
+            assert any(not delay & 2 for _, delay in pursuit.support), "chain 2 has no tap with delay bit 1 clear"
+        if chain == 3:
+            assert got == [] and pursuit.snapshot.exponent == 15
 
-    found, pursuits = run_pursuit("pursuit", 3003, channels, (1,), [1.0, 0.0, 1.0, 1.0], 4, floor, 0, expect)
+    found, pursuits = run_pursuit("pursuit", 3007, channels, (1,), [1.0, 1.0, 1.0, 0.0], max_taps, floor, 0,
+                                  expect, rotated=(3,))
     report_margin("pursuit", pursuits, floor)
+
+    # Check the residual sweeps of every recompute, of which the last has three taps a chain.
+    sweeps = [residual_sweep_counts(pursuit) for pursuit in pursuits]
+    print("pursuit: residual sweeps a recompute by chain: %s" % sweeps)
+    assert sweeps == [[1, 1, 1], [1, 1, 2], [1, 1, 2], []], "residual sweeps %s" % sweeps
+    last = [plan_residual_sweeps(delay_groups(pursuit.support[:3], pursuit.taps[:3]), CORRELATORS)
+            for pursuit in pursuits[:3]]
+    assert [chained is not None for _, _, chained in last[0]] == [True], "chain 0 does not chain its last sweep"
+    assert [len(group) for _, group, _ in last[1]] == [1, 2], "chain 1 does not sweep one tap and then two"
+    assert [chained is not None for _, _, chained in last[2]] == [True, False], "chain 2 does not chain 200 and 250"
+
+    # Chain 1 chains delays 100 and 103 through the delay line after the second pass.
+    second = plan_residual_sweeps(delay_groups(pursuits[1].support[:2], pursuits[1].taps[:2]), CORRELATORS)
+    assert len(second) == 1 and 0 < second[0][2][0] - second[0][0] < 8, "chain 1 does not chain a gap below 8"
+
+
+def residual_sweep_counts(pursuit):
+    """Sweeps of each recompute, one after every accepted tap but one that reaches MAX_TAPS."""
+    recomputes = len(pursuit.support) - (1 if pursuit.stop == "max taps" else 0)
+    return [len(plan_residual_sweeps(delay_groups(pursuit.support[:taps], pursuit.taps[:taps]), CORRELATORS))
+            for taps in range(1, recomputes + 1)]
 
 
 def report_margin(case, pursuits, floor):
@@ -322,25 +366,25 @@ def case_muted():
     channels = [
         [(1, 20, 0.5), (0, 21, 0.5), (3, 90, 0.2)],
         [(2, 7, 0.5), (0, 100, 0.3), (1, 8, 0.1)],
-        [(3, 250, 0.3), (0, 0, 0.4), (2, 1, 0.2)],
         [(0, 0, 0.5), (0, 44, 0.2)],
+        [(3, 250, 0.3), (0, 0, 0.4), (2, 1, 0.2)],
     ]
 
-    # Chain 3 hears only the muted reference and no noise, so its first peak is candidate 0 with
+    # Chain 2 hears only the muted reference and no noise, so its first peak is candidate 0 with
     # zero energy, and bordering must stop on the Schur complement with no taps. One tap a chain
-    # keeps the case to one pass, and chain 3 ends at exponent 15, which the pursuit case run
+    # keeps the case to one pass, and chain 2 ends at exponent 15, which the pursuit case run
     # next must not inherit.
     def expect(chain, planted, slots, pursuit):
         visible = [(r, d) for r, d, _, _ in planted if r != 0]
         got = [(r, d) for r, d, _, _ in slots]
         assert all(ref != 0 for ref, _ in got), "pursuit took a muted atom on chain %d" % chain
-        if chain == 3:
+        if chain == 2:
             assert got == [] and pursuit.stop == "schur floor"
             assert pursuit.snapshot.exponent == 15
         else:
             assert got == visible[:1], "pursuit missed the strongest visible echo on chain %d" % chain
 
-    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 1.0, 0.0], 1, 0, 0, expect)
+    run_pursuit("muted", 4004, channels, (0,), [1.0, 1.0, 0.0, 1.0], 1, 0, 0, expect)
 
 
 def case_acquisition():
@@ -712,10 +756,48 @@ def case_narrowband_tracking():
                  TOLERANCE=tolerance, JUMP=jump, CYCLE_LIMIT=4096, UPDATES=tone_updates)
 
 
+# case (g): an RLS update that saturates
+
+def case_saturation():
+    period = 512
+    level = 36
+    lambda_reg = 0
+    init_p = 0x7FFFFFFF
+
+    # With LAMBDA 0 gamma is the quadratic form alone, and one slot at full INIT_P with this small, constant
+    # regressor makes the rank-one term of every chain's first update exceed full scale. That update leaves
+    # P at zero, so every later one is skipped.
+    ref_i = np.full((period, 4), level, dtype=np.int64)
+    ref_q = np.zeros((period, 4), dtype=np.int64)
+    rx = [np.zeros(period, dtype=np.int64) for _ in range(4)]
+    loaded = []
+    for chain in range(4):
+        slots = [(chain, 7 + 5 * chain, 3000 - 2000 * chain, 1000 * chain - 1500)]
+        loaded.append(slots)
+        ref, delay, h_i, h_q = slots[0]
+        guards = {}
+        triangle = load_taps(slots, init_p)
+        taps = [(h_i, h_q)] + [(0, 0)] * 15
+        values = [(level, 0)] + [(0, 0)] * 15
+        refs = [ref] + [None] * 15
+        residual = (int(saturate(round_shift(-h_i * level, 15), 16)), int(saturate(round_shift(-h_q * level, 15), 16)))
+        estimator_math.rls_update(triangle, taps, values, residual, refs, 16, lambda_reg, 0, guards)
+        assert guards["saturated"] == 1 and guards["skipped"] == 0, "chain %d's first update does not saturate" % chain
+        again = {}
+        estimator_math.rls_update(triangle, taps, values, residual, refs, 16, lambda_reg, 0, again)
+        assert again["skipped"] == 1, "chain %d's second update is not skipped" % chain
+    print("saturation: the first update of every chain saturates P at reference level %d" % level)
+
+    write_streams("saturation", ref_i, ref_q, rx, rx)
+    write_hex("saturation", "taps.hex", slots_to_image(loaded), 8)
+    write_params("saturation", SAMPLES=period, PREROLL=period, LOOP=1, LAMBDA=lambda_reg, INIT_P=init_p,
+                 ENERGY_FLOOR=0, CYCLE_LIMIT=4096, UPDATES=1)
+
+
 def main():
     began = time.time()
     for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_tracking,
-                 case_narrowband_tracking):
+                 case_narrowband_tracking, case_saturation):
         print("running %s" % step.__name__)
         step()
     print("cases written to %s in %.1f s" % (os.path.relpath(CASES, ROOT), time.time() - began))
