@@ -7,3 +7,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/ec_lane.sv" -match "*scan_in*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/*" -match "*rvalid*"
 // Bits above or below a field that the lane drops on purpose
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/*" -match "Bits of signal are not used*"
+// Assertion-only flag that starts at 0 in simulation and that synthesis drops with its assertion
+lint_off -rule PROCASSINIT -file "*rtl/lane/ec_lane_stream.sv" -match "*reset_seen*"
