@@ -78,6 +78,8 @@ module tb_ec_lane;
   logic [127:0] snap [767];
   logic [31:0]  messages [1400];
   logic [31:0]  params [32];
+  logic [31:0]  chained [160];
+  logic [63:0]  res_snap [256];
   string        folder;
   int           samples;
   int           capture_start;
@@ -102,6 +104,48 @@ module tb_ec_lane;
     end
     if (le_valid) begin
       link_words.push_back(le_data);
+    end
+  end
+
+  // Check every RESIDUAL header at the link pins. A chained header needs its higher delay above the
+  // lower one and a spare correlator, because the lane does not guard against either.
+  localparam int SWEEP_TAPS = (ec_pkg::NUM_CORRELATORS < 4) ? ec_pkg::NUM_CORRELATORS : 4;
+  int header_faults = 0;
+  int payload_left = 0;
+
+  function automatic int payload_words(input logic [31:0] header);
+    case (header[31:28])
+      4'd4: return int'(header[3:0]);
+      4'd5: return 2 * ($countones(header[17:14]) + int'(header[11]));
+      4'd6: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic string residual_fault(input logic [31:0] header);
+    int lower_taps;
+    lower_taps = $countones(header[17:14]);
+    if (header[11] && header[25:18] <= header[7:0]) begin
+      return $sformatf("chained delay %0d is not above delay %0d", header[25:18], header[7:0]);
+    end
+    if (lower_taps == 0 || lower_taps + int'(header[11]) > SWEEP_TAPS) begin
+      return $sformatf("%0d taps for %0d correlators", lower_taps + int'(header[11]), SWEEP_TAPS);
+    end
+    return "";
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (el_valid) begin
+      if (payload_left > 0) begin
+        payload_left <= payload_left - 1;
+      end else begin
+        payload_left <= payload_words(el_data);
+        if (el_data[31:28] == 4'd5 && residual_fault(el_data) != "") begin
+          $display("ERROR: RESIDUAL header %h: %s", el_data, residual_fault(el_data));
+          header_faults++;
+          errors++;
+        end
+      end
     end
   end
 
@@ -235,6 +279,24 @@ module tb_ec_lane;
     end
   endtask
 
+  // compare the stored residual with the model, word by word
+  task automatic check_residual_snapshot();
+    int wrong;
+    wrong = 0;
+    for (int a = 0; a < 256; a++) begin
+      if (dut.u_acq.u_residual.u_macro.memory[a] !== res_snap[a]) begin
+        if (wrong < 4) begin
+          $display("ERROR: residual snapshot word %0d is %h, expected %h", a, dut.u_acq.u_residual.u_macro.memory[a], res_snap[a]);
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      errors++;
+    end
+    $display("residual snapshot after the chained sweeps: %0d of 256 words wrong", wrong);
+  endtask
+
   task automatic stream_idle();
     @(negedge clk_core);
     bc_valid = 1'b0;
@@ -298,6 +360,8 @@ module tb_ec_lane;
     $readmemh({folder, "/res_b.hex"}, res_b);
     $readmemh({folder, "/snap.hex"}, snap);
     $readmemh({folder, "/messages.hex"}, messages);
+    $readmemh({folder, "/chained.hex"}, chained);
+    $readmemh({folder, "/res_snap.hex"}, res_snap);
     samples = params[0];
     capture_start = params[2];
     if (params[1] != ec_pkg::NUM_CORRELATORS) begin
@@ -364,14 +428,38 @@ module tb_ec_lane;
         stream_segment(0, 767, 2, 0);
         stream_idle();
         expect_words(1, "first residual DONE");
-        send_link({4'd5, 10'd0, 4'(params[19]), 2'b10, 4'd0, 8'(params[18])});
+        send_link({4'd5, 10'd0, 4'(params[19]), 2'b00, 4'd0, 8'(params[18])});
         for (int k = 0; k < 4; k++) begin
           send_link(params[20 + k]);
         end
         repeat (12) @(negedge clk_core);
         stream_segment(0, 767, 2, 0);
         stream_idle();
-        expect_words(1, "last residual DONE");
+        expect_words(1, "second residual DONE");
+
+        // Stream each chained sweep over its own window only, so the delay line starts with exactly
+        // the gap's history.
+        begin
+          int at;
+          at = 1;
+          for (int sweep = 0; sweep < int'(chained[0]); sweep++) begin
+            int words;
+            int low_delay;
+            int high_delay;
+            words = 3 + 2 * $countones(chained[at][17:14]);
+            low_delay = int'(chained[at][7:0]);
+            high_delay = int'(chained[at][25:18]);
+            for (int k = 0; k < words; k++) begin
+              send_link(chained[at + k]);
+            end
+            at += words;
+            repeat (12) @(negedge clk_core);
+            stream_segment(255 - high_delay, 512 + high_delay - low_delay, 2, 0);
+            stream_idle();
+            expect_words(1, $sformatf("chained residual DONE, delays %0d and %0d", low_delay, high_delay));
+          end
+        end
+        check_residual_snapshot();
 
         // correlate the new residual
         send_link({4'd2, 28'd0});
@@ -506,6 +594,21 @@ module tb_ec_lane;
     end
     $display("regressor of sample %0d checked, %0d taps", tracked, tap_count);
 
+    // Send one chained header with equal delays when asked, to see the header check fail. It goes
+    // last, so that nothing else depends on what the lane makes of it.
+    if ($test$plusargs("bad_header")) begin
+      $display("sending a chained RESIDUAL header with equal delays");
+      send_link({4'd5, 2'd2, 8'd40, 4'b0010, 1'b0, 1'b0, 1'b1, 3'd0, 8'd40});
+      for (int k = 0; k < 4; k++) begin
+        send_link(32'd100);
+      end
+      repeat (12) @(negedge clk_core);
+      stream_segment(215, 512, 2, 0);
+      stream_idle();
+      wait_link(word);
+    end
+
+    $display("%0d bad RESIDUAL headers", header_faults);
     $display("lane latency %0d cycles, live_rx_valid to res_valid", res_cycle[0] - rx_cycle[0]);
     $display("%0d residuals checked", res_count);
 
