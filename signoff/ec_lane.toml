@@ -67,11 +67,6 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Inputs that the lane never reads
 [[allow]]
 what = "unread_input"
-names = ["el_data[22]", "el_data[23]", "el_data[24]", "el_data[25]", "el_data[26]", "el_data[27]"]
-reason = "no link message defines these bits: headers keep their fields in bits 21:0 and the opcode in 31:28, and payload words carry 18-bit coefficients or an atom's reference and delay in bits 9:0"
-
-[[allow]]
-what = "unread_input"
 names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the lane's only writable registers are CONTROL (bit 0) and CORR_INDEX (bits 9:0), so the bus's upper write bits are never stored"
 
