@@ -18,6 +18,12 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 3      ec_lane       route         +22.3/+203.5     0          +22.7/+7.4    0         0     7,798     49.8%
 3      ec_estimator  route         +21.2/+200.9     0          +19.6/+10.3   0         0     5,385     52.2%
 3      griffin_ec    route         +84.5/+369.1     0          +20.8/+9.8    0         0     2,578     n/a
+4      ec_lane       route         +22.2/+197.6     0          +23.2/+7.7    0         0     7,798     49.8%
+4      ec_estimator  route         +22.6/+195.7     0          +26.5/+10.3   0         0     5,435     52.7%
+4      griffin_ec    route         +7.1/+372.2      0          +24.1/+9.4    0         0     2,447     n/a
+5      ec_lane       route         +11.4/+201.1     0          +25.8/+9.3    0         0     7,965     50.8%
+5      ec_estimator  route         +17.8/+176.4     0          +20.8/+6.5    0         0     5,382     52.2%
+5      griffin_ec    route         +3.1/+348.1      0          +16.8/+6.1    0         0     2,541     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
@@ -25,7 +31,14 @@ Pass 1 placed the first full RTL in partitions widened from the plan (lane
 Pass 2 is the first one routed at every level, in the same widened outline; the
 top's misses were all scan paths that the flow timed at the core period. Pass 3
 is on the derived outline (480.384 x 282.960 um) with the scan budgets of the
-constraints' second round, and its layouts are the ones in the README.
+constraints' second round. Pass 4 (commit 3d8c3ce) routes with 10% slew margin and adds
+memory straps in the estimator, and is the first to go through whole sign-off runs
+(``05_whole_signoff.rst``). Pass 5 (commit 1f504a7) carries the chained residual sweeps
+(``06_chained_sweeps.rst``) with the dense straps kept to the support lists, and its
+layouts and sign-off runs are the ones in the README.
+
+Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
+and each run's record check compares with the last.
 
 Records
 -------
@@ -35,3 +48,6 @@ Records
 * ``03_outline_and_first_route.rst``: the derived outline, the SRAM clock fault and
   the scan budgets, and the first routed pass.
 * ``04_whatif_509ps.rst``: the base revision timed against the ECO's 509 ps budgets.
+* ``05_whole_signoff.rst``: the first whole sign-off runs, and the faults they found.
+* ``06_chained_sweeps.rst``: two delay groups in one residual sweep, and the acquisition
+  time it saved.
