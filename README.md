@@ -11,69 +11,83 @@ partitions (`ec_lane`), one estimator partition (`ec_estimator`) and a top
 
 ![Routed top level: snapshot macros in the west column, the four lanes and the estimator in one row above the south strip](doc/griffin_ec_layout.png)
 
-The picture is the routed top drawn by `make image-griffin_ec` from the run of
-commit a26b536.
+The picture is the routed top of commit 1f504a7, drawn by `make image-griffin_ec`
+without signal wires and supply straps; doc/ec_lane_layout.png and
+doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-The design is **not signed off**. What is closed and what is open at commit a26b536:
+The design is **not signed off**. One `make signoff` on commit 1f504a7 ran every level
+through a whole sign-off run in both modes, then flat timing and the project's own
+checks:
+
+| level | verdict | what is open |
+|---|---|---|
+| `ec_lane` | SIGNOFF PASS, 27 checks | nothing |
+| `ec_estimator` | SIGNOFF OPEN, 26 checks passed | the estimator's own mutant draw catches 25 of 30 against a bar of 26 |
+| `griffin_ec` | SIGNOFF FAIL, 27 checks passed | one scan input path in functional mode misses setup by 4.7 ps (`scan_in[9]` to `u_lane2/scan_in[1]`), and the levels check is held open by the estimator |
 
 Closed:
 
-- RTL of every unit at full size, with the specification, the bit-exact model and the
-  design review (`doc/`).
-- The six sign-off bench runs pass on the RTL with the latency, correlation and RLS
-  figures below; line coverage 97.0% and branch coverage 93.9%.
+- RTL of every unit at full size, frozen at this commit, with the specification, the
+  bit-exact model and the design review (`doc/`). Two delay groups share one residual
+  sweep, so the 16-tap acquisition has a 2.6% margin.
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
-  committed files, with no overflow and no router violation, meeting setup and hold at
-  the slow and fast corners in the flow's own timing and in flat timing of the
-  hierarchy.
-- Scan shift through all 24 chains, the four-state reset check, the clock and channel
-  checks, and the floorplan and SLVT checks pass on the routed layouts.
+  committed files, with no overflow and no router violation. Every sign-off check of
+  timing, electrical rules, layout, DRC, LVS, power and static drop passes at every
+  level but one path of the top's slack check (below), and so do the gate-level runs,
+  sign-off's equivalence and RTL checks, and coverage.
+- The project's own checks: scan shift through all 24 chains, the four-state reset
+  check, flat timing, clock arrivals and channels, utilization, SLVT share and the
+  acquisition count.
 
 Open (every item stands in `signoff/pending` with its figure):
 
-- No level has passed a whole `signoff run`. Partial runs found slew misses at one
-  estimator pin and four top pins; drc, gatesim, power and static IR drop have not been
-  judged on the current layouts.
-- Mutants: 24 of 30 caught in the general draw against a bar of 26.
-- The muted-reference tracking run ends 71 and 62 LSB from the model on two chains
-  against a tolerance of 60.
-- The cell count is about twice the estimate (about 266,000 placed cells against about
+- At the top, `scan_in[9]` to the lane's `scan_in[1]` misses setup by 4.7 ps in the
+  functional mode at the slow corner, against the 50 ps that the configuration leaves
+  outside for scan ports in that mode. The flow had closed the top at +3.1 ps, so its
+  repair needs a setup margin.
+- CI's equivalence step, which proves the placed lane's netlist equal to its RTL, ends
+  without an answer (exit 2) on the chained-sweep RTL, so `make ci` fails at
+  `ci-equiv`. Sign-off's own equivalence and RTL checks of the lane pass.
+- The estimator's mutant draw catches 25 of 30 (bar 26). The five survivors change
+  nothing that a short bench run reaches (a shifter's overflow path, a compare below
+  -2^31, a clear of a register that is already zero, a write in a cycle without a valid
+  word). Because the estimator's run is open, the top's levels check is open too.
+- The ECO revision is not built, and no hand-off release is made.
+- The cell count is about twice the estimate (about 269,000 placed cells against about
   126,000), so the outline is larger than the plan's.
-- The 16-tap acquisition at four correlators measured 2,290,740 cycles against the limit
-  of 2,300,000. That is above the plan's 2,270,000 trigger for chaining two delay groups
-  in one residual sweep, which is not built.
-- The ECO revision is not built yet (the what-if timing at 509 ps passes), and no
-  hand-off views are released.
 
 ## Targets and results
 
-Figures are from commit a26b536. "Flow" figures are the flow's own timing
-reports after routing (build/flow/records.txt), not sign-off's. SRAM timing rests on
-typical-only SRAM views with a 10% derate, so every figure that involves an SRAM path
-is an estimate.
+Figures are from the `make signoff` run of commit 1f504a7 (`runs/signoff.csv`, pass 5
+in `runs/README.rst`). "Flow" figures are the flow's own timing after routing, not
+sign-off's. SRAM timing rests on typical-only SRAM views with a 10% derate, and SRAM
+power on their Liberty and the specification's figures, so every figure that involves
+an SRAM path or the static drop is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | receive in to residual out | 12 cycles at most | 9 cycles | bench `+test=latency` |
-| correlation pass x correlators | 524,288 within 1% | 131,072 x 4 = 524,288 (bench's own count 131,203) | bench `+test=correlation` |
-| 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,290,740 (plan's trigger 2,270,000 passed) | `make acquisition` |
-| RLS update interval per chain | 4,096 cycles | 3,686 | bench `+test=tracking` |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | lane +22.3 ps, estimator +21.2 ps, top +84.5 ps (flow); flat +21.2 ps; in sign-off's slack check (func) top +118.0 ps, lane +31.9 ps | routed pass, `make flat-timing`, `signoff run signoff/LEVEL.toml --only timing` |
-| hold, fast corner | 8 ps uncertainty | lane +7.4 ps, estimator +10.3 ps, top +9.8 ps (flow); flat +7.4 ps; in sign-off's slack check (func) top +9.5 ps, lane +5.2 ps | routed pass, `make flat-timing`, `signoff run signoff/LEVEL.toml --only timing` |
-| front-end ports | 407 ps in and out | met in the flow's top timing; at the ECO's 509 ps, sign-off timing of the base revision gives +47.4 ps setup and +9.5 ps hold | routed pass, `make whatif` |
-| port registers against mean clock arrival | within 30 ps | 27.9 ps worst of 388 | `scripts/check_clocks.py` |
-| cells | lane 24,000, estimator 19,000, top 11,000 (estimates) | synthesized 45,916 / 33,307 / 4,892; placed 52,113 / 37,620 / 19,824 | synthesis, routed pass |
-| utilization | lanes 50%, estimator 52% | 49.8%, 52.2% | routed pass |
-| outline | near 1.7:1, long edge south | 480.384 x 282.960 um (1.70:1) | `make outline` |
+| correlation pass x correlators | 524,288 within 1% | 131,214 x 4 = 524,856 (bench count from the capture to busy low) | bench `+test=correlation` |
+| 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 (worst case by the specification's formula 2,240,490) | `make acquisition` |
+| RLS update interval per chain | 4,096 cycles | 3,680 | bench `+test=tracking` |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +16.1 ps, estimator +18.8 ps, top -4.7 ps (one scan input path in functional mode, every core path met); flat +5.5 ps | `make signoff`, `make flat-timing` |
+| hold, fast corner | 8 ps uncertainty | sign-off: lane +8.7 ps, estimator +4.0 ps, top +7.9 ps; flat +6.1 ps | `make signoff`, `make flat-timing` |
+| front-end ports | 407 ps in and out | met in the top's sign-off timing; the what-if at the ECO's 509 ps: not rerun on these layouts (pass 3: +47.4 ps setup, +9.5 ps hold) | `make signoff`, `make whatif` |
+| port registers against mean clock arrival | within 30 ps | 17.3 ps worst of 388 | `scripts/check_clocks.py` |
+| cells | lane 24,000, estimator 19,000, top 11,000 (estimates) | synthesized 45,071 / 33,456 / 4,834; placed 52,955 / 37,308 / 19,716 | synthesis, pass 5 |
+| utilization | lanes 50%, estimator 52% | 50.8%, 52.2% | pass 5 |
+| outline | near 1.7:1, long edge south | 480.384 x 282.960 um (1.70:1); lane 85.104 x 241.920 um, estimator 57.456 x 241.920 um | `make outline` |
 | plain top channels | 12 um at most | 6.48 um, north 10.80 um | `scripts/check_clocks.py` |
-| SLVT share | 32% of cells at most | lane 15.7%, estimator 12.2%, top 19.6% | routed pass |
-| routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | routed pass |
-| static IR drop | 1% a partition, 2% the top | not measured yet | none |
-| scan | 24 full chains, clock gating | 24 chains (lanes 2,181, estimator 1,465, top 595 and 151 flops at most) shift clean | `tests/scan/run.py` |
+| SLVT share | 32% of cells at most | lane 12.4%, estimator 12.5%, top 20.7% | `scripts/check_vt.py` |
+| routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | pass 5 |
+| static IR drop | 1% a partition, 2% the top | lane 0.43%, estimator 0.46%, top 1.04% | `make signoff` |
+| scan | 24 full chains, clock gating | 24 chains (lanes 2,241, estimator 1,470, top 595 and 151 flops at most) shift clean | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| sign-off | SIGNOFF PASS at every level, both revisions | not reached; see `signoff/pending` | none whole yet |
+| mutants | 26 of 30, 14 of 20 control | lane 29 and 17, estimator 25 and 18, top 27 and 16 | `make signoff` |
+| coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator and top 97.9% / 94.3% and 98.2% / 95.1% | `make signoff` |
+| sign-off | SIGNOFF PASS at every level, both revisions | lane PASS; estimator OPEN; top SIGNOFF FAIL, 27 checks passed; ECO revision not built | `make signoff` |
 
 ## Using the repository
 
@@ -87,15 +101,15 @@ link to a cache folder.
 |---|---|
 | `make ci` | the landing checks (the test command, also run by `.ci/run`) |
 | `make route-LEVEL gds-LEVEL views-LEVEL` | layout of `ec_lane`, `ec_estimator` or `griffin_ec` up to GDS and timing views |
-| `make signoff` | every level from a clean checkout to GDS, then each level's whole sign-off and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then each level's whole sign-off (figures to `runs/signoff.csv`), flat timing and the project's own checks |
 | `make acquisition` | the 16-tap acquisition of all chains at four correlators, held to 2,300,000 cycles |
 | `make flat-timing` | the hierarchy timed flat at both corners |
 | `make whatif` | the base revision timed against the ECO revision's 509 ps front-end budgets |
 
-The test command is `make ci`. It runs the sign-off command's lock, design and bench
-checks, places the lane partition and proves its netlist equal to the RTL, runs
-`signoff run --early` on every level, and holds the placed lane to the floorplan and
-scan targets.
+The test command is `make ci`. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks on the top's configuration, places the lane partition and
+proves its netlist equal to the RTL, runs `signoff run --early` on every level, and
+holds the placed lane to the floorplan and scan targets.
 
 ## Where things are
 
