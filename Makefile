@@ -102,7 +102,7 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_TOP_JOBS ?= 10
 # Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
 SIGNOFF_RECORD ?= --record
-FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec gds-griffin_ec
+FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec gds-griffin_ec
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)

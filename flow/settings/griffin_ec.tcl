@@ -69,3 +69,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
 set hold_margin 10
+
+# timing ECO
+# Sign-off read a scan input 7.8 ps worse than the flow's extraction, so the routed top is repaired to 20 ps.
+set eco_setup_margin 20
