@@ -38,6 +38,11 @@ CORNER_LIBS_typical = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR
 CORNER_LIBS_fast = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-2]*.lib*)))
 
 FLOW_LEVELS := ec_lane ec_estimator griffin_ec
+
+# The top's routed layout gets a timing ECO, which rewrites its final views.
+FINAL_STAGE_ec_lane := route
+FINAL_STAGE_ec_estimator := route
+FINAL_STAGE_griffin_ec := eco_timing
 LAYOUT_STAGES := floorplan scan_swap pins pdn scan_stitch place cts route
 LAYOUT_COMMON := flow/open.tcl flow/record.tcl flow/settings/outline.tcl
 LAYOUT_KEY = $(FLOW_THREADS) $(CELL_LIBS) $(CORNER_LIBS_fast) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -113,9 +118,25 @@ $$(LAYOUT_STAGES:%=build/$(1)/%.odb): build/$(1)/%.odb: build/$(1)/%.sha
 
 $$(LAYOUT_STAGES:%=%-$(1)): %-$(1): build/$(1)/%.odb
 
+# timing ECO on the routed layout
+build/$(1)/eco_timing.sha: build/$(1)/route.odb flow/eco_timing.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) $$(BLOCK_FAST_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+
+build/$(1)/eco_timing.odb: build/$(1)/eco_timing.sha
+	@echo "timing ECO of $(1)"
+	@STAGE_INPUT=build/$(1)/route.odb CLOCK_TREE_BUILT=1 FAST_LIBS="$$(CORNER_LIBS_fast) $$(SRAM_LIBS) $$(BLOCK_FAST_LIBS_$(1))" \
+	LEVEL=$(1) BUILD_DIR=build/$(1) STAGE_OUTPUT=$$@ \
+	PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=$$(FLOW_SDC_$(1)) \
+	FLOW_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS) $$(BLOCK_LIBS_$(1))" MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" \
+	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/eco_timing.log flow/eco_timing.tcl > /dev/null \
+	  || (tail -30 build/$(1)/logs/eco_timing.log; rm -f $$@; exit 1)
+	@test -s $$@ || (echo "timing ECO of $(1) wrote no database"; exit 1)
+
+eco_timing-$(1): build/$(1)/eco_timing.odb
+
 build/$(1)/place.def build/$(1)/place.v: build/$(1)/place.odb
 
-build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc build/$(1)/final.spef: build/$(1)/route.odb
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc build/$(1)/final.spef: build/$(1)/$$(FINAL_STAGE_$(1)).odb
 
 # layout merged with the cells' drawings
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(BLOCK_GDS_$(1))
@@ -168,7 +189,7 @@ $(foreach level,ec_lane ec_estimator,$(eval $(call view_rules,$(level))))
 # Flat timing of the routed hierarchy, each mode and corner in a session of its own
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 
-$(FLAT_RUNS:%=build/flow/flat_%.txt): build/flow/flat_%.txt: $(FLOW_LEVELS:%=build/%/route.odb) flow/flat.tcl
+$(FLAT_RUNS:%=build/flow/flat_%.txt): build/flow/flat_%.txt: $(FLOW_LEVELS:%=build/%/final.def) flow/flat.tcl
 	@mkdir -p build/flow
 	@echo "flat timing $*"
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
