@@ -97,3 +97,29 @@ The project's equivalence step in CI (``make ci-equiv``) ended without an answer
 this lane, while sign-off's own equiv and rtl checks of the same lane passed. Naming
 the reset in the checker's job did not help within its 1,800 s budget, so the step is
 listed in ``signoff/pending`` and stays failing.
+
+Timing ECO of the top
+---------------------
+
+The top's miss was closed by a scripted stage on its routed database
+(``flow/eco_timing.tcl``, commit 55bb078): repair to a 20 ps setup margin, the wires of
+the 174 nets on new or resized cells destroyed and routed again, and the final views
+rewritten. No partition input changed, so their runs of pass 5 stand, and the top's
+whole run, flat timing, clock and floorplan checks and scan shift were repeated::
+
+    SIGNOFF OPEN griffin_ec (not signed off): 28 passed; open: levels
+
+==========================  ==============  ==============
+top, func                    route           timing ECO
+==========================  ==============  ==============
+flow setup / hold (ps)       +3.1 / +6.1     +23.6 / +12.4
+sign-off setup (ps)          -4.7            +15.5
+sign-off hold (ps)           +7.9            +12.2
+flat setup / hold (ps)       +5.5 / +6.1     +11.4 / +9.3
+router violations            0               0
+==========================  ==============  ==============
+
+The what-if run at the ECO revision's 509 ps budgets (``make whatif``) now misses setup
+by 12.7 ps on 17 reference inputs, where pass 3 met it by 47.4 ps. Each such input
+carries about 350 ps of hold buffers, which the top's hold repair added against the
+0 ps minimum input delay, so the ECO revision will have to trim them.

@@ -38,17 +38,17 @@ griffin_ec,bench_correlators,4
 griffin_ec,bench_cycles,151712
 griffin_ec,bench_latency_cycles,9
 griffin_ec,bench_rls_interval_cycles,3680
-griffin_ec,cell_area_um2,2135.45
+griffin_ec,cell_area_um2,2139.83
 griffin_ec,core_area_um2,134285
 griffin_ec,corr_cycles_x_correlators,524856
 griffin_ec,die_area_um2,135929
 griffin_ec,excepted_endpoints,412
 griffin_ec,exceptions,14
-griffin_ec,hold_slack_ns,0.007915
+griffin_ec,hold_slack_ns,0.012172
 griffin_ec,max_delays_ns,1
 griffin_ec,period_ns,1.01725
-griffin_ec,power_mw,272.882
-griffin_ec,setup_slack_ns,-0.004664
+griffin_ec,power_mw,272.887
+griffin_ec,setup_slack_ns,0.015514
 griffin_ec,synth_cells,4834
 griffin_ec,timed_endpoints,12262
-griffin_ec,wire_length_um,368897
+griffin_ec,wire_length_um,368966

@@ -19,13 +19,14 @@ doc/ec_estimator_layout.png show the partitions.
 
 The design is **not signed off**. One `make signoff` on commit 1f504a7 ran every level
 through a whole sign-off run in both modes, then flat timing and the project's own
-checks:
+checks. The top then gained a timing ECO stage on its routed layout (commit 55bb078),
+which changes no partition input, and its whole run and checks were repeated there:
 
 | level | verdict | what is open |
 |---|---|---|
 | `ec_lane` | SIGNOFF PASS, 27 checks | nothing |
 | `ec_estimator` | SIGNOFF OPEN, 26 checks passed | the estimator's own mutant draw catches 25 of 30 against a bar of 26 |
-| `griffin_ec` | SIGNOFF FAIL, 27 checks passed | one scan input path in functional mode misses setup by 4.7 ps (`scan_in[9]` to `u_lane2/scan_in[1]`), and the levels check is held open by the estimator |
+| `griffin_ec` | SIGNOFF OPEN, 28 checks passed | the levels check, which the estimator's open run holds open |
 
 Closed:
 
@@ -35,18 +36,14 @@ Closed:
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
   committed files, with no overflow and no router violation. Every sign-off check of
   timing, electrical rules, layout, DRC, LVS, power and static drop passes at every
-  level but one path of the top's slack check (below), and so do the gate-level runs,
-  sign-off's equivalence and RTL checks, and coverage.
+  level, and so do the gate-level runs, sign-off's equivalence and RTL checks, and
+  coverage.
 - The project's own checks: scan shift through all 24 chains, the four-state reset
   check, flat timing, clock arrivals and channels, utilization, SLVT share and the
   acquisition count.
 
 Open (every item stands in `signoff/pending` with its figure):
 
-- At the top, `scan_in[9]` to the lane's `scan_in[1]` misses setup by 4.7 ps in the
-  functional mode at the slow corner, against the 50 ps that the configuration leaves
-  outside for scan ports in that mode. The flow had closed the top at +3.1 ps, so its
-  repair needs a setup margin.
 - CI's equivalence step, which proves the placed lane's netlist equal to its RTL, ends
   without an answer (exit 2) on the chained-sweep RTL, so `make ci` fails at
   `ci-equiv`. Sign-off's own equivalence and RTL checks of the lane pass.
@@ -54,14 +51,16 @@ Open (every item stands in `signoff/pending` with its figure):
   nothing that a short bench run reaches (a shifter's overflow path, a compare below
   -2^31, a clear of a register that is already zero, a write in a cycle without a valid
   word). Because the estimator's run is open, the top's levels check is open too.
-- The ECO revision is not built, and no hand-off release is made.
+- The ECO revision is not built, and no hand-off release is made. The what-if timing
+  of the base revision at the ECO's 509 ps budgets misses setup by 12.7 ps on 17
+  reference inputs, whose hold buffers the ECO will have to trim.
 - The cell count is about twice the estimate (about 269,000 placed cells against about
   126,000), so the outline is larger than the plan's.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 1f504a7 (`runs/signoff.csv`, pass 5
-in `runs/README.rst`). "Flow" figures are the flow's own timing after routing, not
+Figures are from the `make signoff` run of commit 1f504a7 and, for the top, from its
+repeated run on commit 55bb078 (`runs/signoff.csv`, pass 5 in `runs/README.rst`). "Flow" figures are the flow's own timing after routing, not
 sign-off's. SRAM timing rests on typical-only SRAM views with a 10% derate, and SRAM
 power on their Liberty and the specification's figures, so every figure that involves
 an SRAM path or the static drop is an estimate.
@@ -72,11 +71,11 @@ an SRAM path or the static drop is an estimate.
 | correlation pass x correlators | 524,288 within 1% | 131,214 x 4 = 524,856 (bench count from the capture to busy low) | bench `+test=correlation` |
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 (worst case by the specification's formula 2,240,490) | `make acquisition` |
 | RLS update interval per chain | 4,096 cycles | 3,680 | bench `+test=tracking` |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +16.1 ps, estimator +18.8 ps, top -4.7 ps (one scan input path in functional mode, every core path met); flat +5.5 ps | `make signoff`, `make flat-timing` |
-| hold, fast corner | 8 ps uncertainty | sign-off: lane +8.7 ps, estimator +4.0 ps, top +7.9 ps; flat +6.1 ps | `make signoff`, `make flat-timing` |
-| front-end ports | 407 ps in and out | met in the top's sign-off timing; the what-if at the ECO's 509 ps: not rerun on these layouts (pass 3: +47.4 ps setup, +9.5 ps hold) | `make signoff`, `make whatif` |
-| port registers against mean clock arrival | within 30 ps | 17.3 ps worst of 388 | `scripts/check_clocks.py` |
-| cells | lane 24,000, estimator 19,000, top 11,000 (estimates) | synthesized 45,071 / 33,456 / 4,834; placed 52,955 / 37,308 / 19,716 | synthesis, pass 5 |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +16.1 ps, estimator +18.8 ps, top +15.5 ps; flat +11.4 ps | `make signoff`, `make flat-timing` |
+| hold, fast corner | 8 ps uncertainty | sign-off: lane +8.7 ps, estimator +4.0 ps, top +12.2 ps; flat +9.3 ps | `make signoff`, `make flat-timing` |
+| front-end ports | 407 ps in and out | met in the top's sign-off timing; the what-if at the ECO's 509 ps misses setup by 12.7 ps on 17 reference inputs (hold +12.2 ps) | `make signoff`, `make whatif` |
+| port registers against mean clock arrival | within 30 ps | 17.2 ps worst of 388 | `scripts/check_clocks.py` |
+| cells | lane 24,000, estimator 19,000, top 11,000 (estimates) | synthesized 45,071 / 33,456 / 4,834; placed 52,955 / 37,308 / 19,790 | synthesis, pass 5 |
 | utilization | lanes 50%, estimator 52% | 50.8%, 52.2% | pass 5 |
 | outline | near 1.7:1, long edge south | 480.384 x 282.960 um (1.70:1); lane 85.104 x 241.920 um, estimator 57.456 x 241.920 um | `make outline` |
 | plain top channels | 12 um at most | 6.48 um, north 10.80 um | `scripts/check_clocks.py` |
@@ -87,7 +86,7 @@ an SRAM path or the static drop is an estimate.
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
 | mutants | 26 of 30, 14 of 20 control | lane 29 and 17, estimator 25 and 18, top 27 and 16 | `make signoff` |
 | coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator and top 97.9% / 94.3% and 98.2% / 95.1% | `make signoff` |
-| sign-off | SIGNOFF PASS at every level, both revisions | lane PASS; estimator OPEN; top SIGNOFF FAIL, 27 checks passed; ECO revision not built | `make signoff` |
+| sign-off | SIGNOFF PASS at every level, both revisions | lane PASS; estimator OPEN; top SIGNOFF OPEN, 28 checks passed; ECO revision not built | `make signoff` |
 
 ## Using the repository
 
