@@ -44,9 +44,6 @@ Closed:
 
 Open (every item stands in `signoff/pending` with its figure):
 
-- CI's equivalence step, which proves the placed lane's netlist equal to its RTL, ends
-  without an answer (exit 2) on the chained-sweep RTL, so `make ci` fails at
-  `ci-equiv`. Sign-off's own equivalence and RTL checks of the lane pass.
 - The estimator's mutant draw catches 25 of 30 (bar 26). The five survivors change
   nothing that a short bench run reaches (a shifter's overflow path, a compare below
   -2^31, a clear of a register that is already zero, a write in a cycle without a valid
