@@ -94,9 +94,14 @@ the acquisition, tracking and reacquire runs. Each level's figures are in
 doc/ec_lane_layout.png and doc/ec_estimator_layout.png (``make image-LEVEL``).
 
 The project's equivalence step in CI (``make ci-equiv``) ended without an answer on
-this lane, while sign-off's own equiv and rtl checks of the same lane passed. Naming
-the reset in the checker's job did not help within its 1,800 s budget, so the step is
-listed in ``signoff/pending`` and stays failing.
+this lane (exit 2, no relation found for the registers that an x of the reference
+reaches), while sign-off's own equiv and rtl checks of the same lane passed, and the
+same step passed on the commits before the chained sweeps. Naming the reset did not
+help within the checker's 1,800 s budget. The reference holds x where the RTL leaves a
+value open, such as the delay line read outside its seven words for a header that the
+estimator never sends. With ``golden_x: dont_care`` the lane is proved equal in 20 s
+(commit ba4fd3b), and a netlist with one XOR cell swapped for an XNOR still fails it
+(exit 1).
 
 Timing ECO of the top
 ---------------------
