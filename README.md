@@ -11,7 +11,7 @@ partitions (`ec_lane`), one estimator partition (`ec_estimator`) and a top
 
 ![Routed top level: snapshot macros in the west column, the four lanes and the estimator in one row above the south strip](doc/griffin_ec_layout.png)
 
-The picture is the routed top of commit 1f504a7, drawn by `make image-griffin_ec`
+The picture is the routed top of commit 55bb078, drawn by `make image-griffin_ec`
 without signal wires and supply straps; doc/ec_lane_layout.png and
 doc/ec_estimator_layout.png show the partitions.
 
@@ -30,7 +30,7 @@ which changes no partition input, and its whole run and checks were repeated the
 
 Closed:
 
-- RTL of every unit at full size, frozen at this commit, with the specification, the
+- RTL of every unit at full size, frozen at commit 1f504a7, with the specification, the
   bit-exact model and the design review (`doc/`). Two delay groups share one residual
   sweep, so the 16-tap acquisition has a 2.6% margin.
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
@@ -44,10 +44,10 @@ Closed:
 
 Open (every item stands in `signoff/pending` with its figure):
 
-- The estimator's mutant draw catches 25 of 30 (bar 26). The five survivors change
-  nothing that a short bench run reaches (a shifter's overflow path, a compare below
-  -2^31, a clear of a register that is already zero, a write in a cycle without a valid
-  word). Because the estimator's run is open, the top's levels check is open too.
+- The estimator's mutant draw catches 25 of 30 (bar 26). By reading of the RTL, not by
+  proof, the five survivors change nothing that a short bench run reaches (a shifter's
+  overflow path, a compare below -2^31, a clear of a register that is already zero, a
+  write in a cycle without a valid word). Because the estimator's run is open, the top's levels check is open too.
 - The ECO revision is not built, and no hand-off release is made. The what-if timing
   of the base revision at the ECO's 509 ps budgets misses setup by 12.7 ps on 17
   reference inputs, whose hold buffers the ECO will have to trim.
@@ -57,7 +57,8 @@ Open (every item stands in `signoff/pending` with its figure):
 ## Targets and results
 
 Figures are from the `make signoff` run of commit 1f504a7 and, for the top, from its
-repeated run on commit 55bb078 (`runs/signoff.csv`, pass 5 in `runs/README.rst`). "Flow" figures are the flow's own timing after routing, not
+repeated run on commit 55bb078 (`runs/signoff.csv`, pass 5 in `runs/README.rst`).
+"Flow" figures are the flow's own timing after routing, not
 sign-off's. SRAM timing rests on typical-only SRAM views with a 10% derate, and SRAM
 power on their Liberty and the specification's figures, so every figure that involves
 an SRAM path or the static drop is an estimate.
