@@ -138,10 +138,11 @@ build/$(1)/place.def build/$(1)/place.v: build/$(1)/place.odb
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc build/$(1)/final.spef: build/$(1)/$$(FINAL_STAGE_$(1)).odb
 
-# layout merged with the cells' drawings
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$(BLOCK_GDS_$(1))
+# Merge the layout with the cells' drawings. The rule names the database too, because make does not look at the DEF
+# again after the stage that rewrote it.
+build/$(1)/final.gds: build/$(1)/$$(FINAL_STAGE_$(1)).odb build/$(1)/final.def flow/gds.py $$(BLOCK_GDS_$(1))
 	@echo "gds of $(1)"
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=$$< GDS=$$@ MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" BLOCK_GDS="$$(BLOCK_GDS_$(1))" \
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) DEF=build/$(1)/final.def GDS=$$@ MACRO_LEFS="$$(SRAM_LEFS) $$(BLOCK_LEFS_$(1))" BLOCK_GDS="$$(BLOCK_GDS_$(1))" \
 	$$(KLAYOUT) -zz -r flow/gds.py > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
 
 gds-$(1): build/$(1)/final.gds
@@ -194,6 +195,7 @@ $(FLAT_RUNS:%=build/flow/flat_%.txt): build/flow/flat_%.txt: $(FLOW_LEVELS:%=bui
 	@echo "flat timing $*"
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow) $(SRAM_LIBS)"; else libs="$(CORNER_LIBS_fast) $(SRAM_LIBS)"; fi; \
+	FLAT_TOP_DIR=build/griffin_ec FLAT_SDC=constraints/griffin_ec.$$mode.sdc \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$@.new PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS="$$libs" MACRO_LEFS="$(SRAM_LEFS)" \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log build/flow/flat_$*.log flow/flat.tcl > /dev/null; status=$$?; \
 	tail -1 build/flow/flat_$*.log; mv $@.new $@; exit $$status
@@ -214,3 +216,101 @@ include tools/eqcheck.mk
 flow-ci: place-ec_lane equiv-ec_lane
 
 .PHONY: flow-ci
+
+# ECO revision of the top: a script on the base revision's final database, with the partitions and the clock
+# tree as they are
+ECO_DIR := build/griffin_ec_eco
+
+$(ECO_DIR)/eco_revision.sha: build/griffin_ec/eco_timing.odb build/griffin_ec/final.spef flow/eco_revision.tcl \
+  flow/settings/griffin_ec.tcl flow/settings/griffin_ec_eco.tcl constraints/griffin_ec_eco.flow.sdc \
+  constraints/griffin_ec_eco.func.sdc constraints/griffin_ec.func.sdc $(LAYOUT_COMMON) $(BLOCK_LIBS_griffin_ec) \
+  $(BLOCK_FAST_LIBS_griffin_ec) FORCE
+	$(call stamp,griffin_ec_eco,$(LAYOUT_KEY))
+
+$(ECO_DIR)/eco_revision.odb: $(ECO_DIR)/eco_revision.sha
+	@echo "ECO revision of griffin_ec"
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@STAGE_INPUT=build/griffin_ec/eco_timing.odb BASE_SPEF=build/griffin_ec/final.spef CLOCK_TREE_BUILT=1 \
+	FAST_LIBS="$(CORNER_LIBS_fast) $(SRAM_LIBS) $(BLOCK_FAST_LIBS_griffin_ec)" \
+	LEVEL=griffin_ec BUILD_DIR=$(ECO_DIR) STAGE_OUTPUT=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=constraints/griffin_ec_eco.flow.sdc \
+	FLOW_LIBS="$(CELL_LIBS) $(SRAM_LIBS) $(BLOCK_LIBS_griffin_ec)" MACRO_LEFS="$(SRAM_LEFS) $(BLOCK_LEFS_griffin_ec)" \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(ECO_DIR)/logs/eco_revision.log flow/eco_revision.tcl > /dev/null \
+	  || (tail -30 $(ECO_DIR)/logs/eco_revision.log; rm -f $@; exit 1)
+	@test -s $@ || (echo "ECO revision wrote no database"; exit 1)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.sdc $(ECO_DIR)/final.spef: $(ECO_DIR)/eco_revision.odb
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/eco_revision.odb $(ECO_DIR)/final.def flow/gds.py $(BLOCK_GDS_griffin_ec)
+	@echo "gds of the ECO revision"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/final.def GDS=$@ MACRO_LEFS="$(SRAM_LEFS) $(BLOCK_LEFS_griffin_ec)" \
+	BLOCK_GDS="$(BLOCK_GDS_griffin_ec)" $(KLAYOUT) -zz -r flow/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/gds.log; exit 1)
+
+# The synthesized netlist is the base revision's, because the ECO changes no RTL.
+$(ECO_DIR)/synth.v: build/griffin_ec/synth.v
+	@mkdir -p $(ECO_DIR)
+	cp $< $@
+
+eco_revision: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR)/scan_chains.txt
+
+# The scan chains are the base revision's, because the ECO adds no flop.
+$(ECO_DIR)/scan_chains.txt: build/griffin_ec/scan_chains.txt
+	@mkdir -p $(ECO_DIR)
+	cp $< $@
+
+# flat timing of the ECO revision with the partitions as they are
+$(FLAT_RUNS:%=build/flow/flat_eco_%.txt): build/flow/flat_eco_%.txt: $(ECO_DIR)/final.def build/ec_lane/final.def \
+  build/ec_estimator/final.def flow/flat.tcl constraints/griffin_ec_eco.func.sdc
+	@mkdir -p build/flow
+	@echo "flat timing of the ECO revision $*"
+	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow) $(SRAM_LIBS)"; else libs="$(CORNER_LIBS_fast) $(SRAM_LIBS)"; fi; \
+	sdc=constraints/griffin_ec.$$mode.sdc; [ $$mode = func ] && sdc=constraints/griffin_ec_eco.func.sdc; \
+	FLAT_TOP_DIR=$(ECO_DIR) FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_LIBS="$$libs" MACRO_LEFS="$(SRAM_LEFS)" \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log build/flow/flat_eco_$*.log flow/flat.tcl > /dev/null; \
+	status=$$?; tail -1 build/flow/flat_eco_$*.log; mv $@.new $@; exit $$status
+
+flat-timing-eco: $(FLAT_RUNS:%=build/flow/flat_eco_%.txt)
+
+build/flow/griffin_ec_eco.png: $(ECO_DIR)/final.def flow/image.tcl
+	@mkdir -p build/flow
+	@QT_QPA_PLATFORM=offscreen LEVEL=griffin_ec PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_DIR)/final.def IMAGE=$(abspath $@) \
+	MACRO_LEFS="$(SRAM_LEFS) $(BLOCK_LEFS_griffin_ec)" \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/image.tcl > $(ECO_DIR)/logs/image.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/logs/image.log; exit 1)
+
+image-griffin_ec_eco: build/flow/griffin_ec_eco.png
+
+.PHONY: eco_revision image-griffin_ec_eco flat-timing-eco
+
+# Views of the top for either revision, from the revision's build folder $(1), whose name the views take, its final
+# database $(2) and the functional constraints $(3) that its views SDC reads. The cell inside stays griffin_ec, and
+# a corner's model reads the partitions' views of that same corner.
+define top_view_rules
+build/$(1)/$(1).lef: $(2) build/$(1)/final.spef flow/abstract.tcl constraints/$(1).views.sdc $(3) $$(BLOCK_LIBS_griffin_ec)
+	@echo "abstract of $(1)"
+	@mkdir -p build/$(1)/logs
+	@LEVEL=griffin_ec STAGE_INPUT=$(2) ABSTRACT_LEF=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc FLOW_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS) $$(BLOCK_LIBS_griffin_ec)" \
+	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/abstract.log flow/abstract.tcl > /dev/null \
+	  || (tail -30 build/$(1)/logs/abstract.log; exit 1)
+
+$$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib): build/$(1)/$(1)_%.lib: $(2) build/$(1)/final.spef flow/abstract.tcl \
+  constraints/$(1).views.sdc $(3) build/ec_lane/ec_lane_%.lib build/ec_estimator/ec_estimator_%.lib
+	@echo "$$* timing view of $(1)"
+	@mkdir -p build/$(1)/logs
+	@LEVEL=griffin_ec STAGE_INPUT=$(2) VIEW_LIB=$$@ BUILD_DIR=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	FLOW_THREADS=$$(FLOW_THREADS) FLOW_SDC=constraints/$(1).views.sdc \
+	FLOW_LIBS="$$(CORNER_LIBS_$$*) $$(SRAM_LIBS) build/ec_lane/ec_lane_$$*.lib build/ec_estimator/ec_estimator_$$*.lib" \
+	$$(LAYPNR) -exit -no_init -no_splash -threads $$(FLOW_THREADS) -log build/$(1)/logs/view_$$*.log flow/abstract.tcl > /dev/null \
+	  || (tail -30 build/$(1)/logs/view_$$*.log; exit 1)
+
+views-$(1): build/$(1)/$(1).lef $$(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib)
+
+.PHONY: views-$(1)
+endef
+
+$(eval $(call top_view_rules,griffin_ec,build/griffin_ec/$(FINAL_STAGE_griffin_ec).odb,constraints/griffin_ec.func.sdc))
+$(eval $(call top_view_rules,griffin_ec_eco,build/griffin_ec_eco/eco_revision.odb,constraints/griffin_ec_eco.func.sdc constraints/griffin_ec.func.sdc))
