@@ -4,6 +4,8 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
+set top_dir $::env(FLAT_TOP_DIR)
+set sdc $::env(FLAT_SDC)
 
 # read one corner's libraries, the cells and every level's routed netlist
 foreach lib $::env(FLOW_LIBS) {
@@ -16,18 +18,19 @@ foreach flavor {R L SL} {
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach level {ec_lane ec_estimator griffin_ec} {
+foreach level {ec_lane ec_estimator} {
   read_verilog build/$level/final.v
 }
+read_verilog $top_dir/final.v
 
 # Keep the hierarchy, because each partition's parasitics are read under its instance.
 link_design -hier griffin_ec
 set ::clock_tree_built 1
-read_sdc constraints/griffin_ec.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # read the parasitics of the top and of each partition copy
-read_spef build/griffin_ec/final.spef
+read_spef $top_dir/final.spef
 foreach inst {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $inst build/ec_lane/final.spef
 }
@@ -35,7 +38,7 @@ read_spef -path u_est build/ec_estimator/final.spef
 
 # report
 set file [open $report w]
-puts $file "flat timing of griffin_ec, mode $mode, corner $corner"
+puts $file "flat timing of griffin_ec from $top_dir, mode $mode, corner $corner"
 puts $file [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $file [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $file [format "hold_wns_ps %.1f" [worst_slack -min]]
