@@ -1,0 +1,39 @@
+# Griffin-EC top-level sign-off, ECO revision
+
+include = ["signoff/griffin_ec.limits.toml", "signoff/griffin_ec.common.toml"]
+design = "designs/griffin_ec.json"
+
+[vars]
+layout = "build/griffin_ec_eco"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/griffin_ec_eco.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/griffin_ec.shift.sdc"]
+
+# front-end budgets of the front end's final floorplan, 50% of the core period
+[[timing.port]]
+name = ["fe_ref_*", "fe_rx_*", "fe_res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.509]
+output_ns = [0.0, 0.509]
+
+# The ECO is a script on the base revision's final layout. The residual pins move, so their shapes and the south
+# edge's order change, and the hold buffers that the script steps down and the buffers it adds change the netlist.
+[frozen]
+start = "build/griffin_ec/final.def"
+keep = ["ports", "clock_tree", "logic", "outline"]
+
+# At most 3% of the base revision's 19,790 standard cells may be added or moved.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 593
