@@ -21,7 +21,7 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  scan-shift xcheck check-clocks signoff whatif $(CI_STEPS)
+  scan-shift xcheck check-clocks check-eco signoff whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -40,13 +40,17 @@ help:
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
 	@echo "make whatif        time the top against the ECO revision's 509 ps front-end budgets"
+	@echo "make eco_revision  the ECO revision of the top, a script on the base revision's routed database"
+	@echo "make check-eco     the project's own checks of the ECO revision"
+	@echo "make handoff       copy the base revision's views of every level to build/handoff/base"
+	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
 
 # Design descriptions and configurations
 designs:
 	$(PYTHON) scripts/design_files.py
 
 validate:
-	@for level in $(LEVELS); do echo "validate $$level"; $(SIGNOFF) validate signoff/$$level.toml || exit 1; done
+	@for config in $(LEVELS) griffin_ec_eco; do echo "validate $$config"; $(SIGNOFF) validate signoff/$$config.toml || exit 1; done
 
 lock:
 	$(SIGNOFF) lock
@@ -99,10 +103,11 @@ check-clocks:
 # A partition's run peaks near 16 GB, so the two partitions run side by side. The top, whose DRC is most of its run,
 # follows with the project's own checks beside it.
 SIGNOFF_JOBS ?= 7
-SIGNOFF_TOP_JOBS ?= 10
+SIGNOFF_TOP_JOBS ?= 6
 # Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
 SIGNOFF_RECORD ?= --record
-FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec gds-griffin_ec
+FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec \
+  gds-griffin_ec eco_revision
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -118,17 +123,70 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire scan-shift xcheck check-clocks LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire scan-shift xcheck check-clocks check-eco LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
+	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > build/signoff/griffin_ec_eco.log 2>&1 \
+	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
 	$(SIGNOFF) run signoff/griffin_ec.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) || echo "signoff run griffin_ec" >> $(SIGNOFF_FAILED); \
 	wait
+	@cat build/signoff/griffin_ec_eco.log
 	@cat build/signoff/checks.log
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and check passed"
 
+# The ECO revision's own checks, on a folder that holds its top beside the partitions as they are
+ECO_LAYOUTS := build/eco_layouts
+check-eco: eco_revision flat-timing-eco
+	@mkdir -p $(ECO_LAYOUTS)
+	@ln -sfn ../griffin_ec_eco $(ECO_LAYOUTS)/griffin_ec
+	@for level in ec_lane ec_estimator; do ln -sfn ../$$level $(ECO_LAYOUTS)/$$level; done
+	$(PYTHON) scripts/check_floorplan.py griffin_ec --revision eco --def $(ECO_DIR)/final.def \
+	  $(foreach lef,$(BLOCK_LEFS_griffin_ec),--lef $(lef))
+	$(PYTHON) scripts/check_vt.py $(ECO_DIR)/final.def
+	$(PYTHON) scripts/check_clocks.py griffin_ec flat --layouts $(ECO_LAYOUTS) --work build/checks/clocks_eco
+	$(PYTHON) tests/scan/run.py griffin_ec --layouts $(ECO_LAYOUTS) --build build/checks/scan_eco
+
 # Timing of the base revision against the ECO revision's front-end budgets
 whatif:
 	$(SIGNOFF) run signoff/griffin_ec.toml -D func_sdc=constraints/griffin_ec.whatif.sdc --only timing --out build/signoff-whatif
+
+# Hand-off
+# A revision's folder holds the GDS, abstract, timing views, netlist and parasitics of the top and both partitions,
+# their functional constraints under constraints/, where the ECO revision's SDC looks for the base one, and a
+# manifest. The ECO revision is copied on request only, because its layout comes from a run of its own.
+HANDOFF_DIR := build/handoff
+HANDOFF_SDC := $(LEVELS:%=constraints/%.func.sdc)
+
+# final views in the build folder $(1), named after it
+handoff_views = build/$(1)/final.gds build/$(1)/$(1).lef $(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib) build/$(1)/final.v \
+  build/$(1)/final.spef
+
+HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level))) $(HANDOFF_SDC)
+HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level))) $(HANDOFF_SDC) \
+  constraints/griffin_ec_eco.func.sdc
+
+# Copy the views into folder $(1), each final.* under its level's name, then list every file with its sha256.
+define copy_handoff
+	@echo "hand-off to $(1)"
+	@rm -rf $(1); mkdir -p $(1)/constraints
+	@for file in $(filter build/%,$^); do \
+	  level=$$(basename $$(dirname $$file)); name=$$(basename $$file); \
+	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
+	  cp $$file $(1)/$$name; \
+	done
+	@cp $(filter constraints/%,$^) $(1)/constraints/
+	@commit=$$(git rev-parse HEAD); [ -z "$$(git status --porcelain)" ] || commit="$$commit with local changes"; \
+	( echo "commit $$commit"; cd $(1) && sha256sum *.gds *.lef *.lib *.v *.spef constraints/*.sdc ) > $(1)/MANIFEST.txt
+	@cat $(1)/MANIFEST.txt
+endef
+
+handoff: $(HANDOFF_FILES_base)
+	$(call copy_handoff,$(HANDOFF_DIR)/base)
+
+handoff-eco: $(HANDOFF_FILES_eco)
+	$(call copy_handoff,$(HANDOFF_DIR)/eco)
+
+.PHONY: handoff handoff-eco
 
 # Each bad input must make its check fail with exit code 1 and name the planted fault.
 define expect_failure

@@ -1,10 +1,10 @@
 Griffin-EC integration notes
 ============================
 
-Griffin-EC is a hardened ASAP7 block, 487.296 x 287.28 um, that the front-end ASIC
-carries twice, once per polarization. Its outline is derived from the measured
-partition areas and is fixed at RTL freeze, so it may still change until then. Ports
-and registers are described in doc/interface.rst.
+Griffin-EC is a hardened ASAP7 block, 480.384 x 282.960 um, that the front-end ASIC
+carries twice, once per polarization. Its outline was derived from the measured
+partition areas and fixed at RTL freeze. Ports and registers are described in
+doc/interface.rst.
 
 Revisions
 ---------
@@ -115,5 +115,62 @@ Hand-off views
 --------------
 
 Each revision is handed over as GDS, a LEF abstract, Liberty timing models at the slow,
-typical and fast corners, a netlist, SPEF and the SDC of the functional mode. The ECO
-revision comes with the script that turns the base revision's database into it.
+typical and fast corners, a netlist, SPEF and the SDC of the functional mode, for the top
+and for both partitions. ``make handoff`` copies the base revision's files into
+``build/handoff/base``, and ``make handoff-eco`` copies the ECO revision's into
+``build/handoff/eco``. Both targets first bring the layouts and views up to date. Each
+folder holds a ``MANIFEST.txt`` with the commit that built it and the sha256 of every file.
+
+=============== ======================================= ========================================
+view            file in the hand-off folder             written from
+=============== ======================================= ========================================
+layout          ``LEVEL.gds``                           the final DEF merged with the cells'
+                                                        and partitions' drawings
+abstract        ``LEVEL.lef``                           the final database
+timing models   ``LEVEL_slow.lib``,                     the final database and its SPEF, one
+                ``LEVEL_typical.lib``,                  corner at a time
+                ``LEVEL_fast.lib``
+netlist         ``LEVEL.v``                             the final database
+parasitics      ``LEVEL.spef``                          the final database
+constraints     ``constraints/LEVEL.func.sdc``          the repository's ``constraints/``
+=============== ======================================= ========================================
+
+LEVEL is ``griffin_ec``, ``ec_lane`` or ``ec_estimator``. In the ECO revision the top's
+files are named ``griffin_ec_eco`` (``griffin_ec_eco.lef``, ``griffin_ec_eco_slow.lib`` and
+so on), and ``constraints/griffin_ec_eco.func.sdc`` is added. The cell in both revisions'
+abstracts and models is ``griffin_ec``, so you read one revision at a time. The
+partitions' files are the same in both folders. ``make views-griffin_ec`` and ``make
+views-griffin_ec_eco`` write the top's abstract and models into ``build/griffin_ec`` and
+``build/griffin_ec_eco``.
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
+The top's models read the partitions' models of the same corner. The models carry the
+block's clock tree, so a clock-to-output arc starts at the ``clk_core`` or ``cfg_clk`` pin
+and includes the tree's latency. They are written without the port driver of the
+functional SDC. They leave out the bounds that the functional SDC puts on paths between
+``clk_core`` and ``cfg_clk``, which can only make a model tighter than the block. The
+top's abstract blocks M1 to M7 over the whole outline, so the chip top reaches the
+signal pins from the block's edge and the supply straps from M8.
+
+The functional SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
+counts the port budgets from the mean clock arrival at the port registers. The ECO
+revision's file reads ``constraints/griffin_ec.func.sdc``, so read the files from the
+hand-off folder. Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
+because every layout stage keys on that count and would run again with another.
+
+The ECO revision comes with the script that turns the base revision's database into it,
+``flow/eco_revision.tcl`` (``make eco_revision``). It reads the base revision's final
+database and parasitics and runs these steps:
+
+1. On every front-end input path that misses setup at 509 ps with a 20 ps margin, it steps
+   the hold buffers down one size at a time, keeping 20 ps of hold slack.
+2. It moves the 129 residual pins to their ECO tracks and routes their nets again.
+3. On the residual output paths, now longer, it steps hold buffers down in the same way.
+4. Where a net still breaks a slew or load limit, or a path comes within 20 ps of its
+   budget, it repairs with new buffers and resized cells, with the registers and every
+   placed cell held in place, and routes the changed nets. It repeats this at most three
+   times.
+
+The script stops with an error if the router leaves a violation or if more than 593 cells
+(3% of the base revision's 19,790) are added or moved. No register is added, moved or
+resized, so the clock tree and the scan chains are the base revision's.

@@ -102,6 +102,7 @@ link to a cache folder.
 | `make acquisition` | the 16-tap acquisition of all chains at four correlators, held to 2,300,000 cycles |
 | `make flat-timing` | the hierarchy timed flat at both corners |
 | `make whatif` | the base revision timed against the ECO revision's 509 ps front-end budgets |
+| `make handoff`, `make handoff-eco` | each revision's GDS, abstracts, timing views, netlists, SPEF and functional SDC, for every level, in `build/handoff/` |
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on the top's configuration, places the lane partition and
