@@ -72,7 +72,8 @@
       "+test=tracking",
       "+test=resets",
       "+test=pursuit",
-      "+test=workload"
+      "+test=workload",
+      "+test=shift"
     ],
     "instance": "dut.u_est"
   },

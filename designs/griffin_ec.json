@@ -84,7 +84,8 @@
       "+test=tracking",
       "+test=resets",
       "+test=pursuit",
-      "+test=workload"
+      "+test=workload",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

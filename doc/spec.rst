@@ -831,6 +831,10 @@ pursuit             echoes 40 dB below the first one, ``MAX_TAPS`` 4 and a peak 
 muted               reference 0 muted, ``MAX_TAPS`` 1 and no floor, where chain 2 hears only the muted
                     reference and ends with no taps on the Schur complement
 acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit
+shift               reference 0 alone on every chain, reference 1 nearly dependent on it and reference 3
+                    59 times their difference plus a tone, ``MAX_TAPS`` 4 and no floors. After the
+                    first tap every candidate ties at metric 0, and the bordering of reference 3 has a
+                    Schur complement of 2 and shifts its rank-one terms left by 25 bits
 tracking            16 taps a chain, loaded with errors of up to 600 LSB, expected taps and tolerance
                     after ``UPDATES`` updates a chain
 muted_tracking      the true taps and louder noise, with a second stimulus (``ref_muted.hex``,

@@ -246,12 +246,18 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
         i_values, q_values = echo(ref_i, ref_q, slots, rng, noise[chain], circular=True)
         rx_i.append(i_values)
         rx_q.append(q_values)
+    return pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_floor, schur_floor, expect)
+
+
+def pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_floor, schur_floor, expect,
+                other_correlators=OTHER_CORRELATORS):
+    period = len(ref_i)
 
     # Run the second pursuit from another sample 0 and with another correlator count, so that
     # one comparison shows the result depends on neither.
     found = []
     pursuits = []
-    for sample0, correlators in ((512, CORRELATORS), (901, OTHER_CORRELATORS)):
+    for sample0, correlators in ((512, CORRELATORS), (901, other_correlators)):
         snapshots = capture_all(ref_i, ref_q, rx_i, rx_q, sample0)
         pursuits.append([ChainPursuit(s, max_taps, peak_floor, schur_floor, correlators) for s in snapshots])
     for chain in range(4):
@@ -405,6 +411,123 @@ def case_acquisition():
             "acquisition missed a planted tap on chain %d" % chain
 
     run_pursuit("acquisition", 5006, channels, (), [1.0] * 4, 16, 0, 0, expect)
+
+
+# case (h): a bordering step that shifts left by more than 24 bits
+
+def null_quarter(values):
+    """values: complex integer samples; returns them with an exact zero at bin N/4, where the tone j^n sits"""
+    period = len(values)
+    quarter = 1j ** np.arange(period)
+    total = np.sum(values * np.conj(quarter))
+    values = values - (np.round(total.real / period) + 1j * np.round(total.imag / period)) * quarter
+    total = np.sum(values * np.conj(quarter))
+    values[1] -= total * quarter[1]
+    return values
+
+
+def shift_references(tone_amplitude):
+    """References of the shift case; tone_amplitude: complex integer amplitude of j^n on reference 3"""
+    rng = np.random.default_rng(8008)
+    period = 512
+    quarter = 1j ** np.arange(period)
+
+    # Reference 0 occupies 48 random bins, so its delays correlate little with each other.
+    others = np.array([k for k in range(period) if k != period // 4])
+    bins = rng.choice(others, 48, replace=False)
+    spectrum = np.zeros(period, dtype=complex)
+    spectrum[bins] = rng.standard_normal(48) + 1j * rng.standard_normal(48)
+    narrow = np.fft.ifft(spectrum)
+    narrow = narrow / np.sqrt(np.mean(np.abs(narrow) ** 2) / 2) * 700
+    narrow = null_quarter(np.round(narrow.real) + 1j * np.round(narrow.imag))
+
+    # Reference 1 is j/(1+j) times reference 0 plus a QPSK difference kept out of reference 0's bins.
+    qpsk = ((rng.integers(0, 2, period) * 2 - 1) + 1j * (rng.integers(0, 2, period) * 2 - 1)) * 300
+    spectrum = np.fft.fft(qpsk)
+    spectrum[bins] = 0
+    spectrum[period // 4] = 0
+    difference = np.fft.ifft(spectrum)
+    difference = null_quarter(np.round(difference.real) + 1j * np.round(difference.imag))
+    side = null_quarter(np.round(rng.standard_normal(period) * 700 / 64)
+                        + 1j * np.round(rng.standard_normal(period) * 700 / 64))
+
+    # Reference 3 lies in the span of the first three, apart from the tone, and is 59 times the difference.
+    signals = [(1 + 1j) * narrow, 1j * narrow + difference, 64 * side,
+               59 * difference + (1 + 1j) * side + tone_amplitude * quarter]
+    ref_i = np.stack([np.round(s.real) for s in signals], axis=1).astype(np.int64)
+    ref_q = np.stack([np.round(s.imag) for s in signals], axis=1).astype(np.int64)
+    assert np.abs(ref_i).max() <= 32767 and np.abs(ref_q).max() <= 32767
+    return ref_i, ref_q
+
+
+def border_terms(triangle, size, energy, gram):
+    """Bordering of one atom as estimator_math.border forms it; returns (schur, column shift, rank-one
+    shift, imaginary parts of the rank-one terms above the diagonal)"""
+    em = estimator_math
+    b_mantissas, b_exponent = em.normalize(gram[:size])
+    w_mantissas, w_exponent = em.normalize(em.matvec(triangle, b_mantissas, size))
+    w_exponent += em.MATVEC_DROP
+    quad = em.conj_dot_real(w_mantissas, b_mantissas, size)
+    schur = energy - em.sat(em.round_shift(quad, em.P_FRAC - w_exponent - 2 * b_exponent), em.SCALAR_W)
+    quotient, shift = em.reciprocal(schur)
+    t_mantissas, t_exponent = em.normalize(em.scale_vector(w_mantissas, quotient, size))
+    column_shift = shift - w_exponent - b_exponent
+    rank_shift = em.P_FRAC + shift - t_exponent - 2 * w_exponent - 2 * b_exponent
+    terms = [em.cmul(t_mantissas[row], em.conj_entry(w_mantissas[col]))[1]
+             for col in range(size) for row in range(col)]
+    return schur, column_shift, rank_shift, terms
+
+
+def case_shift():
+    # Each chain hears reference 0 at delay 0 with its own gain.
+    gains = [0.3 + 0.2j, -0.25 + 0.1j, 0.05 - 0.3j, 0.2]
+    max_taps = 4
+
+    # After its first tap a chain's residual is zero, every candidate ties at metric 0, and the
+    # pursuit takes candidates 1, 2 and 3 in turn. Reference 3's atom is then 59 times the
+    # difference of the nearly dependent pair on references 0 and 1, so its weights are huge and its
+    # rank-one update shifts left by more than 24 bits. Its Schur complement is what the tone adds,
+    # set here to the smallest positive value.
+    def stimulus(tone_amplitude):
+        ref_i, ref_q = shift_references(tone_amplitude)
+        rng = np.random.default_rng(8009)
+        planted = [[(0, 0) + quantize_tap(gain)] for gain in gains]
+        streams = [echo(ref_i, ref_q, slots, rng, 0.0, circular=True) for slots in planted]
+        return ref_i, ref_q, [s[0] for s in streams], [s[1] for s in streams], planted
+
+    def last_border(ref_i, ref_q, rx_i, rx_q):
+        snapshot = capture_all(ref_i, ref_q, rx_i, rx_q, 512)[3]
+        pursuit = ChainPursuit(snapshot, max_taps - 1, 0, 0, CORRELATORS)
+        pursuit.run()
+        energy, _, _ = snapshot.atom_sweep(3, 0)
+        gram = snapshot.gram_sweep((3, 0), pursuit.support)
+        return border_terms(pursuit.triangle, len(pursuit.support), energy, gram)
+
+    # Add to the tone's energy until the Schur complement is 1 or more, in the first step that a
+    # sum of two squares allows.
+    schur = last_border(*stimulus(0)[:4])[0]
+    need = max(0, 1 - schur)
+    while not any(round((need - k * k) ** 0.5) ** 2 == need - k * k for k in range(int(need ** 0.5) + 1)):
+        need += 1
+    real = next(k for k in range(int(need ** 0.5) + 1) if round((need - k * k) ** 0.5) ** 2 == need - k * k)
+    tone_amplitude = complex(real, round((need - real * real) ** 0.5))
+    ref_i, ref_q, rx_i, rx_q, planted = stimulus(tone_amplitude)
+
+    schur, column_shift, rank_shift, terms = last_border(ref_i, ref_q, rx_i, rx_q)
+    print("shift: tone amplitude %d%+dj, bordering of reference 3 with Schur complement %d, column shift %d,"
+          " rank-one shift %d, imaginary terms above the diagonal %s"
+          % (tone_amplitude.real, tone_amplitude.imag, schur, column_shift, rank_shift, terms))
+    assert 0 < schur and rank_shift <= -25, "bordering does not shift left by 25 bits"
+    assert any(term != 0 and abs(term) < 1 << (31 + rank_shift) for term in terms), \
+        "no imaginary rank-one term stays inside 32 bits after the left shift"
+
+    def expect(chain, planted_slots, slots, pursuit):
+        got = [(r, d) for r, d, _, _ in slots]
+        assert got == [(0, 0), (1, 0), (2, 0), (3, 0)], "chain %d took %s" % (chain, got)
+
+    # With two correlators the recompute after the third tap needs two residual sweeps, whose
+    # intermediate rounding can leave the residual at 1 LSB, so the picks hold for four only.
+    pursue_case("shift", ref_i, ref_q, rx_i, rx_q, planted, (), max_taps, 0, 0, expect, CORRELATORS)
 
 
 # case (e): tracking, and muted tracking
@@ -796,8 +919,8 @@ def case_saturation():
 
 def main():
     began = time.time()
-    for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_tracking,
-                 case_narrowband_tracking, case_saturation):
+    for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_shift,
+                 case_tracking, case_narrowband_tracking, case_saturation):
         print("running %s" % step.__name__)
         step()
     print("cases written to %s in %.1f s" % (os.path.relpath(CASES, ROOT), time.time() - began))

@@ -270,7 +270,7 @@ def test_committed_cases_are_current(tmp_path):
     make_cases.CASES = str(tmp_path)
     try:
         for step in (make_cases.case_latency, make_cases.case_correlation,
-                     make_cases.case_pursuit, make_cases.case_muted):
+                     make_cases.case_pursuit, make_cases.case_muted, make_cases.case_shift):
             step()
     finally:
         make_cases.CASES = committed

@@ -1254,6 +1254,12 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
+  task automatic test_shift();
+    longint measured;
+    acquire_case("shift", measured);
+    frontend.pause();
+  endtask
+
   // Take the muted case first, because it leaves lane 2 at exponent 15, and the pursuit case's first
   // pass must then use the exponent of its own capture.
   task automatic test_reacquire();
@@ -1380,6 +1386,7 @@ module griffin_ec_tb;
       "tracking": watchdog_cycles = 400000;
       "resets": watchdog_cycles = 150000;
       "pursuit": watchdog_cycles = 700000;
+      "shift": watchdog_cycles = 900000;
       "reacquire": watchdog_cycles = 1000000;
       "workload": watchdog_cycles = 400000;
       "acquisition": watchdog_cycles = 3000000;
@@ -1394,6 +1401,7 @@ module griffin_ec_tb;
       "tracking": test_tracking();
       "resets": test_resets();
       "pursuit": test_pursuit();
+      "shift": test_shift();
       "reacquire": test_reacquire();
       "workload": test_workload();
       "acquisition": test_acquisition();
