@@ -25,6 +25,7 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 5      ec_estimator  route         +17.8/+176.4     0          +20.8/+6.5    0         0     5,382     52.2%
 5      griffin_ec    route         +3.1/+348.1      0          +16.8/+6.1    0         0     2,541     n/a
 5      griffin_ec    timing ECO    +23.6/+348.1     0          +32.2/+12.4   n/a       0     2,545     n/a
+6      griffin_ec    ECO revision  +20.0/+241.7     0          +32.2/+12.4   n/a       0     2,557     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
@@ -36,8 +37,10 @@ constraints' second round. Pass 4 (commit 3d8c3ce) routes with 10% slew margin a
 memory straps in the estimator, and is the first to go through whole sign-off runs
 (``05_whole_signoff.rst``). Pass 5 (commit 1f504a7) carries the chained residual sweeps
 (``06_chained_sweeps.rst``) with the dense straps kept to the support lists, and its
-top gains a timing ECO on the routed layout (commit 55bb078). Its layouts and sign-off
-runs are the ones in the README.
+top gains a timing ECO on the routed layout (commit 55bb078). Pass 6 is the ECO revision
+of the top (``07_eco_revision.rst``), a script on pass 5's final top, and comes with the
+seventh bench run (``08_shifter_clamp_test.rst``). Pass 5's layouts, pass 6 and the
+sign-off runs of the README's commit are the ones in the README.
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -53,3 +56,7 @@ Records
 * ``05_whole_signoff.rst``: the first whole sign-off runs, and the faults they found.
 * ``06_chained_sweeps.rst``: two delay groups in one residual sweep, and the acquisition
   time it saved.
+* ``07_eco_revision.rst``: the ECO revision, from the what-if misses to a layout that meets
+  the 509 ps budgets.
+* ``08_shifter_clamp_test.rst``: the bench run that reaches the estimator shifter's
+  overflow clamp, and the mutant draw it closed.

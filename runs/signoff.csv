@@ -52,3 +52,23 @@ griffin_ec,setup_slack_ns,0.015514
 griffin_ec,synth_cells,4834
 griffin_ec,timed_endpoints,12262
 griffin_ec,wire_length_um,368966
+griffin_ec_eco,bench_corr_pass_cycles,131214
+griffin_ec_eco,bench_correlators,4
+griffin_ec_eco,bench_cycles,151712
+griffin_ec_eco,bench_latency_cycles,9
+griffin_ec_eco,bench_rls_interval_cycles,3680
+griffin_ec_eco,cell_area_um2,2151.83
+griffin_ec_eco,core_area_um2,134285
+griffin_ec_eco,corr_cycles_x_correlators,524856
+griffin_ec_eco,die_area_um2,135929
+griffin_ec_eco,eco_cells_changed,177
+griffin_ec_eco,excepted_endpoints,412
+griffin_ec_eco,exceptions,14
+griffin_ec_eco,hold_slack_ns,0.012172
+griffin_ec_eco,max_delays_ns,1
+griffin_ec_eco,period_ns,1.01725
+griffin_ec_eco,power_mw,273.06
+griffin_ec_eco,setup_slack_ns,0.01566
+griffin_ec_eco,synth_cells,4834
+griffin_ec_eco,timed_endpoints,12262
+griffin_ec_eco,wire_length_um,379874
