@@ -17,16 +17,16 @@ doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-The design is **not signed off**. One `make signoff` on commit 1f504a7 ran every level
-through a whole sign-off run in both modes, then flat timing and the project's own
-checks. The top then gained a timing ECO stage on its routed layout (commit 55bb078),
-which changes no partition input, and its whole run and checks were repeated there:
+The design is **signed off**. One `make signoff` on commit 97648b7 rebuilt every level
+from committed files, ran each level's whole sign-off in both modes, the ECO revision's
+too, and then flat timing and the project's own checks, all of which passed:
 
-| level | verdict | what is open |
-|---|---|---|
-| `ec_lane` | SIGNOFF PASS, 27 checks | nothing |
-| `ec_estimator` | SIGNOFF OPEN, 26 checks passed | the estimator's own mutant draw catches 25 of 30 against a bar of 26 |
-| `griffin_ec` | SIGNOFF OPEN, 28 checks passed | the levels check, which the estimator's open run holds open |
+| level | verdict |
+|---|---|
+| `ec_lane` | SIGNOFF PASS, 27 checks |
+| `ec_estimator` | SIGNOFF PASS, 27 checks |
+| `griffin_ec`, base revision | SIGNOFF PASS, 29 checks |
+| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 30 checks |
 
 Closed:
 
@@ -34,34 +34,38 @@ Closed:
   bit-exact model and the design review (`doc/`). Two delay groups share one residual
   sweep, so the 16-tap acquisition has a 2.6% margin.
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
-  committed files, with no overflow and no router violation. Every sign-off check of
-  timing, electrical rules, layout, DRC, LVS, power and static drop passes at every
-  level, and so do the gate-level runs, sign-off's equivalence and RTL checks, and
-  coverage.
-- The project's own checks: scan shift through all 24 chains, the four-state reset
-  check, flat timing, clock arrivals and channels, utilization, SLVT share and the
-  acquisition count.
+  committed files, with no overflow and no router violation, and signed off.
+- The ECO revision of the top (`flow/eco_revision.tcl`, `make eco_revision`): the base
+  revision's final database with 509 ps front-end budgets and the residual pins 1,250
+  tracks east in reversed chain order, 159 cells added and 18 moved (0.9%), no register
+  touched, the clock tree, logic, ports and outline held by sign-off's frozen check.
+- The project's own checks at both revisions: scan shift through all 24 chains, the
+  four-state reset check, flat timing, clock arrivals and channels, utilization, SLVT
+  share, pin tracks and the acquisition count.
+- Hand-off views of both revisions (`make handoff`, `make handoff-eco`).
 
-Open (every item stands in `signoff/pending` with its figure):
+Known weaknesses (none of them holds a check open, and `signoff/pending` is empty):
 
-- The estimator's mutant draw catches 25 of 30 (bar 26). By reading of the RTL, not by
-  proof, the five survivors change nothing that a short bench run reaches (a shifter's
-  overflow path, a compare below -2^31, a clear of a register that is already zero, a
-  write in a cycle without a valid word). Because the estimator's run is open, the top's levels check is open too.
-- The ECO revision is not built, and no hand-off release is made. The what-if timing
-  of the base revision at the ECO's 509 ps budgets misses setup by 12.7 ps on 17
-  reference inputs, whose hold buffers the ECO will have to trim.
+- Three survivors of the estimator's mutant draw (13, 22, 23) are held by reading, not
+  by proof, to change nothing that any input reaches. The bench run that catches the
+  shifter's clamp mutants depends on four correlators (`runs/08_shifter_clamp_test.rst`).
+- The estimator's hold slack at sign-off is thin (+4.0 ps), and flat timing reads the ECO
+  revision's residual outputs 5.5 ps from their budget.
+- GDS files are not byte-identical between rebuilds of identical layouts (the DEF is),
+  so a partition's sign-off run ties the top's levels check to one GDS build.
 - The cell count is about twice the estimate (about 269,000 placed cells against about
   126,000), so the outline is larger than the plan's.
+- No parent design has read the abstracts and timing models, and the chip top's
+  acceptance of both revisions is outside this repository.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 1f504a7 and, for the top, from its
-repeated run on commit 55bb078 (`runs/signoff.csv`, pass 5 in `runs/README.rst`).
-"Flow" figures are the flow's own timing after routing, not
-sign-off's. SRAM timing rests on typical-only SRAM views with a 10% derate, and SRAM
-power on their Liberty and the specification's figures, so every figure that involves
-an SRAM path or the static drop is an estimate.
+Figures are from the `make signoff` run of commit 97648b7 (`runs/signoff.csv`, passes 5
+and 6 in `runs/README.rst`); the layouts are those of pass 5 and, for the ECO revision,
+pass 6. "Flow" figures are the flow's own timing after routing, not sign-off's. SRAM
+timing rests on typical-only SRAM views with a 10% derate, and SRAM power on their
+Liberty and the specification's figures, so every figure that involves an SRAM path or
+the static drop is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -69,22 +73,23 @@ an SRAM path or the static drop is an estimate.
 | correlation pass x correlators | 524,288 within 1% | 131,214 x 4 = 524,856 (bench count from the capture to busy low) | bench `+test=correlation` |
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 (worst case by the specification's formula 2,240,490) | `make acquisition` |
 | RLS update interval per chain | 4,096 cycles | 3,680 | bench `+test=tracking` |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +16.1 ps, estimator +18.8 ps, top +15.5 ps; flat +11.4 ps | `make signoff`, `make flat-timing` |
-| hold, fast corner | 8 ps uncertainty | sign-off: lane +8.7 ps, estimator +4.0 ps, top +12.2 ps; flat +9.3 ps | `make signoff`, `make flat-timing` |
-| front-end ports | 407 ps in and out | met in the top's sign-off timing; the what-if at the ECO's 509 ps misses setup by 12.7 ps on 17 reference inputs (hold +12.2 ps) | `make signoff`, `make whatif` |
-| port registers against mean clock arrival | within 30 ps | 17.2 ps worst of 388 | `scripts/check_clocks.py` |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +16.1 ps, estimator +18.8 ps, top +15.5 ps, ECO revision +15.7 ps; flat +11.4 ps (ECO +5.5 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
+| hold, fast corner | 8 ps uncertainty | sign-off: lane +8.7 ps, estimator +4.0 ps, top +12.2 ps, ECO revision +12.2 ps; flat +9.3 ps (ECO +9.3 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
+| front-end ports | 407 ps in and out (base), 509 ps (ECO revision) | met in both revisions' sign-off timing | `make signoff` |
+| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 159 added and 18 moved of 19,790 (0.9%); frozen check passes | `make signoff` |
+| port registers against mean clock arrival | within 30 ps | 17.2 ps worst of 388, both revisions | `scripts/check_clocks.py` |
 | cells | lane 24,000, estimator 19,000, top 11,000 (estimates) | synthesized 45,071 / 33,456 / 4,834; placed 52,955 / 37,308 / 19,790 | synthesis, pass 5 |
 | utilization | lanes 50%, estimator 52% | 50.8%, 52.2% | pass 5 |
 | outline | near 1.7:1, long edge south | 480.384 x 282.960 um (1.70:1); lane 85.104 x 241.920 um, estimator 57.456 x 241.920 um | `make outline` |
 | plain top channels | 12 um at most | 6.48 um, north 10.80 um | `scripts/check_clocks.py` |
-| SLVT share | 32% of cells at most | lane 12.4%, estimator 12.5%, top 20.7% | `scripts/check_vt.py` |
+| SLVT share | 32% of cells at most | lane 12.4%, estimator 12.5%, top 20.7%, ECO revision 21.2% | `scripts/check_vt.py` |
 | routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | pass 5 |
-| static IR drop | 1% a partition, 2% the top | lane 0.43%, estimator 0.46%, top 1.04% | `make signoff` |
+| static IR drop | 1% a partition, 2% the top | lane 0.43%, estimator 0.46%, top 1.04% (both revisions) | `make signoff` |
 | scan | 24 full chains, clock gating | 24 chains (lanes 2,241, estimator 1,470, top 595 and 151 flops at most) shift clean | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 29 and 17, estimator 25 and 18, top 27 and 16 | `make signoff` |
-| coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator and top 97.9% / 94.3% and 98.2% / 95.1% | `make signoff` |
-| sign-off | SIGNOFF PASS at every level, both revisions | lane PASS; estimator OPEN; top SIGNOFF OPEN, 28 checks passed; ECO revision not built | `make signoff` |
+| mutants | 26 of 30, 14 of 20 control | lane 29 and 17, estimator 27 and 18, top 28 and 17 | `make signoff` |
+| coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator 98.0% / 96.2%, top 98.3% / 96.2% | `make signoff` |
+| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions | `make signoff` |
 
 ## Using the repository
 
@@ -101,6 +106,7 @@ link to a cache folder.
 | `make signoff` | every level from a clean checkout to GDS, then each level's whole sign-off (figures to `runs/signoff.csv`), flat timing and the project's own checks |
 | `make acquisition` | the 16-tap acquisition of all chains at four correlators, held to 2,300,000 cycles |
 | `make flat-timing` | the hierarchy timed flat at both corners |
+| `make eco_revision`, `make check-eco` | the ECO revision of the top from the base revision's database, and its own checks |
 | `make whatif` | the base revision timed against the ECO revision's 509 ps front-end budgets |
 | `make handoff`, `make handoff-eco` | each revision's GDS, abstracts, timing views, netlists, SPEF and functional SDC, for every level, in `build/handoff/` |
 
