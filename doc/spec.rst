@@ -586,17 +586,17 @@ partition widths. The outline is fixed at RTL freeze.
 ============================ ====================== =============================================
 region                       place (um)             contents
 ============================ ====================== =============================================
-die                          487.296 x 287.28       aspect 1.70
+die                          480.384 x 282.960      aspect 1.70, 135,929.5 um^2
 south strip                  y 0 to 25, full width  port registers, live distribution, residual
                                                     collection, broadcast distribution
 west column                  x 0 to 44.06, above    configuration interface and decoder, register
                              the strip              bus root, snapshot (three macros), sequencer
-``u_lane0``                  x 50.11, y 30.24       86.83 x 246.24
-``u_lane1``                  x 143.42, y 30.24      86.83 x 246.24
-``u_est``                    x 236.74, y 30.24      57.46 x 246.24
-``u_lane2``                  x 300.67, y 30.24      86.83 x 246.24
-``u_lane3``                  x 393.98, y 30.24      86.83 x 246.24
-north channel                y 276.48 to 287.28     estimator links, register bus, sequencer
+``u_lane0``                  x 50.11, y 30.24       85.10 x 241.92
+``u_lane1``                  x 141.70, y 30.24      85.10 x 241.92
+``u_est``                    x 233.28, y 30.24      57.46 x 241.92
+``u_lane2``                  x 297.22, y 30.24      85.10 x 241.92
+``u_lane3``                  x 388.80, y 30.24      85.10 x 241.92
+north channel                y 272.16 to 282.96     estimator links, register bus, sequencer
                                                     commands, scan
 ============================ ====================== =============================================
 
@@ -621,17 +621,18 @@ height is the strip (25 um), a 5.24 um gap, the row and the north channel (10.8 
 limit 12 um). Of all heights, the script takes the one whose die is nearest 1.7:1, and
 it must be within 2% and at least 340 um wide.
 
-============== ========= ========= ========== ========== ===========
-partition      width     height    core       macros     free core
-============== ========= ========= ========== ========== ===========
-ec_lane        86.832    246.240   20,667     4,213      16,453
-ec_estimator   57.456    246.240   13,497     2,945      10,551
-============== ========= ========= ========== ========== ===========
+============== ========= ========= ========== ========== ========== ===========
+level          width     height    die        core       macros     free core
+============== ========= ========= ========== ========== ========== ===========
+ec_lane        85.104    241.920   20,588.4   19,886.7   4,213.4    15,673.2
+ec_estimator   57.456    241.920   13,899.8   13,257.8   2,945.2    10,312.6
+griffin_ec     480.384   282.960   135,929.5  134,285.3
+============== ========= ========= ========== ========== ========== ===========
 
-Lengths are in um and areas in um^2. The outline above is the one in
-flow/settings/outline.tcl when this was written. The script derives it again from each
-synthesis, so it moves with the RTL until the freeze. Utilization counts standard-cell area (taps, clock tree and
-buffers in, fill and decap out) over core area less macro area.
+Lengths are in um and areas in um^2. The outline was derived at RTL freeze (commit
+1f504a7) and stands in flow/settings/outline.tcl, which ``make outline`` writes again only
+on request. Utilization counts standard-cell area (taps, clock tree and buffers in, fill
+and decap out) over core area less macro area.
 
 The die width is the west column (44.06 um, two sub-columns of snapshot macros at x =
 6.05 and 26.78 um), a channel beside it, the row with its four channels and a channel

@@ -7,14 +7,14 @@ sized. Every count below is from synthesis of the lane alone at the slow corner 
 the flow's libraries (LVT, RVT and SLVT), 3 threads and a 1017.25 ps clock, on the RTL
 after the lane's area round (commit "Cut the lane by 2,300 cells").
 
-======================  =========  =========  =========  =========  =========
-NUM_CORRELATORS          2          3          4          5          6
-======================  =========  =========  =========  =========  =========
-cells, first RTL         39,464     42,185     48,195     52,734     56,080
-cells, after area round  36,644     41,741     45,916     48,888     50,710
-registers                7,275      7,980      8,677      8,992      9,281
-estimated slack (ps)     +1         +4         +4         +6         +4
-======================  =========  =========  =========  =========  =========
+========================  =========  =========  =========  =========  =========
+NUM_CORRELATORS            2          3          4          5          6
+========================  =========  =========  =========  =========  =========
+cells, first RTL          39,464     42,185     48,195     52,734     56,080
+cells, after area round   36,644     41,741     45,916     48,888     50,710
+registers                 7,275      7,980      8,677      8,992      9,281
+estimated slack (ps)      +1         +4         +4         +6         +4
+========================  =========  =========  =========  =========  =========
 
 No count comes near the plan's 24,000 cells a lane. Eight complex 18x16 multipliers
 (four in the canceller, because every reference can hold a delay-0 tap that must be
