@@ -44,7 +44,8 @@ FINAL_STAGE_ec_lane := route
 FINAL_STAGE_ec_estimator := route
 FINAL_STAGE_griffin_ec := eco_timing
 LAYOUT_STAGES := floorplan scan_swap pins pdn scan_stitch place cts route
-LAYOUT_COMMON := flow/open.tcl flow/record.tcl flow/settings/outline.tcl
+LAYOUT_COMMON := flow/open.tcl flow/record.tcl flow/settings/outline.tcl tools/layout_hooks.tcl
+export FLOW_HOOKS := tools/layout_hooks.tcl
 LAYOUT_KEY = $(FLOW_THREADS) $(CELL_LIBS) $(CORNER_LIBS_fast) $(SRAM_LIBS) $(SRAM_LEFS)
 
 .DELETE_ON_ERROR:
@@ -78,6 +79,18 @@ build/$(1)/synth.v: build/$(1)/synth.sha
 	@tools/synth_report.sh build/$(1)/synth_cells.rpt | tee build/$(1)/synth_summary.txt
 
 synth-$(1): build/$(1)/synth.v
+
+# cells by module, from a synthesis that keeps every module
+build/$(1)/breakdown_cells.rpt: build/$(1)/synth.v tools/synth_breakdown.tcl
+	@echo "cells by module of $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) FLOW_THREADS=$$(FLOW_THREADS) \
+	SYNTH_LIBS="$$(CELL_LIBS) $$(SRAM_LIBS)" SYNTH_DONT_USE="$$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_SDC=$$(FLOW_SDC_$(1)) \
+	SYNTH_SOURCES="$$(addprefix build/$(1)/sources/,$$(RTL_$(1)))" \
+	$$(GATESYN) tools/synth_breakdown.tcl > build/$(1)/logs/breakdown.log 2>&1 || (tail -20 build/$(1)/logs/breakdown.log; exit 1)
+
+breakdown-$(1): build/$(1)/breakdown_cells.rpt
+	python3 scripts/module_cells.py $$<
 
 # layout stages
 build/$(1)/floorplan.sha: build/$(1)/synth.v flow/floorplan.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LEFS_$(1)) $$(BLOCK_LIBS_$(1)) FORCE
@@ -157,7 +170,7 @@ build/flow/$(1).png: build/$(1)/final.def flow/image.tcl
 
 image-$(1): build/flow/$(1).png
 
-.PHONY: synth-$(1) image-$(1) gds-$(1) $$(LAYOUT_STAGES:%=%-$(1))
+.PHONY: synth-$(1) breakdown-$(1) image-$(1) gds-$(1) $$(LAYOUT_STAGES:%=%-$(1))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
@@ -267,7 +280,8 @@ $(FLAT_RUNS:%=build/flow/flat_eco_%.txt): build/flow/flat_eco_%.txt: $(ECO_DIR)/
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow) $(SRAM_LIBS)"; else libs="$(CORNER_LIBS_fast) $(SRAM_LIBS)"; fi; \
 	sdc=constraints/griffin_ec.$$mode.sdc; [ $$mode = func ] && sdc=constraints/griffin_ec_eco.func.sdc; \
-	FLAT_TOP_DIR=$(ECO_DIR) FLAT_SDC=$$sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLAT_TOP_DIR=$(ECO_DIR) FLAT_SDC=$$sdc FLAT_SDC_OUT=build/flow/flat_eco_$*.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	FLAT_REPORT=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_LIBS="$$libs" MACRO_LEFS="$(SRAM_LEFS)" \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log build/flow/flat_eco_$*.log flow/flat.tcl > /dev/null; \
 	status=$$?; tail -1 build/flow/flat_eco_$*.log; mv $@.new $@; exit $$status
