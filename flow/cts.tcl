@@ -109,7 +109,7 @@ estimate_parasitics -placement
 # Repair setup at the slow corner and hold at both. The margin covers flat timing, which reads hold inside a
 # partition a few ps worse than the partition alone.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 

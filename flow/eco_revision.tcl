@@ -25,6 +25,17 @@ proc snapshot {} {
 
 set before [snapshot]
 
+# At most a share of the base revision's standard cells (taps, fill and blocks left out) may be added or moved.
+set base_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    incr base_cells
+  }
+}
+set eco_cell_limit [expr {int(floor($eco_cell_share * $base_cells))}]
+puts "eco: the base revision has $base_cells standard cells, so at most $eco_cell_limit may be added or moved"
+
 # Step down the hold buffers on the path through each port that misses setup at the new budget. The base revision's
 # hold repair left 75 ps or more of hold slack on the front-end ports, so one or two steps close setup without a new
 # hold miss.
@@ -202,7 +213,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: repairing\n$electrical"
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
     place_new_cells $before
   }
   route_changes [changed_nets $repaired] $reports eco_revision_repair${round}_drc

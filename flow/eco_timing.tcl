@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
 detailed_placement
 
 # drop the wires of every net on a new or resized instance, so that the router connects them again

@@ -29,6 +29,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Write the constraints as the timer read them, so that a check can hold the port budgets to a revision's own.
+if {[info exists ::env(FLAT_SDC_OUT)]} {
+  write_sdc $::env(FLAT_SDC_OUT)
+}
+
 # read the parasitics of the top and of each partition copy
 read_spef $top_dir/final.spef
 foreach inst {u_lane0 u_lane1 u_lane2 u_lane3} {

@@ -54,3 +54,9 @@ source $platform/setRC.tcl
 # Price clock wires as M5, where the tree is routed, because the platform's clock estimate is near three times its resistance.
 set_wire_rc -clock -layer M5
 source $flow_dir/record.tcl
+
+# Options that the make include gives for the place-and-route tool in use, empty for plain OpenROAD
+set ::hold_repair_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}

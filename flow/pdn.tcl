@@ -49,9 +49,10 @@ if {[llength $dense_masters]} {
   add_pdn_connect -grid sram_dense -layers {M5 M6}
 }
 
-# Partitions bring their supplies up on M6, which the top's M7 straps cross.
+# Partitions bring their supplies up on M6, which the top's M7 straps cross. The halo keeps the top's M6 straps in
+# the channels clear of the partitions' edge obstructions, where a cut 56 nm short broke M6 spacing.
 if {$level eq "griffin_ec"} {
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells {ec_lane ec_estimator} -halo 0
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells {ec_lane ec_estimator} -halo $partition_grid_halo
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -37,7 +37,7 @@ if {$congested} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental

@@ -48,4 +48,6 @@ set max_routing_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
-set hold_margin 10
+# Sign-off read an SRAM write-data hold path 6 ps under the flow's 10 ps margin, since the repair runs on global
+# routes, and flat timing reads hold inside a partition a few ps worse again, so the partitions repair to 16 ps.
+set hold_margin 16

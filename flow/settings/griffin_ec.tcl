@@ -53,13 +53,16 @@ set strap_width_m6 0.288
 set strap_pitch_m6 5.400
 set strap_width_m7 0.544
 set strap_pitch_m7 10.880
+set partition_grid_halo 0.5
 
 # scan
 set scan_chains {20 clk_core 21 clk_core 22 clk_core 23 cfg_clk}
 set scan_sync_first_stage {*.meta*}
 
 # placement
+# Every port keeps its buffer through repair, the reset inputs too.
 set asynchronous_inputs {core_rst_n cfg_rst_n}
+set keep_port_buffers 1
 set place_density 0.55
 set min_routing_layer M2
 set max_routing_layer M7

@@ -9,6 +9,5 @@ set eco_hold_margin 20
 # The hold buffers of an input path step down one size at a time, and only while the path keeps its hold margin.
 set hold_buffer_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# change allowance
-# At most 3% of the base revision's 19,790 standard cells may be added or moved.
-set eco_cell_limit 593
+# change allowance, a share of the base revision's standard cells
+set eco_cell_share 0.03
