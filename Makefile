@@ -134,8 +134,11 @@ signoff: $(FINAL_LAYOUTS)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and check passed"
 
-# The ECO revision's own checks, on a folder that holds its top beside the partitions as they are
+# The ECO revision's own checks, on a folder that holds its top beside the partitions as they are. Sign-off holds the
+# front-end delays to the locked 407 ps entry, which binds ahead of the configuration's 509 ps one, so the ECO
+# constraints as the timer read them are held to 509 ps here.
 ECO_LAYOUTS := build/eco_layouts
+ECO_BUDGET_PORTS := 'fe_ref_*' 'fe_rx_*' 'fe_res_*'
 check-eco: eco_revision flat-timing-eco
 	@mkdir -p $(ECO_LAYOUTS)
 	@ln -sfn ../griffin_ec_eco $(ECO_LAYOUTS)/griffin_ec
@@ -143,6 +146,8 @@ check-eco: eco_revision flat-timing-eco
 	$(PYTHON) scripts/check_floorplan.py griffin_ec --revision eco --def $(ECO_DIR)/final.def \
 	  $(foreach lef,$(BLOCK_LEFS_griffin_ec),--lef $(lef))
 	$(PYTHON) scripts/check_vt.py $(ECO_DIR)/final.def
+	$(PYTHON) scripts/check_port_budgets.py build/flow/flat_eco_func_slow.sdc --ports $(ECO_BUDGET_PORTS) --max-at-least 509 \
+	  --expect 387
 	$(PYTHON) scripts/check_clocks.py griffin_ec flat --layouts $(ECO_LAYOUTS) --work build/checks/clocks_eco
 	$(PYTHON) tests/scan/run.py griffin_ec --layouts $(ECO_LAYOUTS) --build build/checks/scan_eco
 
@@ -206,6 +211,9 @@ check-scripts:
 	  --settings $(CASES)/top_bad_settings.tcl --chains $(CASES)/top_bad_chains.txt,"front-end tracks" "west pins" outline channels)
 	$(call expect_failure,placement reports,$(PYTHON) scripts/check_flow_reports.py --setup $(CASES)/place_check_setup_bad.rpt \
 	  --place $(CASES)/place_bad.log --pdn $(CASES)/pdn_bad.log,"unconstrained endpoints" "not found" DPL-0033 "Unconnected")
+	$(call expect_failure,ECO port budgets,$(PYTHON) scripts/check_port_budgets.py $(CASES)/eco_budget_low.sdc \
+	  --ports $(ECO_BUDGET_PORTS) --max-at-least 509 --expect 3,"input delay -max 450 is under 509" \
+	  "input delay -min 5 is over 0")
 	$(call expect_failure,SLVT share,$(PYTHON) scripts/check_vt.py $(CASES)/vt_bad.def,"SLVT 50.0%")
 	$(call expect_failure,acquisition over its limit,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_over.log,"over the limit")
 	$(call expect_failure,acquisition figure unreadable,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_unparsed.log,"could read 0")

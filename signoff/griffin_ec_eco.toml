@@ -19,12 +19,9 @@ sdc = ["constraints/griffin_ec_eco.func.sdc"]
 name = "shift"
 sdc = ["constraints/griffin_ec.shift.sdc"]
 
-# front-end budgets of the front end's final floorplan, 50% of the core period
-[[timing.port]]
-name = ["fe_ref_*", "fe_rx_*", "fe_res_*"]
-modes = ["func"]
-input_ns = [0.0, 0.509]
-output_ns = [0.0, 0.509]
+# The front end's final floorplan gives the front-end buses 509 ps (50% of the core period). Sign-off binds the
+# first entry that matches a port, which is the locked 407 ps one, so a 509 ps entry here would hold nothing: an
+# ECO constraint file at 450 ps passed the sdc check. make check-eco holds the ECO constraints to 509 ps instead.
 
 # The ECO is a script on the base revision's final layout. The residual pins move, so their shapes and the south
 # edge's order change, and the hold buffers that the script steps down and the buffers it adds change the netlist.
@@ -32,8 +29,8 @@ output_ns = [0.0, 0.509]
 start = "build/griffin_ec/final.def"
 keep = ["ports", "clock_tree", "logic", "outline"]
 
-# At most 3% of the base revision's 19,790 standard cells may be added or moved.
+# At most 3% of the base revision's 10,027 standard cells may be added or moved.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 593
+max = 300

@@ -1,0 +1,5 @@
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_strip.port_rx_data[0]$_DFF_P_/CLK}] [get_ports {fe_rx_data[0]}]
+set_input_delay 509.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_strip.port_rx_data[0]$_DFF_P_/CLK}] [get_ports {fe_rx_data[0]}]
+set_input_delay 5.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_strip.port_rx_data[0]$_DFF_P_/CLK}] [get_ports {fe_ref_data[0]}]
+set_input_delay 450.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_strip.port_rx_data[0]$_DFF_P_/CLK}] [get_ports {fe_ref_data[0]}]
+set_output_delay 509.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_strip.port_rx_data[0]$_DFF_P_/CLK}] [get_ports {fe_res_data[0]}]
