@@ -7,15 +7,23 @@ CI_DIR := build/ci
 
 # Coverage and mutants run in CI, since every bench run passes on the RTL.
 CI_MUTANTS ?= 1
-CI_SIGNOFF_JOBS ?= 6
 CI_BENCH_CHECKS := lock,design,bench,coverage
 ifeq ($(CI_MUTANTS),1)
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 endif
 
-# Steps of make ci, in order
-CI_STEPS := ci-designs ci-model ci-bench ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt \
-  ci-synth-ec_estimator ci-synth-griffin_ec ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec ci-xcheck ci-scripts
+# CI runs two lanes side by side, each on a fixed share of the 15 cores, so that every landing places, proves and
+# simulates at the same thread counts. The flow lane keeps the 8 threads that the layouts' stamps are keyed on, and
+# the bench lane gives the other 7 to the sign-off bench, its coverage and its mutants.
+CI_FLOW_THREADS := 8
+CI_EARLY_JOBS := 8
+CI_SIGNOFF_JOBS := 7
+
+# Steps of each lane, in order
+CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt ci-early-ec_lane \
+  ci-synth-ec_estimator ci-early-ec_estimator ci-synth-griffin_ec ci-early-griffin_ec ci-xcheck ci-scripts
+CI_BENCH_STEPS := ci-bench
+CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
 include tools/flow.mk
 
@@ -253,22 +261,42 @@ ci-synth-ec_estimator: synth-ec_estimator
 
 ci-synth-griffin_ec: synth-griffin_ec
 
-ci-early-ec_lane: early-ec_lane
-ci-early-ec_estimator: early-ec_estimator
-ci-early-griffin_ec: early-griffin_ec
+# Early sign-off on the placed lane and on the other levels' netlists
+CI_EARLY_INPUT_ec_lane := build/ec_lane/place.def
+CI_EARLY_INPUT_ec_estimator := build/ec_estimator/synth.v
+CI_EARLY_INPUT_griffin_ec := build/griffin_ec/synth.v
+
+ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec: ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(CI_EARLY_JOBS) --early $(CI_EARLY_INPUT_$*) --out $(CI_DIR)/early-$*
 
 ci-xcheck: xcheck
 
 ci-scripts: check-scripts
 
-# Run every step, time it and go on after a failure, so that one landing shows all that fails.
+# Run both lanes, each step into its own log, and go on after a failure, so that one landing shows all that fails.
+# A step's log is printed whole when the step ends, under a lock, so that the lanes' output never interleaves.
 ci:
-	@mkdir -p $(CI_DIR); : > $(CI_DIR)/steps.txt; passed=0; failed=0; \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/ci-*.log $(CI_DIR)/ci-*.result $(CI_DIR)/steps.txt; \
+	ci_start=$$(date +%s); \
+	say() { ( flock 9; "$$@" ) 9> $(CI_DIR)/print.lock; }; \
+	lane() { \
+	  local name=$$1 step began verdict; shift; \
+	  for step in "$$@"; do \
+	    began=$$(date +%s); say echo "--- $$step started in the $$name lane at $$((began - ci_start)) s"; \
+	    if $(MAKE) --no-print-directory $$step FLOW_THREADS=$(CI_FLOW_THREADS) > $(CI_DIR)/$$step.log 2>&1; \
+	    then verdict=passed; else verdict=FAILED; fi; \
+	    echo "$$step $$verdict in $$(( $$(date +%s) - began )) s" > $(CI_DIR)/$$step.result; \
+	    say sh -c "echo '=== $$step'; cat $(CI_DIR)/$$step.log $(CI_DIR)/$$step.result"; \
+	  done; \
+	}; \
+	echo "ci: flow lane at $(CI_FLOW_THREADS) threads, bench lane at $(CI_SIGNOFF_JOBS) cores"; \
+	lane bench $(CI_BENCH_STEPS) & \
+	lane flow $(CI_FLOW_STEPS); \
+	wait; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
-	  else failed=$$((failed + 1)); verdict=FAILED; fi; \
-	  echo "$$step $$verdict in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/steps.txt; \
-	done; \
+	  cat $(CI_DIR)/$$step.result 2> /dev/null || echo "$$step FAILED, it left no result"; \
+	done > $(CI_DIR)/steps.txt; \
 	echo "=== steps"; cat $(CI_DIR)/steps.txt; \
+	echo "ci: $$(( $$(date +%s) - ci_start )) s in all"; \
+	passed=$$(grep -c " passed in " $(CI_DIR)/steps.txt); failed=$$(grep -vc " passed in " $(CI_DIR)/steps.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
