@@ -1,9 +1,11 @@
 # Top ECO revision settings
 
 # front-end timing
-# Repair to 20 ps above the new budgets, as the base revision's timing ECO did, because sign-off's extraction can
-# read a path a few ps worse than the flow's.
-set eco_setup_margin 20
+# Flat timing counts the budgets from the whole hierarchy's mean clock arrival, at a register inside a lane that
+# shares only the tree's root with the strip, so a moved residual output read 57 ps worse there than in the top's
+# own timing, whose reference shares the strip's branch (52 ps of reconvergence credit). Repair the top to 75 ps,
+# which leaves the residual outputs about 20 ps in flat timing.
+set eco_setup_margin 75
 set eco_hold_margin 20
 
 # The hold buffers of an input path step down one size at a time, and only while the path keeps its hold margin.
