@@ -38,7 +38,7 @@ help:
 	@echo "make early-LEVEL   signoff --early on the placed DEF or the netlist"
 	@echo "make check-floorplan-LEVEL hold the placed DEF to the floorplan and scan targets"
 	@echo "make check-vt-LEVEL hold the placed DEF to the SLVT share (of all cells)"
-	@echo "make acquisition   run the acquisition test and hold its cycle count to the limit"
+	@echo "make acquisition   the acquisition test on a four-correlator copy against the limit, and as built against the formula"
 	@echo "make muted-tracking run the long tracking test with a muted transmitter"
 	@echo "make narrowband-tracking run the long tracking test with a tone on one reference"
 	@echo "make reacquire  run the pursuit case after the muted case"
@@ -79,11 +79,10 @@ check-floorplan-%:
 check-vt-%:
 	$(PYTHON) scripts/check_vt.py build/$*/$(LAYOUT_STAGE).def
 
-# Acquisition time of the testbench's acquisition run
-ACQUISITION_LOG ?= build/bench/acquisition.log
+# Acquisition time, on a copy of the RTL at four correlators against the requirement and on the RTL as it is
+# against the specification's formula. BENCH_DIR moves the builds and logs from build/bench.
 acquisition:
-	tests/bench/run.sh acquisition $(ACQUISITION_LOG)
-	$(PYTHON) scripts/check_acquisition.py $(ACQUISITION_LOG)
+	PYTHON=$(PYTHON) tests/bench/run_acquisition.sh
 
 # These runs are too long for the sign-off bench list.
 muted-tracking:
@@ -225,6 +224,10 @@ check-scripts:
 	$(call expect_failure,SLVT share,$(PYTHON) scripts/check_vt.py $(CASES)/vt_bad.def,"SLVT 50.0%")
 	$(call expect_failure,acquisition over its limit,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_over.log,"over the limit")
 	$(call expect_failure,acquisition figure unreadable,$(PYTHON) scripts/check_acquisition.py $(CASES)/acquisition_unparsed.log,"could read 0")
+	$(call expect_failure,acquisition at two correlators over the formula,$(PYTHON) scripts/check_acquisition.py \
+	  $(CASES)/acquisition_n2_over.log,"over the formula's worst case")
+	$(call expect_failure,acquisition at two correlators off the formula,$(PYTHON) scripts/check_acquisition.py \
+	  $(CASES)/acquisition_n2_drift.log,"+1.99% from ACQ_CYCLES" "+1.61% from ACQ_CYCLES")
 	$(call expect_failure,scan shift,$(PYTHON) tests/scan/run.py ec_lane --layouts $(CASES)/scan_bad \
 	  --build build/checks/scan_bad,"chain 1 FAILED" "fits 2 flops")
 	$(call expect_failure,four-state reset,env XCHECK_DIR=build/checks/xcheck_bad tests/xcheck/run.sh \

@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=pursuit",
       "+test=workload",
-      "+test=shift"
+      "+test=shift",
+      "+test=track_during_acq"
     ],
     "instance": "dut.u_lane0"
   },

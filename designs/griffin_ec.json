@@ -85,7 +85,8 @@
       "+test=resets",
       "+test=pursuit",
       "+test=workload",
-      "+test=shift"
+      "+test=shift",
+      "+test=track_during_acq"
     ]
   },
   "spec": "doc/spec.rst",

@@ -194,8 +194,8 @@ change are marked open.
        which the requirement states for four correlators, and a 16-tap acquisition
        took about 4.4 million cycles against 2.3 million.
      - high
-     - N is back at the planned 4. No N in 2 to 6 brings the lane near its planned
-       24,000 cells, so the smaller N bought nothing that the requirement asks for.
+     - N went back to the planned 4. The sizing rule later set it to 2 (the last
+       table), and the bound is now measured on a copy of the RTL built with N = 4.
      - ``make acquisition``, ``python3 model/budget.py``
    * - R2
      - A narrowband reference (a tone at fs/8 on a reference with taps at two adjacent
@@ -297,3 +297,98 @@ change are marked open.
      - The specification states that the buffer alone serves gaps of six or more, so a
        gap-8 word is in the ring two positions before it is used.
      - tests/unit/lane/run.sh (gap 8)
+
+Review of the two-correlator change
+-----------------------------------
+
+The correlator count was set to 2, the count whose synthesized lane comes nearest the
+planned 24,000 cells. A reader who had no part in the change got the requirements and
+the specification only, and worked N = 2 cases through them: the correlation sub-passes
+and the buffer's fill order, sweep planning, Gram sweeps, the tap write-back, the RLS
+interval while other chains acquire, bench run times and the acquisition formula. The
+sub-pass plan (512 sub-passes of 512 words, T_pass = 262,144), the half-word staging,
+G(2) = 64, the formula's 4,375,326 cycles, the commit sample and the latency held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - One ``CHAIN_MASK`` served commands and tracking, and the estimator tracked no
+       chain while a command ran. Tracking chains 0, 1 and 3 while chain 2 acquires left
+       them without an update for the whole acquisition (271,912 cycles for one tap at
+       N = 2, 140,848 at N = 4), against 4,096.
+     - high
+     - ``CONTROL[11:8]`` (``TRACK_MASK``) adds chains to tracking, and the estimator
+       tracks every chain of either mask that is not in the command in progress. A
+       command runs as steps, and a step starts only once every tracked chain has been
+       updated since the last one, so the interval is at most t U + S (about 3,815
+       cycles with three 16-tap chains). No update starts inside a bordering or an atom
+       or Gram sweep. Measured: 3,312 cycles while one chain acquires, with the
+       acquisition 2.2% longer.
+     - ``+test=track_during_acq``, ``+test=acquire_tracking``, tests/unit/est/run.sh
+   * - T2
+     - ``RLS_MAX_INTERVAL`` was cleared when tracking started, and the text did not say
+       whether a resume after a command counts as a start, so a pause could hide.
+     - medium
+     - Only a core reset or a ``CONTROL`` write that raises ``TRACK_EN`` clears it, and
+       it counts across commands, so a pause shows.
+     - ``+test=track_during_acq``
+   * - T3
+     - No build at N = 4 existed for the 2.3 million cycle bound, and the N = 2 build ran
+       the acquisition case into its 2,300,000 cycle limit.
+     - high
+     - ``make acquisition`` builds a copy of the RTL with N = 4 and holds it to
+       2,300,000 cycles, and holds the shipped N = 2 run to the formula's worst case of
+       4,375,326 cycles within 1%.
+     - ``make acquisition``, ``make check-scripts``
+   * - T4
+     - The correlation case's ``CYCLE_LIMIT`` was written for N = 4 (131,072), while
+       ``PASS_CYCLES`` reads 262,144 at N = 2.
+     - medium
+     - The generator writes the cases for the design's N, read from model/lane.py, and a
+       model test holds that N to ``ec_pkg``.
+     - ``+test=correlation``, ``python3 -m pytest model``
+   * - T5
+     - The outline was sized for the N = 4 lane, which would leave the N = 2 lane near
+       40% utilization against 50%.
+     - high
+     - ``make outline`` derived the outline again from the N = 2 synthesis, and it was
+       frozen with the RTL. The floorplan, size and channel tables follow it.
+     - ``make check-floorplan-ec_lane``, ``scripts/check_clocks.py``
+   * - T6
+     - The specification argued for N = 4 and gave N = 4 figures: the level table, eight
+       complex multipliers, the worst-case statement of the acquisition, its parts
+       table and the scan chain lengths.
+     - medium
+     - Each is restated for N = 2. At N = 2 groups that share a delay are the worst case
+       (R = 80 residual sweeps, 14 chained), which ``model/budget.py`` already took.
+     - ``python3 model/budget.py``
+   * - T7
+     - The ``CORRELATORS`` register was documented as reading 4.
+     - low
+     - It reads 2, and the testbench compares it with ``ec_pkg``.
+     - ``+test=correlation``
+   * - T8
+     - At N = 2 no case had a lane sit out a residual sweep and keep its exponent, and
+       none split a group of more than two taps at one delay.
+     - medium
+     - None needed in the design. The pursuit case now runs five taps: chain 1 splits a
+       three-tap group at delay 100 and chains its last tap with delay 103, and lanes 1
+       and 2 write nothing in the third sweep of the last recompute. A lane that changed
+       its exponent there failed the run, which the old case passed. A split group whose
+       last piece is never chained changes only the rounding the model predicts
+       identically, and no run catches it.
+     - ``+test=pursuit``
+   * - T9
+     - The lane unit bench's chained-sweep result was stated at N = 4 only.
+     - low
+     - The lane unit bench runs at the shipped N by default, and at any N from 2 to 6
+       when given one, and passes at N = 2.
+     - tests/unit/lane/run.sh
+

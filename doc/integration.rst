@@ -1,7 +1,7 @@
 Griffin-EC integration notes
 ============================
 
-Griffin-EC is a hardened ASAP7 block, 480.384 x 282.960 um, that the front-end ASIC
+Griffin-EC is a hardened ASAP7 block, 457.920 x 267.840 um, that the front-end ASIC
 carries twice, once per polarization. Its outline was derived from the measured
 partition areas and fixed at RTL freeze. Ports and registers are described in
 doc/interface.rst.
@@ -171,6 +171,6 @@ database and parasitics and runs these steps:
    placed cell held in place, and routes the changed nets. It repeats this at most three
    times.
 
-The script stops with an error if the router leaves a violation or if more than 593 cells
-(3% of the base revision's 19,790) are added or moved. No register is added, moved or
+The script stops with an error if the router leaves a violation or if more than 3% of the
+base revision's standard cells (292 of 9,748, taps and fill left out) are added or moved. No register is added, moved or
 resized, so the clock tree and the scan chains are the base revision's.

@@ -113,7 +113,7 @@ address name          access reset        contents
 0x001   SCRATCH       RW     0            any value
 0x002   STATUS        RO     0            bit 0 sequencer busy, bit 1 snapshot holds a capture
 0x003   CORE_RESETS   RO     0            [7:0] core resets since the last configuration reset, wraps
-0x004   CORRELATORS   RO     N            [3:0] ``NUM_CORRELATORS``, 4 in this design
+0x004   CORRELATORS   RO     N            [3:0] ``NUM_CORRELATORS``, 2 in this design
 ======= ============= ====== ============ =========================================================
 
 Every top register but ``CORE_RESETS`` is cleared by a core reset. ``CORE_RESETS`` is
@@ -158,7 +158,8 @@ Estimator
 address  name              access reset        contents
 ======== ================= ====== ============ ============================================================
 0x500    CONTROL           RW     0x0000_00F0  bit 0 START_ACQ, bit 2 START_PASS, bit 3 LOAD_TAPS (write 1 to
-                                               start, read 0), bit 1 TRACK_EN, [7:4] CHAIN_MASK
+                                               start, read 0), bit 1 TRACK_EN, [7:4] CHAIN_MASK,
+                                               [11:8] TRACK_MASK
 0x501    STATUS            RO     0            bit 0 busy, bit 1 tracking, bit 2 ERROR, bit 3 SKIPPED,
                                                [7:4] pursuit done per chain (cleared by the chain's next
                                                START_ACQ), [27:8] taps found, chain c at [5c+12:5c+8],
@@ -173,7 +174,8 @@ address  name              access reset        contents
 0x509    INIT_P            RW     0x4000_0000  diagonal of P set by LOAD_TAPS
 0x510 to RLS_UPDATES       RO     0            RLS updates of chain c = address - 0x510, wraps at 2^32
 0x513
-0x514    RLS_MAX_INTERVAL  RO     0            largest interval between two updates of one chain
+0x514    RLS_MAX_INTERVAL  RO     0            largest interval between the starts of two consecutive
+                                               updates of one chain since TRACK_EN was set
 0x520 to TAP               RW     0            slot k of chain c, c = (address - 0x520)/16, k = (address -
 0x55F                                          0x520)%16: bit 31 valid, [30:29] reference, [28:21] delay
 0x560 to TAP_I             RW     0            h_I of that slot (address - 0x40), 18 bits sign-extended
@@ -186,14 +188,24 @@ A write to TAP_I or TAP_Q keeps bits [17:0], and a read returns them sign-extend
 ``ACQ_CYCLES`` counts from the cycle in which the estimator takes ``START_ACQ`` to the
 cycle in which the last ``TAP_COMMIT`` of the acquisition is acknowledged. ``PASS_CYCLES``
 counts from the first to the last broadcast word of the pass, plus one.
-``RLS_MAX_INTERVAL`` counts the cycles between the starts of two consecutive updates of
-one chain, and is cleared when tracking starts.
+``RLS_MAX_INTERVAL`` is cleared only by a core reset and by a ``CONTROL`` write that
+changes ``TRACK_EN`` from 0 to 1. A chain's first update after that has no interval. The
+count then runs across commands and mask changes, so a chain whose tracking pauses (for
+example because it is in the ``CHAIN_MASK`` of a command, or left out of both masks for a
+while) shows the whole pause at its next update.
 
 Commands
 ~~~~~~~~
 
-A write to ``CONTROL`` stores ``TRACK_EN`` and ``CHAIN_MASK``, clears ``ERROR``,
-``SKIPPED`` and ``SATURATED``, and starts at most one command.
+A write to ``CONTROL`` stores ``TRACK_EN``, ``CHAIN_MASK`` and ``TRACK_MASK``, clears
+``ERROR``, ``SKIPPED`` and ``SATURATED``, and starts at most one command. A command works
+on the chains of ``CHAIN_MASK`` in the write that starts it. With ``TRACK_EN`` set, the
+estimator tracks every chain whose bit is set in ``CHAIN_MASK`` or in ``TRACK_MASK`` and
+that holds at least one valid slot, except the chains of the command in progress.
+``TRACK_MASK`` only adds chains, so a host that leaves it at 0 tracks the chains of
+``CHAIN_MASK`` as before. To acquire chain 2 while chains 0, 1 and 3 go on tracking,
+write 0x0000_0B43 (``TRACK_MASK`` 0b1011, ``CHAIN_MASK`` 0b0100, ``TRACK_EN`` and
+``START_ACQ``). Chain 2 then joins the tracking when its acquisition has ended.
 
 ============= ==========================================================================
 command       effect
@@ -207,14 +219,15 @@ LOAD_TAPS     sends the slots of every chain in ``CHAIN_MASK`` to its lane (each
               slot goes to the entry given by its rank among the valid slots of its
               reference, every other entry is written invalid), commits them, and sets
               P = ``INIT_P`` on the valid slots
-TRACK_EN = 1  starts tracking of the chains in ``CHAIN_MASK`` once the estimator is not
-              busy, and each update writes the chain's new taps into TAP_I and TAP_Q
+TRACK_EN = 1  tracks the chains named above, also during a command of other chains, and
+              each update writes the chain's new taps into TAP_I and TAP_Q
 TRACK_EN = 0  stops tracking after the update in progress, its commit included
 ============= ==========================================================================
 
 ``STATUS`` bit 0 (busy) is set by ``START_ACQ``, ``START_PASS`` and ``LOAD_TAPS`` until
 the last commit of the command is acknowledged (or the pass has ended). Tracking does not
-set it and shows in bit 1 instead. ``ERROR`` is set, and nothing is started, by a
+set it and shows in bit 1 instead, which is set by the start of an update and cleared when
+the estimator finds no chain to track. ``ERROR`` is set, and nothing is started, by a
 ``CONTROL`` write with more than one of bits 0, 2 and 3 set, by any of them while busy,
 by ``LOAD_TAPS`` with a slot set that breaks a rule (more than seven valid slots on one
 reference, or two valid slots with the same reference and delay in one chain), and by a
@@ -268,8 +281,11 @@ The outcome of every meeting of two requests on one address or resource is given
 Where the order is free, either outcome can be seen and a testbench must accept both.
 
 Configuration against a running acquisition
-  ``PEAK_FLOOR``, ``SCHUR_FLOOR``, ``MAX_TAPS`` and ``CHAIN_MASK`` are sampled when the
-  command starts, so a write during an acquisition takes effect at the next one.
+  ``PEAK_FLOOR``, ``SCHUR_FLOOR`` and ``MAX_TAPS`` are sampled when the command starts,
+  and ``CHAIN_MASK`` is taken from the write that starts it, so a write during an
+  acquisition takes effect at the next one. ``TRACK_EN`` and ``TRACK_MASK`` act at once:
+  a write during a command may add or remove tracked chains outside the command, and an
+  update already started ends with its commit.
   ``LAMBDA`` and ``ENERGY_FLOOR`` are sampled at the start of each RLS update, and
   ``INIT_P`` when ``LOAD_TAPS`` starts. A write to ``TAP``, ``TAP_I`` or ``TAP_Q`` while busy
   or tracking is ignored and sets ``ERROR``. A read of a chain's slots during its
@@ -298,12 +314,16 @@ Correlation buffer read during a pass
   To read a whole pass, wait until the estimator's busy bit is low.
 
 New acquisition against tracking
-  ``START_ACQ`` while tracking (busy low) is accepted. Tracking stops at the end of the
-  update in progress, its commit included, and the acquisition then runs. If
-  ``TRACK_EN`` is 1 after the acquisition, tracking resumes on the new taps.
-  ``START_PASS`` while tracking is handled the same way. ``LOAD_TAPS`` while tracking is
-  handled the same way too, and tracking resumes with P = ``INIT_P``. A command with
-  ``CHAIN_MASK`` 0 finishes without touching any lane.
+  ``START_ACQ`` while tracking (busy low) is accepted. The update in progress ends with
+  its commit, and the acquisition then starts. A ``START_ACQ`` in the write that sets
+  ``TRACK_EN`` starts before any update. Tracked chains outside its ``CHAIN_MASK``
+  go on being updated while it runs, each at least every 4,096 cycles (see the
+  specification, "Tracking during a command"), and the acquisition takes longer by the
+  updates that run between its steps. A chain in its ``CHAIN_MASK`` is not updated until
+  the acquisition has ended, and then, if ``TRACK_EN`` is 1 and the chain is in either
+  mask, it is tracked on its new taps. ``START_PASS`` and ``LOAD_TAPS`` while tracking are
+  handled the same way, and a chain loaded by ``LOAD_TAPS`` resumes with P = ``INIT_P``.
+  A command with ``CHAIN_MASK`` 0 finishes without touching any lane.
 
 Commands while busy
   ``START_ACQ``, ``START_PASS`` or ``LOAD_TAPS`` while busy (during an acquisition, a

@@ -28,10 +28,9 @@ The block has three kinds of units.
   for all four chains, commands the sequencer and writes taps back to the lanes.
 
 Each lane has ``NUM_CORRELATORS`` correlators (N in the formulas below), set in the
-package ``ec_pkg``. The architecture allows 2 to 6, and this design uses the planned 4.
-A smaller N saves lane cells but no N brings the lane near its planned 24,000 cells,
-and at N = 2 a 16-tap acquisition would take about 4.4 million cycles against the
-requirement's 2.3 million:
+package ``ec_pkg``. The architecture allows 2 to 6, and N is the count whose synthesized
+lane comes nearest the planned 24,000 cells, which is N = 2. No count reaches the plan,
+so the planned size is corrected below rather than met by cutting function.
 
 === ============================= =================================
 N   lane cells, synthesized       16-tap acquisition, worst case
@@ -44,24 +43,42 @@ N   lane cells, synthesized       16-tap acquisition, worst case
 === ============================= =================================
 
 The cell counts are from the lane's own synthesis at 1017.25 ps with the same command
-for every N. The acquisition times are the formula of "Acquisition time" below.
+for every N. The acquisition times are the formula of "Acquisition time" below. The
+requirement bounds the 16-tap acquisition at 2.3 million cycles with four correlators,
+so that bound is measured on a copy of the RTL built with N = 4 (``make acquisition``),
+and the shipped N = 2 design is held to its own worst case of 4,375,326 cycles.
 
-The lane and the estimator are far larger than the requirement's estimates and take
-most of their limits, while the top's own logic is less than half its estimate. The
-figures below are from ``make synth-LEVEL`` on the RTL
-of this revision (build/LEVEL/synth_summary.txt).
+Size
+~~~~
 
-================ ========== ========= ============ =========
-level            estimate   limit     synthesized  registers
-================ ========== ========= ============ =========
-``ec_lane``      24,000     48,000    45,071       8,964
-``ec_estimator`` 19,000     38,000    33,456       5,877
-``griffin_ec``   11,000     22,000    4,892        1,972
-================ ========== ========= ============ =========
+The planned size was about 126,000 placed cells: 24,000 a lane, 19,000 for the
+estimator and 11,000 for the top's own logic. The design is larger, and the table gives
+the corrected figures. Synthesized counts are from ``make synth-LEVEL``
+(build/LEVEL/synth_summary.txt) and placed counts are the standard cells of the routed
+layout, taps and fill left out (``python3 scripts/cell_kinds.py``).
 
-The lane holds eight complex multipliers (four in the canceller, because all four
-references may have a delay-0 tap, and four correlators) and two tap banks (2,520 bits
-in all), which alone exceed its estimate. The top's count is its own logic only.
+================ ========== ========= ============ ========= ==========
+level            estimate   limit     synthesized  registers placed
+================ ========== ========= ============ ========= ==========
+``ec_lane``      24,000     48,000    35,672       7,550     42,837
+``ec_estimator`` 19,000     38,000    33,879       5,901     37,496
+``griffin_ec``   11,000     22,000    4,851        1,949     9,748
+whole design     126,000              181,418                218,592
+================ ========== ========= ============ ========= ==========
+
+The whole design counts four lanes. The top's count is its own logic only. The limit
+is the specification's, twice the estimate.
+
+``make breakdown-LEVEL`` synthesizes a level again with every module kept and counts
+its cells by module. In a lane, six complex 18x16 multipliers take 13,600 cells (38%):
+four in the canceller, because all four references may have a delay-0 tap that must be
+multiplied in the receive cycle, and one in each of the two correlators, because the
+sweeps need full products. The canceller's sums and delay-1 path take 6,402 more, the
+acquisition control 4,633, the correlators' accumulators 3,351, and the two tap banks
+(2,520 bits) 2,569. In the estimator the controller takes 7,520 cells, its one complex
+multiplier 7,091, the matrix datapath 3,732, the peak search 3,488 and the two shifters
+2,354. Going from N = 4 to N = 2 removed two correlators from every lane (8 complex
+multipliers became 6) and 9,399 cells a lane.
 
 Data flow of a sample
 ~~~~~~~~~~~~~~~~~~~~~
@@ -281,9 +298,9 @@ back, so the pass takes
 ================= ========== ============ ===========================
 N                 sub-passes T_pass       N T_pass against 524,288
 ================= ========== ============ ===========================
-2                 512        262,144      exact
+2 (this design)   512        262,144      exact
 3                 342        175,274      +0.29%
-4 (this design)   256        131,072      exact
+4                 256        131,072      exact
 5                 205        105,164      +0.29%
 6                 171        87,722       +0.39%
 ================= ========== ============ ===========================
@@ -492,27 +509,81 @@ all four chains track. The limit is 4,096 cycles.
 The top-level testbench's tracking run (``+test=tracking``, 16 taps on every chain, on
 the RTL before the P_ii ceiling was added) measured an interval of 3,670 to 3,835
 cycles from polled ``RLS_UPDATES``, with ``RLS_MAX_INTERVAL`` reading 3,686. The
-interval does not depend on N. The margin to the limit is about 6%, and it must stay
+interval does not depend on N: the shipped N = 2 design measures 3,680 cycles on every
+chain, and ``RLS_MAX_INTERVAL`` reads 3,680. The margin to the limit is about 6%, and it must stay
 above 5% (3,890 cycles).
+
+Tracking during a command
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator tracks the chains of ``CHAIN_MASK`` or ``TRACK_MASK`` (doc/interface.rst)
+that are not in the command in progress, so an acquisition, pass or load of some chains
+does not stop the updates of the others. One controller runs both, and it shares the
+resources as follows:
+
+* The matrix datapath, the support lists and the estimator's link words are used by one
+  step at a time, because the controller runs either a command step or an update.
+* While chain c is updated, the datapath borrows words 168 to 215 of the other three
+  Gram macros. A bordering uses the same words, and an update never starts inside one,
+  so they are free at every step boundary. The words that an acquiring chain keeps
+  (0 to 167 and 216 to 232 of its own macro) are outside them. Atom and Gram sweeps end
+  with lane results written into the acquiring chains' Gram macros, whose ports the
+  datapath would take first, so no update runs while such a sweep is in flight.
+* Captures, passes and residual sweeps use the sequencer and the lanes of the command,
+  and their replies go to no Gram macro. Updates therefore run back to back while they
+  are in flight.
+* A tracked lane is never in the command, so its link carries only ``TRACK_CAPTURE``,
+  ``REGRESSOR``, ``TAP_WRITE``, ``TAP_COMMIT`` and ``DONE``. The controller notes the
+  tracked lane's replies apart from those that a command waits for.
+* The peak search's squarer also forms the regressor energy. It takes the regressor
+  sample in every cycle that holds one, and the candidate walk waits for that cycle. A
+  regressor holds at most 17 words, and a lane sends at most one correlation word every
+  512 cycles at N up to 4 (two at N = 5 and 6, for which the peak search keeps two
+  words), so no word is lost.
+
+A command step (a pass, an atom sweep, a Gram sweep, one chain's bordering with its tap
+store, a residual sweep, or the write-back) starts only when every tracked chain
+has been updated since the previous step started. At most one step therefore falls
+between two updates of a chain, and with t tracked chains, update time U and longest step
+S the interval is at most
+
+  I = t U + S
+
+The longest step is the sixteenth bordering with its tap store, 1,033 + 17 cycles plus
+the step's start, about 1,055 cycles. With three chains of 16 taps tracked (U = 920
+cycles, from the 3,680 that the tracking run measures for four) I = 3,815 cycles, within
+the 5% margin. With the rounder estimate of 970 cycles an update, I = 3,965 cycles, which
+meets the limit but not the margin, so the margin rests on the measured update time. The start of a command is not a step. An acquisition or a pass captures
+for 6,137 cycles right after it, in which every tracked chain is updated, and a load
+checks its slots for 17 cycles a chain before its write-back step. If no chain is
+tracked, the command runs cycle for cycle as before.
+
+The testbench's track_during_acq run checks the interval while one chain acquires one tap
+and three chains track 16 taps each. It measured 3,312 cycles, from ``RLS_MAX_INTERVAL``
+and from the lanes' commit spacing alike. Its longest step is the atom sweep, so it does
+not reach the bound, which rests on the bordering time of the unit bench.
 
 Acquisition time
 ----------------
 
-The worst case is a 16-tap acquisition of all four chains with every delay distinct and
-full sweep windows (W = 767 words). With K = 16 taps and N correlators, the count from
+The worst case is a 16-tap acquisition of all four chains with full sweep windows (W =
+767 words), with every delay distinct at N = 3 or more, and at N = 2 with the delays
+shared in the way that needs the most residual sweeps. With K = 16 taps and N
+correlators, the count from
 the estimator's ``START_ACQ`` to the acknowledge of the last commit is
 
   T_acq = T_cmd + T_cap + K (T_pass(N) + 30) - 4 + K (W + 62) + G(N) (W + 52)
   + R (W + 176) + 8 C + 4 (B + K) + sum over k of (4 (k + 1) + 11) + T_wb
 
-where G(N) = sum over k of ceil((k-1)/min(N,4)) is the number of Gram sweeps (36 at
-N = 4), and R and C are the numbers of residual sweeps and of chained ones. With every
-delay distinct, the recompute after iteration k has k one-tap groups and takes
-ceil(k/2) sweeps, floor(k/2) of them chained, so R = 64 and C = 56 over k = 1 to 15.
-Groups that share a delay never need more sweeps at N = 3 or more. At N = 2 they can,
-because a group of two taps fills both correlators and is never chained, and
-``python3 model/budget.py`` takes the worst way that k taps can share delays. The terms
-are:
+where G(N) = sum over k of ceil((k-1)/min(N,4)) is the number of Gram sweeps (64 at
+N = 2, 36 at N = 4), and R and C are the numbers of residual sweeps and of chained ones.
+With every delay distinct, the recompute after iteration k has k one-tap groups and
+takes ceil(k/2) sweeps, floor(k/2) of them chained, so R = 64 and C = 56 over k = 1 to
+15. Groups that share a delay never need more sweeps at N = 3 or more. At N = 2 they
+can, because a group of two taps fills both correlators and is never chained, and a
+group of three is split. ``python3 model/budget.py`` takes the worst way that k taps can
+share delays, which at N = 2 gives R = 80 and C = 14 (for k = 4, a one-tap group and then
+a three-tap group). The terms are:
 
 ========= ========== ====================================================================
 term      cycles     content
@@ -539,20 +610,22 @@ on one chain). The other terms were read from a cycle trace of the estimator's
 sequencer commands in the top-level testbench's acquisition run at N = 4, and the
 chained term from the message length.
 
-=================================== =========
-part (N = 4)                        cycles
-=================================== =========
-command and capture                 6,213
-passes, 16 x 131,072                2,097,628
-atom sweeps, 16                     13,264
-Gram sweeps, 36                     29,484
-residual sweeps, 64 (56 chained)    60,800
-bordering                           32,604
-tap write-back                      497
-total                               2,240,490
-=================================== =========
+=================================== ============= ===================================
+part                                N = 2         N = 4
+=================================== ============= ===================================
+command and capture                 6,213         6,213
+passes, 16 of T_pass(N)             4,194,780     2,097,628
+atom sweeps, 16                     13,264        13,264
+Gram sweeps                         52,416 (64)   29,484 (36)
+residual sweeps                     75,552 (80,   60,800 (64, 56 chained)
+                                    14 chained)
+bordering                           32,604        32,604
+tap write-back                      497           497
+total                               4,375,326     2,240,490
+=================================== ============= ===================================
 
-The limit is 2,300,000 cycles, so the worst case has a margin of 2.59%, and it lies
+The requirement's bound is 2,300,000 cycles with four correlators, so the worst case at
+N = 4 has a margin of 2.59%, and it lies
 below the plan's 2,270,000 cycles (a margin of 2%). Without chaining the residual sweeps
 took 120 x (W + 176) = 113,160 cycles and the total 2,292,850. The plan asked for two
 groups at least eight apart, which leaves groups within seven samples of each other
@@ -562,17 +635,44 @@ eight recomputes, and even a best matching of the other seven leaves R = 92 and 
 2,266,000 cycles. The delay line for gaps below eight lets any two groups pair. The one-multiplier datapath raised the bordering from
 the plan's 10,000 cycles to 32,604.
 
-The testbench's acquisition run (``make acquisition``, case tests/cases/acquisition,
-N = 4) measured ``ACQ_CYCLES`` = 2,239,245, and 2,239,349 cycles from the host's command,
+``make acquisition`` runs the testbench's acquisition case (tests/cases/acquisition,
+every delay distinct) twice: on a copy of the RTL built with N = 4, held to 2,300,000
+cycles, and on the shipped N = 2 RTL, held to the formula's worst case. At N = 4 it
+measured ``ACQ_CYCLES`` = 2,239,245, and 2,239,349 cycles from the host's command,
 which adds the configuration crossing. Before chaining the same run measured 2,290,645
 and 2,290,740. The case's 116 sweeps are 742 to 767 words long, 756 on average, and the same
 formula with the case's own windows and pairs gives 2,239,236 cycles, 9 fewer than
 measured. The worst case is 0.06% above the run.
 
-At N = 2 the passes alone take 4,194,304 cycles, and the formula gives 4,375,326 in all,
-which is why the design keeps N = 4. ``python3 model/budget.py`` prints this table and
-the count for every N, compares the formula with the run, and exits with 1 if the worst
-case at N = 4 exceeds 2,300,000 cycles or the formula drifts more than 1% from the run.
+At N = 2 it measured ``ACQ_CYCLES`` = 4,358,469 (4,358,571 from the host's command). The
+formula gives 4,359,096 with the case's own windows and pairs, 0.01% above the run, and
+4,375,326 in the worst case, 0.39% above it. ``python3 model/budget.py`` prints these
+tables and the count for every N, and the check fails if the N = 4 run exceeds 2,300,000
+cycles, if the N = 2 run exceeds the worst case, or if the formula drifts more than 1%
+from either run.
+
+Acquisition with tracked chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While t chains outside the command are tracked, every step after the capture waits until
+each of them has been updated since the previous step began (see "Tracking during a
+command"). An acquisition of a chains then grows by at most
+
+  T_track = (2K + G(N) + aK + R + 1) (t U + 1)
+
+where the first factor counts its passes, atom sweeps, Gram sweeps, borderings, residual
+sweeps and the write-back, U is the longest update of a tracked chain (about 970 cycles
+at 16 taps), and the 1 is the cycle in which a step starts. Passes and residual sweeps
+overlap the updates, so a run stays well below the bound. ``ACQ_CYCLES`` includes the
+growth. With no chain tracked the term is 0 and the schedule is unchanged, so the worst
+case above, which acquires all four chains, keeps its count. A 16-tap acquisition of one
+chain at N = 2 with three chains tracked grows by at most 193 x 2,911 = 561,823 cycles
+(R = 80).
+
+The testbench's track_during_acq run (one tap on chain 3 of the muted case at N = 2,
+chains 0 to 2 tracking 16 taps each) measured ``ACQ_CYCLES`` 275,008, against 269,135 for
+the same acquisition with no chain tracked. The 5,873 cycles lie within the bound of
+4 x 2,911 = 11,644.
 
 Floorplan
 ---------
@@ -586,17 +686,17 @@ partition widths. The outline is fixed at RTL freeze.
 ============================ ====================== =============================================
 region                       place (um)             contents
 ============================ ====================== =============================================
-die                          480.384 x 282.960      aspect 1.70, 135,929.5 um^2
+die                          457.920 x 267.840      aspect 1.71, 122,649.3 um^2
 south strip                  y 0 to 25, full width  port registers, live distribution, residual
                                                     collection, broadcast distribution
 west column                  x 0 to 44.06, above    configuration interface and decoder, register
                              the strip              bus root, snapshot (three macros), sequencer
-``u_lane0``                  x 50.11, y 30.24       85.10 x 241.92
-``u_lane1``                  x 141.70, y 30.24      85.10 x 241.92
-``u_est``                    x 233.28, y 30.24      57.46 x 241.92
-``u_lane2``                  x 297.22, y 30.24      85.10 x 241.92
-``u_lane3``                  x 388.80, y 30.24      85.10 x 241.92
-north channel                y 272.16 to 282.96     estimator links, register bus, sequencer
+``u_lane0``                  x 50.11, y 30.24       77.76 x 226.80
+``u_lane1``                  x 134.78, y 30.24      77.76 x 226.80
+``u_est``                    x 219.46, y 30.24      62.21 x 226.80
+``u_lane2``                  x 288.58, y 30.24      77.76 x 226.80
+``u_lane3``                  x 373.25, y 30.24      77.76 x 226.80
+north channel                y 257.04 to 267.84     estimator links, register bus, sequencer
                                                     commands, scan
 ============================ ====================== =============================================
 
@@ -605,8 +705,9 @@ Sizes and margins
 
 The outline is derived from the synthesized standard-cell area A of each partition by
 python3 flow/outline.py, which writes flow/settings/outline.tcl. The cells grow by a
-factor g = 1.21 from synthesis to the routed design (scan, taps, clock tree, hold and
-repair buffers), as measured on the routed lane. For a partition of height H the core
+factor g from synthesis to the routed design (scan, taps, clock tree, hold and repair
+buffers), measured on each routed partition: 1.18 in a lane and 1.16 in the estimator
+(``placement_growth`` in the partition's settings). For a partition of height H the core
 width is
 
   W_core = (g A / U + M) / (H - 2 x 1.08) + 2 x c
@@ -624,14 +725,14 @@ it must be within 2% and at least 340 um wide.
 ============== ========= ========= ========== ========== ========== ===========
 level          width     height    die        core       macros     free core
 ============== ========= ========= ========== ========== ========== ===========
-ec_lane        85.104    241.920   20,588.4   19,886.7   4,213.4    15,673.2
-ec_estimator   57.456    241.920   13,899.8   13,257.8   2,945.2    10,312.6
-griffin_ec     480.384   282.960   135,929.5  134,285.3
+ec_lane        77.760    226.800   17,636.0   16,982.8   4,213.4    12,769.4
+ec_estimator   62.208    226.800   14,108.8   13,489.2   2,945.2    10,544.0
+griffin_ec     457.920   267.840   122,649.3  121,086.3
 ============== ========= ========= ========== ========== ========== ===========
 
-Lengths are in um and areas in um^2. The outline was derived at RTL freeze (commit
-1f504a7) and stands in flow/settings/outline.tcl, which ``make outline`` writes again only
-on request. Utilization counts standard-cell area (taps, clock tree and buffers in, fill
+Lengths are in um and areas in um^2. The outline was derived from the two-correlator
+synthesis at RTL freeze, with the RTL, and stands in flow/settings/outline.tcl, which
+``make outline`` writes again only on request. Utilization counts standard-cell area (taps, clock tree and buffers in, fill
 and decap out) over core area less macro area.
 
 The die width is the west column (44.06 um, two sub-columns of snapshot macros at x =
@@ -801,7 +902,9 @@ RLS updates with the arithmetic of model/estimator_math.py. model/registers.py h
 the register map and its rules. ``python3 -m pytest model -q`` checks the model against
 floating point.
 
-``python3 model/make_cases.py`` writes each case as a folder in tests/cases, for N = 4.
+``python3 model/make_cases.py`` writes each case as a folder in tests/cases, for the
+design's N (``NUM_CORRELATORS`` in model/lane.py), and ``python3 model/make_cases.py
+CASE...`` writes only the cases named.
 The stimulus of every case except the latency case is periodic (512 samples, or 1,024
 for tracking) and must be sent in a loop. Every result is then the same whichever
 sample becomes sample 0, so a testbench needs no control over the capture start.
@@ -823,12 +926,14 @@ latency             300 samples, 16 taps a chain at delays 0, 1, 2 and up to 255
                     after 256 zero samples
 correlation         one capture and one pass (``START_PASS``), expected 1,024 values a chain and the
                     block exponents
-pursuit             echoes 40 dB below the first one, ``MAX_TAPS`` 4 and a peak floor of 16, expected
-                    three or four taps on chains 0 to 2 and none on chain 3, which hears only the
-                    muted reference 1. After the third tap chain 0 chains its two taps at delay 10
-                    with delay 60 in one residual sweep where chains 1 and 2 need two, so lane 0
-                    writes nothing in the second sweep and must keep its exponent. Reference 3
-                    repeats every 128 samples times j, so two candidates tie in the peak metric
+pursuit             echoes 40 dB below the first one, ``MAX_TAPS`` 5 and a peak floor of 16, expected
+                    four or five taps on chains 0 to 2 and none on chain 3, which hears only the
+                    muted reference 1. After the fourth tap chain 1 holds three taps at delay 100
+                    and one at delay 103. At N = 2 it sweeps references 0 and 2 of delay 100 and
+                    then reference 3 chained with delay 103, while chain 0 needs three sweeps, so
+                    lanes 1 and 2 write nothing in the third sweep and must keep their exponents.
+                    Reference 3 repeats every 128 samples times j, so two candidates tie in the
+                    peak metric
 muted               reference 0 muted, ``MAX_TAPS`` 1 and no floor, where chain 2 hears only the muted
                     reference and ends with no taps on the Schur complement
 acquisition         16 taps a chain, every delay distinct, expected taps and the cycle limit

@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from estimator import plan_residual_sweeps  # noqa: E402
-from lane import NUM_REFS, SNAPSHOT_WORDS, WINDOW, pass_cycles  # noqa: E402
+from lane import NUM_CORRELATORS, NUM_REFS, SNAPSHOT_WORDS, WINDOW, pass_cycles  # noqa: E402
 from registers import image_to_slots  # noqa: E402
 
 CASE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases", "acquisition")
@@ -185,8 +185,12 @@ def main():
     for correlators in range(2, 7):
         cycles = pass_cycles(correlators)
         error = 100.0 * (cycles * correlators - 524288) / 524288
-        print("N = %d: pass %s cycles (N x pass %+.2f%% from 524,288), acquisition %s cycles"
-              % (correlators, format(cycles, ","), error, format(acquisition_cycles(correlators), ",")))
+        print("N = %d: pass %s cycles (N x pass %+.2f%% from 524,288), acquisition %s cycles%s"
+              % (correlators, format(cycles, ","), error, format(acquisition_cycles(correlators), ","),
+                 " (this design)" if correlators == NUM_CORRELATORS else ""))
+    if NUM_CORRELATORS != LIMIT_CORRELATORS:
+        print("N = %d, the design's count: the acquisition case's own windows give %s cycles, which make acquisition"
+              " compares with its run" % (NUM_CORRELATORS, format(case_cycles(correlators=NUM_CORRELATORS), ",")))
 
     # tracking
     interval = rls_interval()

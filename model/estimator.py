@@ -2,7 +2,7 @@
 
 import estimator_math as em
 
-from lane import DELAY_WINDOW, NUM_REFS, TapBank, regressor
+from lane import DELAY_WINDOW, NUM_CORRELATORS, NUM_REFS, TapBank, regressor
 
 MAX_SLOTS = 16
 
@@ -24,7 +24,7 @@ def delay_groups(support, taps):
     return [(delay, sorted(groups[delay])) for delay in sorted(groups)]
 
 
-def plan_residual_sweeps(groups, correlators=4):
+def plan_residual_sweeps(groups, correlators=NUM_CORRELATORS):
     """Residual sweeps of one recompute as (delay, taps, chained), groups taken in ascending delay.
 
     A group of more than min(N, 4) taps is split into sweeps of the lowest references. The
@@ -49,7 +49,7 @@ def plan_residual_sweeps(groups, correlators=4):
     return sweeps
 
 
-def residual_sweeps(snapshot, support, taps, correlators=4):
+def residual_sweeps(snapshot, support, taps, correlators=NUM_CORRELATORS):
     """Recompute the residual snapshot from y, two delay groups a sweep where they pair."""
     sweeps = plan_residual_sweeps(delay_groups(support, taps), correlators)
     for index, (delay, group, chained) in enumerate(sweeps):
@@ -61,7 +61,7 @@ def residual_sweeps(snapshot, support, taps, correlators=4):
 class ChainPursuit:
     """Matching pursuit of one chain on its lane's snapshot."""
 
-    def __init__(self, snapshot, max_taps, peak_floor, schur_floor, correlators=4):
+    def __init__(self, snapshot, max_taps, peak_floor, schur_floor, correlators=NUM_CORRELATORS):
         self.snapshot = snapshot
         self.max_taps = min(max(max_taps, 1), MAX_SLOTS)
         self.peak_floor = peak_floor

@@ -12,6 +12,9 @@ SNAPSHOT_LEAD = 255
 SNAPSHOT_WORDS = 767
 NUM_CANDIDATES = NUM_REFS * DELAY_WINDOW
 
+# correlators a lane, NUM_CORRELATORS of the RTL package
+NUM_CORRELATORS = 2
+
 
 class TapBank:
     """One bank of the live canceller: 4 references x 7 entries."""

@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import estimator_math  # noqa: E402
 from estimator import ChainPursuit, ChainTracker, check_slots, delay_groups, load_taps, plan_residual_sweeps  # noqa: E402
 from formats import pack_bus, pack_iq, round_shift, saturate  # noqa: E402
-from lane import Snapshot, TapBank, cancel, pass_cycles  # noqa: E402
+from lane import NUM_CORRELATORS, Snapshot, TapBank, cancel, pass_cycles  # noqa: E402
 from registers import slots_to_image, taps_found_field  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -30,8 +30,11 @@ DEFAULTS = {"PEAK_FLOOR": 0, "SCHUR_FLOOR": 0, "ENERGY_FLOOR": 0x00010000, "MAX_
 
 REF_RMS = 0.2 * 32768
 HISTORY = 255
+
+# Every pursuit runs at both counts, and the design's count must be one of them.
 CORRELATORS = 4
 OTHER_CORRELATORS = 2
+assert NUM_CORRELATORS in (CORRELATORS, OTHER_CORRELATORS)
 
 
 # file output
@@ -227,7 +230,7 @@ def case_correlation():
     write_hex("correlation", "corr.hex", values, 8)
     write_params("correlation", SAMPLES=period, PREROLL=512, LOOP=1,
                  EXPONENT0=exponents[0], EXPONENT1=exponents[1], EXPONENT2=exponents[2],
-                 EXPONENT3=exponents[3], CYCLE_LIMIT=pass_cycles(CORRELATORS))
+                 EXPONENT3=exponents[3], CYCLE_LIMIT=pass_cycles(NUM_CORRELATORS))
 
 
 # cases (c), (d) and the acquisition case: pursuit
@@ -288,25 +291,28 @@ def pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_f
 
 def case_pursuit():
     channels = [
-        [(0, 10, 0.5), (1, 40, 0.5), (2, 10, 0.006), (2, 60, 0.005), (0, 150, 0.004)],
-        [(3, 100, 0.5), (2, 103, 0.006), (0, 103, 0.005)],
-        [(2, 255, 0.4), (0, 250, 0.006), (0, 200, 0.005), (2, 36, 0.004)],
+        [(0, 10, 0.5), (1, 40, 0.5), (0, 60, 0.007), (2, 60, 0.006), (0, 150, 0.005), (2, 200, 0.004)],
+        [(3, 100, 0.5), (2, 103, 0.007), (0, 100, 0.006), (2, 100, 0.005)],
+        [(2, 255, 0.4), (0, 250, 0.007), (0, 200, 0.006), (2, 36, 0.005), (0, 120, 0.004)],
         [(1, 0, 0.6), (1, 3, 0.3)],
     ]
 
     # Reference 1 is muted. Chain 0 also hears it, and chain 3 hears nothing else and no noise,
     # so its residual is zero, its exponent 15 and no candidate reaches the floor. Chains 0 and 2
-    # take a fourth tap and stop on MAX_TAPS, and chain 1 stops on the floor after three.
-    # After the third pass chain 0 chains its two taps at delay 10 with delay 60 in one residual
-    # sweep, chain 1 sweeps delay 100 alone and then its two taps at delay 103, and chain 2 chains
-    # delays 200 and 250 and then sweeps 255. Lane 0 writes nothing in the second sweep and must
-    # keep its exponent through it.
+    # take a fifth tap and stop on MAX_TAPS, and chain 1 stops on the floor after four.
+    # The recompute after the fourth tap is the last of every chain, so the exponents that the
+    # bench reads at the end come from it. At two correlators chain 0 sweeps delay 10, its two taps
+    # at delay 60 and then delay 150, while chain 1 splits its three taps at delay 100 into
+    # references 0 and 2 and then reference 3 chained with delay 103, and chain 2 chains 36 with 200
+    # and 250 with 255. Lanes 1 and 2 therefore write nothing in the third sweep and must keep
+    # their exponents through it. At four correlators lane 1 sits out the second sweep of the last
+    # two recomputes instead.
     # Reference 3 repeats every 128 samples times j, so chain 1's first peak ties with the
     # candidate 128 delays later and the lower candidate must win.
 
-    # Set the floor between the weakest echoes (unscaled metric 110 to 200) and the next peaks (3 or less).
+    # Set the floor between the weakest echoes (unscaled metric 100 to 200) and the next peaks (3 or less).
     floor = 16
-    max_taps = 4
+    max_taps = 5
 
     def expect(chain, planted, slots, pursuit):
         want = [(r, d) for r, d, _, _ in planted if r != 1]
@@ -329,26 +335,64 @@ def case_pursuit():
                                   expect, rotated=(3,))
     report_margin("pursuit", pursuits, floor)
 
-    # Check the residual sweeps of every recompute, of which the last has three taps a chain.
+    # Check the residual sweeps of every recompute at both counts.
     sweeps = [residual_sweep_counts(pursuit) for pursuit in pursuits]
-    print("pursuit: residual sweeps a recompute by chain: %s" % sweeps)
-    assert sweeps == [[1, 1, 1], [1, 1, 2], [1, 1, 2], []], "residual sweeps %s" % sweeps
-    last = [plan_residual_sweeps(delay_groups(pursuit.support[:3], pursuit.taps[:3]), CORRELATORS)
-            for pursuit in pursuits[:3]]
-    assert [chained is not None for _, _, chained in last[0]] == [True], "chain 0 does not chain its last sweep"
-    assert [len(group) for _, group, _ in last[1]] == [1, 2], "chain 1 does not sweep one tap and then two"
-    assert [chained is not None for _, _, chained in last[2]] == [True, False], "chain 2 does not chain 200 and 250"
+    print("pursuit: residual sweeps a recompute by chain at N = %d: %s" % (CORRELATORS, sweeps))
+    assert sweeps == [[1, 1, 2, 2], [1, 1, 1, 1], [1, 1, 2, 2], []], "residual sweeps %s" % sweeps
+    sweeps = [residual_sweep_counts(pursuit, OTHER_CORRELATORS) for pursuit in pursuits]
+    print("pursuit: residual sweeps a recompute by chain at N = %d: %s" % (OTHER_CORRELATORS, sweeps))
+    assert sweeps == [[1, 1, 2, 3], [1, 1, 2, 2], [1, 1, 2, 2], []], "residual sweeps %s" % sweeps
+    for correlators in (OTHER_CORRELATORS, CORRELATORS):
+        print_sweep_plan("pursuit", pursuits, correlators)
 
-    # Chain 1 chains delays 100 and 103 through the delay line after the second pass.
-    second = plan_residual_sweeps(delay_groups(pursuits[1].support[:2], pursuits[1].taps[:2]), CORRELATORS)
-    assert len(second) == 1 and 0 < second[0][2][0] - second[0][0] < 8, "chain 1 does not chain a gap below 8"
+    # At two correlators the last recompute splits chain 1's group at delay 100 into its lowest
+    # references and chains the finishing piece with delay 103.
+    last = recompute_plan(pursuits[1], 4, OTHER_CORRELATORS)
+    assert [(delay, [tap[0] for tap in group], chained and chained[:2]) for delay, group, chained in last] == \
+        [(100, [0, 2], None), (100, [3], (103, 2))], "chain 1 does not split delay 100 and chain 103"
+
+    # At four correlators chain 0 chains its two taps at delay 60 with delay 150.
+    last = recompute_plan(pursuits[0], 4, CORRELATORS)
+    assert [(len(group), chained is not None) for _, group, chained in last] == [(1, False), (2, True)], \
+        "chain 0 does not chain its two-tap group at four correlators"
+
+    # Chain 1 chains delays 100 and 103 through the delay line after the second pass, at both counts.
+    for correlators in (OTHER_CORRELATORS, CORRELATORS):
+        second = recompute_plan(pursuits[1], 2, correlators)
+        assert len(second) == 1 and 0 < second[0][2][0] - second[0][0] < 8, "chain 1 does not chain a gap below 8"
 
 
-def residual_sweep_counts(pursuit):
+def recompute_plan(pursuit, taps, correlators):
+    return plan_residual_sweeps(delay_groups(pursuit.support[:taps], pursuit.taps[:taps]), correlators)
+
+
+def residual_sweep_counts(pursuit, correlators=CORRELATORS):
     """Sweeps of each recompute, one after every accepted tap but one that reaches MAX_TAPS."""
     recomputes = len(pursuit.support) - (1 if pursuit.stop == "max taps" else 0)
-    return [len(plan_residual_sweeps(delay_groups(pursuit.support[:taps], pursuit.taps[:taps]), CORRELATORS))
-            for taps in range(1, recomputes + 1)]
+    return [len(recompute_plan(pursuit, taps, correlators)) for taps in range(1, recomputes + 1)]
+
+
+def print_sweep_plan(case, pursuits, correlators):
+    """Print every recompute's sweeps by chain, and the lanes that write nothing in a sweep."""
+    counts = [residual_sweep_counts(pursuit, correlators) for pursuit in pursuits]
+    for taps in range(1, max(len(count) for count in counts) + 1):
+        chains = [chain for chain, count in enumerate(counts) if len(count) >= taps]
+        for chain in chains:
+            pieces = []
+            for delay, group, chained in recompute_plan(pursuits[chain], taps, correlators):
+                piece = "d%d %s" % (delay, " ".join("r%d" % tap[0] for tap in group))
+                if chained is not None:
+                    piece += " + d%d r%d" % chained[:2]
+                pieces.append(piece)
+            print("%s: N = %d, recompute after tap %d, chain %d: %s"
+                  % (case, correlators, taps, chain, " | ".join("sweep %d: %s" % (index + 1, piece)
+                                                                 for index, piece in enumerate(pieces))))
+        longest = max(counts[chain][taps - 1] for chain in chains)
+        for sweep in range(2, longest + 1):
+            idle = [chain for chain in chains if counts[chain][taps - 1] < sweep]
+            if idle:
+                print("%s: N = %d, recompute after tap %d, sweep %d: lanes that write nothing and keep their"
+                      " exponents: %s" % (case, correlators, taps, sweep, ", ".join(str(chain) for chain in idle)))
 
 
 def report_margin(case, pursuits, floor):
@@ -415,47 +459,52 @@ def case_acquisition():
 
 # case (h): a bordering step that shifts left by more than 24 bits
 
-def null_quarter(values):
-    """values: complex integer samples; returns them with an exact zero at bin N/4, where the tone j^n sits"""
-    period = len(values)
-    quarter = 1j ** np.arange(period)
-    total = np.sum(values * np.conj(quarter))
-    values = values - (np.round(total.real / period) + 1j * np.round(total.imag / period)) * quarter
-    total = np.sum(values * np.conj(quarter))
-    values[1] -= total * quarter[1]
+def null_quarter(values, first, last):
+    """values: real integer samples; returns them with no component at the quarter sample rate in
+    samples first to last - 1, where the tone j^n sits"""
+    values = values.copy()
+    for parity in (0, 1):
+        index = np.arange(first + parity, last, 2)
+        pattern = np.round((1j ** index).real if parity == 0 else (1j ** index).imag)
+        total = int(np.sum(values[index] * pattern))
+        values[index] -= np.round(total / len(index)) * pattern
+        total = int(np.sum(values[index] * pattern))
+        values[index[:abs(total)]] -= np.sign(total) * pattern[:abs(total)]
+        assert int(np.sum(values[index] * pattern)) == 0
     return values
 
 
-def shift_references(tone_amplitude):
-    """References of the shift case; tone_amplitude: complex integer amplitude of j^n on reference 3"""
-    rng = np.random.default_rng(8008)
+def shift_references(tone_amplitude, seed):
+    """References of the shift case; tone_amplitude: complex integer amplitude of j^n on reference 2"""
+    rng = np.random.default_rng(seed)
     period = 512
+    half = period // 2
     quarter = 1j ** np.arange(period)
 
-    # Reference 0 occupies 48 random bins, so its delays correlate little with each other.
-    others = np.array([k for k in range(period) if k != period // 4])
-    bins = rng.choice(others, 48, replace=False)
-    spectrum = np.zeros(period, dtype=complex)
-    spectrum[bins] = rng.standard_normal(48) + 1j * rng.standard_normal(48)
-    narrow = np.fft.ifft(spectrum)
-    narrow = narrow / np.sqrt(np.mean(np.abs(narrow) ** 2) / 2) * 700
-    narrow = null_quarter(np.round(narrow.real) + 1j * np.round(narrow.imag))
+    # Reference 0 is real noise in the first half of the period. Reference 1 is a real sign sequence
+    # in the second half, balanced against the tone, plus 0.2% of reference 0, so that the two are
+    # nearly orthogonal and the second tap's projection stays exact.
+    first = np.zeros(period)
+    first[:half] = np.round(rng.standard_normal(half) * 6000)
+    first = null_quarter(first, 0, half)
+    second = np.zeros(period)
+    for parity, part in ((0, np.real), (1, np.imag)):
+        index = np.arange(half + parity, period, 2)
+        balance = rng.permutation(np.repeat([1, -1], len(index) // 2))
+        second[index] = np.round(part(quarter[index])) * balance * 520
+    second += null_quarter(np.round(0.002 * first), 0, half)
 
-    # Reference 1 is j/(1+j) times reference 0 plus a QPSK difference kept out of reference 0's bins.
-    qpsk = ((rng.integers(0, 2, period) * 2 - 1) + 1j * (rng.integers(0, 2, period) * 2 - 1)) * 300
-    spectrum = np.fft.fft(qpsk)
-    spectrum[bins] = 0
-    spectrum[period // 4] = 0
-    difference = np.fft.ifft(spectrum)
-    difference = null_quarter(np.round(difference.real) + 1j * np.round(difference.imag))
-    side = null_quarter(np.round(rng.standard_normal(period) * 700 / 64)
-                        + 1j * np.round(rng.standard_normal(period) * 700 / 64))
-
-    # Reference 3 lies in the span of the first three, apart from the tone, and is 59 times the difference.
-    signals = [(1 + 1j) * narrow, 1j * narrow + difference, 64 * side,
-               59 * difference + (1 + 1j) * side + tone_amplitude * quarter]
-    ref_i = np.stack([np.round(s.real) for s in signals], axis=1).astype(np.int64)
-    ref_q = np.stack([np.round(s.imag) for s in signals], axis=1).astype(np.int64)
+    # Reference 2 is 59 times reference 1 and 0.5% of reference 0, so its weights are near full
+    # scale and nearly real. A small imaginary part along reference 1 leaves one imaginary
+    # rank-one term a few LSB from zero, and the tone sets the Schur complement.
+    jitter = np.zeros(period)
+    picks = half + rng.choice(half, 40, replace=False)
+    jitter[picks] = np.sign(second[picks])
+    # Reference 3 is j times reference 0, so the first pass ties candidates 0 and 3.
+    signals = [first, second, np.round(0.005 * first) + 59 * second + 1j * jitter + tone_amplitude * quarter,
+               1j * first]
+    ref_i = np.stack([np.round(np.real(s)) for s in signals], axis=1).astype(np.int64)
+    ref_q = np.stack([np.round(np.imag(s)) for s in signals], axis=1).astype(np.int64)
     assert np.abs(ref_i).max() <= 32767 and np.abs(ref_q).max() <= 32767
     return ref_i, ref_q
 
@@ -480,17 +529,18 @@ def border_terms(triangle, size, energy, gram):
 
 def case_shift():
     # Each chain hears reference 0 at delay 0 with its own gain.
-    gains = [0.3 + 0.2j, -0.25 + 0.1j, 0.05 - 0.3j, 0.2]
-    max_taps = 4
+    gains = [0.03 + 0.02j, -0.025 + 0.01j, 0.005 - 0.03j, 0.0204]
+    max_taps = 3
+    seed = 8003
 
-    # After its first tap a chain's residual is zero, every candidate ties at metric 0, and the
-    # pursuit takes candidates 1, 2 and 3 in turn. Reference 3's atom is then 59 times the
-    # difference of the nearly dependent pair on references 0 and 1, so its weights are huge and its
-    # rank-one update shifts left by more than 24 bits. Its Schur complement is what the tone adds,
-    # set here to the smallest positive value.
+    # The first pass ties candidate 0 with candidate 3 on every chain, and the lower one wins. After
+    # its first tap a chain's residual is zero, every candidate ties at metric 0, and the pursuit
+    # takes candidates 1 and 2 in turn. The bordering of reference 2 then shifts its rank-one update
+    # left by more than 24 bits. Its Schur complement is what the tone adds, set here to the smallest
+    # positive value.
     def stimulus(tone_amplitude):
-        ref_i, ref_q = shift_references(tone_amplitude)
-        rng = np.random.default_rng(8009)
+        ref_i, ref_q = shift_references(tone_amplitude, seed)
+        rng = np.random.default_rng(seed + 1)
         planted = [[(0, 0) + quantize_tap(gain)] for gain in gains]
         streams = [echo(ref_i, ref_q, slots, rng, 0.0, circular=True) for slots in planted]
         return ref_i, ref_q, [s[0] for s in streams], [s[1] for s in streams], planted
@@ -499,8 +549,8 @@ def case_shift():
         snapshot = capture_all(ref_i, ref_q, rx_i, rx_q, 512)[3]
         pursuit = ChainPursuit(snapshot, max_taps - 1, 0, 0, CORRELATORS)
         pursuit.run()
-        energy, _, _ = snapshot.atom_sweep(3, 0)
-        gram = snapshot.gram_sweep((3, 0), pursuit.support)
+        energy, _, _ = snapshot.atom_sweep(2, 0)
+        gram = snapshot.gram_sweep((2, 0), pursuit.support)
         return border_terms(pursuit.triangle, len(pursuit.support), energy, gram)
 
     # Add to the tone's energy until the Schur complement is 1 or more, in the first step that a
@@ -514,20 +564,31 @@ def case_shift():
     ref_i, ref_q, rx_i, rx_q, planted = stimulus(tone_amplitude)
 
     schur, column_shift, rank_shift, terms = last_border(ref_i, ref_q, rx_i, rx_q)
-    print("shift: tone amplitude %d%+dj, bordering of reference 3 with Schur complement %d, column shift %d,"
-          " rank-one shift %d, imaginary terms above the diagonal %s"
+    print("shift: tone amplitude %d%+dj, bordering of reference 2 with Schur complement %d, column shift %d,"
+          " rank-one shift %d, imaginary term above the diagonal %s"
           % (tone_amplitude.real, tone_amplitude.imag, schur, column_shift, rank_shift, terms))
     assert 0 < schur and rank_shift <= -25, "bordering does not shift left by 25 bits"
     assert any(term != 0 and abs(term) < 1 << (31 + rank_shift) for term in terms), \
         "no imaginary rank-one term stays inside 32 bits after the left shift"
 
+    # Check the first tie. On chain 3 the real parts of the two correlations differ in bit 5 of their
+    # low byte's square, so an error there in the peak metric breaks the tie the other way.
+    for chain, snapshot in enumerate(capture_all(ref_i, ref_q, rx_i, rx_q, 512)):
+        c_i, c_q = snapshot.correlation_pass()
+        metric = c_i.astype(np.int64) ** 2 + c_q.astype(np.int64) ** 2
+        assert metric[0] == metric[3] == metric.max(), "chain %d has no tie at its first peak" % chain
+        if chain == 3:
+            low_square_bit = [((int(c_i[candidate]) & 0xFF) ** 2 >> 5) & 1 for candidate in (0, 3)]
+            assert low_square_bit == [1, 0], "chain 3's tie does not hang on bit 5 of a low byte's square"
+
     def expect(chain, planted_slots, slots, pursuit):
         got = [(r, d) for r, d, _, _ in slots]
-        assert got == [(0, 0), (1, 0), (2, 0), (3, 0)], "chain %d took %s" % (chain, got)
+        assert got == [(0, 0), (1, 0), (2, 0)], "chain %d took %s" % (chain, got)
+        assert all(abs(value) < 131071 for _, _, h_i, h_q in slots for value in (h_i, h_q)), \
+            "chain %d has a saturated tap" % chain
 
-    # With two correlators the recompute after the third tap needs two residual sweeps, whose
-    # intermediate rounding can leave the residual at 1 LSB, so the picks hold for four only.
-    pursue_case("shift", ref_i, ref_q, rx_i, rx_q, planted, (), max_taps, 0, 0, expect, CORRELATORS)
+    # The only recompute with two taps fits one residual sweep at two correlators as at four.
+    pursue_case("shift", ref_i, ref_q, rx_i, rx_q, planted, (), max_taps, 0, 0, expect)
 
 
 # case (e): tracking, and muted tracking
@@ -917,14 +978,25 @@ def case_saturation():
                  ENERGY_FLOOR=0, CYCLE_LIMIT=4096, UPDATES=1)
 
 
+STEPS = {"latency": case_latency, "correlation": case_correlation, "pursuit": case_pursuit, "muted": case_muted,
+         "acquisition": case_acquisition, "shift": case_shift, "tracking": case_tracking,
+         "narrowband_tracking": case_narrowband_tracking, "saturation": case_saturation}
+
+
 def main():
+    # Write the named cases, or all of them. The tracking step also writes muted_tracking.
+    names = sys.argv[1:] or list(STEPS)
+    unknown = [name for name in names if name not in STEPS]
+    if unknown:
+        print("make_cases: unknown case %s, known: %s" % (", ".join(unknown), ", ".join(STEPS)))
+        return 2
     began = time.time()
-    for step in (case_latency, case_correlation, case_pursuit, case_muted, case_acquisition, case_shift,
-                 case_tracking, case_narrowband_tracking, case_saturation):
-        print("running %s" % step.__name__)
-        step()
+    for name in names:
+        print("running %s" % STEPS[name].__name__)
+        STEPS[name]()
     print("cases written to %s in %.1f s" % (os.path.relpath(CASES, ROOT), time.time() - began))
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -1,6 +1,7 @@
 # Configuration registers
 
 from formats import to_unsigned, wrap
+from lane import NUM_CORRELATORS
 
 OP_WRITE = 0b01
 OP_READ = 0b10
@@ -37,7 +38,7 @@ TOP_REGISTERS = {
     "SCRATCH": (0x01, "RW", 0, 0xFFFFFFFF),
     "STATUS": (0x02, "RO", 0, 0x3),
     "CORE_RESETS": (0x03, "RO", 0, 0xFF),
-    "CORRELATORS": (0x04, "RO", 4, 0xF),
+    "CORRELATORS": (0x04, "RO", NUM_CORRELATORS, 0xF),
 }
 
 LANE_REGISTERS = {

@@ -1,6 +1,7 @@
 # Model self-test
 
 import os
+import re
 import sys
 
 import numpy as np
@@ -11,8 +12,8 @@ import budget  # noqa: E402
 import estimator_math as em  # noqa: E402
 from estimator import ChainPursuit, ChainTracker, load_taps, plan_residual_sweeps  # noqa: E402
 from formats import round_shift, saturate, wrap  # noqa: E402
-from lane import Snapshot, TapBank, block_exponent, cancel, commit_sample, pass_cycles  # noqa: E402
-from registers import Estimator, Lane, image_to_slots, slots_to_image  # noqa: E402
+from lane import NUM_CORRELATORS, Snapshot, TapBank, block_exponent, cancel, commit_sample, pass_cycles  # noqa: E402
+from registers import TOP_REGISTERS, Estimator, Lane, image_to_slots, slots_to_image  # noqa: E402
 
 RMS = 0.2 * 32768
 
@@ -213,6 +214,16 @@ def test_rls_tracks_float():
     assert error < 40.0
 
 
+def test_correlators_follow_the_package():
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "pkg", "ec_pkg.sv")
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+NUM_CORRELATORS\s*=\s*(\d+)\s*;", handle.read())
+    assert found, "no NUM_CORRELATORS in %s" % path
+    print("package NUM_CORRELATORS %s, model %d" % (found[1], NUM_CORRELATORS))
+    assert int(found[1]) == NUM_CORRELATORS
+    assert TOP_REGISTERS["CORRELATORS"][2] == NUM_CORRELATORS
+
+
 def test_registers():
     estimator = Estimator()
     assert estimator.read(0x05) == 0xFF80 and estimator.read(0x06) == 16 and estimator.read(0x00) == 0xF0
@@ -347,14 +358,18 @@ def test_residual_sweep_plan():
     def shape(plan):
         return [(delay, len(taps), None if chained is None else chained[0]) for delay, taps, chained in plan]
 
-    # one-tap groups pair in delay order, and an odd one is left alone
-    assert shape(plan_residual_sweeps(groups((3, 1), (4, 1), (100, 1), (255, 1), (256, 1)))) == \
-        [(3, 1, 4), (100, 1, 255), (256, 1, None)]
-    # a group of two takes a one-tap group along, a next group of two is never chained
-    assert shape(plan_residual_sweeps(groups((5, 2), (6, 1), (7, 1), (9, 2)))) == \
+    # one-tap groups pair in delay order at every N, and an odd one is left alone
+    for correlators in (2, 4):
+        assert shape(plan_residual_sweeps(groups((3, 1), (4, 1), (100, 1), (255, 1), (256, 1)), correlators)) == \
+            [(3, 1, 4), (100, 1, 255), (256, 1, None)]
+    # at N = 4 a group of two takes a one-tap group along, a next group of two is never chained
+    assert shape(plan_residual_sweeps(groups((5, 2), (6, 1), (7, 1), (9, 2)), correlators=4)) == \
         [(5, 2, 6), (7, 1, None), (9, 2, None)]
+    # at N = 2 a group of two fills the sweep, so the one-tap groups after it pair with each other
+    assert shape(plan_residual_sweeps(groups((5, 2), (6, 1), (7, 1), (9, 2)), correlators=2)) == \
+        [(5, 2, None), (6, 1, 7), (9, 2, None)]
     # no correlator is left after four taps, and at N = 2 a split group chains its last part
-    assert shape(plan_residual_sweeps(groups((5, 4), (6, 1)))) == [(5, 4, None), (6, 1, None)]
+    assert shape(plan_residual_sweeps(groups((5, 4), (6, 1)), correlators=4)) == [(5, 4, None), (6, 1, None)]
     assert shape(plan_residual_sweeps(groups((5, 3), (6, 1)), correlators=2)) == [(5, 2, None), (5, 1, 6)]
     # the worst case of k one-tap groups takes ceil(k / 2) sweeps at N = 4
     assert [sweeps for sweeps, _ in budget.residual_sweeps(16, 4)] == [(k + 1) // 2 for k in range(1, 16)]

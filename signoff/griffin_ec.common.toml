@@ -80,3 +80,8 @@ workload = "test=workload"
 figure = "bench_correlators"
 min = 2
 max = 6
+
+# RLS update interval of the tracked chains while another chain acquires, against the same 4,096 cycles
+[[goal]]
+figure = "bench_rls_acq_cycles"
+max = 4096

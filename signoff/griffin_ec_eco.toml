@@ -29,8 +29,8 @@ sdc = ["constraints/griffin_ec.shift.sdc"]
 start = "build/griffin_ec/final.def"
 keep = ["ports", "clock_tree", "logic", "outline"]
 
-# At most 3% of the base revision's 10,027 standard cells may be added or moved.
+# At most 3% of the base revision's 9,748 standard cells may be added or moved.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 300
+max = 292

@@ -92,7 +92,11 @@ package ec_tb_pkg;
   localparam int LATENCY_LIMIT = 12;
   localparam int RLS_INTERVAL_LIMIT = 4096;
   localparam int ACQUISITION_LIMIT = 2300000;
+  localparam int ACQUISITION_LIMIT_CORRELATORS = 4;
   localparam int PASS_CYCLES_NOMINAL = 524288;
+
+  // pass time at four correlators, for which the watchdogs and wait limits are set
+  localparam int PASS_CYCLES_FOUR = 131072;
 
   typedef enum int {SOURCE_ZERO, SOURCE_CASE, SOURCE_ECHO} source_t;
 

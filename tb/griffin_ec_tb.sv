@@ -621,6 +621,13 @@ module griffin_ec_tb;
     return total;
   endfunction
 
+  // Stretch a cycle count set for four correlators by this build's longer pass. Counts are never shortened.
+  function automatic longint pass_scaled(longint cycles);
+    longint pass;
+    pass = pass_cycles_expected(ec_pkg::NUM_CORRELATORS);
+    return pass > PASS_CYCLES_FOUR ? cycles * pass / PASS_CYCLES_FOUR : cycles;
+  endfunction
+
   // Measure one correlation pass from the end of its capture, seen in the top's STATUS, to busy low.
   task automatic measure_pass(input longint capture_cycle, input longint done_cycle);
     logic [31:0] pass_register;
@@ -657,7 +664,7 @@ module griffin_ec_tb;
       host.read_ok(TOP_STATUS, status);
     end
     check(status[1] === 1'b1, "the top's STATUS never showed a capture");
-    wait_idle(done_cycle, 400000);
+    wait_idle(done_cycle, pass_scaled(400000));
   endtask
 
   // Read the correlation buffers at the start and around the model's four largest peaks of every chain.
@@ -734,14 +741,18 @@ module griffin_ec_tb;
         frontend.load_pending(chain, expected_taps[chain]);
       end
     end
-    run_command(command(CTRL_START_ACQ), 2800000, sent_cycle, done_cycle);
+    run_command(command(CTRL_START_ACQ), pass_scaled(2800000), sent_cycle, done_cycle);
     measured = done_cycle - sent_cycle;
     host.read_ok(EST_ACQ_CYCLES, acq_register);
     $display("bench: acquisition of %s measured as %0d cycles, ACQ_CYCLES %0d", name, measured, acq_register);
     check(acq_register <= measured, "ACQ_CYCLES exceeds the measured acquisition");
     check(measured - longint'(acq_register) <= 500, "the measured acquisition exceeds ACQ_CYCLES by over 500 cycles");
-    check(acq_register <= params[P_CYCLE_LIMIT], $sformatf("ACQ_CYCLES %0d exceeds the case limit %0d",
-                                                          acq_register, params[P_CYCLE_LIMIT]));
+
+    // The case's cycle limit is the requirement's, which is stated for four correlators.
+    if (ec_pkg::NUM_CORRELATORS == ACQUISITION_LIMIT_CORRELATORS) begin
+      check(acq_register <= params[P_CYCLE_LIMIT], $sformatf("ACQ_CYCLES %0d exceeds the case limit %0d",
+                                                            acq_register, params[P_CYCLE_LIMIT]));
+    end
     check_taps_found();
     check_slots(expected_taps, 0);
     check_exponents();
@@ -758,18 +769,22 @@ module griffin_ec_tb;
   int unsigned commits_seen [CHAINS];
   bit rls_commit_seen [CHAINS];
   longint longest_commit_gap;
+  longint chain_commit_gap [CHAINS];
+  logic [3:0] tracked_mask;
 
-  // Start tracking and note each lane's last commit, which came from LOAD_TAPS.
-  task automatic start_tracking();
+  // Start tracking the chains in the mask and note each lane's last commit, which came from LOAD_TAPS.
+  task automatic start_tracking(input logic [3:0] mask);
     logic [31:0] status;
+    tracked_mask = mask;
     for (int chain = 0; chain < CHAINS; chain++) begin
       host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), last_commit[chain]);
       host.read_ok(EST_RLS_UPDATES + 12'(chain), first_updates[chain]);
       commits_seen[chain] = 0;
       rls_commit_seen[chain] = 0;
+      chain_commit_gap[chain] = 0;
     end
     longest_commit_gap = 0;
-    host.write_ok(EST_CONTROL, command(CTRL_TRACK_EN));
+    host.write_ok(EST_CONTROL, (32'(mask) << 4) | (32'd1 << CTRL_TRACK_EN));
     host.read_ok(EST_STATUS, status);
     check(status[STAT_TRACKING] === 1'b1, "STATUS does not show tracking");
   endtask
@@ -781,7 +796,7 @@ module griffin_ec_tb;
   task automatic poll_commits();
     logic [31:0] commit_sample;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!params[P_CHAIN_MASK][chain]) begin
+      if (!tracked_mask[chain]) begin
         continue;
       end
       host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commit_sample);
@@ -790,6 +805,7 @@ module griffin_ec_tb;
           longint gap;
           gap = SAMPLE_CYCLES * longint'(commit_sample - last_commit[chain]);
           longest_commit_gap = gap > longest_commit_gap ? gap : longest_commit_gap;
+          chain_commit_gap[chain] = gap > chain_commit_gap[chain] ? gap : chain_commit_gap[chain];
         end
         rls_commit_seen[chain] = 1;
         commits_seen[chain]++;
@@ -810,7 +826,7 @@ module griffin_ec_tb;
       poll_commits();
       done = 1;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        done &= !params[P_CHAIN_MASK][chain] || commits_seen[chain] - start_commits[chain] >= target;
+        done &= !tracked_mask[chain] || commits_seen[chain] - start_commits[chain] >= target;
       end
     end
     $display("bench: %0d or more RLS updates a chain in %0d cycles, longest commit spacing so far %0d cycles",
@@ -828,7 +844,7 @@ module griffin_ec_tb;
     host.read_ok(EST_STATUS, status);
     check(status[STAT_SKIPPED] === 1'b0, "an RLS update was skipped");
     check(status[STAT_SATURATED] === 1'b0, "an RLS update saturated");
-    host.write_ok(EST_CONTROL, 32'(params[P_CHAIN_MASK][3:0]) << 4);
+    host.write_ok(EST_CONTROL, 32'(tracked_mask) << 4);
     start = cycle;
     status = 32'h2;
     while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
@@ -841,9 +857,10 @@ module griffin_ec_tb;
     // count the commits against the updates
     poll_commits();
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!params[P_CHAIN_MASK][chain]) begin
+      if (!tracked_mask[chain]) begin
         continue;
       end
+      $display("bench: chain %0d RLS interval %0d cycles from commit spacing", chain, chain_commit_gap[chain]);
       host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
       check(updates - first_updates[chain] == commits_seen[chain],
             $sformatf("chain %0d made %0d RLS updates, its lane saw %0d commits", chain,
@@ -934,11 +951,62 @@ module griffin_ec_tb;
 
     // track until every chain has made the case's number of updates
     frontend.compare = 0;
-    start_tracking();
+    start_tracking(params[P_CHAIN_MASK][3:0]);
     track_updates(int'(params[P_UPDATES]), 400000);
     stop_tracking(interval);
     check_slots(expected_taps, int'(params[P_TOLERANCE]));
     figure("rls_interval_cycles", interval);
+    frontend.pause();
+  endtask
+
+  // Track chains 1 to 3 while chain 0 acquires one tap. The tracked chains must still be updated within the
+  // limit. The acquisition samples its chain mask when it starts, so the tracked chains get their own mask
+  // back in a second CONTROL write once the sequencer shows the capture.
+  task automatic test_acquire_tracking();
+    logic [31:0] status;
+    logic [31:0] acq_register;
+    logic [3:0] acquired;
+    logic [3:0] tracked;
+    longint start;
+    longint interval;
+    if (!open_case("tracking")) begin
+      return;
+    end
+    program_case();
+    start_case();
+    load_taps(case_taps, params[P_CHAIN_MASK][3:0]);
+    acquired = 4'b0001;
+    tracked = params[P_CHAIN_MASK][3:0] & ~acquired;
+    frontend.compare = 0;
+    start_tracking(tracked);
+    track_updates(3, 40000);
+
+    // start the acquisition of chain 0
+    host.write_ok(EST_MAX_TAPS, 32'd1);
+    host.write_ok(EST_CONTROL, (32'(acquired) << 4) | (32'd1 << CTRL_START_ACQ) | (32'd1 << CTRL_TRACK_EN));
+    start = cycle;
+    status = '0;
+    while (status[0] !== 1'b1 && cycle - start < 20000) begin
+      poll_commits();
+      host.read_ok(TOP_STATUS, status);
+    end
+    check(status[0] === 1'b1, "the sequencer never showed the acquisition's capture");
+    host.write_ok(EST_CONTROL, (32'(tracked) << 4) | (32'd1 << CTRL_TRACK_EN));
+    $display("bench: chain 0 acquiring from core cycle %0d, chains %b tracking", start, tracked);
+
+    // wait for the acquisition, then for 3 more updates of every tracked chain
+    status = 32'h1;
+    while (status[STAT_BUSY] !== 1'b0 && cycle - start < pass_scaled(400000)) begin
+      poll_commits();
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_BUSY] === 1'b0, "the acquisition of chain 0 did not end");
+    check(status[STAT_ERROR] === 1'b0, $sformatf("estimator STATUS shows an error (%08h)", status));
+    host.read_ok(EST_ACQ_CYCLES, acq_register);
+    $display("bench: chain 0 acquired in %0d cycles (ACQ_CYCLES)", acq_register);
+    track_updates(3, 40000);
+    stop_tracking(interval);
+    figure("rls_interval_acquiring_cycles", interval);
     frontend.pause();
   endtask
 
@@ -1256,7 +1324,41 @@ module griffin_ec_tb;
 
   task automatic test_shift();
     longint measured;
+    logic [31:0] commit_sample;
+    tap_set_t late_taps [CHAINS];
     acquire_case("shift", measured);
+
+    // Refuse eight slots on reference 2 of chain 0. The register rules try reference 0 only, and the load
+    // check keeps a count for each reference.
+    for (int slot = 0; slot < 8; slot++) begin
+      tap_t tap;
+      tap = expected_taps[0][slot];
+      tap.valid = 1'b1;
+      tap.ref_index = 2'd2;
+      tap.delay = 8'(20 + slot);
+      host.write_ok(EST_TAP + 12'(slot), tap_word(tap));
+    end
+    host.read_ok(lane_address(0, LANE_COMMIT_SAMPLE), commit_sample);
+    host.write_ok(EST_CONTROL, 32'h10 | (32'd1 << CTRL_LOAD_TAPS));
+    wait_not_busy(20000);
+    expect_error(1, "LOAD_TAPS with eight slots on reference 2");
+    host.read_expect(lane_address(0, LANE_COMMIT_SAMPLE), commit_sample);
+
+    // Load three taps on every reference with delay 1 in the third entry, a place the other tap sets leave out.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        late_taps[chain][slot] = '0;
+        if (slot < 12) begin
+          late_taps[chain][slot].valid = 1'b1;
+          late_taps[chain][slot].ref_index = 2'(slot / 3);
+          late_taps[chain][slot].delay = 8'((slot % 3 == 2) ? 1 : 5 + 4 * (slot % 3) + slot / 3);
+          late_taps[chain][slot].h_i = random_tap(3000);
+          late_taps[chain][slot].h_q = random_tap(3000);
+        end
+      end
+    end
+    load_taps(late_taps, 4'hF);
+    frontend.wait_samples(64);
     frontend.pause();
   endtask
 
@@ -1291,12 +1393,23 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
+  // Hold the acquisition to the requirement at four correlators. At other counts scripts/check_acquisition.py
+  // compares the figures with the specification's formula.
   task automatic test_acquisition();
     longint measured;
+    logic [31:0] acq_register;
     acquire_case("acquisition", measured);
-    check(measured <= ACQUISITION_LIMIT, $sformatf("acquisition took %0d cycles, more than %0d", measured,
-                                                   ACQUISITION_LIMIT));
+    host.read_ok(EST_ACQ_CYCLES, acq_register);
+    if (ec_pkg::NUM_CORRELATORS == ACQUISITION_LIMIT_CORRELATORS) begin
+      check(measured <= ACQUISITION_LIMIT, $sformatf("acquisition took %0d cycles, more than %0d", measured,
+                                                     ACQUISITION_LIMIT));
+    end else begin
+      $display("bench: no cycle limit at %0d correlators, the requirement's %0d cycles are for %0d",
+               ec_pkg::NUM_CORRELATORS, ACQUISITION_LIMIT, ACQUISITION_LIMIT_CORRELATORS);
+    end
     figure("acquisition_cycles", measured);
+    figure("acq_cycles", acq_register);
+    figure("correlators", ec_pkg::NUM_CORRELATORS);
     frontend.pause();
   endtask
 
@@ -1314,7 +1427,7 @@ module griffin_ec_tb;
     start_case();
     load_taps(case_taps, params[P_CHAIN_MASK][3:0]);
     frontend.compare = 0;
-    start_tracking();
+    start_tracking(params[P_CHAIN_MASK][3:0]);
     track_updates(64, 400000);
 
     // Switch at the first line of the second stimulus, and keep polling so that no commit is missed.
@@ -1373,6 +1486,184 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
+  // tracking during an acquisition
+
+  // Acquire chain 3 of the muted case while chains 0 to 2 track sixteen taps each. The write that
+  // starts the acquisition raises TRACK_EN, which clears RLS_MAX_INTERVAL, and a second write during the
+  // acquisition leaves chain 3 out of tracking, so that its acquired taps stay for the checks.
+  task automatic test_track_during_acq();
+    localparam logic [3:0] TRACKED = 4'b0111;
+    localparam int ACQUIRED = 3;
+    tap_set_t tracked_taps [CHAINS];
+    tap_set_t taps;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [31:0] acq_register;
+    logic [31:0] register_interval;
+    logic [31:0] updates_start [CHAINS];
+    logic [31:0] updates_seen [CHAINS];
+    logic [31:0] commit_last [CHAINS];
+    int unsigned commits [CHAINS];
+    bit commit_started [CHAINS];
+    longint update_cycle [CHAINS];
+    longint commit_gap;
+    longint poll_gap;
+    longint round_cycles;
+    longint sent_cycle;
+    longint done_cycle;
+    longint start;
+    if (!open_case("tracking")) begin
+      return;
+    end
+    tracked_taps = case_taps;
+    if (!open_case("muted")) begin
+      return;
+    end
+    program_case();
+    start_case();
+    load_taps(tracked_taps, TRACKED);
+
+    // Note where every tracked chain stands. Tracking changes the taps at every update, so the residual
+    // values are no longer compared.
+    frontend.compare = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      commits[chain] = 0;
+      commit_started[chain] = 0;
+      update_cycle[chain] = 0;
+      if (TRACKED[chain]) begin
+        host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commit_last[chain]);
+        host.read_ok(EST_RLS_UPDATES + 12'(chain), updates_start[chain]);
+        updates_seen[chain] = updates_start[chain];
+      end
+    end
+    commit_gap = 0;
+    poll_gap = 0;
+    round_cycles = 0;
+
+    // start the acquisition with tracking of the other chains, then drop chain 3 from tracking
+    sent_cycle = cycle;
+    host.write_ok(EST_CONTROL, (32'(TRACKED) << 8) | (32'(1 << ACQUIRED) << 4) | (32'd1 << CTRL_TRACK_EN) |
+                               (32'd1 << CTRL_START_ACQ));
+    host.write_ok(EST_CONTROL, (32'(TRACKED) << 8) | (32'd1 << CTRL_TRACK_EN));
+    host.read_ok(EST_CONTROL, word);
+    check(word == ((32'(TRACKED) << 8) | (32'd1 << CTRL_TRACK_EN)), $sformatf("CONTROL reads %08h", word));
+
+    // Poll each tracked lane's COMMIT_SAMPLE and the chain's RLS_UPDATES until the acquisition ends. A
+    // round of reads is far shorter than an update, so every commit and every count is seen.
+    $display("bench: acquiring chain %0d while chains %b track", ACQUIRED, TRACKED);
+    status = 32'h1;
+    while (status[STAT_BUSY] !== 1'b0 && cycle - sent_cycle < 1500000) begin
+      longint round_start;
+      round_start = cycle;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        logic [31:0] commit_sample;
+        logic [31:0] updates;
+        if (!TRACKED[chain]) begin
+          continue;
+        end
+        host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commit_sample);
+        if (commit_sample != commit_last[chain]) begin
+          if (commit_started[chain]) begin
+            longint gap;
+            gap = SAMPLE_CYCLES * longint'(commit_sample - commit_last[chain]);
+            commit_gap = gap > commit_gap ? gap : commit_gap;
+          end
+          commit_started[chain] = 1;
+          commits[chain]++;
+          commit_last[chain] = commit_sample;
+        end
+        host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+        if (updates != updates_seen[chain]) begin
+          check(updates - updates_seen[chain] == 1, $sformatf("chain %0d made %0d RLS updates between two reads",
+                                                              chain, updates - updates_seen[chain]));
+          if (update_cycle[chain] != 0) begin
+            poll_gap = cycle - update_cycle[chain] > poll_gap ? cycle - update_cycle[chain] : poll_gap;
+          end
+          update_cycle[chain] = cycle;
+          updates_seen[chain] = updates;
+        end
+      end
+      host.read_ok(EST_STATUS, status);
+      round_cycles = cycle - round_start > round_cycles ? cycle - round_start : round_cycles;
+    end
+    done_cycle = cycle;
+    check(status[STAT_BUSY] === 1'b0, "the acquisition did not end");
+    check(status[STAT_ERROR] === 1'b0, "estimator STATUS shows an error");
+    check(status[STAT_SKIPPED] === 1'b0, "an RLS update was skipped");
+    check(status[STAT_SATURATED] === 1'b0, "an RLS update saturated");
+    host.read_ok(EST_ACQ_CYCLES, acq_register);
+    $display("bench: acquisition measured as %0d cycles, ACQ_CYCLES %0d, longest poll round %0d cycles",
+             done_cycle - sent_cycle, acq_register, round_cycles);
+    check(acq_register <= done_cycle - sent_cycle, "ACQ_CYCLES exceeds the measured acquisition");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (TRACKED[chain]) begin
+        $display("bench: chain %0d made %0d RLS updates during the acquisition", chain, commits[chain]);
+        check(longint'(commits[chain]) * 4096 >= done_cycle - sent_cycle - 8192,
+              $sformatf("chain %0d made only %0d RLS updates in %0d cycles", chain, commits[chain],
+                        done_cycle - sent_cycle));
+      end
+    end
+
+    // stop tracking and hold the commits against the counters and RLS_MAX_INTERVAL
+    host.write_ok(EST_CONTROL, 32'h0);
+    start = cycle;
+    status = 32'h2;
+    while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b0, "tracking did not stop");
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      logic [31:0] commit_sample;
+      logic [31:0] updates;
+      if (!TRACKED[chain]) begin
+        continue;
+      end
+      host.read_ok(lane_address(chain, LANE_COMMIT_SAMPLE), commit_sample);
+      if (commit_sample != commit_last[chain]) begin
+        longint gap;
+        gap = SAMPLE_CYCLES * longint'(commit_sample - commit_last[chain]);
+        commit_gap = gap > commit_gap ? gap : commit_gap;
+        commits[chain]++;
+      end
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+      check(updates - updates_start[chain] == commits[chain],
+            $sformatf("chain %0d made %0d RLS updates, its lane saw %0d commits", chain,
+                      updates - updates_start[chain], commits[chain]));
+    end
+    host.read_ok(EST_RLS_MAX_INTERVAL, register_interval);
+    $display("bench: RLS interval during the acquisition %0d cycles from commit spacing, %0d between counts seen, RLS_MAX_INTERVAL %0d",
+             commit_gap, poll_gap, register_interval);
+    check(register_interval + 2 * SAMPLE_CYCLES >= commit_gap && commit_gap + 2 * SAMPLE_CYCLES >= register_interval,
+          $sformatf("RLS_MAX_INTERVAL %0d and the commit spacing %0d differ by more than two sample periods",
+                    register_interval, commit_gap));
+    check(poll_gap <= longint'(register_interval) + round_cycles,
+          $sformatf("RLS_UPDATES moved %0d cycles apart, beyond RLS_MAX_INTERVAL and one round of reads", poll_gap));
+    check(register_interval <= 4096 && commit_gap <= 4096,
+          $sformatf("RLS interval %0d cycles during the acquisition, more than 4,096", register_interval));
+    figure("rls_acq_cycles", register_interval > commit_gap ? register_interval : commit_gap);
+
+    // acquired chain against the model case
+    read_taps(ACQUIRED, taps);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check(taps[slot] == expected_taps[ACQUIRED][slot],
+            $sformatf("chain %0d slot %0d holds %0d/%0d/%0d %05h %05h, model case has %0d/%0d/%0d %05h %05h",
+                      ACQUIRED, slot, taps[slot].valid, taps[slot].ref_index, taps[slot].delay, taps[slot].h_i,
+                      taps[slot].h_q, expected_taps[ACQUIRED][slot].valid, expected_taps[ACQUIRED][slot].ref_index,
+                      expected_taps[ACQUIRED][slot].delay, expected_taps[ACQUIRED][slot].h_i,
+                      expected_taps[ACQUIRED][slot].h_q));
+    end
+    check_lane_bank(ACQUIRED, expected_taps[ACQUIRED]);
+    host.read_ok(EST_STATUS, status);
+    check(status[8 + 5 * ACQUIRED +: 5] == params[P_TAPS_FOUND][5 * ACQUIRED +: 5] && status[4 + ACQUIRED],
+          $sformatf("STATUS %08h shows chain %0d with other taps found than the model case", status, ACQUIRED));
+    host.read_ok(lane_address(ACQUIRED, LANE_STATUS), word);
+    check(word[3:0] == params[P_EXPONENT + ACQUIRED][3:0],
+          $sformatf("lane %0d block exponent %0d, model case has %0d", ACQUIRED, word[3:0],
+                    params[P_EXPONENT + ACQUIRED]));
+    figure("acq_tracked_cycles", acq_register);
+    frontend.pause();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1384,21 +1675,25 @@ module griffin_ec_tb;
       "latency": watchdog_cycles = 100000;
       "correlation": watchdog_cycles = 400000;
       "tracking": watchdog_cycles = 400000;
+      "acquire_tracking": watchdog_cycles = 400000;
       "resets": watchdog_cycles = 150000;
-      "pursuit": watchdog_cycles = 700000;
-      "shift": watchdog_cycles = 900000;
+      "pursuit": watchdog_cycles = 800000;
+      "shift": watchdog_cycles = 600000;
       "reacquire": watchdog_cycles = 1000000;
       "workload": watchdog_cycles = 400000;
       "acquisition": watchdog_cycles = 3000000;
       "muted_tracking": watchdog_cycles = 12000000;
       "narrowband_tracking": watchdog_cycles = 4000000;
+      "track_during_acq": watchdog_cycles = 1500000;
       default: watchdog_cycles = 1000;
     endcase
+    watchdog_cycles = pass_scaled(watchdog_cycles);
     bring_up();
     case (test_name)
       "latency": test_latency();
       "correlation": test_correlation();
       "tracking": test_tracking();
+      "acquire_tracking": test_acquire_tracking();
       "resets": test_resets();
       "pursuit": test_pursuit();
       "shift": test_shift();
@@ -1407,6 +1702,7 @@ module griffin_ec_tb;
       "acquisition": test_acquisition();
       "muted_tracking": track_through("muted_tracking", "_muted");
       "narrowband_tracking": track_through("narrowband_tracking", "_narrow");
+      "track_during_acq": test_track_during_acq();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

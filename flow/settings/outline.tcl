@@ -3,10 +3,10 @@
 
 # die of each level
 set outline_die {
-  ec_lane {85.104 241.920}
-  ec_estimator {57.456 241.920}
-  griffin_ec {480.384 282.960}
+  ec_lane {77.760 226.800}
+  ec_estimator {62.208 226.800}
+  griffin_ec {457.920 267.840}
 }
 
 # partition origins at the top, west to east
-set partition_row_x {50.112 141.696 233.280 297.216 388.800}
+set partition_row_x {50.112 134.784 219.456 288.576 373.248}

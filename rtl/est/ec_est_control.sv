@@ -9,6 +9,7 @@ module ec_est_control
   // settings and commands
   input  logic         track_enable,
   input  logic [3:0]   chain_mask,
+  input  logic [3:0]   track_mask,
   input  logic [31:0]  energy_floor,
   input  logic [4:0]   max_taps,
   input  logic [31:0]  peak_floor,
@@ -70,6 +71,7 @@ module ec_est_control
   input  logic [7:0]   peak_ref,
   input  logic [31:0]  peak_delay,
   input  logic         peak_idle,
+  output logic         regressor_word,
   output logic [31:0]  sample,
   input  logic [31:0]  power,
 
@@ -148,6 +150,7 @@ module ec_est_control
     S_LOAD_CHECK,
     S_LOAD_INIT,
     S_LOAD_INIT_WAIT,
+    S_STEP,
     S_TRACK_PICK,
     S_TRACK_ORDER,
     S_TRACK_PLACE,
@@ -163,6 +166,8 @@ module ec_est_control
   state_t      state;
   state_t      after_wait;
   state_t      after_writeback;
+  state_t      step_next;
+  state_t      resume_state;
 
   // chain state
   logic        key_valid_q [64];
@@ -178,6 +183,7 @@ module ec_est_control
   logic [3:0]  command_mask;
   logic [4:0]  command_max_taps;
   logic        pass_only;
+  logic        in_command;
 
   // cursors
   logic [1:0]  chain;
@@ -233,6 +239,14 @@ module ec_est_control
 
   // tracking
   logic [1:0]  track_chain;
+  logic        updating;
+  logic        track_regressor;
+  logic        track_committed;
+  logic [3:0]  has_taps;
+  logic [3:0]  track_set;
+  logic [3:0]  served;
+  logic [3:0]  due;
+  logic [1:0]  pick;
   logic [3:0]  order [16];
   logic [4:0]  track_size;
   logic [35:0] energy_sum;
@@ -264,8 +278,6 @@ module ec_est_control
   logic [1:0]  chain_ref [16];
   logic [7:0]  chain_delay [16];
   logic        cur_valid;
-  logic [1:0]  next_chain;
-  logic        next_has_taps;
   logic [17:0] updated_real;
   logic [17:0] updated_imag;
   logic [1:0]  cur_ref;
@@ -295,13 +307,24 @@ module ec_est_control
     end
   end
 
-  // find the next chain to track
+  // Track the chains of either mask that hold taps, except those of the command in progress.
   always_comb begin
-    next_chain = track_chain + 2'd1;
-    next_has_taps = 1'b0;
-    for (int index = 0; index < 16; index++) begin
-      if (key_valid_q[{next_chain, 4'(index)}]) begin
-        next_has_taps = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      has_taps[lane] = 1'b0;
+      for (int index = 0; index < 16; index++) begin
+        has_taps[lane] = has_taps[lane] | key_valid_q[16*lane + index];
+      end
+      track_set[lane] = track_enable && (chain_mask[lane] || track_mask[lane]) && has_taps[lane] && !(in_command && command_mask[lane]);
+    end
+    due = track_set & ~served;
+  end
+
+  // pick the next tracked chain after the last one, in turn
+  always_comb begin
+    pick = track_chain;
+    for (int step = 3; step >= 1; step--) begin
+      if (track_set[2'(track_chain + 2'(step))]) begin
+        pick = track_chain + 2'(step);
       end
     end
   end
@@ -379,8 +402,9 @@ module ec_est_control
     end
   end
 
-  // square regressor samples in the peak search
+  // Square regressor samples in the peak search, which holds its candidate walk while they arrive.
   assign sample = rx_word[32*track_chain +: 32];
+  assign regressor_word = (state == S_TRACK_RECEIVE) && rx_word_valid[track_chain] && (rx_header[32*track_chain+28 +: 4] == OP_REGRESSOR);
 
   assign tap_value = support_rdata[35:0];
   assign next_ref = first_ref(send_mask & ~((4'd2 << send_ref) - 4'd1));
@@ -501,6 +525,8 @@ module ec_est_control
     if (!rst_n) begin
       got <= '0;
       seq_seen <= 1'b0;
+      track_regressor <= 1'b0;
+      track_committed <= 1'b0;
       energy_valid <= '0;
       residual <= '0;
       energy_sum <= '0;
@@ -516,6 +542,20 @@ module ec_est_control
       for (int lane = 0; lane < 4; lane++) begin
         if (rx_message_done[lane] && rx_header[32*lane+28 +: 4] == got_opcode) begin
           got[lane] <= 1'b1;
+        end
+      end
+
+      // Note the tracked lane's replies apart, so that an update between the steps of a command leaves
+      // the command's own replies alone.
+      if (state == S_TRACK_SEND) begin
+        track_regressor <= 1'b0;
+        track_committed <= 1'b0;
+      end else if (rx_message_done[track_chain] && updating) begin
+        if (rx_header[32*track_chain+28 +: 4] == OP_REGRESSOR) begin
+          track_regressor <= 1'b1;
+        end
+        if (rx_header[32*track_chain+28 +: 4] == OP_DONE) begin
+          track_committed <= 1'b1;
         end
       end
 
@@ -547,7 +587,7 @@ module ec_est_control
         end
       end
       // Clear the collected replies when a new round of messages starts, because no reply can arrive before its command.
-      if ((state == S_GAP && gap == 4'd8) || state == S_WRITEBACK_NEXT || state == S_TRACK_SEND) begin
+      if ((state == S_GAP && gap == 4'd8) || (state == S_WRITEBACK_NEXT && !updating)) begin
         got <= '0;
         seq_seen <= 1'b0;
       end
@@ -637,7 +677,7 @@ module ec_est_control
   assign seq_request_op = seq_op_held;
   assign seq_request_first = (seq_op_held == SEQ_SWEEP) ? 10'd255 - 10'(window_high) : 10'd0;
   assign seq_request_count = (seq_op_held == SEQ_SWEEP) ? 10'd512 + 10'(window_high) - 10'(window_low) : 10'd0;
-  assign busy = ((state != S_IDLE) && !tracking) || pending_acquisition || pending_pass || pending_load;
+  assign busy = (in_command && (state != S_IDLE)) || pending_acquisition || pending_pass || pending_load;
   assign engaged = (state != S_IDLE);
   assign peak_clear = (state == S_PASS_SEND);
 
@@ -647,6 +687,8 @@ module ec_est_control
       state <= S_IDLE;
       after_wait <= S_IDLE;
       after_writeback <= S_IDLE;
+      step_next <= S_IDLE;
+      resume_state <= S_IDLE;
       for (int index = 0; index < 64; index++) begin
         key_valid_q[index] <= 1'b0;
         key_ref_q[index] <= '0;
@@ -686,6 +728,7 @@ module ec_est_control
       chain_set <= '0;
       taps_now <= '0;
       pass_only <= 1'b0;
+      in_command <= 1'b0;
       chain <= '0;
       view_chain <= '0;
       slot <= '0;
@@ -719,6 +762,8 @@ module ec_est_control
       pending_load <= 1'b0;
       fill_ref <= '0;
       track_chain <= '0;
+      updating <= 1'b0;
+      served <= '0;
       track_size <= '0;
       ref_active <= '0;
       now <= '0;
@@ -780,6 +825,12 @@ module ec_est_control
         pending_load <= 1'b1;
       end
 
+      // Take a command's chains from the write that starts it, since a later write may change CHAIN_MASK
+      // while the command waits for the update in progress.
+      if (start_acquisition || start_pass || load_taps) begin
+        command_mask <= chain_mask;
+      end
+
       // keys written from the register bus while idle
       if (key_write && state == S_IDLE) begin
         key_valid_q[key_index] <= key_write_valid;
@@ -790,8 +841,8 @@ module ec_est_control
       case (state)
         S_IDLE: begin
           tracking <= 1'b0;
+          in_command <= 1'b0;
           // Sample the settings here, so that register writes during a command act from the next command.
-          command_mask <= chain_mask;
           command_max_taps <= max_taps;
           command_peak_floor <= peak_floor;
           command_schur_floor <= schur_floor;
@@ -800,19 +851,23 @@ module ec_est_control
             pass_only <= pending_pass && !pending_acquisition;
             pending_acquisition <= 1'b0;
             pending_pass <= 1'b0;
+            in_command <= 1'b1;
             state <= S_ACQ_START;
           end else if (pending_load) begin
             pending_load <= 1'b0;
-            chain <= first_chain(chain_mask);
-            view_chain <= first_chain(chain_mask);
-            chain_set <= chain_mask;
+            in_command <= 1'b1;
+            chain <= first_chain(command_mask);
+            view_chain <= first_chain(command_mask);
+            chain_set <= command_mask;
             slot <= '0;
             load_error <= 1'b0;
             for (int lane = 0; lane < 4; lane++) begin
               check_count[lane] <= '0;
             end
             state <= S_LOAD_CHECK;
-          end else if (track_enable) begin
+          end else if (track_enable && !(start_acquisition || start_pass || load_taps)) begin
+            // A command written together with TRACK_EN starts first, because its chains must not be updated.
+            resume_state <= S_IDLE;
             state <= S_TRACK_PICK;
           end
         end
@@ -887,11 +942,18 @@ module ec_est_control
           end
         end
 
+        // Passes, captures and residual sweeps, whose waits look for DONE, leave the datapath and the Gram
+        // macros alone, so tracking goes on while they run. Atom and Gram sweeps end with result words
+        // for the Gram macros, which the datapath would overrule.
         S_WAIT: begin
           if (seq_seen && ((got & wait_mask) == wait_mask)) begin
             window_low <= 8'hff;
             window_high <= 8'h00;
-            state <= after_wait;
+            step_next <= after_wait;
+            state <= (after_wait == S_RESIDUAL_NEXT && track_set != '0) ? S_STEP : after_wait;
+          end else if (got_opcode == OP_DONE && track_set != '0) begin
+            resume_state <= S_WAIT;
+            state <= S_TRACK_PICK;
           end
         end
 
@@ -904,9 +966,11 @@ module ec_est_control
               active <= '0;
               chain_set <= command_mask;
               after_writeback <= S_IDLE;
-              state <= S_WRITEBACK_NEXT;
+              step_next <= S_WRITEBACK_NEXT;
+              state <= (track_set != '0) ? S_STEP : S_WRITEBACK_NEXT;
             end else begin
-              state <= S_PASS_SEND;
+              step_next <= S_PASS_SEND;
+              state <= (track_set != '0) ? S_STEP : S_PASS_SEND;
             end
           end
         end
@@ -936,7 +1000,8 @@ module ec_est_control
             if ((active & peak_found) == '0) begin
               state <= S_ITERATION;
             end else begin
-              state <= S_ATOM_SEND;
+              step_next <= S_ATOM_SEND;
+              state <= (track_set != '0) ? S_STEP : S_ATOM_SEND;
             end
           end
         end
@@ -969,9 +1034,11 @@ module ec_est_control
           view_chain <= first_chain(active);
           word_count <= '0;
           if (taps_now == 5'd0) begin
-            state <= S_BORDER_NEXT;
+            step_next <= S_BORDER_NEXT;
+            state <= (track_set != '0) ? S_STEP : S_BORDER_NEXT;
           end else begin
-            state <= S_GRAM_SEND;
+            step_next <= S_GRAM_SEND;
+            state <= (track_set != '0) ? S_STEP : S_GRAM_SEND;
           end
         end
 
@@ -1017,10 +1084,12 @@ module ec_est_control
           view_chain <= first_chain(active);
           if (5'(group + 5'd1) * 5'(GROUP) < taps_now) begin
             group <= group + 5'd1;
-            state <= S_GRAM_SEND;
+            step_next <= S_GRAM_SEND;
+            state <= (track_set != '0) ? S_STEP : S_GRAM_SEND;
           end else begin
             chain_set <= active;
-            state <= S_BORDER_NEXT;
+            step_next <= S_BORDER_NEXT;
+            state <= (track_set != '0) ? S_STEP : S_BORDER_NEXT;
           end
         end
 
@@ -1050,7 +1119,8 @@ module ec_est_control
               state <= S_TAP_WRITE;
             end else begin
               active[chain] <= 1'b0;
-              state <= S_BORDER_NEXT;
+              step_next <= S_BORDER_NEXT;
+              state <= (track_set != '0) ? S_STEP : S_BORDER_NEXT;
             end
           end
         end
@@ -1060,7 +1130,8 @@ module ec_est_control
           if (support_grant) begin
             slot <= slot + 5'd1;
             if (slot == taps_now) begin
-              state <= S_BORDER_NEXT;
+              step_next <= S_BORDER_NEXT;
+              state <= (track_set != '0) ? S_STEP : S_BORDER_NEXT;
             end
           end
         end
@@ -1074,7 +1145,8 @@ module ec_est_control
             view_chain <= first_chain(command_mask);
             slot <= '0;
             after_writeback <= S_IDLE;
-            state <= S_WRITEBACK_NEXT;
+            step_next <= S_WRITEBACK_NEXT;
+            state <= (track_set != '0) ? S_STEP : S_WRITEBACK_NEXT;
           end else begin
             residual_chains <= active;
             residual_first <= active;
@@ -1082,7 +1154,8 @@ module ec_est_control
               residual_started[lane] <= 1'b0;
               residual_left[lane] <= '0;
             end
-            state <= S_RESIDUAL_NEXT;
+            step_next <= S_RESIDUAL_NEXT;
+            state <= (track_set != '0) ? S_STEP : S_RESIDUAL_NEXT;
           end
         end
 
@@ -1236,7 +1309,14 @@ module ec_est_control
 
         // send the taps of each chain in the set
         S_WRITEBACK_NEXT: begin
-          if (chain_set == '0) begin
+          if (updating) begin
+            // A tracking update passes here before and after the write-back of its one chain.
+            for (int ref_index = 0; ref_index < 4; ref_index++) begin
+              rank[ref_index] <= '0;
+            end
+            slot <= '0;
+            state <= track_committed ? S_TRACK_DONE : S_WRITEBACK_SLOT;
+          end else if (chain_set == '0) begin
             count_acquisition <= 1'b0;
             state <= after_writeback;
           end else begin
@@ -1256,7 +1336,7 @@ module ec_est_control
           if (slot == 5'd16) begin
             fill_ref <= '0;
             word_count <= '0;
-            state <= (after_writeback == S_TRACK_DONE) ? S_WRITEBACK_COMMIT : S_WRITEBACK_FILL;
+            state <= updating ? S_WRITEBACK_COMMIT : S_WRITEBACK_FILL;
           end else if (!cur_valid) begin
             slot <= slot + 5'd1;
           end else if (support_grant) begin
@@ -1295,14 +1375,18 @@ module ec_est_control
         end
 
         S_WRITEBACK_COMMIT: begin
-          wait_mask <= 4'(1 << chain);
-          got_opcode <= OP_DONE;
+          if (!updating) begin
+            wait_mask <= 4'(1 << chain);
+            got_opcode <= OP_DONE;
+          end
           state <= S_WRITEBACK_DONE;
         end
 
         S_WRITEBACK_DONE: begin
-          if (got[chain]) begin
-            chain_set[chain] <= 1'b0;
+          if (updating ? track_committed : got[chain]) begin
+            if (!updating) begin
+              chain_set[chain] <= 1'b0;
+            end
             state <= S_WRITEBACK_NEXT;
           end
         end
@@ -1318,7 +1402,8 @@ module ec_est_control
               chain <= first_chain(command_mask);
               view_chain <= first_chain(command_mask);
               after_writeback <= S_LOAD_INIT;
-              state <= S_WRITEBACK_NEXT;
+              step_next <= S_WRITEBACK_NEXT;
+              state <= (track_set != '0) ? S_STEP : S_WRITEBACK_NEXT;
             end
           end else begin
             // Compare each slot in the cycle after it is read, which takes one extra cycle a chain.
@@ -1374,22 +1459,44 @@ module ec_est_control
           end
         end
 
+        // Start a step of a command once every tracked chain has been updated since the last step began,
+        // so that at most one step falls between two updates of a chain. A step that finds no work
+        // passes at once.
+        S_STEP: begin
+          if ((step_next == S_BORDER_NEXT && chain_set == '0) || (step_next == S_RESIDUAL_NEXT && residual_chains == '0)) begin
+            state <= step_next;
+          end else if (due != '0) begin
+            resume_state <= S_STEP;
+            state <= S_TRACK_PICK;
+          end else begin
+            served <= '0;
+            chain <= first_chain(active);
+            view_chain <= first_chain(active);
+            if (track_set == '0) begin
+              tracking <= 1'b0;
+            end
+            state <= step_next;
+          end
+        end
+
         // track one chain per update, in turn
         S_TRACK_PICK: begin
-          tracking <= 1'b1;
-          chain <= track_chain + 2'd1;
-          view_chain <= track_chain + 2'd1;
-          track_chain <= track_chain + 2'd1;
+          chain <= pick;
+          view_chain <= pick;
           slot <= '0;
           track_size <= '0;
           for (int ref_index = 0; ref_index < 4; ref_index++) begin
             ref_total[ref_index] <= '0;
             check_count[ref_index] <= '0;
           end
-          if (track_enable && chain_mask[next_chain] && next_has_taps) begin
+          if (track_set != '0) begin
+            tracking <= 1'b1;
+            updating <= 1'b1;
+            track_chain <= pick;
+            served[pick] <= 1'b1;
             state <= S_TRACK_ORDER;
           end else begin
-            state <= S_IDLE;
+            state <= resume_state;
           end
         end
 
@@ -1432,13 +1539,11 @@ module ec_est_control
         end
 
         S_TRACK_SEND: begin
-          wait_mask <= 4'(1 << chain);
-          got_opcode <= OP_REGRESSOR;
           state <= S_TRACK_RECEIVE;
         end
 
         S_TRACK_RECEIVE: begin
-          if (got[chain]) begin
+          if (track_regressor) begin
             gap <= 4'd5;
             state <= S_TRACK_RLS;
           end
@@ -1467,15 +1572,14 @@ module ec_est_control
               state <= S_TRACK_READ;
             end else begin
               skip_set <= 1'b1;
-              state <= S_IDLE;
+              updating <= 1'b0;
+              state <= resume_state;
             end
           end
         end
 
         S_TRACK_READ: begin
           if (slot == track_size) begin
-            chain_set <= 4'(1 << chain);
-            after_writeback <= S_TRACK_DONE;
             state <= S_WRITEBACK_NEXT;
           end else if (!cur_valid) begin
             slot <= slot + 5'd1;
@@ -1495,7 +1599,8 @@ module ec_est_control
 
         S_TRACK_DONE: begin
           rls_count[chain] <= rls_count[chain] + 32'd1;
-          state <= S_IDLE;
+          updating <= 1'b0;
+          state <= resume_state;
         end
 
         default: begin

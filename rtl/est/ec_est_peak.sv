@@ -28,7 +28,8 @@ module ec_est_peak
   input  logic [511:0] key_delay,
   input  logic [15:0]  ref_full,
 
-  // the squarer serves regressor samples while no pass runs
+  // The squarer serves a regressor sample in every cycle that holds one, and the candidate walk waits.
+  input  logic         hold,
   input  logic [31:0]  sample,
   output logic [31:0]  power,
 
@@ -51,6 +52,7 @@ module ec_est_peak
 
   // candidate walk
   logic        scanning;
+  logic        scan_step;
   logic [1:0]  scan_lane;
   logic [1:0]  scan_ref;
   logic        scan_slot;
@@ -97,17 +99,19 @@ module ec_est_peak
             write_slot[lane] <= (DEPTH == 2) ? ~write_slot[lane] : 1'b0;
           end
         end
-        if (corr_valid[lane] && active[lane] && corr_last[lane] && !(scanning && scan_ref == 2'd3 && scan_lane == 2'(lane))) begin
+        if (corr_valid[lane] && active[lane] && corr_last[lane] && !(scan_step && scan_ref == 2'd3 && scan_lane == 2'(lane))) begin
           buffer_count[lane] <= buffer_count[lane] + 2'd1;
-        end else if (!(corr_valid[lane] && active[lane] && corr_last[lane]) && scanning && scan_ref == 2'd3 && scan_lane == 2'(lane)) begin
+        end else if (!(corr_valid[lane] && active[lane] && corr_last[lane]) && scan_step && scan_ref == 2'd3 && scan_lane == 2'(lane)) begin
           buffer_count[lane] <= buffer_count[lane] - 2'd1;
         end
-        if (scanning && scan_ref == 2'd3 && scan_lane == 2'(lane)) begin
+        if (scan_step && scan_ref == 2'd3 && scan_lane == 2'(lane)) begin
           read_slot[lane] <= (DEPTH == 2) ? ~read_slot[lane] : 1'b0;
         end
       end
     end
   end
+
+  assign scan_step = scanning & ~hold;
 
   // pick the next lane with a complete word
   always_comb begin
@@ -149,13 +153,13 @@ module ec_est_peak
           scan_slot <= read_slot[pick_lane];
           scan_ref <= 2'd0;
         end
-      end else begin
+      end else if (scan_step) begin
         scan_ref <= scan_ref + 2'd1;
         if (scan_ref == 2'd3) begin
           scanning <= 1'b0;
         end
       end
-      tag_valid <= {tag_valid[2:0], scanning};
+      tag_valid <= {tag_valid[2:0], scan_step};
     end
   end
 
@@ -176,7 +180,7 @@ module ec_est_peak
 
   // register the squarer input
   always_ff @(posedge clk) begin
-    square_input <= scanning ? candidate : sample;
+    square_input <= scan_step ? candidate : sample;
   end
 
   ec_est_square u_square (

@@ -15,6 +15,7 @@ module ec_est_regs (
   // settings
   output logic         track_enable,
   output logic [3:0]   chain_mask,
+  output logic [3:0]   track_mask,
   output logic [31:0]  peak_floor,
   output logic [31:0]  schur_floor,
   output logic [31:0]  energy_floor,
@@ -97,7 +98,7 @@ module ec_est_regs (
   always_comb begin
     plain_rdata = '0;
     case (reg_addr)
-      ADDR_CONTROL: plain_rdata = {24'd0, chain_mask, 2'd0, track_enable, 1'b0};
+      ADDR_CONTROL: plain_rdata = {20'd0, track_mask, chain_mask, 2'd0, track_enable, 1'b0};
       ADDR_STATUS: plain_rdata = {3'd0, saturated, taps_found, chain_done, skipped, error, tracking, busy};
       ADDR_PEAK_FLOOR: plain_rdata = peak_floor;
       ADDR_SCHUR_FLOOR: plain_rdata = schur_floor;
@@ -139,6 +140,7 @@ module ec_est_regs (
       reg_rdata <= '0;
       track_enable <= 1'b0;
       chain_mask <= 4'hf;
+      track_mask <= '0;
       peak_floor <= '0;
       schur_floor <= '0;
       energy_floor <= 32'h0001_0000;
@@ -198,6 +200,7 @@ module ec_est_regs (
                   ADDR_CONTROL: begin
                     track_enable <= reg_wdata[1];
                     chain_mask <= reg_wdata[7:4];
+                    track_mask <= reg_wdata[11:8];
                     skipped <= 1'b0;
                     saturated <= 1'b0;
                     error <= 1'b0;

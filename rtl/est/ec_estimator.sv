@@ -56,6 +56,7 @@ module ec_estimator
   // settings and status
   logic         track_enable;
   logic [3:0]   chain_mask;
+  logic [3:0]   track_mask;
   logic [31:0]  peak_floor;
   logic [31:0]  schur_floor;
   logic [31:0]  energy_floor;
@@ -126,6 +127,7 @@ module ec_estimator
   logic [7:0]   peak_ref;
   logic [31:0]  peak_delay;
   logic         peak_idle;
+  logic         regressor_word;
 
   // sequencer requests
   logic         seq_request;
@@ -261,6 +263,7 @@ module ec_estimator
     .reg_rdata          (reg_rdata),
     .track_enable       (track_enable),
     .chain_mask         (chain_mask),
+    .track_mask         (track_mask),
     .peak_floor         (peak_floor),
     .schur_floor        (schur_floor),
     .energy_floor       (energy_floor),
@@ -300,6 +303,7 @@ module ec_estimator
     .rst_n              (reset_n),
     .track_enable       (track_enable),
     .chain_mask         (chain_mask),
+    .track_mask         (track_mask),
     .energy_floor       (energy_floor),
     .max_taps           (max_taps),
     .peak_floor         (peak_floor),
@@ -351,6 +355,7 @@ module ec_estimator
     .peak_ref           (peak_ref),
     .peak_delay         (peak_delay),
     .peak_idle          (peak_idle),
+    .regressor_word     (regressor_word),
     .sample             (sample),
     .power              (power),
     .engine_start       (engine_start),
@@ -408,6 +413,7 @@ module ec_estimator
     .result_valid  (result_words),
     .result_index  (result_word_index),
     .held_words    (held_words),
+    .hold          (regressor_word),
     .sample        (sample),
     .power         (power),
     .key_valid    (key_valid),

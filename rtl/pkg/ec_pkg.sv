@@ -3,7 +3,7 @@
 package ec_pkg;
 
   // sizing
-  localparam int NUM_CORRELATORS = 4;
+  localparam int NUM_CORRELATORS = 2;
 
   // stream
   localparam int NUM_CHAINS = 4;

@@ -7,4 +7,4 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 # This run takes about 9.5 million core cycles, too long for the sign-off bench list.
-exec tests/bench/run.sh muted_tracking "${1:-build/bench/muted_tracking.log}"
+exec tests/bench/run.sh muted_tracking "$@"

@@ -7,4 +7,4 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 # This run takes about 2.4 million core cycles, too long for the sign-off bench list.
-exec tests/bench/run.sh narrowband_tracking "${1:-build/bench/narrowband_tracking.log}"
+exec tests/bench/run.sh narrowband_tracking "$@"

@@ -6,5 +6,5 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-# Four passes take about 560,000 core cycles, which the sign-off bench list has no room for.
-exec tests/bench/run.sh reacquire "${1:-build/bench/reacquire.log}"
+# Five passes take about 1.4 million core cycles at two correlators, which the sign-off bench list has no room for.
+exec tests/bench/run.sh reacquire "$@"

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../../.."
 correlators=${1:-$(sed -n 's/.*NUM_CORRELATORS = \([0-9]*\);.*/\1/p' rtl/pkg/ec_pkg.sv)}
-build=build/est/unit/n$correlators
+build=${UNIT_DIR:-build}/est/unit/n$correlators
 mkdir -p "$build"
 
 # Build other correlator counts against a copy of the package.

@@ -46,6 +46,7 @@ module tb_est_partition;
   int           tap_writes [4];
   int           commits [4];
   int           captures [4];
+  int           command_messages [4];
   logic [31:0]  residual_headers [4][$];
   int           residual_sweep [4][$];
   logic [31:0]  residual_words [4][$];
@@ -78,6 +79,15 @@ module tb_est_partition;
   initial begin
     clk_core = 1'b0;
     forever #0.5 clk_core = ~clk_core;
+  end
+
+  // The datapath takes the port of every Gram macro before a lane result, so no result may arrive while
+  // it works, whether or not the two meet in one cycle.
+  always @(posedge clk_core) begin
+    if (rst_n && dut.result_write != '0 && dut.engine_busy) begin
+      $display("FAIL lane result words %b arrive while the datapath works, at %0t", dut.result_write, $time);
+      errors++;
+    end
   end
 
   // stop a hung run
@@ -153,6 +163,9 @@ module tb_est_partition;
   task automatic receive(input int lane);
     logic [31:0] header;
     header = message[lane][0];
+    if (header[31:28] >= 4'd1 && header[31:28] <= 4'd5) begin
+      command_messages[lane]++;
+    end
     case (header[31:28])
       4'd1, 4'd2: pending_op[lane] = int'(header[31:28]);
       4'd5: begin
@@ -235,6 +248,8 @@ module tb_est_partition;
         seq_ready <= 1'b0;
         seq_timer = 40;
         if (seq_op == 2'd2) begin
+          // Give sweeps time for a tracking update to reach the datapath before their results arrive.
+          seq_timer = 120;
           sweeps++;
           if (seq_count == 10'd0 || 32'(seq_first) + 32'(seq_count) > 767) begin
             $error("sweep window %0d + %0d is outside the snapshot", seq_first, seq_count);
@@ -333,6 +348,7 @@ module tb_est_partition;
       tap_writes[lane] = 0;
       commits[lane] = 0;
       captures[lane] = 0;
+      command_messages[lane] = 0;
     end
     le_data = '0;
     rst_n = 1'b0;
@@ -447,6 +463,74 @@ module tb_est_partition;
     end
     read_reg(8'h10, updates);
     $display("chain 0 was updated %0d times", updates);
+
+    // Acquire chains 1 to 3 again while chain 0 tracks. The updates run between the acquisition's
+    // steps, so the acquired taps and the residual plan must come out as before, lane 0 must see no
+    // command message and the acquiring lanes no regressor capture.
+    $display("acquiring chains 1 to 3 while chain 0 tracks");
+    for (int lane = 0; lane < 4; lane++) begin
+      tap_writes[lane] = 0;
+      commits[lane] = 0;
+      residual_headers[lane].delete();
+      residual_sweep[lane].delete();
+      residual_words[lane].delete();
+    end
+    begin
+      int lane0_messages;
+      int lane_captures [4];
+      int lane0_commits;
+      logic [31:0] updates_before;
+      logic [31:0] interval;
+      lane0_messages = command_messages[0];
+      lane_captures = captures;
+      read_reg(8'h10, updates_before);
+      write_reg(8'h00, 32'h0000_01e3);
+      read_reg(8'h00, value);
+      check("CONTROL with a tracking mask", value, 32'h0000_01e2);
+      write_reg(8'h00, 32'h0000_0102);
+      wait_idle();
+      write_reg(8'h00, 32'h0000_0000);
+      repeat (2000) @(negedge clk_core);
+      read_reg(8'h01, status);
+      check("chains done again", 32'(status[7:4]), 32'hf);
+      check("taps found again", status[27:8], {5'(LANE_ATOM_COUNT[3]), 5'(LANE_ATOM_COUNT[2]), 5'(LANE_ATOM_COUNT[1]), 5'(LANE_ATOM_COUNT[0])});
+      check("tracking stopped", 32'(status[1]), 32'd0);
+      read_reg(8'h10, updates);
+      read_reg(8'h14, interval);
+      $display("chain 0 was updated %0d times during and after the acquisition, RLS_MAX_INTERVAL %0d", updates - updates_before, interval);
+      if (updates - updates_before < 10 || interval > 1000) begin
+        $display("FAIL chain 0 made %0d updates, with intervals up to %0d cycles", updates - updates_before, interval);
+        errors++;
+      end
+      check("lane 0 commits against updates", 32'(commits[0]), updates - updates_before);
+      check("lane 0 command messages", 32'(command_messages[0]), 32'(lane0_messages));
+      for (int lane = 1; lane < 4; lane++) begin
+        int count;
+        count = LANE_ATOM_COUNT[lane];
+        check($sformatf("lane %0d regressor captures", lane), 32'(captures[lane]), 32'(lane_captures[lane]));
+        for (int slot = 0; slot <= count && slot < 16; slot++) begin
+          read_reg(8'(8'h20 + 16 * lane + slot), value);
+          check($sformatf("chain %0d slot %0d key again", lane, slot), value, slot < count ? {1'b1, LANE_ATOM[lane][slot], 21'd0} : 32'd0);
+          read_reg(8'(8'h60 + 16 * lane + slot), value);
+          check($sformatf("chain %0d slot %0d h_I again", lane, slot), value, slot < count ? LANE_TAPS[lane][slot][31:0] : 32'd0);
+          read_reg(8'(8'ha0 + 16 * lane + slot), value);
+          check($sformatf("chain %0d slot %0d h_Q again", lane, slot), value, slot < count ? LANE_TAPS[lane][slot][63:32] : 32'd0);
+        end
+        check($sformatf("lane %0d tap writes again", lane), 32'(tap_writes[lane]), 32'd28);
+        check($sformatf("lane %0d commits again", lane), 32'(commits[lane]), 32'd1);
+        check($sformatf("lane %0d residual sweeps again", lane), 32'(residual_headers[lane].size()), 32'(PLAN_HEADERS[PLAN][lane]));
+        for (int index = 0; index < residual_headers[lane].size() && index < int'(PLAN_HEADERS[PLAN][lane]); index++) begin
+          check($sformatf("lane %0d residual %0d again", lane, index + 1), residual_headers[lane][index], PLAN_HEADER[PLAN][lane][index]);
+        end
+        for (int index = 0; index < residual_words[lane].size() && index < int'(PLAN_WORDS[PLAN][lane]); index++) begin
+          check($sformatf("lane %0d residual word %0d again", lane, index), residual_words[lane][index], PLAN_WORD[PLAN][lane][index]);
+        end
+      end
+      for (int slot = 0; slot < 3; slot++) begin
+        read_reg(8'(8'h60 + slot), value);
+        check($sformatf("tracked slot %0d h_I after the acquisition", slot), value, TAPS_RLS[slot][31:0]);
+      end
+    end
 
     // refuse a duplicate slot
     $display("loading a duplicate slot on chain 1");

@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 correlators=${1:-$(sed -n 's/.*NUM_CORRELATORS = \([0-9]*\);.*/\1/p' rtl/pkg/ec_pkg.sv)}
 [ $# -gt 0 ] && shift
-out=build/lane/unit/n$correlators
+out=${UNIT_DIR:-build}/lane/unit/n$correlators
 mkdir -p "$out"
 
 # Build other correlator counts against a copy of the package.
