@@ -95,9 +95,9 @@ The rules seen at the ports are in the interface description.
 Scan
 ----
 
-The block has 24 scan chains, each on one clock. As placed, a lane chain holds 2,182
-flops, an estimator chain 1,441, the top's ``clk_core`` chains 603 and its ``cfg_clk``
-chain 151, so the longest chain loads in about 22 us at 100 MHz.
+The block has 24 scan chains, each on one clock. As placed, a lane chain holds up to 1,888
+flops, an estimator chain up to 1,470, the top's ``clk_core`` chains up to 596 and its
+``cfg_clk`` chain 151, so the longest chain loads in about 19 us at 100 MHz.
 ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` are the chains of lane c, bits [19:16] the
 estimator's, bits [22:20] the top's ``clk_core`` chains, and bit 23 the top's ``cfg_clk``
 chain. In scan shift both clocks run at 100 MHz with ``scan_en`` held at 1. Clock gates

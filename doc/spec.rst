@@ -841,15 +841,15 @@ are stitched after synthesis, each level's flops split evenly over its chains.
 ============== ========= ============================== ===========================
 scan_in bits   chains    domain                         flops a chain
 ============== ========= ============================== ===========================
-[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  2,181 to 2,182
-[19:16]        4         estimator, clk_core            1,441
-[22:20]        3         top, clk_core                  603
+[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,887 to 1,888
+[19:16]        4         estimator, clk_core            1,469 to 1,470
+[22:20]        3         top, clk_core                  595 to 596
 [23]           1         top, cfg_clk                   151
 ============== ========= ============================== ===========================
 
 The lengths are from the chain lists of the placed levels (``make place-LEVEL``,
 build/LEVEL/scan_chains.txt). The plan's estimate of about 1,200 flops a chain holds
-only at the top. The longest chain takes about 22 us to load at 100 MHz.
+only at the top. The longest chain takes about 19 us to load at 100 MHz.
 
 Cases found on a second reading
 -------------------------------

@@ -26,6 +26,11 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 5      griffin_ec    route         +3.1/+348.1      0          +16.8/+6.1    0         0     2,541     n/a
 5      griffin_ec    timing ECO    +23.6/+348.1     0          +32.2/+12.4   n/a       0     2,545     n/a
 6      griffin_ec    ECO revision  +20.0/+241.7     0          +32.2/+12.4   n/a       0     2,557     n/a
+7      ec_lane       route         +19.3/+211.3     0          +25.0/+10.4   0         0     6,470     50.7%
+7      ec_estimator  route         +12.2/+196.4     0          +13.1/+10.6   0         0     5,398     51.2%
+7      griffin_ec    route         +144.9/+390.3    0          +24.5/-1.8    0         0     1,762     n/a
+7      griffin_ec    timing ECO    +144.9/+390.3    0          +24.5/+10.0   n/a       0     1,763     n/a
+7      griffin_ec    ECO revision  +77.5/+287.6     0          +24.5/+10.0   n/a       0     1,766     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
@@ -39,8 +44,12 @@ memory straps in the estimator, and is the first to go through whole sign-off ru
 (``06_chained_sweeps.rst``) with the dense straps kept to the support lists, and its
 top gains a timing ECO on the routed layout (commit 55bb078). Pass 6 is the ECO revision
 of the top (``07_eco_revision.rst``), a script on pass 5's final top, and comes with the
-seventh bench run (``08_shifter_clamp_test.rst``). Pass 5's layouts, pass 6 and the
-sign-off runs of the README's commit are the ones in the README.
+seventh bench run (``08_shifter_clamp_test.rst``). Pass 7 is the design frozen at two
+correlators a lane (commit 06c7058) on its own derived outline (457.920 x 267.840 um),
+with the flow's hold repair limited to ends that miss the margin
+(``10_hold_padding_and_cell_growth.rst``, ``11_two_correlators.rst``); its layouts, built
+by ``make signoff`` in a clean clone, and the sign-off runs of the README's commit are
+the ones in the README.
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -60,3 +69,10 @@ Records
   the 509 ps budgets.
 * ``08_shifter_clamp_test.rst``: the bench run that reaches the estimator shifter's
   overflow clamp, and the mutant draw it closed.
+* ``09_mutants_at_two_correlators.rst``: the mutant draws at two correlators, the shift
+  case that reaches the clamp there, and the survivors proved equal.
+* ``10_hold_padding_and_cell_growth.rst``: why the top placed four times its synthesized
+  cells, the hold padding that the flow no longer asks for, and the ECO revision's
+  budgets.
+* ``11_two_correlators.rst``: the design at two correlators against four, level by
+  level.
