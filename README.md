@@ -48,7 +48,10 @@ Closed:
 - The project's own checks at both revisions: flat timing at both corners, scan shift
   through all 24 chains, the four-state reset check, clock arrivals at the port
   registers, channels, utilization, SLVT share, pin tracks and the acquisition counts.
-- Hand-off views of both revisions (`make handoff`, `make handoff-eco`).
+- Hand-off views of both revisions (`make handoff`, `make handoff-eco`), rebuilt in the
+  same clean clone.
+- CI (`.ci/run`, with every thread count fixed) passed in a clean clone of commit
+  9985ecc with an empty HOME in 925 s, its bench lane the longest at 920 s.
 
 Known weaknesses:
 
