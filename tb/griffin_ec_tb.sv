@@ -1326,6 +1326,9 @@ module griffin_ec_tb;
     longint measured;
     logic [31:0] commit_sample;
     tap_set_t late_taps [CHAINS];
+    logic [31:0] status;
+    longint start;
+    int phase;
     acquire_case("shift", measured);
 
     // Refuse eight slots on reference 2 of chain 0. The register rules try reference 0 only, and the load
@@ -1359,6 +1362,22 @@ module griffin_ec_tb;
     end
     load_taps(late_taps, 4'hF);
     frontend.wait_samples(64);
+
+    // Start a pass on chains 1 and 2, whose capture must not wait for chain 3, the last chain of the
+    // load. Watch the sequencer go busy for the capture, idle, and busy again for the pass, which is
+    // left to run.
+    host.write_ok(EST_CONTROL, (32'b0110 << 4) | (32'd1 << CTRL_START_PASS));
+    start = cycle;
+    phase = 0;
+    while (phase < 3 && cycle - start < 40000) begin
+      host.read_ok(TOP_STATUS, status);
+      if (status[0] === ((phase == 1) ? 1'b0 : 1'b1)) begin
+        phase++;
+        $display("bench: sequencer %s at core cycle %0d", (phase == 2) ? "idle" : "busy", cycle);
+      end
+    end
+    check(phase == 3, $sformatf("the pass on chains 1 and 2 reached step %0d of 3 (capture, its end, the pass)",
+                                phase));
     frontend.pause();
   endtask
 

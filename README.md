@@ -65,8 +65,11 @@ Known weaknesses:
   a one-tap acquisition. The bound next to a sixteenth bordering (about 3,815 cycles)
   rests on the unit bench's bordering time, and a pass or load of some chains while
   others track is not run at the top level.
-- Survivors of the estimator's and the top's mutant draws are listed with what settled
-  each in `runs/09_mutants_at_two_correlators.rst`.
+- Of the 13 survivors of the three levels' mutant draws, two are proved equivalent (the
+  estimator's bit-26 compare, one of the three held by reading before, and a shifter
+  count at the top). The others, the estimator's `residual_left` clear and `vec_write`
+  change among them, are neither caught nor proved
+  (`runs/09_mutants_at_two_correlators.rst`).
 - Hold slack at sign-off is thin at every level (+8.8 to +10.2 ps), and the front-end
   inputs keep 20 to 64 ps of hold slack at the fast corner, more than the flow's margin,
   from the clock-tree stage's repair at the slow corner.
@@ -103,7 +106,7 @@ figures, so every figure that involves an SRAM path or the static drop is an est
 | static IR drop | 1% a partition, 2% the top | lane 0.55%, estimator 0.39%, top 1.03% (both revisions) | `make signoff` |
 | scan | 24 full chains, clock gating | 24 chains (lanes 1,888, estimator 1,470, top 596 and 151 flops at most) shift clean | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 18, top 28 and 17 (both revisions) | `make signoff` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 18, top 28 and 17 (both revisions); the shift run's later pass check makes the estimator's 27 and 19 | `make signoff`, `runs/09_mutants_at_two_correlators.rst` |
 | coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator 98.3% / 95.2%, top 98.4% / 95.6% | `make signoff` |
 | sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions | `make signoff` |
 
