@@ -70,7 +70,7 @@ Records
 * ``08_shifter_clamp_test.rst``: the bench run that reaches the estimator shifter's
   overflow clamp, and the mutant draw it closed.
 * ``09_mutants_at_two_correlators.rst``: the mutant draws at two correlators, the shift
-  case that reaches the clamp there, and which survivors were proved equal (two of 13).
+  case that reaches the clamp there, and which survivors were proved equal (two of 12).
 * ``10_hold_padding_and_cell_growth.rst``: why the top placed four times its synthesized
   cells, the hold padding that the flow no longer asks for, and the ECO revision's
   budgets.

@@ -20,7 +20,9 @@ doc/ec_estimator_layout.png show the partitions.
 The design is **signed off** at two correlators a lane. One `make signoff` on commit
 06c7058, in a clean clone with an empty build folder, rebuilt every level from
 committed files, ran each level's whole sign-off in both modes, the ECO revision's too,
-and then flat timing and the project's own checks, all of which passed:
+and then flat timing and the project's own checks, all of which passed. Later commits
+change only documents, records, the survivors' proofs and one more check in the shift
+run, with which the top's sign-off bench passes (12 of 12 items):
 
 | level | verdict |
 |---|---|
@@ -65,7 +67,7 @@ Known weaknesses:
   a one-tap acquisition. The bound next to a sixteenth bordering (about 3,815 cycles)
   rests on the unit bench's bordering time, and a pass or load of some chains while
   others track is not run at the top level.
-- Of the 13 survivors of the three levels' mutant draws, two are proved equivalent (the
+- Of the 12 survivors of the three levels' mutant draws, two are proved equivalent (the
   estimator's bit-26 compare, one of the three held by reading before, and a shifter
   count at the top). The others, the estimator's `residual_left` clear and `vec_write`
   change among them, are neither caught nor proved
