@@ -392,3 +392,56 @@ G(2) = 64, the formula's 4,375,326 cycles, the commit sample and the latency hel
        when given one, and passes at N = 2.
      - tests/unit/lane/run.sh
 
+
+Findings on the signed-off design
+---------------------------------
+
+These were found by reading the landed four-correlator design and its records, and were
+checked again on the two-correlator design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The top placed 19,790 cells against 4,834 synthesized, and its front-end inputs
+       carried about 350 ps (slow) of hold buffers while sign-off left them 75 to 95 ps
+       of hold slack. The router's hold repair also padded ends that met the margin, at
+       every stage, and its edge cures on nets over the partitions added 5,977 buffers.
+     - medium
+     - The flow repairs hold only where an end misses the margin and leaves the edge
+       cures out (tools/layout_hooks.tcl). The top places 9,748 cells, its inputs keep
+       20 to 64 ps at the fast corner, and the partitions repair hold to 16 ps.
+     - ``make signoff``, runs/10_hold_padding_and_cell_growth.rst
+   * - P2
+     - The ECO revision's 509 ps port entry came after the locked 407 ps entry, and the
+       first match binds, so a 450 ps ECO constraint file passed sign-off's sdc check.
+     - medium
+     - The entry is gone, and ``make check-eco`` holds the ECO constraints as flat
+       timing read them to 509 ps on all 387 front-end ports.
+     - ``make check-eco``, ``make check-scripts``
+   * - P3
+     - CI took its thread count from the machine, so placement and proof could differ
+       between runs, and it took about 26 minutes against an aim of 20.
+     - low
+     - Every thread count in CI is fixed, and the bench runs beside the flow steps. A
+       clean clone passed in 925 s.
+     - ``.ci/run``
+   * - P4
+     - Three estimator survivors were held only by reading.
+     - low
+     - None in the design. The bit-26 compare is proved equal module by module. The
+       clear of ``residual_left`` and the ``vec_write`` change are neither caught nor
+       proved, and stay listed.
+     - tools/mutant_equiv, runs/09_mutants_at_two_correlators.rst
+   * - P5
+     - The run that catches the shifter's clamp mutants needed four correlators.
+     - medium
+     - None in the design. The shift case reaches the clamp with three atoms, exact at
+       both counts, and the clamp mutants fail it at N = 2.
+     - ``+test=shift``
