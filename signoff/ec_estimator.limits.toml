@@ -25,3 +25,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# the frozen outline that the specification's utilization gives: 62.208 x 226.800 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14108.8

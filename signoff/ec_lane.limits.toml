@@ -26,3 +26,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# the frozen outline that the specification's utilization gives: 77.760 x 226.800 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17636.0

@@ -77,3 +77,8 @@ max = 4096
 figure = "corr_cycles_x_correlators"
 value = "bench_corr_pass_cycles * bench_correlators"
 max = 529531                       # 524,288 within 1%
+
+# the frozen outline that the specification's utilization gives: 457.920 x 267.840 um, 1.71:1, long edge south
+[[goal]]
+figure = "die_area_um2"
+max = 122649.3
