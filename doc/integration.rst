@@ -2,54 +2,228 @@ Griffin-EC integration notes
 ============================
 
 Griffin-EC is a hardened ASAP7 block, 457.920 x 267.840 um, that the front-end ASIC
-carries twice, once per polarization. Its outline was derived from the measured
-partition areas and fixed at RTL freeze. Ports and registers are described in
-doc/interface.rst.
+carries twice, once per polarization. It holds four lane partitions, one estimator
+partition and the top's own logic with three snapshot SRAMs, and it ships in two
+revisions built from the same RTL. Ports, registers and the behaviour seen at them are
+described in doc/interface.rst.
+
+Unless a figure names another run, it comes from ``make signoff`` of commit 06c7058 in
+a clean clone: the sign-off reports in ``build/signoff/LEVEL/`` (``report.json`` and the
+tools' reports beside it), the layouts in ``build/LEVEL/`` and the project's checks in
+``build/checks/``. SRAM timing and power rest on the kit's typical-only SRAM models and
+the specification's SRAM power figures, and the figures that rest on them are marked as
+estimates.
 
 Revisions
 ---------
 
-Two revisions ship, both from the same RTL, clock tree and partitions.
+The base revision follows the front end's current floorplan and the ECO revision its
+final one. A script makes the ECO revision from the base revision's routed database,
+and the two differ only where the table says.
 
-=========================== =============================== ===============================
-item                        base revision                   ECO revision
-=========================== =============================== ===============================
-front-end floorplan         the front end's current one     the front end's final one
-residual pin group          starts at M7 track 3125         starts at M7 track 4375, chain
-                                                            order reversed (chain 3 west)
-front-end port budgets      407 ps (40% of the period)      509 ps (50% of the period)
-changes in the layout       none                            residual outputs rerouted and
-                                                            buffered, at most 3% of the
-                                                            top's cells added or moved
-=========================== =============================== ===============================
+=============================== ============================ ============================
+item                            base revision                ECO revision
+=============================== ============================ ============================
+front-end floorplan             the front end's current one  the front end's final one
+residual pin group              from M7 track 3125, chain 0  from M7 track 4375, chain 3
+                                westmost                     westmost
+front-end port budgets          407 ps (40% of the period)   509 ps (50% of the period)
+changes in the layout           none                         38 cells added and 5 moved
+                                                             (0.4% of 9,748), 280 nets
+                                                             routed again
+placed standard cells           9,748                        9,786
+worst setup slack, SS           +157.3 ps                    +79.9 ps (``fe_res_data[96]``)
+worst hold slack, FF            +8.8 ps (SRAM write data,    +8.8 ps (the same path,
+                                estimate)                    estimate)
+SLVT share                      5.9%                         6.7%
+power of the whole block        260.9 mW (estimate)          261.0 mW (estimate)
+hand-off file names             ``griffin_ec.*``             ``griffin_ec_eco.*``
+=============================== ============================ ============================
 
-Every other pin, the clock tree and both partitions are the same in both revisions.
+Every other pin, the supply straps, the clock tree, the scan chains and both partitions
+are the same in the two revisions. The supply pins and every signal pin outside the
+residual group compare equal between the two final DEF files. The cell is named
+``griffin_ec`` in both revisions' GDS, LEF, Liberty, netlist and SPEF, so you read one
+revision at a time.
+
+Placing the block
+-----------------
+
+Place the block unrotated and unmirrored (R0), with the front-end pins facing the front
+end on the south edge. Its pins sit on the kit's standard tracks counted from the
+block's own origin: M7 at x = 0.016 + 0.064 t, M6 at y = 0.016 + 0.064 t and M4 at
+y = 0.012 + 0.048 t (um). If your tracks follow the same rule from your own origin,
+put the block's origin on a multiple of 0.064 um in x and of 0.192 um in y, so that
+every pin lands on one of your tracks.
+
+The abstract obstructs M1 to M7 and every threshold-voltage layer over the whole
+outline. You can route over the block on M8 and M9 only, and you reach every signal
+pin from outside the outline on its own layer and track. The north and east edges
+carry no pins.
+
+Inside the outline, no cell stands within the core margin of 1.080 um of the edge. The
+block keeps no halo of its own outside its outline, so leave room at the south edge for
+the 388 M7 wires and at the west edge for the 120 M4 and M6 wires.
 
 Pins
 ----
 
-The front-end pins are on M7 at the south edge, in the front end's pin order. They sit on
-tracks at x = 0.016 + 0.064 t um from the die's south-west corner, one pin every sixth
-track (0.384 um), with bit 0 westmost and the valid after bit 127.
+The front-end pins are on M7 at the south edge, in the front end's pin order, one pin
+every sixth M7 track (0.384 um). Each pin is 0.032 um wide and reaches 0.070 um into the
+block from the edge. Within a bus, bit 0 is westmost and the valid follows bit 127.
 
-======================================= ==================== ============================
-group                                   base: first track    ECO: first track
-======================================= ==================== ============================
-fe_ref_data[127:0], fe_ref_valid        312 (x = 19.984)     312
-fe_rx_data[127:0], fe_rx_valid          1562 (x = 99.984)    1562
-clk_core                                2812 (x = 179.984)   2812
-fe_res_data[127:0], fe_res_valid        3125 (x = 200.016)   4375 (x = 280.016)
-======================================= ==================== ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 22 22 20
 
-In the ECO revision the residual group moves exactly 1,250 tracks (80 um) east, and its
-chains run 3, 2, 1, 0 from west to east with the bits of each chain still ascending. A
-residual bit therefore moves between 43 and 117 um.
+   * - pins
+     - count
+     - base revision
+     - ECO revision
+     - order, west to east
+   * - ``fe_ref_data``, ``fe_ref_valid``
+     - 129
+     - tracks 312 to 1080 (x = 19.984 to 69.136)
+     - as base
+     - data [0] to [127], then the valid
+   * - ``fe_rx_data``, ``fe_rx_valid``
+     - 129
+     - tracks 1562 to 2330 (x = 99.984 to 149.136)
+     - as base
+     - data [0] to [127], then the valid
+   * - ``clk_core``
+     - 1
+     - track 2812 (x = 179.984)
+     - as base
+     -
+   * - ``fe_res_data``, ``fe_res_valid``
+     - 129
+     - tracks 3125 to 3893 (x = 200.016 to 249.168)
+     - tracks 4375 to 5143 (x = 280.016 to 329.168)
+     - base: data [0] to [127], then the valid. ECO: [127:96] as [96] to [127], then
+       [95:64], [63:32] and [31:0] alike, then the valid
 
-The configuration port (``cfg_clk``, ``cfg_rst_n``, ``cfg_in_*``, ``cfg_out_*``) is on M6
-at the west edge from y = 120 um, and ``core_rst_n``, ``scan_en``, ``scan_in`` and
-``scan_out`` are on M4 at the west edge from y = 40 um, both at a pitch of 0.768 um. The
-supplies ``VDD`` and ``VSS`` are brought out on the block's M7 straps, 0.544 um wide at a
-pitch of 10.88 um. The block uses M1 to M7, and the partitions inside it M1 to M6.
+In the ECO revision the residual group starts exactly 1,250 tracks (80 um) further east.
+Its chains run 3, 2, 1, 0 from west to east, starting at tracks 4375, 4567, 4759 and 4951,
+with the bits of each chain ascending, so ``fe_res_data[0]`` is at x = 316.880 um. A
+residual bit moves between 43.1 and 116.9 um, and ``fe_res_valid`` moves 80 um.
+
+The configuration, reset and scan pins are on the west edge, one pin every 0.768 um,
+from south to north in the order listed. An M6 pin is 0.070 x 0.032 um and an M4 pin
+0.084 x 0.024 um, each starting at the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 26 18 34
+
+   * - group
+     - layer
+     - first pin
+     - pitch
+     - order, south to north
+   * - reset and scan
+     - M4
+     - ``core_rst_n`` at y = 40.044 (M4 track 834)
+     - 0.768 um (16 M4 tracks)
+     - ``core_rst_n``, ``scan_en``, ``scan_in[0]`` to ``[23]`` (y = 41.580 to 59.244),
+       ``scan_out[0]`` to ``[23]`` (y = 60.012 to 77.676)
+   * - configuration
+     - M6
+     - ``cfg_clk`` at y = 120.016 (M6 track 1875)
+     - 0.768 um (12 M6 tracks)
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_in_data[0]`` to ``[31]`` (y = 121.552 to
+       145.360), ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_out_data[0]`` to ``[31]``
+       (y = 147.664 to 171.472), ``cfg_out_valid``, ``cfg_out_ready`` (y = 173.008)
+
+Coordinates are pin centres in um from the block's south-west corner, as written in
+``build/griffin_ec/final.def`` and ``build/griffin_ec_eco/final.def``. The floorplan check
+(``scripts/check_floorplan.py``) found all 388 front-end pins on their tracks in both
+revisions and all 120 west pins on the west edge on M4 and M6.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` at 0.70 V typical, and one ground, ``VSS``. Both are
+brought out as M7 straps that run north to south across the block, and these straps are
+the only supply pins.
+
+======== ===================================== ========= ========== ======= ===================
+net      straps (x of the centre, um)          width     pitch      count   extent in y (um)
+======== ===================================== ========= ========== ======= ===================
+VDD      8.520 to 454.600                      0.544 um  10.880 um  42      1.071 to 266.769
+VSS      3.080 to 449.160                      0.544 um  10.880 um  42      1.071 to 266.769
+VDD      131.408 and 285.136                   0.544 um             2       26.436 to 258.924
+VSS      216.016, 369.808 and 452.880          0.544 um             3       29.136 to 261.624
+======== ===================================== ========= ========== ======= ===================
+
+The five shorter straps stand in the channels east of ``u_lane0``, one in each. That
+gives 44 pin shapes on ``VDD`` and 45 on ``VSS`` in the LEF and the DEF of both revisions.
+
+Connect your M8 supply straps to every one of these straps through V7. The block's
+static IR drop below was computed with every M7 strap held at the ideal supply over its
+whole length, so your grid must feed each strap, and the drop in your own grid down to
+the straps counts against your own budget, not the block's.
+
+Inside the block, ``flow/pdn.tcl`` builds the grid from M1 and M2 rails (0.018 um) under
+the cell rows, M5 straps (0.120 um every 5.4 um), M6 straps (0.288 um every 5.4 um) and
+the M7 straps above. Each partition brings its supplies up on 0.288 um M6 straps across
+its width, 41 on ``VDD`` and 42 on ``VSS``, 5.4 um apart, and the top's M7 straps cross
+them with V6 arrays at a cut pitch of 0.34 x 0.08 um, wider than the default so that the
+cuts meet the deck's V6 spacing. The SRAMs' supply pins are M4 bars joined by the M5
+straps above them.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% per rail, shared as 1% in each partition and 2% in the top,
+because the drops of the two levels add. Each level was analysed at the typical corner
+(0.70 V) with its sign-off workload power, from ideal supplies at its own supply pins (the
+partitions' M6 straps and the top's M7 straps). The top's analysis draws every
+partition's power through the top's grid. The figures are estimates.
+
+================= ====== ======== ======== ========
+level             limit  ``VDD``  ``VSS``  worst
+================= ====== ======== ======== ========
+``ec_lane``       1%     0.29%    0.55%    3.87 mV
+``ec_estimator``  1%     0.33%    0.39%    2.72 mV
+``griffin_ec``    2%     1.03%    1.01%    7.22 mV
+ECO revision      2%     1.03%    1.01%    7.22 mV
+================= ====== ======== ======== ========
+
+The worst stack is the top's drop and a lane's, 1.58% (11.09 mV) of the 3%. The figures
+are ``ir_drop_pct`` and ``ir_drop_mv`` in each level's ``report.json``, split by rail in
+``ir/VDD.log`` and ``ir/VSS.log``.
+
+Power
+-----
+
+The block draws 260.9 mW in the base revision and 261.0 mW in the ECO revision, about
+373 mA at 0.70 V, while the top-level testbench runs its sustained workload
+(``+test=workload``, 292,187 ns) on the final netlists at TT (0.70 V, 25 C). These are
+estimates. The timing models carry no power, so add the block's figure to your own power
+analysis yourself.
+
+=================== ====== ============ ============= ============= =========== ===========
+level               copies standard     SRAMs,        SRAMs, the    one copy    in the
+                           cells        Liberty       specification             block
+=================== ====== ============ ============= ============= =========== ===========
+``ec_lane``         4      17.22        19.47         14.00         50.69       202.76
+``ec_estimator``    1      6.45         16.63         9.00          32.08       32.08
+top's own, base     1      5.62         8.44          12.00         26.06       26.06
+top's own, ECO      1      5.77         8.44          12.00         26.21       26.21
+whole block, base                                                               260.90
+whole block, ECO                                                                261.04
+=================== ====== ============ ============= ============= =========== ===========
+
+Figures are in mW. Sign-off's ``power_mw`` of a level is the sum of its instances'
+power (``power/instances.tsv``) and, for each SRAM, the specification's figure (4 mW per
+256x128, 2 mW per 256x64, 1.5 mW per 256x32, 0.5 mW per 32x46, the ``macro_mw`` entries
+of ``signoff/*.limits.toml``), which sign-off adds to the SRAM's Liberty power. At the
+top, the partitions' timing models carry no power, and sign-off counts each partition
+copy with its own run's ``power_mw``. The top's 260.9 mW is therefore the whole block.
+The top's own power is that figure less four lanes and the estimator
+(260.90 - 4 x 50.69 - 32.08 = 26.06 mW). Note that the lane's run takes the activity of
+``u_lane0``, and all four lanes are counted at it.
 
 Clocks and timing
 -----------------
@@ -57,120 +231,273 @@ Clocks and timing
 =============== ============= ================================================
 clock           period        notes
 =============== ============= ================================================
-clk_core        1017.25 ps    983.04 MHz, 8 cycles per sample
-cfg_clk         4 ns          asynchronous to clk_core
-both, shift     10 ns         scan shift with ``scan_en`` = 1
+``clk_core``    1017.25 ps    983.04 MHz, 8 cycles per sample
+``cfg_clk``     4 ns          250 MHz, asynchronous to ``clk_core``
+both, shift     10 ns         100 MHz in scan shift, with ``scan_en`` = 1
 =============== ============= ================================================
 
-The block is timed at SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF. The setup
-uncertainty is 30 ps on ``clk_core`` and 120 ps on ``cfg_clk``, and the hold uncertainty
-8 ps. The block assumes the budgets below at its ports, each driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+The block is timed at SS (0.63 V, 100 C) with 5% OCV, and for hold also at FF (0.77 V,
+0 C). The setup uncertainty is 30 ps on ``clk_core`` and 120 ps on ``cfg_clk``, the hold
+uncertainty 8 ps. The SRAMs get a 10% derate, because their one view serves every
+corner. The two clocks share no path except through the block's synchronizers.
 
-====================================== ==================================================
-ports                                  input and output delay
-====================================== ==================================================
-front-end buses and valids             407 ps (base revision), 509 ps (ECO revision)
-configuration stream                   1.8 ns on ``cfg_clk``
-scan ports                             40% of the chain's clock period (4 ns in shift)
-``core_rst_n``, ``cfg_rst_n``          asynchronous, bounded to 1,000 ps inside the block
-====================================== ==================================================
+Port budgets
+~~~~~~~~~~~~
 
-Front-end delays count from the mean clock arrival at the block's port registers, and
-every port register is within 30 ps of that mean. The two clocks share no path except
-through the block's synchronizers.
+The block assumes these delays outside its ports. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
 
-The residual of a sample leaves the block 9 cycles after its receive word arrives, within
-the uplink receiver's limit of 12.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 30 16
+
+   * - ports
+     - clock
+     - delay, max and min
+     - mode
+   * - front-end buses and valids (387 ports), in and out
+     - ``clk_core``
+     - 407 ps and 0, 509 ps and 0 in the ECO revision
+     - functional
+   * - configuration stream (``cfg_in_*``, ``cfg_out_*``), in and out
+     - ``cfg_clk``
+     - 1,800 ps and 0
+     - functional
+   * - ``scan_en``, ``scan_in[22:0]``, ``scan_out[22:0]``
+     - ``clk_core``
+     - 50 ps and 0
+     - functional
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``cfg_clk``
+     - 1,600 ps and 0
+     - functional
+   * - every port but the clocks and resets
+     - its domain's clock
+     - 4,000 ps and 0 (40% of 10 ns)
+     - shift
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - none
+     - 1,000 ps inside the block, hold not checked
+     - both
+
+The scan ports carry only a short functional budget because scan data moves in shift
+alone. The reset bound runs from the port through the synchronizers' clear to
+``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``.
+
+The delays do not count from the edge at the ``clk_core`` pin. The functional SDC
+(``constraints/griffin_ec.func.sdc``, and ``constraints/griffin_ec_eco.func.sdc`` for the
+ECO revision) sources the sign-off helper ``/opt/signoff/sdc.tcl``, which gives each
+delay the register whose clock arrival is nearest the mean arrival of the top's own
+registers on that clock as its reference pin. Your registers that launch into the
+block or capture from it must therefore be clocked about one tree latency of the block
+later than the edge at its ``clk_core`` pin. Give your clock tree the mean arrival below
+as the block's insertion delay, at the same corner. The timing models start their
+clock-to-output and check arcs at the ``clk_core`` and ``cfg_clk`` pins with the block's
+tree included, so your timing with the models shows any difference. The models are
+written without the functional SDC's port driver, and they leave out its bounds on the
+paths between ``clk_core`` and ``cfg_clk``, which can only make a model tighter than the
+block.
+
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's clock arrivals of the base revision in functional mode, in ps after the edge
+at the clock pin (``timing/func/CORNER/sta.tsv``, with the 258 input and 130 output
+registers that ``scripts/check_clocks.py`` found on the front-end paths):
+
+======= ================== ================ ================ =============== ===============
+corner  mean of the 1,793  258 input        130 output       largest         ``cfg_clk``,
+        ``clk_core``       registers        registers        distance from   mean of 156
+        registers                                            the mean        registers
+======= ================== ================ ================ =============== ===============
+SS      633.6              615.9 to 646.1   614.0 to 643.7   19.5            195.5
+TT      445.8              432.4 to 453.8   430.6 to 450.5   15.2            142.8
+FF      337.3              326.2 to 342.7   324.4 to 339.7   12.9            111.8
+======= ================== ================ ================ =============== ===============
+
+The ECO revision's arrivals are within 0.2 ps of these (633.5 ps at SS, largest distance
+19.4 ps), because its clock tree is the base revision's. The SS row's mean and distance
+are ``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json``. With the 5%
+late derate, ``scripts/check_clocks.py`` reads the 388 port registers at 643.4 to 677.5 ps
+(ECO revision 643.9 to 677.9 ps), at most 19.6 ps (19.5 ps) from their own mean, against
+the specification's 30 ps.
+
+Slack left at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the worst slack of the paths through each port group against the budgets above,
+from sign-off's functional timing. A positive figure is time that the block does not
+need, and you can give it to your own paths only by agreeing new budgets.
+
+=========================== ============ ============ ============ ============
+ports                       setup, SS,   setup, SS,   hold, FF,    hold, FF,
+                            base         ECO          base         ECO
+=========================== ============ ============ ============ ============
+front-end inputs            +193.6 ps    +91.7 ps     +20.1 ps     +19.9 ps
+residual outputs            +272.3 ps    +79.9 ps     +58.8 ps     +81.6 ps
+configuration inputs        +1,448.2 ps  +1,448.2 ps  +11.2 ps     +11.2 ps
+configuration outputs       +1,590.2 ps  +1,590.2 ps  +106.8 ps    +106.8 ps
+=========================== ============ ============ ============ ============
+
+The residual of a sample leaves the block 9 cycles after its receive word arrives,
+within the uplink receiver's limit of 12.
 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are active low, may be asserted asynchronously and are
-synchronized inside the block, so you need not release them on a clock edge. Each can be
-asserted alone. A core reset clears every core register and the taps, so the host must
-program the block again afterwards. A configuration reset clears only the packet port.
-The rules seen at the ports are in the interface description.
+``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted asynchronously. The
+top synchronizes each into both clock domains with a two-flop synchronizer that asserts
+at once and releases on the second edge of its clock, so you need not release a reset on
+a clock edge, but both clocks must run for the release to take effect.
+
+A core reset alone clears every register of the core domain, the taps included, so the
+host must program the block again afterwards. ``fe_res_valid`` falls as soon as
+``core_rst_n`` is asserted, and front-end words presented during the reset are dropped.
+Counting the first rising edge of ``clk_core`` at which ``core_rst_n`` is sampled high as
+edge 1, the first sample accepted is the one whose valids are high at edge 3 (edge 4 if
+the release falls in the synchronizer's setup window). A configuration reset alone
+clears the packet port and both halves of the crossing handshake, and returns
+``CORE_RESETS`` to 0. The core keeps running. ``cfg_in_ready`` is low while either reset
+is asserted. The rules seen at the ports are in the interface description.
+
+Hold both resets deasserted (high) while you shift scan chains. The four-state check
+(``tests/xcheck/run.sh``) found no control output unknown after either reset.
 
 Scan
 ----
 
-The block has 24 scan chains, each on one clock. As placed, a lane chain holds up to 1,888
-flops, an estimator chain up to 1,470, the top's ``clk_core`` chains up to 596 and its
-``cfg_clk`` chain 151, so the longest chain loads in about 19 us at 100 MHz.
-``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` are the chains of lane c, bits [19:16] the
-estimator's, bits [22:20] the top's ``clk_core`` chains, and bit 23 the top's ``cfg_clk``
-chain. In scan shift both clocks run at 100 MHz with ``scan_en`` held at 1. Clock gates
-pass the clock while ``scan_en`` is 1.
+Scan is full, with 24 chains, and no chain mixes clocks. In scan shift both clocks run at
+100 MHz with ``scan_en`` held at 1, and the clock gates then pass the clock. Hold
+``scan_en`` at 0 in functional mode. The top stitches each partition's chains to its own
+ports.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 18 26
 
-The block's own grid drops at most 3% of the supply per rail, counted from an ideal
-supply at its M7 straps: 2% in the top level and 1% in each partition, because the drops
-of the two levels add. The chip top's grid must hold the straps at the nominal supply
-within its own budget.
+   * - ``scan_in`` bits
+     - chains
+     - domain
+     - flops a chain
+     - ``scan_out``
+   * - [4c+3:4c]
+     - 4
+     - lane c (c = 0 to 3), ``clk_core``
+     - 1,887 and 1,888
+     - inverted on chains 4c and 4c+2
+   * - [19:16]
+     - 4
+     - estimator, ``clk_core``
+     - 1,475 and 1,476
+     - inverted on chains 16, 17 and 18
+   * - [22:20]
+     - 3
+     - top, ``clk_core``
+     - 595 and 596
+     - inverted on chains 20 and 21
+   * - [23]
+     - 1
+     - top, ``cfg_clk``
+     - 151
+     - inverted
 
-Hand-off views
---------------
+The kit's scan flops have only an inverted output, so a chain of an odd number of flops
+returns its pattern inverted. The lengths and inversions are those of the scan shift
+simulation (``tests/scan/run.py``), which shifted a random pattern through all 24
+chains of both revisions' routed netlists, with both clocks in phase, ``scan_en`` at 1,
+both resets high, each bit applied on the falling edge and ``scan_out`` read before the
+next rising edge. The longest chain loads in 18.9 us at 100 MHz. Twelve flops of the top,
+the reset synchronizers and the first stage of each configuration synchronizer, are on
+no chain.
 
-Each revision is handed over as GDS, a LEF abstract, Liberty timing models at the slow,
-typical and fast corners, a netlist, SPEF and the SDC of the functional mode, for the top
-and for both partitions. ``make handoff`` copies the base revision's files into
-``build/handoff/base``, and ``make handoff-eco`` copies the ECO revision's into
-``build/handoff/eco``. Both targets first bring the layouts and views up to date. Each
-folder holds a ``MANIFEST.txt`` with the commit that built it and the sha256 of every file.
+Halos and keep-outs
+-------------------
 
-=============== ======================================= ========================================
-view            file in the hand-off folder             written from
-=============== ======================================= ========================================
-layout          ``LEVEL.gds``                           the final DEF merged with the cells'
-                                                        and partitions' drawings
-abstract        ``LEVEL.lef``                           the final database
-timing models   ``LEVEL_slow.lib``,                     the final database and its SPEF, one
-                ``LEVEL_typical.lib``,                  corner at a time
-                ``LEVEL_fast.lib``
-netlist         ``LEVEL.v``                             the final database
-parasitics      ``LEVEL.spef``                          the final database
-constraints     ``constraints/LEVEL.func.sdc``          the repository's ``constraints/``
-=============== ======================================= ========================================
+Inside the block these clearances are the same in both revisions. The floorplan check
+holds the macro halos and the clock check the channels.
 
-LEVEL is ``griffin_ec``, ``ec_lane`` or ``ec_estimator``. In the ECO revision the top's
-files are named ``griffin_ec_eco`` (``griffin_ec_eco.lef``, ``griffin_ec_eco_slow.lib`` and
-so on), and ``constraints/griffin_ec_eco.func.sdc`` is added. The cell in both revisions'
-abstracts and models is ``griffin_ec``, so you read one revision at a time. The
-partitions' files are the same in both folders. ``make views-griffin_ec`` and ``make
-views-griffin_ec_eco`` write the top's abstract and models into ``build/griffin_ec`` and
-``build/griffin_ec_eco``.
+===================================== ===============================================
+item                                  clearance
+===================================== ===============================================
+SRAM macro halo, every level          2.0 um (no macro with a larger halo)
+core margin, every level              1.080 um from the outline
+partitions' supply connection         0.5 um round each partition, which keeps the top's
+                                      M6 straps clear of the partitions' edges
+plain channels between partitions     6.912 um, and 6.912 um from ``u_lane3`` to the east
+                                      edge (limit 12 um)
+north channel                         10.800 um (limit 12 um)
+west column                           50.112 um, with the three snapshot macros, not a
+                                      channel
+===================================== ===============================================
 
-The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
-The top's models read the partitions' models of the same corner. The models carry the
-block's clock tree, so a clock-to-output arc starts at the ``clk_core`` or ``cfg_clk`` pin
-and includes the tree's latency. They are written without the port driver of the
-functional SDC. They leave out the bounds that the functional SDC puts on paths between
-``clk_core`` and ``cfg_clk``, which can only make a model tighter than the block. The
-top's abstract blocks M1 to M7 over the whole outline, so the chip top reaches the
-signal pins from the block's edge and the supply straps from M8.
+Outside the block, keep your cells and wires on M1 to M7 off the whole outline, as the
+abstract's obstructions require.
 
-The functional SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
-counts the port budgets from the mean clock arrival at the port registers. The ECO
-revision's file reads ``constraints/griffin_ec.func.sdc``, so read the files from the
-hand-off folder. Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
-because every layout stage keys on that count and would run again with another.
+The ECO revision and its script
+-------------------------------
 
 The ECO revision comes with the script that turns the base revision's database into it,
 ``flow/eco_revision.tcl`` (``make eco_revision``). It reads the base revision's final
-database and parasitics and runs these steps:
+database (``build/griffin_ec/eco_timing.odb``) and parasitics
+(``build/griffin_ec/final.spef``), with the margins of ``flow/settings/griffin_ec_eco.tcl``
+(75 ps of setup and 20 ps of hold in its own timing), and runs these steps:
 
-1. On every front-end input path that misses setup at 509 ps with a 20 ps margin, it steps
-   the hold buffers down one size at a time, keeping 20 ps of hold slack.
+1. On every front-end input path that misses setup at 509 ps with that margin, it steps
+   the hold buffers down one size at a time, while the path keeps its hold margin.
 2. It moves the 129 residual pins to their ECO tracks and routes their nets again.
 3. On the residual output paths, now longer, it steps hold buffers down in the same way.
-4. Where a net still breaks a slew or load limit, or a path comes within 20 ps of its
-   budget, it repairs with new buffers and resized cells, with the registers and every
-   placed cell held in place, and routes the changed nets. It repeats this at most three
-   times.
+4. Where a net still breaks a slew or load limit, or a path comes within the margin of its
+   budget, it repairs with new buffers and resized cells, with every register held out
+   of the repair and every cell of the base revision locked in place while the new ones
+   are legalized, and routes the changed nets. It repeats this at most three times.
 
-The script stops with an error if the router leaves a violation or if more than 3% of the
-base revision's standard cells (292 of 9,748, taps and fill left out) are added or moved. No register is added, moved or
-resized, so the clock tree and the scan chains are the base revision's.
+In the run of commit 06c7058, step 1 stepped no buffer, because every input met 509 ps
+with the margin, and step 3 found no hold buffer on the 106 residual outputs that fell
+short of it. One repair round then took the worst setup slack from -131.1 ps to
++77.5 ps, adding 38 buffers and moving 5 output buffers. The script writes its counts to
+``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized" counts only the
+stepped hold buffers. Sign-off's frozen check counts every change against the base
+revision's DEF and found 129 resized cells in that run.
+
+The script stops with an error if the router leaves a violation, if a cell is removed,
+or if more than 3% of the base revision's standard cells (292 of 9,748, taps and fill left
+out) are added or moved. No register is added, moved or resized, so the clock tree and
+the scan chains are the base revision's.
+
+Running the script on a new base database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the base revision changes, rebuild the ECO revision from the new base as follows.
+Keep ``FLOW_THREADS`` at 8, the count that built the layouts, because every layout stage
+keys on it and would run again with another.
+
+1. Build the new base revision to its final database. ``make eco_timing-griffin_ec``
+   writes ``build/griffin_ec/eco_timing.odb`` and ``final.spef``, and ``make eco_revision``
+   also brings them up to date first.
+2. Run ``make eco_revision``. It writes ``build/griffin_ec_eco/final.def``, ``final.v``,
+   ``final.sdc``, ``final.spef`` and ``final.gds``, copies ``synth.v`` and
+   ``scan_chains.txt`` from the base, and logs each step as an ``eco:`` line in
+   ``build/griffin_ec_eco/logs/eco_revision.log``. The allowance follows from the new
+   base's cell count, and the log prints it first.
+3. Run ``make check-eco``. It holds the ECO revision to its pin tracks, the SLVT share,
+   509 ps on all 387 front-end ports, 30 ps at the port registers and the scan shift of
+   all 24 chains, with the partitions as they are.
+4. Run ``make signoff-griffin_ec_eco`` after the partitions' sign-off runs, because its
+   levels check reads their runs in ``build/signoff/``. Its frozen check compares ports, clock tree, logic and outline with
+   ``build/griffin_ec/final.def``.
+5. Write the views with ``make views-griffin_ec_eco`` and ``make handoff-eco``.
+
+Sign-off binds the locked 407 ps front-end entry ahead of any later one, so it does not
+hold the ECO revision's constraints to 509 ps. ``make check-eco`` does. ``make whatif`` times the base
+revision against the 509 ps budgets before you start.
+
+Views
+-----
+
+``make handoff`` and ``make handoff-eco`` copy each revision's GDS, LEF abstract, Liberty
+models at the slow, typical and fast corners (SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, FF at 0.77 V and 0 C), netlist, SPEF and functional SDC, for the top and both
+partitions, into ``build/handoff/base`` and ``build/handoff/eco``, with a ``MANIFEST.txt``
+that names the commit and lists the sha256 of every file. The partitions' files are the
+same in both folders. The ECO revision's SDC sources the base revision's, so read both
+from the folder's ``constraints/``.
