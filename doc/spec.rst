@@ -795,8 +795,9 @@ interface                              budget
 ====================================== ================================================
 front-end buses, in and out            407 ps (40%), 509 ps in the ECO revision
 configuration stream, in and out       1.8 ns on ``cfg_clk``
-scan ports                             40% of the chain's clock period in every mode
-                                       (4 ns in shift)
+scan ports                             40% of the chain's clock period in shift (4 ns),
+                                       in functional mode 50 ps on the ``clk_core``
+                                       chains and 1.6 ns on chain 23
 every port at the top                  driven by ``BUFx2_ASAP7_75t_R``, loaded with 5 fF
 partition ports (except clock, reset,  610 ps in and out (60% of the core period), 40%
 scan)                                  in shift
@@ -842,7 +843,7 @@ are stitched after synthesis, each level's flops split evenly over its chains.
 scan_in bits   chains    domain                         flops a chain
 ============== ========= ============================== ===========================
 [4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,887 to 1,888
-[19:16]        4         estimator, clk_core            1,469 to 1,470
+[19:16]        4         estimator, clk_core            1,475 to 1,476
 [22:20]        3         top, clk_core                  595 to 596
 [23]           1         top, cfg_clk                   151
 ============== ========= ============================== ===========================
