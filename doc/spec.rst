@@ -788,7 +788,8 @@ links, register bus and scan at the north edges.
 Timing budgets
 ~~~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the top's port registers.
+Port delays count from the mean clock arrival at the top's own registers of the port's
+clock (the SDC's reference is the register nearest that mean).
 
 ====================================== ================================================
 interface                              budget
