@@ -70,7 +70,8 @@ Pins
 
 The front-end pins are on M7 at the south edge, in the front end's pin order, one pin
 every sixth M7 track (0.384 um). Each pin is 0.032 um wide and reaches 0.070 um into the
-block from the edge. Within a bus, bit 0 is westmost and the valid follows bit 127.
+block from the edge. Within a bus, bit 0 is westmost and the valid follows bit 127,
+except in the ECO revision's residual group.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +101,8 @@ block from the edge. Within a bus, bit 0 is westmost and the valid follows bit 1
      - 129
      - tracks 3125 to 3893 (x = 200.016 to 249.168)
      - tracks 4375 to 5143 (x = 280.016 to 329.168)
-     - base: data [0] to [127], then the valid. ECO: [127:96] as [96] to [127], then
-       [95:64], [63:32] and [31:0] alike, then the valid
+     - base: data [0] to [127], then the valid. ECO: data [96] to [127], [64] to [95],
+       [32] to [63], [0] to [31], then the valid
 
 In the ECO revision the residual group starts exactly 1,250 tracks (80 um) further east.
 Its chains run 3, 2, 1, 0 from west to east, starting at tracks 4375, 4567, 4759 and 4951,
