@@ -26,10 +26,11 @@ CI_BENCH_STEPS := ci-bench
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
 include tools/flow.mk
+include tools/views.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  scan-shift xcheck check-clocks check-eco signoff whatif $(CI_STEPS)
+  scan-shift xcheck check-clocks check-eco check-views signoff whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -52,6 +53,7 @@ help:
 	@echo "make check-eco     the project's own checks of the ECO revision"
 	@echo "make handoff       copy the base revision's views of every level to build/handoff/base"
 	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
+	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
 
 # Design descriptions and configurations
 designs:
@@ -114,7 +116,7 @@ SIGNOFF_TOP_JOBS ?= 6
 # Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
 SIGNOFF_RECORD ?= --record
 FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec \
-  gds-griffin_ec eco_revision
+  gds-griffin_ec eco_revision views-griffin_ec views-griffin_ec_eco
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -130,7 +132,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire scan-shift xcheck check-clocks check-eco LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire scan-shift xcheck check-clocks check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
@@ -200,6 +202,32 @@ handoff-eco: $(HANDOFF_FILES_eco)
 
 .PHONY: handoff handoff-eco
 
+# Hand-off views against their layouts
+# Both revisions share the partitions, which are checked once. The top's timing models are compared on the
+# front-end buses, the configuration stream and the scan ports. The resets are left out, because the functional
+# SDC bounds them with set_max_delay, which a model's arcs do not carry.
+VIEW_NAMES := griffin_ec griffin_ec_eco ec_lane ec_estimator
+VIEW_TOP_PORTS := 'fe_*' 'cfg_in_*' 'cfg_out_*' 'scan_*'
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+check-views: $(foreach view,$(VIEW_NAMES),build/$(view)/$(view).lef build/$(view)/final.gds \
+  $(VIEW_CORNERS:%=build/$(view)/$(view)_%.lib) $(VIEW_CORNERS:%=$(VIEW_TIMING_DIR)/$(view)_%.txt))
+	@failed=0; \
+	for view in $(VIEW_NAMES); do \
+	  $(PYTHON) scripts/check_views.py lef --lef build/$$view/$$view.lef --def build/$$view/final.def \
+	    --top-metal $$(case $$view in griffin_ec*) echo 7;; *) echo 6;; esac) || failed=$$((failed + 1)); \
+	  for corner in $(VIEW_CORNERS); do \
+	    case $$view in griffin_ec*) set -- $(VIEW_TOP_PORTS);; *) set --;; esac; \
+	    $(PYTHON) scripts/check_views.py timing --lib build/$$view/$${view}_$$corner.lib \
+	      --measured $(VIEW_TIMING_DIR)/$${view}_$$corner.txt --ports "$$@" || failed=$$((failed + 1)); \
+	  done; \
+	  $(KLAYOUT_PYTHON) scripts/check_views.py gds --gds build/$$view/final.gds --def build/$$view/final.def \
+	    || failed=$$((failed + 1)); \
+	done; \
+	$(PYTHON) scripts/check_views.py eco-pins --base build/griffin_ec/griffin_ec.lef \
+	  --eco build/griffin_ec_eco/griffin_ec_eco.lef || failed=$$((failed + 1)); \
+	echo "check-views: $$failed of 21 checks failed"; test $$failed -eq 0
+
 # Each bad input must make its check fail with exit code 1 and name the planted fault.
 define expect_failure
 	@echo "expect failure: $(1)"
@@ -209,6 +237,7 @@ define expect_failure
 endef
 
 CASES := tests/cases/checks
+VIEW_CASES := tests/cases/views
 check-scripts:
 	@mkdir -p $(CI_DIR)
 	$(call expect_failure,lane floorplan,$(PYTHON) scripts/check_floorplan.py ec_lane --def $(CASES)/lane_bad.def \
@@ -235,6 +264,18 @@ check-scripts:
 	$(call expect_failure,clock arrivals,$(PYTHON) scripts/check_clocks.py griffin_ec \
 	  --arrivals griffin_ec=$(CASES)/clocks_bad_arrivals.txt --def $(CASES)/clocks_bad_top.def \
 	  --lef $(CASES)/clocks_bad_blocks.lef,"port registers FAILED" "u_est to u_lane2 FAILED" "north edge FAILED")
+	$(call expect_failure,abstract against its layout,$(PYTHON) scripts/check_views.py lef --lef $(VIEW_CASES)/case_bad.lef \
+	  --def $(VIEW_CASES)/case.def --top-metal 6,"abstract size" "pin data_out is" "obstruction on M2" "routes on M3")
+	$(call expect_failure,ECO residual pins,$(PYTHON) scripts/check_views.py eco-pins --base $(VIEW_CASES)/residual_base.lef \
+	  --eco $(VIEW_CASES)/residual_eco_bad.lef,"fe_res_data\[32\] is at" "fe_ref_data\[5\] moved")
+	$(call expect_failure,timing model against its layout,$(PYTHON) scripts/check_views.py timing --lib $(VIEW_CASES)/case_bad.lib \
+	  --measured $(VIEW_CASES)/case_measured.txt,"data_in clk setup: model -123.00" "data_out clk output_max" \
+	  "hold is timed in the layout")
+	$(call expect_failure,timing report that ends early,$(PYTHON) scripts/check_views.py timing \
+	  --lib $(VIEW_CASES)/case_good.lib --measured $(VIEW_CASES)/case_measured_short.txt,"ends early")
+	@$(KLAYOUT_PYTHON) $(VIEW_CASES)/make_cases.py --gds $(CI_DIR)/views_case_bad.gds
+	$(call expect_failure,GDS against its layout,$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CI_DIR)/views_case_bad.gds \
+	  --def $(VIEW_CASES)/case.def,"top cell is views_case_old" "GDS extent" "label data_out")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
