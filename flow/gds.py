@@ -62,5 +62,9 @@ unexpected = [name for name in empty if not name.startswith("fakeram")]
 if unexpected:
     raise SystemExit("gds: cells without layout besides the SRAMs: %s" % " ".join(unexpected[:12]))
 
-layout.write(gds_out)
+# Write the cells' and the library's dates as zero, so that two streams of one layout are equal byte for byte.
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(gds_out)
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print("gds: wrote %s" % gds_out)
