@@ -30,7 +30,7 @@ include tools/views.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  scan-shift xcheck check-clocks check-eco check-views signoff whatif $(CI_STEPS)
+  scan-shift xcheck check-clocks check-eco check-views release-built release-views signoff whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -54,6 +54,7 @@ help:
 	@echo "make handoff       copy the base revision's views of every level to build/handoff/base"
 	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
 	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
+	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
 
 # Design descriptions and configurations
 designs:
@@ -116,7 +117,7 @@ SIGNOFF_TOP_JOBS ?= 6
 # Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
 SIGNOFF_RECORD ?= --record
 FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec \
-  gds-griffin_ec eco_revision views-griffin_ec views-griffin_ec_eco
+  gds-griffin_ec eco_revision views-griffin_ec views-griffin_ec_eco release-built
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -166,39 +167,49 @@ whatif:
 
 # Hand-off
 # A revision's folder holds the GDS, abstract, timing views, netlist and parasitics of the top and both partitions,
-# their functional constraints under constraints/, where the ECO revision's SDC looks for the base one, and a
-# manifest. The ECO revision is copied on request only, because its layout comes from a run of its own.
+# their functional and views constraints under constraints/, where the ECO revision's SDC looks for the base one, and
+# a manifest. The ECO revision's folder also holds the ECO script with every file it sources from the repository,
+# under eco_script/ at their repository paths. The ECO revision is copied on request only, because its layout comes
+# from a run of its own.
 HANDOFF_DIR := build/handoff
-HANDOFF_SDC := $(LEVELS:%=constraints/%.func.sdc)
+HANDOFF_SDC := $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).views.sdc)
+ECO_SCRIPT_FILES := flow/eco_revision.tcl flow/open.tcl flow/record.tcl flow/settings/griffin_ec.tcl \
+  flow/settings/griffin_ec_eco.tcl flow/settings/outline.tcl tools/layout_hooks.tcl constraints/griffin_ec_eco.flow.sdc \
+  constraints/griffin_ec_eco.func.sdc constraints/griffin_ec.func.sdc
 
-# final views in the build folder $(1), named after it
-handoff_views = build/$(1)/final.gds build/$(1)/$(1).lef $(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib) build/$(1)/final.v \
-  build/$(1)/final.spef
+# final views in the build folder $(1), named after it, with the abstract and timing models of revision $(2) as
+# released
+handoff_views = build/$(1)/final.gds build/release/$(2)/$(1).lef $(VIEW_CORNERS:%=build/release/$(2)/$(1)_%.lib) \
+  build/$(1)/final.v build/$(1)/final.spef
 
-HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level))) $(HANDOFF_SDC)
-HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level))) $(HANDOFF_SDC) \
-  constraints/griffin_ec_eco.func.sdc
+HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level),base)) $(HANDOFF_SDC)
+HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level),eco)) $(HANDOFF_SDC) \
+  constraints/griffin_ec_eco.func.sdc constraints/griffin_ec_eco.views.sdc
 
-# Copy the views into folder $(1), each final.* under its level's name, then list every file with its sha256.
+# Copy the views of revision $(1) into its folder, each final.* under its level's name, and the repository files $(2)
+# at their paths under eco_script/, then list every file with its sha256 under the commit checked out, with which make
+# has just brought the build folder up to date. A tree with local changes is named so in the manifest.
 define copy_handoff
-	@echo "hand-off to $(1)"
-	@rm -rf $(1); mkdir -p $(1)/constraints
-	@for file in $(filter build/%,$^); do \
+	@echo "hand-off to $(HANDOFF_DIR)/$(1)"
+	@rm -rf $(HANDOFF_DIR)/$(1); mkdir -p $(HANDOFF_DIR)/$(1)/constraints
+	@for file in $(filter build/%,$(HANDOFF_FILES_$(1))); do \
 	  level=$$(basename $$(dirname $$file)); name=$$(basename $$file); \
 	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
-	  cp $$file $(1)/$$name; \
+	  cp $$file $(HANDOFF_DIR)/$(1)/$$name; \
 	done
-	@cp $(filter constraints/%,$^) $(1)/constraints/
+	@cp $(filter constraints/%,$(HANDOFF_FILES_$(1))) $(HANDOFF_DIR)/$(1)/constraints/
+	@for file in $(2); do mkdir -p $(HANDOFF_DIR)/$(1)/eco_script/$$(dirname $$file); cp $$file $(HANDOFF_DIR)/$(1)/eco_script/$$file; done
 	@commit=$$(git rev-parse HEAD); [ -z "$$(git status --porcelain)" ] || commit="$$commit with local changes"; \
-	( echo "commit $$commit"; cd $(1) && sha256sum *.gds *.lef *.lib *.v *.spef constraints/*.sdc ) > $(1)/MANIFEST.txt
-	@cat $(1)/MANIFEST.txt
+	( echo "commit $$commit"; echo "revision $(1)"; echo "flow threads $(FLOW_THREADS)"; cd $(HANDOFF_DIR)/$(1) && \
+	  find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum ) > $(HANDOFF_DIR)/$(1)/MANIFEST.txt
+	@cat $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 endef
 
 handoff: $(HANDOFF_FILES_base)
-	$(call copy_handoff,$(HANDOFF_DIR)/base)
+	$(call copy_handoff,base)
 
-handoff-eco: $(HANDOFF_FILES_eco)
-	$(call copy_handoff,$(HANDOFF_DIR)/eco)
+handoff-eco: $(HANDOFF_FILES_eco) $(ECO_SCRIPT_FILES)
+	$(call copy_handoff,eco,$(ECO_SCRIPT_FILES))
 
 .PHONY: handoff handoff-eco
 
@@ -227,6 +238,30 @@ check-views: $(foreach view,$(VIEW_NAMES),build/$(view)/$(view).lef build/$(view
 	$(PYTHON) scripts/check_views.py eco-pins --base build/griffin_ec/griffin_ec.lef \
 	  --eco build/griffin_ec_eco/griffin_ec_eco.lef || failed=$$((failed + 1)); \
 	echo "check-views: $$failed of 21 checks failed"; test $$failed -eq 0
+
+# Abstracts and timing models of both revisions as released. Each is the flow's view without its first line, the
+# writer's stamp, which names the tool. release/ holds the committed copies, which sign-off's rebuilt check holds
+# equal to these.
+RELEASE_BUILT := build/release
+RELEASE_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(level).lef $(VIEW_CORNERS:%=$(level)_%.lib))
+RELEASE_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(level).lef $(VIEW_CORNERS:%=$(level)_%.lib))
+release_level = $(firstword $(subst _slow.lib,,$(subst _typical.lib,,$(subst _fast.lib,,$(subst .lef,,$(1))))))
+
+define release_rule
+$(RELEASE_BUILT)/$(1)/$(2): build/$(call release_level,$(2))/$(2)
+	@mkdir -p $$(@D)
+	sed '1{/generated-by:/d}' $$< > $$@
+endef
+
+$(foreach file,$(RELEASE_FILES_base),$(eval $(call release_rule,base,$(file))))
+$(foreach file,$(RELEASE_FILES_eco),$(eval $(call release_rule,eco,$(file))))
+
+release-built: $(RELEASE_FILES_base:%=$(RELEASE_BUILT)/base/%) $(RELEASE_FILES_eco:%=$(RELEASE_BUILT)/eco/%)
+
+release-views: release-built
+	@rm -rf release/base release/eco; mkdir -p release/base release/eco
+	cp $(RELEASE_FILES_base:%=$(RELEASE_BUILT)/base/%) release/base/
+	cp $(RELEASE_FILES_eco:%=$(RELEASE_BUILT)/eco/%) release/eco/
 
 # Each bad input must make its check fail with exit code 1 and name the planted fault.
 define expect_failure

@@ -66,3 +66,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# Released views of both revisions, from make release-views
+[[rebuilt]]
+committed = "release/base/ec_estimator*"
+built = "build/release/base/ec_estimator*"
+
+[[rebuilt]]
+committed = "release/eco/ec_estimator*"
+built = "build/release/eco/ec_estimator*"

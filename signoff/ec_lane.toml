@@ -72,3 +72,12 @@ reason = "the lane's only writable registers are CONTROL (bit 0) and CORR_INDEX 
 
 [power]
 workload = "test=workload"
+
+# Released views of both revisions, from make release-views
+[[rebuilt]]
+committed = "release/base/ec_lane*"
+built = "build/release/base/ec_lane*"
+
+[[rebuilt]]
+committed = "release/eco/ec_lane*"
+built = "build/release/eco/ec_lane*"

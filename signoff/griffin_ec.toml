@@ -21,3 +21,7 @@ sdc = ["$func_sdc"]
 name = "shift"
 sdc = ["constraints/griffin_ec.shift.sdc"]
 
+# Released views of the base revision, from make release-views
+[[rebuilt]]
+committed = "release/base/griffin_ec*"
+built = "build/release/base/griffin_ec*"

@@ -34,3 +34,8 @@ keep = ["ports", "clock_tree", "logic", "outline"]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 292
+
+# Released views of the ECO revision, from make release-views
+[[rebuilt]]
+committed = "release/eco/griffin_ec_eco*"
+built = "build/release/eco/griffin_ec_eco*"
