@@ -119,7 +119,20 @@ typical and fast corners, a netlist, SPEF and the SDC of the functional mode, fo
 and for both partitions. ``make handoff`` copies the base revision's files into
 ``build/handoff/base``, and ``make handoff-eco`` copies the ECO revision's into
 ``build/handoff/eco``. Both targets first bring the layouts and views up to date. Each
-folder holds a ``MANIFEST.txt`` with the commit that built it and the sha256 of every file.
+folder holds a ``MANIFEST.txt`` that names the commit, the revision and the layout thread
+count, and lists every file in the folder with its sha256. A commit followed by "with
+local changes" means that the tree was not clean, and such a folder must not be released.
+
+The abstracts and timing models are also committed, in ``release/base`` and
+``release/eco`` (``make release-views``), and sign-off holds them equal to the ones the
+flow builds. The hand-off folders take these same files, so their sha256 in the manifest
+equals that of the committed copy. The GDS is written without dates, so two streams of
+one layout are equal byte for byte and a manifest can be compared between rebuilds.
+
+``make check-views`` holds the views to the layouts they came from: each abstract to its
+final DEF, the ECO revision's residual pins to the base revision's, each timing model to
+the router's own timing of the routed level at the same corner, and each GDS to its DEF.
+The checks and their tolerances are listed in ``scripts/README.rst``.
 
 =============== ======================================= ========================================
 view            file in the hand-off folder             written from
@@ -132,12 +145,14 @@ timing models   ``LEVEL_slow.lib``,                     the final database and i
                 ``LEVEL_fast.lib``
 netlist         ``LEVEL.v``                             the final database
 parasitics      ``LEVEL.spef``                          the final database
-constraints     ``constraints/LEVEL.func.sdc``          the repository's ``constraints/``
+constraints     ``constraints/LEVEL.func.sdc``,         the repository's ``constraints/``
+                ``constraints/LEVEL.views.sdc``
 =============== ======================================= ========================================
 
 LEVEL is ``griffin_ec``, ``ec_lane`` or ``ec_estimator``. In the ECO revision the top's
 files are named ``griffin_ec_eco`` (``griffin_ec_eco.lef``, ``griffin_ec_eco_slow.lib`` and
-so on), and ``constraints/griffin_ec_eco.func.sdc`` is added. The cell in both revisions'
+so on), and ``constraints/griffin_ec_eco.func.sdc`` and ``constraints/griffin_ec_eco.views.sdc``
+are added. The cell in both revisions'
 abstracts and models is ``griffin_ec``, so you read one revision at a time. The
 partitions' files are the same in both folders. ``make views-griffin_ec`` and ``make
 views-griffin_ec_eco`` write the top's abstract and models into ``build/griffin_ec`` and
@@ -147,7 +162,15 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V 
 The top's models read the partitions' models of the same corner. The models carry the
 block's clock tree, so a clock-to-output arc starts at the ``clk_core`` or ``cfg_clk`` pin
 and includes the tree's latency. They are written without the port driver of the
-functional SDC. They leave out the bounds that the functional SDC puts on paths between
+functional SDC. Their setup and hold arcs include the block's 5% OCV, while their
+clock-to-output arcs do not, so the chip top's own derate applies to those. No arc
+includes clock uncertainty, which the chip top's constraints add. An output pin's
+capacitance in a model stands for the block's own wire to the pin, and the chip top's
+timer adds it to the load it sees. It is at most 3.7 fF in the partitions (the
+estimator's ``scan_out[0]``) and 0.23 fF at the base revision's top, but 5.8 to 27.0 fF
+on the ECO revision's residual outputs, whose drivers stay where they were while their
+pins moved. The
+models leave out the bounds that the functional SDC puts on paths between
 ``clk_core`` and ``cfg_clk``, which can only make a model tighter than the block. The
 top's abstract blocks M1 to M7 over the whole outline, so the chip top reaches the
 signal pins from the block's edge and the supply straps from M8.
@@ -159,14 +182,18 @@ hand-off folder. Run ``make handoff`` with the ``FLOW_THREADS`` that built the l
 because every layout stage keys on that count and would run again with another.
 
 The ECO revision comes with the script that turns the base revision's database into it,
-``flow/eco_revision.tcl`` (``make eco_revision``). It reads the base revision's final
+``flow/eco_revision.tcl`` (``make eco_revision``). The ECO folder holds it under
+``eco_script/``, with every repository file that it sources or reads at the same relative
+path: ``flow/open.tcl``, ``flow/record.tcl``, the settings of both revisions and of the
+outline, the layout hooks and the ECO revision's flow SDC with the functional files it
+sources. The platform's own files are not copied. It reads the base revision's final
 database and parasitics and runs these steps:
 
-1. On every front-end input path that misses setup at 509 ps with a 20 ps margin, it steps
+1. On every front-end input path that misses setup at 509 ps with a 75 ps margin, it steps
    the hold buffers down one size at a time, keeping 20 ps of hold slack.
 2. It moves the 129 residual pins to their ECO tracks and routes their nets again.
 3. On the residual output paths, now longer, it steps hold buffers down in the same way.
-4. Where a net still breaks a slew or load limit, or a path comes within 20 ps of its
+4. Where a net still breaks a slew or load limit, or a path comes within 75 ps of its
    budget, it repairs with new buffers and resized cells, with the registers and every
    placed cell held in place, and routes the changed nets. It repeats this at most three
    times.

@@ -76,3 +76,5 @@ Records
   budgets.
 * ``11_two_correlators.rst``: the design at two correlators against four, level by
   level.
+* ``12_handoff_views.rst``: the hand-off views held to their layouts, the models' OCV and
+  pin capacitance, repeatable GDS streams and the committed views.
