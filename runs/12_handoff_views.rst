@@ -59,7 +59,9 @@ difference lay in the date fields of the library header (BGNLIB) and of the 302 
 headers (BGNSTR), which KLayout fills with the time of writing. Cell order and every
 other record were equal, as were all records of the signed-off build's streams against
 the new ones (6,845,905 records in the lane, 16,199,892 in the top). ``flow/gds.py`` now
-writes the dates as zero.
+writes the dates as zero. Sign-off read the new lane stream without complaint
+(``signoff run signoff/ec_lane.toml --only drc,lvs``: lvs 7 of 7 and drc 3 of 3 items
+passed). The top's and the ECO revision's streams were not put through drc and lvs.
 
 =========================== ======================= =======================
 stream                      before                  after
