@@ -26,10 +26,11 @@ CI_BENCH_STEPS := ci-bench
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
 include tools/flow.mk
+include tools/views.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  scan-shift xcheck check-clocks check-eco signoff whatif $(CI_STEPS)
+  scan-shift xcheck check-clocks check-eco check-views release-built release-views signoff whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -52,6 +53,8 @@ help:
 	@echo "make check-eco     the project's own checks of the ECO revision"
 	@echo "make handoff       copy the base revision's views of every level to build/handoff/base"
 	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
+	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
+	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
 
 # Design descriptions and configurations
 designs:
@@ -114,7 +117,7 @@ SIGNOFF_TOP_JOBS ?= 6
 # Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
 SIGNOFF_RECORD ?= --record
 FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec \
-  gds-griffin_ec eco_revision
+  gds-griffin_ec eco_revision views-griffin_ec views-griffin_ec_eco release-built
 
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
@@ -130,7 +133,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire scan-shift xcheck check-clocks check-eco LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire scan-shift xcheck check-clocks check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
@@ -164,41 +167,101 @@ whatif:
 
 # Hand-off
 # A revision's folder holds the GDS, abstract, timing views, netlist and parasitics of the top and both partitions,
-# their functional constraints under constraints/, where the ECO revision's SDC looks for the base one, and a
-# manifest. The ECO revision is copied on request only, because its layout comes from a run of its own.
+# their functional and views constraints under constraints/, where the ECO revision's SDC looks for the base one, and
+# a manifest. The ECO revision's folder also holds the ECO script with every file it sources from the repository,
+# under eco_script/ at their repository paths. The ECO revision is copied on request only, because its layout comes
+# from a run of its own.
 HANDOFF_DIR := build/handoff
-HANDOFF_SDC := $(LEVELS:%=constraints/%.func.sdc)
+HANDOFF_SDC := $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).views.sdc)
+ECO_SCRIPT_FILES := flow/eco_revision.tcl flow/open.tcl flow/record.tcl flow/settings/griffin_ec.tcl \
+  flow/settings/griffin_ec_eco.tcl flow/settings/outline.tcl tools/layout_hooks.tcl constraints/griffin_ec_eco.flow.sdc \
+  constraints/griffin_ec_eco.func.sdc constraints/griffin_ec.func.sdc
 
-# final views in the build folder $(1), named after it
-handoff_views = build/$(1)/final.gds build/$(1)/$(1).lef $(VIEW_CORNERS:%=build/$(1)/$(1)_%.lib) build/$(1)/final.v \
-  build/$(1)/final.spef
+# final views in the build folder $(1), named after it, with the abstract and timing models of revision $(2) as
+# released
+handoff_views = build/$(1)/final.gds build/release/$(2)/$(1).lef $(VIEW_CORNERS:%=build/release/$(2)/$(1)_%.lib) \
+  build/$(1)/final.v build/$(1)/final.spef
 
-HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level))) $(HANDOFF_SDC)
-HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level))) $(HANDOFF_SDC) \
-  constraints/griffin_ec_eco.func.sdc
+HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level),base)) $(HANDOFF_SDC)
+HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level),eco)) $(HANDOFF_SDC) \
+  constraints/griffin_ec_eco.func.sdc constraints/griffin_ec_eco.views.sdc
 
-# Copy the views into folder $(1), each final.* under its level's name, then list every file with its sha256.
+# Copy the views of revision $(1) into its folder, each final.* under its level's name, and the repository files $(2)
+# at their paths under eco_script/, then list every file with its sha256 under the commit checked out, with which make
+# has just brought the build folder up to date. A tree with local changes is named so in the manifest.
 define copy_handoff
-	@echo "hand-off to $(1)"
-	@rm -rf $(1); mkdir -p $(1)/constraints
-	@for file in $(filter build/%,$^); do \
+	@echo "hand-off to $(HANDOFF_DIR)/$(1)"
+	@rm -rf $(HANDOFF_DIR)/$(1); mkdir -p $(HANDOFF_DIR)/$(1)/constraints
+	@for file in $(filter build/%,$(HANDOFF_FILES_$(1))); do \
 	  level=$$(basename $$(dirname $$file)); name=$$(basename $$file); \
 	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
-	  cp $$file $(1)/$$name; \
+	  cp $$file $(HANDOFF_DIR)/$(1)/$$name; \
 	done
-	@cp $(filter constraints/%,$^) $(1)/constraints/
+	@cp $(filter constraints/%,$(HANDOFF_FILES_$(1))) $(HANDOFF_DIR)/$(1)/constraints/
+	@for file in $(2); do mkdir -p $(HANDOFF_DIR)/$(1)/eco_script/$$(dirname $$file); cp $$file $(HANDOFF_DIR)/$(1)/eco_script/$$file; done
 	@commit=$$(git rev-parse HEAD); [ -z "$$(git status --porcelain)" ] || commit="$$commit with local changes"; \
-	( echo "commit $$commit"; cd $(1) && sha256sum *.gds *.lef *.lib *.v *.spef constraints/*.sdc ) > $(1)/MANIFEST.txt
-	@cat $(1)/MANIFEST.txt
+	( echo "commit $$commit"; echo "revision $(1)"; echo "flow threads $(FLOW_THREADS)"; cd $(HANDOFF_DIR)/$(1) && \
+	  find . -type f ! -name MANIFEST.txt | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum ) > $(HANDOFF_DIR)/$(1)/MANIFEST.txt
+	@cat $(HANDOFF_DIR)/$(1)/MANIFEST.txt
 endef
 
 handoff: $(HANDOFF_FILES_base)
-	$(call copy_handoff,$(HANDOFF_DIR)/base)
+	$(call copy_handoff,base)
 
-handoff-eco: $(HANDOFF_FILES_eco)
-	$(call copy_handoff,$(HANDOFF_DIR)/eco)
+handoff-eco: $(HANDOFF_FILES_eco) $(ECO_SCRIPT_FILES)
+	$(call copy_handoff,eco,$(ECO_SCRIPT_FILES))
 
 .PHONY: handoff handoff-eco
+
+# Hand-off views against their layouts
+# Both revisions share the partitions, which are checked once. The top's timing models are compared on the
+# front-end buses, the configuration stream and the scan ports. The resets are left out, because the functional
+# SDC bounds them with set_max_delay, which a model's arcs do not carry.
+VIEW_NAMES := griffin_ec griffin_ec_eco ec_lane ec_estimator
+VIEW_TOP_PORTS := 'fe_*' 'cfg_in_*' 'cfg_out_*' 'scan_*'
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+check-views: $(foreach view,$(VIEW_NAMES),build/$(view)/$(view).lef build/$(view)/final.gds \
+  $(VIEW_CORNERS:%=build/$(view)/$(view)_%.lib) $(VIEW_CORNERS:%=$(VIEW_TIMING_DIR)/$(view)_%.txt))
+	@failed=0; \
+	for view in $(VIEW_NAMES); do \
+	  $(PYTHON) scripts/check_views.py lef --lef build/$$view/$$view.lef --def build/$$view/final.def \
+	    --top-metal $$(case $$view in griffin_ec*) echo 7;; *) echo 6;; esac) || failed=$$((failed + 1)); \
+	  for corner in $(VIEW_CORNERS); do \
+	    case $$view in griffin_ec*) set -- $(VIEW_TOP_PORTS);; *) set --;; esac; \
+	    $(PYTHON) scripts/check_views.py timing --lib build/$$view/$${view}_$$corner.lib \
+	      --measured $(VIEW_TIMING_DIR)/$${view}_$$corner.txt --ports "$$@" || failed=$$((failed + 1)); \
+	  done; \
+	  $(KLAYOUT_PYTHON) scripts/check_views.py gds --gds build/$$view/final.gds --def build/$$view/final.def \
+	    || failed=$$((failed + 1)); \
+	done; \
+	$(PYTHON) scripts/check_views.py eco-pins --base build/griffin_ec/griffin_ec.lef \
+	  --eco build/griffin_ec_eco/griffin_ec_eco.lef || failed=$$((failed + 1)); \
+	echo "check-views: $$failed of 21 checks failed"; test $$failed -eq 0
+
+# Abstracts and timing models of both revisions as released. Each is the flow's view without its first line, the
+# writer's stamp, which names the tool. release/ holds the committed copies, which sign-off's rebuilt check holds
+# equal to these.
+RELEASE_BUILT := build/release
+RELEASE_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(level).lef $(VIEW_CORNERS:%=$(level)_%.lib))
+RELEASE_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(level).lef $(VIEW_CORNERS:%=$(level)_%.lib))
+release_level = $(firstword $(subst _slow.lib,,$(subst _typical.lib,,$(subst _fast.lib,,$(subst .lef,,$(1))))))
+
+define release_rule
+$(RELEASE_BUILT)/$(1)/$(2): build/$(call release_level,$(2))/$(2)
+	@mkdir -p $$(@D)
+	sed '1{/generated-by:/d}' $$< > $$@
+endef
+
+$(foreach file,$(RELEASE_FILES_base),$(eval $(call release_rule,base,$(file))))
+$(foreach file,$(RELEASE_FILES_eco),$(eval $(call release_rule,eco,$(file))))
+
+release-built: $(RELEASE_FILES_base:%=$(RELEASE_BUILT)/base/%) $(RELEASE_FILES_eco:%=$(RELEASE_BUILT)/eco/%)
+
+release-views: release-built
+	@rm -rf release/base release/eco; mkdir -p release/base release/eco
+	cp $(RELEASE_FILES_base:%=$(RELEASE_BUILT)/base/%) release/base/
+	cp $(RELEASE_FILES_eco:%=$(RELEASE_BUILT)/eco/%) release/eco/
 
 # Each bad input must make its check fail with exit code 1 and name the planted fault.
 define expect_failure
@@ -209,6 +272,7 @@ define expect_failure
 endef
 
 CASES := tests/cases/checks
+VIEW_CASES := tests/cases/views
 check-scripts:
 	@mkdir -p $(CI_DIR)
 	$(call expect_failure,lane floorplan,$(PYTHON) scripts/check_floorplan.py ec_lane --def $(CASES)/lane_bad.def \
@@ -235,6 +299,18 @@ check-scripts:
 	$(call expect_failure,clock arrivals,$(PYTHON) scripts/check_clocks.py griffin_ec \
 	  --arrivals griffin_ec=$(CASES)/clocks_bad_arrivals.txt --def $(CASES)/clocks_bad_top.def \
 	  --lef $(CASES)/clocks_bad_blocks.lef,"port registers FAILED" "u_est to u_lane2 FAILED" "north edge FAILED")
+	$(call expect_failure,abstract against its layout,$(PYTHON) scripts/check_views.py lef --lef $(VIEW_CASES)/case_bad.lef \
+	  --def $(VIEW_CASES)/case.def --top-metal 6,"abstract size" "pin data_out is" "obstruction on M2" "routes on M3")
+	$(call expect_failure,ECO residual pins,$(PYTHON) scripts/check_views.py eco-pins --base $(VIEW_CASES)/residual_base.lef \
+	  --eco $(VIEW_CASES)/residual_eco_bad.lef,"fe_res_data\[32\] is at" "fe_ref_data\[5\] moved")
+	$(call expect_failure,timing model against its layout,$(PYTHON) scripts/check_views.py timing --lib $(VIEW_CASES)/case_bad.lib \
+	  --measured $(VIEW_CASES)/case_measured.txt,"data_in clk setup: model -123.00" "data_out clk output_max" \
+	  "hold is timed in the layout")
+	$(call expect_failure,timing report that ends early,$(PYTHON) scripts/check_views.py timing \
+	  --lib $(VIEW_CASES)/case_good.lib --measured $(VIEW_CASES)/case_measured_short.txt,"ends early")
+	@$(KLAYOUT_PYTHON) $(VIEW_CASES)/make_cases.py --gds $(CI_DIR)/views_case_bad.gds
+	$(call expect_failure,GDS against its layout,$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CI_DIR)/views_case_bad.gds \
+	  --def $(VIEW_CASES)/case.def,"top cell is views_case_old" "GDS extent" "label data_out")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
