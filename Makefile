@@ -29,7 +29,7 @@ include tools/flow.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  scan-shift xcheck check-clocks check-eco signoff whatif $(CI_STEPS)
+  track-commands scan-shift xcheck check-clocks check-eco signoff whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -42,6 +42,7 @@ help:
 	@echo "make muted-tracking run the long tracking test with a muted transmitter"
 	@echo "make narrowband-tracking run the long tracking test with a tone on one reference"
 	@echo "make reacquire  run the pursuit case after the muted case"
+	@echo "make track-commands hold the RLS interval beside a load, a pass and a 16-tap acquisition"
 	@echo "make scan-shift shift through every chain of the final layouts"
 	@echo "make xcheck     check that no control output is unknown after reset"
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
@@ -94,6 +95,9 @@ narrowband-tracking:
 reacquire:
 	tests/bench/run_reacquire.sh
 
+track-commands:
+	PYTHON=$(PYTHON) tests/bench/run_track_commands.sh
+
 # Scan shift through every chain of the final layouts
 scan-shift:
 	$(PYTHON) tests/scan/run.py
@@ -130,7 +134,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire scan-shift xcheck check-clocks check-eco LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire track-commands scan-shift xcheck check-clocks check-eco LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
@@ -228,6 +232,11 @@ check-scripts:
 	  $(CASES)/acquisition_n2_over.log,"over the formula's worst case")
 	$(call expect_failure,acquisition at two correlators off the formula,$(PYTHON) scripts/check_acquisition.py \
 	  $(CASES)/acquisition_n2_drift.log,"+1.99% from ACQ_CYCLES" "+1.61% from ACQ_CYCLES")
+	$(call expect_failure,RLS interval beside commands over the limit,$(PYTHON) scripts/check_intervals.py \
+	  $(CASES)/intervals_over.log,"FAIL.*rls_acq16_cycles")
+	$(call expect_failure,RLS interval beside commands unreadable,$(PYTHON) scripts/check_intervals.py \
+	  $(CASES)/intervals_unparsed.log,"FAIL.*rls_load_cycles N" \
+	  "FAIL.*rls_pass_cycles N")
 	$(call expect_failure,scan shift,$(PYTHON) tests/scan/run.py ec_lane --layouts $(CASES)/scan_bad \
 	  --build build/checks/scan_bad,"chain 1 FAILED" "fits 2 flops")
 	$(call expect_failure,four-state reset,env XCHECK_DIR=build/checks/xcheck_bad tests/xcheck/run.sh \

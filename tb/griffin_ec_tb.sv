@@ -1683,6 +1683,104 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
+  // tracking beside commands
+
+  // Track chains 0 to 2 with sixteen taps each while chain 3 runs one command, and return the longest interval
+  // of the tracked chains, from the commit spacing and RLS_MAX_INTERVAL. TRACK_EN rises here, which clears
+  // RLS_MAX_INTERVAL, so each command gets its own figure.
+  localparam logic [3:0] BESIDE_TRACKED = 4'b0111;
+  localparam logic [3:0] BESIDE_COMMANDED = 4'b1000;
+
+  task automatic track_beside(input int command_bit, input longint limit, output longint interval);
+    logic [31:0] status;
+    logic [31:0] word;
+    longint sent_cycle;
+    start_tracking(BESIDE_TRACKED);
+    track_updates(2, 40000);
+
+    // Start the command with the tracked chains in TRACK_MASK, then leave chain 3 out of tracking after it.
+    sent_cycle = cycle;
+    host.write_ok(EST_CONTROL, (32'(BESIDE_TRACKED) << 8) | (32'(BESIDE_COMMANDED) << 4) |
+                               (32'd1 << CTRL_TRACK_EN) | (32'd1 << command_bit));
+    host.write_ok(EST_CONTROL, (32'(BESIDE_TRACKED) << 8) | (32'd1 << CTRL_TRACK_EN));
+    host.read_ok(EST_CONTROL, word);
+    check(word == ((32'(BESIDE_TRACKED) << 8) | (32'd1 << CTRL_TRACK_EN)), $sformatf("CONTROL reads %08h", word));
+
+    // Poll the tracked lanes' commits until the command ends, then take three more updates a chain.
+    status = 32'h1;
+    while (status[STAT_BUSY] !== 1'b0 && cycle - sent_cycle < limit) begin
+      poll_commits();
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_BUSY] === 1'b0, $sformatf("the command on chain 3 did not end within %0d cycles", limit));
+    check(status[STAT_ERROR] === 1'b0, $sformatf("estimator STATUS shows an error (%08h)", status));
+    $display("bench: command bit %0d on chain 3 took %0d cycles beside chains %b", command_bit, cycle - sent_cycle,
+             BESIDE_TRACKED);
+    track_updates(3, 40000);
+    stop_tracking(interval);
+    check(interval <= RLS_INTERVAL_LIMIT, $sformatf("RLS interval %0d cycles beside command bit %0d, more than %0d",
+                                                    interval, command_bit, RLS_INTERVAL_LIMIT));
+  endtask
+
+  // Track chains 0 to 2 through a load, a pass and a sixteen-tap acquisition of chain 3. The acquisition case
+  // finds sixteen taps on every chain, so its last iteration borders the sixteenth atom, the longest step.
+  task automatic test_track_commands();
+    tap_set_t tracked_taps [CHAINS];
+    tap_set_t taps;
+    logic [31:0] status;
+    logic [31:0] word;
+    longint interval;
+    if (!open_case("tracking")) begin
+      return;
+    end
+    tracked_taps = case_taps;
+    if (!open_case("acquisition")) begin
+      return;
+    end
+    program_case();
+    start_case();
+    load_taps(tracked_taps, BESIDE_TRACKED);
+    frontend.compare = 0;
+
+    // a load of sixteen taps, whose write-back is the longest a load has
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      host.write_ok(EST_TAP + 12'(48 + slot), tap_word(tracked_taps[3][slot]));
+      host.write_ok(EST_TAP_I + 12'(48 + slot), tap_i_word(tracked_taps[3][slot]));
+      host.write_ok(EST_TAP_Q + 12'(48 + slot), tap_q_word(tracked_taps[3][slot]));
+    end
+    track_beside(CTRL_LOAD_TAPS, 40000, interval);
+    check_lane_bank(3, tracked_taps[3]);
+    figure("rls_load_cycles", interval);
+
+    // a correlation pass
+    track_beside(CTRL_START_PASS, pass_scaled(400000), interval);
+    host.read_ok(EST_PASS_CYCLES, word);
+    check(word == pass_cycles_expected(ec_pkg::NUM_CORRELATORS),
+          $sformatf("PASS_CYCLES is %0d beside tracking, expected %0d", word,
+                    pass_cycles_expected(ec_pkg::NUM_CORRELATORS)));
+    figure("rls_pass_cycles", interval);
+
+    // the acquisition, with chain 3 checked against the model case
+    track_beside(CTRL_START_ACQ, pass_scaled(2800000), interval);
+    read_taps(3, taps);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check(taps[slot] == expected_taps[3][slot],
+            $sformatf("chain 3 slot %0d holds %0d/%0d/%0d %05h %05h, model case has %0d/%0d/%0d %05h %05h", slot,
+                      taps[slot].valid, taps[slot].ref_index, taps[slot].delay, taps[slot].h_i, taps[slot].h_q,
+                      expected_taps[3][slot].valid, expected_taps[3][slot].ref_index, expected_taps[3][slot].delay,
+                      expected_taps[3][slot].h_i, expected_taps[3][slot].h_q));
+    end
+    check_lane_bank(3, expected_taps[3]);
+    host.read_ok(EST_STATUS, status);
+    check(status[8 + 5 * 3 +: 5] == params[P_TAPS_FOUND][5 * 3 +: 5] && status[7],
+          $sformatf("STATUS %08h shows chain 3 with other taps found than the model case", status));
+    host.read_ok(lane_address(3, LANE_STATUS), word);
+    check(word[3:0] == params[P_EXPONENT + 3][3:0],
+          $sformatf("lane 3 block exponent %0d, model case has %0d", word[3:0], params[P_EXPONENT + 3]));
+    figure("rls_acq16_cycles", interval);
+    frontend.pause();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1704,6 +1802,7 @@ module griffin_ec_tb;
       "muted_tracking": watchdog_cycles = 12000000;
       "narrowband_tracking": watchdog_cycles = 4000000;
       "track_during_acq": watchdog_cycles = 1500000;
+      "track_commands": watchdog_cycles = 3000000;
       default: watchdog_cycles = 1000;
     endcase
     watchdog_cycles = pass_scaled(watchdog_cycles);
@@ -1722,6 +1821,7 @@ module griffin_ec_tb;
       "muted_tracking": track_through("muted_tracking", "_muted");
       "narrowband_tracking": track_through("narrowband_tracking", "_narrow");
       "track_during_acq": test_track_during_acq();
+      "track_commands": test_track_commands();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
