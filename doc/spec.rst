@@ -560,8 +560,11 @@ tracked, the command runs cycle for cycle as before.
 
 The testbench's track_during_acq run checks the interval while one chain acquires one tap
 and three chains track 16 taps each. It measured 3,312 cycles, from ``RLS_MAX_INTERVAL``
-and from the lanes' commit spacing alike. Its longest step is the atom sweep, so it does
-not reach the bound, which rests on the bordering time of the unit bench.
+and from the lanes' commit spacing alike. Its longest step is the atom sweep. The
+track_commands run (``make track-commands``) tracks the same three chains while the
+fourth runs ``LOAD_TAPS`` of 16 taps, ``START_PASS`` and a 16-tap acquisition, and
+measures 3,064, 2,776 and 3,816 cycles. The last is I = t U + S with the sixteenth
+bordering as S, one cycle above the estimate of 3,815, and within the 5% margin.
 
 Acquisition time
 ----------------
