@@ -76,3 +76,5 @@ Records
   budgets.
 * ``11_two_correlators.rst``: the design at two correlators against four, level by
   level.
+* ``12_tracking_intervals.rst``: the RLS interval beside a load, a pass and a sixteen-tap
+  acquisition at the top, and where the sign-off bench's time goes.
