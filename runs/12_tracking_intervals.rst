@@ -37,7 +37,8 @@ list. The same run on a copy of the RTL at four correlators takes 2,739,724 cycl
 36.1 s and gives the same figures within two cycles, so it is a cheaper check of the
 bound, but not of the design as shipped.
 
-The run on commit 61df802 (``make track-commands``) printed::
+The run on commit 61df802 (``make track-commands``) printed these lines, and the run on
+commit 9371a4f, whose script also fails on a run that could not build, the same::
 
     bench: command bit 3 on chain 3 took 1277 cycles beside chains 0111
     bench: RLS interval 3064 cycles from commit spacing, RLS_MAX_INTERVAL 3064
@@ -134,3 +135,8 @@ The new run was not run under sign-off's gate-level or mutant checks, which take
 listed runs. The four-correlator copy's figures come from one run of
 ``tests/bench/run.sh`` on a copy made by ``tests/bench/rtl_copy.sh``. ``make signoff`` as
 a whole was not run on this branch.
+
+``tests/bench/run_acquisition.sh`` reads its logs whatever the runs' exit codes and does
+not remove them first, so a bench that fails to build leaves the last run's log for
+``scripts/check_acquisition.py`` to pass on. The new script removes its log before the
+run and passes on the run's exit code. The acquisition script was not changed.
