@@ -78,3 +78,5 @@ Records
   level.
 * ``12_handoff_views.rst``: the hand-off views held to their layouts, the models' OCV and
   pin capacitance, repeatable GDS streams and the committed views.
+* ``12_tracking_intervals.rst``: the RLS interval beside a load, a pass and a sixteen-tap
+  acquisition at the top, and where the sign-off bench's time goes.
