@@ -13,6 +13,9 @@ if [[ -z $correlators ]]; then
   exit 1
 fi
 
+# Remove the last logs first, so that a build that fails leaves no old figures to pass on.
+rm -f "$copy/acquisition.log" "$out/acquisition.log"
+
 # The requirement's bound is stated for four correlators, so a copy of the RTL at four is always run.
 tests/bench/rtl_copy.sh 4 "$copy"
 logs=("$copy/acquisition.log")
