@@ -30,7 +30,7 @@ include tools/views.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands scan-shift xcheck check-clocks check-eco check-views release-built release-views signoff whatif $(CI_STEPS)
+  track-commands scan-shift xcheck check-clocks check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -49,6 +49,7 @@ help:
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
+	@echo "make release       make signoff with every sign-off run a release run, then both hand-off folders"
 	@echo "make whatif        time the top against the ECO revision's 509 ps front-end budgets"
 	@echo "make eco_revision  the ECO revision of the top, a script on the base revision's routed database"
 	@echo "make check-eco     the project's own checks of the ECO revision"
@@ -118,8 +119,9 @@ check-clocks:
 # follows with the project's own checks beside it.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_TOP_JOBS ?= 6
-# Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with.
-SIGNOFF_RECORD ?= --record
+# Each whole run writes its figures to runs/signoff.csv, which the next run's record check compares with. A release
+# run compares with the committed file instead.
+SIGNOFF_FLAGS ?= --record
 FINAL_LAYOUTS := $(foreach level,ec_lane ec_estimator,route-$(level) gds-$(level) views-$(level)) route-griffin_ec eco_timing-griffin_ec \
   gds-griffin_ec eco_revision views-griffin_ec views-griffin_ec_eco release-built
 
@@ -132,21 +134,26 @@ SIGNOFF_FAILED := build/signoff/failed
 signoff: $(FINAL_LAYOUTS)
 	@mkdir -p $(dir $(SIGNOFF_FAILED)); rm -f $(SIGNOFF_FAILED)
 	@for level in ec_lane ec_estimator; do \
-	  ( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$$level.log 2>&1 \
+	  ( $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 \
 	    || echo "signoff run $$level" >> $(SIGNOFF_FAILED) ) & \
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
 	    narrowband-tracking reacquire track-commands scan-shift xcheck check-clocks check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
-	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) > build/signoff/griffin_ec_eco.log 2>&1 \
+	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
-	$(SIGNOFF) run signoff/griffin_ec.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) || echo "signoff run griffin_ec" >> $(SIGNOFF_FAILED); \
+	$(SIGNOFF) run signoff/griffin_ec.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || echo "signoff run griffin_ec" >> $(SIGNOFF_FAILED); \
 	wait
 	@cat build/signoff/griffin_ec_eco.log
 	@cat build/signoff/checks.log
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and check passed"
+
+# The release: the same rebuild and checks with every sign-off run a release run, then both hand-off folders
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff handoff-eco
 
 # The ECO revision's own checks, on a folder that holds its top beside the partitions as they are. Sign-off holds the
 # front-end delays to the locked 407 ps entry, which binds ahead of the configuration's 509 ps one, so the ECO
