@@ -235,7 +235,8 @@ def case_correlation():
 
 # cases (c), (d) and the acquisition case: pursuit
 
-def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect, rotated=()):
+def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_floor, expect, rotated=(),
+                pass_exponents=False):
     rng = np.random.default_rng(seed)
     period = 512
     ref_i, ref_q = references(rng, period, muted, rotated)
@@ -249,11 +250,12 @@ def run_pursuit(case, seed, channels, muted, noise, max_taps, peak_floor, schur_
         i_values, q_values = echo(ref_i, ref_q, slots, rng, noise[chain], circular=True)
         rx_i.append(i_values)
         rx_q.append(q_values)
-    return pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_floor, schur_floor, expect)
+    return pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_floor, schur_floor, expect,
+                       pass_exponents=pass_exponents)
 
 
 def pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_floor, schur_floor, expect,
-                other_correlators=OTHER_CORRELATORS):
+                other_correlators=OTHER_CORRELATORS, pass_exponents=False):
     period = len(ref_i)
 
     # Run the second pursuit from another sample 0 and with another correlator count, so that
@@ -280,6 +282,8 @@ def pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_f
 
     write_streams(case, ref_i, ref_q, rx_i, rx_q)
     write_hex(case, "expect_taps.hex", slots_to_image(found), 8)
+    if pass_exponents:
+        write_pass_exponents(case, ref_i, ref_q, rx_i, rx_q, max_taps, peak_floor, schur_floor)
     muted_mask = sum(1 << ref for ref in muted)
     write_params(case, SAMPLES=period, PREROLL=512, LOOP=1, PEAK_FLOOR=peak_floor,
                  SCHUR_FLOOR=schur_floor, MAX_TAPS=max_taps, EXPONENT0=exponents[0],
@@ -287,6 +291,37 @@ def pursue_case(case, ref_i, ref_q, rx_i, rx_q, planted, muted, max_taps, peak_f
                  TAPS_FOUND=taps_found_field([len(s) for s in found]), MUTED=muted_mask,
                  CYCLE_LIMIT=2300000)
     return found, pursuits[0]
+
+
+def pass_exponent_words(pursuits):
+    """One word a chain: [31:28] passes of the acquisition, [4k+3:4k] the lane's exponent during pass k+1."""
+    passes = max(len(p.history) + (1 if p.stop == "no candidate" else 0) for p in pursuits)
+    assert passes <= 7, "too many passes for one word"
+    words = []
+    for pursuit in pursuits:
+        exponents = [entry["exponent"] for entry in pursuit.history]
+        exponents += [pursuit.snapshot.exponent] * (passes - len(exponents))
+        words.append((passes << 28) | sum(exponent << (4 * index) for index, exponent in enumerate(exponents)))
+    return words
+
+
+def write_pass_exponents(case, ref_i, ref_q, rx_i, rx_q, max_taps, peak_floor, schur_floor):
+    """Write each lane's block exponent during every pass at two, three and four correlators.
+
+    An intermediate recompute can go wrong without changing the taps, which the projection takes from y,
+    or the final exponents, so the bench reads every lane's exponent during each pass.
+    """
+    words = []
+    for correlators in (2, 3, 4):
+        snapshots = capture_all(ref_i, ref_q, rx_i, rx_q, 512)
+        pursuits = [ChainPursuit(s, max_taps, peak_floor, schur_floor, correlators) for s in snapshots]
+        for pursuit in pursuits:
+            pursuit.run()
+        words += pass_exponent_words(pursuits)
+        print("%s: exponents during each pass at N = %d: %s" % (
+            case, correlators, " ".join("chain %d %s" % (chain, [entry["exponent"] for entry in pursuit.history])
+                                        for chain, pursuit in enumerate(pursuits))))
+    write_hex(case, "pass_exponents.hex", words, 8)
 
 
 def case_pursuit():
@@ -332,7 +367,7 @@ def case_pursuit():
             assert got == [] and pursuit.snapshot.exponent == 15
 
     found, pursuits = run_pursuit("pursuit", 3007, channels, (1,), [1.0, 1.0, 1.0, 0.0], max_taps, floor, 0,
-                                  expect, rotated=(3,))
+                                  expect, rotated=(3,), pass_exponents=True)
     report_margin("pursuit", pursuits, floor)
 
     # Check the residual sweeps of every recompute at both counts.
@@ -355,6 +390,12 @@ def case_pursuit():
     last = recompute_plan(pursuits[0], 4, CORRELATORS)
     assert [(len(group), chained is not None) for _, group, chained in last] == [(1, False), (2, True)], \
         "chain 0 does not chain its two-tap group at four correlators"
+
+    # Chain 0 chains delays 10 and 60 after the second pass at two correlators, the only chained sweep on
+    # lane 0 at that count. The chained tap is small, so only the exponent during the third pass shows it.
+    second = recompute_plan(pursuits[0], 2, OTHER_CORRELATORS)
+    assert [(delay, chained and chained[0]) for delay, _, chained in second] == [(10, 60)], \
+        "chain 0 does not chain delays 10 and 60 at two correlators"
 
     # Chain 1 chains delays 100 and 103 through the delay line after the second pass, at both counts.
     for correlators in (OTHER_CORRELATORS, CORRELATORS):

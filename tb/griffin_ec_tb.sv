@@ -722,6 +722,81 @@ module griffin_ec_tb;
     wait_idle(done_cycle, limit);
   endtask
 
+  // lane exponents during each pass
+
+  logic [31:0] pass_exponents [12];
+
+  // Run an acquisition and, where the case lists them, read every lane's block exponent once in each pass.
+  // A recompute between passes can go wrong without changing the taps or the final exponents, and the
+  // exponent that the next pass uses shows it. Every iteration that goes on to another pass adds a tap to
+  // some chain, and its residual sweeps end well within 40,000 cycles of the last tap, so the sequencer
+  // is busy with the pass from then on.
+  task automatic run_acquisition(input logic [31:0] control, input longint limit, output longint sent_cycle,
+                                 output longint done_cycle);
+    string path;
+    logic [31:0] status;
+    logic [31:0] top_status;
+    logic [31:0] lane_status;
+    logic [19:0] found;
+    longint start;
+    longint last_change;
+    int row;
+    int passes;
+    int expected_passes;
+    bit armed;
+    path = {case_folder, "/pass_exponents.hex"};
+    if (!frontend.file_exists(path)) begin
+      run_command(control, limit, sent_cycle, done_cycle);
+      return;
+    end
+    $readmemh(path, pass_exponents);
+    row = 4 * ((ec_pkg::NUM_CORRELATORS > 4 ? 4 : ec_pkg::NUM_CORRELATORS) - 2);
+    expected_passes = int'(pass_exponents[row][31:28]);
+
+    // poll the estimator, and the sequencer once the taps found have held for 40,000 cycles
+    sent_cycle = cycle;
+    host.write_ok(EST_CONTROL, control);
+    start = cycle;
+    last_change = cycle;
+    armed = 1;
+    passes = 0;
+    status = 32'h1;
+    found = '0;
+    while (status[STAT_BUSY] === 1'b1 || $isunknown(status[STAT_BUSY])) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("estimator still busy after %0d cycles", limit));
+        break;
+      end
+      host.read_ok(EST_STATUS, status);
+      if (status[27:8] !== found) begin
+        found = status[27:8];
+        last_change = cycle;
+        armed = 1;
+      end
+      if (armed && status[STAT_BUSY] === 1'b1 && cycle - last_change > 40000) begin
+        host.read_ok(TOP_STATUS, top_status);
+        if (top_status[0] === 1'b1) begin
+          armed = 0;
+          passes++;
+          check(passes <= expected_passes, $sformatf("pass %0d seen, the case has %0d", passes, expected_passes));
+          for (int chain = 0; chain < CHAINS && passes <= expected_passes; chain++) begin
+            logic [3:0] expected;
+            expected = pass_exponents[row + chain][4 * (passes - 1) +: 4];
+            host.read_ok(lane_address(chain, LANE_STATUS), lane_status);
+            check(lane_status[3:0] == expected,
+                  $sformatf("lane %0d block exponent %0d during pass %0d, model case has %0d", chain,
+                            lane_status[3:0], passes, expected));
+          end
+        end
+      end
+    end
+    done_cycle = cycle;
+    check(status[STAT_ERROR] === 1'b0, $sformatf("estimator STATUS shows an error (%08h)", status));
+    check(passes == expected_passes, $sformatf("lane exponents read in %0d passes, the case has %0d", passes,
+                                               expected_passes));
+    $display("bench: every lane's block exponent read in %0d passes", passes);
+  endtask
+
   // Run one acquisition of a model case and compare everything the registers show.
   task automatic acquire_case(input string name, output longint measured);
     logic [31:0] acq_register;
@@ -741,7 +816,7 @@ module griffin_ec_tb;
         frontend.load_pending(chain, expected_taps[chain]);
       end
     end
-    run_command(command(CTRL_START_ACQ), pass_scaled(2800000), sent_cycle, done_cycle);
+    run_acquisition(command(CTRL_START_ACQ), pass_scaled(2800000), sent_cycle, done_cycle);
     measured = done_cycle - sent_cycle;
     host.read_ok(EST_ACQ_CYCLES, acq_register);
     $display("bench: acquisition of %s measured as %0d cycles, ACQ_CYCLES %0d", name, measured, acq_register);
