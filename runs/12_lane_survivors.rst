@@ -51,16 +51,16 @@ among them with the same line, against 28 before::
             note: survivor 94 (control): rtl/lane/ec_lane_link_rx.sv:138: the case match for 'OP_GRAM: begin' stuck at 1 ...
             note: survivor 105 (control): rtl/est/ec_est_control.sv:1183: the case match for 'S_RESIDUAL_SCAN: begin' stuck at 1, ...
 
-The estimator's check with the same testbench (``signoff run signoff/ec_estimator.toml
---only bench,mutants -j 4``) keeps its draws, 27 of 30 and 19 of 20, with the same
-survivors (13, 23, 24 and 105).
-
 =====================  =================  =================
 top draw               before (06c7058)   after (17be189)
 =====================  =================  =================
 general (30)           28 (11, 12)        29 (12)
 control (20)           17 (93, 94, 105)   17 (93, 94, 105)
 =====================  =================  =================
+
+The partitions' checks with the same testbench (``signoff run signoff/LEVEL.toml --only
+bench,mutants -j 4``) keep their draws and survivors: the lane 30 of 30 and 17 of 20
+(100, 101 and 104 survive), the estimator 27 of 30 and 19 of 20 (13, 23, 24 and 105).
 
 Survivors that stay open
 ------------------------
@@ -128,19 +128,19 @@ Run times
 
 Only the pursuit run changed, and its core cycles did not. Its wall time was taken with
 ``tests/bench/run.sh`` builds of the testbench before (commit 58608ea) and after the
-change, one run at a time, alternating, on a shared machine with a load average of 11 to
-13 (no idle spell came in the time). The shortest runs are the best guide there:
+change, one run at a time and alternating, on a shared machine whose load average stayed
+between 7 and 13 (no idle spell came in the time), so the shortest runs are the guide:
 
-=====================  ===========  ======================  ======================
-run                    core cycles  before (s)              after (s)
-=====================  ===========  ======================  ======================
-pursuit                1,351,311    16.6, 16.9, 18.9        16.7, 22.1, 19.3
-=====================  ===========  ======================  ======================
+=====================  ===========  ============================  ============================
+run                    core cycles  before, six runs (s)          after, six runs (s)
+=====================  ===========  ============================  ============================
+pursuit                1,351,311    14.8 shortest, 16.6 to 21.6   14.5 shortest, 16.5 to 22.3
+=====================  ===========  ============================  ============================
 
 The run polls the estimator's ``STATUS`` as before and adds one read of the top's
-``STATUS`` and four lane reads in each of the five passes, so the two shortest runs agree
-within 0.1 s. In the sign-off bench of the mutant check above, run four at a time under
-load, the pursuit run took 26.0 s and all eight runs 50 s.
+``STATUS`` and four lane reads in each of the five passes. In the top's sign-off bench
+above, four runs at a time under load, the pursuit run took 26.0 s and all eight runs
+50 s, against the README's 43 s on an idle machine.
 What was not run
 ----------------
 
@@ -149,5 +149,7 @@ What was not run
   ``shadow_delay`` and ``gram_ref`` in ``09_mutants_at_two_correlators.rst``), and the
   reasons above rest on the estimator's message order, which only a proof of the whole
   top could take in.
-- The lane's mutants were not run against the new check, because the check reads lane
-  exponents that they do not move.
+- The reasons in the table are readings of the RTL and of the mutated netlists. Apart
+  from the scratch run for mutant 101, no simulation was made to show the hidden state
+  differing and then being overwritten.
+- The pursuit run's wall time was not taken on an idle machine.
