@@ -121,7 +121,18 @@ loaded, and sends a request and a sample in the first cycle after each reset. Mu
 then leaves lane 1's entry 17 valid in the emptied shadow bank, and mutant 100 would do
 the same for an entry that an RLS update wrote just before the reset. The estimator's
 next commit to that lane always follows a write of the whole bank, so no further reset
-case can show either one, and none was added.
+case can show either one, and none was added. The resets run on a scratch copy of the RTL
+with mutant 93 applied by hand (``tools/mutant_equiv/shadow_entry_reset.patch``) and a
+print of lane 1's entry 17 shows it::
+
+    probe: cycle 16309 lane 1 reset 0, shadow entry 17 valid 1, active 1
+    probe: cycle 21166 lane 1 reset 1, shadow entry 17 valid 1, active 0
+    probe: cycle 35748 lane 1 writes shadow entry 17 valid 1
+    probe: cycle 35801 lane 1 commit, shadow entry 17 valid 1
+
+The entry stays valid through the run's three core resets, where the original clears it,
+and the first commit after them comes 53 cycles after LOAD_TAPS has written the entry
+again. The run passes.
 
 Run times
 ---------
@@ -149,7 +160,7 @@ What was not run
   ``shadow_delay`` and ``gram_ref`` in ``09_mutants_at_two_correlators.rst``), and the
   reasons above rest on the estimator's message order, which only a proof of the whole
   top could take in.
-- The reasons in the table are readings of the RTL and of the mutated netlists. Apart
-  from the scratch run for mutant 101, no simulation was made to show the hidden state
-  differing and then being overwritten.
+- The reasons in the table are readings of the RTL and of the mutated netlists. Only
+  mutants 93 and 101 were also simulated on scratch copies, and those copies are not
+  committed.
 - The pursuit run's wall time was not taken on an idle machine.
