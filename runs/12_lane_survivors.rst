@@ -151,7 +151,8 @@ pursuit                1,351,311    14.8 shortest, 16.6 to 21.6   14.5 shortest,
 The run polls the estimator's ``STATUS`` as before and adds one read of the top's
 ``STATUS`` and four lane reads in each of the five passes. In the top's sign-off bench
 above, four runs at a time under load, the pursuit run took 26.0 s and all eight runs
-50 s, against the README's 43 s on an idle machine.
+50 s, against the 43 s that the README gives.
+
 What was not run
 ----------------
 
