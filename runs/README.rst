@@ -76,3 +76,5 @@ Records
   budgets.
 * ``11_two_correlators.rst``: the design at two correlators against four, level by
   level.
+* ``12_estimator_survivors.rst``: the four survivors in the estimator's control, why no
+  run can catch them, and the lemmas that prove three of them equal.
