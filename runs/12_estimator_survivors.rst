@@ -74,10 +74,18 @@ P is zero in the rows and columns of a slot that is not valid, because ``LOAD_TA
 keeps such rows at zero, so the written value drops out of ``P u`` and of gamma. Only a
 ``TAP`` write that clears a valid slot while tracking is off, without a ``LOAD_TAPS`` after
 it, leaves a nonzero row on an invalid slot. The lane then keeps its old taps, and no run or
-model case covers tracking in that state. The saturation case of ``+test=resets`` (one tap a
-chain, every update after the first skipped) leaves such a count, and the slot it names there
-is ``order[1]``, beyond the one tap. Whether the bench reaches a second header of chain 0 after
-a skip was not checked.
+model case covers tracking in that state.
+
+A scratch copy of the testbench (not committed) counted the cycles in which the mutant's
+condition holds, with the RTL built by ``tests/bench/run.sh`` from its own file list. None of
+the eight sign-off runs reaches it, not even the saturation case of ``+test=resets``, whose
+skipped updates leave the count but whose tracking stops before chain 0 gets another header::
+
+    probe13: 0 extra writes        (latency, correlation, tracking, resets, pursuit,
+                                    workload, shift, track_during_acq)
+
+A run that reaches the write needs a second update of chain 0 after a skipped one, and by
+the reading above it would still pass on the mutant.
 
 Lemma proofs
 ------------
@@ -169,10 +177,12 @@ top 105   ec_est_control      equal: lemma                               any val
 What is still open
 ------------------
 
-- Mutant 13 is not settled. A proof would have to hold the lanes' regressor to the keys and
-  the datapath's P to zero on invalid slots, which takes the top with its lanes and the
-  Gram macros. Where the lane's regressor covers every valid slot and P has such zero rows,
-  the written slot drops out. Neither is proved.
+- Mutant 13 is not settled, and no sign-off run even reaches its write. A proof would have to
+  hold the lanes' regressor to the keys and the datapath's P to zero on invalid slots, which
+  takes the top with its lanes and the Gram macros. Where the lane's regressor covers every
+  valid slot and P has such zero rows, the written slot drops out. Neither is proved. The one
+  case found in which it could show, tracking after a ``TAP`` write without ``LOAD_TAPS`` and
+  after a skipped update, is outside what the specification and the model describe.
 - The step from each lemma to the mutant rests on the list of reads above, not on a proof of
   two copies, and the estimator's 105 also on the partition's use of ``result_value``.
 - No bench run changed, so the sign-off bench still takes about 43 s for its eight runs. The
