@@ -78,9 +78,9 @@ Records
   level.
 * ``12_handoff_views.rst``: the hand-off views held to their layouts, the models' OCV and
   pin capacitance, repeatable GDS streams and the committed views.
-* ``12_tracking_intervals.rst``: the RLS interval beside a load, a pass and a sixteen-tap
+* ``13_tracking_intervals.rst``: the RLS interval beside a load, a pass and a sixteen-tap
   acquisition at the top, and where the sign-off bench's time goes.
-* ``12_lane_survivors.rst``: the six survivors in the lane's modules, the pursuit run's
+* ``14_lane_survivors.rst``: the six survivors in the lane's modules, the pursuit run's
   exponent check that catches the top's mutant 11, and why the other five stay open.
-* ``12_estimator_survivors.rst``: the four survivors in the estimator's control, why no
+* ``15_estimator_survivors.rst``: the four survivors in the estimator's control, why no
   run can catch them, and the lemmas that prove three of them equal.
