@@ -445,3 +445,106 @@ checked again on the two-correlator design.
      - None in the design. The shift case reaches the clamp with three atoms, exact at
        both counts, and the clamp mutants fail it at N = 2.
      - ``+test=shift``
+
+
+Findings for release 1.0
+------------------------
+
+These were found by reading the signed-off two-correlator design, its records and its
+hand-off views against the specification's release items. The RTL and the outline are
+unchanged by them; no row found a design fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The limits did not hold a level to its frozen outline, and the goals check did not
+       apply at the partitions.
+     - low
+     - Each level's limits carry a goal on ``die_area_um2`` (ec_lane 17,636.0,
+       ec_estimator 14,108.8, griffin_ec 122,649.3 um2), which the ECO revision takes with
+       the top's limits. None misstates the outline frozen at commit 06c7058.
+     - ``signoff lock``, the goals check of ``make signoff``
+   * - V2
+     - The top's mutant 11 takes a chained tap of lane 0's residual sweep at the lower
+       group's delay. The pursuit case sends such a sweep, but the wrong residual is 43 dB
+       down and moves only the block exponent during the third pass, which no run read.
+     - medium
+     - None in the design. The pursuit run reads every lane's block exponent once in each
+       pass against ``tests/cases/pursuit/pass_exponents.hex`` and fails on the mutant.
+     - ``+test=pursuit``, runs/14_lane_survivors.rst
+   * - V3
+     - Five survivors in the lane's modules (the lane's 100, 101 and 104, the top's 93 and
+       94) change state that the estimator's message order never carries to a port. The
+       reset mutants 93 and 100 are reached by the resets run, but every commit after a
+       reset follows a write of the whole bank.
+     - low
+     - None in the design, and no test can fail on them with the estimator as it is. They
+       stay listed with their reasons; no proof at the top's ports was run.
+     - runs/14_lane_survivors.rst
+   * - V4
+     - Four survivors in the estimator's control (the estimator's 13, 23 and 105, the
+       top's 105) change nothing that a run allowed by the specification can see.
+     - low
+     - None in the design. Lemmas on the control module, proved from any register values
+       with the reset low in the first cycle and every input free, show the estimator's
+       23 and 105 and the top's 105 equal at the ports that bound them. The estimator's 13
+       stays open: no run reaches its write, and only a top-level proof could take in the
+       message order it rests on.
+     - tests/unit/est/mutant_lemma.sh, runs/15_estimator_survivors.rst
+   * - V5
+     - The tracking interval was measured at the top only beside a one-tap acquisition.
+       The bound beside the sixteenth bordering (about 3,815 cycles) rested on the unit
+       bench, and no pass or load ran beside tracking.
+     - medium
+     - None in the design. Three chains of 16 taps are tracked while the fourth loads 16
+       taps, runs a correlation pass and acquires 16 taps: 3,064, 2,776 and 3,816 cycles,
+       each held to 4,096.
+     - ``make track-commands``, runs/13_tracking_intervals.rst
+   * - V6
+     - The sign-off bench's listed runs take 43 to 45 s of processor time, over the 40 s
+       that sign-off suggests, which slows its gate-level and mutant checks.
+     - low
+     - Open. Eleven correlation passes of 262,144 cycles are 85% of the simulated
+       cycles. Each saving found moves a check: reading the correlation buffers after the
+       workload run changes the activity behind the power figure, and acquiring the shift
+       case beside tracking moves two recorded acquisition figures.
+     - runs/13_tracking_intervals.rst
+   * - V7
+     - runs/11_two_correlators.rst called the top's 260.9 mW its own cells and macros,
+       where the four lanes and the estimator alone are about 235 mW.
+     - low
+     - The figure is the whole block: the top's own cells (26.06 mW, ECO revision 26.21)
+       and its macros, which are the partitions' models and the SRAMs. The record and the
+       README give both.
+     - runs/11_two_correlators.rst
+   * - V8
+     - Nothing held the hand-off views to the layouts they came from, the hand-off
+       folders lacked the views SDC, the ECO script and a manifest, and GDS differed
+       between rebuilds of one layout.
+     - medium
+     - ``make check-views`` compares every abstract, ECO pin, timing model and GDS with
+       its layout, in both revisions, and fails on each damaged case. GDS records now
+       carry zero dates and repeat byte for byte. The LEF abstracts and Liberty models of
+       both revisions are committed in release/, and sign-off's rebuilt entries show that
+       the flow builds them.
+     - ``make check-views``, ``make check-scripts``, runs/12_handoff_views.rst
+   * - V9
+     - The functional constraints that the hand-off folders carry source the sign-off
+       command's SDC helper, so a chip top without that command cannot read them as they
+       are; the views SDC, which the timing models were written from, does not.
+     - low
+     - Open, listed in doc/integration.rst.
+     - doc/integration.rst
+   * - V10
+     - The timing models' reset arcs are not compared with the routed level at the top,
+       whose functional constraints bound the resets by a maximum delay.
+     - low
+     - Open. Setup, hold and clock-to-output arcs of every other port are compared.
+     - runs/12_handoff_views.rst
