@@ -49,7 +49,8 @@ correlators a lane (commit 06c7058) on its own derived outline (457.920 x 267.84
 with the flow's hold repair limited to ends that miss the margin
 (``10_hold_padding_and_cell_growth.rst``, ``11_two_correlators.rst``); its layouts, built
 by ``make signoff`` in a clean clone, and the sign-off runs of the README's commit are
-the ones in the README.
+the ones in the README. Release 1.0 (commit 93d54de, ``16_release_1_0.rst``) rebuilt
+the same layouts in a clean clone, and its sign-off figures equal pass 7's.
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -84,3 +85,4 @@ Records
   exponent check that catches the top's mutant 11, and why the other five stay open.
 * ``15_estimator_survivors.rst``: the four survivors in the estimator's control, why no
   run can catch them, and the lemmas that prove three of them equal.
+* ``16_release_1_0.rst``: the release run, its verdicts and sign-off lines.

@@ -17,72 +17,92 @@ doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-The design is **signed off** at two correlators a lane. One `make signoff` on commit
-06c7058, in a clean clone with an empty build folder, rebuilt every level from
-committed files, ran each level's whole sign-off in both modes, the ECO revision's too,
-and then flat timing and the project's own checks, all of which passed. Later commits
-change only documents, records, the survivors' proofs and one more check in the shift
-run, with which the top's sign-off bench passes (12 of 12 items):
+**Release 1.0 is commit 93d54de, tagged `v1.0`.** One `make release` on that commit, in a
+clean clone with an empty build folder, rebuilt every level from committed files, ran
+each level's whole sign-off with `--release` in both modes, the ECO revision's too, then
+flat timing and the project's own checks, all of which passed, and wrote both hand-off
+folders (`runs/16_release_1_0.rst`). Later commits change only documents and records.
 
-| level | verdict |
+| level | verdict (release run, sign-off 1.6d) |
 |---|---|
-| `ec_lane` | SIGNOFF PASS, 27 checks |
-| `ec_estimator` | SIGNOFF PASS, 27 checks |
-| `griffin_ec`, base revision | SIGNOFF PASS, 29 checks |
-| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 30 checks |
+| `ec_lane` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
+| `ec_estimator` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
+| `griffin_ec`, base revision | SIGNOFF PASS, 31 checks; not applicable: frozen, antenna, faults |
+| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 32 checks; not applicable: antenna, faults |
 
-Closed:
+Not applicable, by sign-off's reasons: the kit has no antenna rules; only the ECO
+revision freezes anything (its frozen check passes with 0 changes to ports, clock tree,
+logic and outline); the partitions hold no hardened block, so their levels check has
+nothing to read; no fault is listed. The record check compared every level with the
+committed `runs/signoff.csv` and passed, and the goals check held each level to its
+frozen outline.
 
-- RTL of every unit at full size, frozen at commit 06c7058 with two correlators a lane
-  (`NUM_CORRELATORS`), the count whose synthesized lane comes nearest the planned size,
-  together with the outline derived from that synthesis. The specification, the
-  bit-exact model and the design review, with the review of this change, are in `doc/`.
-- Tracking of the chains outside a command while the command runs (`TRACK_MASK`), so
-  every tracked chain is updated within 4,096 cycles also while other chains acquire.
+### What release 1.0 contains
+
+- RTL of every unit at full size with two correlators a lane (`NUM_CORRELATORS`), its
+  constraints, the layout flow and the outline frozen at commit 06c7058; the
+  specification, interface, integration notes (`doc/integration.rst`, both revisions)
+  and design review in `doc/`.
+- `release/base` and `release/eco`: the LEF abstracts and the slow, typical and fast
+  Liberty models of every level in both revisions, which sign-off's rebuilt check shows
+  equal to what the flow builds (`release/README.rst`).
+- `make handoff` and `make handoff-eco` (not committed): each revision's GDS, abstracts,
+  timing models, netlists, SPEF, functional and views SDC, the ECO script, and a manifest
+  of every file with its sha256 and commit. `make check-views` holds every abstract, ECO
+  pin, timing model and GDS to its routed layout (21 of 21 passed in the release run).
+
+### Closed
+
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
-  committed files, with no overflow and no router violation.
-- The ECO revision of the top (`flow/eco_revision.tcl`, `make eco_revision`): the base
-  revision's final database with 509 ps front-end budgets and the residual pins 80 um
-  (1,250 tracks) east in reversed chain order, 38 cells added and 5 moved of 9,748
-  (0.4%), no register touched, and the clock tree, logic, ports and outline held by
-  sign-off's frozen check. Sign-off binds the locked 407 ps port entry ahead of any
-  later one, so `make check-eco` holds the ECO constraints to 509 ps itself.
-- The project's own checks at both revisions: flat timing at both corners, scan shift
-  through all 24 chains, the four-state reset check, clock arrivals at the port
-  registers, channels, utilization, SLVT share, pin tracks and the acquisition counts.
-- Hand-off views of both revisions (`make handoff`, `make handoff-eco`), rebuilt in the
-  same clean clone.
-- CI (`.ci/run`, with every thread count fixed) passed in a clean clone of commit
-  9985ecc with an empty HOME in 925 s, its bench lane the longest at 920 s.
+  committed files, with no overflow and no router violation, and signed off in both
+  revisions. The ECO revision adds 38 cells and moves 5 of 9,748 (0.4%).
+- The outline goals: `die_area_um2` at most 17,636.0 (lane), 14,108.8 (estimator) and
+  122,649.3 um2 (top), met at every level.
+- The tracking interval beside a 16-tap acquisition, a correlation pass and a tap load
+  of another chain: 3,816, 2,776 and 3,064 cycles against 4,096 (`make track-commands`).
+- The top's mutant 11 is caught by the pursuit run's exponent check; the estimator's 23
+  and 105 and the top's 105 are proved equal by lemmas on the control module, from any
+  register values with the reset low in the first cycle and every input free
+  (`tests/unit/est/mutant_lemma.sh`).
+- GDS streams repeat byte for byte (zero dates). The top's power figure (260.9 mW) is
+  stated as the whole block; the top's own cells take 26.06 mW (ECO revision 26.21).
+- CI (`.ci/run`, with every thread count fixed) passed in a clean clone of commit 89253ed
+  with an empty HOME in 906 s, its bench lane the longest.
 
-Known weaknesses:
+### Open (listed misses)
 
+- The sign-off bench's listed runs take 43 to 53 s of processor time (release run),
+  over the 40 s that sign-off suggests. Eleven correlation passes are 85% of the cycles,
+  and each saving found would move a check or a recorded figure
+  (`runs/13_tracking_intervals.rst`).
+- Six mutant survivors are neither caught nor proved: the lane's 100, 101 and 104 and the
+  top's 93 and 94 change state that the estimator's message order never carries to a
+  port (`runs/14_lane_survivors.rst`), and the estimator's 13 needs a top-level proof
+  (`runs/15_estimator_survivors.rst`). The draws still meet their bars (lane 30 and 17,
+  estimator 27 and 19, top 29 and 17).
 - The planned size is not met: 218,592 placed cells against about 126,000, and the
   shipped design's 16-tap acquisition takes up to 4,375,326 cycles, because the
   requirement's 2.3 million cycle bound holds at four correlators. The specification
   gives the corrected size.
-- The sign-off bench's runs take 43 s together, over the 40 s that sign-off suggests for
-  its gate-level and mutant runs, so those checks and CI's bench step are slow.
-- The tracking interval while other chains acquire (3,312 cycles) is measured next to
-  a one-tap acquisition. The bound next to a sixteenth bordering (about 3,815 cycles)
-  rests on the unit bench's bordering time, and a pass or load of some chains while
-  others track is not run at the top level.
-- Of the 12 survivors of the three levels' mutant draws, two are proved equivalent (the
-  estimator's bit-26 compare, one of the three held by reading before, and a shifter
-  count at the top). The others, the estimator's `residual_left` clear and `vec_write`
-  change among them, are neither caught nor proved
-  (`runs/09_mutants_at_two_correlators.rst`).
+
+Known weaknesses:
+
 - Hold slack at sign-off is thin at every level (+8.8 to +10.2 ps), and the front-end
-  inputs keep 20 to 64 ps of hold slack at the fast corner, more than the flow's margin,
-  from the clock-tree stage's repair at the slow corner.
-- GDS files are not byte-identical between rebuilds of identical layouts (the DEF is).
+  inputs keep 20 to 64 ps of hold slack at the fast corner.
+- The functional SDC files source the sign-off command's SDC helper, so a chip top
+  without it reads the views SDC instead; the timing models' reset arcs are not compared
+  with the routed top.
+- Power and every figure that involves an SRAM path or the static drop rest on
+  typical-only SRAM views and are estimates; the lanes' power is counted at `u_lane0`'s
+  activity.
 - No parent design has read the abstracts and timing models, and the chip top's
   acceptance of both revisions is outside this repository.
 
 ## Targets and results
 
-Figures are from the `make signoff` run of commit 06c7058 in a clean clone with an
-empty build folder (`runs/signoff.csv`, pass 7 in `runs/README.rst`). "Flow" figures are
+Figures are from the release run (`make release`) of commit 93d54de in a clean clone
+with an empty build folder (`runs/16_release_1_0.rst`); its sign-off figures equal those
+of pass 7 (commit 06c7058) in `runs/signoff.csv`. "Flow" figures are
 the flow's own timing after routing, not sign-off's. SRAM timing rests on typical-only
 SRAM views with a 10% derate, and SRAM power on their Liberty and the specification's
 figures, so every figure that involves an SRAM path or the static drop is an estimate.
@@ -93,7 +113,7 @@ figures, so every figure that involves an SRAM path or the static drop is an est
 | correlation pass x correlators | 524,288 within 1% | 262,271 x 2 = 524,542 (+0.05%, bench count from the capture to busy low) | bench `+test=correlation` |
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 on a copy of the RTL built with N = 4 (formula 2,240,490) | `make acquisition` |
 | 16-tap acquisition, all chains, as shipped (N = 2) | the specification's worst case, 4,375,326 cycles | 4,358,571 (formula with the case's own windows 4,359,096) | `make acquisition` |
-| RLS update interval per chain | 4,096 cycles | 3,680 with all chains tracking; 3,312 while another chain acquires | bench `+test=tracking`, `+test=track_during_acq` |
+| RLS update interval per chain | 4,096 cycles | 3,680 with all chains tracking; 3,312 beside a one-tap acquisition; beside a 16-tap acquisition 3,816, a pass 2,776, a tap load 3,064 | bench `+test=tracking`, `+test=track_during_acq`, `make track-commands` |
 | core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +30.5 ps, estimator +24.2 ps, top +157.3 ps, ECO revision +79.9 ps; flat +12.2 ps (ECO +12.2 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
 | hold, fast corner | 8 ps uncertainty | sign-off: lane +10.2 ps, estimator +9.5 ps, top +8.8 ps, ECO revision +8.8 ps; flat +10.0 ps (ECO +10.0 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
 | front-end ports | 407 ps in and out (base), 509 ps (ECO revision) | met in both revisions' sign-off timing; the ECO constraints held to 509 ps on all 387 ports | `make signoff`, `make check-eco` |
@@ -106,11 +126,11 @@ figures, so every figure that involves an SRAM path or the static drop is an est
 | SLVT share | 32% of cells at most | lane 15.1%, estimator 12.5%, top 5.9%, ECO revision 6.7% | `scripts/check_vt.py` |
 | routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | pass 7 |
 | static IR drop | 1% a partition, 2% the top | lane 0.55%, estimator 0.39%, top 1.03% (both revisions) | `make signoff` |
-| scan | 24 full chains, clock gating | 24 chains (lanes 1,888, estimator 1,470, top 596 and 151 flops at most) shift clean | `tests/scan/run.py` |
+| scan | 24 full chains, clock gating | 24 chains (lanes 1,888, estimator 1,476, top 596 and 151 flops at most) shift clean | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 18, top 28 and 17 (both revisions); the shift run's later pass check makes the estimator's 27 and 19 | `make signoff`, `runs/09_mutants_at_two_correlators.rst` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19, top 29 and 17 (both revisions) | `make release`, `runs/14_lane_survivors.rst`, `runs/15_estimator_survivors.rst` |
 | coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator 98.3% / 95.2%, top 98.4% / 95.6% | `make signoff` |
-| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions | `make signoff` |
+| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions, with `--release` | `make release` |
 
 ## Using the repository
 
@@ -124,6 +144,9 @@ link to a cache folder.
 |---|---|
 | `make ci` | the landing checks (the test command, also run by `.ci/run`) |
 | `make route-LEVEL gds-LEVEL views-LEVEL` | layout of `ec_lane`, `ec_estimator` or `griffin_ec` up to GDS and timing views |
+| `make release` | `make signoff` with every sign-off run a release run, then both hand-off folders |
+| `make check-views`, `make release-views` | the hand-off views against their layouts; the committed release views rebuilt |
+| `make track-commands` | the tracking interval beside a tap load, a pass and a 16-tap acquisition, held to 4,096 cycles |
 | `make signoff` | every level from a clean checkout to GDS, then each level's whole sign-off (figures to `runs/signoff.csv`), flat timing and the project's own checks |
 | `make acquisition` | the 16-tap acquisition of all chains on a four-correlator copy of the RTL, held to 2,300,000 cycles, and as shipped, held to the specification's formula |
 | `make breakdown-LEVEL` | the level's cells by module |
