@@ -27,6 +27,7 @@ CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
 include tools/flow.mk
 include tools/views.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
@@ -55,6 +56,8 @@ help:
 	@echo "make check-eco     the project's own checks of the ECO revision"
 	@echo "make handoff       copy the base revision's views of every level to build/handoff/base"
 	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
+	@echo "make handoff-sdc   write every level's stand-alone hand-off constraints and time them as the flow and sign-off do"
+	@echo "make check-handoff-sdc time both hand-off folders from their own files and compare"
 	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
 	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
 
@@ -153,7 +156,7 @@ signoff: $(FINAL_LAYOUTS)
 # The release: the same rebuild and checks with every sign-off run a release run, then both hand-off folders
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff handoff-eco
+	$(MAKE) handoff handoff-eco check-handoff-sdc
 
 # The ECO revision's own checks, on a folder that holds its top beside the partitions as they are. Sign-off holds the
 # front-end delays to the locked 407 ps entry, which binds ahead of the configuration's 509 ps one, so the ECO
@@ -176,14 +179,61 @@ check-eco: eco_revision flat-timing-eco
 whatif:
 	$(SIGNOFF) run signoff/griffin_ec.toml -D func_sdc=constraints/griffin_ec.whatif.sdc --only timing --out build/signoff-whatif
 
+# Final timing as sign-off's timer gives it
+# OpenSTA, which sign-off and most chip tops use, counts an output delay from its reference pin's late clock arrival
+# for setup and its early one for hold. The router's shell takes the opposite ends with reconvergence credit, so its
+# output figures in $(HANDOFF_TIMING_DIR) are 25 to 73 ps more pessimistic. Each level is therefore also timed here by
+# openroad from its final DEF and abstracts, one session a mode and corner, and the hand-off check compares with these.
+SIGNOFF_TIMING_DIR := $(HANDOFF_TIMING_DIR)/openroad
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+HANDOFF_DEF_ec_lane := build/ec_lane/final.def
+HANDOFF_DEF_ec_estimator := build/ec_estimator/final.def
+HANDOFF_DEF_griffin_ec := build/griffin_ec/final.def
+HANDOFF_DEF_griffin_ec_eco := $(ECO_DIR)/final.def
+signoff_timer_lefs = $(KIT_LEFS) $(SRAM_LEFS) $(if $(filter griffin_ec%,$(1)),$(BLOCK_LEFS_griffin_ec))
+
+define signoff_timing_rules
+$(foreach corner,slow fast,$(SIGNOFF_TIMING_DIR)/$(1)_$(2)_$(corner).txt): \
+  $(SIGNOFF_TIMING_DIR)/$(1)_$(2)_%.txt: $(HANDOFF_DEF_$(1)) $(call handoff_inputs,$(1),$(2)) scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)/logs
+	@echo "sign-off timer $(1) $(2) $$*"
+	@TIMING_LEVEL=$(HANDOFF_CELL_$(1)) TIMING_DEF=$(HANDOFF_DEF_$(1)) TIMING_LEFS="$(call signoff_timer_lefs,$(1))" \
+	TIMING_SPEF=build/$(1)/final.spef TIMING_SDC=$(HANDOFF_MODE_SDC_$(1)_$(2)) TIMING_REPORT=$$@.new \
+	TIMING_LIBS="$$(call handoff_libs,$(1),$$*)" \
+	$$(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS) -log $$(@D)/logs/$(1)_$(2)_$$*.log \
+	  scripts/handoff_timing.tcl > /dev/null || (tail -20 $$(@D)/logs/$(1)_$(2)_$$*.log; rm -f $$@.new; exit 1)
+	@mv $$@.new $$@
+endef
+
+$(foreach name,$(HANDOFF_SDC_NAMES),$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call signoff_timing_rules,$(name),$(mode)))))
+
+SIGNOFF_TIMING_FILES := $(subst $(HANDOFF_TIMING_DIR)/,$(SIGNOFF_TIMING_DIR)/,$(HANDOFF_TIMING_FILES))
+
+# Hand-off constraints with the final timing of both timers
+handoff-sdc: $(HANDOFF_SDC_FILES) $(HANDOFF_TIMING_FILES) $(SIGNOFF_TIMING_FILES)
+
+# Hand-off constraints against the final timing
+# Each revision's folder is timed by OpenSTA from its own files and the kit's libraries, one session a level, mode
+# and corner, and compared with sign-off's timer. Four sessions run side by side, four threads each.
+HANDOFF_CHECK_DIR := build/checks/handoff_sdc
+check-handoff-sdc: $(SIGNOFF_TIMING_FILES) $(HANDOFF_TIMING_FILES)
+	@failed=0; \
+	for revision in base eco; do \
+	  $(PYTHON) scripts/check_handoff_sdc.py --folder $(HANDOFF_DIR)/$$revision --revision $$revision \
+	    --reference $(SIGNOFF_TIMING_DIR) --flow $(HANDOFF_TIMING_DIR) --work $(HANDOFF_CHECK_DIR)/$$revision \
+	    --libs slow "$(CORNER_LIBS_slow) $(SRAM_LIBS)" --libs fast "$(CORNER_LIBS_fast) $(SRAM_LIBS)" \
+	    --jobs 4 --threads $(HANDOFF_THREADS) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: handoff-sdc check-handoff-sdc
+
 # Hand-off
 # A revision's folder holds the GDS, abstract, timing views, netlist and parasitics of the top and both partitions,
-# their functional and views constraints under constraints/, where the ECO revision's SDC looks for the base one, and
-# a manifest. The ECO revision's folder also holds the ECO script with every file it sources from the repository,
+# the stand-alone functional and shift constraints of each under constraints/, and a manifest. The ECO revision's folder also holds the ECO script with every file it sources from the repository,
 # under eco_script/ at their repository paths. The ECO revision is copied on request only, because its layout comes
 # from a run of its own.
 HANDOFF_DIR := build/handoff
-HANDOFF_SDC := $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).views.sdc)
 ECO_SCRIPT_FILES := flow/eco_revision.tcl flow/open.tcl flow/record.tcl flow/settings/griffin_ec.tcl \
   flow/settings/griffin_ec_eco.tcl flow/settings/outline.tcl tools/layout_hooks.tcl constraints/griffin_ec_eco.flow.sdc \
   constraints/griffin_ec_eco.func.sdc constraints/griffin_ec.func.sdc
@@ -193,22 +243,26 @@ ECO_SCRIPT_FILES := flow/eco_revision.tcl flow/open.tcl flow/record.tcl flow/set
 handoff_views = build/$(1)/final.gds build/release/$(2)/$(1).lef $(VIEW_CORNERS:%=build/release/$(2)/$(1)_%.lib) \
   build/$(1)/final.v build/$(1)/final.spef
 
-HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level),base)) $(HANDOFF_SDC)
-HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level),eco)) $(HANDOFF_SDC) \
-  constraints/griffin_ec_eco.func.sdc constraints/griffin_ec_eco.views.sdc
+handoff_constraints = $(foreach level,$(1),$(HANDOFF_SDC_MODES:%=$(HANDOFF_SDC_DIR)/$(level).%.sdc))
 
-# Copy the views of revision $(1) into its folder, each final.* under its level's name, and the repository files $(2)
+HANDOFF_FILES_base := $(foreach level,griffin_ec ec_lane ec_estimator,$(call handoff_views,$(level),base)) \
+  $(call handoff_constraints,griffin_ec ec_lane ec_estimator)
+HANDOFF_FILES_eco := $(foreach level,griffin_ec_eco ec_lane ec_estimator,$(call handoff_views,$(level),eco)) \
+  $(call handoff_constraints,griffin_ec_eco ec_lane ec_estimator)
+
+# Copy the views of revision $(1) into its folder, each final.* under its level's name, its hand-off constraints
+# into constraints/, and the repository files $(2)
 # at their paths under eco_script/, then list every file with its sha256 under the commit checked out, with which make
 # has just brought the build folder up to date. A tree with local changes is named so in the manifest.
 define copy_handoff
 	@echo "hand-off to $(HANDOFF_DIR)/$(1)"
 	@rm -rf $(HANDOFF_DIR)/$(1); mkdir -p $(HANDOFF_DIR)/$(1)/constraints
-	@for file in $(filter build/%,$(HANDOFF_FILES_$(1))); do \
+	@for file in $(filter-out $(HANDOFF_SDC_DIR)/%,$(filter build/%,$(HANDOFF_FILES_$(1)))); do \
 	  level=$$(basename $$(dirname $$file)); name=$$(basename $$file); \
 	  case $$name in final.*) name=$$level.$${name#final.};; esac; \
 	  cp $$file $(HANDOFF_DIR)/$(1)/$$name; \
 	done
-	@cp $(filter constraints/%,$(HANDOFF_FILES_$(1))) $(HANDOFF_DIR)/$(1)/constraints/
+	@cp $(filter $(HANDOFF_SDC_DIR)/%,$(HANDOFF_FILES_$(1))) $(HANDOFF_DIR)/$(1)/constraints/
 	@for file in $(2); do mkdir -p $(HANDOFF_DIR)/$(1)/eco_script/$$(dirname $$file); cp $$file $(HANDOFF_DIR)/$(1)/eco_script/$$file; done
 	@commit=$$(git rev-parse HEAD); [ -z "$$(git status --porcelain)" ] || commit="$$commit with local changes"; \
 	( echo "commit $$commit"; echo "revision $(1)"; echo "flow threads $(FLOW_THREADS)"; cd $(HANDOFF_DIR)/$(1) && \
@@ -283,6 +337,8 @@ define expect_failure
 endef
 
 CASES := tests/cases/checks
+HANDOFF_CASES := tests/cases/handoff_sdc
+comma := ,
 VIEW_CASES := tests/cases/views
 check-scripts:
 	@mkdir -p $(CI_DIR)
@@ -327,6 +383,12 @@ check-scripts:
 	@$(KLAYOUT_PYTHON) $(VIEW_CASES)/make_cases.py --gds $(CI_DIR)/views_case_bad.gds
 	$(call expect_failure,GDS against its layout,$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CI_DIR)/views_case_bad.gds \
 	  --def $(VIEW_CASES)/case.def,"top cell is views_case_old" "GDS extent" "label data_out")
+	$(call expect_failure,hand-off constraints that source and read variables,$(PYTHON) scripts/check_handoff_sdc.py \
+	  --lint $(HANDOFF_CASES)/sourcing.sdc,"names the absolute path /opt/signoff/sdc.tcl" "sources a file" "reads a variable")
+	$(call expect_failure,hand-off constraints without one port delay,$(PYTHON) scripts/check_handoff_sdc.py \
+	  --folder $(HANDOFF_CASES) --levels handoff_case --modes func --corners slow --reference $(HANDOFF_CASES)/reference \
+	  --work $(CI_DIR)/handoff_sdc_bad --libs slow "$(CORNER_LIBS_slow)" --groups "inputs in_data* outputs out_data*" \
+	  --jobs 1 --threads 1,"port in_data\[1\] is untimed" "setup endpoints 1$(comma) reference 2")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
