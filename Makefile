@@ -180,7 +180,7 @@ whatif:
 	$(SIGNOFF) run signoff/griffin_ec.toml -D func_sdc=constraints/griffin_ec.whatif.sdc --only timing --out build/signoff-whatif
 
 # Final timing as sign-off's timer gives it
-# OpenSTA, which sign-off and most chip tops use, counts an output delay from its reference pin's late clock arrival
+# OpenSTA, which sign-off runs, counts an output delay from its reference pin's late clock arrival
 # for setup and its early one for hold. The router's shell takes the opposite ends with reconvergence credit, so its
 # output figures in $(HANDOFF_TIMING_DIR) are 25 to 73 ps more pessimistic. Each level is therefore also timed here by
 # openroad from its final DEF and abstracts, one session a mode and corner, and the hand-off check compares with these.
