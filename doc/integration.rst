@@ -283,13 +283,18 @@ The block assumes these delays outside its ports. Every input is driven by a
 
 The scan ports carry only a short functional budget because scan data moves in shift
 alone. The reset bound runs from the port through the synchronizers' clear to
-``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``.
+``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. The longest of these paths arrives 333.9 ps after the
+edge at the pin at SS and 176.4 ps at FF, in both revisions and both modes (``make
+handoff-sdc``, ``build/handoff_sdc/timing/openroad/``).
 
-The delays do not count from the edge at the ``clk_core`` pin. The functional SDC
-(``constraints/griffin_ec.func.sdc``, and ``constraints/griffin_ec_eco.func.sdc`` for the
-ECO revision) sources the sign-off helper ``/opt/signoff/sdc.tcl``, which gives each
-delay the register whose clock arrival is nearest the mean arrival of the top's own
-registers on that clock as its reference pin. Your registers that launch into the
+The delays do not count from the edge at the ``clk_core`` pin. Each delay names as its
+reference pin the register whose clock arrival is nearest the mean arrival of the top's
+own registers on that clock. Read the delays from the hand-off folder's
+``constraints/griffin_ec.func.sdc`` and ``constraints/griffin_ec.shift.sdc``
+(``griffin_ec_eco.*`` in the ECO revision), which write every reference pin out and
+stand alone. The repository's files under ``constraints/``, from which they are written,
+source the sign-off helper ``/opt/signoff/sdc.tcl`` to find that register and run only
+in the project's flow. Your registers that launch into the
 block or capture from it must therefore be clocked about one tree latency of the block
 later than the edge at its ``clk_core`` pin. Give your clock tree the mean arrival below
 as the block's insertion delay, at the same corner. The timing models start their
@@ -500,8 +505,8 @@ Views
 -----
 
 Each revision is handed over as GDS, a LEF abstract, Liberty timing models at the slow,
-typical and fast corners, a netlist, SPEF and the SDC of the functional mode, for the top
-and for both partitions. ``make handoff`` copies the base revision's files into
+typical and fast corners, a netlist, SPEF and the SDC of the functional and scan shift
+modes, for the top and for both partitions. ``make handoff`` copies the base revision's files into
 ``build/handoff/base``, and ``make handoff-eco`` copies the ECO revision's into
 ``build/handoff/eco``. Both targets first bring the layouts and views up to date. Each
 folder holds a ``MANIFEST.txt`` that names the commit, the revision and the layout thread
@@ -530,15 +535,15 @@ timing models   ``LEVEL_slow.lib``,                     the final database and i
                 ``LEVEL_fast.lib``
 netlist         ``LEVEL.v``                             the final database
 parasitics      ``LEVEL.spef``                          the final database
-constraints     ``constraints/LEVEL.func.sdc``,         the repository's ``constraints/``
-                ``constraints/LEVEL.views.sdc``
+constraints     ``constraints/LEVEL.func.sdc``,         the final database and SPEF with the
+                ``constraints/LEVEL.shift.sdc``         mode's own SDC, as the timer read it
 =============== ======================================= ========================================
 
 LEVEL is ``griffin_ec``, ``ec_lane`` or ``ec_estimator``. In the ECO revision the top's
 files are named ``griffin_ec_eco`` (``griffin_ec_eco.lef``, ``griffin_ec_eco_slow.lib`` and
-so on), and ``constraints/griffin_ec_eco.func.sdc`` and ``constraints/griffin_ec_eco.views.sdc``
-are added. The cell in both revisions'
-abstracts and models is ``griffin_ec``, so you read one revision at a time. The
+so on, with ``constraints/griffin_ec_eco.func.sdc`` and ``constraints/griffin_ec_eco.shift.sdc``).
+The ECO revision's folder also holds the ECO script with the files it sources under
+``eco_script/``. The cell in both revisions' abstracts and models is ``griffin_ec``, so you read one revision at a time. The
 partitions' files are the same in both folders. ``make views-griffin_ec`` and ``make
 views-griffin_ec_eco`` write the top's abstract and models into ``build/griffin_ec`` and
 ``build/griffin_ec_eco``.
@@ -560,8 +565,27 @@ models leave out the bounds that the functional SDC puts on paths between
 top's abstract blocks M1 to M7 over the whole outline, so the chip top reaches the
 signal pins from the block's edge and the supply straps from M8.
 
-The functional SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
-counts the port budgets from the mean clock arrival at the port registers. The ECO
-revision's file reads ``constraints/griffin_ec.func.sdc``, so read the files from the
-hand-off folder. Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
+The hand-off SDC files are written by ``make handoff-sdc`` with the timer's
+``write_sdc`` on each final database and its SPEF, with the clocks propagated and both
+the slow and the fast corner loaded, so one file serves every corner. They hold the
+clocks, uncertainty, derates (the SRAMs' by library cell), case analysis, drivers and
+loads, the bounds between the clocks and on the resets, and every port delay with its
+reference pin. They source nothing, name no path of the build machine and read no
+variable, and their first line names the script and make target that wrote them. In
+scan shift the test enable holds every clock gate open, which OpenSTA times as no edge,
+so the shift files count from a register behind no clock gate and from the mean of
+those registers.
+
+``make check-handoff-sdc`` reads each folder alone in OpenSTA's ``sta``, with the kit's
+Liberty of each corner, and holds every level, mode and corner to sign-off's own timing
+of the same layout within 2 ps: the worst setup and hold slack and, for each port group,
+its slack, arrival and count of timed endpoints (``scripts/README.rst``). Both folders
+passed all 24 runs, within 1.67 ps. Note that timers differ on an output delay with a
+reference pin. OpenSTA and sign-off count the reference register's late clock arrival
+for setup and its early one for hold, while the router's shell takes the opposite ends
+with reconvergence credit and gives output slack 25 to 35 ps lower in the partitions and
+up to 73 ps lower at the top. If your timer works like the latter, expect output slack
+lower than the table above by that much.
+
+Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
 because every layout stage keys on that count and would run again with another.

@@ -86,3 +86,5 @@ Records
 * ``15_estimator_survivors.rst``: the four survivors in the estimator's control, why no
   run can catch them, and the lemmas that prove three of them equal.
 * ``16_release_1_0.rst``: the release run, its verdicts and sign-off lines.
+* ``17_handoff_constraints.rst``: stand-alone hand-off constraints, the shift files' reference
+  pins behind a clock gate, and the check against sign-off's timer.
