@@ -57,6 +57,8 @@ help:
 	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
 	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
 	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
+	@echo "make handoff-check place, route and time both hand-off folders' top views in a parent"
+	@echo "make handoff-check-damaged the same on a base abstract with one pin off its track, which must fail"
 
 # Design descriptions and configurations
 designs:
@@ -224,6 +226,9 @@ handoff-eco: $(HANDOFF_FILES_eco) $(ECO_SCRIPT_FILES)
 
 .PHONY: handoff handoff-eco
 
+# Parent test of both hand-off folders, outside sign-off
+include tools/parent.mk
+
 # Hand-off views against their layouts
 # Both revisions share the partitions, which are checked once. The top's timing models are compared on the
 # front-end buses, the configuration stream and the scan ports. The resets are left out, because the functional
@@ -327,6 +332,14 @@ check-scripts:
 	@$(KLAYOUT_PYTHON) $(VIEW_CASES)/make_cases.py --gds $(CI_DIR)/views_case_bad.gds
 	$(call expect_failure,GDS against its layout,$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CI_DIR)/views_case_bad.gds \
 	  --def $(VIEW_CASES)/case.def,"top cell is views_case_old" "GDS extent" "label data_out")
+	@$(PYTHON) tests/cases/parent/make_damaged.py --lef release/base/griffin_ec.lef --fault pin --out $(CI_DIR)/parent_pin_bad.lef
+	$(call expect_failure,parent abstract with a pin off its track,$(PYTHON) tests/parent/check_parent.py \
+	  --lef $(CI_DIR)/parent_pin_bad.lef --revision base,"pin fe_rx_data\[7\] is on M7 at" "102.692")
+	@$(PYTHON) tests/cases/parent/make_damaged.py --lef release/base/griffin_ec.lef --fault size --out $(CI_DIR)/parent_size_bad.lef
+	$(call expect_failure,parent abstract of another size,$(PYTHON) tests/parent/check_parent.py \
+	  --lef $(CI_DIR)/parent_size_bad.lef --revision base,"abstract size 457.984 x 267.84 um")
+	$(call expect_failure,parent abstract of the wrong revision,$(PYTHON) tests/parent/check_parent.py \
+	  --lef release/base/griffin_ec.lef --revision eco,"pin fe_res_data\[0\] is on M7 at" "the notes put it on M7 at")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
