@@ -106,7 +106,7 @@ detailed_placement
 puts "parent: $seeded cells placed beside their block pins"
 
 # Build the parent's clock trees for their slews. The timing sessions set the insertion delay on the clock pins.
-clock_tree_synthesis -buf_list BUFx4_ASAP7_75t_R -root_buf BUFx4_ASAP7_75t_R -sink_clustering_enable
+clock_tree_synthesis -buf_list BUFx4_ASAP7_75t_R -root_buf BUFx4_ASAP7_75t_R
 detailed_placement
 check_placement -verbose
 
