@@ -299,6 +299,29 @@ written without the functional SDC's port driver, and they leave out its bounds 
 paths between ``clk_core`` and ``cfg_clk``, which can only make a model tighter than the
 block.
 
+Time the block with propagated clocks at its ``clk_core`` and ``cfg_clk`` pins. Each
+model also describes the block's tree by ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on these pins. Under an ideal clock a timer puts the
+block's registers at the ideal latency and takes these arcs off the clock-to-output
+and check arcs, so the block's pin then sees the edge a whole tree early. Because the
+arcs span the fastest and the slowest of the block's clock pins, such timing is also
+not the reference of the budgets. The arcs at zero input transition are these (ps,
+rising edge, from the hand-off models of the base revision; the ECO revision's are
+within 0.4 ps):
+
+======= ======================= =======================
+corner  ``clk_core``, min, max  ``cfg_clk``, min, max
+======= ======================= =======================
+SS      555.15, 690.70          169.42, 178.96
+FF      297.33, 361.04          98.48, 106.25
+======= ======================= =======================
+
+In the parent test below, ideal clocks without latency gave the front-end paths 52 to
+84 ps more setup and hold slack at SS than propagated clocks with the mean arrival on
+the parent's registers. Ideal clocks with the mean arrival added on the parent's
+registers gave -6.2 ps of setup on ``fe_rx_data`` and -475.0 ps of hold on
+``fe_res_data``, because the tree was then counted twice.
+
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -565,3 +588,56 @@ counts the port budgets from the mean clock arrival at the port registers. The E
 revision's file reads ``constraints/griffin_ec.func.sdc``, so read the files from the
 hand-off folder. Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
 because every layout stage keys on that count and would run again with another.
+
+Parent test
+-----------
+
+``make handoff-check`` reads both hand-off folders the way the chip top does and fails
+on any miss. For each revision it builds a parent around the top's abstract, with the
+block placed R0 at (30.016, 30.144) um, 30 um of room to the south and west, a launch
+or capture flop (``DFFHQNx1_ASAP7_75t_R``) beside every front-end and configuration
+pin and a buffer from or to a parent port on every reset and scan pin. It builds the
+parent's clock trees, joins M8 and M9 straps to the block's M7 straps through V7,
+routes on M2 to M7 and extracts the parent's wires. It then times every path between
+the parent's registers and the block with the block's slow and fast models. The
+parent's trees set the slews, and the insertion delay is set on the clock pins: 0 at
+the block's pins and the mean arrival of the table above on the parent's registers,
+with propagated clocks.
+
+The time outside the block is counted from the edge at the block's clock pin plus the
+mean arrival, which is when the parent's registers are clocked. For a block input it is
+the arrival at the pin less that time, so it holds the launch flop's clock to output
+and the wire. For a block output it is the wire from the pin to the capture flop plus
+the flop's setup time, that is the period plus the mean arrival, less the setup
+uncertainty, the slack and the arrival at the pin. Uncertainty is not counted against
+the budget.
+
+The run of commit de5e0ea on the hand-off folders of commit 30a9662 took 9 s and passed
+in both revisions:
+
+=================================== ===================== =====================
+check                               base revision         ECO revision
+=================================== ===================== =====================
+signal pins where the notes put     508 of 508            508 of 508
+them, on the parent's tracks and
+reached by routed wires
+``VDD`` and ``VSS`` straps joined   44 and 45             44 and 45
+through V7
+global routing overflow, router     0, 0, 0               0, 0, 0
+violations, opens
+front-end inputs, outside time      90.7 of 407 ps        90.6 of 509 ps
+residual outputs, outside time      19.1 of 407 ps        43.1 of 509 ps
+configuration, outside time         91.4 of 1,800 ps      91.4 of 1,800 ps
+worst setup slack, SS               +543.2 ps             +519.7 ps
+worst hold slack, FF                +26.2 ps              +61.9 ps
+slew, capacitance, fanout at SS     0                     0
+and FF
+=================================== ===================== =====================
+
+It found that the ideal clock is wrong with these models, which the section above now
+says. The ECO revision's residual outputs carry up to 27 fF of the block's own wire, so
+keep their capture flops close. In a first run whose flop for ``fe_res_data[23]`` stood
+150 um from the pin, the pin's transition was 494 ps against the model's 320 ps limit.
+The scan and reset paths are reached but not timed, because the parent gives its ports
+no delays. ``make handoff-check-damaged`` runs the test on an abstract with
+``fe_rx_data[7]`` moved 0.020 um off its track, which fails and names the pin.

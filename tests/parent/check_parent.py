@@ -287,6 +287,8 @@ def check_timing(folder, signals, revision):
         key = (group, row["direction"])
         if key not in worst or outside > worst[key][0]:
             worst[key] = (outside, name, slack, limit)
+        if "setup" not in worst or slack < worst["setup"][0]:
+            worst["setup"] = (slack, name)
 
         row = hold.get(name)
         slack = number(row["slack"]) if row else None
@@ -298,7 +300,9 @@ def check_timing(folder, signals, revision):
             key = ("hold", row["direction"])
             if key not in worst or slack < worst[key][0]:
                 worst[key] = (slack, name)
-    for (group, direction), figures in sorted(worst.items()):
+    if "setup" in worst:
+        passed(f"worst setup slack at SS: {worst['setup'][0]:.1f} ps ({worst['setup'][1]})")
+    for (group, direction), figures in sorted((key, value) for key, value in worst.items() if key != "setup"):
         if group == "hold":
             passed(f"worst hold slack at FF, block {direction}s: {figures[0]:.1f} ps ({figures[1]})")
         else:
