@@ -303,11 +303,11 @@ Time the block with propagated clocks at its ``clk_core`` and ``cfg_clk`` pins. 
 model also describes the block's tree by ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on these pins. Under an ideal clock a timer puts the
 block's registers at the ideal latency and takes these arcs off the clock-to-output
-and check arcs, so the block's pin then sees the edge a whole tree early. Because the
-arcs span the fastest and the slowest of the block's clock pins, such timing is also
-not the reference of the budgets. The arcs at zero input transition are these (ps,
-rising edge, from the hand-off models of the base revision; the ECO revision's are
-within 0.4 ps):
+and check arcs, so the block's pin then sees the edge a whole tree early. The arcs give
+a range rather than the mean arrival that the budgets count from, so such timing does
+not hold the block to its budgets either. These are the arcs of the base revision's
+models for a rising edge at zero input transition, in ps. The ECO revision's are within
+0.4 ps of them.
 
 ======= ======================= =======================
 corner  ``clk_core``, min, max  ``cfg_clk``, min, max
@@ -316,9 +316,9 @@ SS      555.15, 690.70          169.42, 178.96
 FF      297.33, 361.04          98.48, 106.25
 ======= ======================= =======================
 
-In the parent test below, ideal clocks without latency gave the front-end paths 52 to
-84 ps more setup and hold slack at SS than propagated clocks with the mean arrival on
-the parent's registers. Ideal clocks with the mean arrival added on the parent's
+Timed on the base revision's parent layout of the parent test below, ideal clocks
+without latency gave the front-end paths 52 to 84 ps more setup and hold slack at SS
+than propagated clocks with the mean arrival on the parent's registers. Ideal clocks with the mean arrival added on the parent's
 registers gave -6.2 ps of setup on ``fe_rx_data`` and -475.0 ps of hold on
 ``fe_res_data``, because the tree was then counted twice.
 
@@ -612,7 +612,7 @@ the flop's setup time, that is the period plus the mean arrival, less the setup
 uncertainty, the slack and the arrival at the pin. Uncertainty is not counted against
 the budget.
 
-The run of commit de5e0ea on the hand-off folders of commit 30a9662 took 9 s and passed
+The run of commit 5c077d4 on the hand-off folders of commit 30a9662 took 9 s and passed
 in both revisions:
 
 =================================== ===================== =====================
@@ -628,16 +628,22 @@ violations, opens
 front-end inputs, outside time      90.7 of 407 ps        90.6 of 509 ps
 residual outputs, outside time      19.1 of 407 ps        43.1 of 509 ps
 configuration, outside time         91.4 of 1,800 ps      91.4 of 1,800 ps
-worst setup slack, SS               +543.2 ps             +519.7 ps
+worst setup slack, SS               +531.2 ps             +532.2 ps
 worst hold slack, FF                +26.2 ps              +61.9 ps
 slew, capacitance, fanout at SS     0                     0
 and FF
 =================================== ===================== =====================
 
-It found that the ideal clock is wrong with these models, which the section above now
-says. The ECO revision's residual outputs carry up to 27 fF of the block's own wire, so
-keep their capture flops close. In a first run whose flop for ``fe_res_data[23]`` stood
-150 um from the pin, the pin's transition was 494 ps against the model's 320 ps limit.
-The scan and reset paths are reached but not timed, because the parent gives its ports
+The test showed that an ideal clock misreads these models, as described under
+"Clocks and timing". Note also that the ECO revision's residual outputs carry up to
+27 fF of the block's own wire, so their capture flops must stand close to the pins. In
+a first run whose flop for ``fe_res_data[23]`` stood 150 um from the pin, the pin's
+transition was 494 ps against the model's 320 ps limit. The mean ``cfg_clk`` arrival in
+the table above (195.5 ps at SS, 111.8 ps at FF) lies above the models' largest
+``cfg_clk`` tree path (178.96 ps and 106.25 ps), and the cause is not known. The
+configuration paths keep more than 3 ns of setup slack either way.
+
+The scan and reset pins are reached but not timed, because the parent gives its ports
 no delays. ``make handoff-check-damaged`` runs the test on an abstract with
-``fe_rx_data[7]`` moved 0.020 um off its track, which fails and names the pin.
+``fe_rx_data[7]`` moved 0.020 um off its track. The router finds no access to that pin
+and the check names it, so the target passes only on that failure.

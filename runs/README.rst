@@ -86,3 +86,5 @@ Records
 * ``15_estimator_survivors.rst``: the four survivors in the estimator's control, why no
   run can catch them, and the lemmas that prove three of them equal.
 * ``16_release_1_0.rst``: the release run, its verdicts and sign-off lines.
+* ``17_parent_test.rst``: both hand-off revisions placed, routed and timed in a parent, and
+  why the test times with propagated clocks.
