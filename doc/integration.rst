@@ -598,7 +598,8 @@ block placed R0 at (30.016, 30.144) um, 30 um of room to the south and west, a l
 or capture flop (``DFFHQNx1_ASAP7_75t_R``) beside every front-end and configuration
 pin and a buffer from or to a parent port on every reset and scan pin. It builds the
 parent's clock trees, joins M8 and M9 straps to the block's M7 straps through V7,
-routes on M2 to M7 and extracts the parent's wires. It then times every path between
+routes on M2 to M7 and extracts the parent's wires with the kit's extraction rules
+(``rcx_patterns.rules``), not the router's estimate. It then times every path between
 the parent's registers and the block with the block's slow and fast models. The
 parent's trees set the slews, and the insertion delay is set on the clock pins: 0 at
 the block's pins and the mean arrival of the table above on the parent's registers,
