@@ -640,9 +640,13 @@ The test showed that an ideal clock misreads these models, as described under
 27 fF of the block's own wire, so their capture flops must stand close to the pins. In
 a first run whose flop for ``fe_res_data[23]`` stood 150 um from the pin, the pin's
 transition was 494 ps against the model's 320 ps limit. The mean ``cfg_clk`` arrival in
-the table above (195.5 ps at SS, 111.8 ps at FF) lies above the models' largest
-``cfg_clk`` tree path (178.96 ps and 106.25 ps), and the cause is not known. The
-configuration paths keep more than 3 ns of setup slack either way.
+the table above (195.5 ps at SS) lies above the models' ``cfg_clk`` tree path at zero
+input transition (169.42 to 178.96 ps), and within it from about 45 ps of transition
+at the pin (184.41 to 193.94 ps at 40 ps, 197.96 to 207.46 ps at 80 ps). The block's
+tree delay grows with the transition at its clock pin, and the mean arrivals hold at
+the transition that sign-off's port driver (``BUFx2_ASAP7_75t_R``) gave, which these
+notes do not state. Give the block's clock pins a transition near that of the port
+driver, or take the tree delay from the models at your own transition.
 
 The scan and reset pins are reached but not timed, because the parent gives its ports
 no delays. ``make handoff-check-damaged`` runs the test on an abstract with

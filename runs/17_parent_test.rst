@@ -52,5 +52,7 @@ The run of commit 5c077d4 passed both revisions in 9 s: 508 of 508 signal pins w
 the notes put them and reached, 44 and 45 supply straps joined through V7, no overflow,
 router violation or open, and worst setup slack +531.2 ps (base) and +532.2 ps (ECO) at
 SS. The figures are in the parent test section of ``doc/integration.rst``. The scan and
-reset pins are routed but not timed. The mean ``cfg_clk`` arrival of the notes lies
-above the models' ``cfg_clk`` tree path, and that is not explained.
+reset pins are routed but not timed. The mean ``cfg_clk`` arrival of the notes (195.5 ps
+at SS) lies above the models' ``cfg_clk`` tree path at zero input transition (169.42 to
+178.96 ps) and within it from about 45 ps. The notes do not state the transition at
+which their mean arrivals hold.
