@@ -60,6 +60,8 @@ help:
 	@echo "make check-handoff-sdc time both hand-off folders from their own files and compare"
 	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
 	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
+	@echo "make handoff-check place, route and time both hand-off folders' top views in a parent"
+	@echo "make handoff-check-damaged the same on a base abstract with one pin off its track, which must fail"
 
 # Design descriptions and configurations
 designs:
@@ -153,10 +155,11 @@ signoff: $(FINAL_LAYOUTS)
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every level and check passed"
 
-# The release: the same rebuild and checks with every sign-off run a release run, then both hand-off folders
+# The release: the same rebuild and checks with every sign-off run a release run, then both hand-off folders, the
+# check of their constraints and the parent test
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff handoff-eco check-handoff-sdc
+	$(MAKE) handoff handoff-eco check-handoff-sdc handoff-check
 
 # The ECO revision's own checks, on a folder that holds its top beside the partitions as they are. Sign-off holds the
 # front-end delays to the locked 407 ps entry, which binds ahead of the configuration's 509 ps one, so the ECO
@@ -278,6 +281,9 @@ handoff-eco: $(HANDOFF_FILES_eco) $(ECO_SCRIPT_FILES)
 
 .PHONY: handoff handoff-eco
 
+# Parent test of both hand-off folders, outside sign-off
+include tools/parent.mk
+
 # Hand-off views against their layouts
 # Both revisions share the partitions, which are checked once. The top's timing models are compared on the
 # front-end buses, the configuration stream and the scan ports. The resets are left out, because the functional
@@ -389,6 +395,14 @@ check-scripts:
 	  --folder $(HANDOFF_CASES) --levels handoff_case --modes func --corners slow --reference $(HANDOFF_CASES)/reference \
 	  --work $(CI_DIR)/handoff_sdc_bad --libs slow "$(CORNER_LIBS_slow)" --groups "inputs in_data* outputs out_data*" \
 	  --jobs 1 --threads 1,"port in_data\[1\] is untimed" "setup endpoints 1$(comma) reference 2")
+	@$(PYTHON) tests/cases/parent/make_damaged.py --lef release/base/griffin_ec.lef --fault pin --out $(CI_DIR)/parent_pin_bad.lef
+	$(call expect_failure,parent abstract with a pin off its track,$(PYTHON) tests/parent/check_parent.py \
+	  --lef $(CI_DIR)/parent_pin_bad.lef --revision base,"pin fe_rx_data\[7\] is on M7 at" "102.692")
+	@$(PYTHON) tests/cases/parent/make_damaged.py --lef release/base/griffin_ec.lef --fault size --out $(CI_DIR)/parent_size_bad.lef
+	$(call expect_failure,parent abstract of another size,$(PYTHON) tests/parent/check_parent.py \
+	  --lef $(CI_DIR)/parent_size_bad.lef --revision base,"abstract size 457.984 x 267.84 um")
+	$(call expect_failure,parent abstract of the wrong revision,$(PYTHON) tests/parent/check_parent.py \
+	  --lef release/base/griffin_ec.lef --revision eco,"pin fe_res_data\[0\] is on M7 at" "the notes put it on M7 at")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
