@@ -548,3 +548,81 @@ unchanged by them; no row found a design fault.
      - low
      - Open. Setup, hold and clock-to-output arcs of every other port are compared.
      - runs/12_handoff_views.rst
+
+Findings for release 1.0.1
+--------------------------
+
+These were found by reading the hand-off as a chip top reads it, with the parent test
+(``make handoff-check``) and a fresh timer session on each hand-off folder
+(``make check-handoff-sdc``). None needs a change to the RTL or the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The hand-off SDC files sourced the sign-off helper by its install path, the ECO
+       file sourced the base file by a repository path, and both read variables that
+       only the flow sets (V9).
+     - medium
+     - Each folder carries a stand-alone SDC for every level and mode, written by the
+       timer's ``write_sdc`` from the final database with every reference pin written
+       out. The repository's source files stay as they are.
+     - ``make check-handoff-sdc``, runs/17_handoff_constraints.rst
+   * - H2
+     - Written as the helper picks it, the lane's shift file counted every port delay
+       from a register behind a clock gate, which the test enable holds open and OpenSTA
+       then times as no edge, so all 924 lane ports were untimed.
+     - high
+     - In shift mode the writer picks the reference pin among registers behind no clock
+       gate.
+     - ``make check-handoff-sdc`` (port counts and untimed ports)
+   * - H3
+     - The timing models carry no reset arcs, and the notes gave no bound for the chip
+       top's reset paths (V10).
+     - low
+     - The notes list the models as carrying none and give the bound: 666 ps to both
+       pins at SS, since the block's longest reset path takes 333.9 ps of its 1,000 ps.
+     - doc/integration.rst, ``make handoff-sdc``
+   * - H4
+     - A chip top that times the block with ideal clocks misreads the models, whose
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs the notes did not
+       mention. The front-end paths came out 52 to 84 ps optimistic, or the tree was
+       counted twice (-475.0 ps of hold on ``fe_res_data``).
+     - medium
+     - The notes tell the chip top to time the block with propagated clocks and give the
+       arcs.
+     - ``make handoff-check``, runs/18_parent_test.rst
+   * - H5
+     - The notes' mean ``cfg_clk`` arrival (195.5 ps at SS) holds only at some transition
+       at the clock pin, which the notes do not state. At zero transition the models'
+       tree path is 169.42 to 178.96 ps.
+     - low
+     - Open. The notes say so and ask for a transition near the port driver's.
+     - doc/integration.rst
+   * - H6
+     - The ECO revision's residual outputs carry up to 27 fF of the block's own wire. A
+       capture flop 150 um from its pin gave a 494 ps transition against the model's
+       320 ps limit.
+     - low
+     - The notes ask for capture flops close to the pins. The parent test places them
+       so and counts slew violators.
+     - ``make handoff-check``
+   * - H7
+     - Timers differ on an output delay with a reference pin. The router's shell gives
+       output slack 25 to 35 ps lower in the partitions and up to 73 ps lower at the top
+       than OpenSTA and sign-off.
+     - low
+     - Open. The notes state the difference, and the hand-off check compares with
+       sign-off's timer.
+     - doc/integration.rst, scripts/README.rst
+   * - H8
+     - The README named release 1.0 by a tag that a clone of main does not hold.
+     - low
+     - Each release is named by its commit in the README's release list.
+     - README.md

@@ -389,6 +389,16 @@ clears the packet port and both halves of the crossing handshake, and returns
 ``CORE_RESETS`` to 0. The core keeps running. ``cfg_in_ready`` is low while either reset
 is asserted. The rules seen at the ports are in the interface description.
 
+The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a
+recovery or removal check nor a path to an output, because both resets are retimed
+inside the block. You must apply their bound yourself. The block's constraints allow
+1,000 ps from either reset pin to the synchronizers' clear and to the three outputs that
+the clear drops, and the longest of these paths takes 333.9 ps at SS and 176.4 ps at FF
+in both revisions (``make handoff-sdc`` on the layouts of release 1.0). Bound your own
+reset paths to both pins to 666 ps at SS, for example with ``set_max_delay 666`` to the
+two pins, so that an assertion reaches both domains and the outputs within 1,000 ps of
+your reset source. No hold or removal check applies at the pins.
+
 Hold both resets deasserted (high) while you shift scan chains. The four-state check
 (``tests/xcheck/run.sh``) found no control output unknown after either reset.
 
