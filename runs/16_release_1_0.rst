@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 93d54de (tag ``v1.0``). One ``make release`` ran in a clean clone of
+Release 1.0 is commit 93d54de. One ``make release`` ran in a clean clone of
 that commit with an empty build folder, with the machine otherwise idle. It rebuilt every
 level from committed files (synthesis to GDS, views of both revisions, the release views),
 ran each level's whole sign-off with ``--release`` in both modes, the ECO revision's too,

@@ -50,7 +50,8 @@ with the flow's hold repair limited to ends that miss the margin
 (``10_hold_padding_and_cell_growth.rst``, ``11_two_correlators.rst``); its layouts, built
 by ``make signoff`` in a clean clone, and the sign-off runs of the README's commit are
 the ones in the README. Release 1.0 (commit 93d54de, ``16_release_1_0.rst``) rebuilt
-the same layouts in a clean clone, and its sign-off figures equal pass 7's.
+the same layouts in a clean clone, and its sign-off figures equal pass 7's, as do release
+1.0.1's (commit 516d970, ``19_release_1_0_1.rst``).
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -90,3 +91,4 @@ Records
   pins behind a clock gate, and the check against sign-off's timer.
 * ``18_parent_test.rst``: both hand-off revisions placed, routed and timed in a parent, and
   why the test times with propagated clocks.
+* ``19_release_1_0_1.rst``: the release run of 1.0.1, its verdicts, hand-off checks and CI.

@@ -17,27 +17,41 @@ doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-**Release 1.0 is commit 93d54de, tagged `v1.0`.** One `make release` on that commit, in a
-clean clone with an empty build folder, rebuilt every level from committed files, ran
-each level's whole sign-off with `--release` in both modes, the ECO revision's too, then
-flat timing and the project's own checks, all of which passed, and wrote both hand-off
-folders (`runs/16_release_1_0.rst`). Later commits change only documents and records.
+**Release 1.0.1 is commit 516d970.** One `make release` on that commit, in a clean
+clone with an empty build folder, rebuilt every level from committed files, ran each
+level's whole sign-off with `--release` in both modes, the ECO revision's too, then flat
+timing and the project's own checks, wrote both hand-off folders with their stand-alone
+constraints, checked those constraints in a fresh timer session and read both revisions
+in the parent test, all of which passed (`runs/19_release_1_0_1.rst`). The layouts are
+release 1.0's, and every sign-off figure equals it. Later commits change only documents
+and records.
 
 | level | verdict (release run, sign-off 1.6d) |
 |---|---|
-| `ec_lane` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
-| `ec_estimator` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
+| `ec_lane` | SIGNOFF PASS, 29 checks; not applicable: lock, frozen, antenna, levels, faults |
+| `ec_estimator` | SIGNOFF PASS, 29 checks; not applicable: lock, frozen, antenna, levels, faults |
 | `griffin_ec`, base revision | SIGNOFF PASS, 31 checks; not applicable: frozen, antenna, faults |
 | `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 32 checks; not applicable: antenna, faults |
 
 Not applicable, by sign-off's reasons: the kit has no antenna rules; only the ECO
 revision freezes anything (its frozen check passes with 0 changes to ports, clock tree,
 logic and outline); the partitions hold no hardened block, so their levels check has
-nothing to read; no fault is listed. The record check compared every level with the
-committed `runs/signoff.csv` and passed, and the goals check held each level to its
-frozen outline.
+nothing to read; no fault is listed. The partitions' lock check found no copy of the
+specification's lock beside the clean clone, which was given one before the tops' runs
+started. A lock run of each partition on the same clone then passed
+(`signoff run --only lock`). The record check compared every level with the committed
+`runs/signoff.csv` and passed, and the goals check held each level to its frozen outline.
 
-### What release 1.0 contains
+### Releases
+
+A clone of main holds no release tags, so each release is named by its commit.
+
+| release | commit | what changed | signed off by |
+|---|---|---|---|
+| 1.0 | 93d54de | the two-correlator design at its frozen outline, both revisions, the views in `release/` | `make release`, `runs/16_release_1_0.rst` |
+| 1.0.1 | 516d970 | stand-alone hand-off constraints and their check, the parent test of both revisions, the reset bound in the integration notes; layouts unchanged | `make release`, `runs/19_release_1_0_1.rst` |
+
+### What release 1.0.1 contains
 
 - RTL of every unit at full size with two correlators a lane (`NUM_CORRELATORS`), its
   constraints, the layout flow and the outline frozen at commit 06c7058; the
@@ -47,9 +61,13 @@ frozen outline.
   Liberty models of every level in both revisions, which sign-off's rebuilt check shows
   equal to what the flow builds (`release/README.rst`).
 - `make handoff` and `make handoff-eco` (not committed): each revision's GDS, abstracts,
-  timing models, netlists, SPEF, functional and views SDC, the ECO script, and a manifest
-  of every file with its sha256 and commit. `make check-views` holds every abstract, ECO
-  pin, timing model and GDS to its routed layout (21 of 21 passed in the release run).
+  timing models, netlists, SPEF, stand-alone SDC of the functional and scan shift modes
+  for every level (written by `make handoff-sdc` with the timer's `write_sdc` on the final
+  databases), the ECO script, and a manifest of every file with its sha256 and commit.
+- `make check-views` holds every abstract, ECO pin, timing model and GDS to its routed
+  layout. `make check-handoff-sdc` times each folder from its own files in OpenSTA and
+  holds it to sign-off's timer within 2 ps. `make handoff-check` places, routes and times
+  both revisions' top in a parent design.
 
 ### Closed
 
@@ -66,13 +84,28 @@ frozen outline.
   (`tests/unit/est/mutant_lemma.sh`).
 - GDS streams repeat byte for byte (zero dates). The top's power figure (260.9 mW) is
   stated as the whole block; the top's own cells take 26.06 mW (ECO revision 26.21).
-- CI (`.ci/run`, with every thread count fixed) passed in a clean clone of commit 89253ed
-  with an empty HOME in 906 s, its bench lane the longest.
+- The hand-off constraints stand alone: each folder holds a functional and a scan shift
+  SDC for every level, with every reference pin written out, and a fresh OpenSTA session
+  on each folder gave sign-off's slack, port slack and endpoint counts within 2 ps in all
+  24 runs of each revision (release run, at most 1.67 ps). The check fails on a file that sources or reads a
+  variable and on one with a port delay removed (`make check-scripts`).
+- A parent design reads both revisions from their folders alone: all 508 signal pins
+  where the notes put them and reached by routed wires, every block supply strap joined
+  through V7, and the front-end and configuration paths within their budgets at SS and
+  FF (release run: front-end inputs 90.7 of 407 ps and 90.6 of
+  509 ps outside the block, residual outputs 19.1 and 43.1 ps, configuration 91.4 of
+  1,800 ps).
+- The integration notes give the bound for the chip top's reset paths (666 ps to both
+  pins at SS) and say that the models carry no reset arcs.
+- CI (`.ci/run`, with every thread count fixed) passed 15 of 15 in a clean clone of
+  commit 516d970 with an empty HOME, in 1,391 s while the release run's hand-off checks
+  shared the machine. Release 1.0's run on an idle machine took 906 s.
 
 ### Open (listed misses)
 
-- The sign-off bench's listed runs take 43 to 53 s of processor time (release run),
-  over the 40 s that sign-off suggests. Eleven correlation passes are 85% of the cycles,
+- The sign-off bench's listed runs take 43 to 53 s of processor time on an idle machine
+  (release 1.0's run; 92 to 105 s in release 1.0.1's run, which shared the machine), over
+  the 40 s that sign-off suggests. Eleven correlation passes are 85% of the cycles,
   and each saving found would move a check or a recorded figure
   (`runs/13_tracking_intervals.rst`).
 - Six mutant survivors are neither caught nor proved: the lane's 100, 101 and 104 and the
@@ -89,20 +122,26 @@ Known weaknesses:
 
 - Hold slack at sign-off is thin at every level (+8.8 to +10.2 ps), and the front-end
   inputs keep 20 to 64 ps of hold slack at the fast corner.
-- The functional SDC files source the sign-off command's SDC helper, so a chip top
-  without it reads the views SDC instead; the timing models' reset arcs are not compared
-  with the routed top.
+- The timing models carry no reset arcs, so the chip top must apply the reset bound of the
+  notes itself. The notes' mean `cfg_clk` arrival holds only near the port driver's
+  transition at the clock pin (design review H5).
+- Timers differ on an output delay with a reference pin: the router's shell reads output
+  slack 25 to 73 ps lower than OpenSTA and sign-off (H7). In the shift files OpenSTA
+  leaves the registers behind clock gates untimed, because the test enable holds the
+  gates open.
 - Power and every figure that involves an SRAM path or the static drop rest on
   typical-only SRAM views and are estimates; the lanes' power is counted at `u_lane0`'s
   activity.
-- No parent design has read the abstracts and timing models, and the chip top's
-  acceptance of both revisions is outside this repository.
+- The parent test routes to the scan and reset pins but does not time them, has no tap
+  or fill cells and checks the abstract, not the GDS. The chip top's acceptance of both
+  revisions is outside this repository.
 
 ## Targets and results
 
-Figures are from the release run (`make release`) of commit 93d54de in a clean clone
-with an empty build folder (`runs/16_release_1_0.rst`); its sign-off figures equal those
-of pass 7 (commit 06c7058) in `runs/signoff.csv`. "Flow" figures are
+Figures are from the release run (`make release`) of commit 516d970 in a clean clone
+with an empty build folder (`runs/19_release_1_0_1.rst`); its sign-off figures equal
+release 1.0's (commit 93d54de, `runs/16_release_1_0.rst`) and those of pass 7 (commit
+06c7058) in `runs/signoff.csv`. "Flow" figures are
 the flow's own timing after routing, not sign-off's. SRAM timing rests on typical-only
 SRAM views with a 10% derate, and SRAM power on their Liberty and the specification's
 figures, so every figure that involves an SRAM path or the static drop is an estimate.
@@ -153,7 +192,9 @@ link to a cache folder.
 | `make flat-timing` | the hierarchy timed flat at both corners |
 | `make eco_revision`, `make check-eco` | the ECO revision of the top from the base revision's database, and its own checks |
 | `make whatif` | the base revision timed against the ECO revision's 509 ps front-end budgets |
-| `make handoff`, `make handoff-eco` | each revision's GDS, abstracts, timing views, netlists, SPEF and functional SDC, for every level, in `build/handoff/` |
+| `make handoff`, `make handoff-eco` | each revision's GDS, abstracts, timing views, netlists, SPEF and stand-alone functional and shift SDC, for every level, in `build/handoff/` |
+| `make handoff-sdc`, `make check-handoff-sdc` | the stand-alone hand-off SDC written from each final database, and each hand-off folder timed alone in OpenSTA against sign-off's timer |
+| `make handoff-check` | both revisions' top placed, routed and timed in a parent design from the hand-off folders |
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on the top's configuration, and beside them places the lane
