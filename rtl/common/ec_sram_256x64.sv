@@ -3,6 +3,7 @@
 module ec_sram_256x64 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           enable,
   input  logic           write,
   input  logic [7:0]     addr,
@@ -13,12 +14,22 @@ module ec_sram_256x64 (
 
   logic [63:0] read_word;
 
+  // Clock the macro only in access cycles, because its clock pin draws power on every edge.
+  logic macro_clk;
+
+  ec_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (read_word),
     .addr_in (addr),
     .we_in   (write),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable)
   );
 

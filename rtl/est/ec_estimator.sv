@@ -525,14 +525,15 @@ module ec_estimator
     end
 
     ec_sram_256x64 u_gram (
-      .clk    (clk_core),
-      .rst_n  (reset_n),
-      .enable (enable),
-      .write  (write),
-      .addr   (addr),
-      .wdata  (wdata),
-      .rdata  (gram_rdata[lane]),
-      .rvalid ()
+      .clk     (clk_core),
+      .rst_n   (reset_n),
+      .scan_en (scan_en),
+      .enable  (enable),
+      .write   (write),
+      .addr    (addr),
+      .wdata   (wdata),
+      .rdata   (gram_rdata[lane]),
+      .rvalid  ()
     );
   end
 
@@ -553,14 +554,15 @@ module ec_estimator
 
   for (genvar half = 0; half < 2; half++) begin : g_support
     ec_sram_32x46 u_support (
-      .clk    (clk_core),
-      .rst_n  (reset_n),
-      .enable (support_enable && (support_index[5] == 1'(half))),
-      .write  (support_write),
-      .addr   (support_index[4:0]),
-      .wdata  (support_wdata),
-      .rdata  (support_rdata[half]),
-      .rvalid ()
+      .clk     (clk_core),
+      .rst_n   (reset_n),
+      .scan_en (scan_en),
+      .enable  (support_enable && (support_index[5] == 1'(half))),
+      .write   (support_write),
+      .addr    (support_index[4:0]),
+      .wdata   (support_wdata),
+      .rdata   (support_rdata[half]),
+      .rvalid  ()
     );
   end
 

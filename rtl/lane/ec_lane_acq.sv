@@ -178,36 +178,39 @@ module ec_lane_acq
   logic        corrbuf_rvalid;
 
   ec_sram_256x64 u_received (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (rxsnap_enable),
-    .write  (rxsnap_write),
-    .addr   (rxsnap_addr),
-    .wdata  (rxsnap_wdata),
-    .rdata  (rxsnap_rdata),
-    .rvalid (rxsnap_rvalid)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (rxsnap_enable),
+    .write   (rxsnap_write),
+    .addr    (rxsnap_addr),
+    .wdata   (rxsnap_wdata),
+    .rdata   (rxsnap_rdata),
+    .rvalid  (rxsnap_rvalid)
   );
 
   ec_sram_256x64 u_residual (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (ressnap_enable),
-    .write  (ressnap_write),
-    .addr   (ressnap_addr),
-    .wdata  (ressnap_wdata),
-    .rdata  (ressnap_rdata),
-    .rvalid (ressnap_rvalid)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (ressnap_enable),
+    .write   (ressnap_write),
+    .addr    (ressnap_addr),
+    .wdata   (ressnap_wdata),
+    .rdata   (ressnap_rdata),
+    .rvalid  (ressnap_rvalid)
   );
 
   ec_sram_256x128 u_correlations (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (corrbuf_enable),
-    .write  (corrbuf_write),
-    .addr   (corrbuf_addr),
-    .wdata  (corrbuf_wdata),
-    .rdata  (corrbuf_rdata),
-    .rvalid (corrbuf_rvalid)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (corrbuf_enable),
+    .write   (corrbuf_write),
+    .addr    (corrbuf_addr),
+    .wdata   (corrbuf_wdata),
+    .rdata   (corrbuf_rdata),
+    .rvalid  (corrbuf_rvalid)
   );
 
   // request messages

@@ -294,14 +294,15 @@ module ec_lane_canceller (
     assign sram_addr = write ? write_addr : read_addr;
 
     ec_sram_256x32 u_history (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .enable (write | read_planned),
-      .write  (write),
-      .addr   (sram_addr),
-      .wdata  (ref_data[32 * r +: 32]),
-      .rdata  (sram_rdata),
-      .rvalid (sram_rvalid)
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (write | read_planned),
+      .write   (write),
+      .addr    (sram_addr),
+      .wdata   (ref_data[32 * r +: 32]),
+      .rdata   (sram_rdata),
+      .rvalid  (sram_rvalid)
     );
 
     // Clear the held word in reset, so the first delay-1 product sees an empty history.

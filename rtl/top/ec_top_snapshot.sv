@@ -50,14 +50,15 @@ module ec_top_snapshot (
   // position p is in macro p/256 at address p%256
   for (genvar m = 0; m < 3; m++) begin : g_macro
     ec_sram_256x128 u_sram (
-      .clk    (clk_core),
-      .rst_n  (rst_n),
-      .enable (macro_enable[m]),
-      .write  (macro_write),
-      .addr   (macro_addr),
-      .wdata  (macro_wdata),
-      .rdata  (macro_rdata[m]),
-      .rvalid ()
+      .clk     (clk_core),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (macro_enable[m]),
+      .write   (macro_write),
+      .addr    (macro_addr),
+      .wdata   (macro_wdata),
+      .rdata   (macro_rdata[m]),
+      .rvalid  ()
     );
   end
 
