@@ -49,10 +49,42 @@ proc buffered_nets {root} {
 # Give each SRAM a leaf buffer of its own, a copy of the nearest leaf driver of its clock, fed from that driver's
 # input. An SRAM clock pin loads as much as fifty flops, so hung on a leaf it would be clocked 200 ps late.
 set units [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set sram_clock_gate ICGx4_ASAP7_75t_R
 dict for {name net} $sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
+
+  # Drive a gated SRAM clock with a strong gate beside the pin, because the wrapper's gate is sized for a few flops.
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne ""} {
+    $gate swapMaster [$db findMaster $sram_clock_gate]
+
+    # Feed the gate from the input of its leaf buffer, so that the gate's delay takes the leaf's place and the
+    # SRAM is clocked with the flops, not a gate delay after them.
+    set gate_clock [$gate findITerm CLK]
+    foreach iterm [[$gate_clock getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+        set feed [[$driver findITerm A] getNet]
+        $gate_clock disconnect
+        $gate_clock connect $feed
+        break
+      }
+    }
+    set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    $gate setLocation [expr {int($x + $side * 2 * $units)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    $pin connect $net
+    puts "cts: $name on [$net getName] keeps its gate [$gate getName], now $sram_clock_gate"
+    continue
+  }
   set best ""
   set best_distance 1e12
   foreach leaf [buffered_nets $net] {
