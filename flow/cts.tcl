@@ -51,6 +51,7 @@ proc buffered_nets {root} {
 set units [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 set sram_clock_gate ICGx4_ASAP7_75t_R
+set sram_gates {}
 dict for {name net} $sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -64,25 +65,44 @@ dict for {name net} $sram_clocks {
     }
   }
   if {$gate ne ""} {
-    $gate swapMaster [$db findMaster $sram_clock_gate]
+    if {![$gate swapMaster [$db findMaster $sram_clock_gate]]} {
+      error "cts: [$gate getName] cannot take $sram_clock_gate"
+    }
+    if {[dict exists $sram_gates [$gate getName]]} {
+      error "cts: [$gate getName] clocks both [dict get $sram_gates [$gate getName]] and $name"
+    }
+    dict set sram_gates [$gate getName] $name
 
     # Feed the gate from the input of its leaf buffer, so that the gate's delay takes the leaf's place and the
     # SRAM is clocked with the flops, not a gate delay after them.
     set gate_clock [$gate findITerm CLK]
-    foreach iterm [[$gate_clock getNet] getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
-        set feed [[$driver findITerm A] getNet]
-        $gate_clock disconnect
-        $gate_clock connect $feed
-        break
+    set leaf [$gate_clock getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf_driver [$iterm getInst]
       }
     }
+    if {$leaf_driver eq ""} {
+      error "cts: the clock of [$gate getName] on [$leaf getName] comes from no tree buffer"
+    }
+    set leaf_name [$leaf_driver getName]
+    $gate_clock disconnect
+    $gate_clock connect [[$leaf_driver findITerm A] getNet]
+
+    # remove a leaf buffer left without loads
+    if {[llength [$leaf getITerms]] == 1} {
+      odb::dbInst_destroy $leaf_driver
+      odb::dbNet_destroy $leaf
+    }
+
     set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    lassign [$gate getLocation] gate_x gate_y
     $gate setLocation [expr {int($x + $side * 2 * $units)}] [expr {int($y)}]
     $gate setPlacementStatus PLACED
     $pin connect $net
-    puts "cts: $name on [$net getName] keeps its gate [$gate getName], now $sram_clock_gate"
+    puts [format "cts: %s on %s keeps its gate %s, now %s, moved %.1f um and fed ahead of %s" $name [$net getName] \
+      [$gate getName] $sram_clock_gate [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($units)}] $leaf_name]
     continue
   }
   set best ""
@@ -127,6 +147,7 @@ dict for {name net} $sram_clocks {
   global_connect
   puts "cts: $name on [$net getName] gets [$buffer getName] fed like [$best getName], [expr {$best_distance / double($units)}] um away"
 }
+puts "cts: [dict size $sram_gates] of [dict size $sram_clocks] SRAMs on gated clocks"
 detailed_placement
 
 # buffer clock nets that the SRAMs lengthened
