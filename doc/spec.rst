@@ -774,6 +774,13 @@ estimator  2 x ``fakeram_32x46``         6.08 x 11.2   support lists, two chains
 
 That gives 3 + 4 x 7 + 6 = 37 macros. Every macro sits behind a wrapper, one per size.
 The macros are single-port, and read data is valid only in the cycle after a read.
+Each wrapper clocks its macro through a clock gate enabled by the macro's chip enable,
+so that the macro's clock pin sees an edge only in an access cycle, and the macro's model
+charges its clock power only then. The wrapper's read-valid flag stays on the free clock,
+and read data is masked outside read-data cycles as before. In scan shift the gate's test
+enable clocks the macro in every cycle. At the clock tree the layout swaps each of these
+gates for the kit's ``ICGx4`` cell, places it beside the macro's clock pin and feeds it
+from the input of its leaf buffer, so that the macro is clocked with the flops.
 
 Pins
 ~~~~
