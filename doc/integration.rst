@@ -283,13 +283,18 @@ The block assumes these delays outside its ports. Every input is driven by a
 
 The scan ports carry only a short functional budget because scan data moves in shift
 alone. The reset bound runs from the port through the synchronizers' clear to
-``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``.
+``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. The longest of these paths arrives 333.9 ps after the
+edge at the pin at SS and 176.4 ps at FF, in both revisions and both modes (``make
+handoff-sdc``, ``build/handoff_sdc/timing/openroad/``).
 
-The delays do not count from the edge at the ``clk_core`` pin. The functional SDC
-(``constraints/griffin_ec.func.sdc``, and ``constraints/griffin_ec_eco.func.sdc`` for the
-ECO revision) sources the sign-off helper ``/opt/signoff/sdc.tcl``, which gives each
-delay the register whose clock arrival is nearest the mean arrival of the top's own
-registers on that clock as its reference pin. Your registers that launch into the
+The delays do not count from the edge at the ``clk_core`` pin. Each delay names as its
+reference pin the register whose clock arrival is nearest the mean arrival of the top's
+own registers on that clock. Read the delays from the hand-off folder's
+``constraints/griffin_ec.func.sdc`` and ``constraints/griffin_ec.shift.sdc``
+(``griffin_ec_eco.*`` in the ECO revision), which write every reference pin out and
+stand alone. The repository's files under ``constraints/``, from which they are written,
+source the sign-off helper ``/opt/signoff/sdc.tcl`` to find that register and run only
+in the project's flow. Your registers that launch into the
 block or capture from it must therefore be clocked about one tree latency of the block
 later than the edge at its ``clk_core`` pin. Give your clock tree the mean arrival below
 as the block's insertion delay, at the same corner. The timing models start their
@@ -298,6 +303,29 @@ tree included, so your timing with the models shows any difference. The models a
 written without the functional SDC's port driver, and they leave out its bounds on the
 paths between ``clk_core`` and ``cfg_clk``, which can only make a model tighter than the
 block.
+
+Time the block with propagated clocks at its ``clk_core`` and ``cfg_clk`` pins. Each
+model also describes the block's tree by ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on these pins. Under an ideal clock a timer puts the
+block's registers at the ideal latency and takes these arcs off the clock-to-output
+and check arcs, so the block's pin then sees the edge a whole tree early. The arcs give
+a range rather than the mean arrival that the budgets count from, so such timing does
+not hold the block to its budgets either. These are the arcs of the base revision's
+models for a rising edge at zero input transition, in ps. The ECO revision's are within
+0.4 ps of them.
+
+======= ======================= =======================
+corner  ``clk_core``, min, max  ``cfg_clk``, min, max
+======= ======================= =======================
+SS      555.15, 690.70          169.42, 178.96
+FF      297.33, 361.04          98.48, 106.25
+======= ======================= =======================
+
+Timed on the base revision's parent layout of the parent test below, ideal clocks
+without latency gave the front-end paths 52 to 84 ps more setup and hold slack at SS
+than propagated clocks with the mean arrival on the parent's registers. Ideal clocks with the mean arrival added on the parent's
+registers gave -6.2 ps of setup on ``fe_rx_data`` and -475.0 ps of hold on
+``fe_res_data``, because the tree was then counted twice.
 
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,6 +388,16 @@ the release falls in the synchronizer's setup window). A configuration reset alo
 clears the packet port and both halves of the crossing handshake, and returns
 ``CORE_RESETS`` to 0. The core keeps running. ``cfg_in_ready`` is low while either reset
 is asserted. The rules seen at the ports are in the interface description.
+
+The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a
+recovery or removal check nor a path to an output, because both resets are retimed
+inside the block. You must apply their bound yourself. The block's constraints allow
+1,000 ps from either reset pin to the synchronizers' clear and to the three outputs that
+the clear drops, and the longest of these paths takes 333.9 ps at SS and 176.4 ps at FF
+in both revisions (``make handoff-sdc`` on the layouts of release 1.0). Bound your own
+reset paths to both pins to 666 ps at SS, for example with ``set_max_delay 666`` to the
+two pins, so that an assertion reaches both domains and the outputs within 1,000 ps of
+your reset source. No hold or removal check applies at the pins.
 
 Hold both resets deasserted (high) while you shift scan chains. The four-state check
 (``tests/xcheck/run.sh``) found no control output unknown after either reset.
@@ -500,8 +538,8 @@ Views
 -----
 
 Each revision is handed over as GDS, a LEF abstract, Liberty timing models at the slow,
-typical and fast corners, a netlist, SPEF and the SDC of the functional mode, for the top
-and for both partitions. ``make handoff`` copies the base revision's files into
+typical and fast corners, a netlist, SPEF and the SDC of the functional and scan shift
+modes, for the top and for both partitions. ``make handoff`` copies the base revision's files into
 ``build/handoff/base``, and ``make handoff-eco`` copies the ECO revision's into
 ``build/handoff/eco``. Both targets first bring the layouts and views up to date. Each
 folder holds a ``MANIFEST.txt`` that names the commit, the revision and the layout thread
@@ -530,15 +568,15 @@ timing models   ``LEVEL_slow.lib``,                     the final database and i
                 ``LEVEL_fast.lib``
 netlist         ``LEVEL.v``                             the final database
 parasitics      ``LEVEL.spef``                          the final database
-constraints     ``constraints/LEVEL.func.sdc``,         the repository's ``constraints/``
-                ``constraints/LEVEL.views.sdc``
+constraints     ``constraints/LEVEL.func.sdc``,         the final database and SPEF with the
+                ``constraints/LEVEL.shift.sdc``         mode's own SDC, as the timer read it
 =============== ======================================= ========================================
 
 LEVEL is ``griffin_ec``, ``ec_lane`` or ``ec_estimator``. In the ECO revision the top's
 files are named ``griffin_ec_eco`` (``griffin_ec_eco.lef``, ``griffin_ec_eco_slow.lib`` and
-so on), and ``constraints/griffin_ec_eco.func.sdc`` and ``constraints/griffin_ec_eco.views.sdc``
-are added. The cell in both revisions'
-abstracts and models is ``griffin_ec``, so you read one revision at a time. The
+so on, with ``constraints/griffin_ec_eco.func.sdc`` and ``constraints/griffin_ec_eco.shift.sdc``).
+The ECO revision's folder also holds the ECO script with the files it sources under
+``eco_script/``. The cell in both revisions' abstracts and models is ``griffin_ec``, so you read one revision at a time. The
 partitions' files are the same in both folders. ``make views-griffin_ec`` and ``make
 views-griffin_ec_eco`` write the top's abstract and models into ``build/griffin_ec`` and
 ``build/griffin_ec_eco``.
@@ -560,8 +598,91 @@ models leave out the bounds that the functional SDC puts on paths between
 top's abstract blocks M1 to M7 over the whole outline, so the chip top reaches the
 signal pins from the block's edge and the supply straps from M8.
 
-The functional SDC files source the sign-off helper ``/opt/signoff/sdc.tcl``, which
-counts the port budgets from the mean clock arrival at the port registers. The ECO
-revision's file reads ``constraints/griffin_ec.func.sdc``, so read the files from the
-hand-off folder. Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
+The hand-off SDC files are written by ``make handoff-sdc`` with the timer's
+``write_sdc`` on each final database and its SPEF, with the clocks propagated and both
+the slow and the fast corner loaded, so one file serves every corner. They hold the
+clocks, uncertainty, derates (the SRAMs' by library cell), case analysis, drivers and
+loads, the bounds between the clocks and on the resets, and every port delay with its
+reference pin. They source nothing, name no path of the build machine and read no
+variable, and their first line names the script and make target that wrote them. In
+scan shift the test enable holds every clock gate open, which OpenSTA times as no edge,
+so the shift files count from a register behind no clock gate and from the mean of
+those registers.
+
+``make check-handoff-sdc`` reads each folder alone in OpenSTA's ``sta``, with the kit's
+Liberty of each corner, and holds every level, mode and corner to sign-off's own timing
+of the same layout within 2 ps: the worst setup and hold slack and, for each port group,
+its slack, arrival and count of timed endpoints (``scripts/README.rst``). Both folders
+passed all 24 runs, within 1.67 ps. Note that timers differ on an output delay with a
+reference pin. OpenSTA and sign-off count the reference register's late clock arrival
+for setup and its early one for hold, while the router's shell takes the opposite ends
+with reconvergence credit and gives output slack 25 to 35 ps lower in the partitions and
+up to 73 ps lower at the top. If your timer works like the latter, expect output slack
+lower than the table above by that much.
+
+Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
 because every layout stage keys on that count and would run again with another.
+
+Parent test
+-----------
+
+``make handoff-check`` reads both hand-off folders the way the chip top does and fails
+on any miss. For each revision it builds a parent around the top's abstract, with the
+block placed R0 at (30.016, 30.144) um, 30 um of room to the south and west, a launch
+or capture flop (``DFFHQNx1_ASAP7_75t_R``) beside every front-end and configuration
+pin and a buffer from or to a parent port on every reset and scan pin. It builds the
+parent's clock trees, joins M8 and M9 straps to the block's M7 straps through V7,
+routes on M2 to M7 and extracts the parent's wires with the kit's extraction rules
+(``rcx_patterns.rules``), not the router's estimate. It then times every path between
+the parent's registers and the block with the block's slow and fast models. The
+parent's trees set the slews, and the insertion delay is set on the clock pins: 0 at
+the block's pins and the mean arrival of the table above on the parent's registers,
+with propagated clocks.
+
+The time outside the block is counted from the edge at the block's clock pin plus the
+mean arrival, which is when the parent's registers are clocked. For a block input it is
+the arrival at the pin less that time, so it holds the launch flop's clock to output
+and the wire. For a block output it is the wire from the pin to the capture flop plus
+the flop's setup time, that is the period plus the mean arrival, less the setup
+uncertainty, the slack and the arrival at the pin. Uncertainty is not counted against
+the budget.
+
+The run of commit 5c077d4 on the hand-off folders of commit 30a9662 took 9 s and passed
+in both revisions:
+
+=================================== ===================== =====================
+check                               base revision         ECO revision
+=================================== ===================== =====================
+signal pins where the notes put     508 of 508            508 of 508
+them, on the parent's tracks and
+reached by routed wires
+``VDD`` and ``VSS`` straps joined   44 and 45             44 and 45
+through V7
+global routing overflow, router     0, 0, 0               0, 0, 0
+violations, opens
+front-end inputs, outside time      90.7 of 407 ps        90.6 of 509 ps
+residual outputs, outside time      19.1 of 407 ps        43.1 of 509 ps
+configuration, outside time         91.4 of 1,800 ps      91.4 of 1,800 ps
+worst setup slack, SS               +531.2 ps             +532.2 ps
+worst hold slack, FF                +26.2 ps              +61.9 ps
+slew, capacitance, fanout at SS     0                     0
+and FF
+=================================== ===================== =====================
+
+The test showed that an ideal clock misreads these models, as described under
+"Clocks and timing". Note also that the ECO revision's residual outputs carry up to
+27 fF of the block's own wire, so their capture flops must stand close to the pins. In
+a first run whose flop for ``fe_res_data[23]`` stood 150 um from the pin, the pin's
+transition was 494 ps against the model's 320 ps limit. The mean ``cfg_clk`` arrival in
+the table above (195.5 ps at SS) lies above the models' ``cfg_clk`` tree path at zero
+input transition (169.42 to 178.96 ps), and within it from about 45 ps of transition
+at the pin (184.41 to 193.94 ps at 40 ps, 197.96 to 207.46 ps at 80 ps). The block's
+tree delay grows with the transition at its clock pin, and the mean arrivals hold at
+the transition that sign-off's port driver (``BUFx2_ASAP7_75t_R``) gave, which these
+notes do not state. Give the block's clock pins a transition near that of the port
+driver, or take the tree delay from the models at your own transition.
+
+The scan and reset pins are reached but not timed, because the parent gives its ports
+no delays. ``make handoff-check-damaged`` runs the test on an abstract with
+``fe_rx_data[7]`` moved 0.020 um off its track. The router finds no access to that pin
+and the check names it, so the target passes only on that failure.
