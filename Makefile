@@ -25,8 +25,28 @@ CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorp
 CI_BENCH_STEPS := ci-bench
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
+# Operating modes for power, each a bench test and a window in ns at the 1.01725 ns core period. The gate-level
+# simulation runs about 76 core cycles a second, and 11 while it traces, so each window is a few thousand cycles in
+# a steady stretch of its mode. The workload and the acquisition take the cycles 40,000 to 45,000, inside the
+# correlation pass, tracking one RLS interval of 3,680 cycles from cycle 30,000, and the canceller alone the cycles
+# 18,500 to 22,500 of the workload, after its taps are loaded at cycle 18,094 and before the pass's capture.
+POWER_MODES := workload tracking acquisition canceller
+POWER_TEST_workload := workload
+POWER_FROM_NS_workload := 40690
+POWER_TO_NS_workload := 45776.25
+POWER_TEST_tracking := tracking
+POWER_FROM_NS_tracking := 30517.5
+POWER_TO_NS_tracking := 34261
+POWER_TEST_acquisition := pursuit
+POWER_FROM_NS_acquisition := 40690
+POWER_TO_NS_acquisition := 45776.25
+POWER_TEST_canceller := workload
+POWER_FROM_NS_canceller := 18819.1
+POWER_TO_NS_canceller := 22888.1
+
 include tools/flow.mk
 include tools/views.mk
+include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
@@ -57,6 +77,7 @@ help:
 	@echo "make handoff-eco   the same for the ECO revision, to build/handoff/eco"
 	@echo "make check-views   hold both revisions' abstracts, timing models and GDS to their layouts"
 	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
+	@echo "make power-modes   power of every level by group and module in the workload, tracking, acquisition and canceller modes"
 
 # Design descriptions and configurations
 designs:
@@ -327,6 +348,12 @@ check-scripts:
 	@$(KLAYOUT_PYTHON) $(VIEW_CASES)/make_cases.py --gds $(CI_DIR)/views_case_bad.gds
 	$(call expect_failure,GDS against its layout,$(KLAYOUT_PYTHON) scripts/check_views.py gds --gds $(CI_DIR)/views_case_bad.gds \
 	  --def $(VIEW_CASES)/case.def,"top cell is views_case_old" "GDS extent" "label data_out")
+	$(call expect_failure,power table with pins unannotated and sessions missing,$(PYTHON) scripts/power_table.py \
+	  tests/cases/power/modes --modes short,"only 60.0% of pins annotated" "u_est: no")
+	$(call expect_failure,activity trace that outlasts its window,$(PYTHON) scripts/saif_window.py \
+	  tests/cases/power/outlasting.saif $(CI_DIR)/outlasting.saif --from-ns 20,"outlasts the window")
+	$(call expect_failure,activity trace with a slow core clock,$(PYTHON) scripts/saif_window.py \
+	  tests/cases/power/slow_clock.saif $(CI_DIR)/slow_clock.saif --from-ns 20,"a period of 4 ns")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
