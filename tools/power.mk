@@ -8,6 +8,10 @@ POWER_LIBS := $(CORNER_LIBS_typical) $(SRAM_LIBS)
 
 .PHONY: power-modes power-bench
 
+# Keep each mode's trace, which takes up to half an hour to simulate, so that a change of the timer's script
+# reruns the timer alone.
+.SECONDARY: $(POWER_MODES:%=$(POWER_DIR)/modes/%/window.saif)
+
 # The routed netlists are not prerequisites, since naming them would run the layout stages. The script keeps a
 # digest of them instead and rewrites it only when they change.
 $(POWER_SIM_DIR)/netlists.sha: FORCE
