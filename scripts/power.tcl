@@ -13,8 +13,8 @@ link_design $level
 read_spef $layouts/$level/final.spef
 
 # Take only the ports' loads and drivers from the constraints. A clock defined here would run at the SDC's rate
-# wherever the simulation left it unannotated, so the activity comes from the simulation alone.
-set_cmd_units -time ns -capacitance pF -resistance kOhm
+# wherever the simulation left it unannotated, so the activity comes from the simulation alone. The routed SDC is
+# written in the library's units (fF and ps), which stay the command units here.
 set sdc [open $layouts/$level/final.sdc]
 set port_lines [regexp -all -inline -line {^set_(?:load|driving_cell|input_transition) .*$} [read $sdc]]
 close $sdc
