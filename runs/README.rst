@@ -86,6 +86,6 @@ Records
 * ``15_estimator_survivors.rst``: the four survivors in the estimator's control, why no
   run can catch them, and the lemmas that prove three of them equal.
 * ``16_release_1_0.rst``: the release run, its verdicts and sign-off lines.
-* ``18_power_by_mode.rst``: each level's power by group and module in the workload,
+* ``20_power_by_mode.rst``: each level's power by group and module in the workload,
   tracking, acquisition and canceller modes, on the routed netlists, against sign-off's
   figures, and the savings it points to.
