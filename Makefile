@@ -25,9 +25,29 @@ CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorp
 CI_BENCH_STEPS := ci-bench
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
+# Operating modes for power, each a bench test and a window in ns at the 1.01725 ns core period. The gate-level
+# simulation runs about 76 core cycles a second, and 11 while it traces, so each window is a few thousand cycles in
+# a steady stretch of its mode. The workload and the acquisition take the cycles 40,000 to 45,000, inside the
+# correlation pass, tracking one RLS interval of 3,680 cycles from cycle 30,000, and the canceller alone the cycles
+# 18,500 to 22,500 of the workload, after its taps are loaded at cycle 18,094 and before the pass's capture.
+POWER_MODES := workload tracking acquisition canceller
+POWER_TEST_workload := workload
+POWER_FROM_NS_workload := 40690
+POWER_TO_NS_workload := 45776.25
+POWER_TEST_tracking := tracking
+POWER_FROM_NS_tracking := 30517.5
+POWER_TO_NS_tracking := 34261
+POWER_TEST_acquisition := pursuit
+POWER_FROM_NS_acquisition := 40690
+POWER_TO_NS_acquisition := 45776.25
+POWER_TEST_canceller := workload
+POWER_FROM_NS_canceller := 18819.1
+POWER_TO_NS_canceller := 22888.1
+
 include tools/flow.mk
 include tools/views.mk
 include tools/handoff.mk
+include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
@@ -62,6 +82,7 @@ help:
 	@echo "make release-views copy the abstracts and timing models of both revisions into release/"
 	@echo "make handoff-check place, route and time both hand-off folders' top views in a parent"
 	@echo "make handoff-check-damaged the same on a base abstract with one pin off its track, which must fail"
+	@echo "make power-modes   power of every level by group and module in the workload, tracking, acquisition and canceller modes"
 
 # Design descriptions and configurations
 designs:
@@ -403,6 +424,12 @@ check-scripts:
 	  --lef $(CI_DIR)/parent_size_bad.lef --revision base,"abstract size 457.984 x 267.84 um")
 	$(call expect_failure,parent abstract of the wrong revision,$(PYTHON) tests/parent/check_parent.py \
 	  --lef release/base/griffin_ec.lef --revision eco,"pin fe_res_data\[0\] is on M7 at" "the notes put it on M7 at")
+	$(call expect_failure,power table with pins unannotated and sessions missing,$(PYTHON) scripts/power_table.py \
+	  tests/cases/power/modes --modes short,"only 60.0% of pins annotated" "u_est: no")
+	$(call expect_failure,activity trace that outlasts its window,$(PYTHON) scripts/saif_window.py \
+	  tests/cases/power/outlasting.saif $(CI_DIR)/outlasting.saif --from-ns 20,"outlasts the window")
+	$(call expect_failure,activity trace with a slow core clock,$(PYTHON) scripts/saif_window.py \
+	  tests/cases/power/slow_clock.saif $(CI_DIR)/slow_clock.saif --from-ns 20,"a period of 4 ns")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps

@@ -90,3 +90,6 @@ Records
   pins behind a clock gate, and the check against sign-off's timer.
 * ``18_parent_test.rst``: both hand-off revisions placed, routed and timed in a parent, and
   why the test times with propagated clocks.
+* ``20_power_by_mode.rst``: each level's power by group and module in the workload,
+  tracking, acquisition and canceller modes, on the routed netlists, against sign-off's
+  figures, and the savings it points to.
