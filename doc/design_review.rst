@@ -626,3 +626,105 @@ These were found by reading the hand-off as a chip top reads it, with the parent
      - low
      - Each release is named by its commit in the README's release list.
      - README.md
+
+Findings on the gated SRAM clocks
+---------------------------------
+
+Each SRAM wrapper now clocks its macro through a clock gate enabled by the macro's chip
+enable, and the clock tree stage swaps that gate for ``ICGx4_ASAP7_75t_R`` beside the
+macro, fed ahead of its leaf buffer. The change was read against the requirements and the
+specification alone, with concrete cases worked through the wrapper cycle by cycle. A
+simulation of the new wrapper beside the old one, with a macro model that reads X when
+clocked without its enable and corrupts its array on an unknown control, matched it in
+every cycle (22,476 checks: directed cases, 20,000 random cycles with about 20 resets,
+and late enables), and a copy with the read-valid flag on the gated clock failed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The first access after a gated stretch, back-to-back accesses, a read after a
+       write and a reset in mid-command give the same macro edges, read data and
+       read-valid flag as before. No enable uses the reset directly.
+     - none
+     - None needed.
+     - the wrapper simulation above, the top-level bench
+   * - G2
+     - If the gate's enable misses its setup while the read-valid flag meets its own, the
+       macro is not clocked and the masked read data shows the previous read's word,
+       where before it showed X.
+     - low
+     - The gate's enable pin is timed by the clock-gating check at every corner.
+     - sign-off's slack and constrained checks
+   * - G3
+     - In scan shift the test enable clocks every macro in every cycle, and a macro is
+       written with whatever enable and write the shift gives, as before. A gate that
+       lost its test enable would still pass every data check.
+     - low
+     - Open. The scan shift simulation does not count macro clock edges.
+     - ``tests/scan/run.py`` (edge count not yet added)
+   * - G4
+     - The macro is clocked a gate delay after its leaf's input. The kit's tables give
+       ``ICGx4`` 77.7 ps at SS and 37.5 ps at FF into a 30 fF clock pin, against a leaf
+       buffer's 41 to 59 ps, so the macro can stand up to about 35 ps after the flops,
+       which costs hold at its inputs and setup from its read data. The first trial,
+       with the wrapper's ``ICGx1`` left driving the pin, gave the estimator -117.3 ps
+       of setup after routing, and a gate fed from its own leaf gave the lane -4.5 ps
+       of hold at FF.
+     - medium
+     - The gate is swapped to ``ICGx4``, placed beside the pin and fed ahead of its leaf
+       buffer. Flow timing after routing: lane +20.8 / +10.1 and +9.1 ps, estimator
+       +6.8 / +21.9 and +10.7 ps (setup at SS, hold at SS and FF).
+     - ``make route-ec_lane``, ``make route-ec_estimator``, sign-off's slack check
+   * - G5
+     - The clock tree stage could leave a gate unswapped, shared by two macros or fed from
+       no tree buffer without a word, and could leave a leaf buffer driving nothing.
+     - medium
+     - The stage stops on each of these, removes a leaf buffer left without loads, and
+       logs every gate's move and feed and the count of gated macros (7 of 7 in a lane,
+       6 of 6 in the estimator).
+     - ``build/LEVEL/logs/cts.log``
+   * - G6
+     - Before the tree, the wrapper's ``ICGx1`` drives the macro's clock pin at about
+       357 ps of slew at SS, over the library's 320 ps.
+     - low
+     - Only stages before the tree see it. The early sign-off run of the placed lane
+       passes, since it judges no slew.
+     - ``make ci`` (early runs)
+   * - G7
+     - The saving rests on the kit's SRAM model, which charges 1.345 pJ on every clock
+       edge whatever the enable. A real macro gates internally on its chip enable, and
+       the specification's figures per macro do not change with gating.
+     - medium
+     - Every power figure that involves an SRAM is given as an estimate.
+     - runs/20_power_by_mode.rst
+   * - G8
+     - Equivalence sees the swapped ``ICGx4`` only in sign-off's routed netlist, since the
+       flow's own proof runs before the tree. A small proof of one macro, gate and flag
+       at cell level was equal with ``scan_en`` held at 0 and failed with the enable
+       tied high.
+     - low
+     - None needed.
+     - sign-off's equivalence check
+   * - G9
+     - The estimator's mutant draw on the new RTL keeps a survivor that inverts the clock
+       of a support macro's gate. A macro clocked on the falling edge still returns its
+       data before the next rising edge in a zero-delay simulation.
+     - medium
+     - Open. The locked bench cannot see it, and a timed gate-level run or a unit test of
+       the wrapper with a clock-edge check is needed.
+     - ``signoff run signoff/ec_estimator.toml --only bench,coverage,mutants``
+   * - G10
+     - The RTL and the clock tree change after release 1.0, so every level and both
+       revisions must be rebuilt and signed off, and the ECO revision made again from the
+       new base.
+     - medium
+     - The ECO script ran unchanged on the new base database (``make eco_revision``): 24
+       cells added and 8 moved of 9,654 (0.3%, allowance 289).
+     - ``make release``
