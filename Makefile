@@ -177,10 +177,13 @@ signoff: $(FINAL_LAYOUTS)
 	@echo "signoff: every level and check passed"
 
 # The release: the same rebuild and checks with every sign-off run a release run, then both hand-off folders, the
-# check of their constraints and the parent test
+# check of their constraints and the parent test. The constraints check runs four timer sessions side by side, because
+# one at a time its 56 sessions take most of an hour.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) handoff handoff-eco check-handoff-sdc handoff-check
+	$(MAKE) handoff handoff-eco
+	$(MAKE) -j4 check-handoff-sdc
+	$(MAKE) handoff-check
 
 # The ECO revision's own checks, on a folder that holds its top beside the partitions as they are. Sign-off holds the
 # front-end delays to the locked 407 ps entry, which binds ahead of the configuration's 509 ps one, so the ECO
