@@ -67,6 +67,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 workload = "test=workload"
 
+# Power held at the gated SRAM clocks' figure (16.162 mW) plus 2%, so that a later change cannot give it back unseen
+[[goal]]
+figure = "power_mw"
+max = 16.49
+
 # Released views of both revisions, from make release-views
 [[rebuilt]]
 committed = "release/base/ec_estimator*"

@@ -73,6 +73,11 @@ reason = "the lane's only writable registers are CONTROL (bit 0) and CORR_INDEX 
 [power]
 workload = "test=workload"
 
+# Power held at the gated SRAM clocks' figure (40.155 mW) plus 2%, so that a later change cannot give it back unseen
+[[goal]]
+figure = "power_mw"
+max = 40.96
+
 # Released views of both revisions, from make release-views
 [[rebuilt]]
 committed = "release/base/ec_lane*"
