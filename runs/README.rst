@@ -93,3 +93,5 @@ Records
 * ``20_power_by_mode.rst``: each level's power by group and module in the workload,
   tracking, acquisition and canceller modes, on the routed netlists, against sign-off's
   figures, and the savings it points to.
+* ``21_sram_clock_gating.rst``: each SRAM macro clocked through a gate enabled by its
+  access, the clock tree stage that drives it, and the power and timing it gave.
