@@ -92,3 +92,8 @@ Records
 * ``18_parent_test.rst``: both hand-off revisions placed, routed and timed in a parent, and
   why the test times with propagated clocks.
 * ``19_release_1_0_1.rst``: the release run of 1.0.1, its verdicts, hand-off checks and CI.
+* ``20_power_by_mode.rst``: each level's power by group and module in the workload,
+  tracking, acquisition and canceller modes, on the routed netlists, against sign-off's
+  figures, and the savings it points to.
+* ``21_sram_clock_gating.rst``: each SRAM macro clocked through a gate enabled by its
+  access, the clock tree stage that drives it, and the power and timing it gave.

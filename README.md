@@ -51,6 +51,23 @@ A clone of main holds no release tags, so each release is named by its commit.
 | 1.0 | 93d54de | the two-correlator design at its frozen outline, both revisions, the views in `release/` | `make release`, `runs/16_release_1_0.rst` |
 | 1.0.1 | 516d970 | stand-alone hand-off constraints and their check, the parent test of both revisions, the reset bound in the integration notes; layouts unchanged | `make release`, `runs/19_release_1_0_1.rst` |
 
+### After release 1.0.1: gated SRAM clocks (release 1.1 in progress)
+
+Main after release 1.0.1 clocks every SRAM macro through a clock gate enabled by its
+access, and the clock tree stage drives each such gate from beside the macro
+(`runs/21_sram_clock_gating.rst`), after the power measured by mode put about 100 mW
+into the SRAM models' clock pins (`runs/20_power_by_mode.rst`, `make power-modes`).
+Sign-off's power check on the new layouts gives 40.16 mW a lane (50.69), 16.16 mW for the
+estimator (32.08) and 20.39 mW for the top's own cells and macros (26.06), so the whole
+block comes to about 197.2 mW, 24.4% below release 1.0 and under the 221.7 mW target.
+These rest on the kit's typical-only SRAM model, which charges every clock edge, and are
+estimates. Sign-off's slack, electrical and clock checks pass at the partitions (lane
++27.7 / +9.2 ps, estimator +17.8 / +11.6 ps), and the estimator's mutant draw meets its
+bars at 26 of 30 and 19 of 20. No whole sign-off run has judged this design yet, so
+release 1.1 is not named and the figures in the tables below are release 1.0.1's. Before
+its release run, a whole `make signoff` must write the new figures to `runs/signoff.csv`,
+because the record check holds each run within 2% of them.
+
 ### What release 1.0.1 contains
 
 - RTL of every unit at full size with two correlators a lane (`NUM_CORRELATORS`), its
