@@ -12,12 +12,13 @@ ifeq ($(CI_MUTANTS),1)
 CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 endif
 
-# CI runs two lanes side by side, each on a fixed share of the 15 cores, so that every landing places, proves and
-# simulates at the same thread counts. The flow lane keeps the 8 threads that the layouts' stamps are keyed on, and
-# the bench lane gives the other 7 to the sign-off bench, its coverage and its mutants.
+# CI runs two lanes side by side at fixed thread counts, so that every landing places, proves and simulates alike.
+# The flow lane keeps the 8 threads that the layouts' stamps are keyed on. The bench lane takes 12 jobs for the
+# sign-off bench, its coverage and its mutants: the flow lane ends within about six minutes, and the mutants, most of
+# the bench lane's time, then have the machine to themselves.
 CI_FLOW_THREADS := 8
 CI_EARLY_JOBS := 8
-CI_SIGNOFF_JOBS := 7
+CI_SIGNOFF_JOBS := 12
 
 # Steps of each lane, in order
 CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt ci-early-ec_lane \

@@ -23,8 +23,8 @@ level's whole sign-off with `--release` in both modes, the ECO revision's too, t
 timing and the project's own checks, wrote both hand-off folders with their stand-alone
 constraints, checked those constraints in a fresh timer session and read both revisions
 in the parent test, all of which passed (`runs/19_release_1_0_1.rst`). The layouts are
-release 1.0's, and every sign-off figure equals it. Later commits change only documents
-and records.
+release 1.0's, and every sign-off figure equals it. Later commits carry the work toward
+release 1.1 below.
 
 | level | verdict (release run, sign-off 1.6d) |
 |---|---|
@@ -66,7 +66,10 @@ estimates. Sign-off's slack, electrical and clock checks pass at the partitions 
 bars at 26 of 30 and 19 of 20. No whole sign-off run has judged this design yet, so
 release 1.1 is not named and the figures in the tables below are release 1.0.1's. Before
 its release run, a whole `make signoff` must write the new figures to `runs/signoff.csv`,
-because the record check holds each run within 2% of them.
+because the record check holds each run within 2% of them. The abstracts and timing
+models in `release/` are now those of the gated layouts, and the lane and the estimator
+carry `power_mw` goals of 40.96 and 16.49 mW. Release 1.0.1's views are those of commit
+516d970.
 
 ### What release 1.0.1 contains
 
@@ -217,7 +220,7 @@ The test command is `make ci`. It runs the sign-off command's lock, design, benc
 coverage and mutant checks on the top's configuration, and beside them places the lane
 partition and proves its netlist equal to the RTL, runs `signoff run --early` on every
 level, and holds the placed lane to the floorplan and scan targets. Every thread count
-is fixed (the flow at 8, the bench at 7), so a run repeats on any machine. Don't run
+is fixed (the flow at 8, the bench at 12), so a run repeats on any machine. Don't run
 `make -n ci`: its recipe calls make, so the steps run.
 
 ## Where things are
