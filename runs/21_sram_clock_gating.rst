@@ -97,3 +97,12 @@ four-state checks, and the hand-off checks. Because the power figures move by mo
 top's whole run. The register gating that the measurement also points to (the
 estimator's registers and tree while idle, 6.5 mW) was not tried, since the target is met
 without it.
+
+CI
+--
+
+The gated wrapper makes the RTL bench slower (the bench's note gave 113 s at the top in
+CI, against 88 s before). ``.ci/run`` on the merge (commit 60cb5df) passed 15 of 15 but
+took 1,378 s on an idle machine, over the 20 minutes that CI aims at. With the bench lane
+at 12 jobs (commit 8c5a8af), which the mutants use once the flow lane has ended, it
+passed 15 of 15 in 977 s, with HOME empty and only PATH in the environment.

@@ -119,7 +119,9 @@ carry `power_mw` goals of 40.96 and 16.49 mW. Release 1.0.1's views are those of
   pins at SS) and say that the models carry no reset arcs.
 - CI (`.ci/run`, with every thread count fixed) passed 15 of 15 in a clean clone of
   commit 516d970 with an empty HOME, in 1,391 s while the release run's hand-off checks
-  shared the machine. Release 1.0's run on an idle machine took 906 s.
+  shared the machine. With the gated SRAM clocks the bench runs longer: CI took 1,378 s
+  on an idle machine at commit 60cb5df, and 977 s at commit 8c5a8af, whose bench lane
+  takes 12 jobs in place of 7.
 
 ### Open (listed misses)
 
