@@ -22,7 +22,7 @@ CI_SIGNOFF_JOBS := 12
 
 # Steps of each lane, in order
 CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt ci-early-ec_lane \
-  ci-synth-ec_estimator ci-early-ec_estimator ci-synth-griffin_ec ci-early-griffin_ec ci-xcheck ci-scripts
+  ci-synth-ec_estimator ci-early-ec_estimator ci-synth-griffin_ec ci-early-griffin_ec ci-xcheck ci-unit-sram ci-scripts
 CI_BENCH_STEPS := ci-bench
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
 
@@ -52,7 +52,7 @@ include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands scan-shift xcheck check-clocks check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
+  track-commands scan-shift xcheck unit-sram check-clocks check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -68,6 +68,7 @@ help:
 	@echo "make track-commands hold the RLS interval beside a load, a pass and a 16-tap acquisition"
 	@echo "make scan-shift shift through every chain of the final layouts"
 	@echo "make xcheck     check that no control output is unknown after reset"
+	@echo "make unit-sram  check each SRAM wrapper's gated macro clock and reads, and that two faulty gates fail"
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
@@ -137,6 +138,9 @@ scan-shift:
 xcheck:
 	tests/xcheck/run.sh
 
+unit-sram:
+	tests/unit/sram/run.sh
+
 # Clock arrivals at the port registers and the top's channels
 check-clocks:
 	$(PYTHON) scripts/check_clocks.py
@@ -166,7 +170,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire track-commands scan-shift xcheck check-clocks check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire track-commands scan-shift xcheck unit-sram check-clocks check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
@@ -396,7 +400,7 @@ check-scripts:
 	  $(CASES)/intervals_unparsed.log,"FAIL.*rls_load_cycles N" \
 	  "FAIL.*rls_pass_cycles N")
 	$(call expect_failure,scan shift,$(PYTHON) tests/scan/run.py ec_lane --layouts $(CASES)/scan_bad \
-	  --build build/checks/scan_bad,"chain 1 FAILED" "fits 2 flops")
+	  --build build/checks/scan_bad,"chain 1 FAILED" "fits 2 flops" "m_1 clocked 0 of")
 	$(call expect_failure,four-state reset,env XCHECK_DIR=build/checks/xcheck_bad tests/xcheck/run.sh \
 	  $(CASES)/xcheck_unreset_top.sv,"fe_res_valid FAILED")
 	$(call expect_failure,clock arrivals,$(PYTHON) scripts/check_clocks.py griffin_ec \
@@ -472,6 +476,8 @@ ci-early-ec_lane ci-early-ec_estimator ci-early-griffin_ec: ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(CI_EARLY_JOBS) --early $(CI_EARLY_INPUT_$*) --out $(CI_DIR)/early-$*
 
 ci-xcheck: xcheck
+
+ci-unit-sram: unit-sram
 
 ci-scripts: check-scripts
 

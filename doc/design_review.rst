@@ -667,8 +667,12 @@ and late enables), and a copy with the read-valid flag on the gated clock failed
        written with whatever enable and write the shift gives, as before. A gate that
        lost its test enable would still pass every data check.
      - low
-     - Open. The scan shift simulation does not count macro clock edges.
-     - ``tests/scan/run.py`` (edge count not yet added)
+     - The scan shift simulation now counts the rising edges at every macro's clock pin
+       and fails unless each macro is clocked on every core clock edge of the shift and
+       the count of watched macros equals the netlists' (7, 6 and 37). Its bad input, a
+       macro whose gate has the test enable tied low, fails it (``make check-scripts``).
+       The wrapper test below checks the same at RTL.
+     - ``tests/scan/run.py`` (``make scan-shift``), ``tests/unit/sram/run.sh``
    * - G4
      - The macro is clocked a gate delay after its leaf's input. The kit's tables give
        ``ICGx4`` 77.7 ps at SS and 37.5 ps at FF into a 30 fF clock pin, against a leaf
@@ -717,9 +721,14 @@ and late enables), and a copy with the read-valid flag on the gated clock failed
        of a support macro's gate. A macro clocked on the falling edge still returns its
        data before the next rising edge in a zero-delay simulation.
      - medium
-     - Open. The locked bench cannot see it, and a timed gate-level run or a unit test of
-       the wrapper with a clock-edge check is needed.
-     - ``signoff run signoff/ec_estimator.toml --only bench,coverage,mutants``
+     - A wrapper test (``make unit-sram``) runs the four SRAM wrappers at the sign-off
+       period and fails unless every macro clock edge falls on a rising core clock edge
+       and the macro is clocked exactly in the enabled cycles. It runs the same change,
+       the gate clocked from the inverted core clock, on a copy of the clock gate wrapper,
+       and that copy fails it, as does a copy whose test enable is tied low. The locked
+       system bench still cannot see the mutant, so sign-off's draw keeps it as a
+       survivor.
+     - ``tests/unit/sram/run.sh`` (``make unit-sram``, in CI)
    * - G10
      - The RTL and the clock tree change after release 1.0, so every level and both
        revisions must be rebuilt and signed off, and the ECO revision made again from the

@@ -18,6 +18,7 @@ LIBRARY_GROUPS = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
 FLAVORS = ("LVT", "RVT", "SLVT")
 PHYSICAL_CELLS = re.compile(r"(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+")
 CLOCK_GATES = re.compile(r"ICG\w*_ASAP7_75t_\w+")
+MACROS = re.compile(r"fakeram\w*")
 
 
 class CheckError(Exception):
@@ -137,6 +138,34 @@ def extra_models(folder, netlists, models):
     return path
 
 
+def macro_count(level, netlists):
+    """Return how many SRAM macros the level holds, its partitions' included."""
+    cells = netlist_cells(netlists[0])
+    count = sum(1 for cell in cells.values() if MACROS.fullmatch(cell))
+    for partition, netlist in zip(PARTITIONS, netlists[1:]):
+        instances = sum(1 for cell in cells.values() if cell == partition)
+        count += instances * sum(1 for cell in netlist_cells(netlist).values() if MACROS.fullmatch(cell))
+    return count
+
+
+def check_macro_clocks(name, lines, expected):
+    """Every macro's clock must rise with each core clock edge of the shift."""
+    problems = []
+    core = [int(value) for value in re.findall(r"^scan: core clock rose (\d+) times$", "\n".join(lines), re.M)]
+    macros = re.findall(r"^scan: macro (\S+) clocked (\d+) times$", "\n".join(lines), re.M)
+    if len(core) != 1:
+        return [f"the simulation printed {len(core)} core clock counts"]
+    if len(macros) != expected:
+        problems.append(f"the simulation counted the clocks of {len(macros)} macros, the netlists hold {expected}")
+    short = [(macro, int(edges)) for macro, edges in macros if int(edges) != core[0]]
+    say(f"{name}: {len(macros) - len(short)} of {len(macros)} macros clocked on all {core[0]} core clock edges")
+    for macro, edges in short[:5]:
+        problems.append(f"macro {macro.removesuffix('.u_scan_clock')} clocked {edges} of {core[0]} times")
+    if len(short) > 5:
+        problems.append(f"{len(short) - 5} more macros missed core clock edges")
+    return problems
+
+
 def chain_table(path, lengths):
     path.write_text("".join(f"{length:04x}\n" for length in lengths))
 
@@ -167,7 +196,7 @@ def simulate(name, folder, sources, defines, table, seed, timeout):
     chain_lines = [line for line in lines if re.match(r"scan: chain \d+ (passed|FAILED)", line)]
     summary = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line.strip())]
     say(f"{name}: ran in {time.time() - start:.0f} s, exit {run.returncode}")
-    return run.returncode, chain_lines, summary
+    return run.returncode, chain_lines, summary, lines
 
 
 def run_level(level, options):
@@ -208,7 +237,9 @@ def run_level(level, options):
     sources += sorted((ROOT / "sim").glob("fakeram*.sv")) + netlists
 
     # shift every chain
-    status, chain_lines, summary = simulate(level, folder, sources, defines, table, options.seed, options.timeout)
+    status, chain_lines, summary, lines = simulate(level, folder, sources, defines, table, options.seed,
+                                                   options.timeout)
+    problems += check_macro_clocks(level, lines, macro_count(level, netlists))
     expected = len(lengths)
     if len(summary) != 1 or len(chain_lines) != expected:
         problems.append(f"the simulation printed {len(chain_lines)} of {expected} chain lines and "

@@ -2,6 +2,30 @@
 
 `timescale 1ns / 1ps
 
+// Count the rising edges at an SRAM macro's clock pin. In shift, each macro's clock gate passes every edge by its test
+// enable, so the count must equal the core clock's.
+module scan_macro_clock (
+  input logic clk
+);
+
+  int edges = 0;
+
+  always @(posedge clk) begin
+    edges++;
+  end
+
+  // report when the testbench asks, ahead of its verdict
+  always @(posedge scan_shift_tb.report) begin
+    $display("scan: macro %m clocked %0d times", edges);
+  end
+
+endmodule
+
+bind fakeram7_256x32 scan_macro_clock u_scan_clock (.clk(clk));
+bind fakeram_256x64 scan_macro_clock u_scan_clock (.clk(clk));
+bind fakeram_256x128 scan_macro_clock u_scan_clock (.clk(clk));
+bind fakeram_32x46 scan_macro_clock u_scan_clock (.clk(clk));
+
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
@@ -45,6 +69,13 @@ module scan_shift_tb;
 `endif
 
   always #(HALF_PERIOD) clock = ~clock;
+
+  int clock_edges = 0;
+  logic report = 1'b0;
+
+  always @(posedge clock) begin
+    clock_edges++;
+  end
 
   // Return the offset and inversion that explain what came out, or -1.
   function automatic int find_length(int chain, output bit inverted);
@@ -123,6 +154,11 @@ module scan_shift_tb;
         $display("scan: %0d of %0d cycles", cycle + 1, cycles);
       end
     end
+
+    // count the clock edges of the shift and of each macro
+    $display("scan: core clock rose %0d times", clock_edges);
+    report = 1'b1;
+    #0.1;
 
     // compare each chain after its own length
     passed = 0;

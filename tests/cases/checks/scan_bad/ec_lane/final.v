@@ -6,7 +6,7 @@ module ec_lane (clk_core, rst_n, scan_en, scan_in, scan_out);
   input scan_en;
   input [3:0] scan_in;
   output [3:0] scan_out;
-  wire a0, a1, a2, b0, b1, b1n, b2, c0, c1, c2, d0, d1, d2, d3;
+  wire a0, a1, a2, b0, b1, b1n, b2, c0, c1, c2, d0, d1, d2, d3, m0_clk, m1_clk;
 
   // chain 0 is sound
   SDFHx1_ASAP7_75t_R a_0 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(a0));
@@ -33,4 +33,12 @@ module ec_lane (clk_core, rst_n, scan_en, scan_in, scan_out);
   SDFHx1_ASAP7_75t_R d_2 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(d1), .QN(d2));
   SDFHx1_ASAP7_75t_R d_3 (.CLK(clk_core), .D(1'b0), .SE(scan_en), .SI(d2), .QN(d3));
   BUFx2_ASAP7_75t_R d_out (.A(d3), .Y(scan_out[3]));
+
+  // macro 0's clock gate passes every edge in shift
+  ICGx4_ASAP7_75t_R m_0_gate (.CLK(clk_core), .ENA(1'b0), .SE(scan_en), .GCLK(m0_clk));
+  fakeram_32x46 m_0 (.rd_out(), .addr_in(5'b0), .we_in(1'b0), .wd_in(46'b0), .clk(m0_clk), .ce_in(1'b0));
+
+  // macro 1's clock gate has lost its test enable
+  ICGx4_ASAP7_75t_R m_1_gate (.CLK(clk_core), .ENA(1'b0), .SE(1'b0), .GCLK(m1_clk));
+  fakeram_32x46 m_1 (.rd_out(), .addr_in(5'b0), .we_in(1'b0), .wd_in(46'b0), .clk(m1_clk), .ce_in(1'b0));
 endmodule
