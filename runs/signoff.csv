@@ -6,18 +6,18 @@ ec_estimator,bench_cycles,282776
 ec_estimator,bench_latency_cycles,9
 ec_estimator,bench_rls_acq_cycles,3312
 ec_estimator,bench_rls_interval_cycles,3680
-ec_estimator,cell_area_um2,5334.53
+ec_estimator,cell_area_um2,5378.8
 ec_estimator,core_area_um2,13489.2
 ec_estimator,die_area_um2,14108.8
 ec_estimator,excepted_endpoints,0
 ec_estimator,exceptions,2
-ec_estimator,hold_slack_ns,0.009527
+ec_estimator,hold_slack_ns,0.011628
 ec_estimator,period_ns,1.01725
-ec_estimator,power_mw,32.0758
-ec_estimator,setup_slack_ns,0.024184
-ec_estimator,synth_cells,33879
-ec_estimator,timed_endpoints,24782
-ec_estimator,wire_length_um,277922
+ec_estimator,power_mw,16.1617
+ec_estimator,setup_slack_ns,0.017846
+ec_estimator,synth_cells,34419
+ec_estimator,timed_endpoints,24794
+ec_estimator,wire_length_um,276201
 ec_lane,bench_acq_tracked_cycles,275008
 ec_lane,bench_corr_pass_cycles,262271
 ec_lane,bench_correlators,2
@@ -25,18 +25,18 @@ ec_lane,bench_cycles,282776
 ec_lane,bench_latency_cycles,9
 ec_lane,bench_rls_acq_cycles,3312
 ec_lane,bench_rls_interval_cycles,3680
-ec_lane,cell_area_um2,6404.86
+ec_lane,cell_area_um2,6505.46
 ec_lane,core_area_um2,16982.8
 ec_lane,die_area_um2,17636
 ec_lane,excepted_endpoints,0
 ec_lane,exceptions,2
-ec_lane,hold_slack_ns,0.01015
+ec_lane,hold_slack_ns,0.009224
 ec_lane,period_ns,1.01725
-ec_lane,power_mw,50.6894
-ec_lane,setup_slack_ns,0.030465
-ec_lane,synth_cells,35672
-ec_lane,timed_endpoints,31420
-ec_lane,wire_length_um,333479
+ec_lane,power_mw,40.1551
+ec_lane,setup_slack_ns,0.027679
+ec_lane,synth_cells,35391
+ec_lane,timed_endpoints,31434
+ec_lane,wire_length_um,325575
 griffin_ec,bench_acq_tracked_cycles,275008
 griffin_ec,bench_corr_pass_cycles,262271
 griffin_ec,bench_correlators,2
@@ -44,20 +44,20 @@ griffin_ec,bench_cycles,282776
 griffin_ec,bench_latency_cycles,9
 griffin_ec,bench_rls_acq_cycles,3312
 griffin_ec,bench_rls_interval_cycles,3680
-griffin_ec,cell_area_um2,1379.87
+griffin_ec,cell_area_um2,1366.07
 griffin_ec,core_area_um2,121086
 griffin_ec,corr_cycles_x_correlators,524542
 griffin_ec,die_area_um2,122649
 griffin_ec,excepted_endpoints,412
 griffin_ec,exceptions,14
-griffin_ec,hold_slack_ns,0.008829
+griffin_ec,hold_slack_ns,0.005598
 griffin_ec,max_delays_ns,1
 griffin_ec,period_ns,1.01725
-griffin_ec,power_mw,260.895
-griffin_ec,setup_slack_ns,0.157328
-griffin_ec,synth_cells,4851
-griffin_ec,timed_endpoints,12266
-griffin_ec,wire_length_um,342385
+griffin_ec,power_mw,197.175
+griffin_ec,setup_slack_ns,0.168161
+griffin_ec,synth_cells,4855
+griffin_ec,timed_endpoints,12272
+griffin_ec,wire_length_um,336868
 griffin_ec_eco,bench_acq_tracked_cycles,275008
 griffin_ec_eco,bench_corr_pass_cycles,262271
 griffin_ec_eco,bench_correlators,2
@@ -65,18 +65,18 @@ griffin_ec_eco,bench_cycles,282776
 griffin_ec_eco,bench_latency_cycles,9
 griffin_ec_eco,bench_rls_acq_cycles,3312
 griffin_ec_eco,bench_rls_interval_cycles,3680
-griffin_ec_eco,cell_area_um2,1383.55
+griffin_ec_eco,cell_area_um2,1368.92
 griffin_ec_eco,core_area_um2,121086
 griffin_ec_eco,corr_cycles_x_correlators,524542
 griffin_ec_eco,die_area_um2,122649
-griffin_ec_eco,eco_cells_changed,43
+griffin_ec_eco,eco_cells_changed,32
 griffin_ec_eco,excepted_endpoints,412
 griffin_ec_eco,exceptions,14
-griffin_ec_eco,hold_slack_ns,0.008829
+griffin_ec_eco,hold_slack_ns,0.005598
 griffin_ec_eco,max_delays_ns,1
 griffin_ec_eco,period_ns,1.01725
-griffin_ec_eco,power_mw,261.043
-griffin_ec_eco,setup_slack_ns,0.079914
-griffin_ec_eco,synth_cells,4851
-griffin_ec_eco,timed_endpoints,12266
-griffin_ec_eco,wire_length_um,353099
+griffin_ec_eco,power_mw,197.326
+griffin_ec_eco,setup_slack_ns,0.069568
+griffin_ec_eco,synth_cells,4855
+griffin_ec_eco,timed_endpoints,12272
+griffin_ec_eco,wire_length_um,347618

@@ -21,6 +21,12 @@ sdc = ["$func_sdc"]
 name = "shift"
 sdc = ["constraints/griffin_ec.shift.sdc"]
 
+# Power of the whole block held at the gated SRAM clocks' figure (197.175 mW) plus 2%, so that a later change cannot
+# give it back unseen
+[[goal]]
+figure = "power_mw"
+max = 201.12
+
 # Released views of the base revision, from make release-views
 [[rebuilt]]
 committed = "release/base/griffin_ec*"

@@ -35,6 +35,12 @@ figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 292
 
+# Power of the whole block held at the gated SRAM clocks' figure (197.326 mW) plus 2%, so that a later change cannot
+# give it back unseen
+[[goal]]
+figure = "power_mw"
+max = 201.27
+
 # Released views of the ECO revision, from make release-views
 [[rebuilt]]
 committed = "release/eco/griffin_ec_eco*"
