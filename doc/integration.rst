@@ -7,11 +7,15 @@ partition and the top's own logic with three snapshot SRAMs, and it ships in two
 revisions built from the same RTL. Ports, registers and the behaviour seen at them are
 described in doc/interface.rst.
 
-Unless a figure names another run, it comes from ``make signoff`` of commit 06c7058 in
-a clean clone: the sign-off reports in ``build/signoff/LEVEL/`` (``report.json`` and the
-tools' reports beside it), the layouts in ``build/LEVEL/`` and the project's checks in
-``build/checks/``. SRAM timing and power rest on the kit's typical-only SRAM models and
-the specification's SRAM power figures, and the figures that rest on them are marked as
+Unless a figure names another run, it comes from the whole ``make signoff`` of the
+layouts of commit 80a2acd (release 1.1), which passed at every level in both revisions:
+the sign-off reports in ``build/signoff/LEVEL/`` (``report.json`` and the tools' reports
+beside it), the layouts in ``build/LEVEL/`` and the project's checks in
+``build/signoff/checks.log`` and ``build/checks/``. The hand-off checks (``make
+handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``) have not been run on
+these layouts, and the figures taken from them are release 1.0's, as the text says where
+they appear. SRAM timing and power rest on the kit's typical-only SRAM models and the
+specification's SRAM power figures, and the figures that rest on them are marked as
 estimates.
 
 Revisions
@@ -28,15 +32,15 @@ front-end floorplan             the front end's current one  the front end's fin
 residual pin group              from M7 track 3125, chain 0  from M7 track 4375, chain 3
                                 westmost                     westmost
 front-end port budgets          407 ps (40% of the period)   509 ps (50% of the period)
-changes in the layout           none                         38 cells added and 5 moved
-                                                             (0.4% of 9,748), 280 nets
+changes in the layout           none                         24 cells added and 8 moved
+                                                             (0.3% of 9,654), 266 nets
                                                              routed again
-placed standard cells           9,748                        9,786
-worst setup slack, SS           +157.3 ps                    +79.9 ps (``fe_res_data[96]``)
-worst hold slack, FF            +8.8 ps (SRAM write data,    +8.8 ps (the same path,
+placed standard cells           9,654                        9,678
+worst setup slack, SS           +168.2 ps                    +69.6 ps (``fe_rx_data[113]``)
+worst hold slack, FF            +5.6 ps (SRAM write data,    +5.6 ps (the same path,
                                 estimate)                    estimate)
-SLVT share                      5.9%                         6.7%
-power of the whole block        260.9 mW (estimate)          261.0 mW (estimate)
+SLVT share                      5.9%                         6.6%
+power of the whole block        197.2 mW (estimate)          197.3 mW (estimate)
 hand-off file names             ``griffin_ec.*``             ``griffin_ec_eco.*``
 =============================== ============================ ============================
 
@@ -185,21 +189,21 @@ partition's power through the top's grid. The figures are estimates.
 ================= ====== ======== ======== ========
 level             limit  ``VDD``  ``VSS``  worst
 ================= ====== ======== ======== ========
-``ec_lane``       1%     0.29%    0.55%    3.87 mV
-``ec_estimator``  1%     0.33%    0.39%    2.72 mV
-``griffin_ec``    2%     1.03%    1.01%    7.22 mV
-ECO revision      2%     1.03%    1.01%    7.22 mV
+``ec_lane``       1%     0.25%    0.35%    2.45 mV
+``ec_estimator``  1%     0.26%    0.34%    2.35 mV
+``griffin_ec``    2%     0.82%    0.80%    5.72 mV
+ECO revision      2%     0.82%    0.80%    5.72 mV
 ================= ====== ======== ======== ========
 
-The worst stack is the top's drop and a lane's, 1.58% (11.09 mV) of the 3%. The figures
+The worst stack is the top's drop and a lane's, 1.17% (8.17 mV) of the 3%. The figures
 are ``ir_drop_pct`` and ``ir_drop_mv`` in each level's ``report.json``, split by rail in
 ``ir/VDD.log`` and ``ir/VSS.log``.
 
 Power
 -----
 
-The block draws 260.9 mW in the base revision and 261.0 mW in the ECO revision, about
-373 mA at 0.70 V, while the top-level testbench runs its sustained workload
+The block draws 197.2 mW in the base revision and 197.3 mW in the ECO revision, about
+282 mA at 0.70 V, while the top-level testbench runs its sustained workload
 (``+test=workload``, 292,187 ns) on the final netlists at TT (0.70 V, 25 C). These are
 estimates. The timing models carry no power, so add the block's figure to your own power
 analysis yourself.
@@ -208,12 +212,12 @@ analysis yourself.
 level               copies standard     SRAMs,        SRAMs, the    one copy    in the
                            cells        Liberty       specification             block
 =================== ====== ============ ============= ============= =========== ===========
-``ec_lane``         4      17.22        19.47         14.00         50.69       202.76
-``ec_estimator``    1      6.45         16.63         9.00          32.08       32.08
-top's own, base     1      5.62         8.44          12.00         26.06       26.06
-top's own, ECO      1      5.77         8.44          12.00         26.21       26.21
-whole block, base                                                               260.90
-whole block, ECO                                                                261.04
+``ec_lane``         4      17.66        8.50          14.00         40.16       160.62
+``ec_estimator``    1      6.38         0.78          9.00          16.16       16.16
+top's own, base     1      5.46         2.93          12.00         20.39       20.39
+top's own, ECO      1      5.61         2.93          12.00         20.54       20.54
+whole block, base                                                               197.17
+whole block, ECO                                                                197.33
 =================== ====== ============ ============= ============= =========== ===========
 
 Figures are in mW. Sign-off's ``power_mw`` of a level is the sum of its instances'
@@ -221,10 +225,20 @@ power (``power/instances.tsv``) and, for each SRAM, the specification's figure (
 256x128, 2 mW per 256x64, 1.5 mW per 256x32, 0.5 mW per 32x46, the ``macro_mw`` entries
 of ``signoff/*.limits.toml``), which sign-off adds to the SRAM's Liberty power. At the
 top, the partitions' timing models carry no power, and sign-off counts each partition
-copy with its own run's ``power_mw``. The top's 260.9 mW is therefore the whole block.
+copy with its own run's ``power_mw``. The top's 197.2 mW is therefore the whole block.
 The top's own power is that figure less four lanes and the estimator
-(260.90 - 4 x 50.69 - 32.08 = 26.06 mW). Note that the lane's run takes the activity of
-``u_lane0``, and all four lanes are counted at it.
+(197.175 - 4 x 40.155 - 16.162 = 20.393 mW). Note that the lane's run takes the activity
+of ``u_lane0``, and all four lanes are counted at it.
+
+Because each SRAM's clock is gated by its access (see "Clocks and timing"), a macro's
+clock pin sees an edge only in a cycle that reads or writes it. Against release 1.0,
+whose macros were clocked in every cycle, the SRAMs' Liberty power fell from 19.47 to
+8.50 mW in a lane, from 16.63 to 0.78 mW in the estimator and from 8.44 to 2.93 mW in
+the top's snapshot, and the whole block from 260.9 to 197.2 mW. The kit's SRAM model
+charges its clock power on every edge at its clock pin, whatever the chip enable,
+while a real macro gates internally on its chip enable, so every figure that involves an
+SRAM is an estimate. In scan shift the gates' test enable clocks every macro on every
+edge, and no power figure above covers that mode.
 
 Clocks and timing
 -----------------
@@ -241,6 +255,17 @@ The block is timed at SS (0.63 V, 100 C) with 5% OCV, and for hold also at FF (0
 0 C). The setup uncertainty is 30 ps on ``clk_core`` and 120 ps on ``cfg_clk``, the hold
 uncertainty 8 ps. The SRAMs get a 10% derate, because their one view serves every
 corner. The two clocks share no path except through the block's synchronizers.
+
+Each SRAM wrapper clocks its macro through a clock gate (``ec_clock_gate``) that the
+macro's access enables, with ``scan_en`` as its test enable. The clock tree stage swaps
+each of these gates for an ``ICGx4`` placed beside the macro's clock pin and fed from the
+input of the macro's leaf buffer. The macros are still clocked later than most flops.
+At the top, with the 5% late derate, the three snapshot macros are clocked at 730.9 to
+740.4 ps at SS against 678.6 to 711.1 ps at the top's flops (``scripts/check_clocks.py``).
+The block's worst hold slack, +5.6 ps at FF, is at an SRAM input (write data of
+``u_snapshot.g_macro[2]``), which is captured on the later macro clock. Like every SRAM
+path, it is an estimate. The gates are inside the wrappers, and nothing at the ports
+depends on them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -283,9 +308,11 @@ The block assumes these delays outside its ports. Every input is driven by a
 
 The scan ports carry only a short functional budget because scan data moves in shift
 alone. The reset bound runs from the port through the synchronizers' clear to
-``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. The longest of these paths arrives 333.9 ps after the
-edge at the pin at SS and 176.4 ps at FF, in both revisions and both modes (``make
-handoff-sdc``, ``build/handoff_sdc/timing/openroad/``).
+``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. On the layouts of release 1.0
+the longest of these paths arrived 333.9 ps after the edge at the pin at SS and 176.4 ps
+at FF, in both revisions and both modes (``make handoff-sdc``,
+``build/handoff_sdc/timing/openroad/``). That timing has not been repeated on release
+1.1.
 
 The delays do not count from the edge at the ``clk_core`` pin. Each delay names as its
 reference pin the register whose clock arrival is nearest the mean arrival of the top's
@@ -311,21 +338,22 @@ block's registers at the ideal latency and takes these arcs off the clock-to-out
 and check arcs, so the block's pin then sees the edge a whole tree early. The arcs give
 a range rather than the mean arrival that the budgets count from, so such timing does
 not hold the block to its budgets either. These are the arcs of the base revision's
-models for a rising edge at zero input transition, in ps. The ECO revision's are within
-0.4 ps of them.
+models in ``release/base`` for a rising edge at zero input transition, in ps. The ECO
+revision's are within 0.1 ps of them.
 
 ======= ======================= =======================
 corner  ``clk_core``, min, max  ``cfg_clk``, min, max
 ======= ======================= =======================
-SS      555.15, 690.70          169.42, 178.96
-FF      297.33, 361.04          98.48, 106.25
+SS      539.86, 694.92          194.38, 208.94
+FF      300.39, 370.40          106.76, 122.14
 ======= ======================= =======================
 
-Timed on the base revision's parent layout of the parent test below, ideal clocks
-without latency gave the front-end paths 52 to 84 ps more setup and hold slack at SS
-than propagated clocks with the mean arrival on the parent's registers. Ideal clocks with the mean arrival added on the parent's
-registers gave -6.2 ps of setup on ``fe_rx_data`` and -475.0 ps of hold on
-``fe_res_data``, because the tree was then counted twice.
+On release 1.0's base revision, timed on the parent layout of the parent test below,
+ideal clocks without latency gave the front-end paths 52 to 84 ps more setup and hold
+slack at SS than propagated clocks with the mean arrival on the parent's registers.
+Ideal clocks with the mean arrival added on the parent's registers gave -6.2 ps of setup
+on ``fe_rx_data`` and -475.0 ps of hold on ``fe_res_data``, because the tree was then
+counted twice. The parent test has not yet been run on release 1.1.
 
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,33 +367,34 @@ corner  mean of the 1,793  258 input        130 output       largest         ``c
         ``clk_core``       registers        registers        distance from   mean of 156
         registers                                            the mean        registers
 ======= ================== ================ ================ =============== ===============
-SS      633.6              615.9 to 646.1   614.0 to 643.7   19.5            195.5
-TT      445.8              432.4 to 453.8   430.6 to 450.5   15.2            142.8
-FF      337.3              326.2 to 342.7   324.4 to 339.7   12.9            111.8
+SS      662.2              651.9 to 675.5   651.6 to 667.8   13.4            213.6
+TT      466.7              456.6 to 475.7   457.3 to 468.9   10.1            153.4
+FF      353.8              344.0 to 360.1   344.7 to 356.2   9.8             118.4
 ======= ================== ================ ================ =============== ===============
 
-The ECO revision's arrivals are within 0.2 ps of these (633.5 ps at SS, largest distance
-19.4 ps), because its clock tree is the base revision's. The SS row's mean and distance
+The ECO revision's arrivals are within 0.2 ps of these (662.3 ps at SS, largest distance
+13.4 ps), because its clock tree is the base revision's. The SS row's mean and distance
 are ``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json``. With the 5%
-late derate, ``scripts/check_clocks.py`` reads the 388 port registers at 643.4 to 677.5 ps
-(ECO revision 643.9 to 677.9 ps), at most 19.6 ps (19.5 ps) from their own mean, against
+late derate, ``scripts/check_clocks.py`` reads the 388 port registers at 683.4 to 707.3 ps
+(ECO revision 683.5 to 707.4 ps), at most 12.2 ps (12.2 ps) from their own mean, against
 the specification's 30 ps.
 
 Slack left at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 This is the worst slack of the paths through each port group against the budgets above,
-from sign-off's functional timing. A positive figure is time that the block does not
-need, and you can give it to your own paths only by agreeing new budgets.
+from sign-off's functional timing (``timing/func/CORNER/sta.tsv``). A positive figure is
+time that the block does not need, and you can give it to your own paths only by
+agreeing new budgets.
 
 =========================== ============ ============ ============ ============
 ports                       setup, SS,   setup, SS,   hold, FF,    hold, FF,
                             base         ECO          base         ECO
 =========================== ============ ============ ============ ============
-front-end inputs            +193.6 ps    +91.7 ps     +20.1 ps     +19.9 ps
-residual outputs            +272.3 ps    +79.9 ps     +58.8 ps     +81.6 ps
-configuration inputs        +1,448.2 ps  +1,448.2 ps  +11.2 ps     +11.2 ps
-configuration outputs       +1,590.2 ps  +1,590.2 ps  +106.8 ps    +106.8 ps
+front-end inputs            +171.6 ps    +69.6 ps     +7.7 ps      +7.5 ps
+residual outputs            +267.3 ps    +114.6 ps    +72.0 ps     +90.1 ps
+configuration inputs        +1,416.3 ps  +1,416.3 ps  +12.3 ps     +12.3 ps
+configuration outputs       +1,568.5 ps  +1,568.5 ps  +77.3 ps     +77.3 ps
 =========================== ============ ============ ============ ============
 
 The residual of a sample leaves the block 9 cycles after its receive word arrives,
@@ -393,7 +422,7 @@ The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a
 recovery or removal check nor a path to an output, because both resets are retimed
 inside the block. You must apply their bound yourself. The block's constraints allow
 1,000 ps from either reset pin to the synchronizers' clear and to the three outputs that
-the clear drops, and the longest of these paths takes 333.9 ps at SS and 176.4 ps at FF
+the clear drops, and the longest of these paths took 333.9 ps at SS and 176.4 ps at FF
 in both revisions (``make handoff-sdc`` on the layouts of release 1.0). Bound your own
 reset paths to both pins to 666 ps at SS, for example with ``set_max_delay 666`` to the
 two pins, so that an assertion reaches both domains and the outputs within 1,000 ps of
@@ -406,9 +435,10 @@ Scan
 ----
 
 Scan is full, with 24 chains, and no chain mixes clocks. In scan shift both clocks run at
-100 MHz with ``scan_en`` held at 1, and the clock gates then pass the clock. Hold
-``scan_en`` at 0 in functional mode. The top stitches each partition's chains to its own
-ports.
+100 MHz with ``scan_en`` held at 1, and the clock gates then pass the clock. This
+includes the SRAM clock gates, whose test enable clocks every macro on every edge in
+shift. Hold ``scan_en`` at 0 in functional mode. The top stitches each partition's
+chains to its own ports.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +475,8 @@ returns its pattern inverted. The lengths and inversions are those of the scan s
 simulation (``tests/scan/run.py``), which shifted a random pattern through all 24
 chains of both revisions' routed netlists, with both clocks in phase, ``scan_en`` at 1,
 both resets high, each bit applied on the falling edge and ``scan_out`` read before the
-next rising edge. The longest chain loads in 18.9 us at 100 MHz. Twelve flops of the top,
+next rising edge. It also found all 37 macros clocked on every one of its 2,144 core
+clock edges. The longest chain loads in 18.9 us at 100 MHz. Twelve flops of the top,
 the reset synchronizers and the first stage of each configuration synchronizer, are on
 no chain.
 
@@ -494,16 +525,17 @@ database (``build/griffin_ec/eco_timing.odb``) and parasitics
    of the repair and every cell of the base revision locked in place while the new ones
    are legalized, and routes the changed nets. It repeats this at most three times.
 
-In the run of commit 06c7058, step 1 stepped no buffer, because every input met 509 ps
-with the margin, and step 3 found no hold buffer on the 106 residual outputs that fell
-short of it. One repair round then took the worst setup slack from -131.1 ps to
-+77.5 ps, adding 38 buffers and moving 5 output buffers. The script writes its counts to
-``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized" counts only the
-stepped hold buffers. Sign-off's frozen check counts every change against the base
-revision's DEF and found 129 resized cells in that run.
+In the run of release 1.1 (commit 80a2acd), step 1 stepped no buffer, because every
+input met 509 ps with the margin, and step 3 found no hold buffer on the 128 residual
+outputs that fell short of it. The first repair round took the worst setup slack from
+-118.1 ps to +72.8 ps, still inside the 75 ps margin, and a second round took it to
++78.5 ps. Together they added 24 buffers and moved 8 output buffers. The script writes
+its counts to ``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized"
+counts only the stepped hold buffers. Sign-off's frozen check counts every change against
+the base revision's DEF and found 129 resized cells in that run.
 
 The script stops with an error if the router leaves a violation, if a cell is removed,
-or if more than 3% of the base revision's standard cells (292 of 9,748, taps and fill left
+or if more than 3% of the base revision's standard cells (289 of 9,654, taps and fill left
 out) are added or moved. No register is added, moved or resized, so the clock tree and
 the scan chains are the base revision's.
 
@@ -589,8 +621,8 @@ functional SDC. Their setup and hold arcs include the block's 5% OCV, while thei
 clock-to-output arcs do not, so the chip top's own derate applies to those. No arc
 includes clock uncertainty, which the chip top's constraints add. An output pin's
 capacitance in a model stands for the block's own wire to the pin, and the chip top's
-timer adds it to the load it sees. It is at most 3.7 fF in the partitions (the
-estimator's ``scan_out[0]``) and 0.23 fF at the base revision's top, but 5.8 to 27.0 fF
+timer adds it to the load it sees. It is at most 3.4 fF in the partitions (the lane's
+``res_data[23]``) and 0.23 fF at the base revision's top, but 5.9 to 27.2 fF
 on the ECO revision's residual outputs, whose drivers stay where they were while their
 pins moved. The
 models leave out the bounds that the functional SDC puts on paths between
@@ -612,13 +644,14 @@ those registers.
 ``make check-handoff-sdc`` reads each folder alone in OpenSTA's ``sta``, with the kit's
 Liberty of each corner, and holds every level, mode and corner to sign-off's own timing
 of the same layout within 2 ps: the worst setup and hold slack and, for each port group,
-its slack, arrival and count of timed endpoints (``scripts/README.rst``). Both folders
-passed all 24 runs, within 1.67 ps. Note that timers differ on an output delay with a
-reference pin. OpenSTA and sign-off count the reference register's late clock arrival
-for setup and its early one for hold, while the router's shell takes the opposite ends
-with reconvergence credit and gives output slack 25 to 35 ps lower in the partitions and
-up to 73 ps lower at the top. If your timer works like the latter, expect output slack
-lower than the table above by that much.
+its slack, arrival and count of timed endpoints (``scripts/README.rst``). On the
+hand-off folders of release 1.0 both folders passed all 24 runs, within 1.67 ps. The
+check has not yet been run on release 1.1. Note that timers differ on an output delay
+with a reference pin. OpenSTA and sign-off count the reference register's late clock
+arrival for setup and its early one for hold, while the router's shell takes the
+opposite ends with reconvergence credit. On release 1.0 it gave output slack 25 to 35 ps
+lower in the partitions and up to 73 ps lower at the top. If your timer works like the
+latter, expect output slack lower than the table above by about that much.
 
 Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
 because every layout stage keys on that count and would run again with another.
@@ -647,8 +680,9 @@ the flop's setup time, that is the period plus the mean arrival, less the setup
 uncertainty, the slack and the arrival at the pin. Uncertainty is not counted against
 the budget.
 
-The run of commit 5c077d4 on the hand-off folders of commit 30a9662 took 9 s and passed
-in both revisions:
+The run of commit 5c077d4 on the hand-off folders of commit 30a9662, which hold release
+1.0's layouts, took 9 s and passed in both revisions. The test has not yet been run on
+the hand-off folders of release 1.1, so the table gives release 1.0's figures.
 
 =================================== ===================== =====================
 check                               base revision         ECO revision
@@ -673,8 +707,8 @@ The test showed that an ideal clock misreads these models, as described under
 "Clocks and timing". Note also that the ECO revision's residual outputs carry up to
 27 fF of the block's own wire, so their capture flops must stand close to the pins. In
 a first run whose flop for ``fe_res_data[23]`` stood 150 um from the pin, the pin's
-transition was 494 ps against the model's 320 ps limit. The mean ``cfg_clk`` arrival in
-the table above (195.5 ps at SS) lies above the models' ``cfg_clk`` tree path at zero
+transition was 494 ps against the model's 320 ps limit. In release 1.0 the mean
+``cfg_clk`` arrival (195.5 ps at SS) lay above the models' ``cfg_clk`` tree path at zero
 input transition (169.42 to 178.96 ps), and within it from about 45 ps of transition
 at the pin (184.41 to 193.94 ps at 40 ps, 197.96 to 207.46 ps at 80 ps). The block's
 tree delay grows with the transition at its clock pin, and the mean arrivals hold at
