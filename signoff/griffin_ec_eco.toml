@@ -29,11 +29,11 @@ sdc = ["constraints/griffin_ec.shift.sdc"]
 start = "build/griffin_ec/final.def"
 keep = ["ports", "clock_tree", "logic", "outline"]
 
-# At most 3% of the base revision's 9,748 standard cells may be added or moved.
+# At most 3% of the base revision's 9,654 standard cells may be added or moved.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 292
+max = 289
 
 # Power of the whole block held at the gated SRAM clocks' figure (197.326 mW) plus 2%, so that a later change cannot
 # give it back unseen
