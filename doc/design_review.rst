@@ -735,5 +735,6 @@ and late enables), and a copy with the read-valid flag on the gated clock failed
        new base.
      - medium
      - The ECO script ran unchanged on the new base database (``make eco_revision``): 24
-       cells added and 8 moved of 9,654 (0.3%, allowance 289).
-     - ``make release``
+       cells added and 8 moved of 9,654 (0.3%, allowance 289). A whole ``make signoff``
+       and the release run of release 1.1 signed off every level in both revisions.
+     - ``make release``, ``runs/22_release_1_1.rst``

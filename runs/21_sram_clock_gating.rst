@@ -87,8 +87,9 @@ In the workload window a lane takes 41.7 to 42.0 mW (SRAM models 8.92, registers
 Not run
 -------
 
-No whole sign-off run or release run has judged the gated design, so it is not signed
-off, and release 1.1 is not named. Not yet run on it: the lane's and the top's mutant
+When this record was written, no whole sign-off run or release run had judged the gated
+design (both have since passed, ``22_release_1_1.rst``), so it was not signed
+off, and release 1.1 was not named. Not yet run on it then: the lane's and the top's mutant
 draws outside CI, gate-level simulation, equivalence, crossings, DRC, LVS, IR drop,
 flat timing, the acquisition and tracking-interval scripts, the scan shift and
 four-state checks, and the hand-off checks. Because the power figures move by more than

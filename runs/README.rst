@@ -97,3 +97,6 @@ Records
   figures, and the savings it points to.
 * ``21_sram_clock_gating.rst``: each SRAM macro clocked through a gate enabled by its
   access, the clock tree stage that drives it, and the power and timing it gave.
+* ``22_release_1_1.rst``: the whole sign-off that recorded the gated design's figures,
+  the release run of 1.1, its verdicts, hand-off checks and the new checks of the gated
+  clocks.

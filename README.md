@@ -11,36 +11,36 @@ partitions (`ec_lane`), one estimator partition (`ec_estimator`) and a top
 
 ![Routed top level: snapshot macros in the west column, the four lanes and the estimator in one row above the south strip](doc/griffin_ec_layout.png)
 
-The picture is the routed top of commit 06c7058, drawn by `make image-griffin_ec`
+The picture is the routed top of release 1.1 (commit 48623bc), drawn by `make image-griffin_ec`
 without signal wires and supply straps; doc/ec_lane_layout.png and
 doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-**Release 1.0.1 is commit 516d970.** One `make release` on that commit, in a clean
-clone with an empty build folder, rebuilt every level from committed files, ran each
-level's whole sign-off with `--release` in both modes, the ECO revision's too, then flat
-timing and the project's own checks, wrote both hand-off folders with their stand-alone
-constraints, checked those constraints in a fresh timer session and read both revisions
-in the parent test, all of which passed (`runs/19_release_1_0_1.rst`). The layouts are
-release 1.0's, and every sign-off figure equals it. Later commits carry the work toward
-release 1.1 below.
+**Release 1.1 is commit 48623bc.** It takes the power of the whole block at sign-off from
+260.9 mW to 197.2 mW (-24.4%, target at most 221.7 mW) by clocking each SRAM macro
+through a clock gate that its access enables, and keeps every other target of release
+1.0. One `make release` on that commit, in a clean clone with an empty build folder,
+rebuilt every level from committed files, ran each level's whole sign-off with
+`--release` in both modes, the ECO revision's too, then flat timing and the project's
+own checks, wrote both hand-off folders with their stand-alone constraints, checked
+those constraints in a fresh timer session and read both revisions in the parent test,
+all of which passed (`runs/22_release_1_1.rst`).
 
 | level | verdict (release run, sign-off 1.6d) |
 |---|---|
-| `ec_lane` | SIGNOFF PASS, 29 checks; not applicable: lock, frozen, antenna, levels, faults |
-| `ec_estimator` | SIGNOFF PASS, 29 checks; not applicable: lock, frozen, antenna, levels, faults |
+| `ec_lane` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
+| `ec_estimator` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
 | `griffin_ec`, base revision | SIGNOFF PASS, 31 checks; not applicable: frozen, antenna, faults |
 | `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 32 checks; not applicable: antenna, faults |
 
 Not applicable, by sign-off's reasons: the kit has no antenna rules; only the ECO
 revision freezes anything (its frozen check passes with 0 changes to ports, clock tree,
 logic and outline); the partitions hold no hardened block, so their levels check has
-nothing to read; no fault is listed. The partitions' lock check found no copy of the
-specification's lock beside the clean clone, which was given one before the tops' runs
-started. A lock run of each partition on the same clone then passed
-(`signoff run --only lock`). The record check compared every level with the committed
-`runs/signoff.csv` and passed, and the goals check held each level to its frozen outline.
+nothing to read; no fault is listed. The record check compared every level with the
+committed `runs/signoff.csv`, written by the whole `make signoff` of the same layouts,
+and passed, and the goals check held each level to its frozen outline and to its
+`power_mw` goal.
 
 ### Releases
 
@@ -50,33 +50,48 @@ A clone of main holds no release tags, so each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 93d54de | the two-correlator design at its frozen outline, both revisions, the views in `release/` | `make release`, `runs/16_release_1_0.rst` |
 | 1.0.1 | 516d970 | stand-alone hand-off constraints and their check, the parent test of both revisions, the reset bound in the integration notes; layouts unchanged | `make release`, `runs/19_release_1_0_1.rst` |
+| 1.1 | 48623bc | gated SRAM clocks: every level and both revisions laid out and signed off again, power goals at every level, the views in `release/` | `make release`, `runs/22_release_1_1.rst` |
 
-### After release 1.0.1: gated SRAM clocks (release 1.1 in progress)
+### Power in release 1.1
 
-Main after release 1.0.1 clocks every SRAM macro through a clock gate enabled by its
-access, and the clock tree stage drives each such gate from beside the macro
-(`runs/21_sram_clock_gating.rst`), after the power measured by mode put about 100 mW
-into the SRAM models' clock pins (`runs/20_power_by_mode.rst`, `make power-modes`).
-Sign-off's power check on the new layouts gives 40.16 mW a lane (50.69), 16.16 mW for the
-estimator (32.08) and 20.39 mW for the top's own cells and macros (26.06), so the whole
-block comes to about 197.2 mW, 24.4% below release 1.0 and under the 221.7 mW target.
-These rest on the kit's typical-only SRAM model, which charges every clock edge, and are
-estimates. Sign-off's slack, electrical and clock checks pass at the partitions (lane
-+27.7 / +9.2 ps, estimator +17.8 / +11.6 ps), and the estimator's mutant draw meets its
-bars at 26 of 30 and 19 of 20. No whole sign-off run has judged this design yet, so
-release 1.1 is not named and the figures in the tables below are release 1.0.1's. Before
-its release run, a whole `make signoff` must write the new figures to `runs/signoff.csv`,
-because the record check holds each run within 2% of them. The abstracts and timing
-models in `release/` are now those of the gated layouts, and the lane and the estimator
-carry `power_mw` goals of 40.96 and 16.49 mW. Release 1.0.1's views are those of commit
-516d970.
+The power measured by mode (`make power-modes`, `runs/20_power_by_mode.rst`) put about
+100 mW of release 1.0's 260.9 mW into the SRAM models' clock pins, which charge every
+clock edge while all 37 macros were clocked in every cycle. Each SRAM wrapper now clocks
+its macro through `ec_clock_gate`, enabled by the macro's access, with `scan_en` as test
+enable, and the clock tree stage drives each such gate from beside the macro
+(`runs/21_sram_clock_gating.rst`). Function, latency, the correlation pass, the RLS
+intervals and the acquisition figures are unchanged. The figures rest on the kit's
+typical-only SRAM model and are estimates.
 
-### What release 1.0.1 contains
+Sign-off's `power_mw` (workload run, typical corner), release run of 48623bc against
+release 1.0:
 
-- RTL of every unit at full size with two correlators a lane (`NUM_CORRELATORS`), its
-  constraints, the layout flow and the outline frozen at commit 06c7058; the
-  specification, interface, integration notes (`doc/integration.rst`, both revisions)
-  and design review in `doc/`.
+| level | release 1.0 | release 1.1 | change | goal (reached + 2%) |
+|---|---|---|---|---|
+| `ec_lane`, each | 50.69 mW | 40.16 mW | -20.8% | 40.96 mW |
+| `ec_estimator` | 32.08 mW | 16.16 mW | -49.6% | 16.49 mW |
+| `griffin_ec` own cells and macros | 26.06 mW | 20.39 mW | -21.8% | (in the whole block) |
+| whole block, base revision | 260.90 mW | 197.18 mW | -24.4% | 201.12 mW |
+| whole block, ECO revision | 261.04 mW | 197.33 mW | -24.4% | 201.27 mW |
+
+By operating mode, on the routed netlists (`make power-modes`, windows of 4 to 5 us):
+
+| mode | release 1.0 | release 1.1 | change |
+|---|---|---|---|
+| workload (16 taps a chain and a correlation pass) | 266.70 mW | 204.82 mW | -23.2% |
+| tracking, all four chains at 16 taps | 247.38 mW | 181.47 mW | -26.6% |
+| acquisition | 235.94 mW | 153.21 mW | -35.1% |
+| canceller without a correlation pass | 239.40 mW | 169.99 mW | -29.0% |
+
+The register gating that the measurement also points to (the estimator's registers and
+tree while idle, about 6.5 mW) was not tried, since the target is met without it.
+
+### What release 1.1 contains
+
+- RTL of every unit at full size with two correlators a lane (`NUM_CORRELATORS`) and
+  gated SRAM clocks, its constraints, the layout flow and the outline frozen at commit
+  06c7058; the specification, interface, integration notes (`doc/integration.rst`, both
+  revisions) and design review in `doc/`.
 - `release/base` and `release/eco`: the LEF abstracts and the slow, typical and fast
   Liberty models of every level in both revisions, which sign-off's rebuilt check shows
   equal to what the flow builds (`release/README.rst`).
@@ -88,12 +103,18 @@ carry `power_mw` goals of 40.96 and 16.49 mW. Release 1.0.1's views are those of
   layout. `make check-handoff-sdc` times each folder from its own files in OpenSTA and
   holds it to sign-off's timer within 2 ps. `make handoff-check` places, routes and times
   both revisions' top in a parent design.
+- `make power-modes` measures each level's power by group and module in four operating
+  modes; `make unit-sram` checks the gated macro clocks of the four SRAM wrappers.
 
 ### Closed
 
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
   committed files, with no overflow and no router violation, and signed off in both
-  revisions. The ECO revision adds 38 cells and moves 5 of 9,748 (0.4%).
+  revisions. The ECO revision, made again by the unchanged ECO script from the new base
+  database, adds 24 cells and moves 8 of 9,654 (0.3%).
+- Power: the whole block at 197.2 mW in sign-off's workload run, 24.4% below release
+  1.0's 260.9 mW and under the 221.7 mW target, with each level's own figure below
+  release 1.0's; every level carries a `power_mw` goal at its figure plus 2%.
 - The outline goals: `die_area_um2` at most 17,636.0 (lane), 14,108.8 (estimator) and
   122,649.3 um2 (top), met at every level.
 - The tracking interval beside a 16-tap acquisition, a correlation pass and a tap load
@@ -101,49 +122,54 @@ carry `power_mw` goals of 40.96 and 16.49 mW. Release 1.0.1's views are those of
 - The top's mutant 11 is caught by the pursuit run's exponent check; the estimator's 23
   and 105 and the top's 105 are proved equal by lemmas on the control module, from any
   register values with the reset low in the first cycle and every input free
-  (`tests/unit/est/mutant_lemma.sh`).
-- GDS streams repeat byte for byte (zero dates). The top's power figure (260.9 mW) is
-  stated as the whole block; the top's own cells take 26.06 mW (ECO revision 26.21).
+  (`tests/unit/est/mutant_lemma.sh`); the estimator's 24 and the top's 12 are proved
+  equal by `tools/mutant_equiv/prove.sh`.
+- The gated macro clocks are checked twice: the scan shift simulation counts every
+  macro's clock edges (37 of 37 macros clocked on all 2,144 shift edges at the top), and
+  `make unit-sram` fails on a gate clocked from the inverted core clock and on one
+  without its test enable (design review G3 and G9).
+- GDS streams repeat byte for byte (zero dates). The top's power figure is stated as the
+  whole block; the top's own cells and macros take 20.39 mW (ECO revision 20.54).
 - The hand-off constraints stand alone: each folder holds a functional and a scan shift
   SDC for every level, with every reference pin written out, and a fresh OpenSTA session
-  on each folder gave sign-off's slack, port slack and endpoint counts within 2 ps in all
-  24 runs of each revision (release run, at most 1.67 ps). The check fails on a file that sources or reads a
-  variable and on one with a port delay removed (`make check-scripts`).
+  on each folder gives sign-off's slack, port slack and endpoint counts within 2 ps
+  (`make check-handoff-sdc`). The check fails on a file that sources or reads a variable
+  and on one with a port delay removed (`make check-scripts`).
 - A parent design reads both revisions from their folders alone: all 508 signal pins
   where the notes put them and reached by routed wires, every block supply strap joined
   through V7, and the front-end and configuration paths within their budgets at SS and
-  FF (release run: front-end inputs 90.7 of 407 ps and 90.6 of
-  509 ps outside the block, residual outputs 19.1 and 43.1 ps, configuration 91.4 of
-  1,800 ps).
+  FF (`make handoff-check`).
 - The integration notes give the bound for the chip top's reset paths (666 ps to both
   pins at SS) and say that the models carry no reset arcs.
-- CI (`.ci/run`, with every thread count fixed) passed 15 of 15 in a clean clone of
-  commit 516d970 with an empty HOME, in 1,391 s while the release run's hand-off checks
-  shared the machine. With the gated SRAM clocks the bench runs longer: CI took 1,378 s
-  on an idle machine at commit 60cb5df, and 977 s at commit 8c5a8af, whose bench lane
-  takes 12 jobs in place of 7.
+- CI (`.ci/run`, with every thread count fixed) passed 15 of 15 at commit 8c5a8af in
+  977 s on an idle machine; the steps added since (`ci-unit-sram`, under a second of
+  simulation) are in `runs/22_release_1_1.rst`.
 
 ### Open (listed misses)
 
-- The sign-off bench's listed runs take 43 to 53 s of processor time on an idle machine
-  (release 1.0's run; 92 to 105 s in release 1.0.1's run, which shared the machine), over
-  the 40 s that sign-off suggests. Eleven correlation passes are 85% of the cycles,
-  and each saving found would move a check or a recorded figure
-  (`runs/13_tracking_intervals.rst`).
-- Six mutant survivors are neither caught nor proved: the lane's 100, 101 and 104 and the
-  top's 93 and 94 change state that the estimator's message order never carries to a
-  port (`runs/14_lane_survivors.rst`), and the estimator's 13 needs a top-level proof
-  (`runs/15_estimator_survivors.rst`). The draws still meet their bars (lane 30 and 17,
-  estimator 27 and 19, top 29 and 17).
-- The planned size is not met: 218,592 placed cells against about 126,000, and the
+- The sign-off bench's listed runs take about 100 s of processor time (release 1.1's
+  whole sign-off run), over the 40 s that sign-off suggests; the gated wrappers added
+  about a quarter. Eleven correlation passes are 85% of the cycles, and each saving found
+  would move a check or a recorded figure (`runs/13_tracking_intervals.rst`).
+- Seven mutant survivors are neither caught by the sign-off bench nor proved: the lane's
+  100, 101 and 104 and the top's 93 and 94 change state that the estimator's message
+  order never carries to a port (`runs/14_lane_survivors.rst`), the estimator's 13
+  needs a top-level proof (`runs/15_estimator_survivors.rst`), and the estimator's 10,
+  a support macro's gate clocked from the inverted clock, is invisible to the zero-delay
+  bench; `make unit-sram` catches its change in the wrapper (design review G9). The
+  draws still meet their bars (lane 30 and 17, estimator 26 and 19, top 29 and 17).
+- The planned size is not met: 223,932 placed cells against about 126,000, and the
   shipped design's 16-tap acquisition takes up to 4,375,326 cycles, because the
   requirement's 2.3 million cycle bound holds at four correlators. The specification
   gives the corrected size.
 
 Known weaknesses:
 
-- Hold slack at sign-off is thin at every level (+8.8 to +10.2 ps), and the front-end
-  inputs keep 20 to 64 ps of hold slack at the fast corner.
+- Hold slack at sign-off is thin at every level (+5.6 to +11.6 ps). The top's thinnest
+  hold, +5.6 ps at FF, is into a snapshot macro's write data, whose gated clock now
+  arrives a gate delay after the flops (release 1.0: +8.8 ps); flat timing gives +5.3 ps
+  (ECO revision +4.9 ps). The front-end inputs keep +7.7 ps of hold slack at FF (ECO
+  revision +7.5 ps), against about +20 ps in release 1.0 (`doc/integration.rst`).
 - The timing models carry no reset arcs, so the chip top must apply the reset bound of the
   notes itself. The notes' mean `cfg_clk` arrival holds only near the port driver's
   transition at the clock pin (design review H5).
@@ -152,21 +178,22 @@ Known weaknesses:
   leaves the registers behind clock gates untimed, because the test enable holds the
   gates open.
 - Power and every figure that involves an SRAM path or the static drop rest on
-  typical-only SRAM views and are estimates; the lanes' power is counted at `u_lane0`'s
-  activity.
+  typical-only SRAM views and are estimates. The saving rests on the kit's SRAM model,
+  which charges every clock edge; a real macro gates internally on its chip enable
+  (design review G7). The lanes' power is counted at `u_lane0`'s activity.
 - The parent test routes to the scan and reset pins but does not time them, has no tap
   or fill cells and checks the abstract, not the GDS. The chip top's acceptance of both
   revisions is outside this repository.
 
 ## Targets and results
 
-Figures are from the release run (`make release`) of commit 516d970 in a clean clone
-with an empty build folder (`runs/19_release_1_0_1.rst`); its sign-off figures equal
-release 1.0's (commit 93d54de, `runs/16_release_1_0.rst`) and those of pass 7 (commit
-06c7058) in `runs/signoff.csv`. "Flow" figures are
-the flow's own timing after routing, not sign-off's. SRAM timing rests on typical-only
-SRAM views with a 10% derate, and SRAM power on their Liberty and the specification's
-figures, so every figure that involves an SRAM path or the static drop is an estimate.
+Figures are from the release run (`make release`) of commit 48623bc in a clean clone
+with an empty build folder (`runs/22_release_1_1.rst`); its sign-off figures equal those
+of the whole `make signoff` of the same layouts in `runs/signoff.csv`. Power by mode is
+from `make power-modes` on the same layouts (`runs/21_sram_clock_gating.rst`). SRAM
+timing rests on typical-only SRAM views with a 10% derate, and SRAM power on their
+Liberty and the specification's figures, so every figure that involves an SRAM path or
+the static drop is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -175,21 +202,22 @@ figures, so every figure that involves an SRAM path or the static drop is an est
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 on a copy of the RTL built with N = 4 (formula 2,240,490) | `make acquisition` |
 | 16-tap acquisition, all chains, as shipped (N = 2) | the specification's worst case, 4,375,326 cycles | 4,358,571 (formula with the case's own windows 4,359,096) | `make acquisition` |
 | RLS update interval per chain | 4,096 cycles | 3,680 with all chains tracking; 3,312 beside a one-tap acquisition; beside a 16-tap acquisition 3,816, a pass 2,776, a tap load 3,064 | bench `+test=tracking`, `+test=track_during_acq`, `make track-commands` |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +30.5 ps, estimator +24.2 ps, top +157.3 ps, ECO revision +79.9 ps; flat +12.2 ps (ECO +12.2 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
-| hold, fast corner | 8 ps uncertainty | sign-off: lane +10.2 ps, estimator +9.5 ps, top +8.8 ps, ECO revision +8.8 ps; flat +10.0 ps (ECO +10.0 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
+| whole-block power at the top's sign-off | 221.7 mW at most (15% below release 1.0's 260.9) | 197.18 mW (-24.4%), ECO revision 197.33 mW; lane 40.16, estimator 16.16, top's own 20.39 mW, each below release 1.0's (estimates) | `make signoff` (power check) |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +27.7 ps, estimator +17.8 ps, top +168.2 ps, ECO revision +69.6 ps; flat +6.8 ps (ECO +6.8 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
+| hold, fast corner | 8 ps uncertainty | sign-off: lane +9.2 ps, estimator +11.6 ps, top +5.6 ps, ECO revision +5.6 ps; flat +5.3 ps (ECO +4.9 ps) | `make signoff`, `make flat-timing`, `make check-eco` |
 | front-end ports | 407 ps in and out (base), 509 ps (ECO revision) | met in both revisions' sign-off timing; the ECO constraints held to 509 ps on all 387 ports | `make signoff`, `make check-eco` |
-| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 38 added and 5 moved of 9,748 (0.4%, allowance 292); frozen check passes | `make signoff` |
-| port registers against mean clock arrival | within 30 ps | 19.6 ps worst of 388 (ECO revision 19.5 ps) | `scripts/check_clocks.py` |
-| cells | planned 126,000 placed (lane 24,000, estimator 19,000, top 11,000) | synthesized 35,672 / 33,879 / 4,851; placed 42,837 / 37,496 / 9,748, 218,592 in all with four lanes | synthesis, pass 7 |
-| utilization | lanes 50%, estimator 52% | 50.7%, 51.2% | `scripts/check_floorplan.py` |
+| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 24 added and 8 moved of 9,654 (0.3%, allowance 289); frozen check passes | `make signoff` |
+| port registers against mean clock arrival | within 30 ps | 12.2 ps worst of 388 (both revisions) | `scripts/check_clocks.py` |
+| cells | planned 126,000 placed (lane 24,000, estimator 19,000, top 11,000) | synthesized 35,391 / 34,419 / 4,855; placed 44,040 / 38,118 / 9,654, 223,932 in all with four lanes | synthesis, `scripts/check_vt.py` |
+| utilization | lanes 50%, estimator 52% | 51.5%, 51.6% | `scripts/check_floorplan.py` |
 | outline | near 1.7:1, long edge south | 457.920 x 267.840 um (1.71:1); lane 77.760 x 226.800 um, estimator 62.208 x 226.800 um | `make outline` |
 | plain top channels | 12 um at most | 6.912 um, north 10.800 um | `scripts/check_clocks.py` |
-| SLVT share | 32% of cells at most | lane 15.1%, estimator 12.5%, top 5.9%, ECO revision 6.7% | `scripts/check_vt.py` |
-| routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | pass 7 |
-| static IR drop | 1% a partition, 2% the top | lane 0.55%, estimator 0.39%, top 1.03% (both revisions) | `make signoff` |
-| scan | 24 full chains, clock gating | 24 chains (lanes 1,888, estimator 1,476, top 596 and 151 flops at most) shift clean | `tests/scan/run.py` |
+| SLVT share | 32% of cells at most | lane 16.3%, estimator 11.4%, top 5.9%, ECO revision 6.6% | `scripts/check_vt.py` |
+| routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | the flow |
+| static IR drop | 1% a partition, 2% the top | lane 0.35%, estimator 0.34%, top 0.82% (both revisions) | `make signoff` |
+| scan | 24 full chains, clock gating | 24 chains (lanes 1,888, estimator 1,476 flops at most) shift clean; 37 of 37 macros clocked on every shift edge | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19, top 29 and 17 (both revisions) | `make release`, `runs/14_lane_survivors.rst`, `runs/15_estimator_survivors.rst` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 26 and 19, top 29 and 17 (both revisions) | `make release`, `runs/14_lane_survivors.rst`, `runs/15_estimator_survivors.rst` |
 | coverage | 90% of lines and branches | lane 98.7% / 95.6%, estimator 98.3% / 95.2%, top 98.4% / 95.6% | `make signoff` |
 | sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions, with `--release` | `make release` |
 
@@ -217,6 +245,8 @@ link to a cache folder.
 | `make handoff`, `make handoff-eco` | each revision's GDS, abstracts, timing views, netlists, SPEF and stand-alone functional and shift SDC, for every level, in `build/handoff/` |
 | `make handoff-sdc`, `make check-handoff-sdc` | the stand-alone hand-off SDC written from each final database, and each hand-off folder timed alone in OpenSTA against sign-off's timer |
 | `make handoff-check` | both revisions' top placed, routed and timed in a parent design from the hand-off folders |
+| `make power-modes` | each level's power by group and module in the workload, tracking, acquisition and canceller modes, on the routed netlists |
+| `make unit-sram` | the four SRAM wrappers' gated macro clocks and reads, and two faulty clock gates that must fail |
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench,
 coverage and mutant checks on the top's configuration, and beside them places the lane
