@@ -11,10 +11,11 @@ Unless a figure names another run, it comes from the whole ``make signoff`` of t
 layouts of commit 80a2acd (release 1.1), which passed at every level in both revisions:
 the sign-off reports in ``build/signoff/LEVEL/`` (``report.json`` and the tools' reports
 beside it), the layouts in ``build/LEVEL/`` and the project's checks in
-``build/signoff/checks.log`` and ``build/checks/``. The hand-off checks (``make
-handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``) have not been run on
-these layouts, and the figures taken from them are release 1.0's, as the text says where
-they appear. SRAM timing and power rest on the kit's typical-only SRAM models and the
+``build/signoff/checks.log`` and ``build/checks/``. The release run of commit 48623bc
+rebuilt the same layouts and gave the same sign-off figures, and the hand-off checks'
+figures (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``)
+come from it. A few figures from release 1.0's runs are kept where the text says so.
+SRAM timing and power rest on the kit's typical-only SRAM models and the
 specification's SRAM power figures, and the figures that rest on them are marked as
 estimates.
 
@@ -308,11 +309,10 @@ The block assumes these delays outside its ports. Every input is driven by a
 
 The scan ports carry only a short functional budget because scan data moves in shift
 alone. The reset bound runs from the port through the synchronizers' clear to
-``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. On the layouts of release 1.0
-the longest of these paths arrived 333.9 ps after the edge at the pin at SS and 176.4 ps
-at FF, in both revisions and both modes (``make handoff-sdc``,
-``build/handoff_sdc/timing/openroad/``). That timing has not been repeated on release
-1.1.
+``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. The longest of these paths
+arrives 280.3 ps after the edge at the pin at SS and 152.5 ps at FF, in both revisions
+and both modes (``make handoff-sdc`` in the release run of 1.1,
+``build/handoff_sdc/timing/openroad/``).
 
 The delays do not count from the edge at the ``clk_core`` pin. Each delay names as its
 reference pin the register whose clock arrival is nearest the mean arrival of the top's
@@ -422,9 +422,10 @@ The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a
 recovery or removal check nor a path to an output, because both resets are retimed
 inside the block. You must apply their bound yourself. The block's constraints allow
 1,000 ps from either reset pin to the synchronizers' clear and to the three outputs that
-the clear drops, and the longest of these paths took 333.9 ps at SS and 176.4 ps at FF
-in both revisions (``make handoff-sdc`` on the layouts of release 1.0). Bound your own
-reset paths to both pins to 666 ps at SS, for example with ``set_max_delay 666`` to the
+the clear drops, and the longest of these paths takes 280.3 ps at SS and 152.5 ps at FF
+in both revisions. Bound your own reset paths to both pins to 666 ps at SS, the bound
+of release 1.0 (whose longest path took 333.9 ps), which leaves the block 53.4 ps of
+margin in release 1.1, for example with ``set_max_delay 666`` to the
 two pins, so that an assertion reaches both domains and the outputs within 1,000 ps of
 your reset source. No hold or removal check applies at the pins.
 
@@ -644,13 +645,12 @@ those registers.
 ``make check-handoff-sdc`` reads each folder alone in OpenSTA's ``sta``, with the kit's
 Liberty of each corner, and holds every level, mode and corner to sign-off's own timing
 of the same layout within 2 ps: the worst setup and hold slack and, for each port group,
-its slack, arrival and count of timed endpoints (``scripts/README.rst``). On the
-hand-off folders of release 1.0 both folders passed all 24 runs, within 1.67 ps. The
-check has not yet been run on release 1.1. Note that timers differ on an output delay
+its slack, arrival and count of timed endpoints (``scripts/README.rst``). In the release
+run of 1.1 both folders passed all 24 runs, within 0.95 ps. Note that timers differ on an output delay
 with a reference pin. OpenSTA and sign-off count the reference register's late clock
 arrival for setup and its early one for hold, while the router's shell takes the
-opposite ends with reconvergence credit. On release 1.0 it gave output slack 25 to 35 ps
-lower in the partitions and up to 73 ps lower at the top. If your timer works like the
+opposite ends with reconvergence credit. In the release run of 1.1 it gave output slack up to 50 ps
+lower in the partitions and up to 74 ps lower at the top. If your timer works like the
 latter, expect output slack lower than the table above by about that much.
 
 Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
@@ -680,9 +680,8 @@ the flop's setup time, that is the period plus the mean arrival, less the setup
 uncertainty, the slack and the arrival at the pin. Uncertainty is not counted against
 the budget.
 
-The run of commit 5c077d4 on the hand-off folders of commit 30a9662, which hold release
-1.0's layouts, took 9 s and passed in both revisions. The test has not yet been run on
-the hand-off folders of release 1.1, so the table gives release 1.0's figures.
+In the release run of 1.1 (commit 48623bc) the test took 8 s and passed in both
+revisions.
 
 =================================== ===================== =====================
 check                               base revision         ECO revision
@@ -694,11 +693,11 @@ reached by routed wires
 through V7
 global routing overflow, router     0, 0, 0               0, 0, 0
 violations, opens
-front-end inputs, outside time      90.7 of 407 ps        90.6 of 509 ps
-residual outputs, outside time      19.1 of 407 ps        43.1 of 509 ps
-configuration, outside time         91.4 of 1,800 ps      91.4 of 1,800 ps
-worst setup slack, SS               +531.2 ps             +532.2 ps
-worst hold slack, FF                +26.2 ps              +61.9 ps
+front-end inputs, outside time      90.8 of 407 ps        90.0 of 509 ps
+residual outputs, outside time      19.2 of 407 ps        44.0 of 509 ps
+configuration, outside time         91.5 of 1,800 ps      91.5 of 1,800 ps
+worst setup slack, SS               +535.1 ps             +536.5 ps
+worst hold slack, FF                +38.5 ps              +54.2 ps
 slew, capacitance, fanout at SS     0                     0
 and FF
 =================================== ===================== =====================
@@ -707,10 +706,10 @@ The test showed that an ideal clock misreads these models, as described under
 "Clocks and timing". Note also that the ECO revision's residual outputs carry up to
 27 fF of the block's own wire, so their capture flops must stand close to the pins. In
 a first run whose flop for ``fe_res_data[23]`` stood 150 um from the pin, the pin's
-transition was 494 ps against the model's 320 ps limit. In release 1.0 the mean
-``cfg_clk`` arrival (195.5 ps at SS) lay above the models' ``cfg_clk`` tree path at zero
-input transition (169.42 to 178.96 ps), and within it from about 45 ps of transition
-at the pin (184.41 to 193.94 ps at 40 ps, 197.96 to 207.46 ps at 80 ps). The block's
+transition was 494 ps against the model's 320 ps limit. The mean ``cfg_clk``
+arrival (213.6 ps at SS) lies above the models' ``cfg_clk`` tree path at zero input
+transition (194.38 to 208.94 ps), and within it from about 13 ps of transition at the
+pin (209.38 to 223.93 ps at 40 ps, 223.01 to 237.53 ps at 80 ps). The block's
 tree delay grows with the transition at its clock pin, and the mean arrivals hold at
 the transition that sign-off's port driver (``BUFx2_ASAP7_75t_R``) gave, which these
 notes do not state. Give the block's clock pins a transition near that of the port

@@ -116,3 +116,46 @@ The project's checks gave the same figures as the whole run, flat timing include
 passed with both faulty gates failing. The signoff phase took 2 hours 38 minutes, from
 04:14 to 06:52 on an otherwise idle machine, the lane's mutant draw being the longest
 check (4,416 s).
+
+Hand-off checks
+---------------
+
+The release target then ran ``make handoff handoff-eco``, ``make -j4 check-handoff-sdc``
+and ``make handoff-check`` in the same clone, and all passed. Both manifests begin::
+
+    commit 48623bca9b6c1df6c82157e347cb9853f4e783f7
+    revision base
+    flow threads 8
+
+with no local changes. ``check-handoff-sdc`` passed 12 of 12 runs in each revision, each
+within 0.95 ps of sign-off's timer at most, for example::
+
+    PASS griffin_ec func slow: within 0.19 ps of the reference, router's shell within 73.89 ps, setup 151.81 ps, hold 23.59 ps
+    PASS griffin_ec_eco func fast: within 0.33 ps of the reference, router's shell within 38.43 ps, setup 295.50 ps, hold 10.31 ps
+
+``make handoff-check`` took 8 s and passed in both revisions, with the parent test's
+mean clock arrivals taken from release 1.1's notes:
+
+============================================ =================== ===================
+check_parent                                 base                ECO
+============================================ =================== ===================
+signal pins where the notes put them,        508 of 508          508 of 508
+on tracks, reached by routed wires
+supply straps joined through V7              44 and 45           44 and 45
+front-end inputs, outside time               90.8 of 407 ps      90.0 of 509 ps
+residual outputs, outside time               19.2 of 407 ps      44.0 of 509 ps
+configuration inputs, outside time           91.5 of 1,800 ps    91.5 of 1,800 ps
+worst setup slack at SS                      +535.1 ps           +536.5 ps
+worst hold slack at FF                       +38.5 ps            +54.2 ps
+============================================ =================== ===================
+
+The hand-off phase took 14 minutes, and ``make release`` ended at 07:05 with exit code 0.
+
+Not run
+-------
+
+CI was not run on the release commit on this machine. The steps added since its last
+run at commit 8c5a8af (``ci-unit-sram``, and the scan shift bad input with a macro whose
+gate lost its test enable in ``check-scripts``) passed when run alone: ``make
+check-scripts`` in 39 s, ``make unit-sram`` in under a second. The register gating that
+the power measurement also points to was not tried.
