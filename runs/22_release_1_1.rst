@@ -149,7 +149,7 @@ worst setup slack at SS                      +535.1 ps           +536.5 ps
 worst hold slack at FF                       +38.5 ps            +54.2 ps
 ============================================ =================== ===================
 
-The hand-off phase took 14 minutes, and ``make release`` ended at 07:05 with exit code 0.
+The hand-off phase took 14 minutes, and ``make release`` ended at 07:05 with no error in its log.
 
 Not run
 -------
