@@ -154,8 +154,14 @@ The hand-off phase took 14 minutes, and ``make release`` ended at 07:05 with no 
 Not run
 -------
 
-CI was not run on the release commit on this machine. The steps added since its last
-run at commit 8c5a8af (``ci-unit-sram``, and the scan shift bad input with a macro whose
-gate lost its test enable in ``check-scripts``) passed when run alone: ``make
-check-scripts`` in 39 s, ``make unit-sram`` in under a second. The register gating that
+``.ci/run`` in a clean clone of 770c784 (the release commit and the records after it),
+with HOME empty and only PATH in the environment, passed 16 of 16 in 1,066 s on an idle
+machine, the new ``ci-unit-sram`` step among them::
+
+    ci-unit-sram passed in 1 s
+    ci-scripts passed in 50 s
+    ci-bench passed in 1066 s
+    16 passed, 0 failed
+
+The release commit itself was not run through CI on its own. The register gating that
 the power measurement also points to was not tried.

@@ -141,9 +141,9 @@ tree while idle, about 6.5 mW) was not tried, since the target is met without it
   FF (`make handoff-check`).
 - The integration notes give the bound for the chip top's reset paths (666 ps to both
   pins at SS) and say that the models carry no reset arcs.
-- CI (`.ci/run`, with every thread count fixed) passed 15 of 15 at commit 8c5a8af in
-  977 s on an idle machine; the steps added since (`ci-unit-sram`, under a second of
-  simulation) are in `runs/22_release_1_1.rst`.
+- CI (`.ci/run`, with every thread count fixed) passed 16 of 16 in a clean clone of
+  commit 770c784 with an empty HOME, in 1,066 s on an idle machine
+  (`runs/22_release_1_1.rst`).
 
 ### Open (listed misses)
 
