@@ -34,6 +34,7 @@
     "rtl/top/ec_top_cfg_bus.sv",
     "rtl/top/ec_top_cfg_port.sv",
     "rtl/top/ec_top_config.sv",
+    "rtl/top/ec_top_metal_bit.sv",
     "rtl/top/ec_top_regs.sv",
     "rtl/top/ec_top_resets.sv",
     "rtl/top/ec_top_sequencer.sv",

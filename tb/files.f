@@ -30,6 +30,7 @@ rtl/est/ec_estimator.sv
 rtl/top/ec_top_cfg_bus.sv
 rtl/top/ec_top_cfg_port.sv
 rtl/top/ec_top_config.sv
+rtl/top/ec_top_metal_bit.sv
 rtl/top/ec_top_regs.sv
 rtl/top/ec_top_resets.sv
 rtl/top/ec_top_sequencer.sv
@@ -41,6 +42,8 @@ sim/fakeram_256x64.sv
 sim/fakeram7_256x32.sv
 sim/fakeram_32x46.sv
 sim/ICGx1_ASAP7_75t_R.sv
+sim/TIEHIx1_ASAP7_75t_R.sv
+sim/TIELOx1_ASAP7_75t_R.sv
 tb/ec_tb_pkg.sv
 tb/ec_cfg_host.sv
 tb/ec_frontend.sv

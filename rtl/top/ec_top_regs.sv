@@ -20,11 +20,20 @@ module ec_top_regs (
   localparam logic [7:0] ADDR_STATUS = 8'h02;
   localparam logic [7:0] ADDR_CORE_RESETS = 8'h03;
   localparam logic [7:0] ADDR_CORRELATORS = 8'h04;
+  localparam logic [7:0] ADDR_REVISION = 8'h05;
   localparam logic [31:0] CORRELATORS_VALUE = 32'(ec_pkg::NUM_CORRELATORS);
+  localparam logic [7:0] BASE_REVISION = 8'h12;
+  localparam logic [7:0] METAL_REVISION = 8'h00;
 
   logic [31:0] scratch;
   logic [7:0]  core_resets;
   logic        core_in_reset;
+  logic [7:0]  metal_revision;
+
+  // metal revision from tie cells
+  for (genvar i = 0; i < 8; i++) begin : g_metal
+    ec_top_metal_bit #(.VALUE(METAL_REVISION[i])) u_bit (.value(metal_revision[i]));
+  end
 
   // write the scratch register
   always_ff @(posedge clk_core) begin
@@ -66,6 +75,7 @@ module ec_top_regs (
         ADDR_STATUS: reg_rdata <= {30'd0, snapshot_full, sequencer_busy};
         ADDR_CORE_RESETS: reg_rdata <= {24'd0, core_resets};
         ADDR_CORRELATORS: reg_rdata <= CORRELATORS_VALUE;
+        ADDR_REVISION: reg_rdata <= {16'd0, BASE_REVISION, metal_revision};
         default: reg_rdata <= '0;
       endcase
     end
