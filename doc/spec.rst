@@ -146,6 +146,25 @@ valid entries, because the unused ones are already invalid in the copy.
 
 After a core reset both banks are empty, and the residual equals the receive sample.
 
+Revision register
+~~~~~~~~~~~~~~~~~
+
+The top's ``REVISION`` register (doc/interface.rst) returns the base-layer revision 0x12
+as a constant of ``ec_top_regs`` and a metal revision of eight bits, each from its own
+``ec_top_metal_bit``. That module takes the bit's value as its parameter and holds a
+``TIELOx1_ASAP7_75t_R`` (``u_low``) and a ``TIEHIx1_ASAP7_75t_R`` (``u_high``) beside each
+other, and its output is the tie of that value. In the netlist the ties of bit i are
+``u_regs.g_metal[i].u_bit.u_low`` and ``u_regs.g_metal[i].u_bit.u_high``. Both ties of
+every bit are kept through synthesis, placement and optimization, including the one that
+nothing reads, and the read logic takes each bit from its tie's net rather than as a
+constant.
+
+A metal-only revision changes a bit by moving the reading pin from one tie's net to the
+other's, so one bit changes in the metal layers alone. Release 1.2 reads 0, and the first
+metal-only revision moves bit 0 from ``u_low`` to ``u_high``. Any change of logic that
+comes with it takes its gates from the spare cells (see "Spare cells"). The simulator
+takes the two tie cells from sim/TIEHIx1_ASAP7_75t_R.sv and sim/TIELOx1_ASAP7_75t_R.sv.
+
 Clocks and resets
 -----------------
 
@@ -781,6 +800,111 @@ and read data is masked outside read-data cycles as before. In scan shift the ga
 enable clocks the macro in every cycle. At the clock tree the layout swaps each of these
 gates for the kit's ``ICGx4`` cell, places it beside the macro's clock pin and feeds it
 from the input of its leaf buffer, so that the macro is clocked with the flops.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries banks of spare cells, so that a later change of logic can be made in
+the metal layers alone. A bank holds 14 RVT cells, each named ``spare_NNN_KIND``, where NNN
+is the bank's three-digit index counted from 000.
+
+================ ======================= ===============================================
+kind             cell                    use
+================ ======================= ===============================================
+inv              ``INVx2_ASAP7_75t_R``   general logic, or the select of mux2
+buf              ``BUFx2_ASAP7_75t_R``   general logic
+nand2_0, nand2_1 ``NAND2x1_ASAP7_75t_R`` general logic
+nor2_0, nor2_1   ``NOR2x1_ASAP7_75t_R``  general logic
+aoi21            ``AOI21x1_ASAP7_75t_R`` general logic
+oai21            ``OAI21x1_ASAP7_75t_R`` general logic
+xor2             ``XOR2x1_ASAP7_75t_R``  general logic
+mux2             ``AO22x1_ASAP7_75t_R``  a 2:1 multiplexer with the bank's inverter on
+                                         the select, because the kit's 7.5-track library
+                                         has no multiplexer
+and2             ``AND2x2_ASAP7_75t_R``  the flop's synchronous reset gate, with its
+                                         output wired to the flop's D
+flop             ``SDFHx1_ASAP7_75t_R``  a spare register. The kit has no scan flop with
+                                         a reset, and every register of the design
+                                         resets synchronously through a gate before D
+tiehi            ``TIEHIx1_ASAP7_75t_R`` a constant 1 for a patch
+tielo            ``TIELOx1_ASAP7_75t_R`` holds every input of the combinational spares
+                                         and of the AND2 low
+================ ======================= ===============================================
+
+The banks are placed by flow/spares.tcl in the scan stitching stage, after the first
+global placement. The script finds every register of the level by query and takes the
+registers in order of y, then x. A register that has no bank within the level's radius
+starts a new bank at its own position, with the distance taken as the Manhattan distance
+from the register's centre to the bank's centre. A second pass covers the registers of
+the modules that late changes touch most in the same way with a smaller radius, the dense
+radius. The banks are then legalized and held FIRM, so that later placement and repair do
+not move them.
+
+================ ====== ============ ========================================= ============
+level            radius dense radius registers at the dense radius             bound on the
+                                                                               final layout
+================ ====== ============ ========================================= ============
+``ec_lane``      25     10           ``u_regs.*``                              30 and 15
+``ec_estimator`` 25     10           ``u_regs.*``, ``u_control.command*``,     30 and 15
+                                     ``u_control.*state*``,
+                                     ``u_control.step*``,
+                                     ``u_control.after*``
+``griffin_ec``   60     20           ``u_regs.*``, ``u_config.*``,             65 and 25
+                                     ``u_sequencer.*``
+================ ====== ============ ========================================= ============
+
+Distances are in um. The final layout is judged against the bound, which is the radius
+plus 5 um at either radius. The margin is needed because the banks are placed at the
+registers' positions after the first global placement and its legalization, and the
+timing-driven placement that follows still moves the registers.
+
+The radii come from the timing of a patched path. The partitions signed off release 1.1
+with +17.8 to +27.7 ps of setup slack at SS, so a patch gate must sit close to the
+registers that it serves. At 25 um a patch adds at most about 50 um of wire, there and
+back. With the flow's wire model (0.173 fF and 32 ohm a micron) one 25 um leg holds
+4.3 fF and has an RC delay below 2 ps. Its load adds 10 to 16 ps to the delay of an x2
+cell of the bank and 14 to 30 ps to that of an x1 cell at SS, as read from the kit's SS
+Liberty tables at 20 to 40 ps of input transition. The top signed off with +168.2 ps,
+which leaves room for the longer wires of a 60 um radius. The configuration registers,
+the sequencer and the estimator's command logic are what late changes touch most, so
+their registers get the dense radius.
+
+The counts below are expected from the placements of release 1.1 and are approximate.
+
+================ ====== =========== ============ =======
+level            banks  spare cells logic cells  share
+================ ====== =========== ============ =======
+``ec_lane``      45     630         38,400       1.6%
+``ec_estimator`` 50     700         36,800       1.9%
+``griffin_ec``   27     378         9,650        3.9%
+================ ====== =========== ============ =======
+
+Counted with its taps, the top holds about 22,800 placed cells, of which the spares are
+1.7%. The top's share of its logic is higher because its registers are spread over the
+south strip, the west column and the channels across the 458 um width of the die, so
+covering them takes more banks per logic cell.
+
+The final figures are in the spare report (``make spare-report``,
+scripts/spare_report.py) and in the run record of release 1.2 in runs/. For each level
+the report gives the spares by kind, the largest distance from a register to the nearest
+bank centre, the spares' area and leakage, and the utilization with and without them.
+
+A spare flop is clocked from the clock net of its nearest register, with no clock gate of
+its own, and is an ordinary sink of the clock tree. Its SE pin is on ``scan_en``, and the
+scan stitching takes it into the level's chains by location with the other flops, so scan
+stays full and the 24 chains of "Scan" hold. The chain lengths given there are release
+1.1's, before the spare flops. The flop's D comes from the bank's AND2, whose inputs are
+tied low, so the flop captures 0.
+
+The combinational spares have every input on the bank's TIELO and every output open,
+except the AND2, which drives the flop's D. They and the two ties are dont_touch and
+FIRM. The flop is FIRM but not dont_touch, because a dont_touch flop stops the clock tree
+builder.
+
+A metal-only change connects a spare's inputs to design nets, taking them off the tie,
+and connects its output to the loads that it serves. A register that resets uses the flop
+with its AND2, which takes the register's data and the active-low reset. The bank's ties
+stay in place, as do the spares that the change leaves unused.
 
 Pins
 ~~~~
