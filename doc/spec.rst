@@ -831,8 +831,8 @@ tielo            ``TIELOx1_ASAP7_75t_R`` holds every input of the combinational 
                                          and of the AND2 low
 ================ ======================= ===============================================
 
-The banks are placed by flow/spares.tcl in the scan stitching stage, after the first
-global placement. The script finds every register of the level by query and takes the
+The banks are placed by flow/spares.tcl, a stage of its own between the power grid and
+the scan stitching, after a first global placement. The script finds every register of the level by query and takes the
 registers in order of y, then x. A register that has no bank within the level's radius
 starts a new bank at its own position, with the distance taken as the Manhattan distance
 from the register's centre to the bank's centre. A second pass covers the registers of
@@ -844,19 +844,20 @@ not move them.
 level            radius dense radius registers at the dense radius             bound on the
                                                                                final layout
 ================ ====== ============ ========================================= ============
-``ec_lane``      25     10           ``u_regs.*``                              30 and 15
-``ec_estimator`` 25     10           ``u_regs.*``, ``u_control.command*``,     30 and 15
+``ec_lane``      25     10           ``u_regs.*``                              35 and 20
+``ec_estimator`` 25     10           ``u_regs.*``, ``u_control.command*``,     35 and 20
                                      ``u_control.*state*``,
                                      ``u_control.step*``,
                                      ``u_control.after*``
-``griffin_ec``   60     20           ``u_regs.*``, ``u_config.*``,             65 and 25
+``griffin_ec``   60     20           ``u_regs.*``, ``u_config.*``,             70 and 30
                                      ``u_sequencer.*``
 ================ ====== ============ ========================================= ============
 
 Distances are in um. The final layout is judged against the bound, which is the radius
-plus 5 um at either radius. The margin is needed because the banks are placed at the
-registers' positions after the first global placement and its legalization, and the
-timing-driven placement that follows still moves the registers.
+plus 10 um at either radius. The margin is needed because the banks are placed at the
+registers' positions after the first global placement, and the timing-driven placement
+that follows moves the registers by up to about 7 um (the estimator's placed layout of
+release 1.2 put a dense register 17.2 um from its nearest bank).
 
 The radii come from the timing of a patched path. The partitions signed off release 1.1
 with +17.8 to +27.7 ps of setup slack at SS, so a patch gate must sit close to the

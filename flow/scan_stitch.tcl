@@ -144,9 +144,9 @@ dict for {clock insts} $by_clock {
 }
 close $chain_file
 
-# remove tie cells left without loads
+# Remove tie cells left without loads, but for the spares and the metal revision ties, which are held for metal changes.
 foreach inst [$block getInsts] {
-  if {[string match TIE* [[$inst getMaster] getName]]} {
+  if {[string match TIE* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
       odb::dbInst_destroy $inst

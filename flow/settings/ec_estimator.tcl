@@ -37,6 +37,12 @@ set strap_pitch_m6 5.400
 set sram_dense_masters {fakeram_32x46}
 set sram_strap_pitch_m5 1.080
 
+# spare cells
+set spare_radius 25
+set spare_dense_radius 10
+set spare_dense_patterns {u_regs.* u_control.command* u_control.*state* u_control.step* u_control.after*}
+set metal_revision_pattern ""
+
 # scan
 set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
 set scan_sync_first_stage {}

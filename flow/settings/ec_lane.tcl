@@ -35,6 +35,12 @@ set strap_pitch_m5 5.400
 set strap_width_m6 0.288
 set strap_pitch_m6 5.400
 
+# spare cells
+set spare_radius 25
+set spare_dense_radius 10
+set spare_dense_patterns {u_regs.*}
+set metal_revision_pattern ""
+
 # scan
 set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
 set scan_sync_first_stage {}

@@ -55,6 +55,14 @@ set strap_width_m7 0.544
 set strap_pitch_m7 10.880
 set partition_grid_halo 0.5
 
+# spare cells
+# The top's registers are spread along the strip and the channels of a wide die, so its radius is wider, which its
+# setup slack of over 150 ps allows.
+set spare_radius 60
+set spare_dense_radius 20
+set spare_dense_patterns {u_regs.* u_config.* u_sequencer.*}
+set metal_revision_pattern {u_regs.g_metal*}
+
 # scan
 set scan_chains {20 clk_core 21 clk_core 22 clk_core 23 cfg_clk}
 set scan_sync_first_stage {*.meta*}
