@@ -43,7 +43,7 @@ FLOW_LEVELS := ec_lane ec_estimator griffin_ec
 FINAL_STAGE_ec_lane := route
 FINAL_STAGE_ec_estimator := route
 FINAL_STAGE_griffin_ec := eco_timing
-LAYOUT_STAGES := floorplan scan_swap pins pdn scan_stitch place cts route
+LAYOUT_STAGES := floorplan scan_swap pins pdn spares scan_stitch place cts route
 LAYOUT_COMMON := flow/open.tcl flow/record.tcl flow/settings/outline.tcl tools/layout_hooks.tcl
 export FLOW_HOOKS := tools/layout_hooks.tcl
 LAYOUT_KEY = $(FLOW_THREADS) $(CELL_LIBS) $(CORNER_LIBS_fast) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -101,7 +101,9 @@ build/$(1)/pins.sha: build/$(1)/scan_swap.odb flow/pins.tcl flow/settings/$(1).t
 	$$(call stamp,$(1),$$(LAYOUT_KEY) $$(PIN_REVISION))
 build/$(1)/pdn.sha: build/$(1)/pins.odb flow/pdn.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
-build/$(1)/scan_stitch.sha: build/$(1)/pdn.odb flow/scan_stitch.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+build/$(1)/spares.sha: build/$(1)/pdn.odb flow/spares.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
+	$$(call stamp,$(1),$$(LAYOUT_KEY))
+build/$(1)/scan_stitch.sha: build/$(1)/spares.odb flow/scan_stitch.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
 build/$(1)/place.sha: build/$(1)/scan_stitch.odb flow/place.tcl flow/settings/$(1).tcl $$(FLOW_SDC_$(1)) constraints/$(1).func.sdc $$(LAYOUT_COMMON) $$(BLOCK_LIBS_$(1)) FORCE
 	$$(call stamp,$(1),$$(LAYOUT_KEY))
@@ -114,7 +116,8 @@ build/$(1)/floorplan.odb: STAGE_ENV = NETLIST=build/$(1)/synth.v
 build/$(1)/scan_swap.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/floorplan.odb
 build/$(1)/pins.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/scan_swap.odb PIN_REVISION=$$(PIN_REVISION)
 build/$(1)/pdn.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pins.odb
-build/$(1)/scan_stitch.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pdn.odb
+build/$(1)/spares.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/pdn.odb
+build/$(1)/scan_stitch.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/spares.odb
 build/$(1)/place.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/scan_stitch.odb
 build/$(1)/cts.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/place.odb FAST_LIBS="$$(CORNER_LIBS_fast) $$(SRAM_LIBS) $$(BLOCK_FAST_LIBS_$(1))"
 build/$(1)/route.odb: STAGE_ENV = STAGE_INPUT=build/$(1)/cts.odb CLOCK_TREE_BUILT=1 FAST_LIBS="$$(CORNER_LIBS_fast) $$(SRAM_LIBS) $$(BLOCK_FAST_LIBS_$(1))"
