@@ -185,7 +185,9 @@ def read_def(path):
         count += 1
         found = re.fullmatch(r"-\s+(\S+)\s+(\S+)(.*);", statement)
         place = found and re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", found[3])
-        if not place or place[3] not in ORIENTS:
+        if found and re.search(r"\+\s*UNPLACED\b", found[3]):
+            fail(f"{path} line {statement_line}: component {found[1]} is not placed")
+        elif not place or place[3] not in ORIENTS:
             fail(f"{path} line {statement_line}: unparsed COMPONENTS line: {statement[:120]}")
         else:
             name = found[1].replace("\\", "")
