@@ -184,7 +184,7 @@ foreach inst [$block getInsts] {
   if {![string match $metal_revision_pattern $name] || ![string match *.u_low $name]} {
     continue
   }
-  set partner [$block findInst [string range $name 0 end-4].u_high]
+  set partner [$block findInst [string range $name 0 end-6].u_high]
   if {$partner eq "NULL"} {
     error "spares: $name has no partner tie"
   }

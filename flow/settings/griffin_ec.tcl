@@ -58,8 +58,8 @@ set partition_grid_halo 0.5
 # spare cells
 # The top's registers are spread along the strip and the channels of a wide die, so its radius is wider, which its
 # setup slack of over 150 ps allows.
-set spare_radius 60
-set spare_dense_radius 20
+set spare_radius 70
+set spare_dense_radius 30
 set spare_dense_patterns {u_regs.* u_config.* u_sequencer.*}
 set metal_revision_pattern {u_regs.g_metal*}
 
