@@ -52,7 +52,7 @@ include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands scan-shift xcheck unit-sram check-clocks check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
+  track-commands scan-shift xcheck unit-sram check-clocks spare-report check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -70,6 +70,7 @@ help:
 	@echo "make xcheck     check that no control output is unknown after reset"
 	@echo "make unit-sram  check each SRAM wrapper's gated macro clock and reads, and that two faulty gates fail"
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
+	@echo "make spare-report  spare cells, register distances, area, leakage and utilization of every final layout"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
 	@echo "make release       make signoff with every sign-off run a release run, then both hand-off folders"
@@ -141,6 +142,32 @@ xcheck:
 unit-sram:
 	tests/unit/sram/run.sh
 
+# Spare cells of every level's final layout
+# The bounds are the spare stage's radii plus 10 um, because the timing-driven placement moves registers after the
+# banks are placed.
+SPARE_STAGE ?= final
+SPARE_DISTANCE_ec_lane := 35
+SPARE_DENSE_DISTANCE_ec_lane := 20
+SPARE_DENSE_ec_lane := 'u_regs.*'
+SPARE_DISTANCE_ec_estimator := 35
+SPARE_DENSE_DISTANCE_ec_estimator := 20
+SPARE_DENSE_ec_estimator := 'u_regs.*' 'u_control.command*' 'u_control.*state*' 'u_control.step*' 'u_control.after*'
+SPARE_DISTANCE_griffin_ec := 80
+SPARE_DENSE_DISTANCE_griffin_ec := 40
+SPARE_DENSE_griffin_ec := 'u_regs.*' 'u_config.*' 'u_sequencer.*'
+
+spare-report-%:
+	$(PYTHON) scripts/spare_report.py $* --def build/$*/$(SPARE_STAGE).def --lef $(KIT_LEFS) $(SRAM_LEFS) $(BLOCK_LEFS_$*) \
+	  --lib $(CORNER_LIBS_typical) --max-distance $(SPARE_DISTANCE_$*) --max-distance-dense $(SPARE_DENSE_DISTANCE_$*) \
+	  --dense $(SPARE_DENSE_$*) --out build/$*/reports/spares.txt
+
+spare-report:
+	@failed=0; \
+	for level in ec_lane ec_estimator griffin_ec; do \
+	  $(MAKE) --no-print-directory spare-report-$$level || failed=$$((failed + 1)); \
+	done; \
+	echo "spare-report: $$failed of 3 levels failed"; test $$failed -eq 0
+
 # Clock arrivals at the port registers and the top's channels
 check-clocks:
 	$(PYTHON) scripts/check_clocks.py
@@ -170,7 +197,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire track-commands scan-shift xcheck unit-sram check-clocks check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire track-commands scan-shift xcheck unit-sram check-clocks spare-report check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
@@ -438,6 +465,19 @@ check-scripts:
 	  tests/cases/power/outlasting.saif $(CI_DIR)/outlasting.saif --from-ns 20,"outlasts the window")
 	$(call expect_failure,activity trace with a slow core clock,$(PYTHON) scripts/saif_window.py \
 	  tests/cases/power/slow_clock.saif $(CI_DIR)/slow_clock.saif --from-ns 20,"a period of 4 ns")
+	$(call expect_failure,register far from both spare banks,$(PYTHON) scripts/spare_report.py spares_far \
+	  --def $(CASES)/spares_far/spares_far.def --lef $(KIT_LEFS) --lib $(CORNER_LIBS_typical) --max-distance 15 \
+	  --max-distance-dense 8 --dense 'u_regs.*' --out $(CI_DIR)/spares_far.txt,"FAIL registers beyond 15 um" \
+	  "u_core.far_q_reg 20.71 um")
+	$(call expect_failure,metal revision ties apart$(comma) of the wrong kind and missing,$(PYTHON) scripts/spare_report.py \
+	  griffin_ec --def $(CASES)/spares_metal/spares_metal.def --lef $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
+	  --lib $(CORNER_LIBS_typical) --max-distance 15 --max-distance-dense 8 --dense 'u_regs.*' \
+	  --out $(CI_DIR)/spares_metal.txt,"bit 3: its ties are 4.48 um apart" "u_low is a TIEHIx1_ASAP7_75t_R" "bit 7 lacks")
+	@echo "expect a pass: spare report on banks with every register near"
+	@$(PYTHON) scripts/spare_report.py griffin_ec --def $(CASES)/spares_near/spares_near.def --lef $(KIT_LEFS) \
+	  $(PLATFORM_DIR)/lef/fakeram_32x46.lef --lib $(CORNER_LIBS_typical) --max-distance 15 --max-distance-dense 8 \
+	  --dense 'u_regs.*' 'u_core.count*' --out $(CI_DIR)/spares_near.txt > $(CI_DIR)/spares_near.log 2>&1 \
+	  || { cat $(CI_DIR)/spares_near.log; echo "check-scripts: the spare report failed on spares_near"; exit 1; }
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
