@@ -21,7 +21,7 @@ CI_EARLY_JOBS := 8
 CI_SIGNOFF_JOBS := 12
 
 # Steps of each lane, in order
-CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt ci-early-ec_lane \
+CI_FLOW_STEPS := ci-designs ci-model ci-place ci-flow-reports ci-equiv ci-floorplan ci-vt ci-spares ci-early-ec_lane \
   ci-synth-ec_estimator ci-early-ec_estimator ci-synth-griffin_ec ci-early-griffin_ec ci-xcheck ci-unit-sram ci-scripts
 CI_BENCH_STEPS := ci-bench
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS)
@@ -52,7 +52,7 @@ include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands scan-shift xcheck unit-sram check-clocks spare-report check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
+  track-commands scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -71,6 +71,7 @@ help:
 	@echo "make unit-sram  check each SRAM wrapper's gated macro clock and reads, and that two faulty gates fail"
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
 	@echo "make spare-report  spare cells, register distances, area, leakage and utilization of every final layout"
+	@echo "make revision-swap move metal revision bit 0 to its TIEHI in a copy of the routed top and read REVISION from both"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
 	@echo "make release       make signoff with every sign-off run a release run, then both hand-off folders"
@@ -168,6 +169,10 @@ spare-report:
 	done; \
 	echo "spare-report: $$failed of 3 levels failed"; test $$failed -eq 0
 
+# Metal revision bit 0 moved by its tie connections alone in a copy of the routed top
+revision-swap:
+	$(PYTHON) tests/revision/run.py
+
 # Clock arrivals at the port registers and the top's channels
 check-clocks:
 	$(PYTHON) scripts/check_clocks.py
@@ -197,7 +202,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire track-commands scan-shift xcheck unit-sram check-clocks spare-report check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire track-commands scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
@@ -478,6 +483,11 @@ check-scripts:
 	  $(PLATFORM_DIR)/lef/fakeram_32x46.lef --lib $(CORNER_LIBS_typical) --max-distance 15 --max-distance-dense 8 \
 	  --dense 'u_regs.*' 'u_core.count*' --out $(CI_DIR)/spares_near.txt > $(CI_DIR)/spares_near.log 2>&1 \
 	  || { cat $(CI_DIR)/spares_near.log; echo "check-scripts: the spare report failed on spares_near"; exit 1; }
+	$(call expect_failure,revision swap with the unchanged netlist in place of the copy,$(PYTHON) tests/revision/run.py \
+	  --layouts build --netlist synth.v --skip-swap --build build/checks/revision_skip,"swapped: REVISION reads 00001200$(comma) expected 00001201" \
+	  "1 passed$(comma) 1 failed")
+	$(call expect_failure,revision ties that cannot be swapped,$(PYTHON) tests/revision/run.py --layouts $(CASES)/revision_bad \
+	  --build build/checks/revision_bad,"read by no pin" "the TIEHI already has a load")
 	@echo "check-scripts: every bad input failed as expected"
 
 # CI steps
@@ -502,6 +512,9 @@ ci-equiv: equiv-ec_lane
 ci-floorplan: check-floorplan-ec_lane
 
 ci-vt: check-vt-ec_lane
+
+ci-spares:
+	$(MAKE) --no-print-directory spare-report-ec_lane SPARE_STAGE=place
 
 ci-synth-ec_estimator: synth-ec_estimator
 

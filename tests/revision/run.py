@@ -233,8 +233,8 @@ def swap_tie(netlist, bit, directions, target):
     readers = [reader for reader in readers if reader[:2] != (low, "L")]
     say(f"{low}.L drives net {net_text(low_net)}, read by {pins(len(readers))}: "
         + (", ".join(f"{name}.{pin}" for name, pin, _ in readers) or "none"))
-    if len(readers) != 1:
-        problems.append(f"the TIELO net {net_text(low_net)} is read by {pins(len(readers))}, not exactly one")
+    if not readers:
+        problems.append(f"the TIELO net {net_text(low_net)} is read by no pin")
     if low_assigns:
         problems.append(f"the TIELO net {net_text(low_net)} is named in {low_assigns} assign statements")
     if low_net[0] in netlist.ports:
@@ -277,20 +277,22 @@ def swap_tie(netlist, bit, directions, target):
             edits.append((connection["open"], connection["close"], new_name))
         edits.append((netlist.body_start, netlist.body_start, f"\n  wire {new_name};"))
         say(f"named the TIEHI's output {new_name} in the copy")
-    reader_name, reader_pin, reference = readers[0]
     replacement = verilog_name(high_net[0]) + ("" if high_net[1] is None else f"[{high_net[1]}]")
-    edits.append((reference[2], reference[3], replacement))
+    for _, _, reference in readers:
+        edits.append((reference[2], reference[3], replacement))
     text = netlist.text
     for start, end, insert in sorted(edits, reverse=True):
         text = text[:start] + insert + text[end:]
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
-    say(f"moved {reader_name}.{reader_pin} from {net_text(low_net)} to {net_text(high_net)} in {target}")
+    moved = ", ".join(f"{name}.{pin}" for name, pin, _ in readers)
+    say(f"moved {moved} from {net_text(low_net)} to {net_text(high_net)} in {target}")
 
     # read the copy back
     copy = Netlist(target, TOP)
-    if pin_net(copy, reader_name, reader_pin) != high_net or pin_net(copy, high, "H") != high_net:
-        raise CheckError(f"the copy does not connect {reader_name}.{reader_pin} to {high}.H")
+    for name, pin, _ in readers:
+        if pin_net(copy, name, pin) != high_net or pin_net(copy, high, "H") != high_net:
+            raise CheckError(f"the copy does not connect {name}.{pin} to {high}.H")
     left, _ = copy.readers(low_net)
     if [reader for reader in left if reader[:2] != (low, "L")]:
         raise CheckError(f"the copy still reads the TIELO net {net_text(low_net)}")
@@ -298,10 +300,10 @@ def swap_tie(netlist, bit, directions, target):
                if [reference[:2] for reference in connection["references"]]
                != [reference[:2] for reference in
                    netlist.instances.get(name, {"pins": {}})["pins"].get(pin, {}).get("references", [])]]
-    expected = {(reader_name, reader_pin)} | ({(high, "H")} if pin_net(netlist, high, "H") is None else set())
+    expected = {(name, pin) for name, pin, _ in readers} | ({(high, "H")} if pin_net(netlist, high, "H") is None else set())
     if set(changed) != expected or len(copy.instances) != len(netlist.instances):
         raise CheckError(f"the copy differs from the netlist at {len(changed)} pins: {changed[:4]}")
-    return reader_name, reader_pin
+    return [(name, pin) for name, pin, _ in readers]
 
 
 def simulate(name, folder, sources, expected, options):

@@ -10,11 +10,11 @@ module griffin_ec (scratch, select, status, read_bit, spare_out);
   wire metal_high;
   wire status_term;
 
-  // the TIELO of bit 0 is read by two pins of one gate
+  // the TIELO of bit 0 is read by no pin
   TIELOx1_ASAP7_75t_R \u_regs.g_metal[0].u_bit.u_low  (.L(metal_low));
   AO331x1_ASAP7_75t_R read_gate (.A1(select[0]),
-    .A2(metal_low),
-    .A3(metal_low),
+    .A2(scratch),
+    .A3(scratch),
     .B1(select[1]),
     .B2(scratch),
     .B3(scratch),
