@@ -25,7 +25,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+# Widen hold at the SRAM clock pins for the repair alone, where the level's settings ask for it.
+set macro_clocks {}
+if {[info exists eco_macro_hold_uncertainty]} {
+  set macro_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+  set_clock_uncertainty -hold $eco_macro_hold_uncertainty $macro_clocks
+}
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_options
+if {[llength $macro_clocks]} {
+  unset_clock_uncertainty -hold $macro_clocks
+}
 detailed_placement
 
 # drop the wires of every net on a new or resized instance, so that the router connects them again

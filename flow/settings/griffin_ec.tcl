@@ -84,3 +84,6 @@ set hold_margin 10
 # timing ECO
 # Sign-off read a scan input 7.8 ps worse than the flow's extraction, so the routed top is repaired to 20 ps.
 set eco_setup_margin 20
+# Sign-off's extraction puts the snapshot macros' gated clocks about 20 ps later than the flow's, which took a write
+# data hold path to -3.4 ps at FF, so the ECO repairs hold at the macros with 20 ps more uncertainty.
+set eco_macro_hold_uncertainty 28
