@@ -10,7 +10,11 @@ package ec_tb_pkg;
   localparam logic [11:0] TOP_STATUS = 12'h002;
   localparam logic [11:0] TOP_CORE_RESETS = 12'h003;
   localparam logic [11:0] TOP_CORRELATORS = 12'h004;
+  localparam logic [11:0] TOP_REVISION = 12'h005;
   localparam logic [31:0] ID_VALUE = 32'h4745_4331;
+
+  // base-layer revision 0x12, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1200;
 
   localparam logic [7:0] LANE_STATUS = 8'h00;
   localparam logic [7:0] LANE_CONTROL = 8'h01;

@@ -1228,6 +1228,12 @@ module griffin_ec_tb;
     host.write_ok(EST_PEAK_FLOOR, 32'h0000_0077);
     host.read_ok(TOP_CORE_RESETS, resets_seen);
 
+    // REVISION ignores a write
+    $display("bench: REVISION");
+    host.read_expect(TOP_REVISION, REVISION_VALUE);
+    host.write_ok(TOP_REVISION, ~REVISION_VALUE);
+    host.read_expect(TOP_REVISION, REVISION_VALUE);
+
     // core reset with a write in flight
     $display("bench: core reset with a write in flight");
     host.send_request(PKT_WRITE, lane_address(0, LANE_CONTROL), 32'h0, taken);
@@ -1242,6 +1248,7 @@ module griffin_ec_tb;
     host.read_expect(EST_PEAK_FLOOR, 32'd0);
     host.read_expect(EST_TAP, 32'd0);
     host.read_expect(TOP_CORE_RESETS, resets_seen + 1, 32'hFF);
+    host.read_expect(TOP_REVISION, REVISION_VALUE);
     frontend.wait_samples(HISTORY + 8);
 
     // core reset with a read pending
@@ -1290,6 +1297,7 @@ module griffin_ec_tb;
     check(host.flush() == 0, "a stale response came out after configuration reset");
     host.read_expect(EST_PEAK_FLOOR, value);
     host.read_expect(TOP_CORE_RESETS, 32'd0, 32'hFF);
+    host.read_expect(TOP_REVISION, REVISION_VALUE);
 
     // configuration reset with a read pending
     $display("bench: configuration reset with a read pending");
