@@ -846,6 +846,9 @@ module griffin_ec_tb;
   longint longest_commit_gap;
   longint chain_commit_gap [CHAINS];
   logic [3:0] tracked_mask;
+  bit read_keys = 0;
+  int unsigned key_reads = 0;
+  tap_set_t key_image [CHAINS];
 
   // Start tracking the chains in the mask and note each lane's last commit, which came from LOAD_TAPS.
   task automatic start_tracking(input logic [3:0] mask);
@@ -887,6 +890,28 @@ module griffin_ec_tb;
         last_commit[chain] = commit_sample;
       end
     end
+    if (read_keys) begin
+      read_key();
+    end
+  endtask
+
+  // Read one slot key a round, every chain in turn. A host read of the support lists takes the macro ahead of the
+  // update, which resumes in the very next cycle, so a macro clocked on the falling edge hands the host the update's
+  // word. This is the only place where the zero-delay bench can see a support macro's clock edge.
+  task automatic read_key();
+    int chain;
+    int slot;
+    logic [31:0] word;
+    chain = key_reads % CHAINS;
+    slot = (key_reads / CHAINS) % SLOTS;
+    key_reads++;
+    if (!tracked_mask[chain]) begin
+      return;
+    end
+    host.read_ok(EST_TAP + 12'(16 * chain + slot), word);
+    check(word === tap_word(key_image[chain][slot]),
+          $sformatf("chain %0d slot %0d key reads %08h while tracking, %08h was loaded", chain, slot, word,
+                    tap_word(key_image[chain][slot])));
   endtask
 
   // Poll the commits until every tracked chain has made the given number of further updates.
@@ -1026,8 +1051,12 @@ module griffin_ec_tb;
 
     // track until every chain has made the case's number of updates
     frontend.compare = 0;
+    key_image = case_taps;
+    read_keys = 1;
     start_tracking(params[P_CHAIN_MASK][3:0]);
     track_updates(int'(params[P_UPDATES]), 400000);
+    read_keys = 0;
+    $display("bench: %0d slot keys read while tracking", key_reads);
     stop_tracking(interval);
     check_slots(expected_taps, int'(params[P_TOLERANCE]));
     figure("rls_interval_cycles", interval);

@@ -6,7 +6,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${BENCH_DIR:-build/bench}/faults
-selected=${*:-metal_revision}
+selected=${*:-metal_revision support_clock}
 
 # Copy the RTL as it is and list the copy in place of rtl/.
 make_copy() {
@@ -65,6 +65,18 @@ for name in $selected; do
       make_copy "$name" \
         && change "$name" top/ec_top_regs.sv -e "s/\(localparam logic \[7:0\] METAL_REVISION = \)8'h00;/\18'h01;/" \
         && expect_failure "$name" resets "register 005 reads" ;;
+
+    # The clock gate of the first support macro is clocked from the inverted core clock, as the estimator's
+    # mutant that the zero-delay bench once could not see. The wrapper takes a parameter for it in the copy.
+    support_clock)
+      make_copy "$name" \
+        && change "$name" common/ec_sram_32x46.sv \
+          -e "s/^module ec_sram_32x46 (/module ec_sram_32x46 #(parameter bit INVERT = 1'b0) (/" \
+          -e "s/^\(    \.clk  *\)(clk),/\1(INVERT ? ~clk : clk),/" \
+        && change "$name" est/ec_estimator.sv \
+          -e "s/^    ec_sram_32x46 u_support (/    ec_sram_32x46 #(.INVERT(half == 0)) u_support (/" \
+        && grep -q "(INVERT ? ~clk : clk)" "$out/$name/rtl/common/ec_sram_32x46.sv" \
+        && expect_failure "$name" tracking "key reads" ;;
     *)
       echo "faults: unknown fault $name"
       false ;;
