@@ -52,7 +52,7 @@ include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
+  track-commands scan-shift xcheck unit-sram check-clocks spare-report revision-swap bench-faults check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -71,6 +71,7 @@ help:
 	@echo "make unit-sram  check each SRAM wrapper's gated macro clock and reads, and that two faulty gates fail"
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
 	@echo "make spare-report  spare cells, register distances, area, leakage and utilization of every final layout"
+	@echo "make bench-faults  REVISION and support clock checks on faulty RTL copies, which must fail"
 	@echo "make revision-swap move metal revision bit 0 to its TIEHI in a copy of the routed top and read REVISION from both"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
@@ -168,6 +169,10 @@ spare-report:
 	  $(MAKE) --no-print-directory spare-report-$$level || failed=$$((failed + 1)); \
 	done; \
 	echo "spare-report: $$failed of 3 levels failed"; test $$failed -eq 0
+
+# Faulty RTL copies that the bench must fail: metal revision 1 and a support macro clocked on the falling edge
+bench-faults:
+	tests/bench/run_faults.sh
 
 # Metal revision bit 0 moved by its tie connections alone in a copy of the routed top
 revision-swap:
