@@ -832,8 +832,8 @@ tielo            ``TIELOx1_ASAP7_75t_R`` holds every input of the combinational 
 ================ ======================= ===============================================
 
 The banks are placed by flow/spares.tcl, a stage of its own between the power grid and
-the scan stitching, after a first global placement. The script finds every register of the level by query and takes the
-registers in order of y, then x. A register that has no bank within the level's radius
+the scan stitching, after a first global placement. The script finds every register of
+the level by query and takes the registers in order of y, then x. A register that has no bank within the level's radius
 starts a new bank at its own position, with the distance taken as the Manhattan distance
 from the register's centre to the bank's centre. A second pass covers the registers of
 the modules that late changes touch most in the same way with a smaller radius, the dense
@@ -849,7 +849,7 @@ level            radius dense radius registers at the dense radius             b
                                      ``u_control.*state*``,
                                      ``u_control.step*``,
                                      ``u_control.after*``
-``griffin_ec``   60     20           ``u_regs.*``, ``u_config.*``,             70 and 30
+``griffin_ec``   70     30           ``u_regs.*``, ``u_config.*``,             80 and 40
                                      ``u_sequencer.*``
 ================ ====== ============ ========================================= ============
 
@@ -866,35 +866,35 @@ back. With the flow's wire model (0.173 fF and 32 ohm a micron) one 25 um leg ho
 4.3 fF and has an RC delay below 2 ps. Its load adds 10 to 16 ps to the delay of an x2
 cell of the bank and 14 to 30 ps to that of an x1 cell at SS, as read from the kit's SS
 Liberty tables at 20 to 40 ps of input transition. The top signed off with +168.2 ps,
-which leaves room for the longer wires of a 60 um radius. The configuration registers,
+which leaves room for the longer wires of a 70 um radius. The configuration registers,
 the sequencer and the estimator's command logic are what late changes touch most, so
 their registers get the dense radius.
 
-The counts below are expected from the placements of release 1.1 and are approximate.
+The table gives the spares of the routed layouts of release 1.2 (``make spare-report``,
+scripts/spare_report.py, which also lists every bank and holds the distances to the
+bounds). Logic cells are the standard cells of the final layout less taps, fill and
+decap, and placed cells count the taps too. A lane's figures hold for each of the four.
 
-================ ====== =========== ============ =======
-level            banks  spare cells logic cells  share
-================ ====== =========== ============ =======
-``ec_lane``      45     630         38,400       1.6%
-``ec_estimator`` 50     700         36,800       1.9%
-``griffin_ec``   27     378         9,650        3.9%
-================ ====== =========== ============ =======
+================ ===== ===== ============ ============ ============= ===============
+level            banks cells share of     share of     largest       largest at the
+                             logic cells  placed cells distance (um) dense radius (um)
+================ ===== ===== ============ ============ ============= ===============
+``ec_lane``      45    630   1.46%        1.39%        23.1          12.0
+``ec_estimator`` 41    574   1.49%        1.41%        28.3          16.2
+``griffin_ec``   34    476   4.66%        2.04%        58.8          37.8
+================ ===== ===== ============ ============ ============= ===============
 
-Counted with its taps, the top holds about 22,800 placed cells, of which the spares are
-1.7%. The top's share of its logic is higher because its registers are spread over the
-south strip, the west column and the channels across the 458 um width of the die, so
-covering them takes more banks per logic cell.
-
-The final figures are in the spare report (``make spare-report``,
-scripts/spare_report.py) and in the run record of release 1.2 in runs/. For each level
-the report gives the spares by kind, the largest distance from a register to the nearest
-bank centre, the spares' area and leakage, and the utilization with and without them.
+The spares take 70.2, 64.0 and 53.0 um2, and utilization rises by 0.55, 0.60 and 0.17
+points with them (lane 50.98%, estimator 52.03%). Their leakage is below 0.1 uW at every
+level at TT. The top's share of its logic is higher because its 10,221 logic cells are
+few for their spread: the registers lie in the south strip, the west column and the
+channels across the 458 um width of the die, so covering them takes more banks per logic
+cell. Counted with its 13,124 taps, the top's share is 2.04%, at the upper end of the 1 to 2% that the partitions keep.
 
 A spare flop is clocked from the clock net of its nearest register, with no clock gate of
 its own, and is an ordinary sink of the clock tree. Its SE pin is on ``scan_en``, and the
 scan stitching takes it into the level's chains by location with the other flops, so scan
-stays full and the 24 chains of "Scan" hold. The chain lengths given there are release
-1.1's, before the spare flops. The flop's D comes from the bank's AND2, whose inputs are
+stays full and the 24 chains of "Scan" hold. The flop's D comes from the bank's AND2, whose inputs are
 tied low, so the flop captures 0.
 
 The combinational spares have every input on the bank's TIELO and every output open,
@@ -978,14 +978,14 @@ are stitched after synthesis, each level's flops split evenly over its chains.
 ============== ========= ============================== ===========================
 scan_in bits   chains    domain                         flops a chain
 ============== ========= ============================== ===========================
-[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,887 to 1,888
-[19:16]        4         estimator, clk_core            1,475 to 1,476
-[22:20]        3         top, clk_core                  595 to 596
-[23]           1         top, cfg_clk                   151
+[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,898 to 1,899
+[19:16]        4         estimator, clk_core            1,485 to 1,486
+[22:20]        3         top, clk_core                  604 to 605
+[23]           1         top, cfg_clk                   157
 ============== ========= ============================== ===========================
 
-The lengths are from the chain lists of the placed levels (``make place-LEVEL``,
-build/LEVEL/scan_chains.txt). The plan's estimate of about 1,200 flops a chain holds
+The lengths are from the chain lists of the placed levels of release 1.2 (``make
+place-LEVEL``, build/LEVEL/scan_chains.txt), spare flops included. The plan's estimate of about 1,200 flops a chain holds
 only at the top. The longest chain takes about 19 us to load at 100 MHz.
 
 Cases found on a second reading
