@@ -204,7 +204,8 @@ if {$metal_revision_pattern ne "" && $revision_pairs != 8} {
   error "spares: found $revision_pairs metal revision bits, not 8"
 }
 
-# legalize, then hold the banks where they are
+# Tie the new cells to the supplies, then legalize and hold the banks where they are.
+global_connect
 detailed_placement
 foreach inst $spare_insts {
   $inst setPlacementStatus FIRM
