@@ -725,10 +725,15 @@ and late enables), and a copy with the read-valid flag on the gated clock failed
        period and fails unless every macro clock edge falls on a rising core clock edge
        and the macro is clocked exactly in the enabled cycles. It runs the same change,
        the gate clocked from the inverted core clock, on a copy of the clock gate wrapper,
-       and that copy fails it, as does a copy whose test enable is tied low. The locked
-       system bench still cannot see the mutant, so sign-off's draw keeps it as a
-       survivor.
-     - ``tests/unit/sram/run.sh`` (``make unit-sram``, in CI)
+       and that copy fails it, as does a copy whose test enable is tied low. From
+       release 1.2 the tracking run of the system bench also reads a slot key of every
+       chain in turn in each round of its commit reads. A host read that meets an update
+       gets the update's word from a macro clocked on the falling edge, so the bench fails
+       this change: 9 of 423 keys read wrong, on a faulty copy of the RTL and on
+       sign-off's mutated estimator with mutant 10 on. It catches the change only where a
+       key read meets an update, and it covers the support macros alone.
+     - ``tests/unit/sram/run.sh`` (``make unit-sram``, in CI), ``tests/bench/run_faults.sh
+       support_clock`` (``make bench-faults``)
    * - G10
      - The RTL and the clock tree change after release 1.0, so every level and both
        revisions must be rebuilt and signed off, and the ECO revision made again from the
