@@ -36,6 +36,10 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap {*}$::hold_repair_o
 if {[llength $macro_clocks]} {
   unset_clock_uncertainty -hold $macro_clocks
 }
+
+# Repair the slew of the new hold buffers with the routing stage's margin, because sign-off read three of them at the
+# SRAM inputs 7 ps over the limit.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # drop the wires of every net on a new or resized instance, so that the router connects them again

@@ -114,17 +114,36 @@ proc row_orient {y} {
   return R0
 }
 
-# Build each bank in one row at its point, its inputs tied low and its flop clocked as its nearest register.
-set register_points [lmap entry $registers {list [lindex $entry 1] [lindex $entry 0]}]
+# Clock spare flops only from registers that no clock gate drives, so that a spare never inherits a gate's enable.
+proc gated {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set clocked_registers {}
+foreach entry $registers {
+  if {![gated [[[lindex $entry 2] findITerm CLK] getNet]]} {
+    lappend clocked_registers $entry
+  }
+}
+if {![llength $clocked_registers]} {
+  error "spares: every register is behind a clock gate"
+}
+
+# Build each bank in one row at its point, its inputs tied low and its flop clocked as its nearest ungated register.
+set register_points [lmap entry $clocked_registers {list [lindex $entry 1] [lindex $entry 0]}]
 set spare_insts {}
 set index 0
 foreach bank $banks {
   lassign $bank x y
   set prefix [format "spare_%03d" $index]
 
-  # the flop takes the clock of the register nearest to the bank
+  # the flop takes the clock of the nearest register that no gate drives
   lassign [nearest $x $y $register_points] nearest_index
-  set nearest_register [lindex [lindex $registers $nearest_index] 2]
+  set nearest_register [lindex [lindex $clocked_registers $nearest_index] 2]
   set clock_net [[$nearest_register findITerm CLK] getNet]
 
   # snap the row to the grid, within the core
