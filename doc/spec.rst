@@ -879,17 +879,18 @@ decap, and placed cells count the taps too. A lane's figures hold for each of th
 level            banks cells share of     share of     largest       largest at the
                              logic cells  placed cells distance (um) dense radius (um)
 ================ ===== ===== ============ ============ ============= ===============
-``ec_lane``      45    630   1.46%        1.39%        23.1          12.0
-``ec_estimator`` 41    574   1.49%        1.41%        28.3          16.2
-``griffin_ec``   34    476   4.66%        2.04%        58.8          37.8
+``ec_lane``      45    630   1.46%        1.39%        23.8          11.9
+``ec_estimator`` 41    574   1.49%        1.41%        28.6          16.9
+``griffin_ec``   34    476   4.55%        2.02%        56.5          37.6
 ================ ===== ===== ============ ============ ============= ===============
 
-The spares take 70.2, 64.0 and 53.0 um2, and utilization rises by 0.55, 0.60 and 0.17
-points with them (lane 50.98%, estimator 52.03%). Their leakage is below 0.1 uW at every
-level at TT. The top's share of its logic is higher because its 10,221 logic cells are
+The spares take 70.2, 64.0 and 53.0 um2, and utilization rises by 0.55, 0.61 and 0.17
+points with them (lane 50.97%, estimator 52.15%). Their leakage is below 0.1 uW at every
+level at TT. The top's share of its logic is higher because its 10,471 logic cells are
 few for their spread: the registers lie in the south strip, the west column and the
 channels across the 458 um width of the die, so covering them takes more banks per logic
-cell. Counted with its 13,124 taps, the top's share is 2.04%, at the upper end of the 1 to 2% that the partitions keep.
+cell. Counted with its 13,124 taps, the top's share is 2.02%, at the upper end of the 1 to
+2% that the partitions keep.
 
 A spare flop is clocked from the clock net of its nearest register, with no clock gate of
 its own, and is an ordinary sink of the clock tree. Its SE pin is on ``scan_en``, and the
