@@ -33,7 +33,7 @@ SUPPLY_SHAPES = {"VDD": 44, "VSS": 45}
 
 # clocks, in ns, and the mean clock arrival of the block's registers after the edge at its pin
 PERIOD = {"clk_core": 1.01725, "cfg_clk": 4.0}
-MEAN_ARRIVAL = {"slow": {"clk_core": 0.6622, "cfg_clk": 0.2136}, "fast": {"clk_core": 0.3538, "cfg_clk": 0.1184}}
+MEAN_ARRIVAL = {"slow": {"clk_core": 0.6814, "cfg_clk": 0.2690}, "fast": {"clk_core": 0.3646, "cfg_clk": 0.1538}}
 SETUP_UNCERTAINTY = {"clk_core": 0.030, "cfg_clk": 0.120}
 HOLD_UNCERTAINTY = 0.008
 
