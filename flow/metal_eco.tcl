@@ -400,6 +400,16 @@ proc frozen_shapes {prints frozen} {
 set wires_before [wire_prints]
 set cells_before [cell_places]
 
+# Lift dont_touch from the cells and nets that a move names, for the move alone, because the spares and their tie
+# nets carry it and the database refuses to rewire them.
+proc lift_dont_touch {object} {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::kept_dont_touch $object
+  }
+}
+set kept_dont_touch {}
+
 # move the pins
 set touched {}
 set lost [dict create]
@@ -414,10 +424,12 @@ foreach move [read_patch $::env(ECO_PATCH)] {
   if {$iterm eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
     error "eco: $where: $inst_name has no signal pin $pin_name"
   }
+  lift_dont_touch $inst
   set old [$iterm getNet]
   set old_name -
   if {$old ne "NULL"} {
     refuse_net $old $where
+    lift_dont_touch $old
     set old_name [$old getName]
     lappend touched $old
     dict lappend lost $old_name $iterm
@@ -434,10 +446,16 @@ foreach move [read_patch $::env(ECO_PATCH)] {
       error "eco: $where: no net $net_name"
     }
     refuse_net $net $where
+    lift_dont_touch $net
     $iterm connect $net
     lappend touched $net
   }
   puts "eco: $inst_name/$pin_name moves from $old_name to $net_name"
+}
+
+# keep the spares, used or not, out of later optimisation
+foreach object [lsort -unique $kept_dont_touch] {
+  $object setDoNotTouch 1
 }
 set touched [lsort -unique $touched]
 set touched_names [lmap net $touched {$net getName}]
