@@ -69,7 +69,7 @@ griffin_ec_eco,cell_area_um2,1481.3
 griffin_ec_eco,core_area_um2,121086
 griffin_ec_eco,corr_cycles_x_correlators,524542
 griffin_ec_eco,die_area_um2,122649
-griffin_ec_eco,eco_cells_changed,32
+griffin_ec_eco,eco_cells_changed,41
 griffin_ec_eco,excepted_endpoints,412
 griffin_ec_eco,exceptions,14
 griffin_ec_eco,hold_slack_ns,0.00721
