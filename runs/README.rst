@@ -100,3 +100,6 @@ Records
 * ``22_release_1_1.rst``: the whole sign-off that recorded the gated design's figures,
   the release run of 1.1, its verdicts, hand-off checks and the new checks of the gated
   clocks.
+* ``23_release_1_2_candidate.rst``: spare cells and the metal revision register, the four
+  faults that sign-off and the project's checks found in them, the release run of 1.2 and
+  the two checks it failed, and the state of metal revision 1.

@@ -17,6 +17,23 @@ doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
+**Main after release 1.1 holds release 1.2, which is not signed off.** Release 1.2 adds
+banks of spare cells to every level (45 a lane, 41 in the estimator, 34 at the top, each
+of 14 cells) and a read-only `REVISION` register at 0x005 whose metal revision in [7:0]
+comes from tie cells that a metal change can swap (doc/spec.rst, doc/interface.rst). The
+release run of commit 8ecb522, in a clean clone with an empty build folder, gave SIGNOFF
+PASS with `--release` for `ec_lane`, `ec_estimator` and the base revision of
+`griffin_ec`. The ECO revision failed only the record check (41 changed cells against a
+recorded 32; the allowance is 289, and the figure is now recorded), and two of the
+project's checks failed: flat hold at FF is -7.0 ps on 11 front-end inputs, and two port
+registers lie 30.2 ps from the mean clock arrival against 30 ps. Both come from the top's
+clock tree, which now drives the spare flops too. The hand-off folders, their constraint
+check and the parent test of release 1.2 were not run. Release 1.2.1 (`CORE_RESETS` held
+at 255, metal revision 1) is planned in `eco/metal_1/` but not built: its metal patch
+routes clean except for one net between two spare banks, which the router takes above M4
+(`runs/23_release_1_2_candidate.rst`). The figures and tables below are release 1.1's
+unless they say otherwise.
+
 **Release 1.1 is commit 48623bc.** It takes the power of the whole block at sign-off from
 260.9 mW to 197.2 mW (-24.4%, target at most 221.7 mW) by clocking each SRAM macro
 through a clock gate that its access enables, and keeps every other target of release
@@ -147,6 +164,13 @@ tree while idle, about 6.5 mW) was not tried, since the target is met without it
 
 ### Open (listed misses)
 
+- Release 1.2 is not signed off (commit 8ecb522, `runs/23_release_1_2_candidate.rst`):
+  flat hold at FF -7.0 ps on 11 front-end receive and reference inputs (worst
+  `fe_rx_data[89]`), and 2 of 388 port registers 30.2 ps from their mean clock arrival
+  (limit 30 ps). The rows stand in `signoff/pending`.
+- Release 1.2.1 is not built: the metal ECO stage refuses the patch because the net
+  between the two spare banks is routed on M5 to M7; three mappings were tried. Its
+  sign-off configurations, hand-off and the layer-by-layer mask report are not written.
 - The sign-off bench's listed runs take about 100 s of processor time (release 1.1's
   whole sign-off run), over the 40 s that sign-off suggests; the gated wrappers added
   about a quarter. Eleven correlation passes are 85% of the cycles, and each saving found
