@@ -65,7 +65,8 @@ proc free_spare {bank kind} {
   return $inst
 }
 
-# Take the two banks nearest the count's registers.
+# Take the bank nearest the count's registers. The whole patch stays in that one bank, because a net between two banks
+# in the north channel found no way on M2 to M4 between the held wires.
 set sum_x 0
 set sum_y 0
 foreach inst [concat $count [list $in_reset]] {
@@ -82,28 +83,26 @@ foreach inst [$block getInsts] {
     lappend banks [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $bank]
   }
 }
-set banks [lsort -integer -index 0 $banks]
-if {[llength $banks] < 2} {
-  error "patch: fewer than two spare banks"
+if {![llength $banks]} {
+  error "patch: no spare bank"
 }
-lassign [lindex $banks 0] near_distance near
-lassign [lindex $banks 1] next_distance next
-set units [$block getDbUnitsPerMicron]
-puts [format "patch: banks %s and %s, %.1f and %.1f um from the count" $near $next \
-  [expr {double($near_distance) / $units}] [expr {double($next_distance) / $units}]]
+lassign [lindex [lsort -integer -index 0 $banks] 0] distance bank
+puts [format "patch: bank %s, %.1f um from the count" $bank [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 
-# Both NAND2 come from the nearer bank, beside the OAI21. With the high half in the next bank, its output either met
-# an end-of-line conflict on M2 (NAND2 0) or left M4 for M6 (NAND2 1) between the held wires.
 set cells [dict create]
-foreach {role bank kind} [list \
-  pair_01 $near nor2_0  pair_23 $near nor2_1  pair_45 $next nor2_0  pair_67 $next nor2_1 \
-  low_half $near nand2_0  high_half $near nand2_1  in_reset $near inv  held $near oai21] {
+foreach {role kind} {pair_01 nor2_0  pair_23 nor2_1  pair_45 aoi21  pair_67 oai21  low_half nand2_0  high_half nand2_1
+  low_all inv  high_all xor2  held mux2} {
   set inst [free_spare $bank $kind]
   if {$inst eq ""} {
     error "patch: ${bank}_$kind is not a free spare"
   }
   dict set cells $role [$inst getName]
 }
+set high [[ord::get_db_block] findNet ${bank}_high]
+if {$high eq "NULL"} {
+  error "patch: ${bank}_tiehi has no net"
+}
+set one [$high getName]
 
 # write the moves
 set moves {}
@@ -111,26 +110,41 @@ proc move {inst pin net {new ""}} {
   lappend ::moves [string trim "$inst $pin $net $new"]
 }
 
-# all ones from the count's QN pairs
+# Build q0 & q1 and q2 & q3 with NOR2, q4 & q5 with the AOI21 (one input on both AND pins) and q6 & q7 with the OAI21
+# (its B pin on the bank's TIEHI).
 set count_n [lmap inst $count {[pin_net $inst QN] getName}]
-foreach {role first second} {pair_01 0 1 pair_23 2 3 pair_45 4 5 pair_67 6 7} {
+foreach {role first second} {pair_01 0 1 pair_23 2 3} {
   move [dict get $cells $role] A [lindex $count_n $first]
   move [dict get $cells $role] B [lindex $count_n $second]
   move [dict get $cells $role] Y m1_count_$role new
 }
+move [dict get $cells pair_45] A1 [lindex $count_n 4]
+move [dict get $cells pair_45] A2 [lindex $count_n 4]
+move [dict get $cells pair_45] B [lindex $count_n 5]
+move [dict get $cells pair_45] Y m1_count_pair_45 new
+move [dict get $cells pair_67] A1 [lindex $count_n 6]
+move [dict get $cells pair_67] A2 [lindex $count_n 7]
+move [dict get $cells pair_67] B $one
+move [dict get $cells pair_67] Y m1_count_pair_67 new
+
+# each half all ones: NAND2, then the INV or the XOR2 with one input on the TIEHI
 move [dict get $cells low_half] A m1_count_pair_01
 move [dict get $cells low_half] B m1_count_pair_23
 move [dict get $cells low_half] Y m1_count_low_half_n new
 move [dict get $cells high_half] A m1_count_pair_45
 move [dict get $cells high_half] B m1_count_pair_67
 move [dict get $cells high_half] Y m1_count_high_half_n new
+move [dict get $cells low_all] A m1_count_low_half_n
+move [dict get $cells low_all] Y m1_count_low_half new
+move [dict get $cells high_all] A m1_count_high_half_n
+move [dict get $cells high_all] B $one
+move [dict get $cells high_all] Y m1_count_high_half new
 
-# hold the count at all ones: the hold term reads in_reset_n | all_ones
-move [dict get $cells in_reset] A [$in_reset_n getName]
-move [dict get $cells in_reset] Y m1_in_reset new
-move [dict get $cells held] A1 m1_count_low_half_n
-move [dict get $cells held] A2 m1_count_high_half_n
-move [dict get $cells held] B m1_in_reset
+# Hold the count at all ones: the hold term reads in_reset_n | all_ones, an AO22 with its second term on the TIEHI.
+move [dict get $cells held] A1 m1_count_low_half
+move [dict get $cells held] A2 m1_count_high_half
+move [dict get $cells held] B1 [$in_reset_n getName]
+move [dict get $cells held] B2 $one
 move [dict get $cells held] Y m1_in_reset_n_held new
 move [[$hold_pin getInst] getName] [[$hold_pin getMTerm] getName] m1_in_reset_n_held
 
