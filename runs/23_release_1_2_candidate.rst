@@ -103,12 +103,22 @@ of 20 (one more than release 1.1, where survivor 10 stood), top 29 of 30 and 17 
 Metal revision 1
 ----------------
 
-The patch (``eco/metal_1``) is written by query and routed by ``flow/metal_eco.tcl``,
-which holds every other net's wiring and routes the touched nets on M2 to M4. On the
-release 1.2 base database the 27 pin moves routed with no other net changed, but the net
-that joins the two spare banks either met an end-of-line conflict on M2 or left M4 for
-M5 to M7, which the stage refuses. Three mappings were tried (the second bank's first
-NAND2, its second NAND2, and both NAND2 in the nearer bank). Release 1.2.1 is not built.
+The patch (``eco/metal_1/patch.tcl``) is written by query and routed by
+``flow/metal_eco.tcl``, which holds every other net's wiring and routes the touched nets on
+M2 to M4. The first mapping took its gates from the two banks nearest the count. The net
+between the banks met an end-of-line conflict on M2 or left M4 for M5 to M7 in four tries
+(either NAND2 of the second bank, both NAND2 in the nearer bank, the banks swapped, and
+another second bank), and with M5 allowed it still reached M6. The mapping that landed
+keeps the whole patch in the nearest bank (``spare_009``, 6.0 um from the count): NOR2
+pairs for bits 0 to 3, the AOI21 with one input on both AND pins and the OAI21 with B on
+the bank's TIEHI for bits 4 to 7, a NAND2 for each half, the INV and the XOR2 (with one
+input on the TIEHI) to make them positive, and the AO22 for the hold term's new input.
+On the release 1.2 base database its 33 pin moves routed with no router marker, no
+wiring fault, no other net changed and no layer above M4 changed. The shapes changed are
+on M1, V1, M2, V2, M3, V3 and M4. The stage's flow timing is unchanged at +109.1 ps setup
+at SS and +9.4 ps hold at FF. Neither revision's patched layout has been signed off, and
+the ECO revision's patch, the sign-off configurations and the GDS comparison are not
+built.
 
 The parent test's mean arrivals (``tests/parent/notes.py``) are release 1.2's, but
 doc/integration.rst still gives release 1.1's clock arrivals and hand-off figures.

@@ -29,9 +29,9 @@ project's checks failed: flat hold at FF is -7.0 ps on 11 front-end inputs, and 
 registers lie 30.2 ps from the mean clock arrival against 30 ps. Both come from the top's
 clock tree, which now drives the spare flops too. The hand-off folders, their constraint
 check and the parent test of release 1.2 were not run. Release 1.2.1 (`CORE_RESETS` held
-at 255, metal revision 1) is planned in `eco/metal_1/` but not built: its metal patch
-routes clean except for one net between two spare banks, which the router takes above M4
-(`runs/23_release_1_2_candidate.rst`). The figures and tables below are release 1.1's
+at 255, metal revision 1) is planned in `eco/metal_1/` and its patch, kept to one spare
+bank, routes on the base revision with no marker and no layer above M4 changed, but it
+is not signed off (`runs/23_release_1_2_candidate.rst`). The figures and tables below are release 1.1's
 unless they say otherwise.
 
 **Release 1.1 is commit 48623bc.** It takes the power of the whole block at sign-off from
@@ -168,9 +168,10 @@ tree while idle, about 6.5 mW) was not tried, since the target is met without it
   flat hold at FF -7.0 ps on 11 front-end receive and reference inputs (worst
   `fe_rx_data[89]`), and 2 of 388 port registers 30.2 ps from their mean clock arrival
   (limit 30 ps). The rows stand in `signoff/pending`.
-- Release 1.2.1 is not built: the metal ECO stage refuses the patch because the net
-  between the two spare banks is routed on M5 to M7; three mappings were tried. Its
-  sign-off configurations, hand-off and the layer-by-layer mask report are not written.
+- Release 1.2.1 is not signed off: the metal patch of one spare bank routes on the base
+  revision (masks M1 to M4 and their vias), but the make rules for both revisions, the
+  sign-off configurations with `[frozen]`, the hand-off and the layer-by-layer mask
+  report are not written.
 - The sign-off bench's listed runs take about 100 s of processor time (release 1.1's
   whole sign-off run), over the 40 s that sign-off suggests; the gated wrappers added
   about a quarter. Eleven correlation passes are 85% of the cycles, and each saving found
