@@ -743,3 +743,104 @@ and late enables), and a copy with the read-valid flag on the gated clock failed
        cells added and 8 moved of 9,654 (0.3%, allowance 289). A whole ``make signoff``
        and the release run of release 1.1 signed off every level in both revisions.
      - ``make release``, ``runs/22_release_1_1.rst``
+
+Findings on metal revision 1
+----------------------------
+
+These were found by working concrete cases through the change of release 1.2.1
+(``CORE_RESETS`` held at 255, metal revision 1) and its ECO plan (``eco/metal_1``), on
+the release 1.2 RTL and routed netlists. The gate patch was evaluated against the patched
+RTL for all 256 counts and every state of ``core_in_reset``, ``rst_n`` and the
+configuration reset, in both revisions' netlists, with no difference. Rows without a
+test below are open until release 1.2.1 is signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The spares and their tie nets are dont_touch, and the database refuses to move a
+       pin of a dont_touch cell or off a dont_touch net, so the ECO stage stopped at its
+       first spare input.
+     - medium
+     - The metal ECO stage lifts dont_touch for each move and sets it again afterwards.
+       The base revision's patch then moved all 33 pins.
+     - ``flow/metal_eco.tcl`` log, ``runs/23_release_1_2_candidate.rst``
+   * - J2
+     - The router moves neighbouring wires and can leave the layer range, so "every other
+       net keeps its wiring" and the mask list must be measured, not assumed.
+     - medium
+     - The stage holds every other net as special wiring, compares every net's shapes by
+       layer and stops on a changed untouched net or a layer above M4. The one-bank
+       mapping changed M1 to M4 and their vias only. The sign-off configurations must
+       hold V4 to M9 by ``[frozen] layers``.
+     - ``flow/metal_eco.tcl`` reports; sign-off ``frozen`` (open)
+   * - J3
+     - The plan had no sign-off configuration for either metal revision, and the ECO
+       revision's ``[frozen]`` keeps ``logic``, which a functional patch fails.
+     - medium
+     - Open: each metal revision needs its own configuration with the locked limits, the
+       resynthesized patched RTL as ``files.synth`` and ``[frozen]`` from its release 1.2
+       database.
+     - open
+   * - J4
+     - doc/interface.rst still gives ``CORE_RESETS`` as wrapping, and says nothing of a
+       configuration reset meeting a core reset. Released together, the count reads 0 or
+       1 depending on which reset ends first (1 when the configuration reset ends first,
+       0 when the core reset ends first or both end at one edge), in both RTL versions.
+     - medium
+     - Open: the interface of release 1.2.1 must give the held count and both outcomes.
+     - open
+   * - J5
+     - ``make bench-faults`` and ``make revision-swap`` are written for release 1.2 and
+       do not apply to the patched copy (the metal revision fault edits a line that the
+       patch changes; the swap moves bit 0 from its TIELO, which revision 1 no longer
+       reads).
+     - low
+     - Open: the metal revision needs its own faults, for example a copy without the
+       hold at 255, which the patched bench must fail.
+     - open
+   * - J6
+     - Scan patterns of release 1.2 capture different values on revision 1 where a
+       pattern loads the count at 255 during an increment or captures a ``REVISION``
+       read. Chains, lengths and inversions are unchanged, and the spare flops still
+       capture 0.
+     - low
+     - Open: the integration notes must say that patterns are generated again from the
+       revision 1 netlists.
+     - ``make scan-shift`` on the patched layouts (open)
+   * - J7
+     - The plan's timing text counted the cells wrongly. The new paths into the count's
+       D inputs are 4 to 7 cells deep, and hold on them cannot bind because each
+       replaces a shorter path. The tie move also makes the ``REVISION`` decode path
+       into ``reg_rdata[0]`` live.
+     - low
+     - Open: each metal revision's sign-off must report setup at SS and hold at FF on the
+       nine D inputs of the count and on ``reg_rdata[0]``.
+     - open
+   * - J8
+     - "The banks nearest the count" did not say which banks, so the two revisions could
+       take different spares.
+     - low
+     - The patch now takes every gate from the one bank nearest the count's nine
+       registers, by Manhattan distance to their mean centre, and stops if a needed spare
+       is not free. Its log names the bank.
+     - ``eco/metal_1/patch.tcl`` log
+   * - J9
+     - The bench's README gave cycle counts of the patched resets run that no committed
+       run records.
+     - low
+     - Open: the patched bench's run is recorded with release 1.2.1.
+     - open
+   * - J10
+     - The count holds its power-up value until the first configuration reset, and on
+       revision 1 such a value can stick at 255.
+     - low
+     - Open: the interface of release 1.2.1 must say that the count is defined from the
+       first configuration reset.
+     - ``make xcheck`` (four-state)
