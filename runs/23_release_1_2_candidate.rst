@@ -123,6 +123,10 @@ built.
 The parent test's mean arrivals (``tests/parent/notes.py``) are release 1.2's, but
 doc/integration.rst still gives release 1.1's clock arrivals and hand-off figures.
 
+CI (``.ci/run`` in a clean clone of commit b15a95b with an empty HOME, which holds every
+file that CI reads as main has it now) passed 17 of 17 steps in 871 s, with the new step
+that checks the lane's placed spares.
+
 Not run: the hand-off folders, their constraint check and the parent test of release
 1.2 (the run stopped before them), CI on the release commit itself, and any sign-off of
 metal revision 1.
