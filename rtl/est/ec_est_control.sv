@@ -840,7 +840,9 @@ module ec_est_control
 
       case (state)
         S_IDLE: begin
-          tracking <= 1'b0;
+          if (track_set == '0) begin
+            tracking <= 1'b0;
+          end
           in_command <= 1'b0;
           // Sample the settings here, so that register writes during a command act from the next command.
           command_max_taps <= max_taps;
@@ -886,7 +888,10 @@ module ec_est_control
           end
           active <= command_mask;
           chain_set <= command_mask;
-          pursuit_done <= pursuit_done & ~command_mask;
+          // A pass alone keeps the pursuit-done bits, which only the chain's next acquisition clears.
+          if (!pass_only) begin
+            pursuit_done <= pursuit_done & ~command_mask;
+          end
           pursuit_mask <= pass_only ? 4'd0 : command_mask;
           taps_now <= '0;
           acquisition_cycles <= '0;
@@ -1496,6 +1501,7 @@ module ec_est_control
             served[pick] <= 1'b1;
             state <= S_TRACK_ORDER;
           end else begin
+            tracking <= 1'b0;
             state <= resume_state;
           end
         end

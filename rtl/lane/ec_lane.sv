@@ -189,6 +189,7 @@ module ec_lane (
   logic [127:0] operand_x;
   logic [27:0]  delay0_hot;
   logic [27:0]  delay1_hot;
+  logic [31:0]  error_data;
 
   ec_lane_canceller u_canceller (
     .clk            (clk_core),
@@ -214,7 +215,8 @@ module ec_lane (
     .delay0_hot     (delay0_hot),
     .delay1_hot     (delay1_hot),
     .res_data       (res_data),
-    .res_valid      (res_valid)
+    .res_valid      (res_valid),
+    .error_data     (error_data)
   );
 
   // run the acquisition
@@ -264,7 +266,7 @@ module ec_lane (
     .tap_valid      (active_valid),
     .delay0_hot     (delay0_hot),
     .delay1_hot     (delay1_hot),
-    .res_data       (res_data),
+    .error_data     (error_data),
     .res_valid      (res_valid),
     .corr_read      (corr_read),
     .corr_index     (corr_index),

@@ -44,7 +44,7 @@ module ec_lane_acq
   input  logic [27:0]       tap_valid,
   input  logic [27:0]       delay0_hot,
   input  logic [27:0]       delay1_hot,
-  input  logic [31:0]       res_data,
+  input  logic [31:0]       error_data,
   input  logic              res_valid,
   // host reads of the correlation buffer
   input  logic              corr_read,
@@ -1033,7 +1033,7 @@ module ec_lane_acq
       track_hot1 <= delay1_hot;
     end
     if (track_wait && res_valid) begin
-      track_error <= res_data;
+      track_error <= error_data;
     end
   end
 

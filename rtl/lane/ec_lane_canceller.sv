@@ -24,7 +24,8 @@ module ec_lane_canceller (
   output logic [27:0]       delay0_hot,
   output logic [27:0]       delay1_hot,
   output logic [31:0]       res_data,
-  output logic              res_valid
+  output logic              res_valid,
+  output logic [31:0]       error_data
 );
 
   // Phase 0 is the cycle in which the live word sits in the input register. The products of sample
@@ -427,11 +428,13 @@ module ec_lane_canceller (
   // delay the receive sample
   logic [31:0]        rx_stage4_n;
   logic [31:0]        rx_stage5;
+  logic [31:0]        rx_stage6;
   logic               valid_stage4;
   logic               valid_stage5;
   logic               valid_stage6;
   logic               cancel_stage4;
   logic               cancel_stage5;
+  logic               cancel_stage6;
   logic signed [41:0] cancel_re;
   logic signed [41:0] cancel_im;
   logic signed [41:0] base_re;
@@ -456,23 +459,18 @@ module ec_lane_canceller (
   always_ff @(posedge clk) begin
     rx_stage4_n <= ~rx_data;
     rx_stage5 <= ~rx_stage4_n;
+    rx_stage6 <= rx_stage5;
     cancel_stage4 <= cancel_enable;
     cancel_stage5 <= cancel_stage4;
+    cancel_stage6 <= cancel_stage5;
   end
 
-  // subtract the echo
+  // Subtract the echo whatever the enable, because tracking takes its error from the active taps
+  // while the lane passes the receive word through.
   assign base_re = 42'($signed(rx_stage5[15:0])) <<< 15;
   assign base_im = 42'($signed(rx_stage5[31:16])) <<< 15;
-
-  always_comb begin
-    if (cancel_stage5) begin
-      sum_re = base_re - echo_re - product_sum_re;
-      sum_im = base_im - echo_im - product_sum_im;
-    end else begin
-      sum_re = base_re;
-      sum_im = base_im;
-    end
-  end
+  assign sum_re = base_re - echo_re - product_sum_re;
+  assign sum_im = base_im - echo_im - product_sum_im;
 
   always_ff @(posedge clk) begin
     cancel_re <= sum_re;
@@ -483,6 +481,7 @@ module ec_lane_canceller (
   logic [15:0] round_re;
   logic [15:0] round_im;
   logic [31:0] res_data_n;
+  logic [31:0] error_data_n;
 
   ec_lane_round #(
     .IN_WIDTH  (42),
@@ -510,11 +509,14 @@ module ec_lane_canceller (
     end
   end
 
-  // Hold the residual inverted, so that the flops' inverted outputs drive the pins.
+  // Hold the residual and the error inverted, so that the flops' inverted outputs drive the pins.
+  // With the enable at 0 the residual is the receive word itself.
   always_ff @(posedge clk) begin
-    res_data_n <= ~{round_im, round_re};
+    res_data_n <= ~(cancel_stage6 ? {round_im, round_re} : rx_stage6);
+    error_data_n <= ~{round_im, round_re};
   end
 
   assign res_data = ~res_data_n;
+  assign error_data = ~error_data_n;
 
 endmodule

@@ -25,6 +25,15 @@ module ec_lane_taps (
   logic [27:0][7:0]  active_delay_n;
   logic              active_clk;
   logic              active_enable;
+  logic [7:0]        load_delay;
+  logic [17:0]       load_re;
+  logic [17:0]       load_im;
+
+  // Clear the write bus during reset, which clocks both banks. A core reset holds the lane in reset for
+  // at least two cycles, so the shadow bank takes zeros in the first and the active bank in the second.
+  assign load_delay = rst_n ? write_delay : 8'd0;
+  assign load_re = rst_n ? write_re : 18'd0;
+  assign load_im = rst_n ? write_im : 18'd0;
 
   // Give each shadow entry its own gated clock to spare a load multiplexer on the shared write bus.
   // Hold each field true in one bank and inverted in the other, because the flops have only an
@@ -55,9 +64,9 @@ module ec_lane_taps (
     end
 
     always_ff @(posedge entry_clk) begin
-      entry_delay <= write_delay;
-      entry_re_n <= ~write_re;
-      entry_im_n <= ~write_im;
+      entry_delay <= load_delay;
+      entry_re_n <= ~load_re;
+      entry_im_n <= ~load_im;
     end
 
     assign shadow_valid[entry] = entry_valid;
