@@ -3,6 +3,10 @@
 # Read the functional constraints with the scan enable free, so that placement, the clock tree and repair also
 # time and fix the shift paths.
 set ::scan_en_free 1
+
+# Repair the front-end inputs' hold 10 ps beyond their budget. Flat timing counts the budget from the mean clock
+# arrival of every register in the hierarchy, which need not be the top's own mean.
+set ::fe_input_hold_margin 10
 source constraints/griffin_ec.func.sdc
 
 # Scan enable

@@ -16,8 +16,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM views serve every corner, so they get the wider derate that a typical-only view needs.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Hold the scan enable low, because this mode times the functional paths alone. The flow's variant leaves it
 # free, so that placement and repair see the shift paths at the functional period too.
@@ -40,10 +40,15 @@ set fe_budget 407
 if {[info exists ::whatif_fe_budget]} {
   set fe_budget $::whatif_fe_budget
 }
+# The flow's constraints move the inputs' earliest change ahead by ::fe_input_hold_margin.
+set fe_earliest 0
+if {[info exists ::fe_input_hold_margin]} {
+  set fe_earliest [expr {-$::fe_input_hold_margin}]
+}
 set fe_inputs [get_ports {fe_ref_data* fe_ref_valid fe_rx_data* fe_rx_valid}]
 set fe_outputs [get_ports {fe_res_data* fe_res_valid}]
 set_input_delay {*}$core_outside -max $fe_budget $fe_inputs
-set_input_delay {*}$core_outside -min 0 $fe_inputs
+set_input_delay {*}$core_outside -min $fe_earliest $fe_inputs
 set_output_delay {*}$core_outside -max $fe_budget $fe_outputs
 set_output_delay {*}$core_outside -min 0 $fe_outputs
 

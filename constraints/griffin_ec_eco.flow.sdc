@@ -2,6 +2,10 @@
 
 # Read the ECO revision's budgets with the scan enable free, as the base revision's flow does.
 set ::scan_en_free 1
+
+# Repair the front-end inputs' hold 10 ps beyond their budget. Flat timing counts the budget from the mean clock
+# arrival of every register in the hierarchy, which need not be the top's own mean.
+set ::fe_input_hold_margin 10
 source constraints/griffin_ec_eco.func.sdc
 
 # Scan enable

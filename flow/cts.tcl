@@ -15,6 +15,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the spare flops off the clock net too where the level asks for it, so that they take no part in the
+# builder's clusters and leave the port registers' clocks as they were.
+set spare_flops {}
+if {[info exists spare_flops_on_leaves] && $spare_flops_on_leaves} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+      set pin [$inst findITerm CLK]
+      dict set spare_flops [$inst getName] [$pin getNet]
+      $pin disconnect
+    }
+  }
+}
+
 # build the tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
@@ -44,6 +57,33 @@ proc buffered_nets {root} {
     }
   }
   return $found
+}
+
+# Return the tree buffer that drives flops on the leaf nearest a point, below a root clock net.
+proc nearest_leaf {root x y} {
+  set best ""
+  set best_distance 1e12
+  foreach leaf [buffered_nets $root] {
+    set driver ""
+    set flops 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver eq "" || !$flops || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
 }
 
 # Give each SRAM a leaf buffer of its own, a copy of the nearest leaf driver of its clock, fed from that driver's
@@ -105,28 +145,7 @@ dict for {name net} $sram_clocks {
       [$gate getName] $sram_clock_gate [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($units)}] $leaf_name]
     continue
   }
-  set best ""
-  set best_distance 1e12
-  foreach leaf [buffered_nets $net] {
-    set driver ""
-    set flops 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
-      }
-    }
-    if {$driver eq "" || !$flops || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $net $x $y] best best_distance
   if {$best eq ""} {
     [$inst findITerm clk] connect $net
     puts "cts: $name stays on [$net getName], which has no tree"
@@ -148,6 +167,19 @@ dict for {name net} $sram_clocks {
   puts "cts: $name on [$net getName] gets [$buffer getName] fed like [$best getName], [expr {$best_distance / double($units)}] um away"
 }
 puts "cts: [dict size $sram_gates] of [dict size $sram_clocks] SRAMs on gated clocks"
+
+# hang each spare flop on the leaf nearest to it
+dict for {name net} $spare_flops {
+  set inst [$block findInst $name]
+  set pin [$inst findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  lassign [nearest_leaf $net $x $y] leaf_driver distance
+  if {$leaf_driver eq ""} {
+    error "cts: no leaf of [$net getName] clocks flops for $name"
+  }
+  $pin connect [[$leaf_driver findITerm Y] getNet]
+}
+puts "cts: [dict size $spare_flops] spare flops hung on their nearest leaves"
 detailed_placement
 
 # buffer clock nets that the SRAMs lengthened

@@ -25,6 +25,15 @@ read_verilog $top_dir/final.v
 
 # Keep the hierarchy, because each partition's parasitics are read under its instance.
 link_design -hier griffin_ec
+
+# Read the parasitics of the top and of each partition copy ahead of the constraints, so that the port budgets
+# count from the mean clock arrival of the routed wires.
+read_spef $top_dir/final.spef
+foreach inst {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $inst build/ec_lane/final.spef
+}
+read_spef -path u_est build/ec_estimator/final.spef
+
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -33,13 +42,6 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_SDC_OUT)]} {
   write_sdc $::env(FLAT_SDC_OUT)
 }
-
-# read the parasitics of the top and of each partition copy
-read_spef $top_dir/final.spef
-foreach inst {u_lane0 u_lane1 u_lane2 u_lane3} {
-  read_spef -path $inst build/ec_lane/final.spef
-}
-read_spef -path u_est build/ec_estimator/final.spef
 
 # report
 set file [open $report w]

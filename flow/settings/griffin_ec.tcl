@@ -62,6 +62,9 @@ set spare_radius 70
 set spare_dense_radius 30
 set spare_dense_patterns {u_regs.* u_config.* u_sequencer.*}
 set metal_revision_pattern {u_regs.g_metal*}
+# The top's port registers must stay within 30 ps of their mean clock arrival, so its spare flops join no cluster
+# of the tree and are hung on their nearest leaves after it is built.
+set spare_flops_on_leaves 1
 
 # scan
 set scan_chains {20 clk_core 21 clk_core 22 clk_core 23 cfg_clk}
