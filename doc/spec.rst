@@ -893,7 +893,10 @@ cell. Counted with its 13,124 taps, the top's share is 2.02%, at the upper end o
 2% that the partitions keep.
 
 A spare flop is clocked from the clock net of its nearest register, with no clock gate of
-its own, and is an ordinary sink of the clock tree. Its SE pin is on ``scan_en``, and the
+its own. In the partitions it is an ordinary sink of the clock tree. At the top it is taken
+off the clock net while the tree is built and then hung on the leaf nearest to it, so that
+the spares take no part in the tree's clusters and the port registers keep their arrivals
+within 30 ps of their mean. Its SE pin is on ``scan_en``, and the
 scan stitching takes it into the level's chains by location with the other flops, so scan
 stays full and the 24 chains of "Scan" hold. The flop's D comes from the bank's AND2, whose inputs are
 tied low, so the flop captures 0.
