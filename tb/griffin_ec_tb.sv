@@ -982,6 +982,127 @@ module griffin_ec_tb;
                                                       params[P_CYCLE_LIMIT]));
   endtask
 
+  // tracking with the cancel enable low
+
+  localparam int DISABLED_CHAIN = 2;
+  localparam int DISABLED_UPDATES = 3;
+
+  // Six taps on chain 2, two of them on reference 3 at delays 0 and 255.
+  function automatic void disabled_lane_taps(output tap_set_t taps [CHAINS]);
+    int delays [6];
+    int references [6];
+    delays = '{4, 37, 0, 150, 9, 255};
+    references = '{0, 0, 1, 2, 3, 3};
+    empty_taps(taps);
+    for (int slot = 0; slot < 6; slot++) begin
+      taps[DISABLED_CHAIN][slot].valid = 1'b1;
+      taps[DISABLED_CHAIN][slot].ref_index = 2'(references[slot]);
+      taps[DISABLED_CHAIN][slot].delay = 8'(delays[slot]);
+      taps[DISABLED_CHAIN][slot].h_i = random_tap(4000);
+      taps[DISABLED_CHAIN][slot].h_q = random_tap(4000);
+    end
+  endfunction
+
+  // Compare the valid slots of one chain, and their lane entries, with the loaded taps and return the largest
+  // move in LSB.
+  task automatic tap_moves(input int chain, input tap_set_t loaded, output int largest);
+    int rank [REFS];
+    largest = 0;
+    for (int reference = 0; reference < REFS; reference++) begin
+      rank[reference] = 0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      logic [31:0] words [5];
+      int entry;
+      if (!loaded[slot].valid) begin
+        continue;
+      end
+      entry = 7 * int'(loaded[slot].ref_index) + rank[loaded[slot].ref_index];
+      rank[loaded[slot].ref_index]++;
+      host.read_ok(EST_TAP + 12'(16 * chain + slot), words[0]);
+      host.read_ok(EST_TAP_I + 12'(16 * chain + slot), words[1]);
+      host.read_ok(EST_TAP_Q + 12'(16 * chain + slot), words[2]);
+      host.read_ok(lane_address(chain, LANE_TAP_I + 8'(entry)), words[3]);
+      host.read_ok(lane_address(chain, LANE_TAP_Q + 8'(entry)), words[4]);
+      check(words[0] === tap_word(loaded[slot]), $sformatf("chain %0d slot %0d key reads %08h, %08h was loaded", chain,
+                                                          slot, words[0], tap_word(loaded[slot])));
+      for (int part = 1; part < 5; part++) begin
+        int move;
+        move = int'(signed'(words[part])) - int'(signed'(part % 2 == 1 ? tap_i_word(loaded[slot]) :
+                                                                         tap_q_word(loaded[slot])));
+        move = move < 0 ? -move : move;
+        largest = move > largest ? move : largest;
+      end
+      $display("bench: chain %0d slot %0d h %0d %0d loaded, slot reads %0d %0d, lane entry %0d reads %0d %0d", chain,
+               slot, signed'(loaded[slot].h_i), signed'(loaded[slot].h_q), signed'(words[1]), signed'(words[2]),
+               entry, signed'(words[3]), signed'(words[4]));
+    end
+  endtask
+
+  // Track chain 2 with its lane's cancel enable low. The chain receives the exact echo of its loaded taps, so
+  // the residual against them is zero in every sample, and every update must leave the taps exactly as loaded,
+  // because the tap step q e / gamma is zero whatever its rounding. The lane then cancels to zero again.
+  task automatic track_disabled_lane();
+    tap_set_t taps [CHAINS];
+    tap_set_t empty [CHAINS];
+    logic [31:0] status;
+    logic [31:0] first;
+    logic [31:0] updates;
+    longint start;
+    int largest;
+    $display("bench: tracking chain %0d with its cancel enable low", DISABLED_CHAIN);
+    disabled_lane_taps(taps);
+    empty_taps(empty);
+    frontend.noise = 0;
+    start_echo(taps);
+    load_taps(taps, 4'(1 << DISABLED_CHAIN));
+
+    // Clear the cancel enable, after which the residual is the receive word.
+    frontend.load_pending(DISABLED_CHAIN, empty[DISABLED_CHAIN]);
+    host.write_ok(lane_address(DISABLED_CHAIN, LANE_CONTROL), 32'h0);
+    frontend.wait_samples(4);
+    frontend.wait_cycles(2 * LATENCY_LIMIT);
+    frontend.check_committed(DISABLED_CHAIN);
+
+    // track a few updates
+    host.read_ok(EST_RLS_UPDATES + 12'(DISABLED_CHAIN), first);
+    host.write_ok(EST_CONTROL, (32'(1 << DISABLED_CHAIN) << 4) | (32'd1 << CTRL_TRACK_EN));
+    start = cycle;
+    updates = first;
+    while (updates - first < DISABLED_UPDATES && cycle - start < 40000) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(DISABLED_CHAIN), updates);
+    end
+    check(updates - first >= DISABLED_UPDATES, $sformatf("chain %0d made %0d RLS updates with its cancel enable low",
+                                                         DISABLED_CHAIN, updates - first));
+
+    // Stop tracking and wait until the update in progress has committed.
+    host.write_ok(EST_CONTROL, 32'(1 << DISABLED_CHAIN) << 4);
+    start = cycle;
+    status = 32'h2;
+    while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b0, "tracking did not stop");
+    host.read_ok(EST_RLS_UPDATES + 12'(DISABLED_CHAIN), updates);
+    $display("bench: chain %0d made %0d RLS updates with its cancel enable low, STATUS %08h", DISABLED_CHAIN,
+             updates - first, status);
+
+    // The slots and the lane's entries must read as loaded.
+    tap_moves(DISABLED_CHAIN, taps[DISABLED_CHAIN], largest);
+    $display("bench: largest tap move %0d LSB after tracking with the cancel enable low", largest);
+    check(largest == 0, $sformatf("chain %0d taps moved by up to %0d LSB while its lane's cancel enable was low",
+                                  DISABLED_CHAIN, largest));
+
+    // Set the cancel enable again, after which the residual is zero.
+    frontend.load_pending(DISABLED_CHAIN, taps[DISABLED_CHAIN]);
+    host.write_ok(lane_address(DISABLED_CHAIN, LANE_CONTROL), 32'h1);
+    frontend.wait_samples(4);
+    frontend.wait_cycles(2 * LATENCY_LIMIT);
+    frontend.check_committed(DISABLED_CHAIN);
+    frontend.wait_samples(16);
+    frontend.noise = 4;
+  endtask
+
   // tests
 
   task automatic test_latency();
@@ -1042,6 +1163,7 @@ module griffin_ec_tb;
 
   task automatic test_tracking();
     longint interval;
+    track_disabled_lane();
     if (!open_case("tracking")) begin
       return;
     end
@@ -1112,6 +1234,41 @@ module griffin_ec_tb;
     stop_tracking(interval);
     figure("rls_interval_acquiring_cycles", interval);
     frontend.pause();
+  endtask
+
+  // Read every lane's TAP, TAP_I and TAP_Q entries, which must all be 0 after power-up and after a core reset.
+  task automatic check_lanes_clear(input string after);
+    logic [7:0] fields [3];
+    int nonzero;
+    fields = '{LANE_TAP, LANE_TAP_I, LANE_TAP_Q};
+    nonzero = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int field = 0; field < 3; field++) begin
+        for (int entry = 0; entry < 28; entry++) begin
+          logic [31:0] word;
+          logic [11:0] address;
+          address = lane_address(chain, fields[field] + 8'(entry));
+          host.read_ok(address, word);
+          if (word !== 32'd0) begin
+            nonzero++;
+            if (nonzero <= 8) begin
+              fail($sformatf("lane register %03h reads %08h after %s, expected 0", address, word, after));
+            end
+          end
+        end
+      end
+    end
+    $display("bench: %0d lane tap words read after %s, %0d not zero", CHAINS * 3 * 28, after, nonzero);
+    check(nonzero == 0, $sformatf("%0d lane tap words are not zero after %s", nonzero, after));
+  endtask
+
+  // Reset the core in live traffic and check that every lane's taps read 0 again.
+  task automatic reset_clears_lanes(input string when);
+    $display("bench: core reset %s", when);
+    assert_core_reset();
+    core_cycles(20);
+    release_core_reset();
+    check_lanes_clear({"a core reset ", when});
   endtask
 
   // Read the estimator's STATUS and check its ERROR bit, then clear it with a CONTROL write that starts nothing.
@@ -1418,6 +1575,9 @@ module griffin_ec_tb;
     end
     check(status[STAT_TRACKING] === 1'b0 && status[STAT_SATURATED] === 1'b0,
           $sformatf("STATUS %08h after tracking stopped, SATURATED must be clear", status));
+
+    // The updates have written the lanes' taps, which a core reset must clear.
+    reset_clears_lanes("after tracking");
   endtask
 
   // Release the core reset so that a sample is at the port at the given edge after the release.
@@ -1893,6 +2053,156 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
+  // lane taps through resets
+
+  // Read the lanes' taps at power-up, after a load and a core reset, and after a core reset while every chain
+  // tracks. tests/bench/run_bank_reset.sh starts this run with every register that has no reset at a random
+  // value, so the power-up check sees a register that only a reset can clear.
+  task automatic test_bank_reset();
+    tap_set_t taps [CHAINS];
+    logic [31:0] first [CHAINS];
+    logic [31:0] updates;
+    longint start;
+    bit done;
+    check_lanes_clear("power-up");
+    sparse_taps(taps, 3000);
+    start_echo(taps);
+    load_taps(taps, 4'hF);
+    reset_clears_lanes("after LOAD_TAPS");
+
+    // track every chain, and reset the core once each has made two updates
+    frontend.wait_samples(HISTORY + 8);
+    load_taps(taps, 4'hF);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), first[chain]);
+    end
+    frontend.compare = 0;
+    host.write_ok(EST_CONTROL, 32'hF0 | (32'd1 << CTRL_TRACK_EN));
+    start = cycle;
+    done = 0;
+    while (!done && cycle - start < 40000) begin
+      done = 1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+        done &= updates - first[chain] >= 2;
+      end
+    end
+    check(done, "not every chain made two RLS updates");
+    reset_clears_lanes("while every chain tracks");
+    frontend.pause();
+  endtask
+
+  // held estimator status bits
+
+  localparam int TRACKING_READS_ALL = 3000;
+  localparam int TRACKING_READS_ONE = 1500;
+
+  // Two taps a chain at distinct delays, so that updates are short and follow each other often.
+  function automatic void pair_taps(output tap_set_t taps [CHAINS]);
+    empty_taps(taps);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        taps[chain][slot].valid = 1'b1;
+        taps[chain][slot].ref_index = 2'((chain + 2 * slot) % REFS);
+        taps[chain][slot].delay = 8'(11 + 60 * slot + 3 * chain);
+        taps[chain][slot].h_i = random_tap(6000);
+        taps[chain][slot].h_q = random_tap(6000);
+      end
+    end
+  endfunction
+
+  // Track the chains of the mask and read STATUS the given number of times, a random 100 to 500 cycles apart.
+  // A chain is eligible throughout, so the tracking bit must read 1 in every read.
+  task automatic hold_tracking_bit(input logic [3:0] mask, input int reads);
+    logic [31:0] status;
+    logic [31:0] first [CHAINS];
+    logic [31:0] updates;
+    longint start;
+    int low;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), first[chain]);
+    end
+    host.write_ok(EST_CONTROL, (32'(mask) << 4) | (32'd1 << CTRL_TRACK_EN));
+    start = cycle;
+    status = '0;
+    while (status[STAT_TRACKING] !== 1'b1 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b1, $sformatf("STATUS never showed tracking of chains %b", mask));
+    $display("bench: tracking chains %b from core cycle %0d, %0d STATUS reads", mask, cycle, reads);
+    low = 0;
+    start = cycle;
+    for (int read = 0; read < reads; read++) begin
+      core_cycles($urandom_range(100, 500));
+      host.read_ok(EST_STATUS, status);
+      if (status[STAT_TRACKING] !== 1'b1) begin
+        low++;
+        if (low <= 5) begin
+          fail($sformatf("STATUS reads %08h in read %0d while chains %b track", status, read, mask));
+        end
+      end
+    end
+    $display("bench: tracking bit low in %0d of %0d reads over %0d cycles", low, reads, cycle - start);
+    check(low == 0, $sformatf("tracking bit low in %0d of %0d STATUS reads while chains %b track", low, reads, mask));
+    // A chain outside the mask may still finish the update that was in progress at the CONTROL write.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+      $display("bench: chain %0d made %0d RLS updates", chain, updates - first[chain]);
+      check(mask[chain] ? updates != first[chain] : updates - first[chain] <= 1,
+            $sformatf("chain %0d made %0d RLS updates while chains %b tracked", chain, updates - first[chain], mask));
+    end
+    check(status[STAT_SKIPPED] === 1'b0 && status[STAT_SATURATED] === 1'b0,
+          $sformatf("STATUS %08h shows a skipped or saturated update", status));
+  endtask
+
+  // The tracking bit through many updates, with four chains and with one, then the pursuit-done bits
+  // through a pass.
+  task automatic test_status_hold();
+    tap_set_t taps [CHAINS];
+    logic [31:0] status;
+    longint sent_cycle;
+    longint done_cycle;
+    longint start;
+    pair_taps(taps);
+    start_echo(taps);
+    load_taps(taps, 4'hF);
+    frontend.compare = 0;
+    hold_tracking_bit(4'hF, TRACKING_READS_ALL);
+    hold_tracking_bit(4'b0100, TRACKING_READS_ONE);
+
+    // stop tracking
+    host.write_ok(EST_CONTROL, 32'h40);
+    start = cycle;
+    status = 32'h2;
+    while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b0, "tracking did not stop");
+
+    // acquire one tap on chain 0
+    $display("bench: START_ACQ of one tap on chain 0");
+    host.write_ok(EST_MAX_TAPS, 32'd1);
+    run_command(32'h0000_0011, pass_scaled(400000), sent_cycle, done_cycle);
+    host.read_ok(EST_STATUS, status);
+    $display("bench: STATUS %08h after START_ACQ, %0d cycles", status, done_cycle - sent_cycle);
+    check(status[7:4] === 4'h1, $sformatf("pursuit done reads %h after START_ACQ of chain 0, expected 1", status[7:4]));
+
+    // a pass on chain 0 keeps the bit
+    $display("bench: START_PASS on chain 0");
+    run_command(32'h0000_0014, pass_scaled(400000), sent_cycle, done_cycle);
+    host.read_ok(EST_STATUS, status);
+    $display("bench: STATUS %08h after START_PASS, %0d cycles", status, done_cycle - sent_cycle);
+    check(status[7:4] === 4'h1, $sformatf("pursuit done reads %h after START_PASS of chain 0, expected 1", status[7:4]));
+
+    // The next START_ACQ of chain 0 clears the bit, and the run ends during it.
+    host.write_ok(EST_CONTROL, 32'h0000_0011);
+    host.read_ok(EST_STATUS, status);
+    $display("bench: STATUS %08h during the next START_ACQ", status);
+    check(status[STAT_BUSY] === 1'b1 && status[7:4] === 4'h0,
+          $sformatf("STATUS %08h during the next START_ACQ of chain 0, expected busy and no pursuit done", status));
+    frontend.pause();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1915,6 +2225,8 @@ module griffin_ec_tb;
       "narrowband_tracking": watchdog_cycles = 4000000;
       "track_during_acq": watchdog_cycles = 1500000;
       "track_commands": watchdog_cycles = 3000000;
+      "bank_reset": watchdog_cycles = 200000;
+      "status_hold": watchdog_cycles = 1500000;
       default: watchdog_cycles = 1000;
     endcase
     watchdog_cycles = pass_scaled(watchdog_cycles);
@@ -1934,6 +2246,8 @@ module griffin_ec_tb;
       "narrowband_tracking": track_through("narrowband_tracking", "_narrow");
       "track_during_acq": test_track_during_acq();
       "track_commands": test_track_commands();
+      "bank_reset": test_bank_reset();
+      "status_hold": test_status_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
