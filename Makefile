@@ -52,7 +52,7 @@ include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands scan-shift xcheck unit-sram check-clocks spare-report revision-swap bench-faults check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
+  track-commands bank-reset status-hold scan-shift xcheck unit-sram check-clocks spare-report revision-swap bench-faults check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -66,6 +66,8 @@ help:
 	@echo "make narrowband-tracking run the long tracking test with a tone on one reference"
 	@echo "make reacquire  run the pursuit case after the muted case"
 	@echo "make track-commands hold the RLS interval beside a load, a pass and a 16-tap acquisition"
+	@echo "make bank-reset check that the lanes' taps read 0 after power-up and after core resets"
+	@echo "make status-hold hold the tracking bit through updates and the pursuit-done bits through a pass"
 	@echo "make scan-shift shift through every chain of the final layouts"
 	@echo "make xcheck     check that no control output is unknown after reset"
 	@echo "make unit-sram  check each SRAM wrapper's gated macro clock and reads, and that two faulty gates fail"
@@ -132,6 +134,13 @@ reacquire:
 
 track-commands:
 	PYTHON=$(PYTHON) tests/bench/run_track_commands.sh
+
+status-hold:
+	tests/bench/run_status_hold.sh
+
+# This run needs the simulator's random start for the registers without a reset, which the sign-off list does not use.
+bank-reset:
+	tests/bench/run_bank_reset.sh
 
 # Scan shift through every chain of the final layouts
 scan-shift:
@@ -207,7 +216,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire track-commands scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire track-commands bank-reset status-hold scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \
