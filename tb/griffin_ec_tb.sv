@@ -986,6 +986,8 @@ module griffin_ec_tb;
 
   localparam int DISABLED_CHAIN = 2;
   localparam int DISABLED_UPDATES = 3;
+  localparam int DISABLED_RETURN_UPDATES = 12;
+  localparam int DISABLED_TOLERANCE = 150;
 
   // Six taps on chain 2, two of them on reference 3 at delays 0 and 255.
   function automatic void disabled_lane_taps(output tap_set_t taps [CHAINS]);
@@ -1039,43 +1041,22 @@ module griffin_ec_tb;
     end
   endtask
 
-  // Track chain 2 with its lane's cancel enable low. The chain receives the exact echo of its loaded taps, so
-  // the residual against them is zero in every sample, and every update must leave the taps exactly as loaded,
-  // because the tap step q e / gamma is zero whatever its rounding. The lane then cancels to zero again.
-  task automatic track_disabled_lane();
-    tap_set_t taps [CHAINS];
-    tap_set_t empty [CHAINS];
+  // Track chain 2 for the given number of updates, then clear TRACK_EN and wait until the update in progress
+  // has committed.
+  task automatic track_disabled_chain(input int count);
     logic [31:0] status;
     logic [31:0] first;
     logic [31:0] updates;
     longint start;
-    int largest;
-    $display("bench: tracking chain %0d with its cancel enable low", DISABLED_CHAIN);
-    disabled_lane_taps(taps);
-    empty_taps(empty);
-    frontend.noise = 0;
-    start_echo(taps);
-    load_taps(taps, 4'(1 << DISABLED_CHAIN));
-
-    // Clear the cancel enable, after which the residual is the receive word.
-    frontend.load_pending(DISABLED_CHAIN, empty[DISABLED_CHAIN]);
-    host.write_ok(lane_address(DISABLED_CHAIN, LANE_CONTROL), 32'h0);
-    frontend.wait_samples(4);
-    frontend.wait_cycles(2 * LATENCY_LIMIT);
-    frontend.check_committed(DISABLED_CHAIN);
-
-    // track a few updates
     host.read_ok(EST_RLS_UPDATES + 12'(DISABLED_CHAIN), first);
     host.write_ok(EST_CONTROL, (32'(1 << DISABLED_CHAIN) << 4) | (32'd1 << CTRL_TRACK_EN));
     start = cycle;
     updates = first;
-    while (updates - first < DISABLED_UPDATES && cycle - start < 40000) begin
+    while (updates - first < count && cycle - start < 40000) begin
       host.read_ok(EST_RLS_UPDATES + 12'(DISABLED_CHAIN), updates);
     end
-    check(updates - first >= DISABLED_UPDATES, $sformatf("chain %0d made %0d RLS updates with its cancel enable low",
-                                                         DISABLED_CHAIN, updates - first));
-
-    // Stop tracking and wait until the update in progress has committed.
+    check(updates - first >= count, $sformatf("chain %0d made %0d of %0d RLS updates with its cancel enable low",
+                                              DISABLED_CHAIN, updates - first, count));
     host.write_ok(EST_CONTROL, 32'(1 << DISABLED_CHAIN) << 4);
     start = cycle;
     status = 32'h2;
@@ -1086,20 +1067,74 @@ module griffin_ec_tb;
     host.read_ok(EST_RLS_UPDATES + 12'(DISABLED_CHAIN), updates);
     $display("bench: chain %0d made %0d RLS updates with its cancel enable low, STATUS %08h", DISABLED_CHAIN,
              updates - first, status);
+  endtask
 
-    // The slots and the lane's entries must read as loaded.
+  // Write the gains of the valid slots and load the chain again. The lane's cancel enable is low, so its
+  // residuals do not change.
+  task automatic reload_disabled_chain(input tap_set_t taps);
+    longint sent_cycle;
+    longint done_cycle;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (taps[slot].valid) begin
+        host.write_ok(EST_TAP_I + 12'(16 * DISABLED_CHAIN + slot), tap_i_word(taps[slot]));
+        host.write_ok(EST_TAP_Q + 12'(16 * DISABLED_CHAIN + slot), tap_q_word(taps[slot]));
+      end
+    end
+    run_command((32'(1 << DISABLED_CHAIN) << 4) | (32'd1 << CTRL_LOAD_TAPS), 20000, sent_cycle, done_cycle);
+  endtask
+
+  // Write chain 2's cancel enable and tell the scoreboard first, because the write applies at a sample that the
+  // crossing decides. With the enable low the residual is the receive word, which the empty tap set predicts.
+  task automatic set_disabled_enable(input bit enable, input tap_set_t taps);
+    tap_set_t empty [CHAINS];
+    empty_taps(empty);
+    frontend.load_pending(DISABLED_CHAIN, enable ? taps : empty[DISABLED_CHAIN]);
+    host.write_ok(lane_address(DISABLED_CHAIN, LANE_CONTROL), 32'(enable));
+    frontend.wait_samples(4);
+    frontend.wait_cycles(2 * LATENCY_LIMIT);
+    frontend.check_committed(DISABLED_CHAIN);
+  endtask
+
+  // Track chain 2 with its lane's cancel enable low. The chain receives the exact echo of its loaded taps, so
+  // the residual against them is zero in every sample, and every update must leave the taps exactly as loaded,
+  // because the tap step q e / gamma is zero whatever its rounding. The lane then cancels to zero again. A slot
+  // loaded a few hundred LSB off must then be pulled back with the enable low, which shows that the updates
+  // go on.
+  task automatic track_disabled_lane();
+    tap_set_t taps [CHAINS];
+    tap_set_t offset;
+    int largest;
+    $display("bench: tracking chain %0d with its cancel enable low", DISABLED_CHAIN);
+    disabled_lane_taps(taps);
+    frontend.noise = 0;
+    start_echo(taps);
+    load_taps(taps, 4'(1 << DISABLED_CHAIN));
+
+    // The slots and the lane's entries must read as loaded after a few updates, and the residuals be zero.
+    set_disabled_enable(0, taps[DISABLED_CHAIN]);
+    track_disabled_chain(DISABLED_UPDATES);
     tap_moves(DISABLED_CHAIN, taps[DISABLED_CHAIN], largest);
     $display("bench: largest tap move %0d LSB after tracking with the cancel enable low", largest);
     check(largest == 0, $sformatf("chain %0d taps moved by up to %0d LSB while its lane's cancel enable was low",
                                   DISABLED_CHAIN, largest));
-
-    // Set the cancel enable again, after which the residual is zero.
-    frontend.load_pending(DISABLED_CHAIN, taps[DISABLED_CHAIN]);
-    host.write_ok(lane_address(DISABLED_CHAIN, LANE_CONTROL), 32'h1);
-    frontend.wait_samples(4);
-    frontend.wait_cycles(2 * LATENCY_LIMIT);
-    frontend.check_committed(DISABLED_CHAIN);
+    set_disabled_enable(1, taps[DISABLED_CHAIN]);
     frontend.wait_samples(16);
+
+    // Load slot 1 off by 300 and -200 LSB, and track it back with the cancel enable low.
+    set_disabled_enable(0, taps[DISABLED_CHAIN]);
+    offset = taps[DISABLED_CHAIN];
+    offset[1].h_i = offset[1].h_i + 18'd300;
+    offset[1].h_q = offset[1].h_q - 18'd200;
+    reload_disabled_chain(offset);
+    track_disabled_chain(DISABLED_RETURN_UPDATES);
+    tap_moves(DISABLED_CHAIN, taps[DISABLED_CHAIN], largest);
+    $display("bench: largest tap error %0d LSB after tracking a slot loaded 300 LSB off", largest);
+    check(largest <= DISABLED_TOLERANCE, $sformatf("chain %0d taps end %0d LSB from the echo, more than %0d",
+                                                   DISABLED_CHAIN, largest, DISABLED_TOLERANCE));
+
+    // Load the exact taps again and cancel.
+    reload_disabled_chain(taps[DISABLED_CHAIN]);
+    set_disabled_enable(1, taps[DISABLED_CHAIN]);
     frontend.noise = 4;
   endtask
 
