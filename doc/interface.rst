@@ -43,7 +43,8 @@ The front end sends one sample every eight cycles of ``clk_core``. A sample's re
 and receive words arrive in the same cycle, and ``fe_ref_valid`` and ``fe_rx_valid`` are
 high together for that one cycle. The front end may leave out whole sample periods, but
 consecutive valids must always be a whole number of sample periods (8k cycles, k at least
-1) apart, and the two valids must always be equal.
+1) apart, and the two valids must always be equal. A delay counts samples that arrived, so
+left-out periods do not count.
 
 If the valids are high in cycle 0, ``fe_res_valid`` is high in cycle 9, for one cycle,
 with that sample's residual on ``fe_res_data``. ``fe_res_data`` is not defined in other
@@ -60,7 +61,8 @@ Configuration packets
 A word moves on ``cfg_in`` at a rising edge of ``cfg_clk`` at which ``cfg_in_valid`` and
 ``cfg_in_ready`` are both high, and likewise on ``cfg_out``. Keep ``cfg_in_valid`` and the
 data stable until the word is taken. The block keeps ``cfg_out_valid`` and its data
-stable until you take the word, except at a configuration reset.
+stable until you take the word, except at a configuration reset. You may stop ``cfg_clk``
+between packets, and the core keeps running.
 
 =========== ======== ============================================================
 word        bits     field
@@ -103,6 +105,9 @@ is ignored. A write to a read-only register is ignored. Both get status 00.
 Registers
 ---------
 
+Bits outside a register's fields are ignored by writes and read 0. A slot keeps its reference
+and delay while its valid bit is 0, and a lane entry keeps its delay.
+
 Top
 ~~~
 
@@ -119,7 +124,8 @@ address name          access reset        contents
 ======= ============= ====== ============ =========================================================
 
 Every top register but ``CORE_RESETS`` is cleared by a core reset. ``CORE_RESETS`` is
-cleared only by a configuration reset.
+cleared only by a configuration reset. When a core reset and a configuration reset overlap,
+``CORE_RESETS`` reads 0 or 1 after both have ended (order free).
 
 ``REVISION`` tells you which release of the block you are talking to. The base-layer
 revision in [15:8] names the release that last changed every layer, and reads 0x12 for
@@ -145,7 +151,7 @@ address  name           access reset contents
 0x103    COMMIT_SAMPLE  RO     0     first sample (``SAMPLES`` numbering) that used the bank of the
                                      last commit
 0x104    CORR_INDEX     RW     0     [9:0] candidate 4d + r that ``CORR_DATA`` reads
-0x105    CORR_DATA      RO     0     [15:0] c_I and [31:16] c_Q of candidate ``CORR_INDEX``, after
+0x105    CORR_DATA      RO     free  [15:0] c_I and [31:16] c_Q of candidate ``CORR_INDEX``, after
                                      which ``CORR_INDEX`` steps by 1 modulo 1,024
 0x120 to TAP            RO     0     active bank entry k = address - 0x120 (reference k/7, entry k%7):
 0x13B                                bit 31 valid, [30:23] delay, other bits 0
@@ -155,11 +161,13 @@ address  name           access reset contents
 0x17B
 ======== ============== ====== ===== ===================================================================
 
-After a pass, ``CORR_DATA`` reads the pass's c16 values. An atom sweep or a chained
-residual sweep overwrites words 0 to 127 of the correlation buffer (delays 0 to 127)
-with a copy of one reference, and a regressor capture in tracking overwrites words 0 to
-7, so those candidates show the last pass only until the next sweep or capture. To read a whole pass, use
-``START_PASS`` and read before you start another command or tracking.
+After a pass, ``CORR_DATA`` reads the pass's c16 values. No reset clears the correlation
+buffer, so ``CORR_DATA`` is free until the first pass. An atom sweep or a chained residual
+sweep overwrites words 0 to 127 of the buffer (delays 0 to 127) with a copy of one
+reference, in an order that is free, and a regressor capture in tracking overwrites words
+0 to 7, so those candidates show the last pass only until the next sweep or capture. To
+read a whole pass, use ``START_PASS`` and read before you start another command or
+tracking.
 
 Estimator
 ~~~~~~~~~
@@ -171,9 +179,8 @@ address  name              access reset        contents
                                                start, read 0), bit 1 TRACK_EN, [7:4] CHAIN_MASK,
                                                [11:8] TRACK_MASK
 0x501    STATUS            RO     0            bit 0 busy, bit 1 tracking, bit 2 ERROR, bit 3 SKIPPED,
-                                               [7:4] pursuit done per chain (cleared by the chain's next
-                                               START_ACQ), [27:8] taps found, chain c at [5c+12:5c+8],
-                                               bit 28 SATURATED
+                                               [7:4] pursuit done per chain, [27:8] valid slots of chain
+                                               c at [5c+12:5c+8], bit 28 SATURATED
 0x502    PEAK_FLOOR        RW     0            peak metric floor at block exponent 0
 0x503    SCHUR_FLOOR       RW     0            Schur complement floor, Gram units
 0x504    ENERGY_FLOOR      RW     0x0001_0000  per-reference regressor energy floor
@@ -182,7 +189,8 @@ address  name              access reset        contents
 0x507    ACQ_CYCLES        RO     0            cycles of the last acquisition
 0x508    PASS_CYCLES       RO     0            cycles of the last correlation pass
 0x509    INIT_P            RW     0x4000_0000  diagonal of P set by LOAD_TAPS
-0x510 to RLS_UPDATES       RO     0            RLS updates of chain c = address - 0x510, wraps at 2^32
+0x510 to RLS_UPDATES       RO     0            RLS updates of chain c = address - 0x510 that were not
+                                               skipped, wraps at 2^32
 0x513
 0x514    RLS_MAX_INTERVAL  RO     0            largest interval between the starts of two consecutive
                                                updates of one chain since TRACK_EN was set
@@ -236,14 +244,21 @@ TRACK_EN = 0  stops tracking after the update in progress, its commit included
 
 ``STATUS`` bit 0 (busy) is set by ``START_ACQ``, ``START_PASS`` and ``LOAD_TAPS`` until
 the last commit of the command is acknowledged (or the pass has ended). Tracking does not
-set it and shows in bit 1 instead, which is set by the start of an update and cleared when
-the estimator finds no chain to track. ``ERROR`` is set, and nothing is started, by a
-``CONTROL`` write with more than one of bits 0, 2 and 3 set, by any of them while busy,
-by ``LOAD_TAPS`` with a slot set that breaks a rule (more than seven valid slots on one
-reference, or two valid slots with the same reference and delay in one chain), and by a
-write of ``MAX_TAPS`` outside 1 to 16, which is ignored. ``SKIPPED`` is set when an RLS
+set it and shows in bit 1 instead. Bit 1 reads 1 from the start of the first update for as
+long as some chain can be tracked (``TRACK_EN`` set, the chain in ``CHAIN_MASK`` or
+``TRACK_MASK``, holding a valid slot and not in the command in progress), and 0 once no
+chain can. A chain's pursuit-done bit in [7:4] is set when its pursuit ends and is cleared
+only by the chain's next ``START_ACQ``, not by ``START_PASS`` or ``LOAD_TAPS``.
+
+``ERROR`` is set, and nothing is started, by a ``CONTROL`` write with more than one of bits
+0, 2 and 3 set, by any of them while busy, and by a write of ``MAX_TAPS`` whose whole word
+is outside 1 to 16, which is ignored. ``LOAD_TAPS`` shows busy while it checks its slots,
+17 cycles a chain. When a chain of ``CHAIN_MASK`` holds a slot set that breaks a rule (more
+than seven valid slots on one reference, or two valid slots with the same reference and
+delay), it then sets ``ERROR``, and nothing is loaded. ``SKIPPED`` is set when an RLS
 update was skipped because gamma was zero or below, and ``SATURATED`` when an RLS update
-saturated a term or an entry of P. All three stay set until the next ``CONTROL`` write.
+saturated a term or an entry of P. A new tap saturates to 18 bits, which does not set
+``SATURATED``. All three stay set until the next ``CONTROL`` write.
 
 Estimator link
 --------------
@@ -298,14 +313,15 @@ Configuration against a running acquisition
   update already started ends with its commit.
   ``LAMBDA`` and ``ENERGY_FLOOR`` are sampled at the start of each RLS update, and
   ``INIT_P`` when ``LOAD_TAPS`` starts. A write to ``TAP``, ``TAP_I`` or ``TAP_Q`` while busy
-  or tracking is ignored and sets ``ERROR``. A read of a chain's slots during its
-  acquisition returns the old or the new contents (order free), and after busy falls it
-  returns the result.
+  or while ``TRACK_EN`` is set is ignored and sets ``ERROR``. A read of a chain's slots during its
+  acquisition returns working contents (free), and after busy falls it returns the result.
+  The lane's ``TAP`` registers hold the old taps until the write-back commits.
 
 Tap write-back against the live canceller
-  The lane takes new taps into its shadow bank and commits them at sample a+1 or a+2,
-  where a is its ``SAMPLES`` count when the commit arrives, and reports that sample in
-  ``COMMIT_SAMPLE``. Residuals of samples before
+  The lane takes new taps into its shadow bank and commits them at sample a+1 or a+2, or
+  at sample a when the samples pause, where a is its ``SAMPLES`` count when the commit
+  arrives. It reports that sample in ``COMMIT_SAMPLE``, which changes when that sample
+  arrives. Residuals of samples before
   ``COMMIT_SAMPLE`` are computed wholly with the old taps and residuals from
   ``COMMIT_SAMPLE`` on wholly with the new ones. A read of the lane's ``TAP`` registers
   during a commit returns an entry of the old or the new bank (order free).
@@ -349,7 +365,9 @@ Core reset in mid-transfer
   The front-end words presented while the core is in reset are dropped. ``fe_res_valid``
   falls in the cycle in which ``core_rst_n`` is asserted, so residuals in flight are
   lost. A configuration request in flight is answered with status 10 and is never
-  replayed. A read pending at the reset is answered with a header alone. An acquisition,
+  replayed. A read pending at the reset is answered with a header alone. A write whose
+  data word is taken after the core reset has ended is performed on the reset core and
+  answered with status 00. An acquisition,
   pass, load or tracking in progress is abandoned. Every core
   register returns to its reset value, so the taps, floors and ``LAMBDA`` must be
   written again. Counting the first rising edge of ``clk_core`` at which ``core_rst_n`` is

@@ -130,12 +130,14 @@ shadow bank (``TAP_WRITE``) and then commits it (``TAP_COMMIT``).
 A commit takes effect at the first sample whose delay-2 products have not yet started
 when the commit reaches the lane. Because those products are read ahead, this is sample
 a+1 or a+2, where a is the lane's ``SAMPLES`` count at that moment (samples are numbered
-from 0 for the first sample after a core reset). Every product of that sample and later
-ones (delay 2 or more, delay 1, delay 0) uses the new bank, and every product of earlier
-samples uses the old one. Each sample carries its bank select down the pipeline, so no
-residual ever mixes the two banks. The lane stores the number of the first sample with
-the new bank in its ``COMMIT_SAMPLE`` register and sends ``DONE``. A commit followed by
-a pause in the samples lands on the next sample that arrives.
+from 0 for the first sample after a core reset). A commit followed by a pause in the
+samples lands on the next sample that arrives, which is sample a. Every product of that
+sample and later ones (delay 2 or more, delay 1, delay 0) uses the new bank, and every
+product of earlier samples uses the old one. Each sample carries its bank select down the
+pipeline, so no residual ever mixes the two banks. The lane sends ``DONE`` at the bank
+boundary and writes the number of the first sample with the new bank into its
+``COMMIT_SAMPLE`` register when that sample arrives. In a pause this can be after the
+estimator's busy bit has fallen.
 
 After the commit the lane copies the new active bank into the shadow bank, so later
 ``TAP_WRITE`` messages edit the taps now in use. The copy is made at the bank boundary,
@@ -144,7 +146,8 @@ after the ``DONE`` of the commit. The end of a pursuit and ``LOAD_TAPS`` write a
 shadow entries (unused ones invalid) before the commit. An RLS update writes only the
 valid entries, because the unused ones are already invalid in the copy.
 
-After a core reset both banks are empty, and the residual equals the receive sample.
+A core reset clears both banks, every field of every entry, so the lane's ``TAP``,
+``TAP_I`` and ``TAP_Q`` read 0 and the residual equals the receive sample.
 
 Revision register
 ~~~~~~~~~~~~~~~~~
@@ -191,9 +194,10 @@ replayed. The SRAM contents are not cleared. The lane therefore counts the histo
 words written since the reset and reads every older history sample as zero, so
 residuals are exact from the first sample. The top's snapshot is written afresh by
 every capture. The estimator's TAP, TAP_I and TAP_Q registers are held in its
-support-list SRAMs, and they must read 0 after a core reset like every other register. The top gates ``fe_res_valid`` with the asynchronously asserted reset, so
-it is low from the moment ``core_rst_n`` is asserted. Front-end words presented while
-the core is in reset are dropped and get no residual. Counting the first rising edge at
+support-list SRAMs, but a slot reads 0 after a core reset until it is written again, like
+every other register. The top gates ``fe_res_valid`` with the asynchronously asserted
+reset, so it is low from the moment ``core_rst_n`` is asserted. Front-end words presented
+while the core is in reset are dropped and get no residual. Counting the first rising edge at
 which ``core_rst_n`` is sampled high as edge 1, the first sample accepted is the one
 whose valid is high at edge 3 (edge 4 if ``core_rst_n`` rises inside the synchronizer's
 setup window).
@@ -481,16 +485,20 @@ Tracking
 With ``TRACK_EN`` set, the estimator serves the chains in turn. For each update it sends
 ``TRACK_CAPTURE`` to the lane, which returns, for the next sample, the residual e and the
 regressor u_j = x_ref_j[n - d_j] of every valid tap of the active bank in tap order
-(``REGRESSOR``, whose count is the number of valid entries). The capture starts at the
-next sample period that begins with a live word, and a capture window that ends in a
-pause is taken again at the next one. The estimator then runs one RLS update on the
+(``REGRESSOR``, whose count is the number of valid entries). The residual e is the
+received sample less the echo of the active taps, whatever the lane's cancel enable (lane
+``CONTROL``), so a lane with the enable at 0 returns the residual that it would give at 1,
+and tracking a bypassed chain keeps its taps. The capture starts at the next sample
+period that begins with a live word, and a capture window that ends in a pause is taken
+again at the next one. The estimator then runs one RLS update on the
 chain's matrix with phi = conj(u):
 
 * gain numerator q = P phi,
 * gamma = lambda + phi^H q and its reciprocal, where gamma <= 0 skips the update and sets
   the sticky ``SKIPPED`` status bit,
-* the tap update h = h + q e / gamma, written back to the lane with ``TAP_WRITE`` for the
-  valid entries and ``TAP_COMMIT``, and to the slot registers,
+* the tap update h = sat18(h + q e / gamma), whose saturation does not set
+  ``SATURATED``, written back to the lane with ``TAP_WRITE`` for the valid entries and
+  ``TAP_COMMIT``, and to the slot registers,
 * the matrix update P = S (P - q q^H / gamma) S, where S is diagonal with
   s_i = lambda^-1/2 when both of these hold, and s_i = 1 otherwise:
 
