@@ -313,18 +313,18 @@ Configuration against a running acquisition
   update already started ends with its commit.
   ``LAMBDA`` and ``ENERGY_FLOOR`` are sampled at the start of each RLS update, and
   ``INIT_P`` when ``LOAD_TAPS`` starts. A write to ``TAP``, ``TAP_I`` or ``TAP_Q`` while busy
-  or while ``TRACK_EN`` is set is ignored and sets ``ERROR``. A read of a chain's slots during its
-  acquisition returns working contents (free), and after busy falls it returns the result.
-  The lane's ``TAP`` registers hold the old taps until the write-back commits.
+  or while ``TRACK_EN`` is set is ignored and sets ``ERROR``. A read of a chain's slots
+  during its acquisition returns working contents (free), and after busy falls it returns
+  the result. The lane's ``TAP`` registers hold the old taps until the write-back commits.
 
 Tap write-back against the live canceller
   The lane takes new taps into its shadow bank and commits them at sample a+1 or a+2, or
   at sample a when the samples pause, where a is its ``SAMPLES`` count when the commit
   arrives. It reports that sample in ``COMMIT_SAMPLE``, which changes when that sample
-  arrives. Residuals of samples before
-  ``COMMIT_SAMPLE`` are computed wholly with the old taps and residuals from
-  ``COMMIT_SAMPLE`` on wholly with the new ones. A read of the lane's ``TAP`` registers
-  during a commit returns an entry of the old or the new bank (order free).
+  arrives. Residuals of samples before ``COMMIT_SAMPLE`` are computed wholly with the old
+  taps and residuals from ``COMMIT_SAMPLE`` on wholly with the new ones. A read of the
+  lane's ``TAP`` registers during a commit returns an entry of the old or the new bank
+  (order free).
 
 Cancel enable against live traffic
   A write of the lane's ``CONTROL`` applies from the first sample that enters the lane

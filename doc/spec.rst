@@ -535,8 +535,8 @@ wideband run up to 0xB000, within about 220 updates. With the tone they also act
 0xCFB5, 0xDA00, 0xE0B0, 0xE560, 0xE8D8, 0xEB84 and 0xF302 (k = 0 to 5 and 10), after at
 least 80/(1 - lambda) updates at k = 0 and 340/(1 - lambda) at k = 10. At the reset
 ``LAMBDA`` a chain ran 100,000 updates with the tone, and at 0xFE00 51,200, without a
-guard acting. With no forgetting (0xFFFF) the tone made P indefinite after about 64,000
-updates. With exact factors in place of the series the model shows no failure at these
+guard acting. With almost no forgetting (0xFFFF) the tone made P indefinite after about
+64,000 updates. With exact factors in place of the series the model shows no failure at these
 bands or from 0xA000 to 0xC200. Once a guard has acted, most updates of the chain are
 skipped and the rest saturate P, until the chain is loaded again with ``LOAD_TAPS`` or
 acquired.
