@@ -547,7 +547,8 @@ the reference model (16 taps a chain on wideband references with 2 LSB of noise)
 every tap steps by 400 LSB the taps settle within about 3,000 updates a chain and then
 stay 19 to 36 LSB (largest I or Q error) from the new echo at the reset ``LAMBDA``, which
 leaves the echo 43 to 46 dB down. At ``LAMBDA`` 0xFE00 they stay 6 to 9 LSB from it, 55
-to 59 dB down.
+to 59 dB down. The model with eight more fractional bits in the estimator's taps settles
+within 1 LSB at the reset ``LAMBDA``.
 
 Update time and interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
