@@ -525,30 +525,21 @@ updates are skipped or the taps diverge. With it a diagonal entry never exceeds
 
 Saturation and the gamma <= 0 skip are guards, and ``SATURATED`` and ``SKIPPED`` show
 when they act. They act once P has lost positive definiteness, which the first-order
-lambda^-1/2 and lambda^-1 cause far from 1 and, with a narrowband reference, in narrow
-bands of ``LAMBDA``. Measured with the reference model on chains of 16 taps (wideband,
-muted and duplicated references and a tone at fs/8 on two adjacent taps, ``INIT_P``
-0x4000_0000 and 0x7FFF_FFFF), the guards never acted without the tone at any ``LAMBDA``
-tested from 0xC400 to 0xFFFF. Below about 0xC200 they acted in some runs, and in every
-wideband run up to 0xB000, within about 220 updates. With the tone they also acted where
-1/(1 - lambda) lies near 5.3 + 1.44k for a whole k, in bands up to 61 values wide around
-0xCFB5, 0xDA00, 0xE0B0, 0xE560, 0xE8D8, 0xEB84 and 0xF302 (k = 0 to 5 and 10), after at
-least 80/(1 - lambda) updates at k = 0 and 340/(1 - lambda) at k = 10. At the reset
-``LAMBDA`` a chain ran 100,000 updates with the tone, and at 0xFE00 51,200, without a
-guard acting. With almost no forgetting (0xFFFF) the tone made P indefinite after about
-64,000 updates. With exact factors in place of the series the model shows no failure at these
-bands or from 0xA000 to 0xC200. Once a guard has acted, most updates of the chain are
-skipped and the rest saturate P, until the chain is loaded again with ``LOAD_TAPS`` or
-acquired.
+lambda^-1/2 and lambda^-1 allow far from 1 and, with a narrowband reference, in narrow
+bands of ``LAMBDA``. In the reference model (16 taps a chain, ``INIT_P`` 0x4000_0000 and
+0x7FFF_FFFF) the guards never acted on wideband, muted or duplicated references at any
+``LAMBDA`` from 0xC400 to 0xFFFF, and acted below about 0xC200. A tone at fs/8 on two
+adjacent taps also made them act in bands up to 61 values wide around 0xCFB5, 0xDA00,
+0xE0B0, 0xE560, 0xE8D8, 0xEB84 and 0xF302, and at 0xFFFF after about 64,000 updates. At
+the reset ``LAMBDA`` and at 0xFE00 the tone ran 100,000 and 51,200 updates with no guard
+acting. Once a guard has acted, most updates of the chain are skipped and the rest
+saturate P until the chain is loaded again by ``LOAD_TAPS`` or acquired.
 
-Tracking follows a change of the echo only as closely as the rounding of the tap update
-allows, because an increment below half an LSB of the Q3.15 tap is lost. Measured with
-the reference model (16 taps a chain on wideband references with 2 LSB of noise), after
-every tap steps by 400 LSB the taps settle within about 3,000 updates a chain and then
-stay 19 to 36 LSB (largest I or Q error) from the new echo at the reset ``LAMBDA``, which
-leaves the echo 43 to 46 dB down. At ``LAMBDA`` 0xFE00 they stay 6 to 9 LSB from it, 55
-to 59 dB down. The model with eight more fractional bits in the estimator's taps settles
-within 1 LSB at the reset ``LAMBDA``.
+Tracking follows the echo only as closely as the tap update's rounding allows, because an
+increment below half an LSB of the Q3.15 tap is lost. In the reference model (16 taps a
+chain, wideband references, 2 LSB of noise), after every tap steps by 400 LSB the taps
+settle within about 3,000 updates to 19 to 36 LSB from the new echo at the reset
+``LAMBDA`` (echo 43 to 46 dB down) and 6 to 9 LSB at 0xFE00 (55 to 59 dB down).
 
 Update time and interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
