@@ -751,8 +751,9 @@ These were found by working concrete cases through the change of release 1.2.1
 (``CORE_RESETS`` held at 255, metal revision 1) and its ECO plan (``eco/metal_1``), on
 the release 1.2 RTL and routed netlists. The gate patch was evaluated against the patched
 RTL for all 256 counts and every state of ``core_in_reset``, ``rst_n`` and the
-configuration reset, in both revisions' netlists, with no difference. Rows without a
-test below are open until release 1.2.1 is signed off.
+configuration reset, in both revisions' netlists, with no difference. Release 1.3 lays
+every level out again, so metal revision 1 is not built on its layouts, and the rows
+without a test stay open with it.
 
 .. list-table::
    :header-rows: 1
@@ -794,8 +795,9 @@ test below are open until release 1.2.1 is signed off.
        1 depending on which reset ends first (1 when the configuration reset ends first,
        0 when the core reset ends first or both end at one edge), in both RTL versions.
      - medium
-     - Open: the interface of release 1.2.1 must give the held count and both outcomes.
-     - open
+     - doc/interface.rst now gives both outcomes (0 or 1, order free). The held count
+       is open with metal revision 1.
+     - open (held count)
    * - J5
      - ``make bench-faults`` and ``make revision-swap`` are written for release 1.2 and
        do not apply to the patched copy (the metal revision fault edits a line that the
@@ -844,3 +846,51 @@ test below are open until release 1.2.1 is signed off.
      - Open: the interface of release 1.2.1 must say that the count is defined from the
        first configuration reset.
      - ``make xcheck`` (four-state)
+
+Findings on release 1.2 at the ports
+------------------------------------
+
+These were found by driving the release 1.2 RTL at the ports of ``griffin_ec`` and were
+mended in release 1.3. Each test fails on the release 1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A chain tracked while its lane's cancel enable is 0 lost its taps: the lane gave
+       the regressor its output residual, which is the receive word while the enable is
+       0, so every update ran with e = y and moved the taps by thousands of LSB.
+     - high
+     - The canceller always subtracts the echo of the active taps and gives that error to
+       the regressor, and selects the receive word for the output only after rounding.
+     - bench ``tracking``
+   * - K2
+     - A core reset left stale delays and taps in both tap banks, so the lane's ``TAP``,
+       ``TAP_I`` and ``TAP_Q`` read nonzero after every core reset.
+     - medium
+     - The banks' write bus reads 0 in reset. The lane's reset lasts at least two
+       cycles, so the shadow bank clears in the first and the active bank in the second.
+     - bench ``resets``, ``make bank-reset``
+   * - K3
+     - The estimator's tracking bit fell to 0 whenever the controller passed its idle
+       state between updates (about 3 reads in 1,000).
+     - low
+     - The bit is cleared only when no chain is eligible for tracking.
+     - ``make status-hold``
+   * - K4
+     - ``START_PASS`` cleared the pursuit-done bits of its chains.
+     - low
+     - Only ``START_ACQ`` clears them.
+     - ``make status-hold``
+   * - K5
+     - Flat timing read only the top's constraints, which derated the seven 256x128
+       macros by 10% and left the other 30 macros at the cells' 5%.
+     - medium
+     - The top's functional and shift constraints derate every ``fakeram`` cell by 10%.
+     - ``make flat-timing``
