@@ -133,7 +133,78 @@ if {![llength $clocked_registers]} {
   error "spares: every register is behind a clock gate"
 }
 
-# Build each bank in one row at its point, its inputs tied low and its flop clocked as its nearest ungated register.
+# Collect the macros and partitions, widened by their halo, which no bank may overlap.
+set halo [expr {round($macro_halo * $units)}]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc box_clear {x0 y0 x1 y1} {
+  foreach box $::block_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc snap_x {x} {
+  expr {[$::core xMin] + round(double($x - [$::core xMin]) / $::site_width) * $::site_width}
+}
+
+proc snap_row {y} {
+  set row_y [expr {$::row_origin_y + round(double($y - $::row_origin_y) / $::row_height) * $::row_height}]
+  expr {max([$::core yMin], min($row_y, [$::core yMax] - $::row_height))}
+}
+
+# Return the cell positions of a bank at a point: one row where it fits, else one column of cells, as in a channel
+# between macros, else one row at the nearest clear place. A bank that the legalizer had to split across a macro
+# would leave its tie cells driving long nets.
+proc bank_places {x y widths} {
+  set width [tcl::mathop::+ {*}$widths]
+  set column_width [tcl::mathfunc::max {*}$widths]
+  set count [llength $widths]
+  set search [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+
+  set row_y [snap_row $y]
+  set cell_x [snap_x [expr {$x - $width / 2}]]
+  set cell_x [expr {max([$::core xMin], min($cell_x, [$::core xMax] - $width))}]
+  if {[box_clear $cell_x $row_y [expr {$cell_x + $width}] [expr {$row_y + $::row_height}]]} {
+    return [lmap cell_width $widths {set place [list $cell_x $row_y]; incr cell_x $cell_width; set place}]
+  }
+
+  set column_y [snap_row [expr {$y - $count * $::row_height / 2}]]
+  set column_y [expr {min($column_y, [$::core yMax] - $count * $::row_height)}]
+  for {set step 0} {$step <= $search} {incr step $::site_width} {
+    foreach column_x [list [snap_x [expr {$x - $step}]] [snap_x [expr {$x + $step}]]] {
+      if {[box_clear $column_x $column_y [expr {$column_x + $column_width}] [expr {$column_y + $count * $::row_height}]]} {
+        set places {}
+        for {set cell 0} {$cell < $count} {incr cell} {
+          lappend places [list $column_x [expr {$column_y + $cell * $::row_height}]]
+        }
+        return $places
+      }
+    }
+  }
+
+  for {set step $::row_height} {$step <= 5 * $search} {incr step $::row_height} {
+    foreach row_y [list [snap_row [expr {$y - $step}]] [snap_row [expr {$y + $step}]]] {
+      if {[box_clear $cell_x $row_y [expr {$cell_x + $width}] [expr {$row_y + $::row_height}]]} {
+        return [lmap cell_width $widths {set place [list $cell_x $row_y]; incr cell_x $cell_width; set place}]
+      }
+    }
+  }
+  error "spares: no place clear of the macros for a bank at [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}],\
+    [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}] um"
+}
+
+# Build each bank at its point, its inputs tied low and its flop clocked as its nearest ungated register.
 set register_points [lmap entry $clocked_registers {list [lindex $entry 1] [lindex $entry 0]}]
 set spare_insts {}
 set index 0
@@ -146,27 +217,23 @@ foreach bank $banks {
   set nearest_register [lindex [lindex $clocked_registers $nearest_index] 2]
   set clock_net [[$nearest_register findITerm CLK] getNet]
 
-  # snap the row to the grid, within the core
-  set width 0
+  # place the bank's cells on the grid, clear of the macros
+  set widths {}
   foreach {kind master_name} $bank_cells {
-    incr width [[$db findMaster $master_name] getWidth]
+    lappend widths [[$db findMaster $master_name] getWidth]
   }
-  set row_y [expr {$row_origin_y + round(double($y - $row_origin_y) / $row_height) * $row_height}]
-  set row_y [expr {max([$core yMin], min($row_y, [$core yMax] - $row_height))}]
-  set orient [row_orient $row_y]
-  set cell_x [expr {[$core xMin] + round(double($x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
-  set cell_x [expr {max([$core xMin], min($cell_x, [$core xMax] - $width))}]
+  set places [bank_places $x $y $widths]
 
   set low [odb::dbNet_create $block ${prefix}_low]
   set high [odb::dbNet_create $block ${prefix}_high]
   set data [odb::dbNet_create $block ${prefix}_d]
-  foreach {kind master_name} $bank_cells {
+  foreach {kind master_name} $bank_cells place $places {
+    lassign $place cell_x cell_y
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-    $inst setOrient $orient
-    $inst setLocation $cell_x $row_y
+    $inst setOrient [row_orient $cell_y]
+    $inst setLocation $cell_x $cell_y
     $inst setPlacementStatus PLACED
-    set cell_x [expr {$cell_x + [$master getWidth]}]
     lappend spare_insts $inst
     switch $kind {
       tielo { [$inst findITerm L] connect $low }
