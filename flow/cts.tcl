@@ -59,33 +59,6 @@ proc buffered_nets {root} {
   return $found
 }
 
-# Return the tree buffer that drives flops on the leaf nearest a point, below a root clock net.
-proc nearest_leaf {root x y} {
-  set best ""
-  set best_distance 1e12
-  foreach leaf [buffered_nets $root] {
-    set driver ""
-    set flops 0
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
-      }
-    }
-    if {$driver eq "" || !$flops || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  return [list $best $best_distance]
-}
-
 # Give each SRAM a leaf buffer of its own, a copy of the nearest leaf driver of its clock, fed from that driver's
 # input. An SRAM clock pin loads as much as fifty flops, so hung on a leaf it would be clocked 200 ps late.
 set units [$block getDbUnitsPerMicron]
@@ -145,7 +118,28 @@ dict for {name net} $sram_clocks {
       [$gate getName] $sram_clock_gate [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / double($units)}] $leaf_name]
     continue
   }
-  lassign [nearest_leaf $net $x $y] best best_distance
+  set best ""
+  set best_distance 1e12
+  foreach leaf [buffered_nets $net] {
+    set driver ""
+    set flops 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$driver eq "" || !$flops || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
   if {$best eq ""} {
     [$inst findITerm clk] connect $net
     puts "cts: $name stays on [$net getName], which has no tree"
@@ -168,18 +162,58 @@ dict for {name net} $sram_clocks {
 }
 puts "cts: [dict size $sram_gates] of [dict size $sram_clocks] SRAMs on gated clocks"
 
-# hang each spare flop on the leaf nearest to it
+# Hang each spare flop on the leaf of the flop nearest to it, so that its clock wire is a short branch beside a
+# sink of the tree. A leaf chosen by its driver's place can lie far from every sink and slow the edge.
 dict for {name net} $spare_flops {
   set inst [$block findInst $name]
   set pin [$inst findITerm CLK]
   lassign [$pin getAvgXY] found x y
-  lassign [nearest_leaf $net $x $y] leaf_driver distance
-  if {$leaf_driver eq ""} {
+  set best ""
+  set best_distance 1e12
+  foreach leaf [buffered_nets $net] {
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
     error "cts: no leaf of [$net getName] clocks flops for $name"
   }
-  $pin connect [[$leaf_driver findITerm Y] getNet]
+  # Give a spare flop far from every sink a buffer of its own beside it, so that the long branch ends on the
+  # buffer's input and the flop's clock pin keeps a sharp edge.
+  if {$best_distance > $spare_clock_reach * $units} {
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] "${name}_clock_buffer"]
+    set branch [odb::dbNet_create $block "${name}_clock"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $branch
+    $pin connect $branch
+    lassign [$inst getLocation] flop_x flop_y
+    $buffer setLocation $flop_x [expr {$flop_y + [[$inst getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $pin connect $best
+  }
+  puts [format "cts: %s on %s, %.1f um from its nearest flop" $name [$best getName] [expr {$best_distance / double($units)}]]
 }
-puts "cts: [dict size $spare_flops] spare flops hung on their nearest leaves"
+global_connect
+puts "cts: [dict size $spare_flops] spare flops hung on the leaves of their nearest flops"
 detailed_placement
 
 # buffer clock nets that the SRAMs lengthened

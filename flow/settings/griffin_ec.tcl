@@ -65,6 +65,8 @@ set metal_revision_pattern {u_regs.g_metal*}
 # The top's port registers must stay within 30 ps of their mean clock arrival, so its spare flops join no cluster
 # of the tree and are hung on their nearest leaves after it is built.
 set spare_flops_on_leaves 1
+# A spare flop farther than this from every flop of its clock gets a leaf buffer of its own.
+set spare_clock_reach 20
 
 # scan
 set scan_chains {20 clk_core 21 clk_core 22 clk_core 23 cfg_clk}
