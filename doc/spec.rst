@@ -919,9 +919,12 @@ cell. Counted with its 13,124 taps, the top's share is 2.02%, at the upper end o
 
 A spare flop is clocked from the clock net of its nearest register, with no clock gate of
 its own. In the partitions it is an ordinary sink of the clock tree. At the top it is taken
-off the clock net while the tree is built and then hung on the leaf nearest to it, so that
-the spares take no part in the tree's clusters and the port registers keep their arrivals
-within 30 ps of their mean. Its SE pin is on ``scan_en``, and the
+off the clock net while the tree is built and then hung on the leaf of its nearest flop,
+so that the spares take no part in the tree's clusters and the port registers keep their
+arrivals within 30 ps of their mean. A spare flop more than 20 um from every flop of its
+clock gets a leaf buffer of its own beside it, which keeps its clock pin within the 60 ps
+slew limit. A bank stands in one row where the row clears the macros and their halos,
+and otherwise as one column of cells, as in the channels between partitions. Its SE pin is on ``scan_en``, and the
 scan stitching takes it into the level's chains by location with the other flops, so scan
 stays full and the 24 chains of "Scan" hold. The flop's D comes from the bank's AND2, whose inputs are
 tied low, so the flop captures 0.
