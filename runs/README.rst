@@ -31,6 +31,11 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 7      griffin_ec    route         +144.9/+390.3    0          +24.5/-1.8    0         0     1,762     n/a
 7      griffin_ec    timing ECO    +144.9/+390.3    0          +24.5/+10.0   n/a       0     1,763     n/a
 7      griffin_ec    ECO revision  +77.5/+287.6     0          +24.5/+10.0   n/a       0     1,766     n/a
+8      ec_lane       route         +22.9/+207.8     0          +17.1/+11.5   0         0     6,522     51.1%
+8      ec_estimator  route         +21.4/+195.5     0          +19.8/+10.9   0         0     5,492     52.1%
+8      griffin_ec    route         +183.8/+392.8    0          +18.2/-3.3    0         0     1,806     n/a
+8      griffin_ec    timing ECO    +183.8/+392.8    0          +23.3/+10.1   n/a       0     1,811     n/a
+8      griffin_ec    ECO revision  +80.0/+288.8     0          +23.3/+10.1   n/a       0     1,815     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
@@ -51,7 +56,9 @@ with the flow's hold repair limited to ends that miss the margin
 by ``make signoff`` in a clean clone, and the sign-off runs of the README's commit are
 the ones in the README. Release 1.0 (commit 93d54de, ``16_release_1_0.rst``) rebuilt
 the same layouts in a clean clone, and its sign-off figures equal pass 7's, as do release
-1.0.1's (commit 516d970, ``19_release_1_0_1.rst``).
+1.0.1's (commit 516d970, ``19_release_1_0_1.rst``). Pass 8 is release 1.3 (commit
+160fd66, ``24_release_1_3.rst``), with the port faults mended, spare banks kept clear of
+the macros and the top's spare flops out of the tree's clusters.
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -103,3 +110,6 @@ Records
 * ``23_release_1_2_candidate.rst``: spare cells and the metal revision register, the four
   faults that sign-off and the project's checks found in them, the release run of 1.2 and
   the two checks it failed, and the state of metal revision 1.
+* ``24_release_1_3.rst``: the four port faults of release 1.2 and their tests, the flat
+  SRAM derate, the spare bank and spare flop faults that the first whole sign-off of the
+  new layouts found, and the release run of 1.3.
