@@ -181,7 +181,7 @@ dict for {name net} $spare_flops {
       continue
     }
     foreach iterm [$leaf getITerms] {
-      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] || [string match spare_* [[$iterm getInst] getName]]} {
         continue
       }
       lassign [$iterm getAvgXY] found sink_x sink_y
@@ -198,8 +198,8 @@ dict for {name net} $spare_flops {
   # Give a spare flop far from every sink a buffer of its own beside it, so that the long branch ends on the
   # buffer's input and the flop's clock pin keeps a sharp edge.
   if {$best_distance > $spare_clock_reach * $units} {
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] "${name}_clock_buffer"]
-    set branch [odb::dbNet_create $block "${name}_clock"]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] "leaf_buffer_${name}"]
+    set branch [odb::dbNet_create $block "leaf_clock_${name}"]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $branch

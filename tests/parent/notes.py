@@ -33,7 +33,7 @@ SUPPLY_SHAPES = {"VDD": 44, "VSS": 45}
 
 # clocks, in ns, and the mean clock arrival of the block's registers after the edge at its pin
 PERIOD = {"clk_core": 1.01725, "cfg_clk": 4.0}
-MEAN_ARRIVAL = {"slow": {"clk_core": 0.6309, "cfg_clk": 0.3430}, "fast": {"clk_core": 0.3438, "cfg_clk": 0.1884}}
+MEAN_ARRIVAL = {"slow": {"clk_core": 0.6367, "cfg_clk": 0.3440}, "fast": {"clk_core": 0.3517, "cfg_clk": 0.1897}}
 SETUP_UNCERTAINTY = {"clk_core": 0.030, "cfg_clk": 0.120}
 HOLD_UNCERTAINTY = 0.008
 
