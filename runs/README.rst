@@ -33,9 +33,9 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 7      griffin_ec    ECO revision  +77.5/+287.6     0          +24.5/+10.0   n/a       0     1,766     n/a
 8      ec_lane       route         +22.9/+207.8     0          +17.1/+11.5   0         0     6,522     51.1%
 8      ec_estimator  route         +21.4/+195.5     0          +19.8/+10.9   0         0     5,492     52.1%
-8      griffin_ec    route         +183.8/+392.8    0          +18.2/-3.3    0         0     1,806     n/a
-8      griffin_ec    timing ECO    +183.8/+392.8    0          +23.3/+10.1   n/a       0     1,811     n/a
-8      griffin_ec    ECO revision  +80.0/+288.8     0          +23.3/+10.1   n/a       0     1,815     n/a
+8      griffin_ec    route         +12.0/+376.1     0          +21.3/-5.8    0         0     1,747     n/a
+8      griffin_ec    timing ECO    +30.0/+376.1     0          +38.4/+11.4   n/a       0     1,750     n/a
+8      griffin_ec    ECO revision  +75.3/+284.8     0          +38.4/+11.4   n/a       0     1,753     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
