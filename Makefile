@@ -230,10 +230,8 @@ signoff: $(FINAL_LAYOUTS)
 # The release: the same rebuild and checks with every sign-off run a release run, then both hand-off folders, the
 # check of their constraints and the parent test. The constraints check runs four timer sessions side by side, because
 # one at a time its 56 sessions take most of an hour.
-# RELEASE_FLAGS takes --record as well for the first whole run of new layouts, whose figures no earlier run holds.
-RELEASE_FLAGS ?= --release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff handoff-eco
 	$(MAKE) -j4 check-handoff-sdc
 	$(MAKE) handoff-check
