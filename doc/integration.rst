@@ -7,17 +7,17 @@ partition and the top's own logic with three snapshot SRAMs, and it ships in two
 revisions built from the same RTL. Ports, registers and the behaviour seen at them are
 described in doc/interface.rst.
 
-Unless a figure names another run, it comes from the whole ``make signoff`` of the
-layouts of commit 80a2acd (release 1.1), which passed at every level in both revisions:
-the sign-off reports in ``build/signoff/LEVEL/`` (``report.json`` and the tools' reports
-beside it), the layouts in ``build/LEVEL/`` and the project's checks in
-``build/signoff/checks.log`` and ``build/checks/``. The release run of commit 48623bc
-rebuilt the same layouts and gave the same sign-off figures, and the hand-off checks'
-figures (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``)
-come from it. A few figures from release 1.0's runs are kept where the text says so.
-SRAM timing and power rest on the kit's typical-only SRAM models and the
-specification's SRAM power figures, and the figures that rest on them are marked as
-estimates.
+Unless a figure names another run, it comes from the layouts of release 1.3, which the
+release run of commit bb1cbcb (``make release`` in a clean clone) builds again: the
+layouts in ``build/LEVEL/``, sign-off's timing, clock, electrical, power and frozen checks
+of those layouts (``report.json`` and the tools' reports beside it in
+``build/signoff/LEVEL/``) and the project's checks in ``build/signoff/checks.log`` and
+``build/checks/``. The release run has not ended, so the static IR drop and the figures of
+the hand-off checks (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make
+handoff-check``) are release 1.1's, as the text says where they appear. A few figures from
+release 1.0's runs are kept where the text says so. SRAM timing and power rest on the
+kit's typical-only SRAM models and the specification's SRAM power figures, and the figures
+that rest on them are marked as estimates.
 
 Revisions
 ---------
@@ -33,15 +33,16 @@ front-end floorplan             the front end's current one  the front end's fin
 residual pin group              from M7 track 3125, chain 0  from M7 track 4375, chain 3
                                 westmost                     westmost
 front-end port budgets          407 ps (40% of the period)   509 ps (50% of the period)
-changes in the layout           none                         24 cells added and 8 moved
-                                                             (0.3% of 9,654), 266 nets
+changes in the layout           none                         34 cells added and 1 moved
+                                                             (0.3% of 10,378), 343 nets
                                                              routed again
-placed standard cells           9,654                        9,678
-worst setup slack, SS           +168.2 ps                    +69.6 ps (``fe_rx_data[113]``)
-worst hold slack, FF            +5.6 ps (SRAM write data,    +5.6 ps (the same path,
-                                estimate)                    estimate)
-SLVT share                      5.9%                         6.6%
-power of the whole block        197.2 mW (estimate)          197.3 mW (estimate)
+placed standard cells           10,378                       10,412
+worst setup slack, SS           +8.8 ps (``bc_data`` into    +62.1 ps (the same bus)
+                                ``u_lane3``)
+worst hold slack, FF            +11.4 ps (scan data in       +11.4 ps (the same path)
+                                ``u_config``)
+SLVT share                      0.8%                         1.5%
+power of the whole block        194.9 mW (estimate)          195.1 mW (estimate)
 hand-off file names             ``griffin_ec.*``             ``griffin_ec_eco.*``
 =============================== ============================ ============================
 
@@ -182,10 +183,11 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows 3% per rail, shared as 1% in each partition and 2% in the top,
-because the drops of the two levels add. Each level was analysed at the typical corner
-(0.70 V) with its sign-off workload power, from ideal supplies at its own supply pins (the
-partitions' M6 straps and the top's M7 straps). The top's analysis draws every
-partition's power through the top's grid. The figures are estimates.
+because the drops of the two levels add. These figures are release 1.1's. Each level was
+analysed at the typical corner (0.70 V) with its sign-off workload power, from ideal
+supplies at its own supply pins (the partitions' M6 straps and the top's M7 straps). The
+top's analysis draws every partition's power through the top's grid. The figures are
+estimates.
 
 ================= ====== ======== ======== ========
 level             limit  ``VDD``  ``VSS``  worst
@@ -203,8 +205,8 @@ are ``ir_drop_pct`` and ``ir_drop_mv`` in each level's ``report.json``, split by
 Power
 -----
 
-The block draws 197.2 mW in the base revision and 197.3 mW in the ECO revision, about
-282 mA at 0.70 V, while the top-level testbench runs its sustained workload
+The block draws 194.9 mW in the base revision and 195.1 mW in the ECO revision, about
+278 mA at 0.70 V, while the top-level testbench runs its sustained workload
 (``+test=workload``, 292,187 ns) on the final netlists at TT (0.70 V, 25 C). These are
 estimates. The timing models carry no power, so add the block's figure to your own power
 analysis yourself.
@@ -213,29 +215,30 @@ analysis yourself.
 level               copies standard     SRAMs,        SRAMs, the    one copy    in the
                            cells        Liberty       specification             block
 =================== ====== ============ ============= ============= =========== ===========
-``ec_lane``         4      17.66        8.50          14.00         40.16       160.62
-``ec_estimator``    1      6.38         0.78          9.00          16.16       16.16
-top's own, base     1      5.46         2.93          12.00         20.39       20.39
-top's own, ECO      1      5.61         2.93          12.00         20.54       20.54
-whole block, base                                                               197.17
-whole block, ECO                                                                197.33
+``ec_lane``         4      17.16        8.51          14.00         39.66       158.65
+``ec_estimator``    1      6.45         0.78          9.00          16.23       16.23
+top's own, base     1      5.13         2.93          12.00         20.07       20.07
+top's own, ECO      1      5.28         2.93          12.00         20.21       20.21
+whole block, base                                                               194.95
+whole block, ECO                                                                195.09
 =================== ====== ============ ============= ============= =========== ===========
 
-Figures are in mW. Sign-off's ``power_mw`` of a level is the sum of its instances'
-power (``power/instances.tsv``) and, for each SRAM, the specification's figure (4 mW per
-256x128, 2 mW per 256x64, 1.5 mW per 256x32, 0.5 mW per 32x46, the ``macro_mw`` entries
-of ``signoff/*.limits.toml``), which sign-off adds to the SRAM's Liberty power. At the
-top, the partitions' timing models carry no power, and sign-off counts each partition
-copy with its own run's ``power_mw``. The top's 197.2 mW is therefore the whole block.
-The top's own power is that figure less four lanes and the estimator
-(197.175 - 4 x 40.155 - 16.162 = 20.393 mW). Note that the lane's run takes the activity
+Figures are in mW. Sign-off's ``power_mw`` of a level is the sum of its instances' power
+(``power/instances.tsv``) and, for each SRAM, the specification's figure (4 mW per
+256x128, 2 mW per 256x64, 1.5 mW per 256x32, 0.5 mW per 32x46, the ``macro_mw`` entries of
+``signoff/*.limits.toml``), which sign-off adds to the SRAM's Liberty power. At the top,
+the partitions' timing models carry no power. A whole sign-off run counts each partition
+copy with its own run's ``power_mw``, so the top's figure is then the whole block. These
+figures come from sign-off runs of selected checks, in which the top's ``power_mw`` counts
+its own cells alone, so the whole block is that figure plus four lanes and the estimator
+(20.066 + 4 x 39.662 + 16.235 = 194.949 mW). Note that the lane's run takes the activity
 of ``u_lane0``, and all four lanes are counted at it.
 
 Because each SRAM's clock is gated by its access (see "Clocks and timing"), a macro's
 clock pin sees an edge only in a cycle that reads or writes it. Against release 1.0,
 whose macros were clocked in every cycle, the SRAMs' Liberty power fell from 19.47 to
-8.50 mW in a lane, from 16.63 to 0.78 mW in the estimator and from 8.44 to 2.93 mW in
-the top's snapshot, and the whole block from 260.9 to 197.2 mW. The kit's SRAM model
+8.51 mW in a lane, from 16.63 to 0.78 mW in the estimator and from 8.44 to 2.93 mW in
+the top's snapshot, and the whole block from 260.9 to 194.9 mW. The kit's SRAM model
 charges its clock power on every edge at its clock pin, whatever the chip enable,
 while a real macro gates internally on its chip enable, so every figure that involves an
 SRAM is an estimate. In scan shift the gates' test enable clocks every macro on every
@@ -260,13 +263,15 @@ corner. The two clocks share no path except through the block's synchronizers.
 Each SRAM wrapper clocks its macro through a clock gate (``ec_clock_gate``) that the
 macro's access enables, with ``scan_en`` as its test enable. The clock tree stage swaps
 each of these gates for an ``ICGx4`` placed beside the macro's clock pin and fed from the
-input of the macro's leaf buffer. The macros are still clocked later than most flops.
-At the top, with the 5% late derate, the three snapshot macros are clocked at 730.9 to
-740.4 ps at SS against 678.6 to 711.1 ps at the top's flops (``scripts/check_clocks.py``).
-The block's worst hold slack, +5.6 ps at FF, is at an SRAM input (write data of
-``u_snapshot.g_macro[2]``), which is captured on the later macro clock. Like every SRAM
-path, it is an estimate. The gates are inside the wrappers, and nothing at the ports
-depends on them.
+input of the macro's leaf buffer. The macros are still clocked later than most flops. At
+the top, with the 5% late derate, the three snapshot macros are clocked at 705.1 to 715.0
+ps at SS against 653.7 to 694.1 ps at the top's flops other than the spares
+(``scripts/check_clocks.py``). The top's thinnest hold at an SRAM input, +20.5 ps at FF on
+the write data of ``u_snapshot.g_macro[1]``, is captured on the later macro clock. Like
+every SRAM path, it is an estimate. The top's worst hold slack, +11.4 ps at FF in both
+revisions, is on a scan path between two of its flops, and the block's, +6.4 ps, is at the
+estimator's ``le_data`` inputs. The gates are inside the wrappers, and nothing at the
+ports depends on them.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -339,13 +344,13 @@ and check arcs, so the block's pin then sees the edge a whole tree early. The ar
 a range rather than the mean arrival that the budgets count from, so such timing does
 not hold the block to its budgets either. These are the arcs of the base revision's
 models in ``release/base`` for a rising edge at zero input transition, in ps. The ECO
-revision's are within 0.1 ps of them.
+revision's are within 0.3 ps of them.
 
 ======= ======================= =======================
 corner  ``clk_core``, min, max  ``cfg_clk``, min, max
 ======= ======================= =======================
-SS      539.86, 694.92          194.38, 208.94
-FF      300.39, 370.40          106.76, 122.14
+SS      543.72, 837.29          313.73, 338.40
+FF      303.79, 453.71          174.03, 188.07
 ======= ======================= =======================
 
 On release 1.0's base revision, timed on the parent layout of the parent test below,
@@ -353,7 +358,7 @@ ideal clocks without latency gave the front-end paths 52 to 84 ps more setup and
 slack at SS than propagated clocks with the mean arrival on the parent's registers.
 Ideal clocks with the mean arrival added on the parent's registers gave -6.2 ps of setup
 on ``fe_rx_data`` and -475.0 ps of hold on ``fe_res_data``, because the tree was then
-counted twice. The parent test has not yet been run on release 1.1.
+counted twice. The parent test has not yet been run on release 1.3.
 
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,21 +368,20 @@ at the clock pin (``timing/func/CORNER/sta.tsv``, with the 258 input and 130 out
 registers that ``scripts/check_clocks.py`` found on the front-end paths):
 
 ======= ================== ================ ================ =============== ===============
-corner  mean of the 1,793  258 input        130 output       largest         ``cfg_clk``,
-        ``clk_core``       registers        registers        distance from   mean of 156
+corner  mean of the 1,819  258 input        130 output       largest         ``cfg_clk``,
+        ``clk_core``       registers        registers        distance from   mean of 162
         registers                                            the mean        registers
 ======= ================== ================ ================ =============== ===============
-SS      662.2              651.9 to 675.5   651.6 to 667.8   13.4            213.6
-TT      466.7              456.6 to 475.7   457.3 to 468.9   10.1            153.4
-FF      353.8              344.0 to 360.1   344.7 to 356.2   9.8             118.4
+SS      636.7              621.9 to 647.0   621.1 to 630.8   18.7            344.0
+TT      456.6              445.7 to 462.7   444.2 to 454.5   13.7            246.6
+FF      351.7              342.9 to 355.1   340.9 to 352.5   12.3            189.7
 ======= ================== ================ ================ =============== ===============
 
-The ECO revision's arrivals are within 0.2 ps of these (662.3 ps at SS, largest distance
-13.4 ps), because its clock tree is the base revision's. The SS row's mean and distance
+The ECO revision's arrivals are within 0.6 ps of these (636.3 ps at SS, largest distance
+18.7 ps), because its clock tree is the base revision's. The SS row's mean and distance
 are ``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json``. With the 5%
-late derate, ``scripts/check_clocks.py`` reads the 388 port registers at 683.4 to 707.3 ps
-(ECO revision 683.5 to 707.4 ps), at most 12.2 ps (12.2 ps) from their own mean, against
-the specification's 30 ps.
+late derate, ``scripts/check_clocks.py`` reads the 388 port registers at 653.7 to 675.4 ps,
+at most 16.8 ps from their own mean, against the specification's 30 ps.
 
 Slack left at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,10 +395,10 @@ agreeing new budgets.
 ports                       setup, SS,   setup, SS,   hold, FF,    hold, FF,
                             base         ECO          base         ECO
 =========================== ============ ============ ============ ============
-front-end inputs            +171.6 ps    +69.6 ps     +7.7 ps      +7.5 ps
-residual outputs            +267.3 ps    +114.6 ps    +72.0 ps     +90.1 ps
-configuration inputs        +1,416.3 ps  +1,416.3 ps  +12.3 ps     +12.3 ps
-configuration outputs       +1,568.5 ps  +1,568.5 ps  +77.3 ps     +77.3 ps
+front-end inputs            +153.4 ps    +75.1 ps     +20.4 ps     +21.3 ps
+residual outputs            +234.1 ps    +124.9 ps    +65.1 ps     +86.1 ps
+configuration inputs        +1,214.0 ps  +1,214.0 ps  +11.7 ps     +11.7 ps
+configuration outputs       +1,149.4 ps  +1,149.4 ps  +139.5 ps    +139.5 ps
 =========================== ============ ============ ============ ============
 
 The residual of a sample leaves the block 9 cycles after its receive word arrives,
@@ -418,16 +422,16 @@ clears the packet port and both halves of the crossing handshake, and returns
 ``CORE_RESETS`` to 0. The core keeps running. ``cfg_in_ready`` is low while either reset
 is asserted. The rules seen at the ports are in the interface description.
 
-The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a
-recovery or removal check nor a path to an output, because both resets are retimed
-inside the block. You must apply their bound yourself. The block's constraints allow
-1,000 ps from either reset pin to the synchronizers' clear and to the three outputs that
-the clear drops, and the longest of these paths takes 280.3 ps at SS and 152.5 ps at FF
-in both revisions. Bound your own reset paths to both pins to 666 ps at SS, the bound
-of release 1.0 (whose longest path took 333.9 ps), which leaves the block 53.4 ps of
-margin in release 1.1, for example with ``set_max_delay 666`` to the
-two pins, so that an assertion reaches both domains and the outputs within 1,000 ps of
-your reset source. No hold or removal check applies at the pins.
+The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a recovery
+or removal check nor a path to an output, because both resets are retimed inside the
+block. You must apply their bound yourself. The block's constraints allow 1,000 ps from
+either reset pin to the synchronizers' clear and to the three outputs that the clear
+drops, and in the release run of 1.1 the longest of these paths took 280.3 ps at SS and
+152.5 ps at FF in both revisions. Bound your own reset paths to both pins to 666 ps at SS,
+the bound of release 1.0 (whose longest path took 333.9 ps), which leaves the block 53.4
+ps of margin in release 1.1, for example with ``set_max_delay 666`` to the two pins, so
+that an assertion reaches both domains and the outputs within 1,000 ps of your reset
+source. No hold or removal check applies at the pins.
 
 Hold both resets deasserted (high) while you shift scan chains. The four-state check
 (``tests/xcheck/run.sh``) found no control output unknown after either reset.
@@ -453,22 +457,22 @@ chains to its own ports.
    * - [4c+3:4c]
      - 4
      - lane c (c = 0 to 3), ``clk_core``
-     - 1,887 and 1,888
-     - inverted on chains 4c and 4c+2
+     - 1,913 and 1,914
+     - inverted on chain 4c
    * - [19:16]
      - 4
      - estimator, ``clk_core``
-     - 1,475 and 1,476
+     - 1,485 and 1,486
      - inverted on chains 16, 17 and 18
    * - [22:20]
      - 3
      - top, ``clk_core``
-     - 595 and 596
-     - inverted on chains 20 and 21
+     - 604
+     - not inverted
    * - [23]
      - 1
      - top, ``cfg_clk``
-     - 151
+     - 157
      - inverted
 
 The kit's scan flops have only an inverted output, so a chain of an odd number of flops
@@ -476,8 +480,8 @@ returns its pattern inverted. The lengths and inversions are those of the scan s
 simulation (``tests/scan/run.py``), which shifted a random pattern through all 24
 chains of both revisions' routed netlists, with both clocks in phase, ``scan_en`` at 1,
 both resets high, each bit applied on the falling edge and ``scan_out`` read before the
-next rising edge. It also found all 37 macros clocked on every one of its 2,144 core
-clock edges. The longest chain loads in 18.9 us at 100 MHz. Twelve flops of the top,
+next rising edge. It also found all 37 macros clocked on every one of its 2,170 core
+clock edges. The longest chain loads in 19.1 us at 100 MHz. Twelve flops of the top,
 the reset synchronizers and the first stage of each configuration synchronizer, are on
 no chain.
 
@@ -526,17 +530,17 @@ database (``build/griffin_ec/eco_timing.odb``) and parasitics
    of the repair and every cell of the base revision locked in place while the new ones
    are legalized, and routes the changed nets. It repeats this at most three times.
 
-In the run of release 1.1 (commit 80a2acd), step 1 stepped no buffer, because every
-input met 509 ps with the margin, and step 3 found no hold buffer on the 128 residual
-outputs that fell short of it. The first repair round took the worst setup slack from
--118.1 ps to +72.8 ps, still inside the 75 ps margin, and a second round took it to
-+78.5 ps. Together they added 24 buffers and moved 8 output buffers. The script writes
-its counts to ``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized"
-counts only the stepped hold buffers. Sign-off's frozen check counts every change against
-the base revision's DEF and found 129 resized cells in that run.
+In the run of release 1.3, step 1 stepped down 9 hold buffers on the inputs that missed
+509 ps with the margin, and step 3 found no hold buffer on the 124 residual outputs that
+fell short of it. The first repair round took the worst setup slack from -125.2 ps to
++69.3 ps, still inside the 75 ps margin, and a second round took it to +75.3 ps. Together
+they added 34 buffers and moved 1 output buffer. The script writes its counts to
+``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized" counts only the
+stepped hold buffers. Sign-off's frozen check counts every change against the base
+revision's DEF and found 170 resized cells in that run.
 
 The script stops with an error if the router leaves a violation, if a cell is removed,
-or if more than 3% of the base revision's standard cells (289 of 9,654, taps and fill left
+or if more than 3% of the base revision's standard cells (311 of 10,378, taps and fill left
 out) are added or moved. No register is added, moved or resized, so the clock tree and
 the scan chains are the base revision's.
 
@@ -622,8 +626,8 @@ functional SDC. Their setup and hold arcs include the block's 5% OCV, while thei
 clock-to-output arcs do not, so the chip top's own derate applies to those. No arc
 includes clock uncertainty, which the chip top's constraints add. An output pin's
 capacitance in a model stands for the block's own wire to the pin, and the chip top's
-timer adds it to the load it sees. It is at most 3.4 fF in the partitions (the lane's
-``res_data[23]``) and 0.23 fF at the base revision's top, but 5.9 to 27.2 fF
+timer adds it to the load it sees. It is at most 4.0 fF in the partitions (the
+estimator's ``scan_out[3]``) and 0.25 fF at the base revision's top, but 5.6 to 28.7 fF
 on the ECO revision's residual outputs, whose drivers stay where they were while their
 pins moved. The
 models leave out the bounds that the functional SDC puts on paths between
@@ -704,12 +708,12 @@ and FF
 
 The test showed that an ideal clock misreads these models, as described under
 "Clocks and timing". Note also that the ECO revision's residual outputs carry up to
-27 fF of the block's own wire, so their capture flops must stand close to the pins. In
+29 fF of the block's own wire, so their capture flops must stand close to the pins. In
 a first run whose flop for ``fe_res_data[23]`` stood 150 um from the pin, the pin's
 transition was 494 ps against the model's 320 ps limit. The mean ``cfg_clk``
-arrival (213.6 ps at SS) lies above the models' ``cfg_clk`` tree path at zero input
-transition (194.38 to 208.94 ps), and within it from about 13 ps of transition at the
-pin (209.38 to 223.93 ps at 40 ps, 223.01 to 237.53 ps at 80 ps). The block's
+arrival (344.0 ps at SS) lies above the models' ``cfg_clk`` tree path at zero input
+transition (313.73 to 338.40 ps), and within it from about 16 ps of transition at the
+pin (328.72 to 353.39 ps at 40 ps, 342.33 to 367.00 ps at 80 ps). The block's
 tree delay grows with the transition at its clock pin, and the mean arrivals hold at
 the transition that sign-off's port driver (``BUFx2_ASAP7_75t_R``) gave, which these
 notes do not state. Give the block's clock pins a transition near that of the port
