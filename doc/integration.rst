@@ -12,12 +12,12 @@ release run of commit bb1cbcb (``make release`` in a clean clone) builds again: 
 layouts in ``build/LEVEL/``, sign-off's timing, clock, electrical, power and frozen checks
 of those layouts (``report.json`` and the tools' reports beside it in
 ``build/signoff/LEVEL/``) and the project's checks in ``build/signoff/checks.log`` and
-``build/checks/``. The release run has not ended, so the top's static IR drop and the
-figures of the hand-off checks (``make handoff-sdc``, ``make check-handoff-sdc`` and
-``make handoff-check``) are release 1.1's, as the text says where they appear. A few
-figures from release 1.0's runs are kept where the text says so. SRAM timing and power
-rest on the kit's typical-only SRAM models and the specification's SRAM power figures, and
-the figures that rest on them are marked as estimates.
+``build/checks/``. The release run has not ended, so the figures of the hand-off checks
+(``make handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``) are release
+1.1's, as the text says where they appear. A few figures from release 1.0's runs are kept
+where the text says so. SRAM timing and power rest on the kit's typical-only SRAM models
+and the specification's SRAM power figures, and the figures that rest on them are marked
+as estimates.
 
 Revisions
 ---------
@@ -193,14 +193,13 @@ level             limit  ``VDD``  ``VSS``  worst
 ================= ====== ======== ======== ========
 ``ec_lane``       1%     0.25%    0.45%    3.15 mV
 ``ec_estimator``  1%     0.21%    0.33%    2.28 mV
-``griffin_ec``    2%     0.82%    0.80%    5.72 mV
-ECO revision      2%     0.82%    0.80%    5.72 mV
+``griffin_ec``    2%     0.81%    0.79%    5.65 mV
+ECO revision      2%     0.81%    0.79%    5.65 mV
 ================= ====== ======== ======== ========
 
-The top's rows are release 1.1's, because the top's analysis of release 1.3 has not ended.
-Added to a lane's drop of release 1.3, the top's gives the worst stack, 1.27% (8.87 mV) of
-the 3%. The figures are ``ir_drop_pct`` and ``ir_drop_mv`` in each level's
-``report.json``, split by rail in ``ir/VDD.log`` and ``ir/VSS.log``.
+The worst stack is the top's drop and a lane's, 1.26% (8.80 mV) of the 3%. The figures are
+``ir_drop_pct`` and ``ir_drop_mv`` in each level's ``report.json``, split by rail in
+``ir/VDD.log`` and ``ir/VSS.log``.
 
 Power
 -----
@@ -382,8 +381,8 @@ The ECO revision's arrivals are within 0.6 ps of these (636.3 ps at SS, largest 
 are ``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json``, whose
 distance counts all 393 of sign-off's port registers (the 388 front-end ones lie within
 15.6 ps of the mean). With the 5% late derate, ``scripts/check_clocks.py`` reads the 388
-port registers at 653.7 to 675.4 ps, at most 16.8 ps from their own mean, against the
-specification's 30 ps.
+port registers at 653.7 to 675.4 ps (ECO revision 653.9 to 675.6 ps), at most 16.8 ps
+(16.8 ps) from their own mean, against the specification's 30 ps.
 
 Slack left at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
