@@ -7,15 +7,13 @@ partition and the top's own logic with three snapshot SRAMs, and it ships in two
 revisions built from the same RTL. Ports, registers and the behaviour seen at them are
 described in doc/interface.rst.
 
-Unless a figure names another run, it comes from the layouts of release 1.3, which the
-release run of commit bb1cbcb (``make release`` in a clean clone) builds again: the
-layouts in ``build/LEVEL/``, sign-off's timing, clock, electrical, power and frozen checks
-of those layouts (``report.json`` and the tools' reports beside it in
-``build/signoff/LEVEL/``) and the project's checks in ``build/signoff/checks.log`` and
-``build/checks/``. The release run has not ended, so the figures of the hand-off checks
-(``make handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``) are release
-1.1's, as the text says where they appear. A few figures from release 1.0's runs are kept
-where the text says so. SRAM timing and power rest on the kit's typical-only SRAM models
+Unless a figure names another run, it comes from the release run of commit bb1cbcb
+(release 1.3, ``make release`` in a clean clone with an empty build folder), which passed
+at every level in both revisions: the layouts in ``build/LEVEL/``, the sign-off reports
+in ``build/signoff/LEVEL/`` (``report.json`` and the tools' reports beside it), the
+project's checks in ``build/signoff/checks.log`` and ``build/checks/``, and the hand-off
+checks (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``). A few
+figures from release 1.0's runs are kept where the text says so. SRAM timing and power rest on the kit's typical-only SRAM models
 and the specification's SRAM power figures, and the figures that rest on them are marked
 as estimates.
 
@@ -314,9 +312,9 @@ The block assumes these delays outside its ports. Every input is driven by a
 The scan ports carry only a short functional budget because scan data moves in shift
 alone. The reset bound runs from the port through the synchronizers' clear to
 ``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. The longest of these paths
-arrives 280.3 ps after the edge at the pin at SS and 152.5 ps at FF, in both revisions
-and both modes (``make handoff-sdc`` in the release run of 1.1,
-``build/handoff_sdc/timing/openroad/``).
+arrives 350.1 ps after the edge at the pin at SS and 189.4 ps at FF in the base revision
+and 352.7 and 191.2 ps in the ECO revision, in both modes (``make handoff-sdc`` in the
+release run of 1.3, ``build/handoff_sdc/timing/openroad/``).
 
 The delays do not count from the edge at the ``clk_core`` pin. Each delay names as its
 reference pin the register whose clock arrival is nearest the mean arrival of the top's
@@ -357,7 +355,7 @@ ideal clocks without latency gave the front-end paths 52 to 84 ps more setup and
 slack at SS than propagated clocks with the mean arrival on the parent's registers.
 Ideal clocks with the mean arrival added on the parent's registers gave -6.2 ps of setup
 on ``fe_rx_data`` and -475.0 ps of hold on ``fe_res_data``, because the tree was then
-counted twice. The parent test has not yet been run on release 1.3.
+counted twice. The parent test of release 1.3 times with propagated clocks only.
 
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,12 +425,11 @@ The timing models carry no arcs for ``core_rst_n`` and ``cfg_rst_n``, neither a 
 or removal check nor a path to an output, because both resets are retimed inside the
 block. You must apply their bound yourself. The block's constraints allow 1,000 ps from
 either reset pin to the synchronizers' clear and to the three outputs that the clear
-drops, and in the release run of 1.1 the longest of these paths took 280.3 ps at SS and
-152.5 ps at FF in both revisions. Bound your own reset paths to both pins to 666 ps at SS,
-the bound of release 1.0 (whose longest path took 333.9 ps), which leaves the block 53.4
-ps of margin in release 1.1, for example with ``set_max_delay 666`` to the two pins, so
-that an assertion reaches both domains and the outputs within 1,000 ps of your reset
-source. No hold or removal check applies at the pins.
+drops, and in the release run of 1.3 the longest of these paths took 352.7 ps at SS and
+191.2 ps at FF (ECO revision; base 350.1 and 189.4 ps). Bound your own reset paths to
+both pins to 640 ps at SS, which leaves the block 7.3 ps of margin, for example with
+``set_max_delay 640`` to the two pins, so that an assertion reaches both domains and the
+outputs within 1,000 ps of your reset source. No hold or removal check applies at the pins.
 
 Hold both resets deasserted (high) while you shift scan chains. The four-state check
 (``tests/xcheck/run.sh``) found no control output unknown after either reset.
@@ -651,11 +648,11 @@ those registers.
 Liberty of each corner, and holds every level, mode and corner to sign-off's own timing
 of the same layout within 2 ps: the worst setup and hold slack and, for each port group,
 its slack, arrival and count of timed endpoints (``scripts/README.rst``). In the release
-run of 1.1 both folders passed all 24 runs, within 0.95 ps. Note that timers differ on an output delay
+run of 1.3 both folders passed all 24 runs, within 1.98 ps. Note that timers differ on an output delay
 with a reference pin. OpenSTA and sign-off count the reference register's late clock
 arrival for setup and its early one for hold, while the router's shell takes the
-opposite ends with reconvergence credit. In the release run of 1.1 it gave output slack up to 50 ps
-lower in the partitions and up to 74 ps lower at the top. If your timer works like the
+opposite ends with reconvergence credit. In the release run of 1.3 it differed from the
+reference by up to 41 ps in the partitions and up to 117 ps at the top. If your timer works like the
 latter, expect output slack lower than the table above by about that much.
 
 Run ``make handoff`` with the ``FLOW_THREADS`` that built the layouts,
@@ -685,8 +682,7 @@ the flop's setup time, that is the period plus the mean arrival, less the setup
 uncertainty, the slack and the arrival at the pin. Uncertainty is not counted against
 the budget.
 
-In the release run of 1.1 (commit 48623bc) the test took 8 s and passed in both
-revisions.
+In the release run of 1.3 the test took 4 s and passed in both revisions.
 
 =================================== ===================== =====================
 check                               base revision         ECO revision
@@ -698,11 +694,11 @@ reached by routed wires
 through V7
 global routing overflow, router     0, 0, 0               0, 0, 0
 violations, opens
-front-end inputs, outside time      90.8 of 407 ps        90.0 of 509 ps
-residual outputs, outside time      19.2 of 407 ps        44.0 of 509 ps
-configuration, outside time         91.5 of 1,800 ps      91.5 of 1,800 ps
-worst setup slack, SS               +535.1 ps             +536.5 ps
-worst hold slack, FF                +38.5 ps              +54.2 ps
+front-end inputs, outside time      90.0 of 407 ps        90.4 of 509 ps
+residual outputs, outside time      19.2 of 407 ps        44.8 of 509 ps
+configuration, outside time         89.7 of 1,800 ps      89.7 of 1,800 ps
+worst setup slack, SS               +491.8 ps             +519.3 ps
+worst hold slack, FF                +31.5 ps              +65.9 ps
 slew, capacitance, fanout at SS     0                     0
 and FF
 =================================== ===================== =====================
