@@ -1470,6 +1470,9 @@ module griffin_ec_tb;
     host.read_expect(EST_TAP, 32'd0);
     host.read_expect(TOP_CORE_RESETS, resets_seen + 1, 32'hFF);
     host.read_expect(TOP_REVISION, REVISION_VALUE);
+
+    // Sixteen taps a chain filled four entries of every reference, so an entry that the reset misses shows here.
+    check_lanes_clear("a core reset with sixteen taps a chain loaded");
     frontend.wait_samples(HISTORY + 8);
 
     // core reset with a read pending
