@@ -154,13 +154,26 @@ Power is the whole block at the top, on the typical-only SRAM model, so it is an
 estimate. The top's setup slack is the reference broadcast to ``u_lane3``. The mutant
 draws passed their bars: lane 30 of 30 and 17 of 20, estimator 27 of 30 and 18 of 20,
 top 29 of 30 and 17 of 20 in both revisions. The estimator's survivor 108 is new in this
-draw: it keeps the write-back's entry counts between the chains of one acquisition, and
-it was not analysed in this release. The top's survivor 93 now sits in the tap banks'
-reset clear of one lane entry, which the resets run sees only if that entry held a tap
-before the reset.
+draw. It sets the write-back's entry counts (``rank``) to 7 when a write-back ends, where
+the fill has already left every count at 7, and both kinds of write-back clear them before
+use, so it changes nothing that the RTL can reach (by reading, not proved). The top's
+survivor 93 now removes the reset from the clock enable of lane 1's shadow entry 17,
+which the resets run saw only after the saturation case, where that entry holds no tap.
+After the release run the resets run also reads every lane's tap registers after its
+first core reset, with sixteen taps a chain loaded (commit 6962ae8). A copy of the RTL
+with entry 17's reset enable removed by hand fails it::
+
+   BENCH FAIL: lane register 131 reads 6a800000 after a core reset with sixteen taps a chain loaded, expected 0
+
+and the RTL passes it. No sign-off mutant draw has run with the new check.
 
 CI (``.ci/run`` in a clean clone of bb1cbcb with an empty HOME, beside the release run)
 passed 17 of 17 steps in 1,118 s.
+
+The lemmas that prove the estimator's survivors 23 and 105 and the top's 105 equal
+(``tests/unit/est/mutant_lemma.sh``) were run again on release 1.3's control module and
+held (``PROVED: lemma residual_left_lane2 holds in ec_est_control``, and likewise
+``scan_slot_reset`` and ``scan_delay_every_state``).
 
 Not run on release 1.3: ``make power-modes``, and the metal revision 1 scripts, which are
 written against the release 1.2 layouts.

@@ -125,9 +125,10 @@ operating modes (`runs/20_power_by_mode.rst`; not run on release 1.3).
 - The tracking interval beside a 16-tap acquisition, a correlation pass and a tap load
   of another chain: 3,816, 2,776 and 3,064 cycles against 4,096 (`make track-commands`).
 - The top's mutant 11 is caught by the pursuit run's exponent check; the estimator's 23
-  and 105 and the top's 105 are proved equal by lemmas on the control module
-  (`tests/unit/est/mutant_lemma.sh`); the estimator's 24 and the top's 12 are proved
-  equal by `tools/mutant_equiv/prove.sh`.
+  and 105 and the top's 105 are proved equal by lemmas on release 1.3's control module
+  (`tests/unit/est/mutant_lemma.sh`, all three proved again on this RTL); the
+  estimator's 24 and the top's 12, in modules that release 1.3 leaves unchanged, are
+  proved equal by `tools/mutant_equiv/prove.sh`.
 - The gated macro clocks: the scan shift simulation counts every macro's clock edges,
   and `make unit-sram` fails on a gate clocked from the inverted core clock and on one
   without its test enable.
@@ -142,8 +143,15 @@ operating modes (`runs/20_power_by_mode.rst`; not run on release 1.3).
 - The sign-off bench's listed runs take 46 to 63 s of processor time, over the 40 s that
   sign-off suggests. Eleven correlation passes are most of the cycles
   (`runs/13_tracking_intervals.rst`).
-- Mutant survivors that no bench check reaches and no proof covers: the lane's 100, 101 and 104 and the top's 93 and 94 change state that no sign-off run carries to a port (the top's 93 now keeps one lane's shadow entry through a core reset, which the resets run sees only if that entry held a tap before the reset), the estimator's 13 needs a top-level proof, and the estimator's 108, new in this draw, keeps the write-back's entry counts between the chains of one acquisition and is not yet analysed.
-  The draws meet their bars.
+- Mutant survivors that no bench check reaches and no proof covers: the lane's 100, 101
+  and 104 and the top's 94 change state that no sign-off run carries to a port, and the
+  estimator's 13 needs a top-level proof. The estimator's 108, new in this draw, sets the
+  write-back's entry counts to 7 at the end of a write-back, where the fill has already
+  left them at 7, and every write-back clears them before use, so it is equal by reading
+  the RTL, not by a proof. The top's 93 now keeps one lane entry's clock off in a core
+  reset. The resets run gained a check after the release run (commit 6962ae8) that fails
+  on a copy of the RTL with that mutation made by hand, but no sign-off mutant draw has
+  run with it yet. The draws meet their bars.
 - The planned size is not met: about 224,000 placed cells against about 126,000, and the
   shipped design's 16-tap acquisition takes up to 4,375,326 cycles, because the
   requirement's 2.3 million cycle bound holds at four correlators. The specification
