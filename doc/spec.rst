@@ -890,12 +890,12 @@ registers that it serves. At 25 um a patch adds at most about 50 um of wire, the
 back. With the flow's wire model (0.173 fF and 32 ohm a micron) one 25 um leg holds
 4.3 fF and has an RC delay below 2 ps. Its load adds 10 to 16 ps to the delay of an x2
 cell of the bank and 14 to 30 ps to that of an x1 cell at SS, as read from the kit's SS
-Liberty tables at 20 to 40 ps of input transition. The top signed off with +168.2 ps,
+Liberty tables at 20 to 40 ps of input transition. The top signed off release 1.1 with +168.2 ps,
 which leaves room for the longer wires of a 70 um radius. The configuration registers,
 the sequencer and the estimator's command logic are what late changes touch most, so
 their registers get the dense radius.
 
-The table gives the spares of the routed layouts of release 1.2 (``make spare-report``,
+The table gives the spares of the routed layouts of release 1.3 (``make spare-report``,
 scripts/spare_report.py, which also lists every bank and holds the distances to the
 bounds). Logic cells are the standard cells of the final layout less taps, fill and
 decap, and placed cells count the taps too. A lane's figures hold for each of the four.
@@ -904,18 +904,18 @@ decap, and placed cells count the taps too. A lane's figures hold for each of th
 level            banks cells share of     share of     largest       largest at the
                              logic cells  placed cells distance (um) dense radius (um)
 ================ ===== ===== ============ ============ ============= ===============
-``ec_lane``      45    630   1.46%        1.39%        23.8          11.9
-``ec_estimator`` 41    574   1.49%        1.41%        28.6          16.9
-``griffin_ec``   34    476   4.55%        2.02%        56.5          37.6
+``ec_lane``      40    560   1.29%        1.22%        21.6          13.0
+``ec_estimator`` 40    560   1.45%        1.37%        30.5          15.5
+``griffin_ec``   32    448   4.32%        1.91%        59.0          39.7
 ================ ===== ===== ============ ============ ============= ===============
 
-The spares take 70.2, 64.0 and 53.0 um2, and utilization rises by 0.55, 0.61 and 0.17
-points with them (lane 50.97%, estimator 52.15%). Their leakage is below 0.1 uW at every
-level at TT. The top's share of its logic is higher because its 10,471 logic cells are
+The spares take 62.4, 62.4 and 49.9 um2, and utilization rises by 0.49, 0.60 and 0.15
+points with them (lane 51.08%, estimator 52.09%). Their leakage is below 0.1 uW at every
+level at TT. The top's share of its logic is higher because its 10,378 logic cells are
 few for their spread: the registers lie in the south strip, the west column and the
 channels across the 458 um width of the die, so covering them takes more banks per logic
-cell. Counted with its 13,124 taps, the top's share is 2.02%, at the upper end of the 1 to
-2% that the partitions keep.
+cell. Counted with its 13,124 taps, the top's share is 1.91%, within the 1 to 2% that
+the partitions keep.
 
 A spare flop is clocked from the clock net of its nearest register, with no clock gate of
 its own. In the partitions it is an ordinary sink of the clock tree. At the top it is taken
@@ -1010,13 +1010,13 @@ are stitched after synthesis, each level's flops split evenly over its chains.
 ============== ========= ============================== ===========================
 scan_in bits   chains    domain                         flops a chain
 ============== ========= ============================== ===========================
-[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,898 to 1,899
+[4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,913 to 1,914
 [19:16]        4         estimator, clk_core            1,485 to 1,486
 [22:20]        3         top, clk_core                  604 to 605
 [23]           1         top, cfg_clk                   157
 ============== ========= ============================== ===========================
 
-The lengths are from the chain lists of the placed levels of release 1.2 (``make
+The lengths are from the chain lists of the placed levels of release 1.3 (``make
 place-LEVEL``, build/LEVEL/scan_chains.txt), spare flops included. The plan's estimate of about 1,200 flops a chain holds
 only at the top. The longest chain takes about 19 us to load at 100 MHz.
 
