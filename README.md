@@ -48,7 +48,8 @@ held every level to those figures. They were written by sign-off runs with `--re
 limited to the checks that give them, one a level, on the same layouts; the two top rows
 of `power_mw` hold the whole block, summed from those runs' level figures, because a run
 limited so counts the top's own cells alone (`runs/24_release_1_3.rst`). CI passed 17 of 17
-steps in 1,118 s on commit bb1cbcb, with the release run beside it.
+steps in 1,118 s on commit bb1cbcb, with the release run beside it, and in 706 s on
+commit 6962ae8, which adds a check to the resets run.
 
 | level | verdict (release run of bb1cbcb, sign-off 1.6d) |
 |---|---|
