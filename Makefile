@@ -52,7 +52,7 @@ include tools/power.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci designs lock validate check-scripts acquisition muted-tracking narrowband-tracking reacquire \
-  track-commands bank-reset status-hold scan-shift xcheck unit-sram check-clocks spare-report revision-swap bench-faults check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
+  track-commands bank-reset status-hold tone-band scan-shift xcheck unit-sram check-clocks spare-report revision-swap bench-faults check-eco check-views release-built release-views signoff release whatif $(CI_STEPS)
 
 help:
 	@echo "make ci            the landing checks, as CI runs them"
@@ -67,13 +67,14 @@ help:
 	@echo "make reacquire  run the pursuit case after the muted case"
 	@echo "make track-commands hold the RLS interval beside a load, a pass and a 16-tap acquisition"
 	@echo "make bank-reset check that the lanes' taps read 0 after power-up and after core resets"
-	@echo "make status-hold hold the tracking bit through updates and the pursuit-done bits through a pass"
+	@echo "make status-hold hold the tracking bit through updates and passes, and the pursuit-done bits through a pass"
+	@echo "make tone-band  track two chains through a tone on adjacent taps at LAMBDA 0xE8D8"
 	@echo "make scan-shift shift through every chain of the final layouts"
 	@echo "make xcheck     check that no control output is unknown after reset"
 	@echo "make unit-sram  check each SRAM wrapper's gated macro clock and reads, and that two faulty gates fail"
 	@echo "make check-clocks hold clock arrivals and top channels to the plan"
 	@echo "make spare-report  spare cells, register distances, area, leakage and utilization of every final layout"
-	@echo "make bench-faults  REVISION and support clock checks on faulty RTL copies, which must fail"
+	@echo "make bench-faults  REVISION, support clock, tone and tracking bit checks on faulty RTL copies, which must fail"
 	@echo "make revision-swap move metal revision bit 0 to its TIEHI in a copy of the routed top and read REVISION from both"
 	@echo "make check-scripts show that the project's own checks fail on bad inputs"
 	@echo "make signoff       whole sign-off of every level, then the project's own checks"
@@ -138,6 +139,9 @@ track-commands:
 status-hold:
 	tests/bench/run_status_hold.sh
 
+tone-band:
+	tests/bench/run.sh tone_band
+
 # This run needs the simulator's random start for the registers without a reset, which the sign-off list does not use.
 bank-reset:
 	tests/bench/run_bank_reset.sh
@@ -179,7 +183,8 @@ spare-report:
 	done; \
 	echo "spare-report: $$failed of 3 levels failed"; test $$failed -eq 0
 
-# Faulty RTL copies that the bench must fail: metal revision 1 and a support macro clocked on the falling edge
+# Faulty RTL copies that the bench must fail: metal revision 1, a support macro clocked on the falling edge, lambda^-1
+# not the square of lambda^-1/2, and a tracking bit cleared only when idle
 bench-faults:
 	tests/bench/run_faults.sh
 
@@ -216,7 +221,7 @@ signoff: $(FINAL_LAYOUTS)
 	done; wait
 	@cat build/signoff/ec_lane.log build/signoff/ec_estimator.log
 	@( $(MAKE) -k flat-timing $(LEVELS:%=check-floorplan-%) $(LEVELS:%=check-vt-%) acquisition muted-tracking \
-	    narrowband-tracking reacquire track-commands bank-reset status-hold scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
+	    narrowband-tracking reacquire track-commands bank-reset status-hold tone-band scan-shift xcheck unit-sram check-clocks spare-report revision-swap check-eco check-views LAYOUT_STAGE=final > build/signoff/checks.log 2>&1 \
 	  || echo "project checks" >> $(SIGNOFF_FAILED) ) & \
 	( $(SIGNOFF) run signoff/griffin_ec_eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) > build/signoff/griffin_ec_eco.log 2>&1 \
 	  || echo "signoff run griffin_ec_eco" >> $(SIGNOFF_FAILED) ) & \

@@ -246,9 +246,10 @@ TRACK_EN = 0  stops tracking after the update in progress, its commit included
 the last commit of the command is acknowledged (or the pass has ended). Tracking does not
 set it and shows in bit 1 instead. Bit 1 reads 1 from the start of the first update for as
 long as some chain can be tracked (``TRACK_EN`` set, the chain in ``CHAIN_MASK`` or
-``TRACK_MASK``, holding a valid slot and not in the command in progress), and 0 once no
-chain can. A chain's pursuit-done bit in [7:4] is set when its pursuit ends and is cleared
-only by the chain's next ``START_ACQ``, not by ``START_PASS`` or ``LOAD_TAPS``.
+``TRACK_MASK``, holding a valid slot and not in the command in progress). Once no chain
+can, it reads 0 from the end of the update in progress, also while a command runs. A
+chain's pursuit-done bit in [7:4] is set when its pursuit ends and is cleared only by the
+chain's next ``START_ACQ``, not by ``START_PASS`` or ``LOAD_TAPS``.
 
 ``ERROR`` is set, and nothing is started, by a ``CONTROL`` write with more than one of bits
 0, 2 and 3 set, by any of them while busy, and by a write of ``MAX_TAPS`` whose whole word

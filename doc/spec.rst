@@ -510,6 +510,19 @@ chain's matrix with phi = conj(u):
   Every entry saturates to 32 bits, and an update in which any term, sum or scaled
   entry saturated sets the sticky ``SATURATED`` status bit.
 
+The factors are fixed point at scale 2^16 and taken from ``LAMBDA`` as the update starts.
+lambda^-1/2 is the first-order f = 2^16 + ((2^16 - ``LAMBDA`` + 1) >> 1), held at 92,681
+for ``LAMBDA`` below 0x2BEE. An entry whose row and column both take it is scaled by
+lambda^-1 = ceil(f^2 / 2^16), an entry where only one does by f, and any other entry by 1,
+and each scaled entry is rounded to a whole LSB. The scale of every entry is therefore the
+product of its row's and its column's factors, except that lambda^-1 exceeds f^2 by less
+than 2^-16, by the same amount e in every entry where both factors apply. The scaled
+matrix is S P S + e A P A, where A keeps the rows and columns of the slots that take f.
+The second term is positive semidefinite, so the scaling keeps a positive definite P
+positive definite at every ``LAMBDA``, apart from the rounding of each entry. Near 1 the
+rounding of f makes lambda^-1 step by whole LSBs: 0xFFFE and 0xFFFF both give 65,539 /
+2^16, and the reset 0xFF80 gives 65,665 / 2^16.
+
 The lane sends the regressor reference by reference, and the estimator keeps one running
 energy sum. It compares a reference's energy with ``ENERGY_FLOOR`` as that reference's
 last regressor word arrives, within the capture and before the matrix update starts.
@@ -521,7 +534,7 @@ carry one signal) leaves a direction inside its taps unexcited while its energy 
 above the floor. Without the ceiling P grows along that direction by 1/lambda every
 update, until its entries saturate and P is no longer positive definite, after which
 updates are skipped or the taps diverge. With it a diagonal entry never exceeds
-2^30 lambda^-1.
+2^30 lambda^-1, with lambda^-1 as the factor above gives it.
 
 Saturation and the gamma <= 0 skip are guards, and ``SATURATED`` and ``SKIPPED`` show
 when they act. They act once P has lost positive definiteness, which the first-order

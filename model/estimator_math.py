@@ -244,10 +244,14 @@ def border(triangle, size, energy, gram, schur_floor):
 
 # tracking
 
+HALF_EXCESS_MAX = 27145
+
+
 def lambda_factors(lambda_reg):
-    """lambda_reg: LAMBDA register; returns (lambda^-1/2, lambda^-1) at scale 2^16, both first-order series"""
-    half = (1 << 16) + ((65536 - lambda_reg + 1) >> 1)
-    full = min((1 << 17) - 1, (1 << 17) - lambda_reg)
+    """lambda_reg: LAMBDA register; returns (lambda^-1/2, lambda^-1) at scale 2^16: the first-order series of
+    lambda^-1/2, held at 92,681 below LAMBDA 0x2BEE, and its square rounded up"""
+    half = (1 << 16) + min((65536 - lambda_reg + 1) >> 1, HALF_EXCESS_MAX)
+    full = -((-half * half) >> 16)
     return half, full
 
 

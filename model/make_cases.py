@@ -789,8 +789,8 @@ def switch_sweep(name, stimuli, truth, init_p, lambda_reg, updates, rules, sched
 
 
 def limit_above(value, margin):
-    """Smallest multiple of 4 LSB that holds `value` within `margin` of it."""
-    return 4 * math.ceil(value / margin / 4)
+    """Smallest whole LSB that holds `value` within `margin` of it."""
+    return math.ceil(value / margin)
 
 
 def check_switch_case(name, results, rules, schedules, measured):

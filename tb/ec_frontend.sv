@@ -38,6 +38,9 @@ module ec_frontend
   source_t source = SOURCE_ZERO;
   int unsigned amplitude = 8192;
   int unsigned noise = 4;
+  // With tone_reference at 0 to 3, that reference carries a complex tone at fs/8 of tone_amplitude instead.
+  int tone_reference = -1;
+  int tone_amplitude = 0;
   int unsigned samples_sent = 0;
   int phase = 0;
   longint reset_released_cycle = -1000;
@@ -194,6 +197,17 @@ module ec_frontend
     return 16'(value);
   endfunction
 
+  // tone_amplitude * exp(j 2 pi n / 8), each part rounded
+  function automatic logic [31:0] tone_sample(int unsigned n);
+    real angle;
+    int part_i;
+    int part_q;
+    angle = 2.0 * 3.14159265358979 * real'(n % 8) / 8.0;
+    part_i = int'(real'(tone_amplitude) * $cos(angle));
+    part_q = int'(real'(tone_amplitude) * $sin(angle));
+    return {16'(part_q), 16'(part_i)};
+  endfunction
+
   function automatic logic [15:0] add_noise(logic [15:0] value);
     int sum;
     sum = int'(signed'(value)) + int'($urandom_range(2 * noise)) - int'(noise);
@@ -246,7 +260,11 @@ module ec_frontend
       end
       SOURCE_ECHO: begin
         for (int reference = 0; reference < REFS; reference++) begin
-          reference_word[32*reference+:32] = {random_component(), random_component()};
+          if (reference == tone_reference) begin
+            reference_word[32*reference+:32] = tone_sample(samples_sent);
+          end else begin
+            reference_word[32*reference+:32] = {random_component(), random_component()};
+          end
         end
         received_word = '0;
       end

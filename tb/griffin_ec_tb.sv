@@ -2193,8 +2193,60 @@ module griffin_ec_tb;
           $sformatf("STATUS %08h shows a skipped or saturated update", status));
   endtask
 
-  // The tracking bit through many updates, with four chains and with one, then the pursuit-done bits
-  // through a pass.
+  // Write first, then second, and from 4,096 cycles after the second write, when the update in progress has
+  // committed, read STATUS a random 50 to 400 cycles apart until busy falls. No chain can be tracked after the
+  // second write, so the tracking bit must read 0 in every read that shows busy. With a command bit in first, the bench waits
+  // 12,000 cycles and sees busy and tracking; with none, it waits until tracking shows.
+  task automatic tracking_low_in_pass(input string what, input logic [31:0] first, input logic [31:0] second);
+    logic [31:0] status;
+    longint start;
+    int reads;
+    int high;
+    $display("bench: tracking bit with %s, CONTROL %08h then %08h", what, first, second);
+    host.write_ok(EST_CONTROL, first);
+    start = cycle;
+    if (first[CTRL_START_PASS]) begin
+      core_cycles(12000);
+      host.read_ok(EST_STATUS, status);
+      check(status[STAT_BUSY] === 1'b1 && status[STAT_TRACKING] === 1'b1,
+            $sformatf("STATUS %08h 12,000 cycles after CONTROL %08h, expected busy and tracking", status, first));
+    end else begin
+      status = '0;
+      while (status[STAT_TRACKING] !== 1'b1 && cycle - start < 20000) begin
+        host.read_ok(EST_STATUS, status);
+      end
+      check(status[STAT_TRACKING] === 1'b1, $sformatf("STATUS never showed tracking after CONTROL %08h", first));
+    end
+    host.write_ok(EST_CONTROL, second);
+    core_cycles(4096);
+    reads = 0;
+    high = 0;
+    start = cycle;
+    status = 32'h1;
+    while (status[STAT_BUSY] === 1'b1 && cycle - start < pass_scaled(400000)) begin
+      host.read_ok(EST_STATUS, status);
+      if (status[STAT_BUSY] !== 1'b1) begin
+        // The pass has ended, and a chain that it held may be tracked again.
+        break;
+      end
+      reads++;
+      if (status[STAT_TRACKING] !== 1'b0) begin
+        high++;
+        if (high <= 5) begin
+          fail($sformatf("STATUS reads %08h in read %0d with %s", status, reads, what));
+        end
+      end
+      core_cycles($urandom_range(50, 400));
+    end
+    $display("bench: tracking bit high in %0d of %0d reads over %0d cycles with %s", high, reads, cycle - start,
+             what);
+    check(status[STAT_BUSY] === 1'b0, $sformatf("the pass did not end with %s", what));
+    check(reads >= 100, $sformatf("only %0d STATUS reads during the pass with %s", reads, what));
+    check(high == 0, $sformatf("tracking bit high in %0d of %0d STATUS reads with %s", high, reads, what));
+  endtask
+
+  // The tracking bit through many updates, with four chains and with one, then with no chain trackable during
+  // two passes, then the pursuit-done bits through a pass.
   task automatic test_status_hold();
     tap_set_t taps [CHAINS];
     logic [31:0] status;
@@ -2217,6 +2269,19 @@ module griffin_ec_tb;
     end
     check(status[STAT_TRACKING] === 1'b0, "tracking did not stop");
 
+    // The tracking bit falls at the end of the update in progress once no chain can be tracked, also while a
+    // pass runs: first when TRACK_EN is cleared during a pass of chain 0 beside tracking of chains 1 to 3,
+    // then when a pass takes every tracked chain.
+    tracking_low_in_pass("TRACK_EN cleared during a pass", 32'h0000_0E16, 32'h0000_0E10);
+    tracking_low_in_pass("a pass of every tracked chain", 32'h0000_00F2, 32'h0000_00F6);
+    host.write_ok(EST_CONTROL, 32'h0);
+    start = cycle;
+    status = 32'h2;
+    while (status[STAT_TRACKING] !== 1'b0 && cycle - start < 20000) begin
+      host.read_ok(EST_STATUS, status);
+    end
+    check(status[STAT_TRACKING] === 1'b0, "tracking did not stop after the passes");
+
     // acquire one tap on chain 0
     $display("bench: START_ACQ of one tap on chain 0");
     host.write_ok(EST_MAX_TAPS, 32'd1);
@@ -2238,6 +2303,98 @@ module griffin_ec_tb;
     $display("bench: STATUS %08h during the next START_ACQ", status);
     check(status[STAT_BUSY] === 1'b1 && status[7:4] === 4'h0,
           $sformatf("STATUS %08h during the next START_ACQ of chain 0, expected busy and no pursuit done", status));
+    frontend.pause();
+  endtask
+
+  // tone on adjacent taps
+
+  localparam logic [15:0] TONE_LAMBDA = 16'hE8D8;
+  localparam int TONE_CHAINS = 2;
+  localparam int TONE_BLOCKS = 120;
+  localparam int TONE_BLOCK_CYCLES = 10000;
+  localparam int TONE_TOLERANCE = 64;
+  localparam int TONE_MIN_UPDATES = 1800;
+
+  // Track chains 0 and 1 for 1.2 million cycles with a complex tone at fs/8 of 9,000 on reference 0, which
+  // feeds two taps of each chain at adjacent delays, and wideband samples of 8,000 on the other references. At
+  // this LAMBDA, factors for lambda^-1 and lambda^-1/2 that are not each other's square made P indefinite after
+  // about 1,600 updates: the guards then acted and the taps ran to their rails. With two chains tracked, each
+  // chain's regressor is captured about 74 samples after its last, so that it meets the tone at only four
+  // phases, where the reference model lost positive definiteness at every start and seed it was run at; a
+  // single chain's 37 samples met it at all eight, where it did so rarely. The taps must stay within
+  // TONE_TOLERANCE of the echo's, and no update may be skipped or saturate.
+  task automatic test_tone_band();
+    tap_set_t taps [CHAINS];
+    tap_set_t seen;
+    logic [31:0] status;
+    logic [31:0] first [TONE_CHAINS];
+    logic [31:0] updates;
+    int worst;
+    int guard_block;
+    int delays [4];
+    int references [4];
+    int gains [8];
+    delays = '{54, 55, 138, 112};
+    references = '{0, 0, 1, 2};
+    gains = '{3405, -4919, -4683, -227, -3523, 1924, 908, -1954};
+    empty_taps(taps);
+    for (int chain = 0; chain < TONE_CHAINS; chain++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        taps[chain][slot].valid = 1'b1;
+        taps[chain][slot].ref_index = 2'(references[slot]);
+        taps[chain][slot].delay = 8'(delays[slot]);
+        taps[chain][slot].h_i = 18'(gains[2 * slot]);
+        taps[chain][slot].h_q = 18'(gains[2 * slot + 1]);
+      end
+    end
+    frontend.tone_reference = 0;
+    frontend.tone_amplitude = 9000;
+    frontend.amplitude = 8000;
+    frontend.noise = 3;
+    host.write_ok(EST_LAMBDA, 32'(TONE_LAMBDA));
+    start_echo(taps);
+    load_taps(taps, 4'((1 << TONE_CHAINS) - 1));
+    frontend.compare = 0;
+    for (int chain = 0; chain < TONE_CHAINS; chain++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), first[chain]);
+    end
+    host.write_ok(EST_CONTROL, (32'((1 << TONE_CHAINS) - 1) << 4) | (32'd1 << CTRL_TRACK_EN));
+    guard_block = -1;
+    for (int block = 0; block < TONE_BLOCKS; block++) begin
+      core_cycles(TONE_BLOCK_CYCLES);
+      host.read_ok(EST_STATUS, status);
+      if (guard_block < 0 && (status[STAT_SKIPPED] !== 1'b0 || status[STAT_SATURATED] !== 1'b0)) begin
+        guard_block = block;
+        host.read_ok(EST_RLS_UPDATES, updates);
+        fail($sformatf("STATUS reads %08h after %0d cycles and %0d updates of chain 0", status,
+                       (block + 1) * TONE_BLOCK_CYCLES, updates - first[0]));
+      end
+    end
+    host.write_ok(EST_CONTROL, 32'h0);
+    check(guard_block < 0, "a guard acted while the tone was tracked");
+    for (int chain = 0; chain < TONE_CHAINS; chain++) begin
+      host.read_ok(EST_RLS_UPDATES + 12'(chain), updates);
+      read_taps(chain, seen);
+      worst = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        int error_i;
+        int error_q;
+        error_i = int'(signed'(seen[slot].h_i)) - gains[2 * slot];
+        error_q = int'(signed'(seen[slot].h_q)) - gains[2 * slot + 1];
+        error_i = error_i < 0 ? -error_i : error_i;
+        error_q = error_q < 0 ? -error_q : error_q;
+        $display("bench: chain %0d slot %0d reads %0d %0d, echo %0d %0d", chain, slot, signed'(seen[slot].h_i),
+                 signed'(seen[slot].h_q), gains[2 * slot], gains[2 * slot + 1]);
+        worst = error_i > worst ? error_i : worst;
+        worst = error_q > worst ? error_q : worst;
+      end
+      figure($sformatf("tone_updates_%0d", chain), updates - first[chain]);
+      figure($sformatf("tone_tap_error_%0d", chain), worst);
+      check(updates - first[chain] >= TONE_MIN_UPDATES, $sformatf("only %0d updates of chain %0d",
+                                                                   updates - first[chain], chain));
+      check(worst <= TONE_TOLERANCE, $sformatf("a tap of chain %0d is %0d LSB from the echo's, more than %0d",
+                                               chain, worst, TONE_TOLERANCE));
+    end
     frontend.pause();
   endtask
 
@@ -2264,7 +2421,8 @@ module griffin_ec_tb;
       "track_during_acq": watchdog_cycles = 1500000;
       "track_commands": watchdog_cycles = 3000000;
       "bank_reset": watchdog_cycles = 200000;
-      "status_hold": watchdog_cycles = 1500000;
+      "status_hold": watchdog_cycles = 2200000;
+      "tone_band": watchdog_cycles = 1400000;
       default: watchdog_cycles = 1000;
     endcase
     watchdog_cycles = pass_scaled(watchdog_cycles);
@@ -2286,6 +2444,7 @@ module griffin_ec_tb;
       "track_commands": test_track_commands();
       "bank_reset": test_bank_reset();
       "status_hold": test_status_hold();
+      "tone_band": test_tone_band();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

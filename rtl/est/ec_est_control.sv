@@ -831,6 +831,12 @@ module ec_est_control
         command_mask <= chain_mask;
       end
 
+      // The tracking bit falls in any state once no chain can be tracked and no update is in progress, so a
+      // command that waits for its engines, or that takes every tracked chain, clears it too. S_TRACK_PICK sets it.
+      if (track_set == '0 && !updating) begin
+        tracking <= 1'b0;
+      end
+
       // keys written from the register bus while idle
       if (key_write && state == S_IDLE) begin
         key_valid_q[key_index] <= key_write_valid;
@@ -840,9 +846,6 @@ module ec_est_control
 
       case (state)
         S_IDLE: begin
-          if (track_set == '0) begin
-            tracking <= 1'b0;
-          end
           in_command <= 1'b0;
           // Sample the settings here, so that register writes during a command act from the next command.
           command_max_taps <= max_taps;
@@ -1477,9 +1480,6 @@ module ec_est_control
             served <= '0;
             chain <= first_chain(active);
             view_chain <= first_chain(active);
-            if (track_set == '0) begin
-              tracking <= 1'b0;
-            end
             state <= step_next;
           end
         end
@@ -1501,7 +1501,6 @@ module ec_est_control
             served[pick] <= 1'b1;
             state <= S_TRACK_ORDER;
           end else begin
-            tracking <= 1'b0;
             state <= resume_state;
           end
         end

@@ -159,6 +159,11 @@ module ec_est_matrix (
   logic        scalar_subtract;
   logic [17:0] factor_half;
   logic [17:0] factor_full;
+  logic [15:0] half_excess;
+  logic [13:0] excess_high_square;
+  logic [14:0] excess_cross;
+  logic [15:0] excess_low_square;
+  logic [29:0] excess_square;
 
   // vectors and accumulators
   logic signed [17:0] vec_a_re;
@@ -286,6 +291,36 @@ module ec_est_matrix (
     endcase
   end
 
+  // lambda^-1/2 is the first-order 1 + (1 - lambda)/2, rounded up, for LAMBDA from 0x2BEE. Below that it stays at
+  // 92,681 / 2^16, so that its square still fits the multiplier's signed 18-bit operand.
+  always_comb begin
+    half_excess = 16'((17'h10000 - 17'(lambda) + 17'd1) >> 1);
+    if (half_excess > 16'd27145) begin
+      half_excess = 16'd27145;
+    end
+  end
+
+  // lambda^-1 is the square of lambda^-1/2 rounded up, so that the scale of every entry of P is at least the product
+  // of its row's and its column's factors, and exceeds it only where both are lambda^-1/2, by the same amount in
+  // every such entry. With f = factor_half = 2^16 + x, f^2 / 2^16 = 2^16 + 2x + x^2 / 2^16, and x^2 is summed from
+  // x's two bytes, one stage each. factor_half is set as a command starts and factor_full follows it three
+  // cycles later, long before the rank-one update of an RLS command reads it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      excess_high_square <= '0;
+      excess_cross <= '0;
+      excess_low_square <= '0;
+      excess_square <= '0;
+      factor_full <= '0;
+    end else begin
+      excess_high_square <= factor_half[14:8] * factor_half[14:8];
+      excess_cross <= factor_half[14:8] * factor_half[7:0];
+      excess_low_square <= factor_half[7:0] * factor_half[7:0];
+      excess_square <= (30'(excess_high_square) << 16) + (30'(excess_cross) << 9) + 30'(excess_low_square);
+      factor_full <= 18'h10000 + 18'({factor_half[14:0], 1'b0}) + 18'((31'(excess_square) + 31'hffff) >> 16);
+    end
+  end
+
   // sequence and emit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,7 +350,6 @@ module ec_est_matrix (
       recip_q <= '0;
       recip_shift <= '0;
       factor_half <= '0;
-      factor_full <= '0;
       scalar_base <= '0;
       energy_fetched <= 1'b0;
       lambda_q <= '0;
@@ -389,8 +423,7 @@ module ec_est_matrix (
             exp_b <= '0;
             exp_w <= '0;
             lambda_q <= lambda;
-            factor_half <= 18'h10000 + 18'((17'h10000 - 17'(lambda) + 17'd1) >> 1);
-            factor_full <= (lambda == 16'd0) ? 18'h1ffff : 18'h20000 - 18'(lambda);
+            factor_half <= 18'h10000 + 18'(half_excess);
             case (cmd_op)
               CMD_BORDER: step <= STEP_NORM_B;
               CMD_RLS: step <= STEP_MATVEC_U;

@@ -6,7 +6,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${BENCH_DIR:-build/bench}/faults
-selected=${*:-metal_revision support_clock}
+selected=${*:-metal_revision support_clock lambda_factor tracking_idle}
 
 # Copy the RTL as it is and list the copy in place of rtl/.
 make_copy() {
@@ -52,7 +52,7 @@ expect_failure() {
     grep -m 3 '^BENCH FAIL' "$copy/$test.log"
     return 1
   fi
-  echo "faults: $name: $test failed, as it must: $(grep -m 1 -E '^BENCH FAIL' "$copy/$test.log" | grep -- "$words" | head -1)"
+  echo "faults: $name: $test failed, as it must: $(grep -E '^BENCH FAIL' "$copy/$test.log" | grep -m 1 -- "$words")"
   grep -c '^BENCH FAIL' "$copy/$test.log" | sed "s/^/faults: $name: BENCH FAIL lines: /"
 }
 
@@ -77,6 +77,19 @@ for name in $selected; do
           -e "s/^    ec_sram_32x46 u_support (/    ec_sram_32x46 #(.INVERT(half == 0)) u_support (/" \
         && grep -q "(INVERT ? ~clk : clk)" "$out/$name/rtl/common/ec_sram_32x46.sv" \
         && expect_failure "$name" tracking "key reads" ;;
+    # lambda^-1 is the first-order 1 + (1 - lambda), not the square of lambda^-1/2, as in release 1.3.
+    lambda_factor)
+      make_copy "$name" \
+        && change "$name" est/ec_est_matrix.sv \
+          -e "s/^\(      factor_full <= 18'h10000 + 18'({factor_half\[14:0\], 1'b0})\) + .*;/\1;/" \
+        && expect_failure "$name" tone_band "a guard acted" ;;
+
+    # The tracking bit falls only in S_IDLE, as in release 1.3, so a pass keeps it high.
+    tracking_idle)
+      make_copy "$name" \
+        && change "$name" est/ec_est_control.sv \
+          -e "s/^\(      if (track_set == '0 \&\& !updating\)) begin/\1 \&\& state == S_IDLE) begin/" \
+        && expect_failure "$name" status_hold "tracking bit high in" ;;
     *)
       echo "faults: unknown fault $name"
       false ;;

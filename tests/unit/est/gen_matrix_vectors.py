@@ -172,6 +172,39 @@ def main():
         lines.append(array(f"{name}_STEP", 64, [word(s) for s in steps]))
         lines.append(array(f"{name}_TRIANGLE_RLS", 64, [word(ceiling_triangle[a]) for a in range(10)]))
 
+    # The ceiling matrix again across LAMBDA, where slots 0 and 2 keep their scale and slots 1 and 3 take
+    # lambda^-1/2: at 0 and 0x2BED, where lambda^-1/2 is held at 92,681, at 0x2BF0, just above, at 0xC200 and
+    # 0xE8D8, and at the two values nearest 1.
+    sweep = [0x0000, 0x2BED, 0x2BF0, 0xC200, 0xE8D8, 0xFFFE, 0xFFFF]
+    sweep_gamma, sweep_saturated, sweep_steps, sweep_triangles = [], [], [], []
+    for sweep_lambda in sweep:
+        triangle_copy = {}
+        for col in range(4):
+            for row in range(col + 1):
+                value = 0x5000_0000 if row == col == 0 else 0x3FFF_FFFF if row == col == 1 else \
+                    0x4000_0000 if row == col == 2 else 0x0800_0000 if row == col == 3 else None
+                if value is None:
+                    value = (0x0100_0000 >> (col - row), -(0x0100_0000 >> (col + 1)))
+                else:
+                    value = (value, 0)
+                triangle_copy[em.tri_addr(row, col)] = value
+        guards = {}
+        taps_copy = [(1000, -2000), (-300, 700), (0, 0), (5000, 100)]
+        gamma, steps = em.rls_update(triangle_copy, taps_copy, [(3100, -2200), (-1500, 2900), (2600, 1200), (-800, -3300)],
+                                     (-911, 433), [0, 0, 1, 2], 4, sweep_lambda, 1, guards)
+        half, full = em.lambda_factors(sweep_lambda)
+        print(f"  LAMBDA {sweep_lambda:04x}: factors {half} {full}, gamma {gamma}, guards {guards}")
+        assert gamma is not None
+        sweep_gamma.append(gamma)
+        sweep_saturated.append(int(guards["saturated"] > 0))
+        sweep_steps.extend(word(s) for s in steps)
+        sweep_triangles.extend(word(triangle_copy[a]) for a in range(10))
+    lines.append(array("SWEEP_LAMBDA", 16, sweep))
+    lines.append(array("SWEEP_GAMMA", 49, sweep_gamma))
+    lines.append(array("SWEEP_SATURATED", 1, sweep_saturated))
+    lines.append(array("SWEEP_STEP", 64, sweep_steps))
+    lines.append(array("SWEEP_TRIANGLE_RLS", 64, sweep_triangles))
+
     path = os.path.join(HERE, "matrix_vectors.svh")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

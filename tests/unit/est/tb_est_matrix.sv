@@ -54,7 +54,9 @@ module tb_est_matrix;
   logic [63:0] result;
 
   logic [31:0] residual_word;
+  logic [15:0] lambda_reg = LAMBDA;
   int          errors;
+  int          factor_errors;
   int          cycles;
   int          total;
 
@@ -65,7 +67,7 @@ module tb_est_matrix;
     .cmd_op      (cmd_op),
     .cmd_size    (cmd_size),
     .schur_floor (schur_floor),
-    .lambda      (LAMBDA),
+    .lambda      (lambda_reg),
     .init_p      (init_p),
     .slot_valid  (slot_valid),
     .slot_ref    (slot_ref),
@@ -391,6 +393,46 @@ module tb_est_matrix;
     // slots 0 and 2 at or above the ceiling keep their scale, and an indefinite matrix saturates
     written_update("ceiling", CEIL_TRIANGLE, CEIL_PHI, CEIL_SLOT_REF, CEIL_RESIDUAL, CEIL_GAMMA, CEIL_SATURATED, CEIL_STEP, CEIL_TRIANGLE_RLS);
     written_update("indefinite", SAT_TRIANGLE, SAT_PHI, SAT_SLOT_REF, SAT_RESIDUAL, SAT_GAMMA, SAT_SATURATED, SAT_STEP, SAT_TRIANGLE_RLS);
+
+    // the ceiling matrix across LAMBDA, where entries take lambda^-1, lambda^-1/2 and 1
+    for (int point = 0; point < $size(SWEEP_LAMBDA); point++) begin
+      logic [63:0] sweep_steps [4];
+      logic [63:0] sweep_triangle [10];
+      for (int slot = 0; slot < 4; slot++) begin
+        sweep_steps[slot] = SWEEP_STEP[4 * point + slot];
+      end
+      for (int addr = 0; addr < 10; addr++) begin
+        sweep_triangle[addr] = SWEEP_TRIANGLE_RLS[10 * point + addr];
+      end
+      lambda_reg = SWEEP_LAMBDA[point];
+      written_update($sformatf("ceiling at LAMBDA %04h", SWEEP_LAMBDA[point]), CEIL_TRIANGLE, CEIL_PHI, CEIL_SLOT_REF,
+                     CEIL_RESIDUAL, SWEEP_GAMMA[point], SWEEP_SATURATED[point], sweep_steps, sweep_triangle);
+    end
+
+    // Every LAMBDA: lambda^-1/2 is the first-order series, held at 92,681, and lambda^-1 is its square rounded
+    // up, so that the scale of an entry is never below the product of its row's and its column's factors.
+    factor_errors = 0;
+    for (int value = 0; value < 65536; value++) begin
+      longint half;
+      longint full;
+      longint excess;
+      lambda_reg = 16'(value);
+      run(2'd3, 5'd1);
+      repeat (4) @(posedge clk);
+      half = longint'(dut.factor_half);
+      full = longint'(dut.factor_full);
+      excess = (65537 - value) / 2;
+      excess = excess > 27145 ? 27145 : excess;
+      if (half != 65536 + excess || full * 65536 < half * half || full * 65536 - half * half >= 65536 || full >= 131072) begin
+        factor_errors++;
+        if (factor_errors <= 5) begin
+          $display("FAIL LAMBDA %04h gives factors %0d and %0d", value, half, full);
+        end
+      end
+    end
+    $display("factors checked at 65,536 LAMBDA values, %0d wrong", factor_errors);
+    errors += factor_errors;
+    lambda_reg = LAMBDA;
 
     if (errors == 0) begin
       $display("BENCH PASS");

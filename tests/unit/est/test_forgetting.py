@@ -53,7 +53,8 @@ def run(name, streams, slots, true_taps, rng):
     triangle = em.load_identity(INIT_P, [True] * size + [False] * (em.MAX_TAPS - size))
     taps = [(0, 0)] * size
     guards = {}
-    bound = em.P_CEILING * 65536 / LAMBDA
+    # A diagonal below the ceiling is scaled at most by lambda^-1 as the factor gives it.
+    bound = em.P_CEILING * em.lambda_factors(LAMBDA)[1] / 65536 + 1
     worst_diagonal = 0
     worst_eigenvalue = None
     failures = []
