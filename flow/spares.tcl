@@ -164,8 +164,9 @@ proc snap_row {y} {
 }
 
 # Return the cell positions of a bank at a point: one row where it fits, else one column of cells, as in a channel
-# between macros, else one row at the nearest clear place. A bank that the legalizer had to split across a macro
-# would leave its tie cells driving long nets.
+# between macros, else one row at the nearest clear place, above or below and then anywhere in the core, where the
+# point lies inside a macro. A bank that the legalizer had to split across a macro would leave
+# its tie cells driving long nets.
 proc bank_places {x y widths} {
   set width [tcl::mathop::+ {*}$widths]
   set column_width [tcl::mathfunc::max {*}$widths]
@@ -199,6 +200,32 @@ proc bank_places {x y widths} {
         return [lmap cell_width $widths {set place [list $cell_x $row_y]; incr cell_x $cell_width; set place}]
       }
     }
+  }
+  # The point lies inside a macro or a partition, as the mean of registers on both sides of one can: take the
+  # clear row place nearest to it, over the whole core, in steps of about a micron along the row.
+  set shift_step [expr {max($::site_width, round(double($search) / 20 / $::site_width) * $::site_width)}]
+  set best {}
+  set best_distance {}
+  for {set row_y [snap_row [$::core yMin]]} {$row_y + $::row_height <= [$::core yMax]} {incr row_y $::row_height} {
+    set row_distance [expr {abs($row_y - $y)}]
+    if {$best_distance ne {} && $row_distance >= $best_distance} {
+      continue
+    }
+    for {set side_x [$::core xMin]} {$side_x + $width <= [$::core xMax]} {incr side_x $shift_step} {
+      set distance [expr {$row_distance + abs($side_x + $width / 2 - $x)}]
+      if {($best_distance eq {} || $distance < $best_distance) \
+          && [box_clear $side_x $row_y [expr {$side_x + $width}] [expr {$row_y + $::row_height}]]} {
+        set best [list $side_x $row_y]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne {}} {
+    lassign $best side_x row_y
+    puts "spares: bank for the point at [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}],\
+      [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}] um placed\
+      [expr {double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] um away, clear of the macros"
+    return [lmap cell_width $widths {set place [list $side_x $row_y]; incr side_x $cell_width; set place}]
   }
   error "spares: no place clear of the macros for a bank at [expr {double($x) / [[ord::get_db_block] getDbUnitsPerMicron]}],\
     [expr {double($y) / [[ord::get_db_block] getDbUnitsPerMicron]}] um"
