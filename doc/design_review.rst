@@ -894,3 +894,39 @@ mended in release 1.3. Each test fails on the release 1.2 RTL.
      - medium
      - The top's functional and shift constraints derate every ``fakeram`` cell by 10%.
      - ``make flat-timing``
+
+Findings on release 1.3 at the ports
+------------------------------------
+
+These were found by driving the release 1.3 RTL at the ports of ``griffin_ec`` and were
+mended in release 1.4. Each test fails on the release 1.3 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With a tone on two adjacent taps, tracking at some ``LAMBDA`` values (0xE8D8 among
+       them) made P indefinite after about 1,600 updates, and the taps ran to their
+       rails. An entry whose row and column both took lambda^-1/2 was scaled by the
+       first-order lambda^-1, which was not the square of lambda^-1/2, so where one tap
+       of a pair sat at the ceiling the pair's scale matrix had a negative determinant.
+     - high
+     - lambda^-1 is the square of lambda^-1/2 rounded up, so every entry's scale is the
+       product of its row's and its column's factors plus a positive semidefinite excess.
+       lambda^-1/2 is held at 92,681 / 2^16 below ``LAMBDA`` 0x2BEE so that its square
+       fits the multiplier.
+     - bench ``tone_band`` (``make tone-band``), ``tb_est_matrix``, ``make bench-faults``
+   * - L2
+     - ``STATUS`` bit 1 stayed 1 through a pass after ``TRACK_EN`` was cleared, and
+       through a pass that took every tracked chain, because the controller cleared it
+       only in its idle, step and pick states.
+     - low
+     - The bit falls in any state once no chain can be tracked and no update is in
+       progress.
+     - ``make status-hold``, ``make bench-faults``

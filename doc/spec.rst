@@ -537,22 +537,36 @@ updates are skipped or the taps diverge. With it a diagonal entry never exceeds
 2^30 lambda^-1, with lambda^-1 as the factor above gives it.
 
 Saturation and the gamma <= 0 skip are guards, and ``SATURATED`` and ``SKIPPED`` show
-when they act. They act once P has lost positive definiteness, which the first-order
-lambda^-1/2 and lambda^-1 allow far from 1 and, with a narrowband reference, in narrow
-bands of ``LAMBDA``. In the reference model (16 taps a chain, ``INIT_P`` 0x4000_0000 and
-0x7FFF_FFFF) the guards never acted on wideband, muted or duplicated references at any
-``LAMBDA`` from 0xC400 to 0xFFFF, and acted below about 0xC200. A tone at fs/8 on two
-adjacent taps also made them act in bands up to 61 values wide around 0xCFB5, 0xDA00,
-0xE0B0, 0xE560, 0xE8D8, 0xEB84 and 0xF302, and at 0xFFFF after about 64,000 updates. At
-the reset ``LAMBDA`` and at 0xFE00 the tone ran 100,000 and 51,200 updates with no guard
-acting. Once a guard has acted, most updates of the chain are skipped and the rest
-saturate P until the chain is loaded again by ``LOAD_TAPS`` or acquired.
+when they act. They act only once P has lost positive definiteness. The ceiling bounds P
+along a direction that no regressor excites, and the scaling keeps P positive definite,
+so with ``LAMBDA`` above 0 the guards did not act in any run of the reference model's
+sweep (``python3 model/lambda_sweep.py``; four taps loaded with ``INIT_P`` 0x4000_0000,
+2 LSB of noise):
+
+* a tone at fs/8 of 9,000 on two taps at adjacent delays and uniform samples of 8,000 on
+  two others, for 2,500 updates with the regressor every 36, 37 and 74 samples, at every
+  16th ``LAMBDA`` from 0xC000 to 0xFFF0, at every value within 40 of 0xCFB5, 0xDA00,
+  0xE0B0, 0xE560, 0xE8D8, 0xEB84 and 0xF302, and at 0xFFFF: 4,668 runs, in which the
+  smallest eigenvalue of P stayed above 2.6 x 10^5 and every tap within 5 LSB of the echo,
+* the same tone at 0xFFFF for 70,000 updates,
+* uniform samples on four references for 2,500 updates at every multiple of 0x400 from
+  0x400 to 0xBC00 and at 1, 2, 4 and so on to 512.
+
+Release 1.3's first-order lambda^-1, 2^17 - ``LAMBDA``, was not the square of lambda^-1/2,
+and the same tone then made P indefinite in bands of ``LAMBDA`` around the values listed
+above. At ``LAMBDA`` 0, gamma is the quadratic form alone and the update leaves P singular
+along the regressor, so rounding makes it indefinite: in the sweep the guards acted from
+the eighth update (the testbench's saturation case relies on this value). Once a guard has
+acted, most updates of the chain are skipped and the rest saturate P until the chain is
+loaded again by ``LOAD_TAPS`` or acquired.
 
 Tracking follows the echo only as closely as the tap update's rounding allows, because an
-increment below half an LSB of the Q3.15 tap is lost. In the reference model (16 taps a
-chain, wideband references, 2 LSB of noise), after every tap steps by 400 LSB the taps
-settle within about 3,000 updates to 19 to 36 LSB from the new echo at the reset
-``LAMBDA`` (echo 43 to 46 dB down) and 6 to 9 LSB at 0xFE00 (55 to 59 dB down).
+increment below half an LSB of the Q3.15 tap is lost. In the reference model
+(``python3 model/lambda_sweep.py --step``: 16 taps a chain on four references of uniform
+samples, 2 LSB of noise, the regressor every 115 samples, four seeds), after every tap of
+the echo steps by 400 LSB, the taps over updates 2,500 to 3,000 after the step lie up to
+32 to 36 LSB from the new echo at the reset ``LAMBDA`` (echo 44 to 45 dB down) and 6 to 8
+LSB at 0xFE00 (60 to 61 dB down).
 
 Update time and interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1172,7 +1186,7 @@ taps first, which takes about 3 periods), and four other starts. Three use spaci
 whose four updates share a large factor with the 1,024-sample period makes one chain visit
 only a few lines (16 at 80 samples), which the limits do not cover. ``TOLERANCE`` is the
 protected rule's largest tap error divided by 0.75, and ``JUMP`` its largest tap move
-divided by 0.6, each rounded up to a multiple of 4 LSB. The generator stops if any other
+divided by 0.6, each rounded up to a whole LSB. The generator stops if any other
 rule moves a tap less than 1.5 ``JUMP`` at any schedule, or if the rule with no protection
 ends within 1.3 ``TOLERANCE`` at the measured schedules (the muted case's two, or all six
 at 97 samples for the narrowband case). The model gives these figures in LSB, with the
@@ -1181,22 +1195,22 @@ largest P entry at the switch back:
 =================== ====================== ============ =========== ========================
 case                rule                   tap error    tap move    largest P entry
 =================== ====================== ============ =========== ========================
-muted_tracking      energy rule, ceiling   27 to 47     7 to 14     at most 51,155,978
-muted_tracking      ceiling only           54 to 74     41 to 79    about 2^30
-muted_tracking      none                   64 to 99     50 to 100   2^31 - 1 (saturated)
-narrowband_tracking energy rule, ceiling   14 to 29     14 to 25    at most 1,081,554,151
-narrowband_tracking none                   14,146 up    89 up       saturated, 278 to 494
+muted_tracking      energy rule, ceiling   30 to 47     7 to 15     at most 51,214,466
+muted_tracking      ceiling only           57 to 75     41 to 81    about 2^30
+muted_tracking      none                   64 to 102    49 to 102   2^31 - 1 (saturated)
+narrowband_tracking energy rule, ceiling   13 to 28     14 to 28    at most 1,082,050,516
+narrowband_tracking none                   131,713 up   656 up      saturated, 286 to 500
                                                                     updates skipped
 =================== ====================== ============ =========== ========================
 
 The ranges run over the schedules. For the protected rule a figure is the largest over
 the chains and over the stops after 2 to 4 resumed updates. For the other rules it is the
 worst chain's figure that holds at every one of those stops. The muted case
-therefore holds ``TOLERANCE`` 64 and ``JUMP`` 24, and the narrowband case ``TOLERANCE`` 40
-and ``JUMP`` 44. The protected error varies with the schedule almost as much as it differs
+therefore holds ``TOLERANCE`` 63 and ``JUMP`` 25, and the narrowband case ``TOLERANCE`` 38
+and ``JUMP`` 47. The protected error varies with the schedule almost as much as it differs
 from the unprotected one, so the tolerance alone cannot tell the rules apart at every
 schedule. The move across the switch back can. With no protection the muted case also
-ends 85 and 99 LSB away at the RTL's schedule, and P saturates, which sets ``SATURATED``.
+ends 102 and 83 LSB away at the RTL's schedule, and P saturates, which sets ``SATURATED``.
 
 Each folder holds ``ref.hex`` and ``rx.hex`` (one 128-bit word a line, one line a
 sample), and as the case needs ``res.hex`` (expected ``fe_res_data``), ``corr.hex``

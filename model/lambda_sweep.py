@@ -159,6 +159,7 @@ def jobs(quick):
                          | {0xFFFF})
     listed = [("tone", value, stride, 1, 2500) for value in tone_values for stride in (36, 37, 74)]
     listed += [("wideband", value, 37, 2, 2500) for value in range(0, 0xC000, 0x400 if not quick else 0x2000)]
+    listed += [("wideband", 1 << shift, 37, 2, 2500) for shift in range(10)]
     listed += [("tone", 0xFFFF, 37, 3, 70000 if not quick else 5000)]
     return listed
 
