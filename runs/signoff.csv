@@ -6,18 +6,18 @@ ec_estimator,bench_cycles,282776
 ec_estimator,bench_latency_cycles,9
 ec_estimator,bench_rls_acq_cycles,3312
 ec_estimator,bench_rls_interval_cycles,3680
-ec_estimator,cell_area_um2,5428.85
+ec_estimator,cell_area_um2,5495.51
 ec_estimator,core_area_um2,13489.2
 ec_estimator,die_area_um2,14108.8
 ec_estimator,excepted_endpoints,0
 ec_estimator,exceptions,2
-ec_estimator,hold_slack_ns,0.006448
+ec_estimator,hold_slack_ns,0.009792
 ec_estimator,period_ns,1.01725
-ec_estimator,power_mw,16.2346
-ec_estimator,setup_slack_ns,0.02808
-ec_estimator,synth_cells,34528
-ec_estimator,timed_endpoints,24874
-ec_estimator,wire_length_um,280782
+ec_estimator,power_mw,16.3173
+ec_estimator,setup_slack_ns,0.021333
+ec_estimator,synth_cells,34350
+ec_estimator,timed_endpoints,25178
+ec_estimator,wire_length_um,278473
 ec_lane,bench_acq_tracked_cycles,275008
 ec_lane,bench_corr_pass_cycles,262271
 ec_lane,bench_correlators,2
@@ -44,20 +44,20 @@ griffin_ec,bench_cycles,282776
 griffin_ec,bench_latency_cycles,9
 griffin_ec,bench_rls_acq_cycles,3312
 griffin_ec,bench_rls_interval_cycles,3680
-griffin_ec,cell_area_um2,1366.88
+griffin_ec,cell_area_um2,1422.32
 griffin_ec,core_area_um2,121086
 griffin_ec,corr_cycles_x_correlators,524542
 griffin_ec,die_area_um2,122649
 griffin_ec,excepted_endpoints,412
 griffin_ec,exceptions,14
-griffin_ec,hold_slack_ns,0.011419
+griffin_ec,hold_slack_ns,0.008082
 griffin_ec,max_delays_ns,1
 griffin_ec,period_ns,1.01725
-griffin_ec,power_mw,194.949
-griffin_ec,setup_slack_ns,0.008832
-griffin_ec,synth_cells,4882
-griffin_ec,timed_endpoints,12336
-griffin_ec,wire_length_um,347256
+griffin_ec,power_mw,195.396
+griffin_ec,setup_slack_ns,0.150757
+griffin_ec,synth_cells,4884
+griffin_ec,timed_endpoints,12334
+griffin_ec,wire_length_um,350484
 griffin_ec_eco,bench_acq_tracked_cycles,275008
 griffin_ec_eco,bench_corr_pass_cycles,262271
 griffin_ec_eco,bench_correlators,2
@@ -65,18 +65,18 @@ griffin_ec_eco,bench_cycles,282776
 griffin_ec_eco,bench_latency_cycles,9
 griffin_ec_eco,bench_rls_acq_cycles,3312
 griffin_ec_eco,bench_rls_interval_cycles,3680
-griffin_ec_eco,cell_area_um2,1370.11
+griffin_ec_eco,cell_area_um2,1425.98
 griffin_ec_eco,core_area_um2,121086
 griffin_ec_eco,corr_cycles_x_correlators,524542
 griffin_ec_eco,die_area_um2,122649
-griffin_ec_eco,eco_cells_changed,35
+griffin_ec_eco,eco_cells_changed,43
 griffin_ec_eco,excepted_endpoints,412
 griffin_ec_eco,exceptions,14
-griffin_ec_eco,hold_slack_ns,0.011419
+griffin_ec_eco,hold_slack_ns,0.008081
 griffin_ec_eco,max_delays_ns,1
 griffin_ec_eco,period_ns,1.01725
-griffin_ec_eco,power_mw,195.093
-griffin_ec_eco,setup_slack_ns,0.062138
-griffin_ec_eco,synth_cells,4882
-griffin_ec_eco,timed_endpoints,12336
-griffin_ec_eco,wire_length_um,357975
+griffin_ec_eco,power_mw,195.547
+griffin_ec_eco,setup_slack_ns,0.082171
+griffin_ec_eco,synth_cells,4884
+griffin_ec_eco,timed_endpoints,12334
+griffin_ec_eco,wire_length_um,361172

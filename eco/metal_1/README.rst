@@ -3,7 +3,7 @@ Metal revision 1
 
 This change is written against the release 1.2 layouts of commit 8ecb522, and its scripts
 run at commit 33e376b (``tools/metal_eco.mk``, which the Makefile does not include). The
-layouts of release 1.3 replace those of release 1.2, so the patch's gate and net names no
+layouts of releases 1.3 and 1.4 replace those of release 1.2, so the patch's gate and net names no
 longer match, and neither the build nor CI runs it.
 
 Metal revision 1 is release 1.2.1 of the top. It changes two things from release 1.2, in
