@@ -56,14 +56,76 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# Collect the macros and partitions, widened by their halo, which no bank may overlap.
+set halo [expr {round($macro_halo * $units)}]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend block_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+set core [$block getCoreArea]
+
+# The rough placement can leave a register over a macro or a partition, where legalization will not keep it. Take
+# such a register at the nearest point just outside the box that holds it, and clear of every other box, as the
+# legalizer will move it, so that no bank starts inside a partition, away from the registers it is meant for.
+proc point_clear {x y} {
+  if {$x < [$::core xMin] || $x > [$::core xMax] || $y < [$::core yMin] || $y > [$::core yMax]} {
+    return 0
+  }
+  foreach box $::block_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clear_point {x y} {
+  for {set round 0} {$round < 4} {incr round} {
+    set inside {}
+    foreach box $::block_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq {}} {
+      break
+    }
+    lassign $inside bx0 by0 bx1 by1
+    set options [lsort -integer -index 2 [list \
+      [list [expr {$bx0 - 1}] $y [expr {$x - $bx0}]] [list [expr {$bx1 + 1}] $y [expr {$bx1 - $x}]] \
+      [list $x [expr {$by0 - 1}] [expr {$y - $by0}]] [list $x [expr {$by1 + 1}] [expr {$by1 - $y}]]]]
+    set best [lindex $options 0]
+    foreach option $options {
+      if {[point_clear [lindex $option 0] [lindex $option 1]]} {
+        set best $option
+        break
+      }
+    }
+    lassign $best x y
+  }
+  list $x $y
+}
+
 # collect the registers
 set registers {}
 set dense_registers {}
+set moved_registers 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [center $inst] x y
+  lassign [clear_point {*}[center $inst]] x y
+  if {[lindex [center $inst] 0] != $x || [lindex [center $inst] 1] != $y} {
+    incr moved_registers
+  }
   set entry [list $y $x $inst]
   lappend registers $entry
   if {[matches_any [$inst getName] $spare_dense_patterns]} {
@@ -89,6 +151,7 @@ proc cover {entries radius banks} {
 set banks [cover $registers $spare_radius {}]
 set general_banks [llength $banks]
 set banks [cover $dense_registers $spare_dense_radius $banks]
+puts "spares: $moved_registers registers over a macro or partition taken at the nearest clear point"
 puts "spares: [llength $registers] registers, $general_banks banks within $spare_radius um,\
   [expr {[llength $banks] - $general_banks}] more for [llength $dense_registers] registers within $spare_dense_radius um"
 
@@ -103,7 +166,6 @@ set site [$first_row getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set row_origin_y [lindex [$first_row getOrigin] 1]
-set core [$block getCoreArea]
 
 proc row_orient {y} {
   foreach row $::rows {
@@ -131,17 +193,6 @@ foreach entry $registers {
 }
 if {![llength $clocked_registers]} {
   error "spares: every register is behind a clock gate"
-}
-
-# Collect the macros and partitions, widened by their halo, which no bank may overlap.
-set halo [expr {round($macro_halo * $units)}]
-set block_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend block_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
 }
 
 proc box_clear {x0 y0 x1 y1} {
