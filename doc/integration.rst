@@ -7,13 +7,18 @@ partition and the top's own logic with three snapshot SRAMs, and it ships in two
 revisions built from the same RTL. Ports, registers and the behaviour seen at them are
 described in doc/interface.rst.
 
-Unless a figure names another run, it comes from the release run of commit bb1cbcb
-(release 1.3, ``make release`` in a clean clone with an empty build folder), which passed
-at every level in both revisions: the layouts in ``build/LEVEL/``, the sign-off reports
-in ``build/signoff/LEVEL/`` (``report.json`` and the tools' reports beside it), the
-project's checks in ``build/signoff/checks.log`` and ``build/checks/``, and the hand-off
-checks (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make handoff-check``). A few
-figures from release 1.0's runs are kept where the text says so. SRAM timing and power rest on the kit's typical-only SRAM models
+Unless a figure names another run, it comes from the release run of commit 568e5b0
+(release 1.4, ``make release`` in a clean clone with an empty build folder): the layouts
+in ``build/LEVEL/``, the sign-off reports in ``build/signoff/LEVEL/`` (``report.json``
+and the tools' reports beside it), and the project's checks in
+``build/signoff/checks.log`` and ``build/checks/``. That run passed sign-off at every
+level in both revisions, but the project's port register check failed (see Clock arrival
+at the port registers), so release 1.4 is not signed off, and the run stopped before the
+hand-off checks (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make
+handoff-check``). The figures of those checks, and the reset path delays that
+``make handoff-sdc`` measures, come from the release run of commit bb1cbcb (release 1.3),
+which passed them, and the text says so where they stand. A few figures from release
+1.0's runs are kept where the text says so. SRAM timing and power rest on the kit's typical-only SRAM models
 and the specification's SRAM power figures, and the figures that rest on them are marked
 as estimates.
 
@@ -31,16 +36,16 @@ front-end floorplan             the front end's current one  the front end's fin
 residual pin group              from M7 track 3125, chain 0  from M7 track 4375, chain 3
                                 westmost                     westmost
 front-end port budgets          407 ps (40% of the period)   509 ps (50% of the period)
-changes in the layout           none                         34 cells added and 1 moved
-                                                             (0.3% of 10,378), 343 nets
+changes in the layout           none                         36 cells added and 1 moved
+                                                             (0.3% of 10,891), 294 nets
                                                              routed again
-placed standard cells           10,378                       10,412
-worst setup slack, SS           +8.8 ps (``bc_data`` into    +62.1 ps (the same bus)
-                                ``u_lane3``)
-worst hold slack, FF            +11.4 ps (scan data in       +11.4 ps (the same path)
-                                ``u_config``)
-SLVT share                      0.8%                         1.5%
-power of the whole block        194.9 mW (estimate)          195.1 mW (estimate)
+placed standard cells           10,891                       10,927
+worst setup slack, SS           +152.6 ps (``fe_rx_data``    +74.5 ps (``fe_rx_data``
+                                in)                          in)
+worst hold slack, FF            +6.9 ps (``cfg_in_data``     +6.9 ps (the same path)
+                                into ``u_config``)
+SLVT share                      2.5%                         3.2%
+power of the whole block        195.7 mW (estimate)          195.8 mW (estimate)
 hand-off file names             ``griffin_ec.*``             ``griffin_ec_eco.*``
 =============================== ============================ ============================
 
@@ -261,13 +266,13 @@ Each SRAM wrapper clocks its macro through a clock gate (``ec_clock_gate``) that
 macro's access enables, with ``scan_en`` as its test enable. The clock tree stage swaps
 each of these gates for an ``ICGx4`` placed beside the macro's clock pin and fed from the
 input of the macro's leaf buffer. The macros are still clocked later than most flops. At
-the top, with the 5% late derate, the three snapshot macros are clocked at 705.1 to 715.0
-ps at SS against 653.7 to 694.1 ps at the top's flops other than the spares
-(``scripts/check_clocks.py``). The top's thinnest hold at an SRAM input, +20.5 ps at FF on
-the write data of ``u_snapshot.g_macro[1]``, is captured on the later macro clock. Like
-every SRAM path, it is an estimate. The top's worst hold slack, +11.4 ps at FF in both
-revisions, is on a scan path between two of its flops, and the block's, +6.4 ps, is at the
-estimator's ``le_data`` inputs. The gates are inside the wrappers, and nothing at the
+the top, with the 5% late derate, the three snapshot macros are clocked at 712.0 to 733.1
+ps at SS against 631.8 to 725.9 ps at the top's flops other than the spares
+(``scripts/check_clocks.py``). The top's thinnest hold at an SRAM input, +22.9 ps at FF on
+the write data of ``u_snapshot.g_macro[0]``, is captured on the later macro clock. Like
+every SRAM path, it is an estimate. The top's worst hold slack, +6.9 ps at FF in both
+revisions, is on ``cfg_in_data[3]`` into the configuration port, and is also the block's
+(the estimator's is +9.8 ps and the lane's +10.0 ps). The gates are inside the wrappers, and nothing at the
 ports depends on them.
 
 Port budgets
@@ -312,9 +317,10 @@ The block assumes these delays outside its ports. Every input is driven by a
 The scan ports carry only a short functional budget because scan data moves in shift
 alone. The reset bound runs from the port through the synchronizers' clear to
 ``fe_res_valid``, ``cfg_in_ready`` and ``cfg_out_valid``. The longest of these paths
-arrives 350.1 ps after the edge at the pin at SS and 189.4 ps at FF in the base revision
+arrived 350.1 ps after the edge at the pin at SS and 189.4 ps at FF in the base revision
 and 352.7 and 191.2 ps in the ECO revision, in both modes (``make handoff-sdc`` in the
-release run of 1.3, ``build/handoff_sdc/timing/openroad/``).
+release run of 1.3, ``build/handoff_sdc/timing/openroad/``); it was not measured on
+release 1.4.
 
 The delays do not count from the edge at the ``clk_core`` pin. Each delay names as its
 reference pin the register whose clock arrival is nearest the mean arrival of the top's
@@ -341,13 +347,13 @@ and check arcs, so the block's pin then sees the edge a whole tree early. The ar
 a range rather than the mean arrival that the budgets count from, so such timing does
 not hold the block to its budgets either. These are the arcs of the base revision's
 models in ``release/base`` for a rising edge at zero input transition, in ps. The ECO
-revision's are within 0.3 ps of them.
+revision's are within 0.5 ps of them.
 
 ======= ======================= =======================
 corner  ``clk_core``, min, max  ``cfg_clk``, min, max
 ======= ======================= =======================
-SS      543.72, 837.29          313.73, 338.40
-FF      303.79, 453.71          174.03, 188.07
+SS      575.28, 850.15          268.30, 330.34
+FF      313.20, 444.64          146.47, 181.60
 ======= ======================= =======================
 
 On release 1.0's base revision, timed on the parent layout of the parent test below,
@@ -362,25 +368,29 @@ Clock arrival at the port registers
 
 Sign-off's clock arrivals of the base revision in functional mode, in ps after the edge
 at the clock pin (``timing/func/CORNER/sta.tsv``, with the 258 input and 130 output
-registers that ``scripts/check_clocks.py`` found on the front-end paths):
+registers that ``scripts/check_clocks.py`` found on the front-end paths; the mean is over
+the top's 1,793 ``clk_core`` registers other than the spares):
 
 ======= ================== ================ ================ =============== ===============
-corner  mean of the 1,819  258 input        130 output       largest         ``cfg_clk``,
+corner  mean of the 1,793  258 input        130 output       largest         ``cfg_clk``,
         ``clk_core``       registers        registers        distance from   mean of 162
         registers                                            the mean        registers
 ======= ================== ================ ================ =============== ===============
-SS      636.7              621.9 to 647.0   621.1 to 630.8   18.7            344.0
-TT      456.6              445.7 to 462.7   444.2 to 454.5   13.7            246.6
-FF      351.7              342.9 to 355.1   340.9 to 352.5   12.3            189.7
+SS      634.5              605.1 to 667.2   604.4 to 626.3   32.7            297.0
+TT      449.7              429.7 to 468.0   429.1 to 444.2   20.6            211.3
+FF      342.8              328.1 to 352.6   327.6 to 340.2   15.1            161.8
 ======= ================== ================ ================ =============== ===============
 
-The ECO revision's arrivals are within 0.6 ps of these (636.3 ps at SS, largest distance
-18.7 ps), because its clock tree is the base revision's. The SS row's mean and distance
-are ``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json``, whose
-distance counts all 393 of sign-off's port registers (the 388 front-end ones lie within
-15.6 ps of the mean). With the 5% late derate, ``scripts/check_clocks.py`` reads the 388
-port registers at 653.7 to 675.4 ps (ECO revision 653.9 to 675.6 ps), at most 16.8 ps
-(16.8 ps) from their own mean, against the specification's 30 ps.
+The ECO revision's clock tree is the base revision's. Sign-off's
+``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json`` read 634.6
+and 32.5 ps (ECO revision 635.5 and 32.3 ps); the latter counts all 393 of sign-off's
+port registers. With the 5% late derate, ``scripts/check_clocks.py`` reads the 388 port
+registers at 631.8 to 699.0 ps (ECO revision 632.7 to 699.3 ps), up to 36.1 ps (36.0 ps)
+from their own mean, which misses the specification's 30 ps. The late ones are
+``u_strip.port_ref_data`` registers on one leaf of the tree. Release 1.3's tree held them
+within 16.8 ps. Until the tree is balanced again, some of the block's ``fe_ref_data``
+input registers are clocked up to 36 ps (with the derate) after the mean arrival from
+which the budgets count.
 
 Slack left at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,10 +404,10 @@ agreeing new budgets.
 ports                       setup, SS,   setup, SS,   hold, FF,    hold, FF,
                             base         ECO          base         ECO
 =========================== ============ ============ ============ ============
-front-end inputs            +153.4 ps    +75.1 ps     +20.4 ps     +21.3 ps
-residual outputs            +234.1 ps    +124.9 ps    +65.1 ps     +86.1 ps
-configuration inputs        +1,214.0 ps  +1,214.0 ps  +11.7 ps     +11.7 ps
-configuration outputs       +1,149.4 ps  +1,149.4 ps  +139.5 ps    +139.5 ps
+front-end inputs            +152.5 ps    +74.5 ps     +28.8 ps     +28.9 ps
+residual outputs            +283.5 ps    +135.5 ps    +53.1 ps     +73.1 ps
+configuration inputs        +1,420.2 ps  +1,420.2 ps  +6.9 ps      +6.9 ps
+configuration outputs       +1,511.4 ps  +1,511.4 ps  +148.0 ps    +148.0 ps
 =========================== ============ ============ ============ ============
 
 The residual of a sample leaves the block 9 cycles after its receive word arrives,
@@ -426,8 +436,9 @@ or removal check nor a path to an output, because both resets are retimed inside
 block. You must apply their bound yourself. The block's constraints allow 1,000 ps from
 either reset pin to the synchronizers' clear and to the three outputs that the clear
 drops, and in the release run of 1.3 the longest of these paths took 352.7 ps at SS and
-191.2 ps at FF (ECO revision; base 350.1 and 189.4 ps). Bound your own reset paths to
-both pins to 640 ps at SS, which leaves the block 7.3 ps of margin, for example with
+191.2 ps at FF (ECO revision; base 350.1 and 189.4 ps); release 1.4's were not measured.
+Bound your own reset paths to both pins to 640 ps at SS, which left the block 7.3 ps of
+margin on release 1.3, for example with
 ``set_max_delay 640`` to the two pins, so that an assertion reaches both domains and the
 outputs within 1,000 ps of your reset source. No hold or removal check applies at the pins.
 
@@ -460,13 +471,13 @@ chains to its own ports.
    * - [19:16]
      - 4
      - estimator, ``clk_core``
-     - 1,485 and 1,486
-     - inverted on chains 16, 17 and 18
+     - 1,505
+     - inverted
    * - [22:20]
      - 3
      - top, ``clk_core``
-     - 604
-     - not inverted
+     - 602 and 603
+     - inverted on chain 22
    * - [23]
      - 1
      - top, ``cfg_clk``
@@ -476,7 +487,8 @@ chains to its own ports.
 The kit's scan flops have only an inverted output, so a chain of an odd number of flops
 returns its pattern inverted. The lengths and inversions are those of the scan shift
 simulation (``tests/scan/run.py``), which shifted a random pattern through all 24
-chains of both revisions' routed netlists, with both clocks in phase, ``scan_en`` at 1,
+chains of the base revision's routed netlists (on release 1.4 the ECO revision's shift
+did not run, because ``make check-eco`` stopped at the port register check), with both clocks in phase, ``scan_en`` at 1,
 both resets high, each bit applied on the falling edge and ``scan_out`` read before the
 next rising edge. It also found all 37 macros clocked on every one of its 2,170 core
 clock edges. The longest chain loads in 19.1 us at 100 MHz. Twelve flops of the top,
@@ -528,17 +540,17 @@ database (``build/griffin_ec/eco_timing.odb``) and parasitics
    of the repair and every cell of the base revision locked in place while the new ones
    are legalized, and routes the changed nets. It repeats this at most three times.
 
-In the run of release 1.3, step 1 stepped down 9 hold buffers on the inputs that missed
-509 ps with the margin, and step 3 found no hold buffer on the 124 residual outputs that
-fell short of it. The first repair round took the worst setup slack from -125.2 ps to
-+69.3 ps, still inside the 75 ps margin, and a second round took it to +75.3 ps. Together
-they added 34 buffers and moved 1 output buffer. The script writes its counts to
+In the run of release 1.4, step 1 stepped down 17 hold buffers on the inputs that missed
+509 ps with the margin, and step 3 found no hold buffer on the 111 residual outputs that
+fell short of it. The first repair round took the worst setup slack from -116.7 ps to
++76.0 ps, outside the 75 ps margin, so no second round ran. It added 36 buffers and moved
+1 output buffer. The script writes its counts to
 ``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized" counts only the
 stepped hold buffers. Sign-off's frozen check counts every change against the base
-revision's DEF and found 170 resized cells in that run.
+revision's DEF and found 144 resized cells in that run.
 
 The script stops with an error if the router leaves a violation, if a cell is removed,
-or if more than 3% of the base revision's standard cells (311 of 10,378, taps and fill left
+or if more than 3% of the base revision's standard cells (326 of 10,891, taps and fill left
 out) are added or moved. No register is added, moved or resized, so the clock tree and
 the scan chains are the base revision's.
 

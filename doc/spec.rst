@@ -922,7 +922,7 @@ which leaves room for the longer wires of a 70 um radius. The configuration regi
 the sequencer and the estimator's command logic are what late changes touch most, so
 their registers get the dense radius.
 
-The table gives the spares of the routed layouts of release 1.3 (``make spare-report``,
+The table gives the spares of the routed layouts of release 1.4 (``make spare-report``,
 scripts/spare_report.py, which also lists every bank and holds the distances to the
 bounds). Logic cells are the standard cells of the final layout less taps, fill and
 decap, and placed cells count the taps too. A lane's figures hold for each of the four.
@@ -932,16 +932,16 @@ level            banks cells share of     share of     largest       largest at 
                              logic cells  placed cells distance (um) dense radius (um)
 ================ ===== ===== ============ ============ ============= ===============
 ``ec_lane``      40    560   1.29%        1.22%        21.6          13.0
-``ec_estimator`` 40    560   1.45%        1.37%        30.5          15.5
-``griffin_ec``   32    448   4.32%        1.91%        59.0          39.7
+``ec_estimator`` 44    616   1.59%        1.51%        27.3          16.4
+``griffin_ec``   27    378   3.47%        1.57%        57.6          37.7
 ================ ===== ===== ============ ============ ============= ===============
 
-The spares take 62.4, 62.4 and 49.9 um2, and utilization rises by 0.49, 0.60 and 0.15
-points with them (lane 51.08%, estimator 52.09%). Their leakage is below 0.1 uW at every
-level at TT. The top's share of its logic is higher because its 10,378 logic cells are
+The spares take 62.4, 68.6 and 42.1 um2, and utilization rises by 0.49, 0.65 and 0.14
+points with them (lane 51.08%, estimator 52.72%). Their leakage is below 0.1 uW at every
+level at TT. The top's share of its logic is higher because its 10,891 logic cells are
 few for their spread: the registers lie in the south strip, the west column and the
 channels across the 458 um width of the die, so covering them takes more banks per logic
-cell. Counted with its 13,124 taps, the top's share is 1.91%, within the 1 to 2% that
+cell. Counted with its 13,124 taps, the top's share is 1.57%, within the 1 to 2% that
 the partitions keep.
 
 A spare flop is clocked from the clock net of its nearest register, with no clock gate of
@@ -1038,12 +1038,12 @@ are stitched after synthesis, each level's flops split evenly over its chains.
 scan_in bits   chains    domain                         flops a chain
 ============== ========= ============================== ===========================
 [4c+3:4c]      4         lane c (c = 0 to 3), clk_core  1,913 to 1,914
-[19:16]        4         estimator, clk_core            1,485 to 1,486
-[22:20]        3         top, clk_core                  604 to 605
+[19:16]        4         estimator, clk_core            1,505
+[22:20]        3         top, clk_core                  602 to 603
 [23]           1         top, cfg_clk                   157
 ============== ========= ============================== ===========================
 
-The lengths are from the chain lists of the placed levels of release 1.3 (``make
+The lengths are from the chain lists of the placed levels of release 1.4 (``make
 place-LEVEL``, build/LEVEL/scan_chains.txt), spare flops included. The plan's estimate of about 1,200 flops a chain holds
 only at the top. The longest chain takes about 19 us to load at 100 MHz.
 

@@ -36,6 +36,10 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 8      griffin_ec    route         +12.0/+376.1     0          +21.3/-5.8    0         0     1,747     n/a
 8      griffin_ec    timing ECO    +30.0/+376.1     0          +38.4/+11.4   n/a       0     1,750     n/a
 8      griffin_ec    ECO revision  +75.3/+284.8     0          +38.4/+11.4   n/a       0     1,753     n/a
+9      ec_estimator  route         +15.0/+209.3     0          +24.2/+4.6    0         0     5,559     52.7%
+9      griffin_ec    route         +158.8/+380.5    0          +19.6/+3.6    0         0     1,885     n/a
+9      griffin_ec    timing ECO    +158.8/+380.5    0          +19.6/+10.1   n/a       0     1,887     n/a
+9      griffin_ec    ECO revision  +76.0/+286.9     0          +19.6/+10.1   n/a       0     1,890     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
@@ -58,7 +62,9 @@ the ones in the README. Release 1.0 (commit 93d54de, ``16_release_1_0.rst``) reb
 the same layouts in a clean clone, and its sign-off figures equal pass 7's, as do release
 1.0.1's (commit 516d970, ``19_release_1_0_1.rst``). Pass 8 is release 1.3 (commit
 160fd66, ``24_release_1_3.rst``), with the port faults mended, spare banks kept clear of
-the macros and the top's spare flops out of the tree's clusters.
+the macros and the top's spare flops out of the tree's clusters. Pass 9 is release 1.4
+(``25_release_1_4.rst``), with the estimator's factor and tracking bit mended; its lane is
+pass 8's, unchanged.
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -113,3 +119,5 @@ Records
 * ``24_release_1_3.rst``: the four port faults of release 1.2 and their tests, the flat
   SRAM derate, the spare bank and spare flop faults that the first whole sign-off of the
   new layouts found, and the release run of 1.3.
+* ``25_release_1_4.rst``: the estimator's factor and tracking-bit faults of release 1.3 and
+  their tests, the spare bank placed inside a partition, and the release run of 1.4.

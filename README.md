@@ -11,57 +11,64 @@ partitions (`ec_lane`), one estimator partition (`ec_estimator`) and a top
 
 ![Routed top level: snapshot macros in the west column, the four lanes and the estimator in one row above the south strip](doc/griffin_ec_layout.png)
 
-The picture is the routed top of release 1.3 (commit bb1cbcb), drawn by `make image-griffin_ec`
+The picture is the routed top of release 1.4 (commit 568e5b0), drawn by `make image-griffin_ec`
 without signal wires and supply straps; doc/ec_lane_layout.png and
 doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-**Release 1.3 is commit bb1cbcb.** Its release run, `make release` in a clean clone with
-an empty build folder, gave SIGNOFF PASS with `--release` at every level and in both
-revisions, and every project check, both hand-off folders, their constraint check and
-the parent test passed. It mends four faults that were seen at the ports of release 1.2:
+**Release 1.4 is commit 568e5b0, a candidate that is not signed off.** Its release run,
+`make release` in a clean clone with an empty build folder, gave SIGNOFF PASS with
+`--release` at every level and in both revisions, and every project check that ran but
+one passed. The project's port register check failed in both revisions: the top's 388
+front-end port registers lie up to 36.1 ps from their mean clock arrival, against the
+specification's 30 ps. `make release` therefore stopped before the hand-off folders, their
+constraint check and the parent test, which did not run on release 1.4. Release 1.3
+(commit bb1cbcb) remains the last signed-off release.
 
-- A chain tracked while its lane's cancel enable was 0 lost its taps, because the lane
-  gave the regressor the receive word as its error. The lane now returns the error of the
-  active taps whatever the enable (doc/spec.rst, Tracking).
-- A core reset left stale delays and taps in the lane's tap banks. `TAP`, `TAP_I` and
-  `TAP_Q` now read 0 after every core reset.
-- The estimator's tracking bit (`STATUS` bit 1) fell between updates, and `START_PASS`
-  cleared the pursuit-done bits. Both now behave as doc/interface.rst states.
-- Flat timing derated only the 256x128 macros by 10%. The top's constraints now derate
-  every SRAM macro by 10%, as the partitions' do.
+Release 1.4 mends two estimator faults that were seen at the ports of release 1.3:
 
-Each fault has a test that fails on release 1.2 (the bench's `tracking` and `resets`
-runs, `make bank-reset`, `make status-hold`). Every level is laid out again, so
-`REVISION` reads 0x0000_1300 (base-layer revision 0x13). The release also clears release
-1.2's two misses: the top's spare flops now stay out of the clock tree's clusters, and
-the port registers lie within 16.8 ps of their mean clock arrival, against 30.2 ps.
-Flat timing meets +21.4 ps of setup and +10.9 ps of hold with every macro at 10%. The
-interface and specification also settle the port rules that were left open (overlapping
-resets, slot reads during an acquisition, commits in a pause of the samples, the usable
-`LAMBDA` range and how closely tracking follows the echo).
+- With a tone on two adjacent taps, tracking at some `LAMBDA` values (0xE8D8 among them)
+  made P indefinite after about 1,600 updates, and the taps ran to their rails. The
+  estimator scaled P's entries by a first-order lambda^-1 that was not the square of its
+  lambda^-1/2. lambda^-1 is now that square rounded up, so every entry's scale is the
+  product of its row's and its column's factors and the scaling keeps P positive definite
+  at every `LAMBDA` (doc/spec.rst, Tracking).
+- `STATUS` bit 1 stayed 1 through a pass after tracking had stopped, or when the pass
+  took every tracked chain. It now falls in any state once no chain can be tracked and
+  the update in progress has ended (doc/interface.rst).
+
+Each fault has a test that fails on release 1.3 and passes now: `make tone-band` (two
+chains tracked through the tone at 0xE8D8), the estimator's unit bench (the factors at
+all 65,536 `LAMBDA` values) and `make status-hold`; `make bench-faults` makes both faults
+again in copies of the RTL and sees the tests fail. The estimator and the top are laid
+out again and the lane is release 1.3's, so `REVISION` reads 0x0000_1400 (base-layer
+revision 0x14). The spare stage now counts a register that its rough placement leaves
+over a partition at the nearest clear point, because one bank that started inside
+`u_lane0` left three of the top's sequencer registers 66 to 72 um from every bank. The
+top's clock tree that came with the new spare placement is the one whose port registers
+spread too far (`runs/25_release_1_4.rst`).
 
 The release run rebuilt every level from committed files, byte for byte equal to the
 layouts that the figures in `runs/signoff.csv` were recorded from, and its record check
 held every level to those figures. They were written by sign-off runs with `--record`
 limited to the checks that give them, one a level, on the same layouts; the two top rows
 of `power_mw` hold the whole block, summed from those runs' level figures, because a run
-limited so counts the top's own cells alone (`runs/24_release_1_3.rst`). CI passed 17 of 17
-steps in 1,118 s on commit bb1cbcb, with the release run beside it, and in 706 s on
-commit 6962ae8, which adds a check to the resets run.
+limited so counts the top's own cells alone (`runs/25_release_1_4.rst`). CI passed 17 of
+17 steps in 878 s on commit 568e5b0, beside the release run.
 
-| level | verdict (release run of bb1cbcb, sign-off 1.6d) |
+| level | verdict (release run of 568e5b0, sign-off 1.6d) |
 |---|---|
 | `ec_lane` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
 | `ec_estimator` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
 | `griffin_ec`, base revision | SIGNOFF PASS, 31 checks; not applicable: frozen, antenna, faults |
 | `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 32 checks; not applicable: antenna, faults |
+| project checks | failed: port registers 36.1 ps from their mean clock arrival (base), 36.0 ps (ECO revision), limit 30 ps; every other check that ran passed, and the ECO revision's scan shift, which follows the failed check, did not run |
 
 Release 1.2.1, the metal-only change that holds `CORE_RESETS` at 255, is written against
-the release 1.2 layouts in `eco/metal_1/`, whose scripts run at commit 33e376b. Release
-1.3's layouts replace those, so neither the build nor CI runs it, and it stays on the
-pending list.
+the release 1.2 layouts in `eco/metal_1/`, whose scripts run at commit 33e376b. The
+layouts of releases 1.3 and 1.4 replace those, so neither the build nor CI runs it, and
+it stays on the pending list.
 
 ### Releases
 
@@ -74,24 +81,25 @@ A clone of main holds no release tags, so each release is named by its commit.
 | 1.1 | 48623bc | gated SRAM clocks: every level and both revisions laid out and signed off again, power goals at every level | `make release`, `runs/22_release_1_1.rst` |
 | 1.2 | 8ecb522 | spare cells at every level and the `REVISION` register; not signed off (flat hold -7.0 ps, port register spread 30.2 ps) | `runs/23_release_1_2_candidate.rst` |
 | 1.3 | bb1cbcb | the four port faults mended, every SRAM at 10% in flat timing, spares kept clear of macros and out of the top's clock clusters | `make release`, `runs/24_release_1_3.rst` |
+| 1.4 | 568e5b0 | the estimator's lambda^-1 factor and tracking bit mended; estimator and top laid out again, lane unchanged; not signed off (port registers 36.1 ps from their mean clock arrival, limit 30 ps) | `make release` (stopped after sign-off), `runs/25_release_1_4.rst` |
 
 ### Power
 
-Sign-off's `power_mw` (workload run, typical corner), release run of bb1cbcb. The figures
-rest on the kit's typical-only SRAM model and are estimates.
+Sign-off's `power_mw` (workload run, typical corner), release runs of bb1cbcb and
+568e5b0. The figures rest on the kit's typical-only SRAM model and are estimates.
 
-| level | release 1.1 | release 1.3 | goal |
+| level | release 1.3 | release 1.4 | goal |
 |---|---|---|---|
-| `ec_lane`, each | 40.16 mW | 39.66 mW | 40.96 mW |
-| `ec_estimator` | 16.16 mW | 16.23 mW | 16.49 mW |
-| `griffin_ec` own cells and macros | 20.39 mW | 20.07 mW | (in the whole block) |
-| whole block, base revision | 197.18 mW | 194.95 mW | 201.12 mW |
-| whole block, ECO revision | 197.33 mW | 195.09 mW | 201.27 mW |
+| `ec_lane`, each | 39.66 mW | 39.66 mW | 40.96 mW |
+| `ec_estimator` | 16.23 mW | 16.32 mW | 16.49 mW |
+| `griffin_ec` own cells and macros | 20.07 mW | 20.71 mW | (in the whole block) |
+| whole block, base revision | 194.95 mW | 195.68 mW | 201.12 mW |
+| whole block, ECO revision | 195.09 mW | 195.82 mW | 201.27 mW |
 
 The SRAM wrappers clock each macro through a gate that its access enables
 (`runs/21_sram_clock_gating.rst`), which took release 1.0's 260.9 mW to release 1.1's
 197.2 mW. `make power-modes` breaks each level's power down by group and module in four
-operating modes (`runs/20_power_by_mode.rst`; not run on release 1.3).
+operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 and 1.4).
 
 ### What the repository contains
 
@@ -113,46 +121,56 @@ operating modes (`runs/20_power_by_mode.rst`; not run on release 1.3).
 
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
   committed files, with no overflow and no router violation, in both revisions. The ECO
-  revision, made again by the unchanged ECO script from the new base database, adds 34
-  cells and moves 1 (allowance 311).
-- The four port faults of release 1.2, each with a test that fails on release 1.2
-  (`runs/24_release_1_3.rst`), and every SRAM macro derated by 10% in flat timing.
-- Flat timing across the hierarchy: +21.4 ps setup at SS and +10.9 ps hold at FF in
-  both revisions and both modes. The 388 port registers lie within 16.8 ps of their mean
-  clock arrival.
-- Spares: 40 banks of 14 cells a lane, 40 in the estimator and 32 at the top, each bank
-  clear of the macros. `make spare-report` gives 21.6, 30.5 and 59.0 um from a register
+  revision, made again by the unchanged ECO script from the new base database, adds 36
+  cells and moves 1 (allowance 326).
+- The two estimator faults of release 1.3, each with a test that fails on release 1.3
+  (`runs/25_release_1_4.rst`), and the four port faults of release 1.2
+  (`runs/24_release_1_3.rst`).
+- Flat timing across the hierarchy: +15.0 ps setup at SS and +4.6 ps hold at FF in both
+  revisions and both modes, with every SRAM macro at 10%.
+- Spares: 40 banks of 14 cells a lane, 44 in the estimator and 27 at the top, each bank
+  clear of the macros. `make spare-report` gives 21.6, 27.3 and 57.6 um from a register
   to its nearest bank (bounds 35, 35 and 80 um).
 - The tracking interval beside a 16-tap acquisition, a correlation pass and a tap load
   of another chain: 3,816, 2,776 and 3,064 cycles against 4,096 (`make track-commands`).
-- The top's mutant 11 is caught by the pursuit run's exponent check; the estimator's 23
-  and 105 and the top's 105 are proved equal by lemmas on release 1.3's control module
-  (`tests/unit/est/mutant_lemma.sh`, all three proved again on this RTL); the
-  estimator's 24 and the top's 12, in modules that release 1.3 leaves unchanged, are
-  proved equal by `tools/mutant_equiv/prove.sh`.
+- Mutant survivors settled by proof: the estimator's 23 and 105 and the top's 105 by
+  lemmas on release 1.4's control module (`tests/unit/est/mutant_lemma.sh`:
+  `residual_left_lane2`, `scan_slot_reset` and `scan_delay_every_state` proved again,
+  which rest on `packed_support`, see below); the estimator's 24 by
+  `tools/mutant_equiv/prove.sh` on release 1.4's matrix; the top's 12, in a module that
+  release 1.4 leaves unchanged, by the same script. The estimator's 108 is now proved
+  equivalent by sign-off's own draw, and the top's 93 is caught.
 - The gated macro clocks: the scan shift simulation counts every macro's clock edges,
   and `make unit-sram` fails on a gate clocked from the inverted core clock and on one
   without its test enable.
-- GDS streams repeat byte for byte. The hand-off constraints stand alone and time within
-  2 ps of sign-off's timer (`make check-handoff-sdc`), and a parent design reads both
-  revisions from their folders alone (`make handoff-check`).
+- GDS streams repeat byte for byte. On release 1.3 the hand-off constraints stood alone
+  and timed within 2 ps of sign-off's timer (`make check-handoff-sdc`), and a parent
+  design read both revisions from their folders alone (`make handoff-check`); neither ran
+  on release 1.4.
 
 ### Open (listed misses)
 
-- Release 1.2.1 (metal revision 1) is not built on release 1.3's layouts
+- Release 1.2.1 (metal revision 1) is not built on the layouts of releases 1.3 and 1.4
   (`signoff/pending`, `eco/metal_1/README.rst`).
 - The sign-off bench's listed runs take 46 to 63 s of processor time, over the 40 s that
   sign-off suggests. Eleven correlation passes are most of the cycles
   (`runs/13_tracking_intervals.rst`).
+- The top's 388 front-end port registers lie up to 36.1 ps from their mean clock
+  arrival at SS with the 5% late derate (631.8 to 699.0 ps, mean 662.9 ps; ECO revision
+  36.0 ps), against the specification's 30 ps (`scripts/check_clocks.py`). The late
+  ones are a group of `u_strip.port_ref_data` registers on one leaf of the tree. Sign-off's
+  own `port_skew_ns` reads 32.5 ps and its clock check passes. Release 1.3's tree gave
+  16.8 ps. Until the tree is balanced again, release 1.4 is not signed off and its
+  hand-off folders and parent test are not built.
 - Mutant survivors that no bench check reaches and no proof covers: the lane's 100, 101
   and 104 and the top's 94 change state that no sign-off run carries to a port, and the
-  estimator's 13 needs a top-level proof. The estimator's 108, new in this draw, sets the
-  write-back's entry counts to 7 at the end of a write-back, where the fill has already
-  left them at 7, and every write-back clears them before use, so it is equal by reading
-  the RTL, not by a proof. The top's 93 now keeps one lane entry's clock off in a core
-  reset. The resets run gained a check after the release run (commit 6962ae8) that fails
-  on a copy of the RTL with that mutation made by hand, but no sign-off mutant draw has
-  run with it yet. The draws meet their bars.
+  estimator's 13 needs a top-level proof. The draws meet their bars.
+- `packed_support`, the lemma that the scan lemmas assume, was not proved on release
+  1.4's control module: the PDR engine ran out its budget twice (1,800 s and 3,600 s,
+  beside release runs). The proofs of the estimator's 23 and 105 and the top's 105 are
+  therefore conditional on it. The check on a bad input, `scan_slot_last_read`, which
+  must fail, ended at its time budget with PDR and as UNKNOWN with k-induction, not with a
+  counterexample, so it was not seen to fail on this module.
 - The planned size is not met: about 224,000 placed cells against about 126,000, and the
   shipped design's 16-tap acquisition takes up to 4,375,326 cycles, because the
   requirement's 2.3 million cycle bound holds at four correlators. The specification
@@ -160,25 +178,28 @@ operating modes (`runs/20_power_by_mode.rst`; not run on release 1.3).
 
 Known weaknesses:
 
-- The RLS guards can act with a narrowband reference in narrow bands of `LAMBDA`,
-  because lambda^-1/2 and lambda^-1 are first-order series. By the bands' spacing in the
-  reference model the reset `LAMBDA` (0xFF80) lies near one, although a tone ran 100,000
-  updates there without a guard acting. Exact factors in the estimator would remove the
-  bands (doc/spec.rst, Tracking).
-- Tracking settles 19 to 36 LSB from a changed echo at the reset `LAMBDA`, because an
-  update's increment below half an LSB of the tap is lost.
+- At `LAMBDA` 0 an RLS update leaves P singular, and the guards act from about the
+  eighth update (doc/spec.rst, Tracking); every `LAMBDA` above 0 that the model's sweep
+  tried kept P positive definite.
+- Tracking follows a step of the echo to within 32 to 36 LSB at the reset `LAMBDA` in
+  the reference model, because an update's increment below half an LSB of the tap is
+  lost.
+- The tone test meets the lambda^-1 fault only with two chains tracked. With one chain
+  the regressor is captured every 37 samples and meets the tone at all eight phases,
+  where release 1.3 did not fail in 24 seeds and 48 start offsets.
 - The estimator's tracking-bit check depends on where its reads fall (14 of 4,500 reads
   hit the gap on release 1.2 with the committed seed), and the tap check after a load
   and a core reset alone also passes on release 1.2. The power-up check of the tap banks
   runs only in `make bank-reset`, because the sign-off list starts its registers at 0.
-- Seven of the top's spare flops lie 21 to 84 um from every flop of their clock, in the
-  channels between partitions, and are clocked through leaf buffers of their own, up to
-  about 220 ps later than the top's other flops. They meet setup and hold in scan shift
-  at both corners, but a metal change that uses one of them must allow for that clock.
-- Hold slack at sign-off is thin at every level (+6.4 to +11.4 ps; the estimator's +6.4 ps at its `le_data` inputs is the thinnest), and the timing models
-  carry no reset arcs, so the chip top must apply the reset bound of the integration
-  notes itself. The block's reset paths now take 352.7 ps at SS, so that bound falls
-  from 666 to 640 ps.
+- Three of the top's spare flops lie 42 to 84 um from every flop of their clock, in the
+  channels and the south strip, and are clocked through leaf buffers of their own, up to
+  237 ps later than the top's mean `clk_core` arrival (903.3 against 665.9 ps at SS).
+  A metal change that uses one of them must allow for that clock.
+- Hold slack at sign-off is thin at every level (+6.9 to +10.0 ps; the top's +6.9 ps,
+  from `cfg_in_data[3]` into the configuration port, is the thinnest), and the timing
+  models carry no reset arcs, so the chip top must apply the reset bound of the
+  integration notes itself. That bound (640 ps) was derived on release 1.3, whose reset
+  paths took 352.7 ps at SS; it was not measured again on release 1.4.
 - Timers differ on an output delay with a reference pin: the router's shell reads output
   slack 25 to 73 ps lower than OpenSTA and sign-off. In the shift files OpenSTA leaves the
   registers behind clock gates untimed, because the test enable holds the gates open.
@@ -191,11 +212,12 @@ Known weaknesses:
 
 ## Targets and results
 
-Figures are from the release run of commit bb1cbcb in a clean clone with an empty build
-folder (`runs/24_release_1_3.rst`), whose sign-off figures are the ones in
-`runs/signoff.csv`. SRAM timing rests on typical-only SRAM views with a 10% derate, and
-SRAM power on their Liberty and the specification's figures, so every figure that
-involves an SRAM path or the static drop is an estimate.
+Figures are from the release run of commit 568e5b0 (release 1.4, not signed off) in a
+clean clone with an empty build folder (`runs/25_release_1_4.rst`), whose sign-off figures
+are the ones in `runs/signoff.csv`. That run stopped before the hand-off steps. SRAM
+timing rests on typical-only SRAM views with a 10% derate, and SRAM power on their Liberty
+and the specification's figures, so every figure that involves an SRAM path or the static
+drop is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -204,24 +226,24 @@ involves an SRAM path or the static drop is an estimate.
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 on a copy of the RTL built with N = 4 (formula 2,240,490) | `make acquisition` |
 | 16-tap acquisition, all chains, as shipped (N = 2) | the specification's worst case, 4,375,326 cycles | 4,358,571 (formula with the case's own windows 4,359,096) | `make acquisition` |
 | RLS update interval per chain | 4,096 cycles | 3,686 with all chains tracking; 3,312 beside a one-tap acquisition; beside a 16-tap acquisition 3,816, a pass 2,776, a tap load 3,064 | bench `+test=tracking`, `+test=track_during_acq`, `make track-commands` |
-| whole-block power at the top's sign-off | 221.7 mW at most (15% below release 1.0's 260.9) | 194.95 mW (-25.3% against 260.9), ECO revision 195.09 mW; lane 39.66, estimator 16.23, top's own 20.07 mW (estimates) | `make release` (power check) |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +29.7 ps, estimator +28.1 ps, top +8.8 ps (the reference broadcast to `u_lane3`), ECO revision +62.1 ps; flat +21.4 ps (both revisions) | `make release`, `make flat-timing`, `make check-eco` |
-| hold, fast corner | 8 ps uncertainty | sign-off: lane +10.0 ps, estimator +6.4 ps, top +11.4 ps, ECO revision +11.4 ps; flat +10.9 ps (both revisions) | `make release`, `make flat-timing`, `make check-eco` |
+| whole-block power at the top's sign-off | 221.7 mW at most (15% below release 1.0's 260.9) | 195.68 mW (-25.0% against 260.9), ECO revision 195.82 mW; lane 39.66, estimator 16.32, top's own 20.71 mW (estimates) | `make release` (power check) |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +29.7 ps, estimator +21.3 ps (between two Gram macros, an estimate), top +152.6 ps (`fe_rx_data[53]` in), ECO revision +74.5 ps; flat +15.0 ps (both revisions) | `make release`, `make flat-timing` |
+| hold, fast corner | 8 ps uncertainty | sign-off: lane +10.0 ps, estimator +9.8 ps, top +6.9 ps, ECO revision +6.9 ps; flat +4.6 ps (both revisions) | `make release`, `make flat-timing` |
 | front-end ports | 407 ps in and out (base), 509 ps (ECO revision) | met in both revisions' sign-off timing; the ECO constraints held to 509 ps on all 387 ports | `make release`, `make check-eco` |
-| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 34 added and 1 moved (allowance 311); frozen check passes | `make release` |
-| port registers against mean clock arrival | within 30 ps | 16.8 ps worst of 388 (both revisions) | `scripts/check_clocks.py` |
-| cells | planned 126,000 placed (lane 24,000, estimator 19,000, top 11,000) | synthesized 35,642 / 34,528 / 4,882; placed 43,487 / 38,641 / 10,378, 222,967 in all with four lanes | synthesis, `scripts/check_vt.py` |
-| utilization | lanes 50%, estimator 52% | 51.1%, 52.1% (with spares) | `make spare-report` |
+| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 36 added and 1 moved (allowance 326); frozen check passes | `make release` |
+| port registers against mean clock arrival | within 30 ps | **missed**: 36.1 ps worst of 388 (ECO revision 36.0 ps); release 1.3 gave 16.8 ps | `scripts/check_clocks.py` |
+| cells | planned 126,000 placed (lane 24,000, estimator 19,000, top 11,000) | synthesized 35,642 / 34,350 / 4,884; placed 43,487 / 38,644 / 10,891, 223,483 in all with four lanes | synthesis, `scripts/check_vt.py` |
+| utilization | lanes 50%, estimator 52% | 51.1%, 52.7% (with spares) | `make spare-report` |
 | outline | near 1.7:1, long edge south | 457.920 x 267.840 um (1.71:1); lane 77.760 x 226.800 um, estimator 62.208 x 226.800 um | `make outline` |
 | plain top channels | 12 um at most | 6.912 um, north 10.800 um | `scripts/check_clocks.py` |
-| SLVT share | 32% of cells at most | lane 16.8%, estimator 10.5%, top 0.8%, ECO revision 1.5% | `scripts/check_vt.py` |
+| SLVT share | 32% of cells at most | lane 16.8%, estimator 12.0%, top 2.5%, ECO revision 3.2% | `scripts/check_vt.py` |
 | routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | the flow |
-| static IR drop | 1% a partition, 2% the top | lane 0.45%, estimator 0.33%, top 0.81% (both revisions); the worst stack 1.26% of the 3% | `make release` |
-| scan | 24 full chains, clock gating | 24 chains (lanes 1,914, estimator 1,486 flops at most) shift clean; 37 of 37 macros clocked on all 2,170 shift edges | `tests/scan/run.py` |
+| static IR drop | 1% a partition, 2% the top | lane 0.45%, estimator 0.34%, top 0.81% (both revisions); the worst stack 1.26% of the 3% | `make release` |
+| scan | 24 full chains, clock gating | 24 chains of the base revision (lanes 1,914, estimator 1,505 flops at most) shift clean; 37 of 37 macros clocked on all 2,170 shift edges; the ECO revision's shift did not run, because `make check-eco` stopped at the port register check | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 18, top 29 and 17 (both revisions) | `make release` |
-| coverage | 90% of lines and branches | lane 98.9% / 95.8%, estimator 98.2% / 95.6%, top 98.4% / 95.9% | `make release` |
-| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions, with `--release` | `make release` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19, top 29 and 18 (both revisions) | `make release` |
+| coverage | 90% of lines and branches | lane 98.9% / 95.8%, estimator 98.4% / 95.7%, top 98.5% / 96.0% | `make release` |
+| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions, with `--release`; the project checks failed on the port registers, so the release is not signed off | `make release` |
 
 ## Using the repository
 
@@ -238,7 +260,7 @@ link to a cache folder.
 | `make release` | `make signoff` with every sign-off run a release run, then both hand-off folders |
 | `make check-views`, `make release-views` | the hand-off views against their layouts; the committed release views rebuilt |
 | `make track-commands` | the tracking interval beside a tap load, a pass and a 16-tap acquisition, held to 4,096 cycles |
-| `make bank-reset`, `make status-hold` | the lanes' tap registers after power-up and core resets; the estimator's tracking and pursuit-done bits through updates and a pass |
+| `make bank-reset`, `make status-hold`, `make tone-band` | the lanes' tap registers after power-up and core resets; the estimator's tracking and pursuit-done bits through updates and passes; two chains tracked through a tone at `LAMBDA` 0xE8D8 |
 | `make signoff` | every level from a clean checkout to GDS, then each level's whole sign-off (figures to `runs/signoff.csv`), flat timing and the project's own checks |
 | `make acquisition` | the 16-tap acquisition of all chains on a four-correlator copy of the RTL, held to 2,300,000 cycles, and as shipped, held to the specification's formula |
 | `make breakdown-LEVEL` | the level's cells by module |
