@@ -163,10 +163,13 @@ on release 1.4's ``ec_est_matrix`` (``EQUIVALENT: mutant scaled_over_bit26 chang
 output of ec_est_matrix``). ``tests/unit/est/mutant_lemma.sh`` proved
 ``residual_left_lane2``, ``scan_slot_reset``, ``scan_delay_every_state`` and
 ``residual_witness`` on release 1.4's control module. ``packed_support``, which the scan
-lemmas assume, was not proved: the PDR engine ran out its budget at 1,800 s and again at
-3,600 s, both times beside a release run. The bad-input lemma ``scan_slot_last_read``
-ended at its 1,800 s budget with PDR and as UNKNOWN with k-induction
-(``LEMMA_ENGINE=smtbmc``), so it was not seen to fail by a counterexample on this module.
+lemmas assume, was not proved: the PDR engine ran out its budget at 1,800 s and at
+3,600 s beside release runs, and at 3,300 s on an otherwise idle machine, where it had
+passed in 267 s on the control module of ``15_estimator_survivors.rst``. The proofs of the
+estimator's 23 and 105 and the top's 105 are therefore conditional on it. The bad-input
+lemma ``scan_slot_last_read`` ended at its budget with PDR (1,800 and 3,300 s) and as
+UNKNOWN with k-induction (``LEMMA_ENGINE=smtbmc``), so it was not seen to fail by a
+counterexample on this module.
 
 CI (``.ci/run`` in a clean clone of 568e5b0 with an empty HOME, beside the release run)
 passed 17 of 17 steps in 878 s, and on commit 5f73f31 in 963 s.

@@ -166,11 +166,12 @@ operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 and 1.4).
   and 104 and the top's 94 change state that no sign-off run carries to a port, and the
   estimator's 13 needs a top-level proof. The draws meet their bars.
 - `packed_support`, the lemma that the scan lemmas assume, was not proved on release
-  1.4's control module: the PDR engine ran out its budget twice (1,800 s and 3,600 s,
-  beside release runs). The proofs of the estimator's 23 and 105 and the top's 105 are
-  therefore conditional on it. The check on a bad input, `scan_slot_last_read`, which
-  must fail, ended at its time budget with PDR and as UNKNOWN with k-induction, not with a
-  counterexample, so it was not seen to fail on this module.
+  1.4's control module: the PDR engine ran out its budget three times (1,800 s and
+  3,600 s beside release runs, 3,300 s on an otherwise idle machine). The proofs of the
+  estimator's 23 and 105 and the top's 105 are therefore conditional on it. The check on
+  a bad input, `scan_slot_last_read`, which must fail, ended at its budget with PDR twice
+  (1,800 and 3,300 s) and as UNKNOWN with k-induction, not with a counterexample, so it
+  was not seen to fail on this module.
 - The planned size is not met: about 224,000 placed cells against about 126,000, and the
   shipped design's 16-tap acquisition takes up to 4,375,326 cycles, because the
   requirement's 2.3 million cycle bound holds at four correlators. The specification
