@@ -85,6 +85,13 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 30
 set hold_margin 10
+# The port registers must lie within 30 ps of their mean clock arrival. The timing ECO measures them on the extracted
+# layout and, while they lie more than this distance from their mean, delays the tree buffers whose port registers
+# begin more than twice it before the latest one. The first round counts 33 ps a buffer, what a BUFx4 ahead of a
+# leaf buffer gave at the slow corner, and later rounds the delay that the last round's buffers gave.
+set port_register_distance 20
+set port_register_buffer_delay 33
+set port_register_rounds 3
 
 # timing ECO
 # Sign-off read a scan input 7.8 ps worse than the flow's extraction, so the routed top is repaired to 20 ps.
