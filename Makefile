@@ -184,7 +184,8 @@ spare-report:
 	echo "spare-report: $$failed of 3 levels failed"; test $$failed -eq 0
 
 # Faulty RTL copies that the bench must fail: metal revision 1, a support macro clocked on the falling edge, lambda^-1
-# not the square of lambda^-1/2, and a tracking bit cleared only when idle
+# not the square of lambda^-1/2, a tracking bit cleared only when idle, CORE_RESETS with a bit set outside its count,
+# and a regressor energy summed between the words instead of at them
 bench-faults:
 	tests/bench/run_faults.sh
 

@@ -75,7 +75,8 @@
       "+test=pursuit",
       "+test=workload",
       "+test=shift",
-      "+test=track_during_acq"
+      "+test=track_during_acq",
+      "+test=track_change"
     ],
     "instance": "dut.u_lane0"
   },

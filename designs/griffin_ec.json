@@ -87,7 +87,8 @@
       "+test=pursuit",
       "+test=workload",
       "+test=shift",
-      "+test=track_during_acq"
+      "+test=track_during_acq",
+      "+test=track_change"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,7 +15,7 @@ MODELS = {"griffin_ec": "model/*.py", "ec_lane": "model/lane.py", "ec_estimator"
 GOALS = {"griffin_ec": "bench_latency_cycles", "ec_lane": "utilisation_pct", "ec_estimator": "utilisation_pct"}
 SRAMS = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram_32x46"]
 BLOCKS = ["ec_lane", "ec_estimator"]
-RUNS = ["latency", "correlation", "tracking", "resets", "pursuit", "workload", "shift", "track_during_acq"]
+RUNS = ["latency", "correlation", "tracking", "resets", "pursuit", "workload", "shift", "track_during_acq", "track_change"]
 CLOCKS = {
     "griffin_ec": [{"port": "clk_core", "period_ns": 1.01725, "target_ns": 1.01725},
                    {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}],

@@ -1448,6 +1448,8 @@ module griffin_ec_tb;
     host.write_ok(TOP_SCRATCH, 32'h5A5A_0001);
     host.write_ok(EST_PEAK_FLOOR, 32'h0000_0077);
     host.read_ok(TOP_CORE_RESETS, resets_seen);
+    // The count fills [7:0] and wraps there; bits outside it read 0.
+    check(resets_seen[31:8] === 24'd0, $sformatf("CORE_RESETS reads %08h, bits [31:8] are not 0", resets_seen));
 
     // REVISION ignores a write
     $display("bench: REVISION");
@@ -1468,7 +1470,7 @@ module griffin_ec_tb;
     host.read_expect(TOP_SCRATCH, 32'd0);
     host.read_expect(EST_PEAK_FLOOR, 32'd0);
     host.read_expect(EST_TAP, 32'd0);
-    host.read_expect(TOP_CORE_RESETS, resets_seen + 1, 32'hFF);
+    host.read_expect(TOP_CORE_RESETS, (resets_seen + 1) & 32'hFF);
     host.read_expect(TOP_REVISION, REVISION_VALUE);
 
     // Sixteen taps a chain filled four entries of every reference, so an entry that the reset misses shows here.
@@ -1487,7 +1489,7 @@ module griffin_ec_tb;
     release_at_phase(3);
     host.read_ok(lane_address(1, LANE_SAMPLES), value);
     check(value <= 8, $sformatf("SAMPLES reads %0d right after core reset", value));
-    host.read_expect(TOP_CORE_RESETS, resets_seen + 2, 32'hFF);
+    host.read_expect(TOP_CORE_RESETS, (resets_seen + 2) & 32'hFF);
     frontend.wait_samples(HISTORY + 8);
 
     // The port raises its request two edges after the data word, and drops it at the next edge once it
@@ -1500,7 +1502,7 @@ module griffin_ec_tb;
     host.receive_response(PKT_WRITE, TOP_SCRATCH, status, value);
     check(status === RESP_ABORTED, $sformatf("write during a short core reset gave status %b, not 10", status));
     host.read_expect(TOP_SCRATCH, 32'd0);
-    host.read_expect(TOP_CORE_RESETS, resets_seen + 3, 32'hFF);
+    host.read_expect(TOP_CORE_RESETS, (resets_seen + 3) & 32'hFF);
     frontend.wait_samples(HISTORY + 8);
     load_taps(channel, 4'hF);
 
@@ -1520,7 +1522,7 @@ module griffin_ec_tb;
     cfg_cycles(200);
     check(host.flush() == 0, "a stale response came out after configuration reset");
     host.read_expect(EST_PEAK_FLOOR, value);
-    host.read_expect(TOP_CORE_RESETS, 32'd0, 32'hFF);
+    host.read_expect(TOP_CORE_RESETS, 32'd0);
     host.read_expect(TOP_REVISION, REVISION_VALUE);
 
     // configuration reset with a read pending
@@ -2398,6 +2400,119 @@ module griffin_ec_tb;
     frontend.pause();
   endtask
 
+  // forgetting and the energy floor
+
+  localparam logic [15:0] CHANGE_LAMBDA = 16'hF000;
+  localparam logic [3:0] CHANGE_MASK = 4'b0011;
+  localparam int CHANGE_SETTLE = 24;
+  localparam int CHANGE_UPDATES = 128;
+  localparam int HELD_UPDATES = 64;
+  localparam int CHANGE_TOLERANCE = 24;
+  localparam int CHANGE_HELD = 500;
+
+  // Largest distance of a tracked chain's taps from a channel's, over chains 0 and 1.
+  task automatic change_error(input tap_set_t channel [CHAINS], output int worst);
+    tap_set_t seen;
+    worst = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!CHANGE_MASK[chain]) begin
+        continue;
+      end
+      read_taps(chain, seen);
+      for (int slot = 0; slot < 4; slot++) begin
+        int error_i;
+        int error_q;
+        error_i = int'(signed'(seen[slot].h_i)) - int'(signed'(channel[chain][slot].h_i));
+        error_q = int'(signed'(seen[slot].h_q)) - int'(signed'(channel[chain][slot].h_q));
+        error_i = error_i < 0 ? -error_i : error_i;
+        error_q = error_q < 0 ? -error_q : error_q;
+        worst = error_i > worst ? error_i : worst;
+        worst = error_q > worst ? error_q : worst;
+      end
+    end
+  endtask
+
+  // Chains 0 and 1 each track four taps, one on every reference, through a step in the echo. At this LAMBDA,
+  // with every reference's regressor energy above ENERGY_FLOOR, each update forgets 1/16 of the past, and the
+  // taps reach the new echo within CHANGE_UPDATES updates. With ENERGY_FLOOR above every reference's energy,
+  // nothing is forgotten (doc/spec.rst, Tracking), and after the same number of updates back to the first echo
+  // the taps must still lie more than CHANGE_HELD from it. The first step fails where the estimator does not
+  // sum a reference's energy, or judges it against the floor wrongly; the second fails where it forgets while
+  // every reference lies below the floor.
+  task automatic test_track_change();
+    tap_set_t first [CHAINS];
+    tap_set_t second [CHAINS];
+    logic [31:0] status;
+    int worst;
+    int delays [4];
+    int gains [8];
+    int steps [8];
+    delays = '{9, 47, 110, 181};
+    gains = '{3112, -2417, -1835, 2760, 2291, 1304, -2655, -1988};
+    steps = '{2500, -2000, 2200, -2600, -2300, 2400, 2100, 2500};
+    empty_taps(first);
+    empty_taps(second);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!CHANGE_MASK[chain]) begin
+        continue;
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        first[chain][slot].valid = 1'b1;
+        first[chain][slot].ref_index = 2'((slot + chain) % REFS);
+        first[chain][slot].delay = 8'(delays[slot] + 3 * chain);
+        first[chain][slot].h_i = 18'(gains[2 * slot]);
+        first[chain][slot].h_q = 18'(gains[2 * slot + 1]);
+        second[chain][slot] = first[chain][slot];
+        second[chain][slot].h_i = 18'(gains[2 * slot] + steps[2 * slot]);
+        second[chain][slot].h_q = 18'(gains[2 * slot + 1] + steps[2 * slot + 1]);
+      end
+    end
+    frontend.amplitude = 8000;
+    frontend.noise = 3;
+    host.write_ok(EST_LAMBDA, 32'(CHANGE_LAMBDA));
+    host.write_ok(EST_ENERGY_FLOOR, 32'h0001_0000);
+    start_echo(first);
+    load_taps(first, CHANGE_MASK);
+    frontend.compare = 0;
+    start_tracking(CHANGE_MASK);
+    track_updates(CHANGE_SETTLE, 200000);
+
+    // step to the second echo with every reference above the floor
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHANGE_MASK[chain]) begin
+        frontend.set_echo(chain, second[chain]);
+      end
+    end
+    $display("bench: echo stepped at core cycle %0d, ENERGY_FLOOR 0x00010000", cycle);
+    track_updates(CHANGE_UPDATES, 400000);
+    change_error(second, worst);
+    $display("bench: taps %0d LSB from the second echo after %0d updates (tolerance %0d)", worst, CHANGE_UPDATES,
+             CHANGE_TOLERANCE);
+    check(worst <= CHANGE_TOLERANCE, $sformatf("the taps lie %0d LSB from the echo %0d updates after its step, more than %0d",
+                                               worst, CHANGE_UPDATES, CHANGE_TOLERANCE));
+
+    // step back with every reference below the floor
+    host.write_ok(EST_ENERGY_FLOOR, 32'hFFFF_FFFF);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHANGE_MASK[chain]) begin
+        frontend.set_echo(chain, first[chain]);
+      end
+    end
+    $display("bench: echo stepped back at core cycle %0d, ENERGY_FLOOR 0xFFFFFFFF", cycle);
+    track_updates(HELD_UPDATES, 400000);
+    change_error(first, worst);
+    $display("bench: taps %0d LSB from the first echo after %0d updates below the floor (at least %0d)", worst,
+             HELD_UPDATES, CHANGE_HELD);
+    check(worst > CHANGE_HELD, $sformatf("the taps came within %0d LSB of the echo below the energy floor, %0d or less",
+                                         worst, CHANGE_HELD));
+
+    host.write_ok(EST_CONTROL, 32'(CHANGE_MASK) << 4);
+    host.read_ok(EST_STATUS, status);
+    check(status[STAT_SKIPPED] === 1'b0 && status[STAT_SATURATED] === 1'b0,
+          $sformatf("STATUS reads %08h after the steps, a guard acted", status));
+    frontend.pause();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2423,6 +2538,7 @@ module griffin_ec_tb;
       "bank_reset": watchdog_cycles = 200000;
       "status_hold": watchdog_cycles = 2200000;
       "tone_band": watchdog_cycles = 1400000;
+      "track_change": watchdog_cycles = 1000000;
       default: watchdog_cycles = 1000;
     endcase
     watchdog_cycles = pass_scaled(watchdog_cycles);
@@ -2445,6 +2561,7 @@ module griffin_ec_tb;
       "bank_reset": test_bank_reset();
       "status_hold": test_status_hold();
       "tone_band": test_tone_band();
+      "track_change": test_track_change();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -6,7 +6,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${BENCH_DIR:-build/bench}/faults
-selected=${*:-metal_revision support_clock lambda_factor tracking_idle}
+selected=${*:-metal_revision support_clock lambda_factor tracking_idle core_resets_bits energy_valid}
 
 # Copy the RTL as it is and list the copy in place of rtl/.
 make_copy() {
@@ -90,6 +90,20 @@ for name in $selected; do
         && change "$name" est/ec_est_control.sv \
           -e "s/^\(      if (track_set == '0 \&\& !updating\)) begin/\1 \&\& state == S_IDLE) begin/" \
         && expect_failure "$name" status_hold "tracking bit high in" ;;
+    # CORE_RESETS reads 1 in bit 8, outside its count.
+    core_resets_bits)
+      make_copy "$name" \
+        && change "$name" top/ec_top_regs.sv \
+          -e "s/^\(        ADDR_CORE_RESETS: reg_rdata <= {\)24'd0\(, core_resets};\)/\124'd1\2/" \
+        && expect_failure "$name" resets "CORE_RESETS reads" ;;
+
+    # The regressor energy adds in the cycles between regressor words instead of at each word, so that every
+    # reference but the last one judged falls below the floor and forgets nothing.
+    energy_valid)
+      make_copy "$name" \
+        && change "$name" est/ec_est_control.sv \
+          -e "s/^\(      end else if (\)energy_valid\[3\]\() begin\)/\1!(energy_valid[3])\2/" \
+        && expect_failure "$name" track_change "the taps lie" ;;
     *)
       echo "faults: unknown fault $name"
       false ;;
