@@ -504,7 +504,7 @@ check-scripts:
 	  --dense 'u_regs.*' 'u_core.count*' --out $(CI_DIR)/spares_near.txt > $(CI_DIR)/spares_near.log 2>&1 \
 	  || { cat $(CI_DIR)/spares_near.log; echo "check-scripts: the spare report failed on spares_near"; exit 1; }
 	$(call expect_failure,revision swap with the unchanged netlist in place of the copy,$(PYTHON) tests/revision/run.py \
-	  --layouts build --netlist synth.v --skip-swap --build build/checks/revision_skip,"swapped: REVISION reads 00001400$(comma) expected 00001401" \
+	  --layouts build --netlist synth.v --skip-swap --build build/checks/revision_skip,"swapped: REVISION reads 00001500$(comma) expected 00001501" \
 	  "1 passed$(comma) 1 failed")
 	$(call expect_failure,revision ties that cannot be swapped,$(PYTHON) tests/revision/run.py --layouts $(CASES)/revision_bad \
 	  --build build/checks/revision_bad,"read by no pin" "the TIEHI already has a load")

@@ -119,7 +119,7 @@ address name          access reset        contents
 0x002   STATUS        RO     0            bit 0 sequencer busy, bit 1 snapshot holds a capture
 0x003   CORE_RESETS   RO     0            [7:0] core resets since the last configuration reset, wraps
 0x004   CORRELATORS   RO     N            [3:0] ``NUM_CORRELATORS``, 2 in this design
-0x005   REVISION      RO     0x0000_1400  [7:0] metal revision, [15:8] base-layer revision,
+0x005   REVISION      RO     0x0000_1500  [7:0] metal revision, [15:8] base-layer revision,
                                           [31:16] 0
 ======= ============= ====== ============ =========================================================
 
@@ -128,10 +128,10 @@ cleared only by a configuration reset. When a core reset and a configuration res
 ``CORE_RESETS`` reads 0 or 1 after both have ended (order free).
 
 ``REVISION`` tells you which release of the block you are talking to. The base-layer
-revision in [15:8] names the release that last changed every layer, and reads 0x14 for
-release 1.4. The metal revision in [7:0] counts the revisions of that base that change
-only metal layers, and reads 0 in release 1.4, so the first metal-only revision of
-release 1.4 reads 0x0000_1401. Both fields are fixed in the layout, and neither a reset
+revision in [15:8] names the release that last changed every layer, and reads 0x15 for
+release 1.5. The metal revision in [7:0] counts the revisions of that base that change
+only metal layers, and reads 0 in release 1.5, so the first metal-only revision of
+release 1.5 reads 0x0000_1501. Both fields are fixed in the layout, and neither a reset
 nor a write changes them. The ECO revision of the integration notes keeps the base
 revision's tie cells, so it reads the same value as the base revision of its release.
 

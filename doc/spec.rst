@@ -152,7 +152,7 @@ A core reset clears both banks, every field of every entry, so the lane's ``TAP`
 Revision register
 ~~~~~~~~~~~~~~~~~
 
-The top's ``REVISION`` register (doc/interface.rst) returns the base-layer revision 0x14
+The top's ``REVISION`` register (doc/interface.rst) returns the base-layer revision 0x15
 as a constant of ``ec_top_regs`` and a metal revision of eight bits, each from its own
 ``ec_top_metal_bit``. That module takes the bit's value as its parameter and holds a
 ``TIELOx1_ASAP7_75t_R`` (``u_low``) and a ``TIEHIx1_ASAP7_75t_R`` (``u_high``) beside each

@@ -13,8 +13,8 @@ package ec_tb_pkg;
   localparam logic [11:0] TOP_REVISION = 12'h005;
   localparam logic [31:0] ID_VALUE = 32'h4745_4331;
 
-  // base-layer revision 0x14, metal revision 0
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1400;
+  // base-layer revision 0x15, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1500;
 
   localparam logic [7:0] LANE_STATUS = 8'h00;
   localparam logic [7:0] LANE_CONTROL = 8'h01;

@@ -22,7 +22,7 @@ module ec_top_regs (
   localparam logic [7:0] ADDR_CORRELATORS = 8'h04;
   localparam logic [7:0] ADDR_REVISION = 8'h05;
   localparam logic [31:0] CORRELATORS_VALUE = 32'(ec_pkg::NUM_CORRELATORS);
-  localparam logic [7:0] BASE_REVISION = 8'h14;
+  localparam logic [7:0] BASE_REVISION = 8'h15;
   localparam logic [7:0] METAL_REVISION = 8'h00;
 
   logic [31:0] scratch;

@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 TOP = "griffin_ec"
 PARTITIONS = ("ec_lane", "ec_estimator")
-BASE_REVISION = 0x0000_1400
+BASE_REVISION = 0x0000_1500
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign", "module", "endmodule"}
 TOKEN = re.compile(r"(?P<escaped>\\\S+)|(?P<name>[A-Za-z_][A-Za-z0-9_$]*)|(?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)"
                    r"|(?P<space>\s+)|(?P<other>.)", re.S)
