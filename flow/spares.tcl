@@ -5,8 +5,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
-# place roughly, so that banks can follow the registers
-global_placement -skip_io -density $place_density
+# Place roughly, so that banks can follow the registers. Where the level asks for it, place as the placement stage
+# does, timing-driven, so that registers that timing pulls across the die stand where they will end.
+if {[info exists spare_placement_timing_driven] && $spare_placement_timing_driven} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  global_placement -skip_io -timing_driven -density $place_density
+} else {
+  global_placement -skip_io -density $place_density
+}
 
 # bank contents, in the order they stand in the row
 set bank_cells {

@@ -60,6 +60,9 @@ set partition_grid_halo 0.5
 # setup slack of over 150 ps allows.
 set spare_radius 70
 set spare_dense_radius 30
+# The placement stage's timing-driven placement took sequencer registers from one channel to another, 80 um from
+# where a plain rough placement had put them, so the spare stage places the same way.
+set spare_placement_timing_driven 1
 set spare_dense_patterns {u_regs.* u_config.* u_sequencer.*}
 set metal_revision_pattern {u_regs.g_metal*}
 # The top's port registers must stay within 30 ps of their mean clock arrival, so its spare flops join no cluster
