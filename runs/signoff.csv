@@ -44,20 +44,20 @@ griffin_ec,bench_cycles,282776
 griffin_ec,bench_latency_cycles,9
 griffin_ec,bench_rls_acq_cycles,3312
 griffin_ec,bench_rls_interval_cycles,3680
-griffin_ec,cell_area_um2,1460.26
+griffin_ec,cell_area_um2,1397.52
 griffin_ec,core_area_um2,121086
 griffin_ec,corr_cycles_x_correlators,524542
 griffin_ec,die_area_um2,122649
 griffin_ec,excepted_endpoints,412
 griffin_ec,exceptions,14
-griffin_ec,hold_slack_ns,0.009299
+griffin_ec,hold_slack_ns,0.006041
 griffin_ec,max_delays_ns,1
 griffin_ec,period_ns,1.01725
-griffin_ec,power_mw,195.735
-griffin_ec,setup_slack_ns,0.041026
+griffin_ec,power_mw,195.294
+griffin_ec,setup_slack_ns,0.150867
 griffin_ec,synth_cells,4878
-griffin_ec,timed_endpoints,12320
-griffin_ec,wire_length_um,346948
+griffin_ec,timed_endpoints,12326
+griffin_ec,wire_length_um,344381
 griffin_ec_eco,bench_acq_tracked_cycles,275008
 griffin_ec_eco,bench_corr_pass_cycles,262271
 griffin_ec_eco,bench_correlators,2
@@ -65,18 +65,18 @@ griffin_ec_eco,bench_cycles,282776
 griffin_ec_eco,bench_latency_cycles,9
 griffin_ec_eco,bench_rls_acq_cycles,3312
 griffin_ec_eco,bench_rls_interval_cycles,3680
-griffin_ec_eco,cell_area_um2,1460.01
+griffin_ec_eco,cell_area_um2,1399.59
 griffin_ec_eco,core_area_um2,121086
 griffin_ec_eco,corr_cycles_x_correlators,524542
 griffin_ec_eco,die_area_um2,122649
-griffin_ec_eco,eco_cells_changed,21
+griffin_ec_eco,eco_cells_changed,29
 griffin_ec_eco,excepted_endpoints,412
 griffin_ec_eco,exceptions,14
-griffin_ec_eco,hold_slack_ns,0.009299
+griffin_ec_eco,hold_slack_ns,0.006084
 griffin_ec_eco,max_delays_ns,1
 griffin_ec_eco,period_ns,1.01725
-griffin_ec_eco,power_mw,195.879
-griffin_ec_eco,setup_slack_ns,0.067738
+griffin_ec_eco,power_mw,195.44
+griffin_ec_eco,setup_slack_ns,0.078326
 griffin_ec_eco,synth_cells,4878
-griffin_ec_eco,timed_endpoints,12320
-griffin_ec_eco,wire_length_um,357658
+griffin_ec_eco,timed_endpoints,12326
+griffin_ec_eco,wire_length_um,355098
