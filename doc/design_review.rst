@@ -930,3 +930,46 @@ mended in release 1.4. Each test fails on the release 1.3 RTL.
      - The bit falls in any state once no chain can be tracked and no update is in
        progress.
      - ``make status-hold``, ``make bench-faults``
+
+Findings on release 1.4
+-----------------------
+
+M1 and M2 were found as one-line faults of the release 1.4 RTL that passed every test in
+CI; the RTL was right, the tests were missing. M3 was the project's clock check on the
+release run of 1.4. All three are closed in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``CORE_RESETS`` reading 1 in bit 8, outside its count, passed the bench, whose
+       reads of the register compared [7:0] only.
+     - low
+     - The resets run reads the register whole, its count modulo 256 in [7:0] and 0
+       above.
+     - bench ``resets``, ``make bench-faults`` (``core_resets_bits``)
+   * - M2
+     - The estimator's energy sum taken in the cycles between the regressor words instead
+       of at each word passed every run, ``muted_tracking`` and ``narrowband_tracking``
+       included: every reference but the last was then judged below ``ENERGY_FLOOR`` and
+       forgot nothing, which no run could see without a change of the echo.
+     - medium
+     - bench ``track_change``: taps within 24 LSB of a stepped echo after 128 updates
+       with every reference above the floor, and still more than 500 LSB from it 64
+       updates after a step with every reference below the floor.
+     - bench ``track_change``, ``make bench-faults`` (``energy_valid``)
+   * - M3
+     - The top's 388 port registers lay up to 36.1 ps from their mean clock arrival,
+       against 30 ps: the tree builder balanced them on placement's estimate (20 ps
+       apart), and the routed branch into the west of the strip was a buffer level
+       deeper than the one into its middle (67 ps apart).
+     - medium
+     - The timing ECO measures the port registers on the extracted layout and puts
+       buffers ahead of the tree buffers whose registers come early, in rounds.
+     - ``scripts/check_clocks.py``, ``reports/port_balance.rpt`` of the timing ECO

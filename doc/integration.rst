@@ -7,20 +7,20 @@ partition and the top's own logic with three snapshot SRAMs, and it ships in two
 revisions built from the same RTL. Ports, registers and the behaviour seen at them are
 described in doc/interface.rst.
 
-Unless a figure names another run, it comes from the release run of commit 568e5b0
-(release 1.4, ``make release`` in a clean clone with an empty build folder): the layouts
+Unless a figure names another run, it comes from the release run of commit fb241b9
+(release 1.5, ``make release`` in a clean clone with an empty build folder): the layouts
 in ``build/LEVEL/``, the sign-off reports in ``build/signoff/LEVEL/`` (``report.json``
 and the tools' reports beside it), and the project's checks in
-``build/signoff/checks.log`` and ``build/checks/``. That run passed sign-off at every
-level in both revisions, but the project's port register check failed (see Clock arrival
-at the port registers), so release 1.4 is not signed off, and the run stopped before the
-hand-off checks (``make handoff-sdc``, ``make check-handoff-sdc`` and ``make
-handoff-check``). The figures of those checks, and the reset path delays that
-``make handoff-sdc`` measures, come from the release run of commit bb1cbcb (release 1.3),
-which passed them, and the text says so where they stand. A few figures from release
-1.0's runs are kept where the text says so. SRAM timing and power rest on the kit's typical-only SRAM models
-and the specification's SRAM power figures, and the figures that rest on them are marked
-as estimates.
+``build/signoff/checks.log`` and ``build/checks/``. In that run both partitions passed
+sign-off with ``--release`` and every project check passed; the top's sign-off runs and
+the hand-off checks that follow them had not ended when these notes were written, so the
+top's timing and power figures here come from the sign-off runs with ``--record`` on the
+same layouts (``runs/26_release_1_5.rst``), and the hand-off checks' figures, with the
+reset path delays that ``make handoff-sdc`` measures, from the release run of commit
+bb1cbcb (release 1.3), where the text says so. A few figures from
+earlier release runs are kept where the text says so. SRAM timing and power rest on the
+kit's typical-only SRAM models and the specification's SRAM power figures, and the
+figures that rest on them are marked as estimates.
 
 Revisions
 ---------
@@ -367,30 +367,27 @@ Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's clock arrivals of the base revision in functional mode, in ps after the edge
-at the clock pin (``timing/func/CORNER/sta.tsv``, with the 258 input and 130 output
-registers that ``scripts/check_clocks.py`` found on the front-end paths; the mean is over
-the top's 1,793 ``clk_core`` registers other than the spares):
+at the clock pin (``timing/func/CORNER/sta.tsv`` of the sign-off run with ``--record``
+on the same layouts, with the 258 input and 130 output registers that
+``scripts/check_clocks.py`` found on the front-end paths; the mean is over the top's 1,793
+``clk_core`` registers other than the spares, and the ``cfg_clk`` mean over its 156):
 
 ======= ================== ================ ================ =============== ===============
 corner  mean of the 1,793  258 input        130 output       largest         ``cfg_clk``,
-        ``clk_core``       registers        registers        distance from   mean of 162
+        ``clk_core``       registers        registers        distance from   mean of 156
         registers                                            the mean        registers
 ======= ================== ================ ================ =============== ===============
-SS      634.5              605.1 to 667.2   604.4 to 626.3   32.7            297.0
-TT      449.7              429.7 to 468.0   429.1 to 444.2   20.6            211.3
-FF      342.8              328.1 to 352.6   327.6 to 340.2   15.1            161.8
+SS      658.5              644.4 to 668.2   643.0 to 659.1   15.5            255.5
+TT      465.7              453.8 to 470.2   451.6 to 462.7   14.1            183.0
+FF      354.8              344.1 to 356.3   341.8 to 350.8   13.0            141.2
 ======= ================== ================ ================ =============== ===============
 
-The ECO revision's clock tree is the base revision's. Sign-off's
-``clock_arrival_clk_core_func_SS_ns`` and ``port_skew_ns`` in ``report.json`` read 634.6
-and 32.5 ps (ECO revision 635.5 and 32.3 ps); the latter counts all 393 of sign-off's
-port registers. With the 5% late derate, ``scripts/check_clocks.py`` reads the 388 port
-registers at 631.8 to 699.0 ps (ECO revision 632.7 to 699.3 ps), up to 36.1 ps (36.0 ps)
-from their own mean, which misses the specification's 30 ps. The late ones are
-``u_strip.port_ref_data`` registers on one leaf of the tree. Release 1.3's tree held them
-within 16.8 ps. Until the tree is balanced again, some of the block's ``fe_ref_data``
-input registers are clocked up to 36 ps (with the derate) after the mean arrival from
-which the budgets count.
+The ECO revision's clock tree is the base revision's, and its figures differ by 0.1 ps at
+most. With the 5% late derate, ``scripts/check_clocks.py`` reads the 388 port registers
+at 669.6 to 696.0 ps, up to 15.6 ps from their own mean, against the specification's
+30 ps. The timing ECO measures them on the extracted layout and would put buffers ahead
+of early tree buffers where any lay more than 20 ps from the mean; on this layout it
+needed none (``reports/port_balance.rpt``).
 
 Slack left at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,11 +401,15 @@ agreeing new budgets.
 ports                       setup, SS,   setup, SS,   hold, FF,    hold, FF,
                             base         ECO          base         ECO
 =========================== ============ ============ ============ ============
-front-end inputs            +152.5 ps    +74.5 ps     +28.8 ps     +28.9 ps
-residual outputs            +283.5 ps    +135.5 ps    +53.1 ps     +73.1 ps
-configuration inputs        +1,420.2 ps  +1,420.2 ps  +6.9 ps      +6.9 ps
-configuration outputs       +1,511.4 ps  +1,511.4 ps  +148.0 ps    +148.0 ps
+front-end inputs            +176.5 ps    +78.3 ps     +21.8 ps     +21.9 ps
+residual outputs            +235.5 ps    +103.4 ps    +60.3 ps     +81.1 ps
+configuration inputs        +1,297.6 ps  +1,297.6 ps  +43.7 ps     +43.7 ps
+configuration outputs       +1,519.5 ps  +1,519.5 ps  +97.5 ps     +97.5 ps
 =========================== ============ ============ ============ ============
+
+The table takes each endpoint's worst path, from the sign-off runs with ``--record`` on
+the release's layouts. The block's thinnest hold, +6.0 ps at FF, lies inside it, from
+the ``fe_rx_data`` port registers to the lane words of ``u_strip``.
 
 The residual of a sample leaves the block 9 cycles after its receive word arrives,
 within the uplink receiver's limit of 12.
@@ -487,8 +488,7 @@ chains to its own ports.
 The kit's scan flops have only an inverted output, so a chain of an odd number of flops
 returns its pattern inverted. The lengths and inversions are those of the scan shift
 simulation (``tests/scan/run.py``), which shifted a random pattern through all 24
-chains of the base revision's routed netlists (on release 1.4 the ECO revision's shift
-did not run, because ``make check-eco`` stopped at the port register check), with both clocks in phase, ``scan_en`` at 1,
+chains of each revision's routed netlists, with both clocks in phase, ``scan_en`` at 1,
 both resets high, each bit applied on the falling edge and ``scan_out`` read before the
 next rising edge. It also found all 37 macros clocked on every one of its 2,170 core
 clock edges. The longest chain loads in 19.1 us at 100 MHz. Twelve flops of the top,
@@ -540,17 +540,16 @@ database (``build/griffin_ec/eco_timing.odb``) and parasitics
    of the repair and every cell of the base revision locked in place while the new ones
    are legalized, and routes the changed nets. It repeats this at most three times.
 
-In the run of release 1.4, step 1 stepped down 17 hold buffers on the inputs that missed
-509 ps with the margin, and step 3 found no hold buffer on the 111 residual outputs that
-fell short of it. The first repair round took the worst setup slack from -116.7 ps to
-+76.0 ps, outside the 75 ps margin, so no second round ran. It added 36 buffers and moved
-1 output buffer. The script writes its counts to
+In the layout of release 1.5, step 1 stepped down 5 hold buffers on the inputs that missed
+509 ps with the margin, and step 3 stepped down 57 on the residual outputs. The first
+repair round took the worst setup slack from -151.9 ps to +76.7 ps, outside the 75 ps
+margin, so no second round ran. It added 29 buffers and moved no cell. The script writes its counts to
 ``build/griffin_ec_eco/reports/eco_revision_changes.txt``, where "resized" counts only the
 stepped hold buffers. Sign-off's frozen check counts every change against the base
-revision's DEF and found 144 resized cells in that run.
+revision's DEF and found 130 resized cells in the sign-off run with ``--record`` on the release's layouts.
 
 The script stops with an error if the router leaves a violation, if a cell is removed,
-or if more than 3% of the base revision's standard cells (326 of 10,891, taps and fill left
+or if more than 3% of the base revision's standard cells (307 of 10,242, taps and fill left
 out) are added or moved. No register is added, moved or resized, so the clock tree and
 the scan chains are the base revision's.
 

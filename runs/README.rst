@@ -40,6 +40,9 @@ pass   level         stage         setup slow/fast  TNS (ps)   hold          ove
 9      griffin_ec    route         +158.8/+380.5    0          +19.6/+3.6    0         0     1,885     n/a
 9      griffin_ec    timing ECO    +158.8/+380.5    0          +19.6/+10.1   n/a       0     1,887     n/a
 9      griffin_ec    ECO revision  +76.0/+286.9     0          +19.6/+10.1   n/a       0     1,890     n/a
+10     griffin_ec    route         +138.2/+386.0    0          +25.0/+2.1    0         0     1,774     n/a
+10     griffin_ec    timing ECO    +138.2/+386.0    0          +30.4/+10.2   n/a       0     1,780     n/a
+10     griffin_ec    ECO revision  +76.7/+263.2     0          +30.4/+10.2   n/a       0     1,782     n/a
 =====  ============  ============  ===============  =========  ============  ========  ====  ========  =====
 
 Pass 1 placed the first full RTL in partitions widened from the plan (lane
@@ -64,7 +67,9 @@ the same layouts in a clean clone, and its sign-off figures equal pass 7's, as d
 160fd66, ``24_release_1_3.rst``), with the port faults mended, spare banks kept clear of
 the macros and the top's spare flops out of the tree's clusters. Pass 9 is release 1.4
 (``25_release_1_4.rst``), with the estimator's factor and tracking bit mended; its lane is
-pass 8's, unchanged.
+pass 8's, unchanged. Pass 10 is release 1.5's top (``26_release_1_5.rst``), with its spare
+stage placed timing-driven and the port register balance in its timing ECO; its lane and
+estimator are pass 9's, unchanged.
 
 Whole sign-off runs write their main figures to ``signoff.csv`` here (``make signoff``),
 and each run's record check compares with the last.
@@ -121,3 +126,6 @@ Records
   new layouts found, and the release run of 1.3.
 * ``25_release_1_4.rst``: the estimator's factor and tracking-bit faults of release 1.3 and
   their tests, the spare bank placed inside a partition, and the release run of 1.4.
+* ``26_release_1_5.rst``: the two faults of release 1.4 that no test saw and their tests,
+  the port register clock balance in the timing ECO, the spare stage placed timing-driven,
+  and the release run of 1.5.

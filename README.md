@@ -11,63 +11,61 @@ partitions (`ec_lane`), one estimator partition (`ec_estimator`) and a top
 
 ![Routed top level: snapshot macros in the west column, the four lanes and the estimator in one row above the south strip](doc/griffin_ec_layout.png)
 
-The picture is the routed top of release 1.4 (commit 568e5b0), drawn by `make image-griffin_ec`
+The picture is the routed top of release 1.5 (commit fb241b9), drawn by `make image-griffin_ec`
 without signal wires and supply straps; doc/ec_lane_layout.png and
 doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-**Release 1.4 is commit 568e5b0, a candidate that is not signed off.** Its release run,
-`make release` in a clean clone with an empty build folder, gave SIGNOFF PASS with
-`--release` at every level and in both revisions, and every project check that ran but
-one passed. The project's port register check failed in both revisions: the top's 388
-front-end port registers lie up to 36.1 ps from their mean clock arrival, against the
-specification's 30 ps. `make release` therefore stopped before the hand-off folders, their
-constraint check and the parent test, which did not run on release 1.4. Release 1.3
-(commit bb1cbcb) remains the last signed-off release.
+**Release 1.5 is commit fb241b9, a candidate whose release run had not ended when this
+file was written.** In its release run (`make release` in a clean clone with an empty
+build folder) both partitions gave SIGNOFF PASS with `--release`, and every project check
+passed, the port register check and the spare report among them, in both revisions. The
+top's two sign-off runs (base and ECO revision) and the hand-off steps that follow them
+had not ended, so release 1.5 is not yet signed off, and release 1.3 (commit bb1cbcb)
+remains the last signed-off release.
 
-Release 1.4 mends two estimator faults that were seen at the ports of release 1.3:
+Release 1.5 adds two tests that release 1.4's bench lacked, each found by a one-line fault
+of the release 1.4 RTL that passed every step of CI:
 
-- With a tone on two adjacent taps, tracking at some `LAMBDA` values (0xE8D8 among them)
-  made P indefinite after about 1,600 updates, and the taps ran to their rails. The
-  estimator scaled P's entries by a first-order lambda^-1 that was not the square of its
-  lambda^-1/2. lambda^-1 is now that square rounded up, so every entry's scale is the
-  product of its row's and its column's factors and the scaling keeps P positive definite
-  at every `LAMBDA` (doc/spec.rst, Tracking).
-- `STATUS` bit 1 stayed 1 through a pass after tracking had stopped, or when the pass
-  took every tracked chain. It now falls in any state once no chain can be tracked and
-  the update in progress has ended (doc/interface.rst).
+- `CORE_RESETS` with a bit set outside its count: the resets run now reads the register
+  whole, its count modulo 256 in [7:0] and 0 above.
+- the estimator's regressor energy summed between the regressor words instead of at them,
+  which leaves every reference but one below `ENERGY_FLOOR`, so that nothing is forgotten:
+  the new sign-off bench run `track_change` tracks two chains through a step of the echo
+  with every reference above the floor (taps within 24 LSB after 128 updates) and then
+  below it (taps still more than 500 LSB away after 64).
 
-Each fault has a test that fails on release 1.3 and passes now: `make tone-band` (two
-chains tracked through the tone at 0xE8D8), the estimator's unit bench (the factors at
-all 65,536 `LAMBDA` values) and `make status-hold`; `make bench-faults` makes both faults
-again in copies of the RTL and sees the tests fail. The estimator and the top are laid
-out again and the lane is release 1.3's, so `REVISION` reads 0x0000_1400 (base-layer
-revision 0x14). The spare stage now counts a register that its rough placement leaves
-over a partition at the nearest clear point, because one bank that started inside
-`u_lane0` left three of the top's sequencer registers 66 to 72 um from every bank. The
-top's clock tree that came with the new spare placement is the one whose port registers
-spread too far (`runs/25_release_1_4.rst`).
+`make bench-faults` makes both faults in copies of the RTL and sees the runs fail; no RTL
+was changed for them (`runs/26_release_1_5.rst`). Release 1.5 also closes release 1.4's
+port register miss: the top's timing ECO now measures the 388 port registers on the
+extracted layout and, where any lies more than 20 ps from their mean, puts buffers ahead of
+the tree buffers whose registers come early (on release 1.4's top, 18 buffers took 36.1 ps
+to 18.8 ps). The spare stage of the top now places timing-driven, as the placement stage
+does, because the first release run of 1.5 (commit 15c308f) failed the spare report when
+placement took four sequencer registers into another channel; that run was stopped. Only
+the top is laid out again, so `REVISION` reads 0x0000_1500 (base-layer revision 0x15); the
+lane and the estimator are release 1.4's, byte for byte.
 
-The release run rebuilt every level from committed files, byte for byte equal to the
-layouts that the figures in `runs/signoff.csv` were recorded from, and its record check
-held every level to those figures. They were written by sign-off runs with `--record`
+The release run rebuilt every level from committed files, and the partitions' record
+checks held them to the figures in `runs/signoff.csv`; the top's record checks belong to
+its runs that had not ended. The figures were written by sign-off runs with `--record`
 limited to the checks that give them, one a level, on the same layouts; the two top rows
 of `power_mw` hold the whole block, summed from those runs' level figures, because a run
-limited so counts the top's own cells alone (`runs/25_release_1_4.rst`). CI passed 17 of
-17 steps in 878 s on commit 568e5b0, beside the release run.
+limited so counts the top's own cells alone (`runs/26_release_1_5.rst`). CI passed 17 of
+17 steps in 1,087 s on commit fb241b9, beside the release run.
 
-| level | verdict (release run of 568e5b0, sign-off 1.6d) |
+| level | verdict (release run of fb241b9, sign-off 1.6d) |
 |---|---|
 | `ec_lane` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
 | `ec_estimator` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
-| `griffin_ec`, base revision | SIGNOFF PASS, 31 checks; not applicable: frozen, antenna, faults |
-| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 32 checks; not applicable: antenna, faults |
-| project checks | failed: port registers 36.1 ps from their mean clock arrival (base), 36.0 ps (ECO revision), limit 30 ps; every other check that ran passed, and the ECO revision's scan shift, which follows the failed check, did not run |
+| `griffin_ec`, base revision | not ended when this file was written |
+| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | not ended when this file was written |
+| project checks | passed, both revisions (flat timing, floorplan, threshold voltage, the long bench runs, scan shift of both revisions, four-state, SRAM unit, clocks, spares, revision swap, views) |
 
 Release 1.2.1, the metal-only change that holds `CORE_RESETS` at 255, is written against
 the release 1.2 layouts in `eco/metal_1/`, whose scripts run at commit 33e376b. The
-layouts of releases 1.3 and 1.4 replace those, so neither the build nor CI runs it, and
+layouts of releases 1.3 to 1.5 replace those, so neither the build nor CI runs it, and
 it stays on the pending list.
 
 ### Releases
@@ -82,24 +80,25 @@ A clone of main holds no release tags, so each release is named by its commit.
 | 1.2 | 8ecb522 | spare cells at every level and the `REVISION` register; not signed off (flat hold -7.0 ps, port register spread 30.2 ps) | `runs/23_release_1_2_candidate.rst` |
 | 1.3 | bb1cbcb | the four port faults mended, every SRAM at 10% in flat timing, spares kept clear of macros and out of the top's clock clusters | `make release`, `runs/24_release_1_3.rst` |
 | 1.4 | 568e5b0 | the estimator's lambda^-1 factor and tracking bit mended; estimator and top laid out again, lane unchanged; not signed off (port registers 36.1 ps from their mean clock arrival, limit 30 ps) | `make release` (stopped after sign-off), `runs/25_release_1_4.rst` |
+| 1.5 | fb241b9 | tests for `CORE_RESETS` read whole and the energy rule (`track_change`); port register clocks balanced in the top's timing ECO; the top's spare stage placed timing-driven; top laid out again, lane and estimator unchanged | `make release` (top runs not ended at this commit), `runs/26_release_1_5.rst` |
 
 ### Power
 
-Sign-off's `power_mw` (workload run, typical corner), release runs of bb1cbcb and
-568e5b0. The figures rest on the kit's typical-only SRAM model and are estimates.
+Sign-off's `power_mw` (workload run, typical corner), release runs of 568e5b0 and
+fb241b9. The figures rest on the kit's typical-only SRAM model and are estimates.
 
-| level | release 1.3 | release 1.4 | goal |
+| level | release 1.4 | release 1.5 | goal |
 |---|---|---|---|
 | `ec_lane`, each | 39.66 mW | 39.66 mW | 40.96 mW |
-| `ec_estimator` | 16.23 mW | 16.32 mW | 16.49 mW |
-| `griffin_ec` own cells and macros | 20.07 mW | 20.71 mW | (in the whole block) |
-| whole block, base revision | 194.95 mW | 195.68 mW | 201.12 mW |
-| whole block, ECO revision | 195.09 mW | 195.82 mW | 201.27 mW |
+| `ec_estimator` | 16.32 mW | 16.32 mW | 16.49 mW |
+| `griffin_ec` own cells and macros | 20.71 mW | 20.33 mW | (in the whole block) |
+| whole block, base revision | 195.68 mW | 195.29 mW | 201.12 mW |
+| whole block, ECO revision | 195.82 mW | 195.44 mW | 201.27 mW |
 
 The SRAM wrappers clock each macro through a gate that its access enables
 (`runs/21_sram_clock_gating.rst`), which took release 1.0's 260.9 mW to release 1.1's
 197.2 mW. `make power-modes` breaks each level's power down by group and module in four
-operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 and 1.4).
+operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 to 1.5).
 
 ### What the repository contains
 
@@ -121,16 +120,22 @@ operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 and 1.4).
 
 - Every level synthesized, placed, clock-tree built, routed and streamed to GDS from
   committed files, with no overflow and no router violation, in both revisions. The ECO
-  revision, made again by the unchanged ECO script from the new base database, adds 36
-  cells and moves 1 (allowance 326).
-- The two estimator faults of release 1.3, each with a test that fails on release 1.3
-  (`runs/25_release_1_4.rst`), and the four port faults of release 1.2
-  (`runs/24_release_1_3.rst`).
+  revision, made again by the unchanged ECO script from the new base database, adds 29
+  cells and moves none (allowance 307).
+- The two test gaps of release 1.4: `CORE_RESETS` read whole in the resets run, and the
+  energy rule in the new `track_change` run, each failing on its one-line fault in
+  `make bench-faults` (`runs/26_release_1_5.rst`); the two estimator faults of release
+  1.3, each with a test that fails on release 1.3 (`runs/25_release_1_4.rst`); and the
+  four port faults of release 1.2 (`runs/24_release_1_3.rst`).
+- The port register clocks: 388 registers at 669.6 to 696.0 ps, 15.6 ps from their mean
+  at most in both revisions (limit 30 ps), with the timing ECO's balance in place
+  (`scripts/check_clocks.py`, `runs/26_release_1_5.rst`).
 - Flat timing across the hierarchy: +15.0 ps setup at SS and +4.6 ps hold at FF in both
   revisions and both modes, with every SRAM macro at 10%.
 - Spares: 40 banks of 14 cells a lane, 44 in the estimator and 27 at the top, each bank
-  clear of the macros. `make spare-report` gives 21.6, 27.3 and 57.6 um from a register
-  to its nearest bank (bounds 35, 35 and 80 um).
+  clear of the macros. `make spare-report` gives 21.6, 27.3 and 38.0 um from a register
+  to its nearest bank (bounds 35, 35 and 80 um), and 13.0, 16.4 and 32.4 um for the dense
+  registers (bounds 20, 20 and 40 um).
 - The tracking interval beside a 16-tap acquisition, a correlation pass and a tap load
   of another chain: 3,816, 2,776 and 3,064 cycles against 4,096 (`make track-commands`).
 - Mutant survivors settled by proof: the estimator's 23 and 105 and the top's 105 by
@@ -146,22 +151,16 @@ operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 and 1.4).
 - GDS streams repeat byte for byte. On release 1.3 the hand-off constraints stood alone
   and timed within 2 ps of sign-off's timer (`make check-handoff-sdc`), and a parent
   design read both revisions from their folders alone (`make handoff-check`); neither ran
-  on release 1.4.
+  on release 1.4, nor on release 1.5 at this commit.
 
 ### Open (listed misses)
 
-- Release 1.2.1 (metal revision 1) is not built on the layouts of releases 1.3 and 1.4
+- Release 1.2.1 (metal revision 1) is not built on the layouts of releases 1.3 to 1.5
   (`signoff/pending`, `eco/metal_1/README.rst`).
-- The sign-off bench's listed runs take 46 to 63 s of processor time, over the 40 s that
-  sign-off suggests. Eleven correlation passes are most of the cycles
+- The sign-off bench's nine listed runs took 82 and 95 s in the partitions' release
+  runs of 1.5 (46 to 63 s on an idle machine before `track_change`, which adds about
+  4 s), over the 40 s that sign-off suggests. Eleven correlation passes are most of the cycles
   (`runs/13_tracking_intervals.rst`).
-- The top's 388 front-end port registers lie up to 36.1 ps from their mean clock
-  arrival at SS with the 5% late derate (631.8 to 699.0 ps, mean 662.9 ps; ECO revision
-  36.0 ps), against the specification's 30 ps (`scripts/check_clocks.py`). The late
-  ones are a group of `u_strip.port_ref_data` registers on one leaf of the tree. Sign-off's
-  own `port_skew_ns` reads 32.5 ps and its clock check passes. Release 1.3's tree gave
-  16.8 ps. Until the tree is balanced again, release 1.4 is not signed off and its
-  hand-off folders and parent test are not built.
 - Mutant survivors that no bench check reaches and no proof covers: the lane's 100, 101
   and 104 and the top's 94 change state that no sign-off run carries to a port, and the
   estimator's 13 needs a top-level proof. The draws meet their bars.
@@ -172,7 +171,7 @@ operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 and 1.4).
   a bad input, `scan_slot_last_read`, which must fail, ended at its budget with PDR twice
   (1,800 and 3,300 s) and as UNKNOWN with k-induction, not with a counterexample, so it
   was not seen to fail on this module.
-- The planned size is not met: about 224,000 placed cells against about 126,000, and the
+- The planned size is not met: about 223,000 placed cells against about 126,000, and the
   shipped design's 16-tap acquisition takes up to 4,375,326 cycles, because the
   requirement's 2.3 million cycle bound holds at four correlators. The specification
   gives the corrected size.
@@ -192,15 +191,22 @@ Known weaknesses:
   hit the gap on release 1.2 with the committed seed), and the tap check after a load
   and a core reset alone also passes on release 1.2. The power-up check of the tap banks
   runs only in `make bank-reset`, because the sign-off list starts its registers at 0.
-- Three of the top's spare flops lie 42 to 84 um from every flop of their clock, in the
-  channels and the south strip, and are clocked through leaf buffers of their own, up to
-  237 ps later than the top's mean `clk_core` arrival (903.3 against 665.9 ps at SS).
+- Five of the top's spare flops lie 30.8 to 102.2 um from every flop of their clock and
+  are clocked through leaf buffers of their own; the farthest, `spare_002_flop`, is
+  clocked at 770.6 ps at SS, 83.6 ps after the top's mean `clk_core` arrival (687.0 ps).
   A metal change that uses one of them must allow for that clock.
-- Hold slack at sign-off is thin at every level (+6.9 to +10.0 ps; the top's +6.9 ps,
-  from `cfg_in_data[3]` into the configuration port, is the thinnest), and the timing
+- `track_change` sets `ENERGY_FLOOR` below or above every reference at once, so a fault
+  that judges one reference's energy against another's, where all carry the same power,
+  passes it; `muted_tracking`, which mutes one reference, has no step of the echo. Its
+  second step needs more than 500 LSB where seeds 1 to 5 gave 718 to 817.
+- The timing ECO's port register balance adds delay only; a tree whose late registers
+  lie more than 20 ps after the mean on a branch of their own would need more than three
+  rounds or a faster branch, and the stage then leaves the judgement to the clock check.
+- Hold slack at sign-off is thin at every level (+6.0 to +10.0 ps; the top's +6.0 ps,
+  from a `fe_rx_data` port register to a lane word of `u_strip`, is the thinnest), and the timing
   models carry no reset arcs, so the chip top must apply the reset bound of the
   integration notes itself. That bound (640 ps) was derived on release 1.3, whose reset
-  paths took 352.7 ps at SS; it was not measured again on release 1.4.
+  paths took 352.7 ps at SS; it was not measured again on releases 1.4 and 1.5.
 - Timers differ on an output delay with a reference pin: the router's shell reads output
   slack 25 to 73 ps lower than OpenSTA and sign-off. In the shift files OpenSTA leaves the
   registers behind clock gates untimed, because the test enable holds the gates open.
@@ -213,9 +219,9 @@ Known weaknesses:
 
 ## Targets and results
 
-Figures are from the release run of commit 568e5b0 (release 1.4, not signed off) in a
-clean clone with an empty build folder (`runs/25_release_1_4.rst`), whose sign-off figures
-are the ones in `runs/signoff.csv`. That run stopped before the hand-off steps. SRAM
+Figures are from the release run of commit fb241b9 (release 1.5) in a clean clone with an
+empty build folder (`runs/26_release_1_5.rst`), whose sign-off figures are the ones in
+`runs/signoff.csv`. SRAM
 timing rests on typical-only SRAM views with a 10% derate, and SRAM power on their Liberty
 and the specification's figures, so every figure that involves an SRAM path or the static
 drop is an estimate.
@@ -227,24 +233,24 @@ drop is an estimate.
 | 16-tap acquisition, all chains, four correlators | 2,300,000 cycles | 2,239,349 on a copy of the RTL built with N = 4 (formula 2,240,490) | `make acquisition` |
 | 16-tap acquisition, all chains, as shipped (N = 2) | the specification's worst case, 4,375,326 cycles | 4,358,571 (formula with the case's own windows 4,359,096) | `make acquisition` |
 | RLS update interval per chain | 4,096 cycles | 3,686 with all chains tracking; 3,312 beside a one-tap acquisition; beside a 16-tap acquisition 3,816, a pass 2,776, a tap load 3,064 | bench `+test=tracking`, `+test=track_during_acq`, `make track-commands` |
-| whole-block power at the top's sign-off | 221.7 mW at most (15% below release 1.0's 260.9) | 195.68 mW (-25.0% against 260.9), ECO revision 195.82 mW; lane 39.66, estimator 16.32, top's own 20.71 mW (estimates) | `make release` (power check) |
-| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +29.7 ps, estimator +21.3 ps (between two Gram macros, an estimate), top +152.6 ps (`fe_rx_data[53]` in), ECO revision +74.5 ps; flat +15.0 ps (both revisions) | `make release`, `make flat-timing` |
-| hold, fast corner | 8 ps uncertainty | sign-off: lane +10.0 ps, estimator +9.8 ps, top +6.9 ps, ECO revision +6.9 ps; flat +4.6 ps (both revisions) | `make release`, `make flat-timing` |
+| whole-block power at the top's sign-off | 221.7 mW at most (15% below release 1.0's 260.9) | 195.29 mW (-25.1% against 260.9), ECO revision 195.44 mW; lane 39.66, estimator 16.32, top's own 20.33 mW (estimates) | `make release` (power check) |
+| core clock, slow corner, setup | 1017.25 ps, 30 ps uncertainty, 5% OCV | sign-off: lane +29.7 ps, estimator +21.3 ps (between two Gram macros, an estimate), top +150.9 ps, ECO revision +78.3 ps; flat +15.0 ps (both revisions) | `make release`, `make flat-timing` |
+| hold, fast corner | 8 ps uncertainty | sign-off: lane +10.0 ps, estimator +9.8 ps, top +6.0 ps, ECO revision +6.1 ps; flat +4.6 ps (both revisions) | `make release`, `make flat-timing` |
 | front-end ports | 407 ps in and out (base), 509 ps (ECO revision) | met in both revisions' sign-off timing; the ECO constraints held to 509 ps on all 387 ports | `make release`, `make check-eco` |
-| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 36 added and 1 moved (allowance 326); frozen check passes | `make release` |
-| port registers against mean clock arrival | within 30 ps | **missed**: 36.1 ps worst of 388 (ECO revision 36.0 ps); release 1.3 gave 16.8 ps | `scripts/check_clocks.py` |
-| cells | planned 126,000 placed (lane 24,000, estimator 19,000, top 11,000) | synthesized 35,642 / 34,350 / 4,884; placed 43,487 / 38,644 / 10,891, 223,483 in all with four lanes | synthesis, `scripts/check_vt.py` |
+| ECO revision | at most 3% of top cells added or moved, clock tree and partitions frozen | 29 added and none moved (allowance 307); frozen check passes | `make release` |
+| port registers against mean clock arrival | within 30 ps | 15.6 ps worst of 388 in both revisions (669.6 to 696.0 ps at SS with the 5% late derate) | `scripts/check_clocks.py` |
+| cells | planned 126,000 placed (lane 24,000, estimator 19,000, top 11,000) | synthesized 35,642 / 34,350 / 4,878; placed 43,487 / 38,644 / 10,242, 222,834 in all with four lanes | synthesis, `scripts/check_vt.py` |
 | utilization | lanes 50%, estimator 52% | 51.1%, 52.7% (with spares) | `make spare-report` |
 | outline | near 1.7:1, long edge south | 457.920 x 267.840 um (1.71:1); lane 77.760 x 226.800 um, estimator 62.208 x 226.800 um | `make outline` |
 | plain top channels | 12 um at most | 6.912 um, north 10.800 um | `scripts/check_clocks.py` |
-| SLVT share | 32% of cells at most | lane 16.8%, estimator 12.0%, top 2.5%, ECO revision 3.2% | `scripts/check_vt.py` |
+| SLVT share | 32% of cells at most | lane 16.8%, estimator 12.0%, top 4.4%, ECO revision 5.1% | `scripts/check_vt.py` |
 | routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | the flow |
-| static IR drop | 1% a partition, 2% the top | lane 0.45%, estimator 0.34%, top 0.81% (both revisions); the worst stack 1.26% of the 3% | `make release` |
-| scan | 24 full chains, clock gating | 24 chains of the base revision (lanes 1,914, estimator 1,505 flops at most) shift clean; 37 of 37 macros clocked on all 2,170 shift edges; the ECO revision's shift did not run, because `make check-eco` stopped at the port register check | `tests/scan/run.py` |
+| static IR drop | 1% a partition, 2% the top | lane 0.45%, estimator 0.34% (release 1.5); top 0.81% in both revisions on release 1.4; the worst stack 1.26% of the 3% | `make release` |
+| scan | 24 full chains, clock gating | 24 chains of the base revision (lanes 1,914, estimator 1,505 flops at most) shift clean in both revisions; 37 of 37 macros clocked on all 2,170 shift edges | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19, top 29 and 18 (both revisions) | `make release` |
-| coverage | 90% of lines and branches | lane 98.9% / 95.8%, estimator 98.4% / 95.7%, top 98.5% / 96.0% | `make release` |
-| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions, with `--release`; the project checks failed on the port registers, so the release is not signed off | `make release` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19 (release 1.5); top 29 and 18 in both revisions on release 1.4, not ended on 1.5 | `make release` |
+| coverage | 90% of lines and branches | lane 98.9% / 95.8%, estimator 98.4% / 95.7% (release 1.5); top 98.5% / 96.0% on release 1.4 | `make release` |
+| sign-off | SIGNOFF PASS at every level, both revisions | partitions PASS with `--release`, project checks passed; the top's runs had not ended at this commit | `make release` |
 
 ## Using the repository
 
