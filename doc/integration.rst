@@ -11,12 +11,13 @@ Unless a figure names another run, it comes from the release run of commit fb241
 (release 1.5, ``make release`` in a clean clone with an empty build folder): the layouts
 in ``build/LEVEL/``, the sign-off reports in ``build/signoff/LEVEL/`` (``report.json``
 and the tools' reports beside it), and the project's checks in
-``build/signoff/checks.log`` and ``build/checks/``. In that run both partitions passed
-sign-off with ``--release`` and every project check passed; the top's sign-off runs and
-the hand-off checks that follow them had not ended when these notes were written, so the
-top's timing and power figures here come from the sign-off runs with ``--record`` on the
-same layouts (``runs/26_release_1_5.rst``), and the hand-off checks' figures, with the
-reset path delays that ``make handoff-sdc`` measures, from the release run of commit
+``build/signoff/checks.log`` and ``build/checks/``. That run passed sign-off at every
+level in both revisions, and every project check of ``make signoff``, but the hand-off
+constraint check then failed on the top's functional mode at SS (see ``make
+check-handoff-sdc`` below), so release 1.5 is not signed off, and the parent test did not run. The top's
+clock arrivals and port slack below come from the sign-off runs with ``--record`` on the
+same layouts (``runs/26_release_1_5.rst``), which equal the release run's figures. The
+parent test's figures, and the reset path delays, come from the release run of commit
 bb1cbcb (release 1.3), where the text says so. A few figures from
 earlier release runs are kept where the text says so. SRAM timing and power rest on the
 kit's typical-only SRAM models and the specification's SRAM power figures, and the
@@ -659,7 +660,11 @@ those registers.
 Liberty of each corner, and holds every level, mode and corner to sign-off's own timing
 of the same layout within 2 ps: the worst setup and hold slack and, for each port group,
 its slack, arrival and count of timed endpoints (``scripts/README.rst``). In the release
-run of 1.3 both folders passed all 24 runs, within 1.98 ps. Note that timers differ on an output delay
+run of 1.3 both folders passed all 24 runs, within 1.98 ps. In the release run of 1.5 the
+top's functional mode at SS missed in both revisions: hold slack of the ``fe_inputs``,
+``fe_residual`` and ``scan`` groups 2.84 ps away from sign-off's, while every other run
+passed (``runs/26_release_1_5.rst``). Until that is settled, time the top's port hold at
+SS with a margin of 3 ps over sign-off's figures. Note that timers differ on an output delay
 with a reference pin. OpenSTA and sign-off count the reference register's late clock
 arrival for setup and its early one for hold, while the router's shell takes the
 opposite ends with reconvergence credit. In the release run of 1.3 it differed from the

@@ -145,28 +145,53 @@ The release run
 ---------------
 
 ``make release`` of commit fb241b9 in a clean clone with an empty build folder (sign-off
-1.6d, from 11:12 UTC) rebuilt every level. Both partitions passed with ``--release``,
-their record checks held, and every project check passed in both revisions:
+1.6d, 11:12 to 13:56 UTC) rebuilt every level byte for byte equal to the recorded layouts.
+Every sign-off run passed with ``--release``, and every record check held its level to the
+recorded figures:
 
 =================== ================================ =======================================
 level               verdict                          not applicable
 =================== ================================ =======================================
 ``ec_lane``         SIGNOFF PASS, 30 checks          frozen, antenna, levels, faults
 ``ec_estimator``    SIGNOFF PASS, 30 checks          frozen, antenna, levels, faults
-``griffin_ec``      not ended at 13:25 UTC
-``griffin_ec_eco``  not ended at 13:25 UTC
+``griffin_ec``      SIGNOFF PASS, 31 checks          frozen, antenna, faults
+``griffin_ec_eco``  SIGNOFF PASS, 32 checks          antenna, faults
 =================== ================================ =======================================
 
-Project checks of that run: flat timing +15.0 ps setup at SS and +4.6 ps hold at FF in
-both revisions and modes; the floorplan, threshold voltage (top 4.4%, ECO revision 5.1%
-SLVT) and port budget checks; the acquisition, muted, narrowband, reacquire,
-``track-commands``, ``bank-reset``, ``status-hold`` and ``tone-band`` runs; scan shift of
-the base revision's 24 chains and of the ECO revision's; the four-state check, the SRAM
-unit check, the clock check (port registers 15.6 ps in both revisions, channels), the
-spare report, the revision swap (``REVISION`` 0x0000_1500 and, swapped, 0x0000_1501) and
-the views. The partitions' mutant draws: lane 30 of 30 and 17 of 20 (survivors 100, 101,
-104), estimator 27 of 30 and 19 of 20 (survivors 13, 23, 24 and 105), as on release 1.4;
-their coverage 98.9% / 95.8% and 98.4% / 95.7% of lines and branches. The sign-off bench's
-nine runs took 95 and 82 s of the partitions' runs, on a machine shared with CI.
+``make signoff`` ended with ``signoff: every level and check passed``. Its project checks:
+flat timing +15.0 ps setup at SS and +4.6 ps hold at FF in both revisions and modes; the
+floorplan, threshold voltage (top 4.4%, ECO revision 5.1% SLVT) and port budget checks;
+the acquisition, muted, narrowband, reacquire, ``track-commands``, ``bank-reset``,
+``status-hold`` and ``tone-band`` runs; scan shift of the base revision's 24 chains and of
+the ECO revision's; the four-state check, the SRAM unit check, the clock check (port
+registers 15.6 ps in both revisions, channels), the spare report, the revision swap
+(``REVISION`` 0x0000_1500 and, swapped, 0x0000_1501) and the views. Sign-off's own
+``port_skew_ns`` reads 16.3 ps (release 1.4: 32.5 ps).
+
+Mutant draws: lane 30 of 30 and 17 of 20 (survivors 100, 101, 104), estimator 27 of 30 and
+19 of 20 (13, 23, 24 and 105), top 29 of 30 and 18 of 20 in both revisions (12, 94 and
+105), as on release 1.4. Coverage of lines and branches: lane 98.9% / 95.8%, estimator
+98.4% / 95.7%, top 98.5% / 96.0%. Static drop: lane 0.45%, estimator 0.34%, top 0.81%.
+The sign-off bench's nine runs took 95, 82 and 82 s of the lane's, the estimator's and the
+top's runs, on a machine shared with CI.
+
+The hand-off folders were written, and the constraint check then failed on the top's
+functional mode at SS, in both revisions; its other 22 sessions passed::
+
+   FAIL griffin_ec func slow: group fe_inputs hold 56.02 ps, reference 53.18 ps
+   FAIL griffin_ec func slow: group fe_residual hold 141.29 ps, reference 144.13 ps
+   FAIL griffin_ec func slow: group scan hold 93.94 ps, reference 91.10 ps
+   PASS griffin_ec func fast: within 1.70 ps of the reference, router's shell within 36.71 ps, setup 386.16 ps, hold 10.25 ps
+   FAIL griffin_ec_eco func slow: group fe_inputs hold 56.03 ps, reference 53.18 ps
+
+The tolerance is 2 ps; release 1.3's files were within 1.98 ps. The three groups are off
+by the same 2.84 ps, inputs and scan one way and outputs the other, as a shift of the
+clock reference would do. The functional files count every ``clk_core`` budget from
+``u_strip.g_lane[3].rx_word[26]$_DFF_P_/CLK``, the register that the project's
+constraints name when the generator reads them, in one session with the slow and the fast
+corner loaded, while sign-off's timer counts from its nearest register,
+``u_strip.fe_res_data[10]$_DFF_P_/CLK``. This cause was reasoned from the figures and not
+tested. ``make release`` stopped at the check, so the parent test (``make handoff-check``)
+did not run.
 
 CI passed 17 of 17 steps in 1,087 s on commit fb241b9, beside the release run.

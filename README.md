@@ -17,13 +17,14 @@ doc/ec_estimator_layout.png show the partitions.
 
 ## Status
 
-**Release 1.5 is commit fb241b9, a candidate whose release run had not ended when this
-file was written.** In its release run (`make release` in a clean clone with an empty
-build folder) both partitions gave SIGNOFF PASS with `--release`, and every project check
-passed, the port register check and the spare report among them, in both revisions. The
-top's two sign-off runs (base and ECO revision) and the hand-off steps that follow them
-had not ended, so release 1.5 is not yet signed off, and release 1.3 (commit bb1cbcb)
-remains the last signed-off release.
+**Release 1.5 is commit fb241b9, a candidate that is not signed off.** Its release run
+(`make release` in a clean clone with an empty build folder) gave SIGNOFF PASS with
+`--release` at every level and in both revisions, and every project check of `make
+signoff` passed, the port register check (15.6 ps against 30) and the spare report among
+them. The hand-off constraint check then failed: timed alone in OpenSTA, the top's
+functional constraints read hold slack at SS 2.84 ps away from sign-off's timer in three
+port groups (tolerance 2 ps), in both revisions. `make release` stopped there, so the
+parent test did not run. Release 1.3 (commit bb1cbcb) remains the last signed-off release.
 
 Release 1.5 adds two tests that release 1.4's bench lacked, each found by a one-line fault
 of the release 1.4 RTL that passed every step of CI:
@@ -47,9 +48,9 @@ placement took four sequencer registers into another channel; that run was stopp
 the top is laid out again, so `REVISION` reads 0x0000_1500 (base-layer revision 0x15); the
 lane and the estimator are release 1.4's, byte for byte.
 
-The release run rebuilt every level from committed files, and the partitions' record
-checks held them to the figures in `runs/signoff.csv`; the top's record checks belong to
-its runs that had not ended. The figures were written by sign-off runs with `--record`
+The release run rebuilt every level from committed files, byte for byte equal to the
+layouts that the figures in `runs/signoff.csv` were recorded from, and its record check
+held every level to those figures. They were written by sign-off runs with `--record`
 limited to the checks that give them, one a level, on the same layouts; the two top rows
 of `power_mw` hold the whole block, summed from those runs' level figures, because a run
 limited so counts the top's own cells alone (`runs/26_release_1_5.rst`). CI passed 17 of
@@ -59,9 +60,10 @@ limited so counts the top's own cells alone (`runs/26_release_1_5.rst`). CI pass
 |---|---|
 | `ec_lane` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
 | `ec_estimator` | SIGNOFF PASS, 30 checks; not applicable: frozen, antenna, levels, faults |
-| `griffin_ec`, base revision | not ended when this file was written |
-| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | not ended when this file was written |
-| project checks | passed, both revisions (flat timing, floorplan, threshold voltage, the long bench runs, scan shift of both revisions, four-state, SRAM unit, clocks, spares, revision swap, views) |
+| `griffin_ec`, base revision | SIGNOFF PASS, 31 checks; not applicable: frozen, antenna, faults |
+| `griffin_ec`, ECO revision (`signoff/griffin_ec_eco.toml`) | SIGNOFF PASS, 32 checks; not applicable: antenna, faults |
+| project checks of `make signoff` | passed, both revisions (flat timing, floorplan, threshold voltage, the long bench runs, scan shift of both revisions, four-state, SRAM unit, clocks, spares, revision swap, views) |
+| hand-off constraint check | failed: `griffin_ec func slow: group fe_inputs hold 56.02 ps, reference 53.18 ps` (also `fe_residual` and `scan`, 2.84 ps each, both revisions; tolerance 2 ps); the 22 other sessions passed; the parent test did not run |
 
 Release 1.2.1, the metal-only change that holds `CORE_RESETS` at 255, is written against
 the release 1.2 layouts in `eco/metal_1/`, whose scripts run at commit 33e376b. The
@@ -80,7 +82,7 @@ A clone of main holds no release tags, so each release is named by its commit.
 | 1.2 | 8ecb522 | spare cells at every level and the `REVISION` register; not signed off (flat hold -7.0 ps, port register spread 30.2 ps) | `runs/23_release_1_2_candidate.rst` |
 | 1.3 | bb1cbcb | the four port faults mended, every SRAM at 10% in flat timing, spares kept clear of macros and out of the top's clock clusters | `make release`, `runs/24_release_1_3.rst` |
 | 1.4 | 568e5b0 | the estimator's lambda^-1 factor and tracking bit mended; estimator and top laid out again, lane unchanged; not signed off (port registers 36.1 ps from their mean clock arrival, limit 30 ps) | `make release` (stopped after sign-off), `runs/25_release_1_4.rst` |
-| 1.5 | fb241b9 | tests for `CORE_RESETS` read whole and the energy rule (`track_change`); port register clocks balanced in the top's timing ECO; the top's spare stage placed timing-driven; top laid out again, lane and estimator unchanged | `make release` (top runs not ended at this commit), `runs/26_release_1_5.rst` |
+| 1.5 | fb241b9 | tests for `CORE_RESETS` read whole and the energy rule (`track_change`); port register clocks balanced in the top's timing ECO; the top's spare stage placed timing-driven; top laid out again, lane and estimator unchanged | `make release` (stopped at the hand-off constraint check), `runs/26_release_1_5.rst` |
 
 ### Power
 
@@ -150,8 +152,8 @@ operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 to 1.5).
   without its test enable.
 - GDS streams repeat byte for byte. On release 1.3 the hand-off constraints stood alone
   and timed within 2 ps of sign-off's timer (`make check-handoff-sdc`), and a parent
-  design read both revisions from their folders alone (`make handoff-check`); neither ran
-  on release 1.4, nor on release 1.5 at this commit.
+  design read both revisions from their folders alone (`make handoff-check`); the parent
+  test ran on neither release 1.4 nor 1.5.
 
 ### Open (listed misses)
 
@@ -161,6 +163,15 @@ operating modes (`runs/20_power_by_mode.rst`; not run on releases 1.3 to 1.5).
   runs of 1.5 (46 to 63 s on an idle machine before `track_change`, which adds about
   4 s), over the 40 s that sign-off suggests. Eleven correlation passes are most of the cycles
   (`runs/13_tracking_intervals.rst`).
+- Release 1.5's hand-off constraints, timed alone in OpenSTA, read the top's functional
+  hold slack at SS 2.84 ps away from sign-off's timer in the `fe_inputs`, `fe_residual`
+  and `scan` groups (+2.84, -2.84 and +2.84 ps), against the check's 2 ps, in both
+  revisions; every other session of `make check-handoff-sdc` passed, and release 1.3's
+  were within 1.98 ps. The same offset in three groups points at the clock reference:
+  the functional files count from `u_strip.g_lane[3].rx_word[26]`, where sign-off's
+  nearest register is `u_strip.fe_res_data[10]`, and the file is written in a session
+  that loads both corners. Until that is settled, release 1.5 is not signed off and the
+  parent test was not run on it (`runs/26_release_1_5.rst`).
 - Mutant survivors that no bench check reaches and no proof covers: the lane's 100, 101
   and 104 and the top's 94 change state that no sign-off run carries to a port, and the
   estimator's 13 needs a top-level proof. The draws meet their bars.
@@ -245,12 +256,12 @@ drop is an estimate.
 | plain top channels | 12 um at most | 6.912 um, north 10.800 um | `scripts/check_clocks.py` |
 | SLVT share | 32% of cells at most | lane 16.8%, estimator 12.0%, top 4.4%, ECO revision 5.1% | `scripts/check_vt.py` |
 | routing layers | partitions M1 to M6, top M1 to M7 | as set in the flow; router violations 0 at every level | the flow |
-| static IR drop | 1% a partition, 2% the top | lane 0.45%, estimator 0.34% (release 1.5); top 0.81% in both revisions on release 1.4; the worst stack 1.26% of the 3% | `make release` |
+| static IR drop | 1% a partition, 2% the top | lane 0.45%, estimator 0.34%, top 0.81% (both revisions); the worst stack 1.26% of the 3% | `make release` |
 | scan | 24 full chains, clock gating | 24 chains of the base revision (lanes 1,914, estimator 1,505 flops at most) shift clean in both revisions; 37 of 37 macros clocked on all 2,170 shift edges | `tests/scan/run.py` |
 | reset behaviour, four states | no control output unknown after reset | 4 passed | `tests/xcheck/run.sh` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19 (release 1.5); top 29 and 18 in both revisions on release 1.4, not ended on 1.5 | `make release` |
-| coverage | 90% of lines and branches | lane 98.9% / 95.8%, estimator 98.4% / 95.7% (release 1.5); top 98.5% / 96.0% on release 1.4 | `make release` |
-| sign-off | SIGNOFF PASS at every level, both revisions | partitions PASS with `--release`, project checks passed; the top's runs had not ended at this commit | `make release` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 and 17, estimator 27 and 19, top 29 and 18 (both revisions) | `make release` |
+| coverage | 90% of lines and branches | lane 98.9% / 95.8%, estimator 98.4% / 95.7%, top 98.5% / 96.0% | `make release` |
+| sign-off | SIGNOFF PASS at every level, both revisions | PASS at every level, both revisions, with `--release`; the hand-off constraint check failed by 0.84 ps over its tolerance, so the release is not signed off | `make release` |
 
 ## Using the repository
 
