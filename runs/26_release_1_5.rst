@@ -190,8 +190,24 @@ clock reference would do. The functional files count every ``clk_core`` budget f
 ``u_strip.g_lane[3].rx_word[26]$_DFF_P_/CLK``, the register that the project's
 constraints name when the generator reads them, in one session with the slow and the fast
 corner loaded, while sign-off's timer counts from its nearest register,
-``u_strip.fe_res_data[10]$_DFF_P_/CLK``. This cause was reasoned from the figures and not
-tested. ``make release`` stopped at the check, so the parent test (``make handoff-check``)
-did not run.
+``u_strip.fe_res_data[10]$_DFF_P_/CLK``. ``make release`` stopped at the check, so the
+parent test (``make handoff-check``) did not run.
+
+Two probes on copies of the release run's base folder, checked with
+``scripts/check_handoff_sdc.py --levels griffin_ec --modes func``:
+
+* With every ``clk_core`` reference pin of the functional file changed to sign-off's
+  slow-corner choice, ``u_strip.fe_res_data[10]``, the slow session passed and the fast
+  one failed by 5.1 to 5.5 ps (``group fe_residual setup 413.65 ps, reference 419.17
+  ps``), so sign-off's nearest register differs between the corners.
+* The generator's rule for scan shift, the register nearest the mean at both corners
+  among those behind no clock gate, picked ``u_strip.port_rx_data[28]``, whose mean is
+  over 919 registers (638.35 ps at SS) and lies 20 ps from the mean of all of them, so
+  it does not serve the functional file.
+
+One reference pin serves every corner in the file, so it must lie near the mean of all
+the clock's registers at both corners, for the early arrival that hold counts as well as
+the late one that setup counts; the present choice is made on one arrival only. That
+choice is the next step, and the probes are not a test of it.
 
 CI passed 17 of 17 steps in 1,087 s on commit fb241b9, beside the release run.
